@@ -1,0 +1,337 @@
+Palawan-THP specification
+=========================
+
+Palawan-THP precodes the downstream tones of an eight-line G.fast vectoring group on the 212 MHz profile. A
+symbol carries 4,096 tones, and 48,000 symbols arrive each second. For every tone the block runs the triangular
+feedback recursion of Tomlinson-Harashima precoding line by line, folds each line into the tone's modulo lattice,
+adds the tone's lattice offsets, and applies the 8x8 feedforward matrix. Thirty-two reserved tones are precoded
+again with stepped offsets, up to three times a symbol, to lower the peaks that the transmit IFFTs report.
+
+The block is built in ASAP7 at 1.0 GHz as one top level, ``palawan_thp``, holding eight copies of one hardened
+partition, ``thp_partition``, and 64 SRAM macros. Ports and registers are given in the interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Unit
+     - Level
+     - Function
+   * - distributor
+     - top
+     - tone input register, reserved-tone lookup, start credits, arbitration between input tones, replays, step
+       broadcasts, symbol starts and host commands, spine register
+   * - partition
+     - ``thp_partition``
+     - input register, start credit and output buffer, host command register, reserved-tone store, coefficient
+       stream, feedback recursion, lattice fold, feedforward, memory collars
+   * - collector
+     - top
+     - merges partition outputs in the north and south strips, output FIFO, steers host responses to the
+       command bridge
+   * - peak engine
+     - top
+     - peak report intake, correlation, step broadcasts, replay requests
+   * - APB slave
+     - top
+     - register file and reserved-tone table in the ``apb_clk`` domain, posted command handshake to the core
+   * - MBIST sequencer
+     - top
+     - March C- generator broadcast to all 64 collars, result gathering
+   * - reset and clock control
+     - top
+     - reset synchronizers, reset pipeline to the partitions, clock gates behind wrappers
+
+Arithmetic
+----------
+
+Every sample, coefficient and intermediate value is a two's complement integer. A complex value has a real and an
+imaginary part, and complex products are formed exactly, (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The
+arithmetic below is exact: every intermediate result fits the widths given, so no bit is lost before the final
+rounding. ``>>`` is an arithmetic shift, which rounds towards minus infinity.
+
+Inputs of one tone
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Value
+     - Format
+     - Meaning
+   * - u[k], k = 0 to 7
+     - 12-bit signed, complex
+     - input sample of line k
+   * - B[k][j], j < k
+     - 12-bit signed, complex, 10 fraction bits
+     - feedback coefficient (28 a tone group)
+   * - F[i][k]
+     - 12-bit signed, complex, 10 fraction bits
+     - feedforward coefficient of output line i from line k (64 a tone group)
+   * - E[k]
+     - 4-bit unsigned
+     - lattice exponent of line k, bits [3:0] of the line's load byte
+   * - O[k]
+     - two 2-bit signed values
+     - lattice offset of line k, real in bits [5:4] and imaginary in bits [7:6] of the load byte
+   * - S[k]
+     - two 3-bit signed values
+     - step of line k, -3 to +3 each; zero for every tone but a replayed reserved tone
+
+The coefficients of a tone are those of its group, g = local tone / 8 (0 to 63).
+
+Feedback recursion and fold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each line k from 0 to 7, separately for the real and the imaginary part:
+
+#. a[k] = sum over j < k of B[k][j] x[j], exact (zero for line 0).
+#. v[k] = u[k] - ((a[k] + 512) >> 10).
+#. With e = min(E[k], 12): if E[k] is 0 the line is idle and x[k] = 0. Otherwise
+   x[k] = fold(v[k]) + (O[k] + S[k]) * 2^e, where fold(v) = ((v + 2^(e-1)) mod 2^e) - 2^(e-1) folds v into
+   [-2^(e-1), 2^(e-1)).
+
+x[k] lies within -22,528 to +22,527 and is held as a 16-bit signed value. Note that fold(v) depends only on the low
+e bits of v, so the recursion needs a[k] only modulo 2^22.
+
+Feedforward and output
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each output line i: y[i] = sum over k of F[i][k] x[k], exact, and the output sample is
+sat14((y[i] + 512) >> 10), saturated separately in the real and the imaginary part to -8,192 and +8,191.
+
+Coefficient and load memories
+-----------------------------
+
+Each partition holds six ``fakeram_256x128`` macros (u_coef0 to u_coef5) for coefficients and two
+``fakeram_256x64`` macros (u_load0 and u_load1) for the load bytes. Macro numbers in host commands and MBIST
+flags are 0 to 5 for u_coef0 to u_coef5, 6 for u_load0 and 7 for u_load1.
+
+The 92 coefficients of a group are numbered canonically: c = 0 to 27 are B[k][j] in the order (k, j) =
+(1,0), (2,0), (2,1), (3,0), ..., (7,6), and c = 28 + 8i + k is F[i][k]. The partition stores them in the order in
+which its schedule issues them. Storage position q (0 to 94) holds coefficient ORDER[q], given in the table of the
+coefficient layout below; positions 92 to 94 hold zero. Position q lies in word w = q / 5 (integer division), in
+bits [24s+11:24s] (real) and [24s+23:24s+12] (imaginary) with s = q mod 5. Word w of group g is stored in macro
+w mod 6 at address 4g + w / 6. Bits [127:120] of every coefficient word are unused and should be written zero.
+
+The load bytes of local tone t are in u_load0 at address t for t below 256, and in u_load1 at address t - 256
+otherwise. Line k's byte is bits [8k+7:8k] of the word.
+
+Coefficient layout
+~~~~~~~~~~~~~~~~~~
+
+The issue order is generated from the partition's schedule (see Partition schedule). It is the same for three and
+four multiply-accumulate units. ORDER is published here once the schedule generator exists.
+
+Partition schedule
+------------------
+
+A partition starts at most one tone every 36 cycles (the initiation interval), and a started tone is never
+stalled inside the partition. The partition holds three complex multiply-accumulate units (MACs) that issue the
+28 feedback and 64 feedforward products of a tone from a static schedule, generated by a committed script that
+checks every dependency and every SRAM read slot, for three and for four MACs.
+
+Cycle 0 is the cycle in which the partition's input register holds the tone. The partition's latency, from the
+cycle in which its input register holds a tone to the cycle in which its output register holds the result, is
+37 cycles, against the specification's limit of 39. A testbench measures it as the number of rising edges from
+the edge at which ``dist_valid`` is sampled with the tone to the edge at which ``coll_valid`` is first sampled
+with the result, minus one.
+
+Start credits and output space
+------------------------------
+
+Each partition holds one start credit after reset, and returns it with a one-cycle pulse on ``dist_credit`` in
+cycle 32 of its tone, so that a tone sent at once reaches the input register exactly when the next start slot
+opens. The top's credit loop takes at least four cycles: a tone sent on a credit returned in partition cycle c
+reaches the input register in cycle c + 4 or later. A partition therefore starts tones at least 36 cycles apart,
+and must accept a start at any cycle from 36 on. The credit also stands for output space: the partition has a two-entry output buffer, and it returns
+the credit only when an entry is reserved for the next tone, counting the tones in flight. When the collector
+stalls, results stay in the output buffers, credits stop, and the stall reaches ``tone_in_ready``. No precoded
+vector is ever lost.
+
+The partition presents results on the ``coll_`` link in its own start order. A host response takes the link in
+any cycle where one is ready, ahead of a waiting tone.
+
+Distributor
+-----------
+
+Tones arrive in interleaved order (0, 512, 1024, ..., 3584, 1, 513, ..., 4095), so that consecutive tones belong
+to partitions 0, 1, ..., 7, 0, 1 and so on. The distributor keeps a pointer to the partition that the interleaved
+order gives next: partition 0 after reset, and the partition after that of the last accepted tone otherwise.
+``tone_in_ready`` is driven by a register. It is high only when the core is enabled, the input register is free
+or leaving, and the partition at the pointer holds its start credit (or gets it back in that cycle). A tone that
+breaks the order is accepted and waits in the input register until its own partition has its credit. The latency
+limits then do not hold for it.
+
+The block keeps a symbol parity. It is 1 after a core reset and toggles when a tone with index 0 is accepted,
+so the first full symbol has parity 0. Every tone carries the parity current after its own acceptance. Before a
+tone 0 is sent to its partition, the distributor broadcasts a symbol start (kind 7) with the new parity to all
+partitions.
+
+An accepted tone whose index equals the TONE of a valid table entry i is sent as a reserved tone (kind 1) with
+slot i mod 4. The table is read only while the core is ENABLED.
+
+The spine carries one transfer a cycle. When several are ready, the order of priority is step broadcast, symbol
+start, replay, host command, input tone.
+
+Block latency, from the edge at which a tone is accepted at ``tone_in`` to the edge at which ``tone_out_valid``
+is first sampled with its result, minus one, is 43 cycles for every tone of a full-rate symbol in interleaved
+order with ``tone_out_ready`` held high, against the specification's limit of 46: two cycles in the input and
+spine registers, 37 in the partition, and four in the collector.
+
+Throughput
+----------
+
+Eight partitions at one tone every 36 cycles start 222.2 million tones a second. A symbol needs 4,096 tones and
+up to 96 replays, 4,192 in all, so 48,000 symbols a second need 201.2 million.
+
+Reserved tones and the peak engine
+----------------------------------
+
+The reserved-tone table has 32 entries. Entry i lies in partition i/4 and uses that partition's slot i mod 4.
+Each partition stores, for each parity p and slot s, the input vector (192 bits) of the last reserved tone
+captured there, a captured bit, a step S[k] for each line (real and imaginary, saturating at -3 and +3), and a
+stepped bit for each line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event at the partition
+     - Effect on slot [p][s]
+   * - symbol start of parity p
+     - for every slot of parity p: captured, every step and every stepped bit cleared
+   * - reserved tone (kind 1)
+     - vector stored, captured set, steps and stepped bits cleared; the tone is precoded with zero steps
+   * - step (kind 3) for line l
+     - for each captured slot of parity p whose stepped bit for l is clear: step of line l += the broadcast's
+       delta for the slot (saturating), stepped bit for l set. Otherwise no change
+   * - replay (kind 2)
+     - if captured: the stored vector is precoded again with the slot's steps and sent with the index carried by
+       the replay and parity p, and every stepped bit of the slot is cleared. If not captured: no output, and the
+       start credit is returned as usual
+   * - any event arriving while a replay of the same slot is in flight
+     - applies to the slot's stored state only; the replay in flight uses the steps read at its cycle 0
+
+Peak reports
+~~~~~~~~~~~~
+
+The engine takes one peak report a cycle and never lowers ``peak_ready`` while the core is out of reset. A report
+of parity p is accepted when the report window of parity p is open and fewer than three rounds of parity p have
+ended. Every other report is dropped and counted. The window of parity p opens when tone 4095 is accepted with
+parity p, and closes when the next symbol start of parity p is sent. Closing the window also clears parity p's
+round count, its correlations and its line, and cancels its replay requests that were not yet sent. While the
+core is not ENABLED every report is dropped and counted, and every window is closed.
+
+For an accepted report with line l, sample index n and peak value v, and for each valid table entry i with tone
+index k_i, the phase is (k_i * n) mod 8192 and the quadrant q is its two top bits. With sv the sign of v (+1, 0 or
+-1), the real correlation C_r[i] moves by +sv when q is 0 or 3 and by -sv otherwise, and the imaginary C_i[i] by
++sv when q is 0 or 1 and by -sv otherwise. Both saturate at -7 and +7.
+
+A round of parity p is the run of accepted reports of parity p that ends with a report whose last bit is set. The
+engine keeps the line of the current round, which the round's first report sets. When an accepted report names another line than the current one,
+and when a report ends a round, the engine sends one step broadcast for the current line (before the new report
+is counted), with delta -sign(C_r[i]) and -sign(C_i[i]) for each entry, and then clears every correlation. A
+report that ends a round is counted before its broadcast. After the broadcast that ends a round, the engine
+requests one replay for each valid table entry, in the order of slot 0 of partitions 0 to 7, then slot 1, and so
+on, and the round count of parity p grows by one. Replays wait for start credits like tones, ahead of input tones,
+but never take the credit of the partition for which ``tone_in_ready`` has already been raised, so a replay never
+delays an accepted tone.
+
+The IFFTs report the peaks of a round after they have received that round's replays. Reports of a round that
+arrive while replays of the previous round of the same parity are still waiting are accepted, and whether their
+steps reach those waiting replays is free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns, 10 ns in scan shift
+     - everything but the APB register file and table
+   * - ``apb_clk``
+     - 10 ns
+     - APB register file, reserved-tone table, APB half of the command handshake
+
+The clocks are asynchronous. Every flop has a synchronous reset. ``core_rst_n`` and ``apb_rst_n`` are
+asynchronous inputs, each taken through a three-flop synchronizer of its own domain. The core reset then reaches
+each partition's ``core_rst_n`` port through a two-stage pipeline. SRAM contents survive both resets.
+
+``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk``
+cycles. Both may be asserted at any time, alone or together, and released in any order.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every core flop returns to its reset state: tones in flight, stored reserved-tone slots, steps, peak-engine state
+and MBIST state are lost, the parity is 1, and the dropped-report count is 0. While the core is in reset,
+``tone_in_ready`` and ``tone_out_valid`` are 0 and ``peak_ready`` is 0. The APB domain sees STATUS.ENABLED fall.
+A command outstanding across the reset is executed again by the core after the reset (a memory write is written
+again, an MBIST march starts again) and then completes as usual. The table and CTRL are unchanged, and the core is
+ENABLED again once CTRL.ENABLE is seen.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+Every APB flop returns to its reset state, except that the table is cleared only once the core has released it.
+While the APB domain is in reset, ``apb_pready`` is 0. CTRL.ENABLE falls to 0, so the core stops taking input
+tones, closes the report windows, cancels unsent replays and lets accepted tones finish, then reports ENABLED 0.
+Until that report arrives, STATUS.CLEARING is 1 and the table keeps its contents, so no table entry changes while
+the core reads it. A command outstanding in the core domain is finished there and its answer is discarded: the
+APB half starts with BUSY 1 and falls to BUSY 0 only when the core has closed the old handshake, so a new command
+can never be matched with an old answer.
+
+Enable
+~~~~~~
+
+CTRL.ENABLE is synchronized into the core. On a rising ENABLE the core starts taking tones and reports ENABLED 1.
+On a falling ENABLE it behaves as after an APB reset: it stops taking tones, closes the windows, cancels unsent
+replays, lets accepted tones and replays already sent finish, and then reports ENABLED 0. The table can be written
+only while both CTRL.ENABLE and STATUS.ENABLED are 0.
+
+Command handshake
+~~~~~~~~~~~~~~~~~
+
+Commands cross from the APB domain to the core by a four-phase handshake with held data. The APB half raises
+request with the command held; the core takes it, executes it and raises acknowledge with the response held; the
+APB half copies the response and lowers request; the core lowers acknowledge. BUSY is 1 from the CMD write until
+the acknowledge is seen low again. The APB half's copy of acknowledge resets to 1, so after an APB reset it waits
+for the core to lower acknowledge before it takes another command.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select 0, ``core_clk`` 1.0 ns
+   * - ``mbist``
+     - as ``func``, with BIST select 1
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1, both clocks 10 ns
+
+Clock gates are ICG cells behind the wrapper ``thp_clock_gate``, with their test enable on ``test_mode``. The
+clock tree has no multiplexer.
+
+MBIST
+-----
+
+The MBIST command runs March C- with a solid and then a checkerboard background on all 64 macros at once:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), where 0 and 1 are the background and its
+inverse. That is 10 operations a word, 2 x 10 x 256 = 5,120 operations, one a cycle, plus the broadcast pipeline.
+The sequencer first clears every fail flag. After the march it reads each partition's eight flags with a status
+read into a 64-bit result, which becomes the command's response. The number of cycles from the command's arrival
+in the core domain to its response is at most 6,000. MBIST destroys the memory contents, so the host writes them
+again afterwards. The core refuses an MBIST command while ENABLED.
