@@ -228,7 +228,9 @@ and MBIST1 by MBIST commands only. A memory write sends WDATA0 to WDATA3 as the 
 bits [63:0] are stored). The core status response gives in RDATA0 [15:0] the count of dropped peak reports
 (saturating at 65535, cleared by a core reset) and in RDATA0 [16] the core's own ENABLED state.
 
-The core refuses a command (ERROR set, nothing else changed) in one case: an MBIST command while the core is
+ERROR is written by every completed command: 0 when the core accepted it, 1 when it refused it. Writes to
+read-only registers are ignored without ``apb_pslverr``, and CMD reads 0. The core refuses a command (ERROR set,
+nothing else changed) in one case: an MBIST command while the core is
 ENABLED. Memory write and read are accepted at any time, and take an SRAM cycle that tone processing leaves free.
 
 A write to TABLEi is refused with ``apb_pslverr`` and changes nothing when any of these hold: CTRL.ENABLE is 1,

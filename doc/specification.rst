@@ -232,13 +232,18 @@ index k_i, the phase is (k_i * n) mod 8192 and the quadrant q is its two top bit
 -1), the real correlation C_r[i] moves by +sv when q is 0 or 3 and by -sv otherwise, and the imaginary C_i[i] by
 +sv when q is 0 or 1 and by -sv otherwise. Both saturate at -7 and +7.
 
-A round of parity p is the run of accepted reports of parity p that ends with a report whose last bit is set. The
-engine keeps the line of the current round, which the round's first report sets. When an accepted report names another line than the current one,
+The engine keeps its correlations, current line and round count separately for each parity, since the windows
+of both parities can be open at once. A round of parity p is the run of accepted reports of parity p that ends with a report whose last bit is set. The
+engine keeps the line of the current round, which the round's first report sets without a broadcast and the
+end of the round clears. When an accepted report names another line than the current one,
 and when a report ends a round, the engine sends one step broadcast for the current line (before the new report
 is counted), with delta -sign(C_r[i]) and -sign(C_i[i]) for each entry, and then clears every correlation. A
 report that ends a round is counted before its broadcast. After the broadcast that ends a round, the engine
 requests one replay for each valid table entry, in the order of slot 0 of partitions 0 to 7, then slot 1, and so
-on, and the round count of parity p grows by one. Replays wait for start credits like tones, ahead of input tones,
+on, and the round count of parity p grows by one. A replay is requested for every valid entry, captured or not. A step
+broadcast whose deltas are all zero still sets the stepped bits of its line. Steps add up over the rounds of a
+symbol, since a replay clears only the stepped bits. Accepting tone 4095 while its window is already open
+changes nothing. Replays wait for start credits like tones, ahead of input tones,
 but never take the credit of the partition for which ``tone_in_ready`` has already been raised, so a replay never
 delays an accepted tone.
 
@@ -264,7 +269,9 @@ Clocks and resets
 
 The clocks are asynchronous. Every flop has a synchronous reset. ``core_rst_n`` and ``apb_rst_n`` are
 asynchronous inputs, each taken through a three-flop synchronizer of its own domain. The core reset then reaches
-each partition's ``core_rst_n`` port through a two-stage pipeline. SRAM contents survive both resets.
+each partition's ``core_rst_n`` port through a two-stage pipeline. SRAM contents survive both resets. Their contents at power-up are unknown, so every word that a tone reads
+must be written first, by host commands or by an MBIST command, which leaves the checkerboard background, not
+inverted, in every word of every macro.
 
 ``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk``
 cycles. Both may be asserted at any time, alone or together, and released in any order.
@@ -295,7 +302,9 @@ Enable
 
 CTRL.ENABLE is synchronized into the core. On a rising ENABLE the core starts taking tones and reports ENABLED 1.
 On a falling ENABLE it behaves as after an APB reset: it stops taking tones, closes the windows, cancels unsent
-replays, lets accepted tones and replays already sent finish, and then reports ENABLED 0. The table can be written
+replays, lets accepted tones and replays already sent finish, sends a symbol start of each parity so that every
+stored slot is cleared, and then reports ENABLED 0. A replay after the next enable can therefore never use a
+vector captured under an older table. The table can be written
 only while both CTRL.ENABLE and STATUS.ENABLED are 0.
 
 Command handshake

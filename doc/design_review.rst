@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had only the requirements and the plan. Each
+finding below was worked as a concrete case, and the plan was corrected before the RTL was written. The last
+column names the testbench run (``tb/palawan_thp_tb.sv`` or ``tb/thp_partition_tb.sv``, by plusargs) or the flow
+check that covers the finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In interleaved order partition 0 receives tone 1 at cycle 8 but starts it at cycle 36, so it leaves 65
+       cycles after its input register (limit 39) and 71 after the port (limit 46). Returning the credit only
+       when the slot frees gives 200 Mtone/s against 201.2 needed.
+     - high
+     - One start credit per partition, returned at cycle 32 ahead of the slot, and a registered
+       ``tone_in_ready`` that is high only when the partition next in interleaved order holds its credit. Tones
+       wait at the port. Replays use start credits in interleaved order.
+     - top ``+test=workload`` (latency of every tone, throughput); partition ``+test=cadence``
+   * - R2
+     - Four facing macro pairs of 43.4 um need 173.8 um on a 160 um edge; a larger square falls to 44%
+       utilization against 53%.
+     - high
+     - Three coefficient pairs on the north edge (130.3 um); the load pair in the south half beside the fold
+       stage.
+     - floorplan check in CI (``scripts/check_floorplan``)
+   * - R3
+     - With ``tone_out_ready`` low a host read waits behind tones and ``apb_pready`` stays low; an APB reset
+       then lets the first new request take the old result.
+     - high
+     - Posted and polled commands, host responses on a lane that bypasses stalled tones, and a four-phase
+       handshake whose APB half waits for the old acknowledge to fall after its own reset.
+     - top ``+test=stall``, ``+test=resets``
+   * - R4
+     - After a core reset every table entry holds tone 0, so 31 entries lie outside their ranges and the next
+       round replays 31 empty slots.
+     - high
+     - A valid bit per entry, cleared by the APB reset; range and duplicate checks with ``apb_pslverr``; the
+       table lives in the APB domain and is written only while disabled.
+     - top ``+test=host``, ``+test=resets`` (core reset mid-traffic, then a peak round)
+   * - R5
+     - With the APB flops on a chain of their own, three chains hold at most 3,600 core flops against about
+       3,900 planned.
+     - medium
+     - Flops budgeted by domain: the table moves to the APB domain and the output FIFO has two entries, giving
+       about 3,300 core and 800 APB flops.
+     - scan insertion report and the scan shift simulation of every chain
+   * - R6
+     - The coefficient map gave MAC m the macros 2m and 2m+1, so a fourth MAC had no macros.
+     - medium
+     - Coefficient words in issue order, word w of group g in macro w mod 6 at address 4g + w/6. The issue
+       order is the same for three and four MACs.
+     - ``scripts/gen_schedule.py`` checks both counts
+   * - R7
+     - A late or wrong-parity report with a last-of-round flag replays slots of the streaming symbol.
+     - medium
+     - Report windows per parity, from the entry of tone 4095 to the next symbol start of that parity; a
+       captured bit per slot and parity.
+     - top ``+test=peak``
+   * - R8
+     - Reports that alternate between two lines step each line four times in a round, and a step of -3 to +3
+       wraps.
+     - medium
+     - At most one step per line and round (stepped bits), steps saturating at -3 and +3.
+     - top ``+test=peak``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the output stalled for 200 cycles, partitions keep starting tones on their credits and the
+       collector's buffers overflow, losing vectors.
+     - high
+     - The start credit also reserves one of two output buffer entries, counting tones in flight, so a stall
+       stops the credits and reaches ``tone_in_ready``.
+     - top ``+test=stall``; partition ``+test=stall``
+   * - S2
+     - A replay of tone 5 of symbol n and the original tone 5 of symbol n+1 leave with the same index, and the
+       IFFT cannot tell them apart.
+     - high
+     - ``tone_out_parity`` beside the output data, carried with every tone and replay.
+     - top ``+test=workload``, ``+test=peak`` (parity of every output compared)
+   * - S3
+     - Eight results ready together behind a two-entry FIFO with tone credits leave up to nine cycles late
+       (52 against 46).
+     - medium
+     - The merges and the FIFO form one stallable valid/ready pipeline without tone credits; stalled results
+       stay in the partitions' output buffers.
+     - top ``+test=workload`` (latency), ``+test=stall``
+   * - S4
+     - An APB reset clears the table on ``apb_clk`` while the distributor compares tone indices with it.
+     - high
+     - The APB reset clears CTRL.ENABLE; the table keeps its content until the core has stopped every reader
+       and reported ENABLED 0 (STATUS.CLEARING). The same holds for a disable.
+     - top ``+test=resets`` (APB reset mid-traffic)
+   * - S5
+     - After an APB reset the first new command carries the same sequence bit as an MBIST start still running
+       in the core, and takes its answer.
+     - high
+     - Four-phase handshake; the APB half's copy of acknowledge resets to 1, so BUSY stays 1 until the core
+       has closed the old command.
+     - top ``+test=resets`` (APB reset in each cycle of a command)
+   * - S6
+     - A round cut off by a new symbol leaves stepped bits and a partial correlation that suppress steps in the
+       next symbol.
+     - medium
+     - A symbol start of parity p clears that parity's captured bits, steps and stepped bits in every
+       partition, and the engine's round count, correlations and unsent replays of p.
+     - top ``+test=peak``
