@@ -236,7 +236,9 @@ ENABLED. Memory write and read are accepted at any time, and take an SRAM cycle 
 A write to TABLEi is refused with ``apb_pslverr`` and changes nothing when any of these hold: CTRL.ENABLE is 1,
 STATUS.ENABLED is 1, STATUS.CLEARING is 1, or the written VALID is 1 and either TONE[11:9] differs from i/4
 (integer division) or another entry with VALID 1 holds the same TONE. Writing VALID 0 is otherwise always
-accepted. All entries are invalid after an APB reset.
+accepted. All entries are invalid after an APB reset. Right after an APB reset, STATUS reads BUSY 1, ENABLED 1 and
+CLEARING 1 until the core's state has crossed into the APB domain, which takes a few ``apb_clk`` cycles once the
+core has released the table and closed any old command. The host polls STATUS until BUSY and CLEARING are 0.
 
 Partition ports
 ---------------

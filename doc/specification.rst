@@ -124,8 +124,175 @@ otherwise. Line k's byte is bits [8k+7:8k] of the word.
 Coefficient layout
 ~~~~~~~~~~~~~~~~~~
 
-The issue order is generated from the partition's schedule (see Partition schedule). It is the same for three and
-four multiply-accumulate units. ORDER is published here once the schedule generator exists.
+The issue order is generated from the partition's schedule by ``scripts/gen_schedule.py`` and is the same for
+three and four multiply-accumulate units. The table gives, for each word w of group g, its macro, its address and
+the coefficient in each 24-bit field (real part in the low 12 bits). Positions 92 to 94 (the last three fields of
+word 18) hold zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Macro
+     - Address
+     - [23:0]
+     - [47:24]
+     - [71:48]
+     - [95:72]
+     - [119:96]
+   * - 0
+     - u_coef0
+     - 4g + 0
+     - B[1][0]
+     - B[2][0]
+     - B[3][0]
+     - B[4][0]
+     - B[5][0]
+   * - 1
+     - u_coef1
+     - 4g + 0
+     - B[6][0]
+     - B[7][0]
+     - F[0][0]
+     - F[1][0]
+     - B[2][1]
+   * - 2
+     - u_coef2
+     - 4g + 0
+     - B[3][1]
+     - B[4][1]
+     - B[5][1]
+     - B[6][1]
+     - B[7][1]
+   * - 3
+     - u_coef3
+     - 4g + 0
+     - F[2][0]
+     - F[3][0]
+     - F[4][0]
+     - B[3][2]
+     - B[4][2]
+   * - 4
+     - u_coef4
+     - 4g + 0
+     - B[5][2]
+     - B[6][2]
+     - B[7][2]
+     - F[5][0]
+     - F[6][0]
+   * - 5
+     - u_coef5
+     - 4g + 0
+     - F[7][0]
+     - F[0][1]
+     - B[4][3]
+     - B[5][3]
+     - B[6][3]
+   * - 6
+     - u_coef0
+     - 4g + 1
+     - B[7][3]
+     - F[1][1]
+     - F[2][1]
+     - F[3][1]
+     - F[4][1]
+   * - 7
+     - u_coef1
+     - 4g + 1
+     - F[5][1]
+     - B[5][4]
+     - B[6][4]
+     - B[7][4]
+     - F[6][1]
+   * - 8
+     - u_coef2
+     - 4g + 1
+     - F[7][1]
+     - F[0][2]
+     - F[1][2]
+     - F[2][2]
+     - F[3][2]
+   * - 9
+     - u_coef3
+     - 4g + 1
+     - B[6][5]
+     - B[7][5]
+     - F[4][2]
+     - F[5][2]
+     - F[6][2]
+   * - 10
+     - u_coef4
+     - 4g + 1
+     - F[7][2]
+     - F[0][3]
+     - F[1][3]
+     - F[2][3]
+     - B[7][6]
+   * - 11
+     - u_coef5
+     - 4g + 1
+     - F[3][3]
+     - F[4][3]
+     - F[5][3]
+     - F[6][3]
+     - F[7][3]
+   * - 12
+     - u_coef0
+     - 4g + 2
+     - F[0][4]
+     - F[1][4]
+     - F[2][4]
+     - F[3][4]
+     - F[4][4]
+   * - 13
+     - u_coef1
+     - 4g + 2
+     - F[5][4]
+     - F[6][4]
+     - F[7][4]
+     - F[0][5]
+     - F[1][5]
+   * - 14
+     - u_coef2
+     - 4g + 2
+     - F[2][5]
+     - F[3][5]
+     - F[4][5]
+     - F[5][5]
+     - F[6][5]
+   * - 15
+     - u_coef3
+     - 4g + 2
+     - F[7][5]
+     - F[0][6]
+     - F[1][6]
+     - F[2][6]
+     - F[3][6]
+   * - 16
+     - u_coef4
+     - 4g + 2
+     - F[4][6]
+     - F[5][6]
+     - F[6][6]
+     - F[7][6]
+     - F[0][7]
+   * - 17
+     - u_coef5
+     - 4g + 2
+     - F[1][7]
+     - F[2][7]
+     - F[3][7]
+     - F[4][7]
+     - F[5][7]
+   * - 18
+     - u_coef0
+     - 4g + 3
+     - F[6][7]
+     - F[7][7]
+     - 0
+     - 0
+     - 0
+
 
 Partition schedule
 ------------------
@@ -282,8 +449,11 @@ Core reset alone
 Every core flop returns to its reset state: tones in flight, stored reserved-tone slots, steps, peak-engine state
 and MBIST state are lost, the parity is 1, and the dropped-report count is 0. While the core is in reset,
 ``tone_in_ready`` and ``tone_out_valid`` are 0 and ``peak_ready`` is 0. The APB domain sees STATUS.ENABLED fall.
-A command outstanding across the reset is executed again by the core after the reset (a memory write is written
-again, an MBIST march starts again) and then completes as usual. The table and CTRL are unchanged, and the core is
+A command outstanding across the reset that the core had not yet acknowledged is executed again by the core
+after the reset (a memory write is written again, an MBIST march starts again) and then completes as usual. A
+command that the core had already acknowledged keeps its acknowledge and its held response through the reset,
+so the APB half takes that answer and the command is not executed twice. The flops that hold the command, the
+response and the table are data registers without a reset, because the other domain may still be reading them. The table and CTRL are unchanged, and the core is
 ENABLED again once CTRL.ENABLE is seen.
 
 APB reset alone

@@ -1,0 +1,796 @@
+`timescale 1ns/1ps
+
+module palawan_thp_tb;
+
+localparam int COMMAND_DEPTH = 32768;
+localparam int EXPECTED_DEPTH = 16384;
+localparam int STREAM_DEPTH = 16384;
+localparam int PEAK_DEPTH = 1024;
+localparam int ERROR_LIMIT = 20;
+
+// command codes of the case files
+localparam logic [7:0] OP_END = 8'h00;
+localparam logic [7:0] OP_APB_WRITE = 8'h01;
+localparam logic [7:0] OP_APB_READ = 8'h02;
+localparam logic [7:0] OP_APB_POLL = 8'h03;
+localparam logic [7:0] OP_TONE = 8'h04;
+localparam logic [7:0] OP_WAIT_ACCEPTED = 8'h05;
+localparam logic [7:0] OP_WAIT_MATCHED = 8'h06;
+localparam logic [7:0] OP_PEAK = 8'h07;
+localparam logic [7:0] OP_IDLE = 8'h08;
+localparam logic [7:0] OP_CORE_RESET = 8'h09;
+localparam logic [7:0] OP_CORE_RELEASE = 8'h0a;
+localparam logic [7:0] OP_APB_RESET = 8'h0b;
+localparam logic [7:0] OP_OUT_READY = 8'h0c;
+localparam logic [7:0] OP_WAIT_PEAKS = 8'h0d;
+localparam logic [7:0] OP_DRAIN = 8'h0e;
+localparam logic [7:0] OP_LATENCY = 8'h0f;
+localparam logic [7:0] OP_THROUGHPUT = 8'h10;
+localparam logic [7:0] OP_QUIET = 8'h11;
+localparam logic [7:0] OP_MARK = 8'h12;
+localparam logic [7:0] OP_FIGURE = 8'h13;
+localparam logic [7:0] OP_BOTH_RESET = 8'h14;
+localparam logic [7:0] OP_WATCHDOG = 8'h15;
+localparam logic [7:0] OP_APB_IDLE = 8'h16;
+localparam logic [7:0] OP_NOTE = 8'h17;
+localparam logic [7:0] OP_APB_RESET_RELEASE = 8'h19;
+
+logic core_clk = 1'b0;
+logic apb_clk = 1'b0;
+logic core_rst_n = 1'b0;
+logic apb_rst_n = 1'b0;
+
+logic tone_in_valid = 1'b0;
+logic tone_in_ready;
+logic [203:0] tone_in_data = '0;
+logic tone_out_valid;
+logic tone_out_ready = 1'b1;
+logic [235:0] tone_out_data;
+logic tone_out_parity;
+logic peak_valid = 1'b0;
+logic peak_ready;
+logic [31:0] peak_data = '0;
+
+logic apb_psel = 1'b0;
+logic apb_penable = 1'b0;
+logic apb_pwrite = 1'b0;
+logic [11:0] apb_paddr = '0;
+logic [31:0] apb_pwdata = '0;
+logic [31:0] apb_prdata;
+logic apb_pready;
+logic apb_pslverr;
+
+logic test_mode = 1'b0;
+logic scan_en = 1'b0;
+logic [51:0] scan_in = '0;
+logic [51:0] scan_out;
+
+palawan_thp dut (
+  .core_clk(core_clk),
+  .core_rst_n(core_rst_n),
+  .apb_clk(apb_clk),
+  .apb_rst_n(apb_rst_n),
+  .tone_in_valid(tone_in_valid),
+  .tone_in_ready(tone_in_ready),
+  .tone_in_data(tone_in_data),
+  .tone_out_valid(tone_out_valid),
+  .tone_out_ready(tone_out_ready),
+  .tone_out_data(tone_out_data),
+  .tone_out_parity(tone_out_parity),
+  .peak_valid(peak_valid),
+  .peak_ready(peak_ready),
+  .peak_data(peak_data),
+  .apb_psel(apb_psel),
+  .apb_penable(apb_penable),
+  .apb_pwrite(apb_pwrite),
+  .apb_paddr(apb_paddr),
+  .apb_pwdata(apb_pwdata),
+  .apb_prdata(apb_prdata),
+  .apb_pready(apb_pready),
+  .apb_pslverr(apb_pslverr),
+  .test_mode(test_mode),
+  .scan_en(scan_en),
+  .scan_in(scan_in),
+  .scan_out(scan_out)
+);
+
+// clocks
+real core_period_ns;
+real apb_period_ns;
+real apb_phase_ns;
+
+initial begin
+  core_period_ns = 1.0;
+  void'($value$plusargs("period_ns=%f", core_period_ns));
+  forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+end
+
+// the APB clock starts off the core grid so that the crossings see every phase
+initial begin
+  apb_period_ns = 10.0;
+  apb_phase_ns = 3.3;
+  void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
+  void'($value$plusargs("apb_phase_ns=%f", apb_phase_ns));
+  #(apb_phase_ns);
+  forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
+end
+
+// run state
+string test_name;
+string case_dir;
+int unsigned seed;
+int errors = 0;
+longint core_edge = 0;
+longint apb_edge = 0;
+longint watchdog_cycles = 200000;
+bit finished = 1'b0;
+
+task automatic fail(input string message);
+  errors++;
+  $display("ERROR %0.1f ns: %s", $realtime, message);
+  if (errors >= ERROR_LIMIT) begin
+    $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+endtask
+
+always @(posedge core_clk) begin
+  core_edge <= core_edge + 1;
+  if (core_edge > watchdog_cycles && !finished) begin
+    $display("ERROR %0.1f ns: watchdog after %0d core cycles", $realtime, core_edge);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+end
+
+always @(posedge apb_clk)
+  apb_edge <= apb_edge + 1;
+
+// case files
+logic [255:0] command_mem [0:COMMAND_DEPTH-1];
+logic [255:0] expected_mem [0:EXPECTED_DEPTH-1];
+int expected_count;
+
+// expected outputs
+bit entry_matched [0:EXPECTED_DEPTH-1];
+bit entry_cancelled [0:EXPECTED_DEPTH-1];
+bit entry_optional [0:EXPECTED_DEPTH-1];
+int original_entry [0:STREAM_DEPTH-1];
+int unsigned key_queue [0:8191][$];
+
+function automatic logic [223:0] entry_samples(input int entry);
+  return expected_mem[entry][223:0];
+endfunction
+
+function automatic logic [11:0] entry_index(input int entry);
+  return expected_mem[entry][235:224];
+endfunction
+
+function automatic logic entry_parity(input int entry);
+  return expected_mem[entry][236];
+endfunction
+
+function automatic logic entry_replay(input int entry);
+  return expected_mem[entry][237];
+endfunction
+
+function automatic int entry_stream(input int entry);
+  return int'(expected_mem[entry][255:240]);
+endfunction
+
+function automatic bit entry_open(input int entry);
+  return !entry_matched[entry] && !entry_cancelled[entry];
+endfunction
+
+// input tone stream
+bit throughput_on = 1'b0;
+real throughput_first_ns = -1.0;
+real throughput_last_ns = 0.0;
+int throughput_outputs = 0;
+logic [203:0] stream_data [0:STREAM_DEPTH-1];
+int stream_tail = 0;
+int stream_next = 0;
+int stream_offered = -1;
+int stream_gap [0:STREAM_DEPTH-1];
+bit stream_accepted [0:STREAM_DEPTH-1];
+bit stream_flushed [0:STREAM_DEPTH-1];
+longint accept_edge [0:STREAM_DEPTH-1];
+int accepted_count = 0;
+bit withdraw_request = 1'b0;
+int gap_left = 0;
+
+task automatic flush_stream();
+  for (int s = stream_next; s < stream_tail; s++) begin
+    stream_flushed[s] = 1'b1;
+    if (original_entry[s] >= 0)
+      entry_cancelled[original_entry[s]] = 1'b1;
+  end
+  stream_next = stream_tail;
+endtask
+
+always @(posedge core_clk) begin
+  if (tone_in_valid && tone_in_ready) begin
+    stream_accepted[stream_offered] = 1'b1;
+    accept_edge[stream_offered] = core_edge;
+    accepted_count++;
+    if (throughput_on && throughput_first_ns < 0.0)
+      throughput_first_ns = $realtime;
+    stream_offered = -1;
+  end
+  if (withdraw_request) begin
+    withdraw_request = 1'b0;
+    if (stream_offered >= 0) begin
+      stream_flushed[stream_offered] = 1'b1;
+      if (original_entry[stream_offered] >= 0)
+        entry_cancelled[original_entry[stream_offered]] = 1'b1;
+      stream_offered = -1;
+    end
+  end
+  if (stream_offered >= 0 && gap_left > 0)
+    gap_left--;
+  else if (stream_offered < 0 && stream_next < stream_tail) begin
+    stream_offered = stream_next;
+    gap_left = stream_gap[stream_next];
+    stream_next++;
+  end
+  if (stream_offered >= 0 && gap_left == 0) begin
+    tone_in_valid <= 1'b1;
+    tone_in_data <= stream_data[stream_offered];
+  end
+  else begin
+    tone_in_valid <= 1'b0;
+    tone_in_data <= '0;
+  end
+end
+
+// peak reports
+logic [31:0] peak_queue [0:PEAK_DEPTH-1];
+int peak_tail = 0;
+int peak_next = 0;
+bit peak_busy = 1'b0;
+bit peak_withdraw = 1'b0;
+
+always @(posedge core_clk) begin
+  if (peak_valid && peak_ready)
+    peak_busy = 1'b0;
+  if (peak_withdraw) begin
+    peak_withdraw = 1'b0;
+    peak_busy = 1'b0;
+    peak_next = peak_tail;
+  end
+  if (!peak_busy && peak_next < peak_tail) begin
+    peak_busy = 1'b1;
+    peak_data <= peak_queue[peak_next];
+    peak_next++;
+  end
+  peak_valid <= peak_busy;
+end
+
+// output side
+int ready_mode = 1;
+int ready_percent = 100;
+bit presenting = 1'b0;
+longint present_edge = 0;
+logic [235:0] present_data;
+logic present_parity;
+int last_original [0:7];
+int matched_count = 0;
+bit latency_on = 1'b0;
+int latency_max = 0;
+int latency_limit = 46;
+int latency_count = 0;
+int output_count = 0;
+
+always @(posedge core_clk) begin
+  if (ready_mode == 0)
+    tone_out_ready <= 1'b0;
+  else if (ready_mode == 1)
+    tone_out_ready <= 1'b1;
+  else
+    tone_out_ready <= ($urandom % 100) < ready_percent;
+end
+
+task automatic match_output(input logic [235:0] data, input logic parity, input longint first_edge);
+  int key;
+  int found;
+  int entry;
+  int part;
+  int latency;
+  key = {parity, data[235:224]};
+  found = -1;
+  for (int position = 0; position < key_queue[key].size(); position++) begin
+    entry = key_queue[key][position];
+    if (entry_open(entry)) begin
+      if (entry_samples(entry) == data[223:0]) begin
+        found = position;
+        break;
+      end
+      if (!entry_optional[entry])
+        break;
+    end
+  end
+  if (found < 0) begin
+    entry = -1;
+    for (int position = 0; position < key_queue[key].size(); position++)
+      if (entry_open(key_queue[key][position]) && entry < 0)
+        entry = key_queue[key][position];
+    if (entry < 0)
+      fail($sformatf("unexpected output: tone %0d parity %0d data %h, none outstanding for that tone", data[235:224], parity, data[223:0]));
+    else
+      fail($sformatf("wrong output: tone %0d parity %0d seen %h expected %h (entry %0d%s)", data[235:224], parity, data[223:0], entry_samples(entry), entry, entry_replay(entry) ? ", replay" : ""));
+    return;
+  end
+  for (int position = 0; position < found; position++)
+    if (entry_open(key_queue[key][position]))
+      entry_cancelled[key_queue[key][position]] = 1'b1;
+  entry = key_queue[key][found];
+  entry_matched[entry] = 1'b1;
+  matched_count++;
+  part = int'(data[235:233]);
+  if (!entry_replay(entry)) begin
+    if (!stream_accepted[entry_stream(entry)])
+      fail($sformatf("tone %0d (stream %0d) left before it was accepted", data[235:224], entry_stream(entry)));
+    if (entry_stream(entry) < last_original[part])
+      fail($sformatf("tone %0d of partition %0d left after a later start (stream %0d after %0d)", data[235:224], part, entry_stream(entry), last_original[part]));
+    last_original[part] = entry_stream(entry);
+    if (latency_on) begin
+      latency = int'(first_edge - accept_edge[entry_stream(entry)]) - 1;
+      latency_count++;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > latency_limit)
+        fail($sformatf("tone %0d latency %0d cycles, limit %0d", data[235:224], latency, latency_limit));
+    end
+  end
+endtask
+
+always @(posedge core_clk) begin
+  if (!core_rst_n) begin
+    presenting = 1'b0;
+  end
+  else if (tone_out_valid) begin
+    if (!presenting) begin
+      presenting = 1'b1;
+      present_edge = core_edge;
+      present_data = tone_out_data;
+      present_parity = tone_out_parity;
+    end
+    else if (tone_out_data !== present_data || tone_out_parity !== present_parity)
+      fail($sformatf("tone_out_data changed while waiting for tone_out_ready (tone %0d)", present_data[235:224]));
+    if (tone_out_ready) begin
+      output_count++;
+      if (throughput_on) begin
+        throughput_outputs++;
+        throughput_last_ns = $realtime;
+      end
+      match_output(tone_out_data, tone_out_parity, present_edge);
+      presenting = 1'b0;
+    end
+  end
+  else if (presenting) begin
+    fail($sformatf("tone_out_valid fell before the transfer of tone %0d", present_data[235:224]));
+    presenting = 1'b0;
+  end
+end
+
+// reset state seen at the ports
+int core_low_edges = 0;
+int core_high_edges = 0;
+int apb_low_edges = 0;
+
+always @(posedge core_clk) begin
+  if (!core_rst_n) begin
+    core_low_edges++;
+    core_high_edges = 0;
+  end
+  else begin
+    core_high_edges++;
+    core_low_edges = 0;
+  end
+  if (core_low_edges >= 6) begin
+    if (tone_in_ready !== 1'b0)
+      fail("tone_in_ready is not 0 during core reset");
+    if (tone_out_valid !== 1'b0)
+      fail("tone_out_valid is not 0 during core reset");
+    if (peak_ready !== 1'b0)
+      fail("peak_ready is not 0 during core reset");
+  end
+  if (core_high_edges >= 8 && peak_ready !== 1'b1)
+    fail("peak_ready is not 1 with the core out of reset");
+end
+
+always @(posedge apb_clk) begin
+  if (!apb_rst_n)
+    apb_low_edges++;
+  else
+    apb_low_edges = 0;
+  if (apb_low_edges >= 5 && apb_pready !== 1'b0)
+    fail("apb_pready is not 0 during APB reset");
+end
+
+// APB master
+// inputs change at the falling edge and outputs are sampled at the rising edge. A transfer that follows another
+// drives its setup phase at the falling edge where the last one ends, so transfers run back to back.
+bit apb_aligned = 1'b0;
+
+task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+  int wait_cycles;
+  if (!apb_aligned)
+    @(negedge apb_clk);
+  apb_psel = 1'b1;
+  apb_penable = 1'b0;
+  apb_pwrite = write;
+  apb_paddr = address;
+  apb_pwdata = wdata;
+  @(negedge apb_clk);
+  apb_penable = 1'b1;
+  wait_cycles = 0;
+  do begin
+    @(posedge apb_clk);
+    wait_cycles++;
+    if (wait_cycles > 1000) begin
+      fail($sformatf("apb_pready stays low at address %h", address));
+      break;
+    end
+  end while (apb_pready !== 1'b1);
+  rdata = apb_prdata;
+  slverr = apb_pslverr;
+  @(negedge apb_clk);
+  apb_psel = 1'b0;
+  apb_penable = 1'b0;
+  apb_pwrite = 1'b0;
+  apb_aligned = 1'b1;
+endtask
+
+function automatic string error_text(input logic [1:0] expect_error);
+  if (expect_error == 2'd0)
+    return "no pslverr";
+  return "pslverr";
+endfunction
+
+// expected entries
+function automatic int count_open_required(input int last, input bit accepted_only);
+  int open_count;
+  open_count = 0;
+  for (int entry = 1; entry <= last && entry <= expected_count; entry++)
+    if (entry_open(entry) && !entry_optional[entry])
+      if (!accepted_only || entry_replay(entry) || stream_accepted[entry_stream(entry)])
+        open_count++;
+  return open_count;
+endfunction
+
+task automatic report_open(input int first, input int last);
+  int shown;
+  shown = 0;
+  for (int entry = first; entry <= last && entry <= expected_count; entry++)
+    if (entry_open(entry) && !entry_optional[entry]) begin
+      if (shown < 8)
+        fail($sformatf("missing output: entry %0d tone %0d parity %0d%s expected %h", entry, entry_index(entry),
+                       entry_parity(entry), entry_replay(entry) ? " replay" : "", entry_samples(entry)));
+      shown++;
+    end
+  if (shown > 8)
+    $display("ERROR %0.1f ns: %0d more outputs missing", $realtime, shown - 8);
+endtask
+
+task automatic cancel_before(input int boundary, input bit replays_only);
+  for (int entry = 1; entry < boundary && entry <= expected_count; entry++)
+    if (entry_open(entry)) begin
+      if (!replays_only)
+        entry_cancelled[entry] = 1'b1;
+      else if (entry_replay(entry))
+        entry_optional[entry] = 1'b1;
+    end
+endtask
+
+// command interpreter
+logic [255:0] command;
+logic [7:0] opcode;
+logic [31:0] read_data;
+logic read_error;
+longint mark_edge = 0;
+int polls;
+bit done;
+string path;
+
+initial begin
+  if (!$value$plusargs("test=%s", test_name))
+    test_name = "workload";
+  if (!$value$plusargs("cases=%s", case_dir))
+    case_dir = "tests/cases";
+  if (!$value$plusargs("seed=%d", seed))
+    seed = 1;
+  void'($urandom(seed));
+
+  for (int i = 0; i < COMMAND_DEPTH; i++)
+    command_mem[i] = '0;
+  for (int i = 0; i < EXPECTED_DEPTH; i++)
+    expected_mem[i] = '0;
+  path = {case_dir, "/top_", test_name, ".hex"};
+  $readmemh(path, command_mem);
+  path = {case_dir, "/top_", test_name, "_out.hex"};
+  $readmemh(path, expected_mem);
+  expected_count = int'(expected_mem[0][31:0]);
+  if (command_mem[0][255:248] == OP_END) begin
+    $display("ERROR: no commands read for test %s from %s", test_name, case_dir);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  for (int s = 0; s < STREAM_DEPTH; s++) begin
+    original_entry[s] = -1;
+    stream_gap[s] = 0;
+    stream_accepted[s] = 1'b0;
+    stream_flushed[s] = 1'b0;
+    accept_edge[s] = 0;
+  end
+  for (int entry = 0; entry < EXPECTED_DEPTH; entry++) begin
+    entry_matched[entry] = 1'b0;
+    entry_cancelled[entry] = 1'b0;
+    entry_optional[entry] = 1'b0;
+  end
+  for (int part = 0; part < 8; part++)
+    last_original[part] = -1;
+  for (int entry = 1; entry <= expected_count; entry++) begin
+    key_queue[{entry_parity(entry), entry_index(entry)}].push_back(entry);
+    entry_optional[entry] = expected_mem[entry][238];
+    if (!entry_replay(entry))
+      original_entry[entry_stream(entry)] = entry;
+  end
+  $display("test %s: %0d expected outputs, core clock %0.3f ns, APB clock %0.3f ns", test_name, expected_count,
+           core_period_ns, apb_period_ns);
+
+  done = 1'b0;
+  for (int pc = 0; pc < COMMAND_DEPTH && !done; pc++) begin
+    command = command_mem[pc];
+    opcode = command[255:248];
+    if (opcode != OP_APB_WRITE && opcode != OP_APB_READ && opcode != OP_APB_POLL && opcode != OP_APB_IDLE &&
+        opcode != OP_TONE && opcode != OP_PEAK && opcode != OP_NOTE)
+      apb_aligned = 1'b0;
+    case (opcode)
+      OP_END:
+        done = 1'b1;
+
+      OP_NOTE:
+        $display("%0.1f ns: step %0d", $realtime, command[31:0]);
+
+      OP_WATCHDOG:
+        watchdog_cycles = core_edge + longint'(command[31:0]);
+
+      OP_APB_WRITE: begin
+        apb_transfer(1'b1, command[43:32], command[31:0], read_data, read_error);
+        if (command[49:48] != 2'd2 && read_error !== command[48])
+          fail($sformatf("APB write %h to %h: %s expected, seen %b", command[31:0], command[43:32],
+                         error_text(command[49:48]), read_error));
+      end
+
+      OP_APB_READ: begin
+        apb_transfer(1'b0, command[43:32], 32'h0, read_data, read_error);
+        if (command[49:48] != 2'd2 && read_error !== command[48])
+          fail($sformatf("APB read of %h: %s expected, seen %b", command[43:32], error_text(command[49:48]),
+                         read_error));
+        if ((read_data & command[95:64]) !== (command[31:0] & command[95:64]))
+          fail($sformatf("APB read of %h: %h expected under mask %h, seen %h", command[43:32], command[31:0],
+                         command[95:64], read_data));
+      end
+
+      OP_APB_POLL: begin
+        polls = 0;
+        do begin
+          apb_transfer(1'b0, command[43:32], 32'h0, read_data, read_error);
+          polls++;
+        end while ((read_data & command[95:64]) !== (command[31:0] & command[95:64]) && polls < command[127:96]);
+        if ((read_data & command[95:64]) !== (command[31:0] & command[95:64]))
+          fail($sformatf("APB poll of %h: %h expected under mask %h, still %h after %0d reads", command[43:32],
+                         command[31:0], command[95:64], read_data, polls));
+        if (read_error !== 1'b0)
+          fail($sformatf("APB poll of %h: pslverr", command[43:32]));
+      end
+
+      OP_APB_IDLE:
+        repeat (command[31:0]) @(negedge apb_clk);
+
+      OP_TONE: begin
+        stream_data[stream_tail] = command[203:0];
+        stream_gap[stream_tail] = int'(command[239:224]);
+        stream_tail++;
+      end
+
+      OP_WAIT_ACCEPTED: begin
+        polls = 0;
+        while (!stream_accepted[command[31:0]] && !stream_flushed[command[31:0]] && polls < command[63:32]) begin
+          @(negedge core_clk);
+          polls++;
+        end
+        if (!stream_accepted[command[31:0]])
+          fail($sformatf("tone %0d of the stream not accepted within %0d cycles", command[31:0], command[63:32]));
+      end
+
+      OP_WAIT_MATCHED: begin
+        polls = 0;
+        while (polls < command[95:64]) begin
+          bit all_done;
+          all_done = 1'b1;
+          for (int entry = int'(command[31:0]); entry <= int'(command[63:32]); entry++)
+            if (entry_open(entry) && !entry_optional[entry])
+              all_done = 1'b0;
+          if (all_done)
+            break;
+          @(negedge core_clk);
+          polls++;
+        end
+        if (polls >= command[95:64]) begin
+          fail($sformatf("outputs %0d to %0d not all seen within %0d cycles", command[31:0], command[63:32],
+                         command[95:64]));
+          report_open(int'(command[31:0]), int'(command[63:32]));
+        end
+      end
+
+      OP_PEAK: begin
+        peak_queue[peak_tail] = command[31:0];
+        peak_tail++;
+      end
+
+      OP_WAIT_PEAKS: begin
+        polls = 0;
+        while ((peak_busy || peak_next < peak_tail) && polls < 100000) begin
+          @(negedge core_clk);
+          polls++;
+        end
+        @(negedge core_clk);
+      end
+
+      OP_IDLE:
+        repeat (command[31:0]) @(negedge core_clk);
+
+      // tones and reports pushed after this command are offered only once the reset has acted
+      OP_CORE_RESET: begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        withdraw_request = 1'b1;
+        peak_withdraw = 1'b1;
+        flush_stream();
+        repeat (6) @(negedge core_clk);
+      end
+
+      OP_CORE_RELEASE: begin
+        while (core_low_edges < int'(command[31:0]))
+          @(negedge core_clk);
+        core_rst_n = 1'b1;
+        cancel_before(int'(command[63:32]), 1'b0);
+      end
+
+      // the next APB transfer drives its setup phase at the release, in the first cycle after the reset
+      OP_APB_RESET_RELEASE: begin
+        while (apb_low_edges < int'(command[31:0]))
+          @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+        apb_aligned = 1'b1;
+      end
+
+      OP_APB_RESET: begin
+        @(negedge apb_clk);
+        apb_rst_n = 1'b0;
+        if (command[64])
+          flush_stream();
+        cancel_before(int'(command[63:32]), 1'b1);
+        repeat (command[31:0]) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+        apb_aligned = 1'b1;
+      end
+
+      // both resets from one instant, each released after its own length
+      OP_BOTH_RESET: begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        withdraw_request = 1'b1;
+        peak_withdraw = 1'b1;
+        flush_stream();
+        @(negedge apb_clk);
+        apb_rst_n = 1'b0;
+        fork
+          begin
+            repeat (command[31:0]) @(negedge core_clk);
+            core_rst_n = 1'b1;
+          end
+          begin
+            repeat (command[95:64]) @(negedge apb_clk);
+            apb_rst_n = 1'b1;
+          end
+        join
+        cancel_before(int'(command[63:32]), 1'b0);
+      end
+
+      OP_OUT_READY: begin
+        ready_mode = int'(command[1:0]);
+        ready_percent = int'(command[15:8]);
+      end
+
+      // with bit 64 set, only tones already accepted are waited for and nothing is cancelled
+      OP_DRAIN: begin
+        polls = 0;
+        while (count_open_required(int'(command[63:32]) - 1, command[64]) > 0 && polls < command[31:0]) begin
+          @(negedge core_clk);
+          polls++;
+        end
+        if (count_open_required(int'(command[63:32]) - 1, command[64]) > 0) begin
+          fail($sformatf("outputs below entry %0d not all seen within %0d cycles", command[63:32], command[31:0]));
+          report_open(1, int'(command[63:32]) - 1);
+        end
+        if (!command[64])
+          cancel_before(int'(command[63:32]), 1'b0);
+      end
+
+      OP_LATENCY: begin
+        latency_on = command[0];
+        if (command[0]) begin
+          latency_max = 0;
+          latency_count = 0;
+          latency_limit = int'(command[63:32]);
+        end
+        else begin
+          $display("FIGURE latency_cycles %0d", latency_max);
+          $display("latency: %0d tones, largest %0d cycles", latency_count, latency_max);
+        end
+      end
+
+      OP_THROUGHPUT: begin
+        if (command[0]) begin
+          throughput_on = 1'b1;
+          throughput_first_ns = -1.0;
+          throughput_outputs = 0;
+        end
+        else begin
+          real rate;
+          throughput_on = 1'b0;
+          rate = 0.0;
+          if (throughput_first_ns >= 0.0 && throughput_last_ns > throughput_first_ns)
+            rate = throughput_outputs * 1000.0 / (throughput_last_ns - throughput_first_ns);
+          $display("throughput: %0d vectors in %0.1f ns", throughput_outputs, throughput_last_ns - throughput_first_ns);
+          $display("FIGURE mtones_per_s %0.1f", rate);
+          if (rate < real'(command[63:32]))
+            fail($sformatf("throughput %0.1f Mtone/s below %0d", rate, command[63:32]));
+        end
+      end
+
+      OP_QUIET: begin
+        for (int cycle = 0; cycle < int'(command[31:0]); cycle++) begin
+          @(posedge core_clk);
+          if (tone_in_ready === 1'b1)
+            fail("tone_in_ready rose while the output is stalled");
+        end
+      end
+
+      OP_MARK:
+        mark_edge = core_edge;
+
+      OP_FIGURE: begin
+        $display("FIGURE mbist_cycles %0d", core_edge - mark_edge);
+        if (core_edge - mark_edge > longint'(command[63:32]))
+          fail($sformatf("MBIST took %0d cycles, limit %0d", core_edge - mark_edge, command[63:32]));
+      end
+
+      default:
+        fail($sformatf("unknown command %h at line %0d", opcode, pc));
+    endcase
+  end
+
+  if (!done)
+    fail("command file has no end");
+  report_open(1, expected_count);
+  polls = 0;
+  for (int entry = 1; entry <= expected_count; entry++)
+    if (entry_cancelled[entry])
+      polls++;
+  $display("test %s: %0d tones accepted, %0d outputs, %0d of %0d expected outputs matched, %0d cancelled by resets, %0d errors",
+           test_name, accepted_count, output_count, matched_count, expected_count, polls, errors);
+  finished = 1'b1;
+  if (errors == 0)
+    $display("BENCH PASS");
+  else
+    $display("BENCH FAIL (%0d errors)", errors);
+  $finish;
+end
+
+endmodule
