@@ -1,0 +1,715 @@
+Palawan-THP implementation
+==========================
+
+Palawan-THP is built in two levels. The partition ``thp_partition`` holds one eighth of the tone range with its
+six coefficient SRAMs and two load SRAMs. It is placed and routed once, and its abstract is placed eight times in
+the top level ``palawan_thp``. The top holds the distributor, the collector, the peak engine, the APB slave, the
+MBIST sequencer and the reset and clock control, all in the strips and channels around the partitions. Function,
+ports and registers are given in the Palawan-THP specification and the Palawan-THP interface document.
+
+Figures in this document are of three kinds. A figure from a run names the build file that holds it. A plan
+figure is derived here and has not been measured yet. A figure that rests on the SRAMs' timing is marked as an
+estimate, because the kit's ``fakeram_256x128`` and ``fakeram_256x64`` Liberty files are typical views only and are
+used at every corner with a derate.
+
+Partition floorplan
+-------------------
+
+Size
+~~~~
+
+The partition is square, and its side is set by the specification's 53% utilization, taken as standard cells and
+macros over the core. The floorplan stage (``flow/thp_partition/floorplan.tcl``) computes the side from the
+synthesized netlist each time it runs. It counts each flop as the SDFH scan flop that later replaces it, and it takes
+the macro areas from the kit's LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Quantity
+     - Value
+     - Source
+   * - standard cells after synthesis
+     - 45,858 cells, 6,004.1 um\ :sup:`2`
+     - ``build/flow/thp_partition/1_synth.stat``
+   * - flops among them
+     - 5,373 DFFHQNx1
+     - same
+   * - cell area with SDFHx1 in place of every flop (+0.0729 um\ :sup:`2` a flop)
+     - 6,395.8 um\ :sup:`2`
+     - ``build/flow/thp_partition/2_floorplan.log``
+   * - six ``fakeram_256x128`` of 16.72 x 84 um
+     - 8,426.9 um\ :sup:`2`
+     - kit LEF
+   * - two ``fakeram_256x64`` of 16.72 x 42 um
+     - 1,404.5 um\ :sup:`2`
+     - kit LEF
+   * - cells and macros
+     - 16,227.2 um\ :sup:`2`
+     -
+   * - core at 53%, square side
+     - 174.98 um
+     -
+   * - side rounded up to the 0.27 um row grid (649 rows)
+     - 175.23 um, utilization 52.8%
+     - ``build/flow/thp_partition/2_floorplan.log``
+   * - die, with four rows (1.08 um) around the core
+     - 177.39 x 177.39 um
+     - same
+
+The first estimate of 26,000 cells gave a side of about 160 um. At 53% a 160 um core holds only 3,737 um\ :sup:`2`
+of cells beside the macros, against the 6,396 um\ :sup:`2` synthesized, and the side therefore grew to 175 um.
+The floorplan adds tap and tie cells, and placement and repair add and remove buffers. After timing repair the
+partition holds 46,264 cells at 52.9% (``build/flow/thp_partition/6_repair.summary``).
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The kit's SRAMs have all their signal pins on the west edge, on M4, and need 50 ps of hold at their inputs. They are
+therefore placed in facing pairs, the west macro of a pair in MY and the east macro in R0, so that both pin edges
+face a 10 um channel between them. The channel is a hard placement blockage from 2 um below the pair to its top,
+and it holds only the wires to the macro pins. Each pair is 2 x 16.72 + 10 = 43.4 um wide.
+
+Four pairs would need 173.8 um along one edge. Only the three coefficient pairs therefore stand along the north edge,
+flush with the core's top, and take 130.3 um of it. The two gaps of 22.4 um between the pairs hold standard cells
+and the vertical wiring of the north half. The load pair (u_load0 and u_load1) stands in the south half, flush
+with the east edge and centred a quarter of the side above the south edge, beside the fold stage, which uses the
+load data in cycle 2. The datapath fills the south half, and the output link reaches the north edge on M5 over the
+coefficient macros, whose obstructions cover M1 to M4 only. The placement below is read from
+``build/flow/thp_partition/2_floorplan.odb``, in partition coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - u_coef0
+     - MY
+     - 1.08, 92.30
+     - 17.80, 176.30
+   * - u_coef1
+     - R0
+     - 27.81, 92.30
+     - 44.53, 176.30
+   * - u_coef2
+     - MY
+     - 66.96, 92.30
+     - 83.68, 176.30
+   * - u_coef3
+     - R0
+     - 93.69, 92.30
+     - 110.41, 176.30
+   * - u_coef4
+     - MY
+     - 132.84, 92.30
+     - 149.56, 176.30
+   * - u_coef5
+     - R0
+     - 159.57, 92.30
+     - 176.29, 176.30
+   * - u_load0
+     - MY
+     - 132.79, 23.86
+     - 149.51, 65.86
+   * - u_load1
+     - R0
+     - 159.52, 23.86
+     - 176.24, 65.86
+
+The channels measure 10.01 um after the macros are snapped to the site and pin grids.
+
+Pins
+~~~~
+
+The input edge of the partition is its south edge in R0. It faces the spine in both rows, because the south row
+is placed MX. Pins are spread evenly along each edge on M5 tracks, with ``core_clk`` in the middle of the input
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 10 10
+
+   * - Edge
+     - Ports
+     - Pins
+     - Pitch (um)
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``part_index``, ``dist_*``, ``bist_*``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 245
+     - 0.72
+   * - north
+     - ``coll_valid``, ``coll_resp``, ``coll_parity``, ``coll_data``, ``coll_ready``
+     - 240
+     - 0.74
+   * - east, west
+     - none
+     - 0
+     -
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M6 and the clock on M4 to M6. M1 and M2 carry the cell rails. The supply straps run
+vertically on M5 and horizontally on M6, and the M6 straps are the partition's supply pins, which the top joins
+from M7. Over each SRAM a closer M5 grid taps the macro's M4 supply rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - cell rails
+     - 0.018
+     - 0.54
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+   * - M5 over SRAMs
+     - straps to the macro's M4 rails
+     - 0.12
+     - 2.16
+   * - M6
+     - straps, supply pins
+     - 0.288
+     - 5.4
+
+Top floorplan
+-------------
+
+Outline
+~~~~~~~
+
+The eight partitions form two rows of four with channels of 10 um between them. The north row is placed R0 and
+the south row MX, so that every input edge faces the horizontal channel between the rows, the spine. Strips of
+35 um on the west and east edges and 20 um on the north and south edges hold the rest of the top. With partition
+side P the outline is
+
+* width = 2 x 35 + 4P + 3 x 10 = 4P + 100 um,
+* height = 2 x 20 + 2P + 10 = 2P + 50 um,
+
+which is twice as wide as tall for any P. With the first estimate of P = 160 um this gave 740 x 370 um.
+The floorplan stage (``flow/palawan_thp/floorplan.tcl``) steps partition positions on a 0.432 um grid, a
+multiple of both the site and the M5 track pitch, so that the pins of all eight copies lie on the top's tracks,
+and rounds the rows to 0.27 um. With the partition die of 177.39 um this gives the plan figures below. The top
+has not yet been floorplanned with that partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - Limit
+   * - die
+     - 810.9 x 405.5 um (width / height 1.999)
+     - twice as wide as tall
+   * - channels between partitions
+     - 10.10 um (vertical), 10.26 um (spine)
+     - 12 um at most
+   * - west and east strips
+     - 35.4 um and 35.6 um
+     -
+   * - north and south strips
+     - 20.3 um
+     -
+   * - partitions, of the die area
+     - 251,700 um\ :sup:`2`, 77%
+     -
+
+Regions
+~~~~~~~
+
+Only M7 of the top's signal layers passes over a partition, and M7 runs vertically. All horizontal traffic of the
+top therefore runs in the spine and the strips on M2, M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Region
+     - Contents
+     - Horizontal tracks on M4 and M6
+   * - spine
+     - spine register and its broadcast of the ``dist_`` and ``bist_`` buses, start and host credits, reset
+       pipeline, clock trunk
+     - 373, for about 250 signals
+   * - west strip
+     - tone input pins, input register, distributor arbitration and reserved-tone lookup
+     -
+   * - east strip
+     - final merge, output FIFO, output and peak report pins
+     -
+   * - north strip
+     - merge register of the north row
+     - 737, for at most about 480 signals at one cut
+   * - south strip
+     - merge register of the south row, APB slave, MBIST sequencer, peak engine, south pins
+     - 737, as the north strip
+
+The spine carries 210 shared ``dist_`` bits, eight ``dist_valid``, sixteen credits and thirteen ``bist_`` bits.
+In a strip with its merge register near the middle, the links of the two partitions on one side, 2 x 240 wires,
+cross the strip at the worst cut. M2 adds about 6 tracks a row between the rails in both regions.
+
+The top's standard cells can only be placed in the strips and channels, because the rows under the partitions are
+cut. The floorplan does not yet fence the regions above, and the placer decides in which strip each unit lies.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 10 8 10
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Pitch (um)
+   * - west
+     - ``tone_in_valid``, ``tone_in_ready``, ``tone_in_data``
+     - 206
+     - M4
+     - 1.57
+   * - east
+     - ``tone_out_*``, ``peak_*``
+     - 273
+     - M4
+     - 1.19
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_*``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 191
+     - M5
+     - 3.8
+   * - north
+     - none
+     - 0
+     -
+     -
+
+West and east pins are spread over the middle 80% of the edge, south pins over the middle 90%.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only power, and the M9 straps are
+the block's supply pins. Over each partition, M7 straps join the partition's M6 supply pins to the M8 mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - cell rails in the strips and channels
+     - 0.018
+     - 0.54
+   * - M7
+     - vertical straps, also over the partitions
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal straps
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical straps, supply pins
+     - 1.6
+     - 21.6
+
+The vias between M2 and M7 and between M6 and M7 are placed on a 0.078 um cut pitch, and those between M8 and M9
+on 0.114 um, because the DRC deck spaces V6 and V8 wider than pdngen's default arrays.
+
+Power and IR drop
+-----------------
+
+The specification allows a static drop of 3% on each rail, counted from the block's supply pins to every cell
+and macro. The drops of the two levels add, and the limit is shared out between them. The top carries the
+current of the whole block from its M9 pins down to each partition over long M9, M8 and M7 paths, and takes the
+larger share. Inside a
+partition the current enters the M6 pins from M7 straps every 10.8 um and spreads only a few microns, and the
+partition takes the smaller share. The IR check runs at the typical corner (0.70 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.70 V
+     - Limits file
+   * - ``thp_partition``
+     - 0.75%
+     - 5.25 mV
+     - ``signoff/thp_partition.limits.toml``
+   * - ``palawan_thp``
+     - 2.25%
+     - 15.75 mV
+     - ``signoff/palawan_thp.limits.toml``
+   * - both
+     - 3%
+     - 21 mV
+     -
+
+The SRAMs are counted at the specification's power, 6 mW for each ``fakeram_256x128`` and 4 mW for each
+``fakeram_256x64``. That is 44 mW a partition and 352 mW for the 64 macros, about 0.5 A at 0.70 V before any
+logic. The logic's power comes from the sustained workload run on the final netlist and has not been measured.
+Until the bump positions are fixed, the top's drop is computed with every M9 strap as a feed point, which gives a
+lower figure than feeds at the bumps only.
+
+Clocking
+--------
+
+``core_clk`` runs at 1.0 GHz in the functional and MBIST modes and at 100 MHz in scan shift. ``apb_clk`` runs at
+100 MHz and is asynchronous to it. The specification limits the insertion delay to 600 ps from the block's clock
+pin to every flop and SRAM clock pin in every mode, so that the block matches the transmit blocks beside it, and
+limits the skew to 100 ps across both levels, SRAM pins included. The budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Segment, at SS
+     - Budget
+     - Measured
+   * - ``core_clk`` pin to each partition's ``core_clk`` pin, by a trunk from the south edge up a channel and
+       along the spine
+     - 260 ps
+     - not yet
+   * - partition ``core_clk`` pin to its flops
+     - 300 ps
+     - not yet
+   * - margin to the limit
+     - 40 ps
+     -
+   * - top flops
+     - balanced to the partitions' flops
+     - not yet
+   * - skew across both levels, SRAM pins included
+     - 100 ps
+     - not yet
+
+The flow has no clock tree stage yet. A trial of the stock tree builder on a copy of the placed partition
+(``build/checks/clock_cts/results.txt``) gave 623.9 ps of insertion at SS inside the partition alone, with the
+SRAM clock pins 195 ps ahead of the latest flop, against 300 ps and 100 ps. The tree is therefore built by the
+project's own stage, with the SRAMs' clock pins taken off the macro tree and hung on the register tree.
+
+The SRAM clock pins are fed from an early branch about 40 ps ahead of the register leaves. A partition has 976
+SRAM input pins (six times 138 and two times 74), each driven from a flop through the BIST multiplexer of the
+SRAM wrapper, and each with 50 ps of hold. With the clock 40 ps early, the hold that the launching path must cover
+falls from 50 + 10 = 60 ps to 20 ps, which a flop's clock-to-output and the multiplexer give without delay cells.
+At FF the offset shrinks with the cell delays to about 23 ps and leaves 37 ps to be covered. Hold at the SRAM
+inputs is therefore judged at FF first. The offset costs the paths into an SRAM 40 ps of setup and gives the
+paths out of it 40 ps. These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - SRAM path at SS (estimate)
+     - Time left for the path
+     - Reserve kept
+   * - flop to SRAM input: 1,000 - 30 uncertainty - 50 setup - 40 early clock
+     - 880 ps
+     - 25 ps
+   * - SRAM read data to flop: 1,000 - 30 uncertainty - 218 x 1.10 clock-to-output + 40 early clock - 23 setup
+     - about 747 ps
+     - 25 ps
+
+The specification requires every functional SRAM path to keep 25 ps of setup slack, and
+``scripts/check_sram_slack.tcl`` holds the placed or routed database to it.
+
+Clock gates are ICG cells (ICGx1_ASAP7_75t_R) behind the wrapper ``thp_clock_gate``, with their test enable on
+``test_mode``. The partition has 32 of them and the top 48 (``build/flow/thp_partition/1_synth.stat``,
+``build/flow/palawan_thp/1_synth.stat``). In scan shift ``test_mode`` opens all gates. The clock tree has no
+multiplexer. Scan shift and MBIST use the same tree, and the shift clock is slowed at its source.
+
+Timing budgets
+--------------
+
+Setup is met at SS (0.63 V, 100 C), and hold at SS and FF (0.77 V, 0 C), with the following margins in every
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+   * - ``core_clk`` period
+     - 1,000 ps (``func``, ``mbist``), 10,000 ps (``shift``)
+   * - ``apb_clk`` period
+     - 10,000 ps
+   * - uncertainty
+     - 30 ps setup, 10 ps hold
+   * - on-chip variation, cells and nets
+     - 0.95 early, 1.05 late
+   * - on-chip variation, SRAM cells (typical view only)
+     - 0.90 early, 1.10 late
+   * - clock domain crossings
+     - 1,000 ps maximum delay each way, no hold check
+   * - ``core_rst_n``, ``apb_rst_n`` to the first synchronizer flop
+     - 1,000 ps maximum delay
+
+Top ports
+~~~~~~~~~
+
+The top's budgets are the specification's, as ``signoff/palawan_thp.limits.toml`` states them and
+``constraints/palawan_thp.*.sdc`` sets them. The budgets count from the mean clock arrival at the registers, and
+the clock tree's insertion does not reduce them. Inputs are driven by a BUFx4_ASAP7_75t_R and outputs drive
+4 fF. Minimum delays are 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 18 18
+
+   * - Ports
+     - Clock
+     - Input max (ps)
+     - Output max (ps)
+   * - ``tone_in_valid``, ``tone_in_data``
+     - ``core_clk``
+     - 400
+     -
+   * - ``tone_in_ready``
+     - ``core_clk``
+     -
+     - 450
+   * - ``tone_out_valid``, ``tone_out_data``, ``tone_out_parity``
+     - ``core_clk``
+     -
+     - 450
+   * - ``tone_out_ready``
+     - ``core_clk``
+     - 500
+     -
+   * - ``peak_valid``, ``peak_data``
+     - ``core_clk``
+     - 500
+     -
+   * - ``peak_ready``
+     - ``core_clk``
+     -
+     - 450
+   * - ``test_mode``, ``scan_en``, ``scan_in`` (chains other than 3)
+     - ``core_clk``
+     - 500
+     -
+   * - ``scan_out`` (chains other than 3)
+     - ``core_clk``
+     -
+     - 450
+   * - ``apb_*``, ``scan_in[3]``, ``scan_out[3]``
+     - ``apb_clk``
+     - 4,000
+     - 4,000
+   * - every port in ``shift``
+     - as above
+     - 4,000
+     - 4,000
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+One constraint set (``constraints/thp_partition.*.sdc``) serves all eight placements, and each budget must hold for
+the placement whose pins lie farthest from the top logic at the other end. Mirroring a partition changes none of
+its delays. A budget is the time that the top may use outside the partition, and the partition keeps the rest of
+the period, 1,000 - 500 - 30 = 470 ps, for its own path between pin and register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Ports
+     - Input max (ps)
+     - Input min (ps)
+     - Output max (ps)
+     - Output min (ps)
+   * - ``dist_valid``, ``dist_kind``, ``dist_slot``, ``dist_parity``, ``dist_data``, ``bist_*``, ``coll_ready``,
+       ``core_rst_n``, ``part_index``, ``test_mode``, ``scan_en``, ``scan_in``
+     - 500
+     - 20
+     -
+     -
+   * - ``dist_credit``, ``dist_host_credit``, ``coll_valid``, ``coll_resp``, ``coll_parity``, ``coll_data``,
+       ``scan_out``
+     -
+     -
+     - 500
+     - 0
+   * - every port in ``shift``
+     - 4,000
+     - 20
+     - 4,000
+     - 0
+
+The budgets follow from the top floorplan. The spine register sits near the middle of the spine and broadcasts
+to the input edges of all eight partitions. The farthest input pin, at the outer end of partition 0, 3, 4 or 7,
+lies half the die width less the west strip from it, 405 - 35 = 370 um. A 370 um line on M5, launched by a
+register and repeated with BUFx12 every 75 um, arrives about 360 ps after the clock edge at SS with the 5% late
+derate (an OpenSTA estimate without placement, ``build/constraints/budgets.rst``). The spine runs on M4 and M6,
+whose resistance is 5% above and 39% below that of M5. Of the remaining 140 ps, up to 100 ps cover the
+skew between the top's registers and the partition's. On the output side each row's merge register sits near the
+middle of its strip, and a ``coll_`` bit of an outer partition also travels up to 370 um and then passes the
+four-way select in front of the merge register. ``coll_ready`` and the credits return over the same distances.
+
+The input minimum of 20 ps is the clock-to-output of the fastest top flop at FF, 20.5 ps for an SLVT DFFHQNx1,
+before any wire. The output minimum of 0 ps asks only that an output change after the capture edge, which the
+partition's own clock-to-output gives.
+
+The return credits enter the distributor both at a register and, through the multiplexer of the interleaving
+pointer, at the register of ``tone_in_ready``. That is the one top path from the far partitions to the west strip
+without a register between, about 740 um from partitions 3 and 7, and it is checked first when the top is placed.
+
+Latency and throughput
+----------------------
+
+A tone takes two cycles in the input and spine registers, 37 in the partition and four in the collector. Eight
+partitions start one tone every 36 cycles each. The figures below were measured on the RTL by ``make tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 24 18
+
+   * - Figure
+     - Plan
+     - Measured
+     - Limit
+   * - block latency, every tone of a full-rate symbol
+     - 2 + 37 + 4 = 43 cycles
+     - 43 (``build/tb/top/workload.log``, 8,192 tones)
+     - 46
+   * - partition latency, input register to output register
+     - 37 cycles
+     - 37 (``build/tb/part/workload.log``, 512 tones)
+     - 39
+   * - throughput, 8 x 1 GHz / 36
+     - 222.2 Mtone/s
+     - 221.7 (``build/tb/top/workload.log``)
+     - 201.0, with 4,192 x 48,000 = 201.2 needed
+
+Scan
+----
+
+Scan is inserted by the flow. After the floorplan and power grid, ``flow/scan.tcl`` swaps every DFFHQN for the
+SDFH of the same drive and threshold voltage and joins its SE pin to ``scan_en``. After a first global placement,
+``flow/place.tcl`` stitches the chains by location. The flops of each clock domain are sorted from west to east and
+cut into as many stripes as the domain has chains, and each stripe is ordered as a serpentine from south to north
+in bands of 10 um. The timing-driven placement follows. Chains never mix clock domains and need no lockup
+latches. SDFHx1 has only a QN output, and the SI pin of each flop takes the QN of the one before, which inverts
+the data at each flop. A bit
+shifted in at ``scan_in`` is loaded into the k-th flop inverted k - 1 times and leaves ``scan_out`` inverted once for
+every flop of the chain.
+
+Each partition has six chains and the top four, none over the specification's 1,200 flops. The top's APB flops
+form chain 3 of their own, shifted by ``apb_clk``. The partitions' chains run straight to top ports in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Top port bit
+     - Chain
+     - Clock
+     - Flops
+   * - 0, 1, 2
+     - top core flops
+     - ``core_clk``
+     - 3,317 in all, about 1,106 a chain (``build/flow/palawan_thp/1_synth.stat``, not yet stitched)
+   * - 3
+     - top APB flops
+     - ``apb_clk``
+     - 894 (same)
+   * - 4 + 6p + c
+     - chain c of partition p (p = 0 to 7, c = 0 to 5)
+     - ``core_clk``
+     - 895 or 896 (``build/flow/thp_partition/scan_chains.txt``)
+
+The top's 894 APB flops are the register file and table (885), the two synchronizers into the APB domain and the
+APB reset synchronizer. At 100 MHz the longest chain shifts in about 11.1 us.
+
+MBIST
+-----
+
+The sequencer runs March C- with a solid and a checkerboard background on all 64 macros at once, one operation a
+cycle. The march takes 2 x 10 x 256 = 5,120 cycles. The clear of the fail flags, the spine and partition registers
+of the broadcast, eight settling cycles and the status reads of the eight partitions over the response path add
+the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured
+     - Limit
+   * - MBIST command, core-domain arrival to response
+     - 5,120 + pipeline
+     - 5,270 cycles (``build/tb/top/mbist.log``)
+     - 6,000
+
+Size and cell mix
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Limit
+   * - ``thp_partition``
+     - 26,000
+     - 45,858 (``build/flow/thp_partition/1_synth.stat``)
+     - 52,000
+   * - ``palawan_thp``, own logic
+     - 17,000
+     - 38,594 (``build/flow/palawan_thp/1_synth.stat``)
+     - 34,000
+
+The top's own logic is above its limit, and the peak engine alone has 18,423 of its cells. Synthesis maps to LVT
+and RVT cells only, and SLVT cells enter only where timing repair needs them, against the specification's limit of
+25% of the cells. After repair the partition has 189 SLVT cells, 0.4% (``build/flow/thp_partition/6_repair.summary``).
+
+Measured so far
+---------------
+
+The partition has been placed and repaired with ideal clocks and estimated parasitics. The worst setup path
+starts at ``part_index``, which the top ties to a constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at SS, ideal clocks
+     - After placement
+     - After repair
+   * - worst setup slack
+     - -127.0 ps
+     - 0.8 ps
+   * - total negative slack
+     - -39,168.8 ps
+     - 0.0 ps
+   * - worst register to register slack
+     - 64.6 ps
+     - 65.4 ps
+   * - worst slack into an SRAM (estimate)
+     - 157.4 ps
+     - 182.1 ps
+   * - worst slack out of an SRAM (estimate)
+     - 252.1 ps
+     - 254.1 ps
+   * - run
+     - ``build/flow/thp_partition/5_place.summary``
+     - ``build/flow/thp_partition/6_repair.summary``
+
+Not yet measured are the clock tree and its insertion and skew, routing, extracted timing at either level, hold,
+flat timing across both levels, power, IR drop, DRC and LVS. The top has been synthesized but not yet
+floorplanned.
