@@ -115,8 +115,9 @@ Top level ports
      - scan chain outputs
 
 Scan chains 0 to 2 of the top hold core flops, chain 3 holds APB flops. Chain 4 + 6p + c is chain c of partition p
-(p = 0 to 7, c = 0 to 5). In the RTL, ``scan_out`` is driven low and ``scan_in`` is unread. Chains are stitched
-by the flow.
+(p = 0 to 7, c = 0 to 5). In the RTL, chains 4 to 51 are wired through to the partitions, whose own
+``scan_out`` is driven low, and the top's ``scan_out[3:0]`` are driven low with ``scan_in[3:0]`` unread. Chains
+are stitched by the flow.
 
 Tone input vector
 ~~~~~~~~~~~~~~~~~
@@ -229,7 +230,16 @@ bits [63:0] are stored). The core status response gives in RDATA0 [15:0] the cou
 (saturating at 65535, cleared by a core reset) and in RDATA0 [16] the core's own ENABLED state.
 
 ERROR is written by every completed command: 0 when the core accepted it, 1 when it refused it. Writes to
-read-only registers are ignored without ``apb_pslverr``, and CMD reads 0. The core refuses a command (ERROR set,
+read-only registers are ignored without ``apb_pslverr``, and CMD reads 0.
+
+A memory write and a tone that reads the same word meet on one SRAM port. The write takes a cycle in which the
+tone schedule does not use that macro, so the tone is never delayed. A tone whose read comes after the write's
+SRAM cycle sees the new word and an earlier read sees the old one. Which of the two a tone in flight gets is
+free, but every tone accepted after the write's response has reached the APB domain (BUSY 0) sees the new word.
+To change the coefficients of a group exactly between two tones, the host disables the block first. A memory
+read returns the word left by the last write whose response came before it.
+
+The core refuses a command (ERROR set,
 nothing else changed) in one case: an MBIST command while the core is
 ENABLED. Memory write and read are accepted at any time, and take an SRAM cycle that tone processing leaves free.
 
