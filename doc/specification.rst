@@ -342,8 +342,14 @@ partitions.
 An accepted tone whose index equals the TONE of a valid table entry i is sent as a reserved tone (kind 1) with
 slot i mod 4. The table is read only while the core is ENABLED.
 
-The spine carries one transfer a cycle. When several are ready, the order of priority is step broadcast, symbol
-start, replay, host command, input tone.
+The spine carries one transfer a cycle. A tone that ``tone_in_ready`` has promised to its partition goes first,
+so that a tone in interleaved order always leaves the input register on the next edge. The other transfers follow
+in the order step broadcast, symbol start, replay, host command. ``tone_in_ready`` stays low while a step
+broadcast may be sent in the next two cycles, and it is not raised for a partition whose credit a waiting replay
+needs, so steps and replays never delay an accepted tone and replays cannot starve while the input is idle. The
+symbol start goes out with tone 0 when the spine is free, and otherwise in the cycle before tone 0, whose latency
+is then one cycle longer (44, within the limit). Replays are issued at most one every two cycles, the two parities
+taking turns.
 
 Block latency, from the edge at which a tone is accepted at ``tone_in`` to the edge at which ``tone_out_valid``
 is first sampled with its result, minus one, is 43 cycles for every tone of a full-rate symbol in interleaved
@@ -390,7 +396,7 @@ Peak reports
 The engine takes one peak report a cycle and never lowers ``peak_ready`` while the core is out of reset. A report
 of parity p is accepted when the report window of parity p is open and fewer than three rounds of parity p have
 ended. Every other report is dropped and counted. The window of parity p opens when tone 4095 is accepted with
-parity p, and closes when the next symbol start of parity p is sent. Closing the window also clears parity p's
+parity p, and closes in the cycle after the next symbol start of parity p is sent. Closing the window also clears parity p's
 round count, its correlations and its line, and cancels its replay requests that were not yet sent. While the
 core is not ENABLED every report is dropped and counted, and every window is closed.
 
@@ -472,9 +478,10 @@ Enable
 
 CTRL.ENABLE is synchronized into the core. On a rising ENABLE the core starts taking tones and reports ENABLED 1.
 On a falling ENABLE it behaves as after an APB reset: it stops taking tones, closes the windows, cancels unsent
-replays, lets accepted tones and replays already sent finish, sends a symbol start of each parity so that every
-stored slot is cleared, and then reports ENABLED 0. A replay after the next enable can therefore never use a
-vector captured under an older table. The table can be written
+replays, lets accepted tones and replays already sent finish, and then reports ENABLED 0. Stored slots survive a disable.
+A full symbol captures the slot of every valid entry again before its window opens, so replays after the next
+enable use the new table's vectors. A symbol that leaves out a reserved tone can replay that slot's older vector,
+which is a known weakness of this design. The table can be written
 only while both CTRL.ENABLE and STATUS.ENABLED are 0.
 
 Command handshake
