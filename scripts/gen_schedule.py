@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Generate and check the static schedule of the partition's precoding datapath.
-
-Writes rtl/thp_schedule_rom.v and model/thp_coef_order.py, and optionally the
-coefficient layout table for the interface document. Exits non-zero on any
-conflict or broken dependency.
-"""
+"""Generate and check the static schedule of the partition's precoding datapath."""
 
 import argparse
 import sys
@@ -116,6 +111,7 @@ def plan_order(macs):
             recent = [q.dest for q in (order + group)[-(macs):]]
             best = None
             best_key = None
+            # the line's last feedback product first, then feedback by deadline, then feedforward by line
             for p in ready:
                 if p in group or p.dest in [q.dest for q in group]:
                     continue

@@ -1,0 +1,191 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+# tools and settings
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS ?= 4
+export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+BUILD := build/flow
+STAGE := flow/stage.sh
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
+
+# source files; designs/LEVEL.json lists the RTL, rtl/*.v stands in until it exists
+rtl_files = $(or $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null),$(wildcard rtl/*.v))
+PARTITION_RTL ?= $(call rtl_files,thp_partition)
+TOP_RTL ?= $(call rtl_files,palawan_thp)
+PARTITION_SDC ?= constraints/thp_partition.func.sdc
+TOP_SDC ?= constraints/palawan_thp.func.sdc
+
+PART := $(BUILD)/thp_partition
+TOP := $(BUILD)/palawan_thp
+PART_ENV := FLOW_LEVEL=thp_partition FLOW_BUILD=$(PART) FLOW_SDC=$(PARTITION_SDC) FLOW_TOP_LAYER=M6
+TOP_ENV := FLOW_LEVEL=palawan_thp FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 PARTITION_VIEWS=$(PART)
+PART_COMMON := -i flow/load.tcl -i $(PARTITION_SDC)
+TOP_COMMON := -i flow/load.tcl -i $(TOP_SDC) -i $(PART)/views_slow.hash -i $(PART)/views_fast.hash
+
+# $(call openroad_stage,BUILD,ENV,COMMON,STAGE,PREVIOUS,SCRIPT[,REPORTED])
+openroad_stage = $(STAGE) $(1)/$(4) $(3) -i $(1)/$(5).hash -i $(6) -i flow/openroad.sh $(if $(7),-i flow/report.tcl) \
+	-o $(1)/$(4).odb -- env $(2) flow/openroad.sh $(6) $(7)
+
+.PHONY: flow partition top clean-flow
+
+flow: partition top
+
+clean-flow:
+	rm -rf $(BUILD)/thp_partition $(BUILD)/palawan_thp
+
+# partition thp_partition
+
+.PHONY: partition-synth partition-floorplan partition-pdn partition-scan partition-place partition-repair \
+	partition-views partition-picture partition-report
+
+partition: partition-views partition-picture partition-report
+
+partition-synth:
+	$(STAGE) $(PART)/1_synth $(foreach file,$(PARTITION_RTL) $(PARTITION_SDC),-i $(file)) \
+	  -i flow/synth.sh -i flow/synth.mk -i flow/thp_partition.mk -v "DONT_USE=$(FLOW_DONT_USE)" -o $(PART)/1_synth.v \
+	  -- flow/synth.sh thp_partition $(PARTITION_SDC) $(PARTITION_RTL)
+
+partition-floorplan: partition-synth
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),2_floorplan,1_synth,flow/thp_partition/floorplan.tcl)
+
+partition-pdn: partition-floorplan
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),3_pdn,2_floorplan,flow/thp_partition/pdn.tcl)
+
+partition-scan: partition-pdn
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),4_scan,3_pdn,flow/scan.tcl)
+
+partition-place: partition-scan
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),5_place,4_scan,flow/place.tcl,5_place)
+
+partition-repair: partition-place
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),6_repair,5_place,flow/repair.tcl,6_repair)
+
+# one session a corner, so that each view keeps its own corner's delays
+partition-views: partition-repair
+	$(STAGE) $(PART)/views_slow $(PART_COMMON) -i $(PART)/6_repair.hash -i flow/views.tcl \
+	  -o $(PART)/thp_partition_slow.lib -o $(PART)/thp_partition.lef \
+	  -- env $(PART_ENV) FLOW_CORNERS=slow $(OPENROAD) flow/views.tcl
+	$(STAGE) $(PART)/views_fast $(PART_COMMON) -i $(PART)/6_repair.hash -i flow/views.tcl \
+	  -o $(PART)/thp_partition_fast.lib \
+	  -- env $(PART_ENV) FLOW_CORNERS=fast $(OPENROAD) flow/views.tcl
+
+partition-picture: partition-repair
+	$(STAGE) $(PART)/picture -i $(PART)/6_repair.hash -i flow/picture.tcl -o $(PART)/thp_partition.png \
+	  -- env $(PART_ENV) FLOW_STAGE=6_repair $(PICTURE) flow/picture.tcl
+
+partition-report: partition-repair
+	$(STAGE) $(PART)/floorplan_report $(PART_COMMON) -i $(PART)/6_repair.hash -i flow/floorplan_report.tcl \
+	  -o $(PART)/floorplan.txt -- env $(PART_ENV) $(OPENROAD) flow/floorplan_report.tcl
+
+# top palawan_thp
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-repair top-picture top-report
+
+top: top-picture top-report
+
+top-synth:
+	$(STAGE) $(TOP)/1_synth $(foreach file,$(TOP_RTL) $(TOP_SDC),-i $(file)) \
+	  -i flow/synth.sh -i flow/synth.mk -i flow/palawan_thp.mk -v "DONT_USE=$(FLOW_DONT_USE)" -o $(TOP)/1_synth.v \
+	  -- flow/synth.sh palawan_thp $(TOP_SDC) $(TOP_RTL)
+
+top-floorplan: top-synth partition-views
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),2_floorplan,1_synth,flow/palawan_thp/floorplan.tcl)
+
+top-pdn: top-floorplan
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),3_pdn,2_floorplan,flow/palawan_thp/pdn.tcl)
+
+top-scan: top-pdn
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),4_scan,3_pdn,flow/scan.tcl)
+
+top-place: top-scan
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),5_place,4_scan,flow/place.tcl,5_place)
+
+top-repair: top-place
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),6_repair,5_place,flow/repair.tcl,6_repair)
+
+top-picture: top-repair
+	$(STAGE) $(TOP)/picture -i $(TOP)/6_repair.hash -i flow/picture.tcl -o $(TOP)/palawan_thp.png \
+	  -- env $(TOP_ENV) FLOW_STAGE=6_repair $(PICTURE) flow/picture.tcl
+
+top-report: top-repair
+	$(STAGE) $(TOP)/floorplan_report $(TOP_COMMON) -i $(TOP)/6_repair.hash -i flow/floorplan_report.tcl \
+	  -o $(TOP)/floorplan.txt -- env $(TOP_ENV) $(OPENROAD) flow/floorplan_report.tcl
+
+# continuous integration
+# each step runs even when an earlier one failed, and the last line counts the steps that passed and failed
+
+CI := build/constraints/ci
+CI_SIGNOFF := signoff run -j $(THREADS)
+CI_FUNCTION := lock,design,bench
+CI_STEPS := lock bench-partition bench-top flow-partition synth-top early-partition early-top \
+	floorplan-partition floorplan-faults
+
+# $(call ci_step,NAME,COMMAND)
+ci_step = if $(2) > $(CI)/$(1).log 2>&1; then echo "PASS $(1)"; else echo "FAIL $(1), see $(CI)/$(1).log"; \
+	tail -n 20 $(CI)/$(1).log | sed 's/^/    /'; fi > $(CI)/$(1).result; cat $(CI)/$(1).result
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) check-floorplan check-floorplan-top check-floorplan-faults
+
+ci:
+	rm -rf $(CI)
+	mkdir -p $(CI)
+	-$(MAKE) --no-print-directory -j 4 ci-steps
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  if head -n 1 $(CI)/$$step.result 2>/dev/null | grep -q '^PASS'; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+ci-lock:
+	@$(call ci_step,lock,signoff lock)
+
+ci-bench-partition:
+	@$(call ci_step,bench-partition,$(CI_SIGNOFF) signoff/thp_partition.toml --only $(CI_FUNCTION) --out $(CI)/thp_partition)
+
+ci-bench-top:
+	@$(call ci_step,bench-top,$(CI_SIGNOFF) signoff/palawan_thp.toml --only $(CI_FUNCTION) --out $(CI)/palawan_thp)
+
+# the partition through global placement, and the top's netlist for its early run
+ci-flow-partition:
+	@$(call ci_step,flow-partition,$(MAKE) --no-print-directory partition-place)
+
+ci-synth-top:
+	@$(call ci_step,synth-top,$(MAKE) --no-print-directory top-synth)
+
+ci-early-partition: ci-flow-partition
+	@$(call ci_step,early-partition,$(CI_SIGNOFF) signoff/thp_partition.toml --early $(PART)/5_place.odb --out $(CI)/thp_partition.early)
+
+ci-early-top: ci-synth-top
+	@$(call ci_step,early-top,$(CI_SIGNOFF) signoff/palawan_thp.toml --early $(TOP)/1_synth.v --out $(CI)/palawan_thp.early)
+
+ci-floorplan-partition: ci-flow-partition
+	@$(call ci_step,floorplan-partition,$(MAKE) --no-print-directory check-floorplan)
+
+ci-floorplan-faults: ci-flow-partition
+	@$(call ci_step,floorplan-faults,$(MAKE) --no-print-directory check-floorplan-faults)
+
+# floorplan and scan targets on a placed level, in the flow's own settings
+CHECK_PARTITION_DB ?= $(PART)/5_place.odb
+
+check-floorplan:
+	env $(PART_ENV) CHECK_LEVEL=thp_partition CHECK_DB=$(CHECK_PARTITION_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	env $(TOP_ENV) CHECK_LEVEL=palawan_thp CHECK_DB=$(TOP)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the same check on a copy with four planted faults must fail on each of them
+check-floorplan-faults:
+	mkdir -p $(CI)
+	env CHECK_DB=$(CHECK_PARTITION_DB) FAULT_DB=$(CI)/floorplan_faults.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	! env $(PART_ENV) CHECK_LEVEL=thp_partition CHECK_DB=$(CI)/floorplan_faults.odb $(OPENROAD) \
+	  scripts/check_floorplan.tcl > $(CI)/floorplan_faults.log
+	cat $(CI)/floorplan_faults.log
+	for check in pin_sides macro_orientation macro_channels scan_chains; do \
+	  grep -q "^FAIL $$check:" $(CI)/floorplan_faults.log || { echo "the faulted copy passed $$check"; exit 1; }; \
+	done

@@ -1,0 +1,14 @@
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk apb_clk}]
+
+# functional operation holds the scan enable and the clock-gate test enable low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set tone_input_budget 400
+set input_budget 500
+set output_budget 450
+set apb_budget 4000
+source [file join [file dirname [info script]] palawan_thp.tcl]

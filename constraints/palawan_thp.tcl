@@ -1,0 +1,79 @@
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# the SRAMs inside the partitions have a typical view only, so their delays take twice the derate
+foreach macro {fakeram_256x128 fakeram_256x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+# tone input, west edge
+set tone_in [get_ports {tone_in_valid tone_in_data}]
+set_input_delay {*}$core -max $tone_input_budget $tone_in
+set_input_delay {*}$core -min 0 $tone_in
+set_output_delay {*}$core -max $output_budget [get_ports tone_in_ready]
+set_output_delay {*}$core -min 0 [get_ports tone_in_ready]
+
+# tone output, east edge
+set tone_out [get_ports {tone_out_valid tone_out_data tone_out_parity}]
+set_output_delay {*}$core -max $output_budget $tone_out
+set_output_delay {*}$core -min 0 $tone_out
+set_input_delay {*}$core -max $input_budget [get_ports tone_out_ready]
+set_input_delay {*}$core -min 0 [get_ports tone_out_ready]
+
+# peak reports, east edge
+set peak_in [get_ports {peak_valid peak_data}]
+set_input_delay {*}$core -max $input_budget $peak_in
+set_input_delay {*}$core -min 0 $peak_in
+set_output_delay {*}$core -max $output_budget [get_ports peak_ready]
+set_output_delay {*}$core -min 0 [get_ports peak_ready]
+
+# apb, south edge
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}]
+set apb_out [get_ports {apb_prdata apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max $apb_budget $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -max $apb_budget $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# scan and test, south edge
+# chain 3 holds the APB flops and shifts on apb_clk, every other chain on core_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 52} {incr chain} {
+  if {$chain != 3} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set test_in [get_ports [concat test_mode scan_en $core_scan_in]]
+set_input_delay {*}$core -max $input_budget $test_in
+set_input_delay {*}$core -min 0 $test_in
+set_output_delay {*}$core -max $output_budget [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb -max $apb_budget [get_ports {scan_in[3]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$apb -max $apb_budget [get_ports {scan_out[3]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[3]}]
+
+# reset pins
+# core_rst_n and apb_rst_n are asynchronous and reach only the first flop of their synchronizers, so they take a
+# bound of 1 ns instead of a budget
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+
+# clock domain crossings
+# apb_clk and core_clk meet only at three-flop synchronizers and at command, response and table data that is
+# held while a synchronized request or acknowledge travels, so each direction is bounded to 1 ns with no hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,0 +1,11 @@
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# functional operation holds the scan enable and the clock-gate test enable low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set input_budget 500
+set output_budget 500
+source [file join [file dirname [info script]] thp_partition.tcl]

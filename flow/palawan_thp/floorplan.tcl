@@ -1,0 +1,82 @@
+source flow/load.tcl
+read_stage 1_synth
+
+set block [ord::get_db_block]
+set row_height 0.27
+set margin [expr {4 * $row_height}]
+
+# two rows of four partitions around a horizontal spine
+# x positions step on 0.432 um, a multiple of both the site and the M5 pitch, so that every copy's pins sit on
+# the top's tracks
+set west_strip 35.0
+set north_strip 20.0
+set channel 10.0
+set halo 1.0
+set x_grid 0.432
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "thp_partition"} {
+    lappend partitions [list [$inst getName] $inst]
+  }
+}
+set partitions [lmap pair [lsort -dictionary -index 0 $partitions] {lindex $pair 1}]
+if {[llength $partitions] != 8} {
+  error "expected eight thp_partition instances, found [llength $partitions]"
+}
+set master [[lindex $partitions 0] getMaster]
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+
+set left [expr {ceil($west_strip / $x_grid) * $x_grid}]
+set pitch_x [expr {ceil(($width + $channel) / $x_grid) * $x_grid}]
+set bottom [expr {ceil($north_strip / $row_height) * $row_height}]
+set pitch_y [expr {ceil(($height + $channel) / $row_height) * $row_height}]
+set die_width [expr {2 * $left + 3 * $pitch_x + $width}]
+set die_width [expr {ceil($die_width / $x_grid) * $x_grid}]
+set die_height [expr {2 * $bottom + $pitch_y + $height}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+puts [format "partition %.2f x %.2f um, die %.2f x %.2f um" $width $height $die_width $die_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$env(FLOW_TOP_LAYER) -clock M4-$env(FLOW_TOP_LAYER)
+
+# north row R0 and south row MX, so that every input edge faces the spine
+foreach inst $partitions index {0 1 2 3 4 5 6 7} {
+  set column [expr {$index % 4}]
+  set x [expr {$left + $column * $pitch_x}]
+  if {$index < 4} {
+    place_inst -name [$inst getName] -location [list $x [expr {$bottom + $pitch_y}]] -orientation R0 -status FIRM
+  } else {
+    place_inst -name [$inst getName] -location [list $x $bottom] -orientation MX -status FIRM
+  }
+}
+
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# ports
+# tone input on the west edge, output and peak reports on the east edge, the rest on the south edge
+set west {}
+set east {}
+set south {}
+foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  if {[string match tone_in_* $port]} {
+    lappend west $port
+  } elseif {[string match tone_out_* $port] || [string match peak_* $port]} {
+    lappend east $port
+  } else {
+    lappend south $port
+  }
+}
+place_edge_pins left M4 $west 0.1 0.9
+place_edge_pins right M4 $east 0.1 0.9
+place_edge_pins bottom M5 $south 0.05 0.95
+
+repair_ties
+
+write_stage 2_floorplan

@@ -1,0 +1,235 @@
+module thp_collector (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          test_mode,
+
+    input  wire [7:0]    coll_valid,
+    input  wire [7:0]    coll_resp,
+    input  wire [7:0]    coll_parity,
+    input  wire [1887:0] coll_data,
+    output wire [7:0]    coll_ready,
+
+    output wire          tone_out_valid,
+    input  wire          tone_out_ready,
+    output wire [235:0]  tone_out_data,
+    output wire          tone_out_parity,
+
+    output wire          host_resp_valid,
+    output wire [127:0]  host_resp_data
+);
+
+    genvar g;
+    integer k;
+
+    // link requests, registered at the strips
+    reg  [7:0] request;
+    wire [7:0] ready_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            request <= 8'd0;
+        end else begin
+            request <= coll_valid & ~coll_resp & ~ready_q;
+        end
+    end
+
+    assign coll_ready = ready_q;
+
+    // output queue state
+    reg        count_valid;
+    reg [1:0]  count;
+    reg [1:0]  write_pointer;
+    reg [1:0]  read_pointer;
+    reg        south_first;
+
+    wire [1:0] strip_valid;
+    wire [1:0] strip_granted;
+    wire [1:0] strip_take;
+    wire [1:0] strip_free_next;
+    wire [473:0] strip_tone;
+
+    wire room = (count != 2'd3);
+    wire [1:0] count_next;
+    wire pop = tone_out_ready & count_valid;
+    wire push = strip_take[0] | strip_take[1];
+
+    assign strip_take[0] = strip_valid[0] & room & (~strip_valid[1] | ~south_first);
+    assign strip_take[1] = strip_valid[1] & room & (~strip_valid[0] | south_first);
+
+    // a strip is granted a tone two edges ahead only when its merge register is certain to be free
+    // then; the estimate uses flops alone, assumes no pop at the port and counts a granted tone as
+    // arriving, so tone_out_ready never reaches the strips within a cycle
+    assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+    wire [2:0] count_no_pop = {1'b0, count} + {2'b00, push};
+    wire       room_next = (count_no_pop != 3'd3);
+    wire       south_first_next = (strip_take[0] & strip_valid[1]) | (south_first & ~(strip_take[1] & strip_valid[0]));
+    wire [1:0] strip_maybe = (strip_valid & ~strip_take) | strip_granted;
+
+    assign strip_free_next[0] = ~strip_maybe[0] | (room_next & (~strip_maybe[1] | ~south_first_next));
+    assign strip_free_next[1] = ~strip_maybe[1] | (room_next & (~strip_maybe[0] | south_first_next));
+
+    // strip merges, north for partitions 0 to 3 and south for 4 to 7
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : g_strip
+            reg  [3:0]   ready_strip;
+            wire [3:0]   link_request = request[4 * g +: 4] & ~ready_strip;
+            wire [3:0]   link_ready = ready_strip;
+            wire [3:0]   link_valid = coll_valid[4 * g +: 4];
+            wire [3:0]   link_resp = coll_resp[4 * g +: 4];
+            reg  [1:0]   last_grant;
+            reg  [3:0]   pick;
+            reg  [1:0]   pick_index;
+            reg  [1:0]   candidate;
+            reg          found;
+            reg          valid_q;
+            reg  [236:0] merge_q;
+            reg  [236:0] merged;
+            integer      m;
+
+            // round robin after the last grant
+            always @(*) begin
+                pick = 4'd0;
+                pick_index = last_grant;
+                found = 1'b0;
+                candidate = last_grant;
+                for (m = 1; m <= 4; m = m + 1) begin
+                    candidate = last_grant + m[1:0];
+                    if (!found && link_request[candidate]) begin
+                        pick[candidate] = 1'b1;
+                        pick_index = candidate;
+                        found = 1'b1;
+                    end
+                end
+            end
+
+            wire [3:0] grant = strip_free_next[g] ? pick : 4'd0;
+            wire       transfer = |(link_ready & link_valid & ~link_resp);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    ready_strip <= 4'd0;
+                    last_grant <= 2'd0;
+                    valid_q <= 1'b0;
+                end else begin
+                    ready_strip <= grant;
+                    if (|grant) begin
+                        last_grant <= pick_index;
+                    end
+                    valid_q <= transfer | (valid_q & ~strip_take[g]);
+                end
+            end
+
+            // merge register, loaded under every grant because a grant is only given when it is free
+            always @(*) begin
+                merged = 237'd0;
+                for (m = 0; m < 4; m = m + 1) begin
+                    merged = merged | ({237{link_ready[m]}} & {coll_parity[4 * g + m], coll_data[236 * (4 * g + m) +: 236]});
+                end
+            end
+
+            wire merge_clk;
+
+            thp_clock_gate u_merge_gate (
+                .clk       (clk),
+                .enable    ((|link_ready) | ~rst_n),
+                .test_mode (test_mode),
+                .gated_clk (merge_clk)
+            );
+
+            always @(posedge merge_clk) begin
+                if (!rst_n) begin
+                    merge_q <= 237'd0;
+                end else begin
+                    merge_q <= merged;
+                end
+            end
+
+            assign ready_q[4 * g +: 4] = ready_strip;
+            assign strip_valid[g] = valid_q;
+            assign strip_granted[g] = |link_ready;
+            assign strip_tone[237 * g +: 237] = merge_q;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            count_valid <= 1'b0;
+            count <= 2'd0;
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            south_first <= 1'b0;
+        end else begin
+            count <= count_next;
+            count_valid <= (count_next != 2'd0);
+            if (push) begin
+                write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+            end
+            if (pop) begin
+                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+            end
+            south_first <= south_first_next;
+        end
+    end
+
+    // output queue, three entries so that the grants need no sight of tone_out_ready
+    wire [236:0] push_tone = ({237{strip_take[0]}} & strip_tone[236:0]) | ({237{strip_take[1]}} & strip_tone[473:237]);
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_entry
+            wire         entry_clk;
+            reg  [236:0] entry_q;
+
+            thp_clock_gate u_entry_gate (
+                .clk       (clk),
+                .enable    ((push & (write_pointer == g)) | ~rst_n),
+                .test_mode (test_mode),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (!rst_n) begin
+                    entry_q <= 237'd0;
+                end else begin
+                    entry_q <= push_tone;
+                end
+            end
+        end
+    endgenerate
+
+    wire [236:0] head = (read_pointer == 2'd0) ? g_entry[0].entry_q
+                      : (read_pointer == 2'd1) ? g_entry[1].entry_q
+                      : g_entry[2].entry_q;
+
+    assign tone_out_valid = count_valid;
+    assign tone_out_parity = head[236];
+    assign tone_out_data = head[235:0];
+
+    // response lane, one response in flight at a time
+    reg         response_valid;
+    reg [127:0] response_data;
+    reg [127:0] response_next;
+
+    wire [7:0] response_hit = coll_valid & coll_resp;
+
+    always @(*) begin
+        response_next = 128'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+            response_next = response_next | ({128{response_hit[k]}} & coll_data[236 * k +: 128]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            response_valid <= 1'b0;
+            response_data <= 128'd0;
+        end else begin
+            response_valid <= |response_hit;
+            response_data <= response_next;
+        end
+    end
+
+    assign host_resp_valid = response_valid;
+    assign host_resp_data = response_data;
+
+endmodule

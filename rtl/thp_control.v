@@ -1,0 +1,151 @@
+module thp_control (
+    input  wire         apb_clk,
+    input  wire         apb_rst_n,
+    input  wire         apb_psel,
+    input  wire         apb_penable,
+    input  wire         apb_pwrite,
+    input  wire [11:0]  apb_paddr,
+    input  wire [31:0]  apb_pwdata,
+    output wire [31:0]  apb_prdata,
+    output wire         apb_pready,
+    output wire         apb_pslverr,
+    input  wire         core_clk,
+    input  wire         core_rst_n,
+    input  wire         test_mode,
+    output wire         core_rst_sync_n,
+    output wire         part_rst_n,
+    output wire [31:0]  table_valid,
+    output wire [383:0] table_tone,
+    output wire         core_enable_req,
+    input  wire         core_enabled,
+    output wire         host_cmd_valid,
+    input  wire         host_cmd_ready,
+    output wire [2:0]   host_cmd_kind,
+    output wire [2:0]   host_cmd_part,
+    output wire [138:0] host_cmd_data,
+    input  wire         host_resp_valid,
+    input  wire [127:0] host_resp_data,
+    input  wire [15:0]  drop_count,
+    output wire         bist_active,
+    output wire [1:0]   bist_op,
+    output wire [7:0]   bist_addr,
+    output wire         bist_background,
+    output wire         bist_invert
+);
+
+    // resets
+    wire apb_rst_sync_n;
+
+    thp_reset u_reset (
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .apb_clk         (apb_clk),
+        .apb_rst_n       (apb_rst_n),
+        .core_rst_sync_n (core_rst_sync_n),
+        .part_rst_n      (part_rst_n),
+        .apb_rst_sync_n  (apb_rst_sync_n)
+    );
+
+    // APB half
+    wire         enable;
+    wire         command_request;
+    wire [2:0]   command_op;
+    wire [2:0]   command_part;
+    wire [2:0]   command_macro;
+    wire [7:0]   command_addr;
+    wire [127:0] command_wdata;
+    wire         command_ack;
+    wire         response_error;
+    wire [127:0] response_data;
+
+    thp_apb_regs u_apb_regs (
+        .clk             (apb_clk),
+        .rst_n           (apb_rst_sync_n),
+        .test_mode       (test_mode),
+        .psel            (apb_psel),
+        .penable         (apb_penable),
+        .pwrite          (apb_pwrite),
+        .paddr           (apb_paddr),
+        .pwdata          (apb_pwdata),
+        .prdata          (apb_prdata),
+        .pready          (apb_pready),
+        .pslverr         (apb_pslverr),
+        .table_valid     (table_valid),
+        .table_tone      (table_tone),
+        .enable          (enable),
+        .command_request (command_request),
+        .command_op      (command_op),
+        .command_part    (command_part),
+        .command_macro   (command_macro),
+        .command_addr    (command_addr),
+        .command_wdata   (command_wdata),
+        .command_ack     (command_ack),
+        .response_error  (response_error),
+        .response_data   (response_data),
+        .core_enabled    (core_enabled)
+    );
+
+    // enable into the core
+    thp_sync u_enable_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_sync_n),
+        .d     (enable),
+        .q     (core_enable_req)
+    );
+
+    // core half
+    wire        mbist_start;
+    wire        mbist_done;
+    wire [63:0] mbist_result;
+    wire        mbist_read_valid;
+    wire [2:0]  mbist_read_part;
+
+    thp_cmd_core u_cmd_core (
+        .clk              (core_clk),
+        .rst_n            (core_rst_sync_n),
+        .test_mode        (test_mode),
+        .command_request  (command_request),
+        .command_op       (command_op),
+        .command_part     (command_part),
+        .command_macro    (command_macro),
+        .command_addr     (command_addr),
+        .command_wdata    (command_wdata),
+        .command_ack      (command_ack),
+        .response_error   (response_error),
+        .response_data    (response_data),
+        .core_enabled     (core_enabled),
+        .drop_count       (drop_count),
+        .host_cmd_valid   (host_cmd_valid),
+        .host_cmd_ready   (host_cmd_ready),
+        .host_cmd_kind    (host_cmd_kind),
+        .host_cmd_part    (host_cmd_part),
+        .host_cmd_data    (host_cmd_data),
+        .host_resp_valid  (host_resp_valid),
+        .host_resp_data   (host_resp_data),
+        .mbist_start      (mbist_start),
+        .mbist_done       (mbist_done),
+        .mbist_result     (mbist_result),
+        .mbist_read_valid (mbist_read_valid),
+        .mbist_read_part  (mbist_read_part)
+    );
+
+    thp_mbist u_mbist (
+        .clk             (core_clk),
+        .rst_n           (core_rst_sync_n),
+        .test_mode       (test_mode),
+        .start           (mbist_start),
+        .done            (mbist_done),
+        .result          (mbist_result),
+        .bist_active     (bist_active),
+        .bist_op         (bist_op),
+        .bist_addr       (bist_addr),
+        .bist_background (bist_background),
+        .bist_invert     (bist_invert),
+        .read_valid      (mbist_read_valid),
+        .read_part       (mbist_read_part),
+        .read_ready      (host_cmd_ready),
+        .resp_valid      (host_resp_valid),
+        .resp_flags      (host_resp_data[7:0])
+    );
+
+endmodule

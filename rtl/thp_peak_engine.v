@@ -1,0 +1,472 @@
+module thp_peak_engine (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    input  wire         peak_valid,
+    output wire         peak_ready,
+    input  wire [31:0]  peak_data,
+
+    input  wire         run,
+    input  wire [31:0]  table_valid,
+    input  wire [383:0] table_tone,
+
+    input  wire         window_open,
+    input  wire         window_open_parity,
+    input  wire         window_close,
+    input  wire         window_close_parity,
+
+    output wire         step_valid,
+    output wire         step_parity,
+    output wire [2:0]   step_line,
+    output wire [127:0] step_data,
+    output wire         step_soon,
+
+    output wire         replay_valid,
+    output wire [4:0]   replay_entry,
+    output wire         replay_parity,
+    output wire [11:0]  replay_tone,
+    input  wire         replay_take,
+
+    output wire         idle,
+    output wire [15:0]  drop_count
+);
+
+    genvar i;
+
+    // report register
+    reg        s1_valid;
+    reg        s1_last;
+    reg        s1_parity;
+    reg [2:0]  s1_line;
+    reg [12:0] s1_sample;
+    reg        s1_positive;
+    reg        s1_negative;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s1_last <= 1'b0;
+            s1_parity <= 1'b0;
+            s1_line <= 3'd0;
+            s1_sample <= 13'd0;
+            s1_positive <= 1'b0;
+            s1_negative <= 1'b0;
+        end else begin
+            s1_valid <= peak_valid;
+            s1_last <= peak_data[31];
+            s1_parity <= peak_data[30];
+            s1_line <= peak_data[29:27];
+            s1_sample <= peak_data[26:14];
+            s1_positive <= ~peak_data[13] & (|peak_data[12:0]);
+            s1_negative <= peak_data[13];
+        end
+    end
+
+    assign peak_ready = rst_n;
+
+    // stage two holds n and 3n, shared by every entry
+    reg        s2_valid;
+    reg        s2_last;
+    reg        s2_parity;
+    reg [2:0]  s2_line;
+    reg        s2_positive;
+    reg        s2_negative;
+    reg  [12:0] s2_sample;
+    reg  [12:0] s2_triple;
+    wire [12:0] triple_next = {s1_sample[11:0], 1'b0} + s1_sample;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s2_valid <= 1'b0;
+            s2_last <= 1'b0;
+            s2_parity <= 1'b0;
+            s2_line <= 3'd0;
+            s2_positive <= 1'b0;
+            s2_negative <= 1'b0;
+        end else begin
+            s2_valid <= s1_valid;
+            s2_last <= s1_last;
+            s2_parity <= s1_parity;
+            s2_line <= s1_line;
+            s2_positive <= s1_positive;
+            s2_negative <= s1_negative;
+        end
+    end
+
+    wire sample_clk;
+
+    thp_clock_gate u_sample_gate (
+        .clk       (clk),
+        .enable    (s1_valid | ~rst_n),
+        .test_mode (test_mode),
+        .gated_clk (sample_clk)
+    );
+
+    always @(posedge sample_clk) begin
+        if (!rst_n) begin
+            {s2_triple, s2_sample} <= 26'd0;
+        end else begin
+            {s2_triple, s2_sample} <= {triple_next, s1_sample};
+        end
+    end
+
+    // phase (k * n) mod 8192 for every entry, as six rows picked by the radix-4 digits of k;
+    // only bits 12 and 11, the quadrant, are kept
+    // bits 11 to 9 of a valid entry's tone equal i / 4, which the register file enforces, so they are
+    // taken as constants; an invalid entry is never counted
+    wire [63:0] quadrant_next;
+    reg  [63:0] s3_quadrant;
+    wire [12:0] sample_double = {s2_sample[11:0], 1'b0};
+
+    generate
+        for (i = 0; i < 32; i = i + 1) begin : g_phase
+            wire [11:0] tone = {i[4:2], table_tone[12 * i +: 9]};
+            wire [77:0] rows;
+            genvar d;
+            for (d = 0; d < 6; d = d + 1) begin : g_row
+                wire [1:0]  digit = tone[2 * d +: 2];
+                wire [12:0] multiple = ({13{digit == 2'd1}} & s2_sample)
+                                     | ({13{digit == 2'd2}} & sample_double)
+                                     | ({13{digit == 2'd3}} & s2_triple);
+                assign rows[13 * d +: 13] = multiple << (2 * d);
+            end
+            wire [12:0] phase = rows[12:0] + rows[25:13] + rows[38:26] + rows[51:39] + rows[64:52] + rows[77:65];
+            assign quadrant_next[2 * i +: 2] = phase[12:11];
+        end
+    endgenerate
+
+    // the table is read only while the core runs with it
+    wire quadrant_clk;
+
+    thp_clock_gate u_quadrant_gate (
+        .clk       (clk),
+        .enable    ((s2_valid & run) | ~rst_n),
+        .test_mode (test_mode),
+        .gated_clk (quadrant_clk)
+    );
+
+    always @(posedge quadrant_clk) begin
+        if (!rst_n) begin
+            s3_quadrant <= 64'd0;
+        end else begin
+            s3_quadrant <= quadrant_next;
+        end
+    end
+
+    // per parity state
+    reg  [1:0]   window;
+    reg  [1:0]   rounds0;
+    reg  [1:0]   rounds1;
+    reg  [1:0]   line_valid;
+    reg  [2:0]   line0;
+    reg  [2:0]   line1;
+    reg  [1:0]   step_owed;
+    reg  [255:0] corr0;
+    reg  [255:0] corr1;
+
+    // decided report
+    reg        s3_valid;
+    reg        s3_accept;
+    reg        s3_line_change;
+    reg        s3_round_step;
+    reg        s3_last;
+    reg        s3_parity;
+    reg [2:0]  s3_line;
+    reg        s3_positive;
+    reg        s3_negative;
+
+    // steps: a line change or an owed round-end step of the report's parity must go now, because the
+    // report overwrites the correlations; any other owed step waits for a free cycle
+    wire       must_send = s3_line_change | s3_round_step;
+    wire [1:0] send_owed;
+
+    assign send_owed[0] = ~must_send & step_owed[0];
+    assign send_owed[1] = ~must_send & step_owed[1] & ~step_owed[0];
+
+    wire [1:0] round_step_sent;
+
+    assign round_step_sent[0] = (s3_round_step & ~s3_parity) | send_owed[0];
+    assign round_step_sent[1] = (s3_round_step & s3_parity) | send_owed[1];
+
+    assign step_valid = must_send | (|step_owed);
+    assign step_parity = must_send ? s3_parity : ~step_owed[0];
+    assign step_line = step_parity ? line1 : line0;
+
+    wire [255:0] corr_step = step_parity ? corr1 : corr0;
+
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : g_step
+            wire [3:0] value = corr_step[4 * i +: 4];
+            assign step_data[2 * i] = |value;
+            assign step_data[2 * i + 1] = (|value) & ~value[3];
+        end
+    endgenerate
+
+    // next state
+    wire [1:0] clear;
+    wire [1:0] counted;
+
+    assign clear[0] = ~run | (window_close & ~window_close_parity);
+    assign clear[1] = ~run | (window_close & window_close_parity);
+    assign counted[0] = s3_accept & ~s3_parity;
+    assign counted[1] = s3_accept & s3_parity;
+
+    wire [1:0] window_next;
+    wire [1:0] rounds0_next = clear[0] ? 2'd0 : rounds0 + {1'b0, counted[0] & s3_last};
+    wire [1:0] rounds1_next = clear[1] ? 2'd0 : rounds1 + {1'b0, counted[1] & s3_last};
+    wire [2:0] line0_next = counted[0] ? s3_line : line0;
+    wire [2:0] line1_next = counted[1] ? s3_line : line1;
+    wire [1:0] line_valid_next;
+    wire [1:0] step_owed_next;
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_parity
+            wire opens = window_open & (window_open_parity == i);
+            wire closes = window_close & (window_close_parity == i);
+            assign window_next[i] = run & (opens | (window[i] & ~closes));
+            assign line_valid_next[i] = ~clear[i] & (counted[i] ? ~s3_last : line_valid[i]);
+            assign step_owed_next[i] = ~clear[i] & ((step_owed[i] & ~round_step_sent[i]) | (counted[i] & s3_last));
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            window <= 2'd0;
+            rounds0 <= 2'd0;
+            rounds1 <= 2'd0;
+            line_valid <= 2'd0;
+            line0 <= 3'd0;
+            line1 <= 3'd0;
+            step_owed <= 2'd0;
+        end else begin
+            window <= window_next;
+            rounds0 <= rounds0_next;
+            rounds1 <= rounds1_next;
+            line_valid <= line_valid_next;
+            line0 <= line0_next;
+            line1 <= line1_next;
+            step_owed <= step_owed_next;
+        end
+    end
+
+    // decision for the next report, against the state that it will meet
+    wire       rounds_full = s2_parity ? (rounds1_next == 2'd3) : (rounds0_next == 2'd3);
+    wire [2:0] line_seen = s2_parity ? line1_next : line0_next;
+    wire       accept = s2_valid & run & window_next[s2_parity] & ~rounds_full;
+    wire       line_change = accept & line_valid_next[s2_parity] & (line_seen != s2_line);
+    wire       round_step = accept & step_owed_next[s2_parity];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s3_valid <= 1'b0;
+            s3_accept <= 1'b0;
+            s3_line_change <= 1'b0;
+            s3_round_step <= 1'b0;
+            s3_last <= 1'b0;
+            s3_parity <= 1'b0;
+            s3_line <= 3'd0;
+            s3_positive <= 1'b0;
+            s3_negative <= 1'b0;
+        end else begin
+            s3_valid <= s2_valid;
+            s3_accept <= accept;
+            s3_line_change <= line_change;
+            s3_round_step <= round_step;
+            s3_last <= s2_last;
+            s3_parity <= s2_parity;
+            s3_line <= s2_line;
+            s3_positive <= s2_positive;
+            s3_negative <= s2_negative;
+        end
+    end
+
+    // tone_in_ready is raised only when no step can take the spine in either of the next two cycles,
+    // so an accepted tone is never held back by a step; the estimate leaves out acceptance and errs
+    // on the side of a step
+    wire [2:0] line2_known = s2_parity ? line1 : line0;
+    wire [2:0] line1_known = s1_parity ? line1 : line0;
+    wire       line2_may_change = (line_valid[s2_parity] & (line2_known != s2_line))
+                                | (s3_valid & (s3_parity == s2_parity) & ~s3_last & (s3_line != s2_line));
+    wire       line1_may_change = (line_valid[s1_parity] & (line1_known != s1_line))
+                                | (s3_valid & (s3_parity == s1_parity) & ~s3_last & (s3_line != s1_line))
+                                | (s2_valid & (s2_parity == s1_parity) & ~s2_last & (s2_line != s1_line));
+
+    assign step_soon = (|step_owed)
+                     | (s3_valid & s3_last)
+                     | (s2_valid & (s2_last | line2_may_change))
+                     | (s1_valid & line1_may_change);
+
+    // correlations, saturating at -7 and +7
+    wire [255:0] corr_current = s3_parity ? corr1 : corr0;
+    wire [255:0] corr_updated;
+
+    generate
+        for (i = 0; i < 32; i = i + 1) begin : g_corr
+            wire [1:0] quadrant = s3_quadrant[2 * i +: 2];
+            wire       real_plus = ~(quadrant[1] ^ quadrant[0]);
+            wire       imag_plus = ~quadrant[1];
+            wire       real_up = (s3_positive & real_plus) | (s3_negative & ~real_plus);
+            wire       real_down = (s3_positive & ~real_plus) | (s3_negative & real_plus);
+            wire       imag_up = (s3_positive & imag_plus) | (s3_negative & ~imag_plus);
+            wire       imag_down = (s3_positive & ~imag_plus) | (s3_negative & imag_plus);
+            wire [3:0] real_base = must_send ? 4'd0 : corr_current[8 * i +: 4];
+            wire [3:0] imag_base = must_send ? 4'd0 : corr_current[8 * i + 4 +: 4];
+            wire       real_inc = table_valid[i] & real_up & (real_base != 4'd7);
+            wire       real_dec = table_valid[i] & real_down & (real_base != 4'd9);
+            wire       imag_inc = table_valid[i] & imag_up & (imag_base != 4'd7);
+            wire       imag_dec = table_valid[i] & imag_down & (imag_base != 4'd9);
+            assign corr_updated[8 * i +: 4] = real_base + {{3{real_dec}}, real_inc | real_dec};
+            assign corr_updated[8 * i + 4 +: 4] = imag_base + {{3{imag_dec}}, imag_inc | imag_dec};
+        end
+    endgenerate
+
+    // a clear or an owed step writes zero, which shares the gate of the synchronous reset
+    wire zero0 = ~rst_n | clear[0] | ~counted[0];
+    wire zero1 = ~rst_n | clear[1] | ~counted[1];
+
+    wire corr0_clk;
+
+    thp_clock_gate u_corr0_gate (
+        .clk       (clk),
+        .enable    ((counted[0] | round_step_sent[0] | clear[0]) | ~rst_n),
+        .test_mode (test_mode),
+        .gated_clk (corr0_clk)
+    );
+
+    always @(posedge corr0_clk) begin
+        if (zero0) begin
+            corr0 <= 256'd0;
+        end else begin
+            corr0 <= corr_updated;
+        end
+    end
+
+    wire corr1_clk;
+
+    thp_clock_gate u_corr1_gate (
+        .clk       (clk),
+        .enable    ((counted[1] | round_step_sent[1] | clear[1]) | ~rst_n),
+        .test_mode (test_mode),
+        .gated_clk (corr1_clk)
+    );
+
+    always @(posedge corr1_clk) begin
+        if (zero1) begin
+            corr1 <= 256'd0;
+        end else begin
+            corr1 <= corr_updated;
+        end
+    end
+
+    // dropped reports
+    reg [15:0] drops;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drops <= 16'd0;
+        end else if (s3_valid & ~s3_accept & (drops != 16'hffff)) begin
+            drops <= drops + 16'd1;
+        end
+    end
+
+    assign drop_count = drops;
+
+    // replay passes, one for each round-end step, each over the valid entries in slot-major order
+    reg  [1:0]  passes0;
+    reg  [1:0]  passes1;
+    reg         busy;
+    reg         serve_parity;
+    reg  [5:0]  position;
+    reg         request_valid;
+    reg  [4:0]  request_entry;
+    reg         request_parity;
+    reg  [11:0] request_tone;
+
+    wire [31:0] ordered_valid;
+
+    generate
+        for (i = 0; i < 32; i = i + 1) begin : g_order
+            assign ordered_valid[i] = table_valid[4 * (i % 8) + i / 8];
+        end
+    endgenerate
+
+    wire [31:0] remaining = position[5] ? 32'd0 : (ordered_valid & (32'hffffffff << position[4:0]));
+
+    reg        found;
+    reg [4:0]  found_position;
+    integer    j;
+
+    always @(*) begin
+        found = 1'b0;
+        found_position = 5'd0;
+        for (j = 31; j >= 0; j = j - 1) begin
+            if (remaining[j]) begin
+                found = 1'b1;
+                found_position = j[4:0];
+            end
+        end
+    end
+
+    wire [4:0] found_entry = {found_position[2:0], found_position[4:3]};
+    wire [4:0] request_position = {request_entry[1:0], request_entry[4:2]};
+    wire       cancel_served = clear[serve_parity];
+    wire       pass_done = busy & ~request_valid & ~found & ~cancel_served;
+    wire       start_pass = ~busy & ~request_valid & ((passes0 != 2'd0) | (passes1 != 2'd0));
+    wire       start_parity = (passes1 != 2'd0) & ((passes0 == 2'd0) | ~serve_parity);
+    wire [1:0] pass_end;
+
+    assign pass_end[0] = pass_done & ~serve_parity;
+    assign pass_end[1] = pass_done & serve_parity;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            passes0 <= 2'd0;
+            passes1 <= 2'd0;
+        end else begin
+            passes0 <= clear[0] ? 2'd0 : passes0 + {1'b0, round_step_sent[0]} - {1'b0, pass_end[0]};
+            passes1 <= clear[1] ? 2'd0 : passes1 + {1'b0, round_step_sent[1]} - {1'b0, pass_end[1]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            serve_parity <= 1'b0;
+            position <= 6'd0;
+            request_valid <= 1'b0;
+            request_entry <= 5'd0;
+            request_parity <= 1'b0;
+            request_tone <= 12'd0;
+        end else if ((busy | request_valid) & cancel_served) begin
+            busy <= 1'b0;
+            request_valid <= 1'b0;
+        end else if (request_valid) begin
+            if (replay_take) begin
+                request_valid <= 1'b0;
+                position <= {1'b0, request_position} + 6'd1;
+            end
+        end else if (busy) begin
+            if (found) begin
+                request_valid <= 1'b1;
+                request_entry <= found_entry;
+                request_parity <= serve_parity;
+                request_tone <= {found_entry[4:2], table_tone[12 * found_entry +: 9]};
+            end else begin
+                busy <= 1'b0;
+            end
+        end else if (start_pass) begin
+            busy <= 1'b1;
+            serve_parity <= start_parity;
+            position <= 6'd0;
+        end
+    end
+
+    assign replay_valid = request_valid;
+    assign replay_entry = request_entry;
+    assign replay_parity = request_parity;
+    assign replay_tone = request_tone;
+
+    assign idle = ~busy & ~request_valid & (passes0 == 2'd0) & (passes1 == 2'd0) & ~(s3_valid & s3_accept);
+
+endmodule

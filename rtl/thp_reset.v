@@ -1,0 +1,36 @@
+module thp_reset (
+    input  wire core_clk,
+    input  wire core_rst_n,
+    input  wire apb_clk,
+    input  wire apb_rst_n,
+    output wire core_rst_sync_n,
+    output wire part_rst_n,
+    output wire apb_rst_sync_n
+);
+
+    // reset synchronizers
+    thp_sync u_core_rst_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_rst_n),
+        .q     (core_rst_sync_n)
+    );
+
+    thp_sync u_apb_rst_sync (
+        .clk   (apb_clk),
+        .rst_n (1'b1),
+        .d     (apb_rst_n),
+        .q     (apb_rst_sync_n)
+    );
+
+    // partition reset pipeline
+    // the reset travels along it as data, so its flops take no reset of their own
+    reg [1:0] part_pipe;
+
+    always @(posedge core_clk) begin
+        part_pipe <= {part_pipe[0], core_rst_sync_n};
+    end
+
+    assign part_rst_n = part_pipe[1];
+
+endmodule

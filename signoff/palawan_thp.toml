@@ -1,0 +1,70 @@
+include = "signoff/palawan_thp.limits.toml"
+design = "designs/palawan_thp.json"
+
+[files]
+synth = "build/flow/palawan_thp/1_synth.v"
+odb = "build/flow/palawan_thp/final.odb"
+gds = "build/flow/palawan_thp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/palawan_thp.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/palawan_thp.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/palawan_thp.shift.sdc"]
+
+[[macro]]
+name = "thp_partition"
+lef = "build/flow/thp_partition/thp_partition.lef"
+gds = "build/flow/thp_partition/final.gds"
+lib = { slow = "build/flow/thp_partition/thp_partition_slow.lib", typical = "build/flow/thp_partition/thp_partition_typical.lib", fast = "build/flow/thp_partition/thp_partition_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+reason = "reset pins, asynchronous to both clocks, each into a three-flop synchronizer of its own domain"
+
+# apb_clk to core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control/u_apb_regs/enable", "u_control/u_apb_regs/command_request"]
+reason = "CTRL.ENABLE and the command request, each through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control/u_apb_regs/command_op", "u_control/u_apb_regs/command_part", "u_control/u_apb_regs/command_macro", "u_control/u_apb_regs/command_addr", "u_control/u_apb_regs/command_wdata"]
+reason = "command held from the CMD write until the acknowledge is seen, read once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control/u_apb_regs/g_entry[*].valid_q", "u_control/u_apb_regs/g_entry[*].tone_q"]
+reason = "reserved-tone table, written only while both CTRL.ENABLE and ENABLED are 0 and read only while the synchronized enable is high"
+
+# core_clk to apb_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control/u_cmd_core/command_ack", "u_dist/enabled"]
+reason = "command acknowledge and the core's ENABLED state, each through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control/u_cmd_core/response_error", "u_control/u_cmd_core/response_data"]
+reason = "response held from the acknowledge until the request falls, copied once the synchronized acknowledge is high"
