@@ -189,3 +189,7 @@ check-floorplan-faults:
 	for check in pin_sides macro_orientation macro_channels scan_chains; do \
 	  grep -q "^FAIL $$check:" $(CI)/floorplan_faults.log || { echo "the faulted copy passed $$check"; exit 1; }; \
 	done
+
+# benches and the project's own checks
+include tb/bench.mk
+-include scripts/checks.mk

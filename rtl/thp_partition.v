@@ -37,6 +37,8 @@ module thp_partition (
     end
 
     // input register
+    // it takes the port reset, not the registered one, so that a transfer in the first cycle after the reset
+    // ends is taken; the logic behind it is out of reset from that cycle on
     reg       in_valid;
     reg [2:0] in_kind;
     reg [1:0] in_slot;
@@ -45,7 +47,7 @@ module thp_partition (
     wire [203:0] in_data;
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!core_rst_n) begin
             in_valid <= 1'b0;
             in_kind <= 3'd0;
             in_slot <= 2'd0;
@@ -62,7 +64,7 @@ module thp_partition (
         .WIDTH (204)
     ) u_in_data (
         .clk       (core_clk),
-        .rst_n     (rst_n),
+        .rst_n     (core_rst_n),
         .test_mode (test_mode),
         .enable    (dist_valid),
         .d         (dist_data),
