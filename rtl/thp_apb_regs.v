@@ -113,8 +113,17 @@ module thp_apb_regs (
                 enable <= pwdata[0];
             end
 
-            if (write & select_wdata) begin
-                wdata[32*word[1:0] +: 32] <= pwdata;
+            if (write & select_wdata & (word[1:0] == 2'd0)) begin
+                wdata[31:0] <= pwdata;
+            end
+            if (write & select_wdata & (word[1:0] == 2'd1)) begin
+                wdata[63:32] <= pwdata;
+            end
+            if (write & select_wdata & (word[1:0] == 2'd2)) begin
+                wdata[95:64] <= pwdata;
+            end
+            if (write & select_wdata & (word[1:0] == 2'd3)) begin
+                wdata[127:96] <= pwdata;
             end
 
             if (table_clear) begin
