@@ -121,8 +121,8 @@ top-report: top-repair
 
 CI := build/constraints/ci
 CI_SIGNOFF := signoff run -j $(THREADS)
-CI_FUNCTION := lock,design,bench
-CI_STEPS := lock bench-partition bench-top flow-partition synth-top early-partition early-top \
+CI_FUNCTION := lock,design,bench,mutants
+CI_STEPS := lock model bench-partition bench-top flow-partition synth-top early-partition early-top \
 	floorplan-partition floorplan-faults
 
 # $(call ci_step,NAME,COMMAND)
@@ -144,6 +144,9 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 ci-lock:
 	@$(call ci_step,lock,signoff lock)
+
+ci-model:
+	@$(call ci_step,model,python3 model/test_thp_model.py)
 
 ci-bench-partition:
 	@$(call ci_step,bench-partition,$(CI_SIGNOFF) signoff/thp_partition.toml --only $(CI_FUNCTION) --out $(CI)/thp_partition)
@@ -189,6 +192,12 @@ check-floorplan-faults:
 	for check in pin_sides macro_orientation macro_channels scan_chains; do \
 	  grep -q "^FAIL $$check:" $(CI)/floorplan_faults.log || { echo "the faulted copy passed $$check"; exit 1; }; \
 	done
+
+# reference model
+.PHONY: model-test
+
+model-test:
+	python3 model/test_thp_model.py
 
 # benches and the project's own checks
 include tb/bench.mk

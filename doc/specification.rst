@@ -466,7 +466,9 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 Every APB flop returns to its reset state, except that the table is cleared only once the core has released it.
-While the APB domain is in reset, ``apb_pready`` is 0. CTRL.ENABLE falls to 0, so the core stops taking input
+While the APB domain is in reset, ``apb_pready`` is 0. The core domain takes ``apb_rst_n`` through a
+three-flop synchronizer of its own and holds its enable request low while the pin is low, so a CTRL.ENABLE that
+has not yet taken its reset value (at power-up) never reaches the core. CTRL.ENABLE falls to 0, so the core stops taking input
 tones, closes the report windows, cancels unsent replays and lets accepted tones finish, then reports ENABLED 0.
 Until that report arrives, STATUS.CLEARING is 1 and the table keeps its contents, so no table entry changes while
 the core reads it. A command outstanding in the core domain is finished there and its answer is discarded: the

@@ -35,6 +35,7 @@ module thp_control (
 
     // resets
     wire apb_rst_sync_n;
+    wire apb_rst_core_n;
 
     thp_reset u_reset (
         .core_clk        (core_clk),
@@ -43,7 +44,8 @@ module thp_control (
         .apb_rst_n       (apb_rst_n),
         .core_rst_sync_n (core_rst_sync_n),
         .part_rst_n      (part_rst_n),
-        .apb_rst_sync_n  (apb_rst_sync_n)
+        .apb_rst_sync_n  (apb_rst_sync_n),
+        .apb_rst_core_n  (apb_rst_core_n)
     );
 
     // APB half
@@ -86,12 +88,16 @@ module thp_control (
     );
 
     // enable into the core
+    wire enable_sync;
+
     thp_sync u_enable_sync (
         .clk   (core_clk),
         .rst_n (core_rst_sync_n),
         .d     (enable),
-        .q     (core_enable_req)
+        .q     (enable_sync)
     );
+
+    assign core_enable_req = enable_sync & apb_rst_core_n;
 
     // core half
     wire        mbist_start;

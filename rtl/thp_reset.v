@@ -5,7 +5,8 @@ module thp_reset (
     input  wire apb_rst_n,
     output wire core_rst_sync_n,
     output wire part_rst_n,
-    output wire apb_rst_sync_n
+    output wire apb_rst_sync_n,
+    output wire apb_rst_core_n
 );
 
     // reset synchronizers
@@ -21,6 +22,15 @@ module thp_reset (
         .rst_n (1'b1),
         .d     (apb_rst_n),
         .q     (apb_rst_sync_n)
+    );
+
+    // the APB reset seen in the core domain, which holds back the core's enable request until the APB
+    // registers have taken their reset values
+    thp_sync u_apb_rst_core_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (apb_rst_n),
+        .q     (apb_rst_core_n)
     );
 
     // partition reset pipeline

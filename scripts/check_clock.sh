@@ -10,8 +10,8 @@ mkdir -p $build
 results=$build/results.txt
 : > $results
 
-for mode in func mbist shift; do
-  for corner in SS FF; do
+for mode in ${CHECK_MODES:-func mbist shift}; do
+  for corner in ${CHECK_CORNERS:-SS FF}; do
     log=$build/$mode.$corner.log
     sdc=constraints/$level.$mode.sdc
     if [ -n "${CHECK_DB:-}" ]; then

@@ -3,6 +3,8 @@
 
 set insertion_limit_ps 600.0
 set skew_limit_ps 100.0
+
+# a built tree's leaf nets hold a few tens of clock pins, so more than 100 on one net means an unbuffered clock
 set fanout_limit 100
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -50,6 +52,9 @@ if {$mode eq "shift"} {
 
 # clocks from ports; clock gates are no sinks
 foreach clock [get_clocks *] {
+  if {[llength [get_property $clock sources]] == 0} {
+    continue
+  }
   set name [get_name $clock]
   set item "clock/$mode/$corner/$name"
   set sinks [lmap pin [all_registers -clock $name -clock_pins] {

@@ -10,8 +10,8 @@ results=$build/results.txt
 : > $results
 
 # one corner a session, so that no clock latency mixes the corners
-for mode in func mbist shift; do
-  for corner in SS FF; do
+for mode in ${CHECK_MODES:-func mbist shift}; do
+  for corner in ${CHECK_CORNERS:-SS FF}; do
     log=$build/$mode.$corner.log
     CHECK_SDC=${CHECK_SDC_DIR:-constraints}/palawan_thp.$mode.sdc CHECK_MODE=$mode CHECK_CORNER=$corner \
       CHECK_TOP_SPEF=${CHECK_TOP_SPEF_DIR:-build/signoff/palawan_thp/parasitics}/$corner.spef \

@@ -19,8 +19,12 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_verilog $::env(CHECK_PART_NETLIST)
 read_verilog $::env(CHECK_TOP_NETLIST)
 link_design palawan_thp
-read_spef $::env(CHECK_TOP_SPEF)
 set partitions [get_cells -filter "ref_name == thp_partition"]
+if {[llength $partitions] != 8} {
+  puts "FAIL flat/$mode/$corner: [llength $partitions] partition instances (8)"
+  exit 1
+}
+read_spef $::env(CHECK_TOP_SPEF)
 foreach inst $partitions {
   read_spef -path [get_full_name $inst] $::env(CHECK_PART_SPEF)
 }
@@ -32,10 +36,6 @@ set_propagated_clock [all_clocks]
 # in shift mode, so test_mode is left free there
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports test_mode]
-}
-
-if {[llength $partitions] != 8} {
-  puts "FAIL flat/$mode/$corner: [llength $partitions] partition instances (8)"
 }
 
 # worst and total negative slack; an unconstrained design reports no finite slack

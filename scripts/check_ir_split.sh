@@ -38,10 +38,9 @@ for net in $(printf '%s\n' "${!part[@]}" "${!top[@]}" | sort -u); do
     echo "FAIL ir_split/$net: a drop at only one level" >> $results
     continue
   fi
-  total=$(echo "${part[$net]} + ${top[$net]}" | bc -l)
-  verdict=$(echo "$total <= $limit" | bc -l | sed 's/1/PASS/; s/0/FAIL/')
-  printf '%s ir_split/%s: %.3f%% (partition %.3f%% + top %.3f%%, at most %.1f%%)\n' \
-    $verdict $net $total ${part[$net]} ${top[$net]} $limit >> $results
+  awk -v net=$net -v part=${part[$net]} -v top=${top[$net]} -v limit=$limit 'BEGIN {
+    printf "%s ir_split/%s: %.3f%% (partition %.3f%% + top %.3f%%, at most %.1f%%)\n",
+      part + top <= limit ? "PASS" : "FAIL", net, part + top, part, top, limit }' >> $results
 done
 
 cat $results

@@ -107,20 +107,15 @@ module check_reset_x_partition;
     end
 
     // distributor model
-    // a credit comes back three cycles after its pulse, the shortest loop that the top allows
-    // the first transfer waits two cycles after the release, because the partition takes its reset through one
-    // more register and would drop a transfer, with its credit, in the first cycle
+    // a credit comes back three cycles after its pulse, as through the top's credit loop
     reg start_credit = 1'b1;
     reg host_credit = 1'b1;
     integer start_back = -1;
     integer host_back = -1;
-    integer quiet = 2;
 
     always @(posedge core_clk) begin
         cycle <= cycle + 1;
-        quiet <= core_rst_n && quiet ? quiet - 1 : quiet;
         if (!core_rst_n) begin
-            quiet <= 2;
             start_credit <= 1'b1;
             host_credit <= 1'b1;
             start_back <= -1;
@@ -151,7 +146,7 @@ module check_reset_x_partition;
         dist_slot <= 2'bxx;
         dist_parity <= 1'bx;
         dist_data <= {204{1'bx}};
-        if (core_rst_n && quiet == 0) begin
+        if (core_rst_n) begin
             if (draw[7:4] == 4'd0) begin
                 dist_valid <= 1'b1;
                 dist_kind <= draw[8] ? 3'd3 : 3'd7;

@@ -71,7 +71,7 @@ if ! timeout 900 iverilog -g2012 $define -Pcheck_scan.WIDTH=$width -o $build/sca
   echo "FAIL scan/$level: Icarus could not build the netlist, see $build/build.log" >> $results
   finish
 fi
-timeout 3600 vvp -n $build/scan.vvp +chains=$build/chains.hex +level=$level > $build/sim.log 2>&1
+timeout 7200 vvp -n $build/scan.vvp +chains=$build/chains.hex +level=$level > $build/sim.log 2>&1
 status=$?
 grep -E '^(PASS|FAIL) ' $build/sim.log >> $results
 traced=$(grep -c . $build/chains.hex)

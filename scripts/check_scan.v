@@ -39,6 +39,7 @@ module check_scan;
     reg [DEPTH-1:0] pattern [0:WIDTH-1];
     integer length [0:WIDTH-1];
     integer mismatch [0:WIDTH-1];
+    integer unknown [0:WIDTH-1];
     integer early [0:WIDTH-1];
     integer first_bad [0:WIDTH-1];
     integer chain;
@@ -65,6 +66,7 @@ module check_scan;
         for (chain = 0; chain < WIDTH; chain = chain + 1) begin
             length[chain] = table_entry[chain][15:0];
             mismatch[chain] = 0;
+            unknown[chain] = 0;
             early[chain] = 0;
             first_bad[chain] = -1;
             for (cycle = 0; cycle < DEPTH; cycle = cycle + 1)
@@ -87,6 +89,8 @@ module check_scan;
             for (chain = 0; chain < WIDTH; chain = chain + 1) begin
                 if (length[chain] > 0 && cycle >= length[chain] - 1) begin
                     expected = pattern[chain][cycle - length[chain] + 1] ^ table_entry[chain][16];
+                    if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1)
+                        unknown[chain] = unknown[chain] + 1;
                     if (scan_out[chain] !== expected) begin
                         mismatch[chain] = mismatch[chain] + 1;
                         if (first_bad[chain] < 0)
@@ -100,9 +104,9 @@ module check_scan;
 
         for (chain = 0; chain < WIDTH; chain = chain + 1) begin
             if (length[chain] > 0 && (mismatch[chain] || early[chain]))
-                $display("FAIL scan/%0s/chain%0d: %0d flops%0s, %0d of %0d bits wrong from cycle %0d, %0d known before the chain filled",
+                $display("FAIL scan/%0s/chain%0d: %0d flops%0s, %0d of %0d bits wrong (%0d unknown) from cycle %0d, %0d known before the chain filled",
                          level, chain, length[chain], table_entry[chain][16] ? ", inverting" : ", not inverting", mismatch[chain],
-                         cycles - length[chain] + 1, first_bad[chain], early[chain]);
+                         cycles - length[chain] + 1, unknown[chain], first_bad[chain], early[chain]);
             else if (length[chain] > 0)
                 $display("PASS scan/%0s/chain%0d: %0d flops%0s, %0d bits out after exactly %0d edges", level, chain, length[chain],
                          table_entry[chain][16] ? ", inverting" : ", not inverting", cycles - length[chain] + 1, length[chain]);
