@@ -65,5 +65,14 @@ partition instances.
      - not run
      - not run
      - 38,158 cells, 813.9 x 406.6 um die
+   * - ``t-repair-1``
+     - top
+     - timing repair
+     - -267.9
+     - -4,096.8
+     - not run
+     - not run
+     - not run
+     - 38,921 cells, SLVT 4.5%
 
 Records of the runs that decided something are in this folder, one file each.

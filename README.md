@@ -10,7 +10,9 @@ register file, memory BIST and full scan.
 ![thp_partition after placement and timing repair](doc/images/thp_partition.png)
 
 `thp_partition` after placement and timing repair (run `p-repair-1`): three coefficient macro pairs along the north
-edge, the load pair beside the datapath in the south half, 177.9 um square at 53% utilization.
+edge, the load pair beside the datapath in the south half, 177.9 um square at 53% utilization. The top
+(`doc/images/palawan_thp.png`, run `t-repair-1`) holds the eight partitions in two rows, north R0 and south MX,
+on an 813.9 x 406.6 um die.
 
 ## Targets and results
 
@@ -20,7 +22,7 @@ sign-off timing exists yet. The flow and bench figures come from the runs named 
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +26.2 ps, top -522.1 ps (placement, ideal clock) | `p-repair-1`, `t-place-1` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +26.2 ps, top -267.9 ps (placement and repair, ideal clock) | `p-repair-1`, `t-repair-1` |
 | Hold at SS and FF | >= 0 | not measured | |
 | Throughput | >= 201 Mtone/s | 221.7 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 43 | top bench `+test=workload`, `+test=burst` |
@@ -29,7 +31,7 @@ sign-off timing exists yet. The flow and bench figures come from the runs named 
 | Partition utilization | 53% | 53.2% | `p-repair-1` |
 | Channels between partitions | <= 12 um | 10.1 um x, 10.3 um y | `t-place-1` floorplan |
 | Top outline | twice as wide as tall | 813.9 x 406.6 um | `t-place-1` |
-| SLVT share | <= 25% | 0% (partition, top) | `p-repair-1`, `t-place-1` |
+| SLVT share | <= 25% | 0% partition, 4.5% top | `p-repair-1`, `t-repair-1` |
 | Every functional SRAM path | >= 25 ps setup slack | +126.9 in, +209.3 out (estimate) | `p-repair-1` |
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897 | `p-repair-1` |
 | Clock insertion, skew | <= 600 ps, <= 100 ps | not measured (no tree) | |
@@ -44,7 +46,7 @@ sign-off run, and the partition's placement at 53% with positive setup slack.
 
 Open, listed in `signoff/pending` where the sign-off command judges it:
 
-- the top's placed timing (-522 ps, causes in `runs/t-place-1.rst`),
+- the top's placed timing (-267.9 ps after repair, causes in `runs/t-place-1.rst`),
 - the top's mutants (25 of 30 and 13 of 20 caught, `runs/mutants-top-1.rst`),
 - clock trees, routing, GDS, hand-off views and every layout, timing and deck check of both levels,
 - flat timing, clock insertion and skew, IR drop and the scan shift simulation on stitched netlists,
