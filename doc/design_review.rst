@@ -26,7 +26,7 @@ First review
      - One start credit per partition, returned at cycle 32 ahead of the slot, and a registered
        ``tone_in_ready`` that is high only when the partition next in interleaved order holds its credit. Tones
        wait at the port. Replays use start credits in interleaved order.
-     - top ``+test=workload`` (latency of every tone, throughput); partition ``+test=cadence``
+     - top ``+test=workload`` (latency of every tone, throughput); partition ``+test=workload``
    * - R2
      - Four facing macro pairs of 43.4 um need 173.8 um on a 160 um edge; a larger square falls to 44%
        utilization against 53%.
@@ -40,7 +40,7 @@ First review
      - high
      - Posted and polled commands, host responses on a lane that bypasses stalled tones, and a four-phase
        handshake whose APB half waits for the old acknowledge to fall after its own reset.
-     - top ``+test=stall``, ``+test=resets``
+     - top ``+test=stall``, ``+test=handshake``
    * - R4
      - After a core reset every table entry holds tone 0, so 31 entries lie outside their ranges and the next
        round replays 31 empty slots.
@@ -105,20 +105,20 @@ Second review
      - medium
      - The merges and the FIFO form one stallable valid/ready pipeline without tone credits; stalled results
        stay in the partitions' output buffers.
-     - top ``+test=workload`` (latency), ``+test=stall``
+     - top ``+test=burst`` (latency of eight results together), ``+test=stall``
    * - S4
      - An APB reset clears the table on ``apb_clk`` while the distributor compares tone indices with it.
      - high
      - The APB reset clears CTRL.ENABLE; the table keeps its content until the core has stopped every reader
        and reported ENABLED 0 (STATUS.CLEARING). The same holds for a disable.
-     - top ``+test=resets`` (APB reset mid-traffic)
+     - top ``+test=resets`` (APB reset mid-traffic); ``make check-reset-x`` (power-up with both resets)
    * - S5
      - After an APB reset the first new command carries the same sequence bit as an MBIST start still running
        in the core, and takes its answer.
      - high
      - Four-phase handshake; the APB half's copy of acknowledge resets to 1, so BUSY stays 1 until the core
        has closed the old command.
-     - top ``+test=resets`` (APB reset in each cycle of a command)
+     - top ``+test=handshake`` (APB reset in each cycle of a command)
    * - S6
      - A round cut off by a new symbol leaves stepped bits and a partial correlation that suppress steps in the
        next symbol.
