@@ -13,7 +13,7 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 
-# source files; designs/LEVEL.json lists the RTL, rtl/*.v stands in until it exists
+# source files from designs/LEVEL.json, else rtl/*.v
 rtl_files = $(or $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null),$(wildcard rtl/*.v))
 PARTITION_RTL ?= $(call rtl_files,thp_partition)
 TOP_RTL ?= $(call rtl_files,palawan_thp)

@@ -29,8 +29,13 @@ foreach net {VDD VSS} {
   puts $report "supply_pin $net [lsort -unique $layers]"
 }
 
-# macros, the edge that holds their signal pins, and the gaps between neighbours
-# pin_edge is the side of the placed macro nearest to the centre of its signal pins
+# macros with the number of signal pins on each edge, and the gaps between neighbours
+proc nearest_edge {box x y} {
+  set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
@@ -39,26 +44,17 @@ foreach inst [$block getInsts] {
 }
 foreach inst $macros {
   set bbox [$inst getBBox]
-  set sum_x 0.0
-  set sum_y 0.0
-  set pins 0
+  set edges [dict create west 0 east 0 south 0 north 0]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set pin_box [$iterm getBBox]
-    set sum_x [expr {$sum_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
-    incr pins
+    dict incr edges [nearest_edge $bbox [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   }
-  set x [expr {$sum_x / $pins}]
-  set y [expr {$sum_y / $pins}]
-  set distances [list \
-    west [expr {$x - [$bbox xMin]}] east [expr {[$bbox xMax] - $x}] \
-    south [expr {$y - [$bbox yMin]}] north [expr {[$bbox yMax] - $y}]]
-  set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
-  puts $report "macro [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [box $bbox] pin_edge $edge"
-  dict set pin_edges $inst $edge
+  dict set pin_edges $inst $edges
+  puts $report "macro [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [box $bbox] pins $edges"
 }
 
 foreach inst $macros {
@@ -98,11 +94,21 @@ foreach inst $macros {
       }
     }
     if {$nearest} {
-      set facing [expr {[dict get $pin_edges $inst] eq $side_a && [dict get $pin_edges $other] eq $side_b}]
+      set facing [expr {[dict get $pin_edges $inst $side_a] > 0 && [dict get $pin_edges $other $side_b] > 0}]
       puts $report "channel [$inst getName] [$other getName] [expr {$side_a eq "east" ? "x" : "y"}] [um [expr {$high - $low}]]\
         pins_facing [expr {$facing ? "yes" : "no"}]"
     }
   }
+}
+
+# free strips between the die edge and the macros
+if {[llength $macros]} {
+  set die [$block getDieArea]
+  set boxes [lmap inst $macros {$inst getBBox}]
+  puts $report "strip west [um [expr {[tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] - [$die xMin]}]]"
+  puts $report "strip east [um [expr {[$die xMax] - [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]]}]]"
+  puts $report "strip south [um [expr {[tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] - [$die yMin]}]]"
+  puts $report "strip north [um [expr {[$die yMax] - [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]}]]"
 }
 
 foreach blockage [$block getBlockages] {
@@ -119,9 +125,7 @@ foreach bterm [$block getBTerms] {
     set shape [lindex [$bpin getBoxes] 0]
     set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
     set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-    set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
-      south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
-    set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    set edge [nearest_edge $die $x $y]
     puts $report "pin [$bterm getName] $edge [[$shape getTechLayer] getName] [um $x] [um $y]"
   }
 }

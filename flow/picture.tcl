@@ -1,6 +1,11 @@
 source flow/load.tcl
 read_db $build/$env(FLOW_STAGE).odb
 
-# cells are drawn only at a few pixels each, so the width sets the resolution
+# cells show only at a few pixels each; on a larger die the placement density map stands in for them
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 1200.0}] -display_option {Layers/* false} $build/$level.png
+set resolution [expr {$width / 1000.0}]
+set options [list -display_option {Layers/* false}]
+if {$resolution > 0.3} {
+  lappend options -display_option {{Heat Maps/Placement density} true}
+}
+save_image -resolution $resolution {*}$options $build/$level.png

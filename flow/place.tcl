@@ -37,6 +37,27 @@ proc drive_port {name net} {
   }
 }
 
+# a flop whose data comes from a port or from another clock's register may be a synchronizer's first stage
+set domain {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -cells -clock $clock] {
+    dict set domain [sta::sta_to_db_inst $cell] [get_name $clock]
+  }
+}
+proc may_synchronize {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $::domain $driver] && [dict get $::domain $driver] ne $clock} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set report [open $build/scan_chains.txt w]
 dict for {clock ports} $chains {
   set flops {}
@@ -48,21 +69,35 @@ dict for {clock ports} $chains {
     }
   }
 
-  # stripes from west to east, each a serpentine from south to north in bands of 10 um
+  # stripes from west to east; each chain runs north through the west half of its stripe and back south
+  # through the east half, so that both ends lie near the scan ports on the south edge
   set flops [lsort -integer -index 1 $flops]
   set count [llength $ports]
   set band [ord::microns_to_dbu 10.0]
   for {set index 0} {$index < $count} {incr index} {
     set first [expr {$index * [llength $flops] / $count}]
     set last [expr {($index + 1) * [llength $flops] / $count - 1}]
+    set stripe [lrange $flops $first $last]
+    set middle [expr {[llength $stripe] / 2}]
     set ordered {}
-    foreach flop [lrange $flops $first $last] {
-      lassign $flop inst x y
-      set row [expr {$y / $band}]
-      lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+    foreach half [list [lrange $stripe 0 [expr {$middle - 1}]] [lrange $stripe $middle end]] direction {1 -1} {
+      set serpentine {}
+      foreach flop $half {
+        lassign $flop inst x y
+        set row [expr {$direction * ($y / $band)}]
+        lappend serpentine [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+      }
+      set serpentine [lsort -integer -index 1 $serpentine]
+      lappend ordered {*}[lsort -integer -index 2 $serpentine]
     }
-    set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 2 $ordered]
+
+    # no chain ends on a possible synchronizer stage
+    for {set tail [expr {[llength $ordered] - 1}]} {$tail > 0} {incr tail -1} {
+      if {![may_synchronize [lindex $ordered $tail 0] $clock]} {
+        break
+      }
+    }
+    set ordered [concat [lreplace $ordered $tail $tail] [list [lindex $ordered $tail]]]
 
     set port [lindex $ports $index]
     set previous [port_net scan_in\[$port\]]
@@ -97,7 +132,11 @@ foreach inst [$block getInsts] {
 close $report
 
 # port buffers, then the timing-driven placement
+# The functional SDC holds the test ports by case analysis, which leaves them unbuffered, so it is lifted here.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 buffer_ports
+set_case_analysis 0 $test_ports
 global_placement -density $density -timing_driven -routability_driven
 
 write_stage 5_place
