@@ -47,6 +47,15 @@ partition instances.
      - not run
      - not run
      - 47,803 cells, 53.2%
+   * - ``p-repair-2``
+     - partition
+     - timing repair
+     - +12.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 47,758 cells, 53.1%
    * - ``t-synth-1``
      - top
      - synthesis

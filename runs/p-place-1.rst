@@ -43,3 +43,7 @@ the ``coll_data`` outputs, which meets its 500 ps output budget with 7 ps in the
 
 Open: no clock tree, so all figures are for ideal clocks; hold was not repaired. The ``func`` SDC does not hold
 the BIST select at 0, so the SRAM input figure is the worse of the functional and BIST paths.
+
+``p-repair-2`` repeated the stages with scan chains that end near the scan ports and never on a possible
+synchronizer stage, and with the test ports buffered before placement: WNS +12.3 ps, TNS 0, register to
+register +73.1 ps, into the SRAMs +144.4 ps and out of them +233.2 ps (estimates), 47,758 cells at 53.1%.

@@ -22,18 +22,18 @@ sign-off timing exists yet. The flow and bench figures come from the runs named 
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +26.2 ps, top -267.9 ps (placement and repair, ideal clock) | `p-repair-1`, `t-repair-1` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +12.3 ps, top -267.9 ps (placement and repair, ideal clock) | `p-repair-2`, `t-repair-1` |
 | Hold at SS and FF | >= 0 | not measured | |
 | Throughput | >= 201 Mtone/s | 221.7 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 43 | top bench `+test=workload`, `+test=burst` |
 | Partition latency | <= 39 cycles | 37 | partition bench `+test=workload` |
 | MBIST, all 64 macros | <= 6,000 cycles | 5,270 (from the CMD write to BUSY low) | top bench `+test=mbist` |
-| Partition utilization | 53% | 53.2% | `p-repair-1` |
+| Partition utilization | 53% | 53.1% | `p-repair-2` |
 | Channels between partitions | <= 12 um | 10.1 um x, 10.3 um y | `t-place-1` floorplan |
 | Top outline | twice as wide as tall | 813.9 x 406.6 um | `t-place-1` |
-| SLVT share | <= 25% | 0% partition, 4.5% top | `p-repair-1`, `t-repair-1` |
-| Every functional SRAM path | >= 25 ps setup slack | +126.9 in, +209.3 out (estimate) | `p-repair-1` |
-| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897 | `p-repair-1` |
+| SLVT share | <= 25% | 0% partition, 4.5% top | `p-repair-2`, `t-repair-1` |
+| Every functional SRAM path | >= 25 ps setup slack | +144.4 in, +233.2 out (estimate, BIST paths included) | `p-repair-2` |
+| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897 | `p-repair-1` (stitched, not yet shifted) |
 | Clock insertion, skew | <= 600 ps, <= 100 ps | not measured (no tree) | |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | not measured | |
 | Cells | 52,000 partition, 34,000 top (planned sizes) | 47,166 and 29,904 after synthesis | `p-synth-1`, `t-synth-1` |
