@@ -1,7 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
-set flow [file dirname [file normalize [info script]]]
 
 suppress_message STA 1212
 
@@ -35,22 +34,17 @@ foreach corner $corners {
   }
 }
 
-proc read_physical {} {
-  global platform
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach tag $::vt_tags {
-    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  }
-  read_lef $platform/lef/fakeram_256x128.lef
-  read_lef $platform/lef/fakeram_256x64.lef
-  if {[info exists ::env(PARTITION_VIEWS)]} {
-    read_lef $::env(PARTITION_VIEWS)/thp_partition.lef
-  }
-}
-
 proc read_stage {name {sdc ""}} {
   if {$name eq "1_synth"} {
-    read_physical
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach tag $::vt_tags {
+      read_lef $::platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    read_lef $::platform/lef/fakeram_256x128.lef
+    read_lef $::platform/lef/fakeram_256x64.lef
+    if {[info exists ::env(PARTITION_VIEWS)]} {
+      read_lef $::env(PARTITION_VIEWS)/thp_partition.lef
+    }
     read_verilog $::build/1_synth.v
     link_design $::level
   } else {
@@ -86,10 +80,6 @@ proc utilization {} {
   }
   set core [$block getCoreArea]
   return [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-}
-
-proc snap {value grid} {
-  return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
 # pins spread evenly along one die edge in the given order, each on a track of its layer

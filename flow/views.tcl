@@ -8,7 +8,6 @@ rename set_driving_cell ""
 rename set_driving_cell_kept set_driving_cell
 
 estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $corners 0]
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib

@@ -46,6 +46,10 @@ set channel 10.0
 set halo 2.0
 set pin_pitch 0.048
 
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
 proc macros_of {master} {
   set found {}
   foreach inst [$::block getInsts] {
