@@ -38,6 +38,7 @@ module thp_mbist #(
     reg       phase;
     reg [7:0] address;
     reg [3:0] settle_count;
+    integer   part;
 
     // march elements: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0)
     wire       two_phase = (element != 3'd0) & (element != 3'd5);
@@ -141,7 +142,11 @@ module thp_mbist #(
 
                 default: begin
                     if (resp_valid) begin
-                        result[8*read_part +: 8] <= resp_flags;
+                        for (part = 0; part < 8; part = part + 1) begin
+                            if (read_part == part) begin
+                                result[8*part +: 8] <= resp_flags;
+                            end
+                        end
                         if (read_part == 3'd7) begin
                             done <= 1'b1;
                             state <= IDLE;
