@@ -17,3 +17,8 @@ set input_budget 500
 set output_budget 450
 set apb_budget 4000
 source [file join [file dirname [info script]] palawan_thp.tcl]
+
+# scan ports
+# scan_en is held low, so no flop reads scan_in and scan_out carries no data; both are timed in shift
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

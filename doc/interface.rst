@@ -158,6 +158,9 @@ order in which that partition started them. The order across partitions is free.
 Peak report
 ~~~~~~~~~~~
 
+A report is taken at every edge where ``peak_valid`` and ``peak_ready`` are both 1. It is registered beside the
+pins, and the engine judges a report taken at edge e at edge e + 3 (see the specification).
+
 .. list-table::
    :header-rows: 1
 

@@ -393,10 +393,11 @@ stepped bit for each line.
 Peak reports
 ~~~~~~~~~~~~
 
-The engine takes one peak report a cycle and never lowers ``peak_ready`` while the core is out of reset. A report
-of parity p is accepted when the report window of parity p is open and fewer than three rounds of parity p have
-ended. Every other report is dropped and counted. The window of parity p opens when tone 4095 is accepted with
-parity p, and closes in the cycle after the next symbol start of parity p is sent. Closing the window also clears parity p's
+The engine takes one peak report a cycle and never lowers ``peak_ready`` while the core is out of reset. Reports
+are registered beside the pins, and a report taken at an edge e is judged at edge e + 3 against the window and
+round count that hold after that edge. A report of parity p is accepted when the report window of parity p is
+open and fewer than three rounds of parity p have ended. Every other report is dropped and counted. The window
+of parity p opens when tone 4095 is accepted with parity p, and closes in the cycle after the next symbol start of parity p is sent. Closing the window also clears parity p's
 round count, its correlations and its line, and cancels its replay requests that were not yet sent. While the
 core is not ENABLED every report is dropped and counted, and every window is closed.
 

@@ -86,6 +86,21 @@ module palawan_thp (
     wire [1887:0] coll_data;
     wire [7:0]    coll_ready;
 
+    // peak report register at the east pins
+    // The engine's first stage sits beside the distributor, a die's width away, so reports take one cycle here.
+    reg        east_peak_valid;
+    reg [31:0] east_peak_data;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            east_peak_valid <= 1'b0;
+            east_peak_data <= 32'd0;
+        end else begin
+            east_peak_valid <= peak_valid;
+            east_peak_data <= peak_data;
+        end
+    end
+
     // register file, command bridge, MBIST and resets
     thp_control u_control (
         .apb_clk         (apb_clk),
@@ -169,9 +184,9 @@ module palawan_thp (
         .clk                 (core_clk),
         .rst_n               (core_rst_sync_n),
         .test_mode           (test_mode),
-        .peak_valid          (peak_valid),
+        .peak_valid          (east_peak_valid),
         .peak_ready          (peak_ready),
-        .peak_data           (peak_data),
+        .peak_data           (east_peak_data),
         .run                 (run),
         .table_valid         (table_valid),
         .table_tone          (table_tone),

@@ -36,10 +36,13 @@ module thp_collector (
     assign coll_ready = ready_q;
 
     // output queue state
+    // count holds the queue's entries plus the previous cycle's pop, so that tone_out_ready reaches only
+    // count_valid and the read select beside the east pins, and the strips see the pop a cycle late
     reg        count_valid;
     reg [1:0]  count;
+    reg        popped;
     reg [1:0]  write_pointer;
-    reg [1:0]  read_pointer;
+    reg [2:0]  read_select;
     reg        south_first;
 
     wire [1:0] strip_valid;
@@ -57,12 +60,11 @@ module thp_collector (
     assign strip_take[1] = strip_valid[1] & room & (~strip_valid[0] | south_first);
 
     // a strip is granted a tone two edges ahead only when its merge register is certain to be free
-    // then; the estimate uses flops alone, assumes no pop at the port and counts a granted tone as
-    // arriving, so tone_out_ready never reaches the strips within a cycle
-    assign count_next = count + {1'b0, push} - {1'b0, pop};
+    // then; the estimate uses flops alone and counts a granted tone as arriving
+    assign count_next = count + {1'b0, push} - {1'b0, popped};
 
-    wire [2:0] count_no_pop = {1'b0, count} + {2'b00, push};
-    wire       room_next = (count_no_pop != 3'd3);
+    wire       room_next = (count_next != 2'd3);
+    wire       entries_next = (count_next != 2'd0) & ~((count_next == 2'd1) & pop);
     wire       south_first_next = (strip_take[0] & strip_valid[1]) | (south_first & ~(strip_take[1] & strip_valid[0]));
     wire [1:0] strip_maybe = (strip_valid & ~strip_take) | strip_granted;
 
@@ -156,17 +158,19 @@ module thp_collector (
         if (!rst_n) begin
             count_valid <= 1'b0;
             count <= 2'd0;
+            popped <= 1'b0;
             write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
+            read_select <= 3'b001;
             south_first <= 1'b0;
         end else begin
             count <= count_next;
-            count_valid <= (count_next != 2'd0);
+            popped <= pop;
+            count_valid <= entries_next;
             if (push) begin
                 write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
             end
             if (pop) begin
-                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+                read_select <= {read_select[1:0], read_select[2]};
             end
             south_first <= south_first_next;
         end
@@ -197,9 +201,10 @@ module thp_collector (
         end
     endgenerate
 
-    wire [236:0] head = (read_pointer == 2'd0) ? g_entry[0].entry_q
-                      : (read_pointer == 2'd1) ? g_entry[1].entry_q
-                      : g_entry[2].entry_q;
+    // one-hot read select, so that each output bit is a single and-or
+    wire [236:0] head = ({237{read_select[0]}} & g_entry[0].entry_q)
+                      | ({237{read_select[1]}} & g_entry[1].entry_q)
+                      | ({237{read_select[2]}} & g_entry[2].entry_q);
 
     assign tone_out_valid = count_valid;
     assign tone_out_parity = head[236];

@@ -40,6 +40,7 @@ module thp_peak_engine (
     reg        s1_parity;
     reg [2:0]  s1_line;
     reg [12:0] s1_sample;
+    reg [12:0] s1_triple;
     reg        s1_positive;
     reg        s1_negative;
 
@@ -50,6 +51,7 @@ module thp_peak_engine (
             s1_parity <= 1'b0;
             s1_line <= 3'd0;
             s1_sample <= 13'd0;
+            s1_triple <= 13'd0;
             s1_positive <= 1'b0;
             s1_negative <= 1'b0;
         end else begin
@@ -58,6 +60,7 @@ module thp_peak_engine (
             s1_parity <= peak_data[30];
             s1_line <= peak_data[29:27];
             s1_sample <= peak_data[26:14];
+            s1_triple <= {peak_data[25:14], 1'b0} + peak_data[26:14];
             s1_positive <= ~peak_data[13] & (|peak_data[12:0]);
             s1_negative <= peak_data[13];
         end
@@ -65,16 +68,13 @@ module thp_peak_engine (
 
     assign peak_ready = rst_n;
 
-    // stage two holds n and 3n, shared by every entry
+    // stage two holds each entry's phase as two partial sums
     reg        s2_valid;
     reg        s2_last;
     reg        s2_parity;
     reg [2:0]  s2_line;
     reg        s2_positive;
     reg        s2_negative;
-    reg  [12:0] s2_sample;
-    reg  [12:0] s2_triple;
-    wire [12:0] triple_next = {s1_sample[11:0], 1'b0} + s1_sample;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -94,30 +94,25 @@ module thp_peak_engine (
         end
     end
 
-    wire sample_clk;
+    // the table is read only while the core runs with it
+    wire phase_clk;
 
-    thp_clock_gate u_sample_gate (
+    thp_clock_gate u_phase_gate (
         .clk       (clk),
-        .enable    (s1_valid | ~rst_n),
+        .enable    ((s1_valid & run) | ~rst_n),
         .test_mode (test_mode),
-        .gated_clk (sample_clk)
+        .gated_clk (phase_clk)
     );
-
-    always @(posedge sample_clk) begin
-        if (!rst_n) begin
-            {s2_triple, s2_sample} <= 26'd0;
-        end else begin
-            {s2_triple, s2_sample} <= {triple_next, s1_sample};
-        end
-    end
 
     // phase (k * n) mod 8192 for every entry, as six rows picked by the radix-4 digits of k;
     // only bits 12 and 11, the quadrant, are kept
     // bits 11 to 9 of a valid entry's tone equal i / 4, which the register file enforces, so they are
     // taken as constants; an invalid entry is never counted
+    // Rows 3 to 5 are zero below bit 6, so the two partial sums need only bits 12 to 6, and their sum
+    // takes no carry from below.
     wire [63:0] quadrant_next;
     reg  [63:0] s3_quadrant;
-    wire [12:0] sample_double = {s2_sample[11:0], 1'b0};
+    wire [12:0] sample_double = {s1_sample[11:0], 1'b0};
 
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_phase
@@ -126,17 +121,31 @@ module thp_peak_engine (
             genvar d;
             for (d = 0; d < 6; d = d + 1) begin : g_row
                 wire [1:0]  digit = tone[2 * d +: 2];
-                wire [12:0] multiple = ({13{digit == 2'd1}} & s2_sample)
+                wire [12:0] multiple = ({13{digit == 2'd1}} & s1_sample)
                                      | ({13{digit == 2'd2}} & sample_double)
-                                     | ({13{digit == 2'd3}} & s2_triple);
+                                     | ({13{digit == 2'd3}} & s1_triple);
                 assign rows[13 * d +: 13] = multiple << (2 * d);
             end
-            wire [12:0] phase = rows[12:0] + rows[25:13] + rows[38:26] + rows[51:39] + rows[64:52] + rows[77:65];
-            assign quadrant_next[2 * i +: 2] = phase[12:11];
+            wire [12:0] low = rows[12:0] + rows[25:13] + rows[38:26];
+            wire [12:0] high = rows[51:39] + rows[64:52] + rows[77:65];
+            reg  [6:0]  low_q;
+            reg  [6:0]  high_q;
+
+            always @(posedge phase_clk) begin
+                if (!rst_n) begin
+                    low_q <= 7'd0;
+                    high_q <= 7'd0;
+                end else begin
+                    low_q <= low[12:6];
+                    high_q <= high[12:6];
+                end
+            end
+
+            wire [6:0] phase = low_q + high_q;
+            assign quadrant_next[2 * i +: 2] = phase[6:5];
         end
     endgenerate
 
-    // the table is read only while the core runs with it
     wire quadrant_clk;
 
     thp_clock_gate u_quadrant_gate (
