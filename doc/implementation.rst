@@ -244,7 +244,7 @@ top therefore runs in the spine and the strips on M2, M4 and M6.
      - tone input pins, input register, distributor arbitration and reserved-tone lookup
      -
    * - east strip
-     - final merge, output FIFO, output and peak report pins
+     - final merge, output FIFO, peak report register, output and peak report pins
      -
    * - north strip
      - merge register of the north row
@@ -258,7 +258,11 @@ In a strip with its merge register near the middle, the links of the two partiti
 cross the strip at the worst cut. M2 adds about 6 tracks a row between the rails in both regions.
 
 The top's standard cells can only be placed in the strips and channels, because the rows under the partitions are
-cut. The floorplan does not yet fence the regions above, and the placer decides in which strip each unit lies.
+cut. The placer decides in which strip each unit lies, with one exception. The and-or cells between the output
+queue's registers and ``tone_out_data`` and ``tone_out_parity`` are fenced in an exclusive band 5 um wide along
+the east edge, over the span of the east pins, so that the output paths are short and the queue's registers take
+the distance to the strips on their full-cycle paths. The fence holds only those cells, because the scan stage
+replaces every flop with a new instance, which belongs to no region.
 
 Pins
 ~~~~
@@ -294,7 +298,9 @@ Pins
      -
      -
 
-West and east pins are spread over the middle 80% of the edge, south pins over the middle 90%.
+West and east pins are spread over the middle 80% of the edge, south pins over the middle 90%. On the east edge
+``tone_out_valid``, ``tone_out_ready``, ``tone_out_parity`` and the ``peak_*`` pins lie in the middle, at the
+spine, with half of ``tone_out_data`` on either side.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -455,8 +461,22 @@ mode.
      - 0.90 early, 1.10 late
    * - clock domain crossings
      - 1,000 ps maximum delay each way, no hold check
+   * - reserved-tone table to ``core_clk`` flops
+     - 3,000 ps maximum delay, no hold check
+   * - ``scan_in``, ``scan_out`` in ``func`` and ``mbist``
+     - not timed (timed in ``shift``)
    * - ``core_rst_n``, ``apb_rst_n`` to the first synchronizer flop
      - 1,000 ps maximum delay
+
+The reserved-tone table is written only while CTRL.ENABLE and ENABLED are both 0, and the core reads it only
+once the enable has passed its three-flop synchronizer. The first core edge that samples with the synchronized
+enable comes at least three core cycles after the enable flop changes, and that change comes at least one APB
+transfer (20 ns) after the last table write. The table flops therefore take a bound of three core cycles in
+place of the crossing's one. The testbench's host run writes the table while enabled and reads it back, which
+shows that the refused writes change nothing, and its resets run applies an APB reset while enabled.
+
+With ``scan_en`` held low no flop reads ``scan_in``, and ``scan_out`` carries no data, so the scan ports are
+timed only in ``shift``, against its 4,000 ps budgets.
 
 Top ports
 ~~~~~~~~~

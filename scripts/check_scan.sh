@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/check_scan.sh LEVEL, from the project's root, with CHECK_PART_NETLIST and, for palawan_thp,
-# CHECK_TOP_NETLIST (scan-stitched netlists; a database is written out as one first)
+# CHECK_TOP_NETLIST (scan-stitched netlists; a database is written out as one first), and the flow's chain lists
+# in CHECK_PART_CHAINS and CHECK_TOP_CHAINS where they are not the default ones
 set -u
 
 level=${1:-thp_partition}
@@ -50,6 +51,41 @@ if [ $status -ne 0 ] || ! grep -q '^traced ' $build/trace.log; then
   echo "FAIL scan/$level: tracing ended with status $status, see $build/trace.log" >> $results
   finish
 fi
+
+# traced lengths against the chain lists that the flow writes; top chain 4 + 6p + c has the length of partition
+# chain c
+part_list=${CHECK_PART_CHAINS:-build/flow/thp_partition/scan_chains.txt}
+top_list=${CHECK_TOP_CHAINS:-build/flow/palawan_thp/scan_chains.txt}
+lists="$part_list"
+[ "$level" = palawan_thp ] && lists="$part_list $top_list"
+for list in $lists; do
+  [ -s "$list" ] || echo "FAIL scan/$level: no chain list $list" >> $results
+done
+declare -A listed
+[ -s "$part_list" ] && while read -r word chain clock length rest; do
+  [ "$word" = chain ] && listed[p$chain]=$length
+done < "$part_list"
+[ "$level" = palawan_thp ] && [ -s "$top_list" ] && while read -r word chain clock length rest; do
+  [ "$word" = chain ] && listed[t$chain]=$length
+done < "$top_list"
+while read -r index entry; do
+  chain=$((16#${index#@}))
+  traced=$((16#$entry & 0xffff))
+  if [ "$level" = thp_partition ]; then
+    key=p$chain
+  elif [ $chain -lt 4 ]; then
+    key=t$chain
+  else
+    key=p$(((chain - 4) % 6))
+  fi
+  if [ -z "${listed[$key]:-}" ]; then
+    echo "FAIL scan/$level/chain$chain: traced with $traced flops, not in the chain list"
+  elif [ "${listed[$key]}" -ne "$traced" ]; then
+    echo "FAIL scan/$level/chain$chain: traced with $traced flops, listed with ${listed[$key]}"
+  else
+    echo "PASS scan/$level/chain$chain: $traced flops as listed"
+  fi
+done < $build/chains.hex >> $results
 
 # the kit's cell models once for each Vt, their shared primitives once, and the fakeram models without specify blocks
 # flop and latch outputs take 100 ps, so that a flop behind a clock gate, whose edge comes some delta cycles late in a

@@ -18,6 +18,7 @@ proc next_stops {net} {
     foreach port [get_ports -quiet -of_objects $net] {
       if {[get_property $port direction] eq "output" && [string match scan_out* [get_name $port]]} {
         lappend stops [list port [get_name $port] $inverted]
+        set ::port_net([get_name $port]) $net
       }
     }
     foreach pin [get_pins -quiet -of_objects $net] {
@@ -40,7 +41,7 @@ proc next_stops {net} {
       } elseif {[regexp {^(INV|CKINV)} $master]} {
         set follow [expr {!$inverted}]
       }
-      if {$follow >= 0 && $depth < 8} {
+      if {$follow >= 0 && $depth < 64} {
         set output [get_pins -of_objects $cell -filter "direction == output"]
         lappend waiting [get_nets -of_objects $output] $follow [expr {$depth + 1}]
       }
@@ -63,7 +64,8 @@ proc trace {net} {
     set inverted [expr {$inverted ^ $through}]
     switch $kind {
       port {
-        return [list $length $inverted $object]
+        set drivers [get_pins -quiet -of_objects $::port_net($object) -filter "direction == output"]
+        return [list $length $inverted $object [lmap pin $drivers {get_full_name $pin}]]
       }
       flop {
         set name [get_full_name $object]
@@ -103,10 +105,15 @@ proc trace_level {name count} {
       puts "FAIL scan/$name/chain$chain: $traced"
       continue
     }
-    lassign $traced length inverted end
+    lassign $traced length inverted end drivers
     if {$end ne "scan_out\[$chain\]" || $length == 0} {
       puts "FAIL scan/$name/chain$chain: $length flops ending at $end"
       continue
+    }
+
+    # a second driver on the port is reported here and still simulated, where it shows as unknown bits
+    if {[llength $drivers] > 1} {
+      puts "FAIL scan/$name/chain$chain: $end has [llength $drivers] drivers: $drivers"
     }
     dict set found $chain [list $length $inverted]
   }

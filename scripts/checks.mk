@@ -76,9 +76,14 @@ selftest-reset-x:
 	$(call expect_failure,reset_x,FAIL thp_partition/coll_valid,\
 	  env CHECK_BUILD=$(SELFTEST)/reset_x CHECK_FILES=$(SELFTEST_CASES)/reset_x_partition.v scripts/check_reset_x.sh thp_partition)
 
+# chain 2 of the fixture is cut in simulation, and its list gives chain 4 one flop too many
 selftest-scan:
-	$(call expect_failure,scan,FAIL scan/thp_partition/chain2:,\
-	  env CHECK_BUILD=$(SELFTEST)/scan CHECK_PART_NETLIST=$(SELFTEST_CASES)/scan_partition.v scripts/check_scan.sh thp_partition)
+	$(call expect_failure,scan,FAIL scan/thp_partition/chain2: 2 flops,\
+	  env CHECK_BUILD=$(SELFTEST)/scan CHECK_PART_NETLIST=$(SELFTEST_CASES)/scan_partition.v \
+	  CHECK_PART_CHAINS=$(SELFTEST_CASES)/scan_partition_chains.txt scripts/check_scan.sh thp_partition)
+	$(call expect_failure,scan_list,FAIL scan/thp_partition/chain4: traced with 2 flops. listed with 3,\
+	  env CHECK_BUILD=$(SELFTEST)/scan_list CHECK_PART_NETLIST=$(SELFTEST_CASES)/scan_partition.v \
+	  CHECK_PART_CHAINS=$(SELFTEST_CASES)/scan_partition_chains.txt scripts/check_scan.sh thp_partition)
 
 selftest-slvt:
 	$(call expect_failure,slvt,FAIL slvt $(SELFTEST_CASES)/slvt.v,\

@@ -39,6 +39,7 @@ OP_WATCHDOG = 0x15
 OP_APB_IDLE = 0x16
 OP_NOTE = 0x17
 OP_APB_RESET_RELEASE = 0x19
+OP_APB_READ_FLAGS = 0x1A
 
 # partition bench commands
 PART_END = 0x00
@@ -408,6 +409,65 @@ def top_mbist(seed):
     return case
 
 
+def top_mbist_fault(seed):
+    """The testbench takes the expected MBIST flags from the fault that its plusargs plant."""
+    case = TopCase("mbist_fault", seed)
+    case.power_up()
+    case.command_write(op=model.OP_MBIST)
+    case.poll_done(timeout=2000)
+    case.emit(OP_APB_READ_FLAGS, model.ADDRESS_MBIST << 32)
+    case.emit(OP_APB_READ_FLAGS, ((model.ADDRESS_MBIST + 4) << 32) | 1)
+    case.status()
+    case.finish()
+    return case
+
+
+def top_overlap(seed):
+    """Peak rounds of one symbol while the next streams at full rate: steps and replays never delay a tone."""
+    case = TopCase("overlap", seed)
+    rng = case.rng
+    case.power_up()
+    table = choose_reserved(rng)
+    setup_traffic(case, rng, table)
+
+    case.note()
+    symbol_a = case.tones(full_symbol())
+    parity_a = case.block.parity
+    case.wait_accepted(symbol_a[-1])
+
+    # tone 0 may wait a cycle behind its symbol start
+    case.note()
+    case.emit(OP_LATENCY, 1 | (43 << 32) | (44 << 64))
+    symbol_b = case.tones(full_symbol())
+    symbol_rounds(case, parity_a)
+    case.wait_accepted(symbol_b[-1])
+    case.drain(timeout=60000)
+    case.emit(OP_LATENCY, 0)
+    case.finish()
+    return case
+
+
+def top_hold(seed):
+    """Tones of one partition alone against a stalled output, for each partition in turn. Once the collector and the
+    partition's output buffer are full, its credits stop and tone_in_ready stays low, and every vector arrives after
+    the stall."""
+    case = TopCase("hold", seed)
+    rng = case.rng
+    case.power_up()
+    setup_traffic(case, rng, {})
+    for part in range(model.PARTITIONS):
+        case.note()
+        case.out_ready(0)
+        streams = case.tones([512 * part + local for local in rng.sample(range(1, 511), 12)])
+        case.idle(700)
+        case.emit(OP_QUIET, 100)
+        case.out_ready(1)
+        case.wait_accepted(streams[-1])
+        case.drain()
+    case.finish()
+    return case
+
+
 def setup_traffic(case, rng, table):
     case.mbist()
     random_memory_words(case, rng, 1, [])
@@ -672,6 +732,8 @@ def top_host(seed):
     case.enable()
     case.table_write(3, 0, error=ERROR_YES)
     case.table_write(4, table[4] | (1 << 31), error=ERROR_YES)
+    case.apb_read(model.ADDRESS_TABLE + 12)
+    case.apb_read(model.ADDRESS_TABLE + 16)
     case.command_write(op=model.OP_MBIST)
     case.poll_done()
     case.core_status()
@@ -861,6 +923,9 @@ def top_burst(seed):
 TOP_CASES = {
     "workload": top_workload,
     "mbist": top_mbist,
+    "mbist_fault": top_mbist_fault,
+    "overlap": top_overlap,
+    "hold": top_hold,
     "resets": top_resets,
     "handshake": top_handshake,
     "host": top_host,

@@ -26,9 +26,11 @@ lib = { slow = "build/flow/thp_partition/thp_partition_slow.lib", typical = "bui
 
 [[macro]]
 name = "fakeram_256x128"
+model = "tb/models/fakeram_256x128.v"
 
 [[macro]]
 name = "fakeram_256x64"
+model = "tb/models/fakeram_256x64.v"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -68,3 +70,18 @@ reason = "command acknowledge and the core's ENABLED state, each through a three
 scheme = "qualified"
 from = ["u_control/u_cmd_core/response_error", "u_control/u_cmd_core/response_data"]
 reason = "response held from the acknowledge until the request falls, copied once the synchronized acknowledge is high"
+
+[[coverage.exclude]]
+module = "thp_precoder"
+text = ["4'd8: coefficient", "4'd9: coefficient", "4'd10: coefficient", "default: coefficient"]
+reason = "the three-MAC schedule ROM issues sources 0 to 4, 11 and 12 only, so the first three fields of the previous word and the unused codes are never selected"
+
+[[coverage.exclude]]
+module = "thp_cmd_core"
+text = ["if (host_cmd_ready) begin"]
+reason = "the distributor's host register is empty whenever a command is sent, because the bridge sends the next command only after the response to the last one, which leaves the register first"
+
+[[coverage.exclude]]
+module = "thp_mbist"
+text = ["if (read_ready) begin"]
+reason = "the distributor's host register is empty whenever a status read is sent, because the sequencer sends the next read only after the response to the last one, which leaves the register first"

@@ -34,12 +34,19 @@ load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x128"
+model = "tb/models/fakeram_256x128.v"
 
 [[macro]]
 name = "fakeram_256x64"
+model = "tb/models/fakeram_256x64.v"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
+
+[[coverage.exclude]]
+module = "thp_precoder"
+text = ["4'd8: coefficient", "4'd9: coefficient", "4'd10: coefficient", "default: coefficient"]
+reason = "the three-MAC schedule ROM issues sources 0 to 4, 11 and 12 only, so the first three fields of the previous word and the unused codes are never selected"

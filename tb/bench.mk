@@ -13,7 +13,8 @@ tb_design_files = $(or $(wildcard $(shell jq -r '.files[]' designs/$(1).json 2>/
 TB_TOP_RTL = $(call tb_design_files,palawan_thp)
 TB_PART_RTL = $(call tb_design_files,thp_partition)
 
-TB_TOP_TESTS ?= workload mbist resets handshake host stall peak burst
+TB_TOP_TESTS ?= workload mbist resets handshake host stall peak burst overlap hold mbist_fault
+TB_TOP_FAULT ?= +fault_part=6 +fault_macro=5 +fault_addr=201 +fault_bit=93 +fault_value=0
 TB_PART_TESTS ?= workload reserved host stall bist reset
 
 .PHONY: tb tb-cases tb-top tb-part tb-top-build tb-part-build
@@ -43,7 +44,8 @@ $(TB_BUILD)/part/Vthp_partition_tb: tb/thp_partition_tb.sv $(TB_PART_RTL) $(TB_M
 tb-top: $(TB_BUILD)/top/Vpalawan_thp_tb
 	@failed=0; for test in $(TB_TOP_TESTS); do \
 	  start=$$(date +%s.%N); \
-	  $< +test=$$test +cases=$(TB_CASES) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/top/$$test.log 2>&1; \
+	  fault=$$([ $$test = mbist_fault ] && echo "$(TB_TOP_FAULT)"); \
+	  $< +test=$$test $$fault +cases=$(TB_CASES) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/top/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v '^- ' $(TB_BUILD)/top/$$test.log | tail -1); \
 	  printf '%-10s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \

@@ -34,6 +34,7 @@ localparam logic [7:0] OP_WATCHDOG = 8'h15;
 localparam logic [7:0] OP_APB_IDLE = 8'h16;
 localparam logic [7:0] OP_NOTE = 8'h17;
 localparam logic [7:0] OP_APB_RESET_RELEASE = 8'h19;
+localparam logic [7:0] OP_APB_READ_FLAGS = 8'h1a;
 
 logic core_clk = 1'b0;
 logic apb_clk = 1'b0;
@@ -278,6 +279,7 @@ int matched_count = 0;
 bit latency_on = 1'b0;
 int latency_max = 0;
 int latency_limit = 46;
+int latency_limit_first = 46;
 int latency_count = 0;
 int output_count = 0;
 
@@ -338,8 +340,9 @@ task automatic match_output(input logic [235:0] data, input logic parity, input 
       latency_count++;
       if (latency > latency_max)
         latency_max = latency;
-      if (latency > latency_limit)
-        fail($sformatf("tone %0d latency %0d cycles, limit %0d", data[235:224], latency, latency_limit));
+      if (latency > (data[235:224] == 12'd0 ? latency_limit_first : latency_limit))
+        fail($sformatf("tone %0d latency %0d cycles, limit %0d", data[235:224], latency,
+                       data[235:224] == 12'd0 ? latency_limit_first : latency_limit));
     end
   end
 endtask
@@ -494,6 +497,11 @@ int polls;
 bit done;
 string path;
 
+// MBIST flags that the fault plusargs of the SRAM models should give
+logic [63:0] fault_flags = '0;
+int fault_part = -1;
+int fault_macro = -1;
+
 initial begin
   if (!$value$plusargs("test=%s", test_name))
     test_name = "workload";
@@ -502,6 +510,9 @@ initial begin
   if (!$value$plusargs("seed=%d", seed))
     seed = 1;
   void'($urandom(seed));
+  if ($value$plusargs("fault_part=%d", fault_part) && $value$plusargs("fault_macro=%d", fault_macro))
+    if (fault_part >= 0 && fault_part < 8 && fault_macro >= 0 && fault_macro < 8)
+      fault_flags[8 * fault_part + fault_macro] = 1'b1;
 
   for (int i = 0; i < COMMAND_DEPTH; i++)
     command_mem[i] = '0;
@@ -546,7 +557,7 @@ initial begin
     command = command_mem[pc];
     opcode = command[255:248];
     if (opcode != OP_APB_WRITE && opcode != OP_APB_READ && opcode != OP_APB_POLL && opcode != OP_APB_IDLE &&
-        opcode != OP_TONE && opcode != OP_PEAK && opcode != OP_NOTE)
+        opcode != OP_APB_READ_FLAGS && opcode != OP_TONE && opcode != OP_PEAK && opcode != OP_NOTE)
       apb_aligned = 1'b0;
     case (opcode)
       OP_END:
@@ -573,6 +584,18 @@ initial begin
         if ((read_data & command[95:64]) !== (command[31:0] & command[95:64]))
           fail($sformatf("APB read of %h: %h expected under mask %h, seen %h", command[43:32], command[31:0],
                          command[95:64], read_data));
+      end
+
+      // the expected value is the half of fault_flags that bit 0 names
+      OP_APB_READ_FLAGS: begin
+        if (fault_flags == '0)
+          fail("no fault planted: +fault_part= and +fault_macro= name none of the 64 macros");
+        apb_transfer(1'b0, command[43:32], 32'h0, read_data, read_error);
+        if (read_error !== 1'b0)
+          fail($sformatf("APB read of %h: pslverr", command[43:32]));
+        if (read_data !== fault_flags[32 * command[0] +: 32])
+          fail($sformatf("MBIST flags at %h: %h expected for a fault in macro %0d of partition %0d, seen %h",
+                         command[43:32], fault_flags[32 * command[0] +: 32], fault_macro, fault_part, read_data));
       end
 
       OP_APB_POLL: begin
@@ -728,6 +751,7 @@ initial begin
           latency_max = 0;
           latency_count = 0;
           latency_limit = int'(command[63:32]);
+          latency_limit_first = command[95:64] != 0 ? int'(command[95:64]) : latency_limit;
         end
         else begin
           $display("FIGURE latency_cycles %0d", latency_max);

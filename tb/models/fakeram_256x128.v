@@ -1,4 +1,5 @@
 // kit model with a plain write: the kit's own model ORs the new word into the old one
+// +fault_part, +fault_macro, +fault_addr, +fault_bit and +fault_value plant one stuck bit in the macro that they name
 module fakeram_256x128
 (
    rd_out,
@@ -21,13 +22,62 @@ module fakeram_256x128
 
    reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
 
+   // planted fault
+   reg                      fault_on;
+   reg    [ADDR_WIDTH-1:0]  fault_addr;
+   reg    [BITS-1:0]        fault_mask;
+   reg                      fault_value;
+
+   // digit after the first occurrence of key in the instance path, -1 without one
+   function automatic integer number_after(input string path, input string key);
+      number_after = -1;
+      for (int i = path.len() - key.len() - 1; i >= 0; i--)
+         if (path.substr(i, i + key.len() - 1) == key && path[i + key.len()] >= "0" && path[i + key.len()] <= "9")
+            number_after = path[i + key.len()] - "0";
+   endfunction
+
+   initial begin
+      string path;
+      integer part;
+      integer macro;
+      integer address;
+      integer bit_index;
+      integer value;
+      integer own_part;
+      integer own_macro;
+      path = $sformatf("%m");
+      own_part = number_after(path, "u_part");
+      own_macro = number_after(path, "u_coef");
+      if (number_after(path, "u_load") >= 0)
+         own_macro = 6 + number_after(path, "u_load");
+      part = -1;
+      macro = -1;
+      address = 0;
+      bit_index = 0;
+      value = 1;
+      void'($value$plusargs("fault_part=%d", part));
+      void'($value$plusargs("fault_macro=%d", macro));
+      void'($value$plusargs("fault_addr=%d", address));
+      void'($value$plusargs("fault_bit=%d", bit_index));
+      void'($value$plusargs("fault_value=%d", value));
+      fault_on = macro >= 0 && macro == own_macro && (own_part < 0 || part == own_part) && bit_index < BITS;
+      fault_addr = address;
+      fault_mask = {{(BITS-1){1'b0}}, 1'b1} << bit_index;
+      fault_value = value != 0;
+      if (fault_on)
+         $display("%m: bit %0d of address %0d stuck at %0d", bit_index, address, fault_value);
+   end
+
    always @(posedge clk)
    begin
       if (ce_in)
       begin
          if (we_in)
             mem[addr_in] <= wd_in;
-         rd_out <= mem[addr_in];
+         if (fault_on && addr_in == fault_addr)
+            rd_out <= fault_value ? mem[addr_in] | fault_mask : mem[addr_in] & ~fault_mask;
+         else
+            rd_out <= mem[addr_in];
       end
       else
          rd_out <= {BITS{1'bx}};
