@@ -25,7 +25,8 @@ TOP := $(BUILD)/palawan_thp
 PART_ENV := FLOW_LEVEL=thp_partition FLOW_BUILD=$(PART) FLOW_SDC=$(PARTITION_SDC) FLOW_TOP_LAYER=M6
 TOP_ENV := FLOW_LEVEL=palawan_thp FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 PARTITION_VIEWS=$(PART)
 PART_COMMON := -i flow/load.tcl -i $(PARTITION_SDC)
-TOP_COMMON := -i flow/load.tcl -i $(TOP_SDC) -i $(PART)/views_slow.hash -i $(PART)/views_fast.hash
+TOP_COMMON := -i flow/load.tcl -i $(TOP_SDC) -i $(PART)/views_slow.hash -i $(PART)/views_typical.hash \
+	-i $(PART)/views_fast.hash
 
 # $(call openroad_stage,BUILD,ENV,COMMON,STAGE,PREVIOUS,SCRIPT[,REPORTED])
 openroad_stage = $(STAGE) $(1)/$(4) $(3) -i $(1)/$(5).hash -i $(6) -i flow/openroad.sh $(if $(7),-i flow/report.tcl) \
@@ -41,9 +42,10 @@ clean-flow:
 # partition thp_partition
 
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan partition-place partition-repair \
-	partition-views partition-picture partition-report
+	partition-cts partition-groute partition-route partition-final partition-gds partition-views \
+	partition-picture partition-report
 
-partition: partition-views partition-picture partition-report
+partition: partition-gds partition-views partition-picture partition-report
 
 partition-synth:
 	$(STAGE) $(PART)/1_synth $(foreach file,$(PARTITION_RTL) $(PARTITION_SDC),-i $(file)) \
@@ -65,18 +67,37 @@ partition-place: partition-scan
 partition-repair: partition-place
 	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),6_repair,5_place,flow/repair.tcl,6_repair)
 
+partition-cts: partition-repair
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON) $(foreach file,$(wildcard flow/thp_partition/cts.tcl),-i $(file)),7_cts,6_repair,flow/cts.tcl,7_cts)
+
+partition-groute: partition-cts
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),8_groute,7_cts,flow/groute.tcl)
+
+partition-route: partition-groute
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),9_droute,8_groute,flow/droute.tcl,9_droute)
+
+partition-final: partition-route
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),10_final,9_droute,flow/final.tcl)
+
+partition-gds: partition-final
+	$(STAGE) $(PART)/gds -i $(PART)/10_final.hash -i flow/gds.sh -o $(PART)/final.gds \
+	  -- flow/gds.sh $(PART) thp_partition
+
 # one session a corner, so that each view keeps its own corner's delays
-partition-views: partition-repair
-	$(STAGE) $(PART)/views_slow $(PART_COMMON) -i $(PART)/6_repair.hash -i flow/views.tcl \
+partition-views: partition-final
+	$(STAGE) $(PART)/views_slow $(PART_COMMON) -i $(PART)/10_final.hash -i flow/views.tcl \
 	  -o $(PART)/thp_partition_slow.lib -o $(PART)/thp_partition.lef \
 	  -- env $(PART_ENV) FLOW_CORNERS=slow $(OPENROAD) flow/views.tcl
-	$(STAGE) $(PART)/views_fast $(PART_COMMON) -i $(PART)/6_repair.hash -i flow/views.tcl \
+	$(STAGE) $(PART)/views_typical $(PART_COMMON) -i $(PART)/10_final.hash -i flow/views.tcl \
+	  -o $(PART)/thp_partition_typical.lib \
+	  -- env $(PART_ENV) FLOW_CORNERS=typical $(OPENROAD) flow/views.tcl
+	$(STAGE) $(PART)/views_fast $(PART_COMMON) -i $(PART)/10_final.hash -i flow/views.tcl \
 	  -o $(PART)/thp_partition_fast.lib \
 	  -- env $(PART_ENV) FLOW_CORNERS=fast $(OPENROAD) flow/views.tcl
 
-partition-picture: partition-repair
-	$(STAGE) $(PART)/picture -i $(PART)/6_repair.hash -i flow/picture.tcl -o $(PART)/thp_partition.png \
-	  -- env $(PART_ENV) FLOW_STAGE=6_repair $(PICTURE) flow/picture.tcl
+partition-picture: partition-final
+	$(STAGE) $(PART)/picture -i $(PART)/10_final.hash -i flow/picture.tcl -o $(PART)/thp_partition.png \
+	  -- env $(PART_ENV) FLOW_STAGE=10_final $(PICTURE) flow/picture.tcl
 
 partition-report: partition-repair
 	$(STAGE) $(PART)/floorplan_report $(PART_COMMON) -i $(PART)/6_repair.hash -i flow/floorplan_report.tcl \
@@ -84,9 +105,10 @@ partition-report: partition-repair
 
 # top palawan_thp
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-repair top-picture top-report
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-final \
+	top-gds top-picture top-report
 
-top: top-picture top-report
+top: top-gds top-picture top-report
 
 top-synth:
 	$(STAGE) $(TOP)/1_synth $(foreach file,$(TOP_RTL) $(TOP_SDC),-i $(file)) \
@@ -108,9 +130,25 @@ top-place: top-scan
 top-repair: top-place
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),6_repair,5_place,flow/repair.tcl,6_repair)
 
-top-picture: top-repair
-	$(STAGE) $(TOP)/picture -i $(TOP)/6_repair.hash -i flow/picture.tcl -o $(TOP)/palawan_thp.png \
-	  -- env $(TOP_ENV) FLOW_STAGE=6_repair $(PICTURE) flow/picture.tcl
+top-cts: top-repair
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl -i flow/palawan_thp/cts.tcl,7_cts,6_repair,flow/cts.tcl,7_cts)
+
+top-groute: top-cts
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,8_groute,7_cts,flow/groute.tcl)
+
+top-route: top-groute
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,9_droute,8_groute,flow/droute.tcl,9_droute)
+
+top-final: top-route
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),10_final,9_droute,flow/final.tcl)
+
+top-gds: top-final partition-gds
+	$(STAGE) $(TOP)/gds -i $(TOP)/10_final.hash -i $(PART)/gds.hash -i flow/gds.sh -o $(TOP)/final.gds \
+	  -- env PARTITION_VIEWS=$(PART) flow/gds.sh $(TOP) palawan_thp
+
+top-picture: top-final
+	$(STAGE) $(TOP)/picture -i $(TOP)/10_final.hash -i flow/picture.tcl -o $(TOP)/palawan_thp.png \
+	  -- env $(TOP_ENV) FLOW_STAGE=10_final $(PICTURE) flow/picture.tcl
 
 top-report: top-repair
 	$(STAGE) $(TOP)/floorplan_report $(TOP_COMMON) -i $(TOP)/6_repair.hash -i flow/floorplan_report.tcl \

@@ -6,8 +6,8 @@ suppress_message STA 1212
 
 # libraries by corner
 set vt_tags {L R SL}
-set corner_libs [dict create slow {} fast {}]
-foreach {corner process} {slow SS fast FF} {
+set corner_libs [dict create slow {} typical {} fast {}]
+foreach {corner process} {slow SS typical TT fast FF} {
   foreach tag $vt_tags {
     set vt ${tag}VT
     foreach group {AO OA SIMPLE} {

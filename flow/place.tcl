@@ -17,23 +17,46 @@ proc port_net {name} {
   return [[[ord::get_db_block] findBTerm $name] getNet]
 }
 
-# moves an output port onto a new driver net, dropping the tie cell or stub that drove it
+# moves an output port onto a new driver net and removes the cells that drove only the old one
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set port [$block findBTerm $name]
   set old [$port getNet]
   $port connect $net
-  if {$old eq "NULL"} {
+  if {$old ne "NULL"} {
+    remove_dead_net $old
+  }
+}
+
+# a net without loads loses its drivers, and so on back through their inputs
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]]} {
     return
   }
-  foreach iterm [$old getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        return
+      }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
     }
   }
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
+  foreach inst $drivers {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_net $input
   }
 }
 

@@ -1,8 +1,13 @@
 source flow/load.tcl
 set name $env(FLOW_STAGE)
-read_stage $name
-
-estimate_parasitics -placement
+if {[regexp {^(\d+)_} $name -> number] && $number >= 7} {
+  source flow/clocked.tcl
+  read_clocked_stage $name
+  stage_parasitics $name
+} else {
+  read_stage $name
+  estimate_parasitics -placement
+}
 set srams [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
 set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
 
@@ -10,6 +15,14 @@ set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
 set summary [open $build/$name.summary w]
 puts $summary [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+if {[info exists ::clock_tree_built]} {
+  foreach corner $corners {
+    foreach {side check} {max setup min hold} {
+      puts $summary [format "%s_%s_wns_ps %.1f" $corner $check [sta::worst_slack -scene $corner -$side]]
+      puts $summary [format "%s_%s_tns_ps %.1f" $corner $check [sta::total_negative_slack -scene $corner -$side]]
+    }
+  }
+}
 set path [lindex [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins]] 0]
 puts $summary [format "reg_to_reg_slack_ps %.1f" [get_property $path slack]]
 if {[llength $srams]} {

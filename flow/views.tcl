@@ -1,13 +1,14 @@
 source flow/load.tcl
+source flow/clocked.tcl
 
 # write_timing_model counts an input's driving cell into every arc, so the SDC is read with that command idle
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
-read_stage 6_repair
+set stage [expr {[info exists env(FLOW_VIEW_STAGE)] ? $env(FLOW_VIEW_STAGE) : "10_final"}]
+read_clocked_stage $stage
+stage_parasitics $stage
 rename set_driving_cell ""
 rename set_driving_cell_kept set_driving_cell
-
-estimate_parasitics -placement
 
 set corner [lindex $corners 0]
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib

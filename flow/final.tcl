@@ -1,0 +1,16 @@
+source flow/load.tcl
+read_stage 9_droute
+
+# fill every row, each gap with its neighbours' threshold implant
+set fill {}
+foreach tag $vt_tags {
+  lappend fill FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+write_stage 10_final
