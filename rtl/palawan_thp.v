@@ -88,18 +88,25 @@ module palawan_thp (
 
     // peak report register at the east pins
     // The engine's first stage sits beside the distributor, a die's width away, so reports take one cycle here.
+    // peak_ready comes from a flop here as well, because the core reset synchronizer is a die's width away.
+    // It rises one cycle after the core leaves reset.
+    reg        east_peak_ready;
     reg        east_peak_valid;
     reg [31:0] east_peak_data;
 
     always @(posedge core_clk) begin
         if (!core_rst_sync_n) begin
+            east_peak_ready <= 1'b0;
             east_peak_valid <= 1'b0;
             east_peak_data <= 32'd0;
         end else begin
-            east_peak_valid <= peak_valid;
+            east_peak_ready <= 1'b1;
+            east_peak_valid <= peak_valid & east_peak_ready;
             east_peak_data <= peak_data;
         end
     end
+
+    assign peak_ready = east_peak_ready;
 
     // register file, command bridge, MBIST and resets
     thp_control u_control (
@@ -185,7 +192,6 @@ module palawan_thp (
         .rst_n               (core_rst_sync_n),
         .test_mode           (test_mode),
         .peak_valid          (east_peak_valid),
-        .peak_ready          (peak_ready),
         .peak_data           (east_peak_data),
         .run                 (run),
         .table_valid         (table_valid),

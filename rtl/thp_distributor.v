@@ -71,6 +71,7 @@ module thp_distributor (
     reg         open_pulse;
 
     reg [7:0]   spine_valid;
+    reg         spine_port_symbol;
     reg [2:0]   spine_kind;
     reg [1:0]   spine_slot;
     reg         spine_parity;
@@ -279,7 +280,9 @@ module thp_distributor (
         end
     end
 
-    wire        broadcast = send_step | send_symbol | send_port_symbol;
+    // A symbol start sent at the port edge has a flop of its own beside the port and joins the spine valid at
+    // the output, because the tone index arrives late and the spine valid flops sit toward the partitions.
+    wire        broadcast = send_step | send_symbol;
     wire [7:0]  unicast = tone_take | replay_credit_take | host_take;
 
     reg [2:0]   kind_next;
@@ -312,18 +315,20 @@ module thp_distributor (
     always @(posedge clk) begin
         if (!rst_n) begin
             spine_valid <= 8'd0;
+            spine_port_symbol <= 1'b0;
             spine_kind <= 3'd0;
             spine_slot <= 2'd0;
             spine_parity <= 1'b0;
         end else begin
             spine_valid <= broadcast ? 8'hff : unicast;
+            spine_port_symbol <= send_port_symbol;
             spine_kind <= kind_next;
             spine_slot <= slot_next;
             spine_parity <= parity_next;
         end
     end
 
-    assign dist_valid = spine_valid;
+    assign dist_valid = spine_valid | {8{spine_port_symbol}};
     assign dist_kind = spine_kind;
     assign dist_slot = spine_slot;
     assign dist_parity = spine_parity;
@@ -332,7 +337,7 @@ module thp_distributor (
     // report windows
     assign window_open = open_pulse;
     assign window_open_parity = in_parity;
-    assign window_close = spine_valid[0] & (spine_kind == KIND_SYMBOL);
+    assign window_close = dist_valid[0] & (spine_kind == KIND_SYMBOL);
     assign window_close_parity = spine_parity;
 
 endmodule

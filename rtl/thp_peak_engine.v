@@ -4,7 +4,6 @@ module thp_peak_engine (
     input  wire         test_mode,
 
     input  wire         peak_valid,
-    output wire         peak_ready,
     input  wire [31:0]  peak_data,
 
     input  wire         run,
@@ -66,8 +65,6 @@ module thp_peak_engine (
         end
     end
 
-    assign peak_ready = rst_n;
-
     // stage two holds each entry's phase as two partial sums
     reg        s2_valid;
     reg        s2_last;
@@ -108,8 +105,8 @@ module thp_peak_engine (
     // only bits 12 and 11, the quadrant, are kept
     // bits 11 to 9 of a valid entry's tone equal i / 4, which the register file enforces, so they are
     // taken as constants; an invalid entry is never counted
-    // Rows 3 to 5 are zero below bit 6, so the two partial sums need only bits 12 to 6, and their sum
-    // takes no carry from below.
+    // Rows 3 to 5 are zero below bit 6, so the two partial sums need only bits 12 to 6. The carry out of
+    // bits 5 to 0 of rows 0 to 2 is kept apart and added at stage three, to keep the carry chain short.
     wire [63:0] quadrant_next;
     reg  [63:0] s3_quadrant;
     wire [12:0] sample_double = {s1_sample[11:0], 1'b0};
@@ -126,22 +123,26 @@ module thp_peak_engine (
                                      | ({13{digit == 2'd3}} & s1_triple);
                 assign rows[13 * d +: 13] = multiple << (2 * d);
             end
-            wire [12:0] low = rows[12:0] + rows[25:13] + rows[38:26];
-            wire [12:0] high = rows[51:39] + rows[64:52] + rows[77:65];
+            wire [6:0]  low = rows[12:6] + rows[25:19] + rows[38:32];
+            wire [7:0]  low_carry = {2'd0, rows[5:0]} + {2'd0, rows[18:13]} + {2'd0, rows[31:26]};
+            wire [6:0]  high = rows[51:45] + rows[64:58] + rows[77:71];
             reg  [6:0]  low_q;
+            reg  [1:0]  low_carry_q;
             reg  [6:0]  high_q;
 
             always @(posedge phase_clk) begin
                 if (!rst_n) begin
                     low_q <= 7'd0;
+                    low_carry_q <= 2'd0;
                     high_q <= 7'd0;
                 end else begin
-                    low_q <= low[12:6];
-                    high_q <= high[12:6];
+                    low_q <= low;
+                    low_carry_q <= low_carry[7:6];
+                    high_q <= high;
                 end
             end
 
-            wire [6:0] phase = low_q + high_q;
+            wire [6:0] phase = low_q + high_q + {5'd0, low_carry_q};
             assign quadrant_next[2 * i +: 2] = phase[6:5];
         end
     endgenerate
@@ -386,7 +387,7 @@ module thp_peak_engine (
     reg  [1:0]  passes1;
     reg         busy;
     reg         serve_parity;
-    reg  [5:0]  position;
+    reg  [31:0] pending;
     reg         request_valid;
     reg  [4:0]  request_entry;
     reg         request_parity;
@@ -400,20 +401,36 @@ module thp_peak_engine (
         end
     endgenerate
 
-    wire [31:0] remaining = position[5] ? 32'd0 : (ordered_valid & (32'hffffffff << position[4:0]));
+    // the search works on a one-hot first position, so the tone is an and-or of the table and not a decoded
+    // mux behind the priority encoder
+    wire [31:0] remaining = ordered_valid & pending;
+    wire [31:0] earlier;
+    wire [31:0] first;
+    wire [11:0] ordered_tone [0:31];
 
-    reg        found;
+    assign earlier[0] = 1'b0;
+
+    generate
+        for (i = 0; i < 32; i = i + 1) begin : g_first
+            if (i > 0) begin : g_earlier
+                assign earlier[i] = earlier[i - 1] | remaining[i - 1];
+            end
+            assign first[i] = remaining[i] & ~earlier[i];
+            assign ordered_tone[i] = {i[2:0], table_tone[12 * (4 * (i % 8) + i / 8) +: 9]};
+        end
+    endgenerate
+
+    wire       found = |remaining;
     reg [4:0]  found_position;
+    reg [11:0] found_tone;
     integer    j;
 
     always @(*) begin
-        found = 1'b0;
         found_position = 5'd0;
-        for (j = 31; j >= 0; j = j - 1) begin
-            if (remaining[j]) begin
-                found = 1'b1;
-                found_position = j[4:0];
-            end
+        found_tone = 12'd0;
+        for (j = 0; j < 32; j = j + 1) begin
+            found_position = found_position | ({5{first[j]}} & j[4:0]);
+            found_tone = found_tone | ({12{first[j]}} & ordered_tone[j]);
         end
     end
 
@@ -442,7 +459,7 @@ module thp_peak_engine (
         if (!rst_n) begin
             busy <= 1'b0;
             serve_parity <= 1'b0;
-            position <= 6'd0;
+            pending <= 32'd0;
             request_valid <= 1'b0;
             request_entry <= 5'd0;
             request_parity <= 1'b0;
@@ -453,21 +470,21 @@ module thp_peak_engine (
         end else if (request_valid) begin
             if (replay_take) begin
                 request_valid <= 1'b0;
-                position <= {1'b0, request_position} + 6'd1;
+                pending <= (32'hffffffff << request_position) << 1;
             end
         end else if (busy) begin
             if (found) begin
                 request_valid <= 1'b1;
                 request_entry <= found_entry;
                 request_parity <= serve_parity;
-                request_tone <= {found_entry[4:2], table_tone[12 * found_entry +: 9]};
+                request_tone <= found_tone;
             end else begin
                 busy <= 1'b0;
             end
         end else if (start_pass) begin
             busy <= 1'b1;
             serve_parity <= start_parity;
-            position <= 6'd0;
+            pending <= 32'hffffffff;
         end
     end
 
