@@ -68,7 +68,7 @@ Top level ports
    * - ``peak_ready``
      - out
      - 1
-     - peak report ready, registered, high from one cycle after the core domain leaves reset
+     - peak report ready, registered, high whenever the core domain is out of reset
    * - ``peak_data``
      - in
      - 32

@@ -393,8 +393,8 @@ stepped bit for each line.
 Peak reports
 ~~~~~~~~~~~~
 
-The engine takes one peak report a cycle. ``peak_ready`` is driven from a flop beside the pins, so it rises one
-cycle after the core domain leaves reset and falls one cycle after it enters reset, and it never falls in between. Reports
+The engine takes one peak report a cycle. ``peak_ready`` is driven from a flop beside the pins that copies the
+core reset synchronizer's second stage, so it is 1 exactly while the core domain is out of reset. Reports
 are registered beside the pins, and a report taken at an edge e is judged at edge e + 3 against the window and
 round count that hold after that edge. A report of parity p is accepted when the report window of parity p is
 open and fewer than three rounds of parity p have ended. Every other report is dropped and counted. The window
@@ -456,8 +456,7 @@ Core reset alone
 
 Every core flop returns to its reset state: tones in flight, stored reserved-tone slots, steps, peak-engine state
 and MBIST state are lost, the parity is 1, and the dropped-report count is 0. While the core is in reset,
-``tone_in_ready`` and ``tone_out_valid`` are 0 and ``peak_ready`` is 0 from one cycle later (a report taken in that
-cycle is lost like the rest of the core state). The APB domain sees STATUS.ENABLED fall.
+``tone_in_ready``, ``tone_out_valid`` and ``peak_ready`` are 0. The APB domain sees STATUS.ENABLED fall.
 A command outstanding across the reset that the core had not yet acknowledged is executed again by the core
 after the reset (a memory write is written again, an MBIST march starts again) and then completes as usual. A
 command that the core had already acknowledged keeps its acknowledge and its held response through the reset,

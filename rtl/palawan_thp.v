@@ -33,6 +33,7 @@ module palawan_thp (
 );
 
     wire          core_rst_sync_n;
+    wire          core_rst_next_n;
     wire          part_rst_n;
 
     wire [31:0]   table_valid;
@@ -88,19 +89,22 @@ module palawan_thp (
 
     // peak report register at the east pins
     // The engine's first stage sits beside the distributor, a die's width away, so reports take one cycle here.
-    // peak_ready comes from a flop here as well, because the core reset synchronizer is a die's width away.
-    // It rises one cycle after the core leaves reset.
+    // peak_ready comes from a flop here as well, because the core reset synchronizer is a die's width away. The
+    // flop copies the synchronizer's second stage, so it equals the core reset in every cycle and no report is
+    // taken while the core is in reset. It takes no reset of its own, since the reset travels through it as data.
     reg        east_peak_ready;
     reg        east_peak_valid;
     reg [31:0] east_peak_data;
 
     always @(posedge core_clk) begin
+        east_peak_ready <= core_rst_next_n;
+    end
+
+    always @(posedge core_clk) begin
         if (!core_rst_sync_n) begin
-            east_peak_ready <= 1'b0;
             east_peak_valid <= 1'b0;
             east_peak_data <= 32'd0;
         end else begin
-            east_peak_ready <= 1'b1;
             east_peak_valid <= peak_valid & east_peak_ready;
             east_peak_data <= peak_data;
         end
@@ -124,6 +128,7 @@ module palawan_thp (
         .core_rst_n      (core_rst_n),
         .test_mode       (test_mode),
         .core_rst_sync_n (core_rst_sync_n),
+        .core_rst_next_n (core_rst_next_n),
         .part_rst_n      (part_rst_n),
         .table_valid     (table_valid),
         .table_tone      (table_tone),

@@ -13,6 +13,7 @@ module thp_control (
     input  wire         core_rst_n,
     input  wire         test_mode,
     output wire         core_rst_sync_n,
+    output wire         core_rst_next_n,
     output wire         part_rst_n,
     output wire [31:0]  table_valid,
     output wire [383:0] table_tone,
@@ -43,6 +44,7 @@ module thp_control (
         .apb_clk         (apb_clk),
         .apb_rst_n       (apb_rst_n),
         .core_rst_sync_n (core_rst_sync_n),
+        .core_rst_next_n (core_rst_next_n),
         .part_rst_n      (part_rst_n),
         .apb_rst_sync_n  (apb_rst_sync_n),
         .apb_rst_core_n  (apb_rst_core_n)
