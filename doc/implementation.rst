@@ -198,8 +198,7 @@ side P the outline is
 which is twice as wide as tall for any P. With the first estimate of P = 160 um this gave 740 x 370 um.
 The floorplan stage (``flow/palawan_thp/floorplan.tcl``) steps partition positions on a 0.432 um grid, a
 multiple of both the site and the M5 track pitch, so that the pins of all eight copies lie on the top's tracks,
-and rounds the rows to 0.27 um. With the partition die of 177.39 um this gives the plan figures below. The top
-has not yet been floorplanned with that partition.
+and rounds the rows to 0.27 um. With the partition die of 177.93 um this gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -208,19 +207,19 @@ has not yet been floorplanned with that partition.
      - Plan
      - Limit
    * - die
-     - 810.9 x 405.5 um (width / height 1.999)
+     - 813.89 x 406.62 um (width / height 2.002)
      - twice as wide as tall
    * - channels between partitions
-     - 10.10 um (vertical), 10.26 um (spine)
+     - 10.42 um (vertical), 10.26 um (spine)
      - 12 um at most
    * - west and east strips
-     - 35.4 um and 35.6 um
+     - 35.42 um and 35.48 um
      -
    * - north and south strips
-     - 20.3 um
+     - 20.25 um
      -
    * - partitions, of the die area
-     - 251,700 um\ :sup:`2`, 77%
+     - 253,270 um\ :sup:`2`, 76.5%
      -
 
 Regions
@@ -244,7 +243,7 @@ top therefore runs in the spine and the strips on M2, M4 and M6.
      - tone input pins, input register, distributor arbitration and reserved-tone lookup
      -
    * - east strip
-     - final merge, output FIFO, peak report register, output and peak report pins
+     - final merge, output FIFO, peak report register and ``peak_ready`` flop, output and peak report pins
      -
    * - north strip
      - merge register of the north row
@@ -389,24 +388,27 @@ limits the skew to 100 ps across both levels, SRAM pins included. The budget is 
    * - ``core_clk`` pin to each partition's ``core_clk`` pin, by a trunk from the south edge up a channel and
        along the spine
      - 260 ps
-     - not yet
+     - no trunk yet (``t-cts-1``)
    * - partition ``core_clk`` pin to its flops
      - 300 ps
-     - not yet
+     - 249.8 to 353.5 ps (``p-route-1``)
    * - margin to the limit
      - 40 ps
      -
    * - top flops
      - balanced to the partitions' flops
-     - not yet
+     - 477.6 to 1,885.3 ps with the stock tree (``t-cts-1``)
    * - skew across both levels, SRAM pins included
      - 100 ps
-     - not yet
+     - 103.7 ps inside the partition alone (``p-route-1``)
 
-The flow has no clock tree stage yet. A trial of the stock tree builder on a copy of the placed partition
-(``build/checks/clock_cts/results.txt``) gave 623.9 ps of insertion at SS inside the partition alone, with the
-SRAM clock pins 195 ps ahead of the latest flop, against 300 ps and 100 ps. The tree is therefore built by the
-project's own stage, with the SRAMs' clock pins taken off the macro tree and hung on the register tree.
+The tree is built by the project's own stage (``flow/cts.tcl``). A trial of the stock tree builder on the placed
+partition gave 623.9 ps of insertion at SS inside the partition alone, with the SRAM clock pins 195 ps ahead of
+the latest flop, because it puts the SRAMs on a macro tree of their own. The stage therefore takes the SRAM clock
+pins off the net before the tree is built, builds the register tree with BUFx12f buffers and M5 wire estimates,
+and then gives each SRAM clock pin a buffer of its own beside the macro, fed from the tree net whose arrival
+comes nearest to 40 ps ahead of the mean register arrival. At the top the tree builder balances the partitions'
+clock pins against the top's flops by the clock tree paths in the partitions' timing views.
 
 The SRAM clock pins are fed from an early branch about 40 ps ahead of the register leaves. A partition has 976
 SRAM input pins (six times 138 and two times 74), each driven from a flop through the BIST multiplexer of the
@@ -642,7 +644,7 @@ form chain 3 of their own, shifted by ``apb_clk``. The partitions' chains run st
    * - 0, 1, 2
      - top core flops
      - ``core_clk``
-     - 3,317 in all, about 1,106 a chain (``build/flow/palawan_thp/1_synth.stat``, not yet stitched)
+     - 1,159 each (``build/flow/palawan_thp/scan_chains.txt``)
    * - 3
      - top APB flops
      - ``apb_clk``
@@ -650,7 +652,7 @@ form chain 3 of their own, shifted by ``apb_clk``. The partitions' chains run st
    * - 4 + 6p + c
      - chain c of partition p (p = 0 to 7, c = 0 to 5)
      - ``core_clk``
-     - 895 or 896 (``build/flow/thp_partition/scan_chains.txt``)
+     - 896 or 897 (``build/flow/thp_partition/scan_chains.txt``)
 
 The top's 894 APB flops are the register file and table (885), the two synchronizers into the APB domain and the
 APB reset synchronizer. At 100 MHz the longest chain shifts in about 11.1 us.
@@ -701,35 +703,8 @@ and RVT cells only, and SLVT cells enter only where timing repair needs them, ag
 Measured so far
 ---------------
 
-The partition has been placed and repaired with ideal clocks and estimated parasitics. The worst setup path
-starts at ``part_index``, which the top ties to a constant.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure at SS, ideal clocks
-     - After placement
-     - After repair
-   * - worst setup slack
-     - -127.0 ps
-     - 0.8 ps
-   * - total negative slack
-     - -39,168.8 ps
-     - 0.0 ps
-   * - worst register to register slack
-     - 64.6 ps
-     - 65.4 ps
-   * - worst slack into an SRAM (estimate)
-     - 157.4 ps
-     - 182.1 ps
-   * - worst slack out of an SRAM (estimate)
-     - 252.1 ps
-     - 254.1 ps
-   * - run
-     - ``build/flow/thp_partition/5_place.summary``
-     - ``build/flow/thp_partition/6_repair.summary``
-
-Not yet measured are the clock tree and its insertion and skew, routing, extracted timing at either level, hold,
-flat timing across both levels, power, IR drop, DRC and LVS. The top has been synthesized but not yet
-floorplanned.
+The runs and their figures are kept in ``runs/`` (``runs/README.rst`` has the table). The partition has been
+taken through its clock tree and global routing with no overflow (``p-route-1``). The top has been placed and
+repaired to a worst slack of -3.5 ps at SS with ideal clocks (``t-repair-3``), and its first clock tree showed
+that the stock tree builder cannot serve a die that the partitions block to 77% (``t-cts-1``). Every SRAM path
+figure rests on the fakeram macros' typical-only Liberty and is an estimate.
