@@ -1,11 +1,12 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup
-uncertainty and placement parasitics, ideal clocks, against 1.0 GHz. Overflow and DRC counts come with global and
-detailed routing, which no run has reached yet. Every figure that involves an SRAM path rests on the fakeram
-macros' typical-only Liberty and is an estimate. Cell counts include the macros and, at the top, the eight
-partition instances.
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup
+uncertainty, against 1.0 GHz, in ``func`` unless a row says otherwise. Up to timing repair the clocks are ideal and
+the parasitics come from placement. From the clock tree on the clocks are propagated, with placement parasitics
+after the tree and global-routing parasitics after global routing. Hold is the worst hold slack at SS and FF.
+Every figure that involves an SRAM path rests on the fakeram macros' typical-only Liberty and is an estimate.
+Cell counts include the macros and, at the top, the eight partition instances.
 
 .. list-table::
    :header-rows: 1
@@ -83,5 +84,77 @@ partition instances.
      - not run
      - not run
      - 38,921 cells, SLVT 4.5%
+   * - ``p-repair-3``
+     - partition
+     - timing repair, BIST select held in ``func``
+     - +27.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 47,955 cells, 53.2%
+   * - ``p-route-1``
+     - partition
+     - clock tree and repair
+     - -1.6
+     - -1.6
+     - +10.7 SS, +9.9 FF
+     - not run
+     - not run
+     - 52,174 cells, 54.5%
+   * - ``p-route-1``
+     - partition
+     - global routing and repair
+     - -51.3
+     - -76.9
+     - +10.4 SS, +9.9 FF
+     - 0
+     - not run
+     - 52,941 cells
+   * - ``p-route-1``
+     - partition
+     - detailed routing, stopped in iteration 3
+     - not read
+     - not read
+     - not read
+     - 0
+     - 5,010 after iteration 2
+     - 52,941 cells
+   * - ``t-repair-2`` run 1
+     - top
+     - timing repair
+     - -169.7
+     - -7,262.9
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - ``t-repair-2`` run 2
+     - top
+     - timing repair
+     - -85.9
+     - -446.9
+     - not run
+     - not run
+     - not run
+     - 41,441 cells, SLVT 3.5%
+   * - ``t-repair-3``
+     - top
+     - timing repair
+     - -3.5
+     - -3.5
+     - not run
+     - not run
+     - not run
+     - 40,027 cells, SLVT 0.2%
+   * - ``t-cts-1``
+     - top
+     - clock tree, stopped in repair
+     - -1,457.0 before repair
+     - -110,161.0
+     - not run
+     - not run
+     - not run
+     - insertion 477.6 to 1,885.3 ps
 
 Records of the runs that decided something are in this folder, one file each.

@@ -49,3 +49,7 @@ Three exclusions were added, each for code that no input reaches:
 The after-figures were taken with a configuration that names ``tb/models/fakeram_256x128.v`` and
 ``tb/models/fakeram_256x64.v`` as the models of the two fakeram macros, which the ``mbist_fault`` runs need.
 With the kit's model these runs fail, because no fault is planted.
+
+The check was run again on commit ``c6cc189``, with the RTL no longer changing: the top covers 915 of 915 lines
+and 415 of 415 branches, and the partition 389 of 389 lines and 184 of 184 branches. The exclusions leave out 8 of
+the top's 535 points and 4 of the partition's 252.

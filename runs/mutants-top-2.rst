@@ -100,3 +100,7 @@ The configuration in ``signoff/palawan_thp.toml`` still names no model for the f
 ``mbist_fault`` runs fail there (``no fault planted``) and ``bench`` fails at the top until the two ``model``
 lines are added. The RTL of the top was being changed in the working tree during the run. Gate-level runs of
 ``mbist_fault`` were not tried.
+
+On the RTL of commit ``8ca364c``, after the last top-level changes, the same run with the configuration as
+committed gave 27 of 30 (90%) and 16 of 20 control mutants (80%), both above their bars. The mutants are drawn
+from the RTL, so the set differs from the one above.

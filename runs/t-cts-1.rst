@@ -3,7 +3,7 @@ t-cts-1: first clock tree of the top
 
 The top's clock tree stage (``flow/cts.tcl``) was run on the database of ``t-repair-3``, with the partitions'
 timing views written from the partition's global-routed database. It was stopped in both tries during the
-repair that follows the tree, and no database of the stage was kept. A session of its own then built the same
+repair that follows the tree, and no database of the stage was kept. A separate OpenROAD run then built the same
 tree without repair (``clock_tree_synthesis`` with BUFx12f, clusters of 20 sinks within 40 um, placement
 parasitics, SS) to read the arrivals.
 

@@ -7,50 +7,62 @@ It is built in ASAP7 at 1.0 GHz as the top level `palawan_thp`, which holds eigh
 `thp_partition` (three complex MACs, six 256x128 coefficient SRAMs and two 256x64 load SRAMs each), with an APB
 register file, memory BIST and full scan.
 
-![thp_partition after placement and timing repair](doc/images/thp_partition.png)
+![thp_partition after global routing](doc/images/thp_partition.png)
 
-`thp_partition` after placement and timing repair (run `p-repair-1`): three coefficient macro pairs along the north
-edge, the load pair beside the datapath in the south half, 177.9 um square at 53% utilization. The top
-(`doc/images/palawan_thp.png`, run `t-repair-1`) holds the eight partitions in two rows, north R0 and south MX,
-on an 813.9 x 406.6 um die.
+`thp_partition` after its clock tree and global routing (run `p-route-1`): three coefficient macro pairs along the
+north edge, the load pair beside the datapath in the south half, 177.93 um square at 53% utilization. The top
+(`doc/images/palawan_thp.png`, run `t-repair-3`, placement density) holds the eight partitions in two rows,
+north R0 and south MX, on an 813.89 x 406.62 um die.
 
 ## Targets and results
 
-The design is **not signed off**. Both levels have been synthesized and placed. No clock tree, routing, GDS or
-sign-off timing exists yet. The flow and bench figures come from the runs named in
-`runs/`, made on the RTL of commit `dc0d45d`. SRAM path figures rest on the fakeram macros' typical-only Liberty and are estimates.
+The design is **not signed off**, and neither level has a routed database or GDS yet. The partition has been taken
+through its clock tree and global routing, and its detailed routing did not converge (`runs/p-route-1.rst`). The
+top has been placed and repaired to -3.5 ps with ideal clocks, and its clock tree is the main open item
+(`runs/t-cts-1.rst`). The sign-off command has been run with `--only lock,design,bench,mutants,coverage` and
+`--early`, not in full. Bench, mutant and coverage figures come from the RTL of commit `8ca364c` (partition RTL unchanged
+since `78bc2b8`), the partition's flow figures from the flow of `78bc2b8`, and the top's placement from the RTL of
+`30b1e5b`. SRAM path figures rest on the fakeram macros' typical-only Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +12.3 ps, top -267.9 ps (placement and repair, ideal clock) | `p-repair-2`, `t-repair-1` |
-| Hold at SS and FF | >= 0 | not measured | |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -1.6 ps after the tree, -51.3 ps after global routing; top -3.5 ps after placement (ideal clock) | `p-route-1`, `t-repair-3` |
+| Hold at SS and FF | >= 0 | partition +10.4 ps SS, +9.9 ps FF after global routing; top not measured | `p-route-1` |
+| Setup in `mbist` and `shift`, placed | WNS >= 0 | partition +27.4 ps and +5,527 ps; top -3.5 ps and +22.8 ps | `p-repair-3`, `t-repair-3` |
 | Throughput | >= 201 Mtone/s | 221.7 Mtone/s | top bench `+test=workload` |
-| Block latency | <= 46 cycles | 43 | top bench `+test=workload`, `+test=burst` |
+| Block latency | <= 46 cycles | 43 | top bench `workload`, `burst`, `overlap` |
 | Partition latency | <= 39 cycles | 37 | partition bench `+test=workload` |
-| MBIST, all 64 macros | <= 6,000 cycles | 5,270 (from the CMD write to BUSY low) | top bench `+test=mbist` |
-| Partition utilization | 53% | 53.1% | `p-repair-2` |
-| Channels between partitions | <= 12 um | 10.1 um x, 10.3 um y | `t-place-1` floorplan |
-| Top outline | twice as wide as tall | 813.9 x 406.6 um | `t-place-1` |
-| SLVT share | <= 25% | 0% partition, 4.5% top | `p-repair-2`, `t-repair-1` |
-| Every functional SRAM path | >= 25 ps setup slack | +144.4 in, +233.2 out (estimate, BIST paths included) | `p-repair-2` |
-| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897 | `p-repair-1` (stitched, not yet shifted) |
-| Clock insertion, skew | <= 600 ps, <= 100 ps | not measured (no tree) | |
+| MBIST, all 64 macros | <= 6,000 cycles | 5,270; a planted stuck bit is reported in exactly its macro | top bench `mbist`, `mbist_fault` |
+| Partition utilization | 53% | 53.2% placed | `p-repair-3` |
+| Channels between partitions | <= 12 um | 10.42 um x, 10.26 um y | top floorplan |
+| Top outline | twice as wide as tall | 813.89 x 406.62 um | top floorplan |
+| SLVT share | <= 25% | partition 0.2%, top 0.2% | `p-route-1`, `t-repair-3` |
+| Every functional SRAM path | >= 25 ps setup slack | +182.2 ps in, +240.5 ps out after the tree (estimate) | `p-route-1` |
+| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897; top 3 x 1,159 and 894 (APB); shift simulation passes with the pre-stitch drivers removed | `runs/scan-1.rst` |
+| Clock insertion | <= 600 ps | partition 249.8 to 353.5 ps alone; top 477.6 to 1,885.3 ps with the stock tree | `p-route-1`, `t-cts-1` |
+| Skew across both levels | <= 100 ps | 103.7 ps inside the partition alone | `p-route-1` |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | not measured | |
-| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,166 and 29,904 after synthesis | `p-synth-1`, `t-synth-1` |
+| Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst` |
+| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,166 and 31,119 after synthesis | `p-synth-1`, `t-repair-3` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`), the reference model, the RTL of both levels, the
-benches of both levels (all runs pass), the partition's mutants, the constraints of every mode with their early
-sign-off run, and the partition's placement at 53% with positive setup slack.
+benches of both levels (all runs pass), mutants of both levels (top 27 of 30 and 16 of 20, partition 29 of 30 and
+18 of 20), coverage of both levels, the constraints of every mode with their early sign-off run, the partition's
+placement at 53% with positive setup slack in every mode, and the top's placement with a worst slack of -3.5 ps at
+SS in `func` and `mbist`.
 
-Open, listed in `signoff/pending` where the sign-off command judges it:
+Open:
 
-- the top's placed timing (-267.9 ps after repair, causes in `runs/t-place-1.rst`),
-- the top's mutants (25 of 30 and 13 of 20 caught, `runs/mutants-top-1.rst`),
-- clock trees, routing, GDS, hand-off views and every layout, timing and deck check of both levels,
-- flat timing, clock insertion and skew, IR drop and the scan shift simulation on stitched netlists,
-- coverage, which starts at RTL freeze.
+- the top's clock tree, which needs a trunk of its own (`runs/t-cts-1.rst`),
+- the partition's detailed routing (M2 end-of-line keep-outs), clock insertion and skew, and the 3,566 hold
+  buffers on scan paths (`runs/p-route-1.rst`),
+- routing, GDS, hand-off views from routing and every layout, timing and deck check of both levels, with the full
+  sign-off run,
+- flat timing, clock insertion and skew across both levels, IR drop, and the scan shift simulation on routed
+  netlists,
+- RTL freeze, which follows the first full pass to GDS.
 
 ## Use
 
@@ -61,7 +73,7 @@ the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench and mutants of both levels, the partition through global placement, the early sign-off run of each level and the floorplan check with its fault case |
 | `make tb` | both benches in Verilator |
-| `make partition`, `make top` | the flow of each level through timing repair, views and pictures |
+| `make partition`, `make top` | the flow of each level through clock tree, routing, GDS, views and pictures |
 | `make checks`, `make check-selftest` | the project's own checks, and each check on its bad input |
 | `make model-test` | `python3 model/test_thp_model.py` |
 
