@@ -704,7 +704,8 @@ Measured so far
 ---------------
 
 The runs and their figures are kept in ``runs/`` (``runs/README.rst`` has the table). The partition has been
-taken through its clock tree and global routing with no overflow (``p-route-1``). The top has been placed and
-repaired to a worst slack of -3.5 ps at SS with ideal clocks (``t-repair-3``), and its first clock tree showed
+taken to GDS with no routing violation, missing setup by 65.6 ps at SS and hold by 5.2 ps at FF with extracted
+parasitics (``p-route-1``). The top has been placed and
+repaired to a worst slack of +2.3 ps at SS with ideal clocks (``t-repair-4``), and its first clock tree showed
 that the stock tree builder cannot serve a die that the partitions block to 77% (``t-cts-1``). Every SRAM path
 figure rests on the fakeram macros' typical-only Liberty and is an estimate.

@@ -113,13 +113,13 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 52,941 cells
    * - ``p-route-1``
      - partition
-     - detailed routing, stopped in iteration 3
-     - not read
-     - not read
-     - not read
+     - detailed routing, fill and GDS
+     - -65.6
+     - -448.8
+     - +3.9 SS, -5.2 FF
      - 0
-     - 5,010 after iteration 2
-     - 52,941 cells
+     - 0
+     - 52,941 cells, 54.7%
    * - ``t-repair-2`` run 1
      - top
      - timing repair
@@ -156,5 +156,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - not run
      - not run
      - insertion 477.6 to 1,885.3 ps
+   * - ``t-repair-4``
+     - top
+     - timing repair, ``func``, ``mbist``, ``shift``
+     - +2.3, +2.3, +18.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 40,792 cells, SLVT 0.3%
 
 Records of the runs that decided something are in this folder, one file each.

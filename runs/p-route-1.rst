@@ -1,10 +1,9 @@
-p-route-1: the partition's clock tree, global routing and first detailed routing
-================================================================================
+p-route-1: the partition's clock tree, routing and GDS
+======================================================
 
 The partition was taken from its placed and repaired database (6_repair, +27.4 ps at SS with ideal clocks)
 through the clock tree (``flow/cts.tcl``) and global routing (``flow/groute.tcl``), both repaired at SS and FF,
-and then into detailed routing (``flow/droute.tcl``), all at 8 threads. Detailed routing did not finish, so the
-partition has no routed database, GDS or views from routing yet.
+and then into detailed routing (``flow/droute.tcl``), all at 8 threads.
 
 Clock tree
 ----------
@@ -55,28 +54,65 @@ are clock-gate enables on gates that sit early in the tree (``coll_ready`` into
 Detailed routing
 ----------------
 
-The router ran twice from the same global-routed database and was stopped both times, during iteration 1 and
-during iteration 3. The counts repeated exactly:
+The router ran twice from the same global-routed database. The first run was stopped during iteration 1, and
+the counts of the second repeated it exactly. Iterations 0 to 2 took about 30 minutes each and left thousands of
+violations, mostly end-of-line keep-outs on M2, the pin-access layer, which global routing let fill to 32% with
+a derate of only 0.25. Iteration 3 then cleared most of them.
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 21382.    (iteration 0, 30 minutes)
-   [INFO DRT-0199]   Number of violations = 5891.     (iteration 1, 28 minutes)
-   [INFO DRT-0199]   Number of violations = 5010.     (iteration 2, 31 minutes)
-   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
-   Metal Spacing      124    123      0    535      0     82      0     15      0      1
-   Short                0    338     12    180      5     92      0     10      0      0
-   eolKeepOut           0   1779      0    366      0    282      0     27      0      0
+   [INFO DRT-0199]   Number of violations = 21382.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 5891.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 5010.     (iteration 2)
+   [INFO DRT-0199]   Number of violations = 429.      (iteration 3, 17 minutes)
+   [INFO DRT-0199]   Number of violations = 33.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 7.
+   Viol/Layer          M2     M3     M4     V4     M5
+   CutSpcTbl            0      0      0      1      0
+   Metal Spacing        0      2      1      0      1
+   Short                1      1      0      0      0
 
-Iteration 2 removed only 15% of the violations, so this database will not route clean in a reasonable time.
-Most are end-of-line keep-outs on M2, the pin-access layer, which global routing let fill to 32% with a derate
-of only 0.25. The next run derates M2 more (about 0.5, checked for overflow at global routing), restitches the
-scan chains after the tree by clock leaf to remove most of the 3,566 hold buffers, and replaces the six root
-delay buffers by an early tap for the gated groups, which also lowers insertion and skew.
+Two more iterations cleared the last seven, and the stage took 9,747 s in all (20.5 GB at its peak). Fill, the
+final database, the GDS (merged with the cell layouts, the fakerams as empty cells) and the slow view followed.
+Timing with extracted parasitics (``build/flow/thp_partition/9_droute.summary``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   slow_setup_wns_ps -65.6     slow_setup_tns_ps -448.8
+   slow_hold_wns_ps 3.9        fast_hold_wns_ps -5.2     fast_hold_tns_ps -9.2
+   sram_in_slack_ps 171.1      sram_out_slack_ps 125.7
+   cells 52941                 utilization_pct 54.7      cells_SLvt 143 0.3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - After the tree
+     - After global routing
+     - After detailed routing
+   * - setup WNS / TNS
+     - -1.6 / -1.6 ps
+     - -51.3 / -76.9 ps
+     - -65.6 / -448.8 ps
+   * - hold WNS at SS / FF
+     - +10.7 / +9.9 ps
+     - +10.4 / +9.9 ps
+     - +3.9 / -5.2 ps
+
+The seven worst setup paths run from ``u_arbiter/return_select`` through the read-data select of the SRAMs into
+``u_host/u_word`` (-65.6 to -34.1 ps), the host's memory read path, which global routing's estimate had given
+enough room. Next comes ``coll_ready`` into the clock gate of ``u_output/u_second`` (-30.4 ps). The fast-corner
+hold misses sum to 9.2 ps. These are left to an ECO on the routed database, or to a register on the host's read
+data. The next run also derates M2 more (about 0.5, checked for overflow at global routing) to shorten the first
+iterations, restitches the scan chains after the tree by clock leaf to remove most of the 3,566 hold buffers, and
+replaces the six root delay buffers by an early tap for the gated groups, which also lowers insertion and skew.
 
 The layout picture after global routing (``doc/images/thp_partition.png``) shows the standard cells packed
 between and below the coefficient macros, at a local density well above the core's 53%, with the corners beside
 the load pair left nearly empty. The next floorplan and placement runs look at that spread as well.
 
-Not run: antenna check on a routed database, fill, GDS, views from routing, and the sign-off command on the
-partition's layout.
+The sign-off command was started on this layout at the time of writing. Not yet run: the project's own checks on
+the routed database (clock, SRAM slack, scan shift on the routed netlist, flat timing).

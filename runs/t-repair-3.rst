@@ -48,3 +48,30 @@ every run on this RTL. The fanout of ``u_peak/s1_sample`` (about 640 ps of buffe
 entries after placement) is cleared only by repair, and copies of that register would be the sturdier fix.
 Placement took 47 minutes with the east fence, repair 8.7 minutes. These figures use placement parasitics and
 ideal clocks. The clock tree and routing follow in later runs.
+
+t-repair-4: the same on the committed RTL
+-----------------------------------------
+
+After ``t-repair-3``, ``peak_ready``'s flop was changed to copy the core reset synchronizer's second stage
+(commit ``8ca364c``). The top was run again from synthesis through repair on commit ``c6cc189`` with the same
+partition views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode at SS
+     - WNS after placement
+     - WNS / TNS after repair
+   * - ``func``
+     - -73.2 ps
+     - +2.3 / 0 ps
+   * - ``mbist``
+     -
+     - +2.3 / 0 ps
+   * - ``shift``
+     -
+     - +18.0 / 0 ps
+
+The worst paths after repair run from ``u_control/u_cmd_core/response_error`` into the APB read data
+(``u_control/u_apb_regs/rdata``, +14.8 ps against the 1 ns bound of the clock-domain crossing). The run had 40,792
+cells after repair, 0.3% of them SLVT.

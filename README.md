@@ -11,24 +11,24 @@ register file, memory BIST and full scan.
 
 `thp_partition` after its clock tree and global routing (run `p-route-1`): three coefficient macro pairs along the
 north edge, the load pair beside the datapath in the south half, 177.93 um square at 53% utilization. The top
-(`doc/images/palawan_thp.png`, run `t-repair-3`, placement density) holds the eight partitions in two rows,
+(`doc/images/palawan_thp.png`, run `t-repair-4`, placement density) holds the eight partitions in two rows,
 north R0 and south MX, on an 813.89 x 406.62 um die.
 
 ## Targets and results
 
-The design is **not signed off**, and neither level has a routed database or GDS yet. The partition has been taken
-through its clock tree and global routing, and its detailed routing did not converge (`runs/p-route-1.rst`). The
-top has been placed and repaired to -3.5 ps with ideal clocks, and its clock tree is the main open item
-(`runs/t-cts-1.rst`). The sign-off command has been run with `--only lock,design,bench,mutants,coverage` and
-`--early`, not in full. Bench, mutant and coverage figures come from the RTL of commit `8ca364c` (partition RTL unchanged
-since `78bc2b8`), the partition's flow figures from the flow of `78bc2b8`, and the top's placement from the RTL of
-`30b1e5b`. SRAM path figures rest on the fakeram macros' typical-only Liberty and are estimates.
+The design is **not signed off**. The partition has been taken to GDS with no routing violation, and misses
+setup by 65.6 ps at SS and hold by 5.2 ps at FF with extracted parasitics (`runs/p-route-1.rst`). The top has been
+placed and repaired with ideal clocks (+2.3 ps at SS), and its clock tree is the main open item (`runs/t-cts-1.rst`), so it has no
+routed database or GDS yet. The sign-off command has been run with `--only lock,design,bench,mutants,coverage`
+and `--early` at both levels. Bench, mutant and coverage figures come from the RTL of commit `8ca364c` (partition
+RTL unchanged since `78bc2b8`), the partition's flow figures from the flow of `78bc2b8`, and the top's placement
+from commit `c6cc189`. SRAM path figures rest on the fakeram macros' typical-only Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -1.6 ps after the tree, -51.3 ps after global routing; top -3.5 ps after placement (ideal clock) | `p-route-1`, `t-repair-3` |
-| Hold at SS and FF | >= 0 | partition +10.4 ps SS, +9.9 ps FF after global routing; top not measured | `p-route-1` |
-| Setup in `mbist` and `shift`, placed | WNS >= 0 | partition +27.4 ps and +5,527 ps; top -3.5 ps and +22.8 ps | `p-repair-3`, `t-repair-3` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -65.6 ps routed (extracted); top +2.3 ps after placement (ideal clock) | `p-route-1`, `t-repair-4` |
+| Hold at SS and FF | >= 0 | partition +3.9 ps SS, -5.2 ps FF routed; top not measured | `p-route-1` |
+| Setup in `mbist` and `shift`, placed | WNS >= 0 | partition +27.4 ps and +5,527 ps; top +2.3 ps and +18.0 ps | `p-repair-3`, `t-repair-4` |
 | Throughput | >= 201 Mtone/s | 221.7 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 43 | top bench `workload`, `burst`, `overlap` |
 | Partition latency | <= 39 cycles | 37 | partition bench `+test=workload` |
@@ -36,8 +36,8 @@ since `78bc2b8`), the partition's flow figures from the flow of `78bc2b8`, and t
 | Partition utilization | 53% | 53.2% placed | `p-repair-3` |
 | Channels between partitions | <= 12 um | 10.42 um x, 10.26 um y | top floorplan |
 | Top outline | twice as wide as tall | 813.89 x 406.62 um | top floorplan |
-| SLVT share | <= 25% | partition 0.2%, top 0.2% | `p-route-1`, `t-repair-3` |
-| Every functional SRAM path | >= 25 ps setup slack | +182.2 ps in, +240.5 ps out after the tree (estimate) | `p-route-1` |
+| SLVT share | <= 25% | partition 0.3%, top 0.3% | `p-route-1`, `t-repair-4` |
+| Every functional SRAM path | >= 25 ps setup slack | +171.1 ps in, +125.7 ps out routed (estimate) | `p-route-1` |
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897; top 3 x 1,159 and 894 (APB); shift simulation passes with the pre-stitch drivers removed | `runs/scan-1.rst` |
 | Clock insertion | <= 600 ps | partition 249.8 to 353.5 ps alone; top 477.6 to 1,885.3 ps with the stock tree | `p-route-1`, `t-cts-1` |
 | Skew across both levels | <= 100 ps | 103.7 ps inside the partition alone | `p-route-1` |
@@ -47,19 +47,18 @@ since `78bc2b8`), the partition's flow figures from the flow of `78bc2b8`, and t
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`), the reference model, the RTL of both levels, the
+Closed: the partition's routing and GDS (no routing violation), the specification, interface and review table (`doc/`), the reference model, the RTL of both levels, the
 benches of both levels (all runs pass), mutants of both levels (top 27 of 30 and 16 of 20, partition 29 of 30 and
 18 of 20), coverage of both levels, the constraints of every mode with their early sign-off run, the partition's
-placement at 53% with positive setup slack in every mode, and the top's placement with a worst slack of -3.5 ps at
-SS in `func` and `mbist`.
+placement at 53% with positive setup slack in every mode, and the top's placement with positive setup slack in
+every mode (+2.3 ps at SS in `func`).
 
 Open:
 
 - the top's clock tree, which needs a trunk of its own (`runs/t-cts-1.rst`),
-- the partition's detailed routing (M2 end-of-line keep-outs), clock insertion and skew, and the 3,566 hold
-  buffers on scan paths (`runs/p-route-1.rst`),
-- routing, GDS, hand-off views from routing and every layout, timing and deck check of both levels, with the full
-  sign-off run,
+- the partition's routed setup (host read path) and fast-corner hold, its clock insertion and skew, and the 3,566
+  hold buffers on scan paths (`runs/p-route-1.rst`),
+- the top's routing and GDS, and the full sign-off run of both levels with every layout, timing and deck check,
 - flat timing, clock insertion and skew across both levels, IR drop, and the scan shift simulation on routed
   netlists,
 - RTL freeze, which follows the first full pass to GDS.
