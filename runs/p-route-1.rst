@@ -114,5 +114,28 @@ The layout picture after global routing (``doc/images/thp_partition.png``) shows
 between and below the coefficient macros, at a local density well above the core's 53%, with the corners beside
 the load pair left nearly empty. The next floorplan and placement runs look at that spread as well.
 
-The sign-off command was started on this layout at the time of writing. Not yet run: the project's own checks on
-the routed database (clock, SRAM slack, scan shift on the routed netlist, flat timing).
+Sign-off
+--------
+
+``signoff run signoff/thp_partition.toml`` on this layout (``build/lead/so-part-full``) passed lock, size,
+placement, structure, design, equiv, grid, rtl, bench, crossings, coverage, lvs, macros, parasitics, corners,
+routing, gatesim, power, exceptions, constrained and sdc, and failed these, each now a row in
+``signoff/pending``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.065624 ns (at least 0), u_arbiter/return_select[2]$_SDFF_PN0_/QN to u_host/u_word/q[80]$_SDFF_PN0_/D; 13 of 11699 endpoints miss
+   fail hold/func/FF: -0.005217 ns (at least 0), u_precoder/mac[1].u_mac/real_sum_q[27]$_DFF_P_/QN to u_precoder/mac[1].u_mac/imag_sum_q[30]$_DFF_P_/SI; 5 of 11699 endpoints miss
+   fail slew/func/SS: 106 pins over; worst u_coef5/_187_/A 2.229 ns (at most 0.32)
+   fail capacitance/shift/SS: 1 pins over; worst _059_/Y 106.5 fF (at most 46.08)
+   fail port_skew/func/SS/core_clk: 0.053261 ns (at most 0.05), u_output/u_head/q[196]$_SDFF_PN0_/CLK at 0.2505, mean 0.3037
+   fail slew/func/TT: 103.84 ps (at most 60), u_precoder/mac[0].u_mac/imag_sum_q[31]$_DFF_P_/CLK; 18 of 5378 pins over
+   fail drop/VDD: 0.97129 % (at most 0.75), 6.8 mV at early_clkbuf_1 (47.142, 176.31)
+
+The slew misses sit behind the SRAM wrappers' BIST select. The functional SDC holds ``bist_active`` and its
+register outputs constant, and repair_design skips a constant net, so the select was never buffered. The next run
+lifts that case analysis around repair_design, as the flow already does for the test ports. The project's own
+clock check on ``final.odb`` (``make check-clock CLOCK_DB=build/flow/thp_partition/final.odb
+CLOCK_LEVEL=thp_partition``, placement parasitics) gave 386.9 ps of insertion and 126.2 ps of skew at SS, 268.9 ps
+and 107.8 ps at FF, and ``scripts/check_slvt.tcl`` 0.3% SLVT. DRC had not finished when this record was written.
+Not yet run on the routed database: the SRAM slack check, the scan shift simulation and flat timing.

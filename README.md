@@ -19,8 +19,9 @@ north R0 and south MX, on an 813.89 x 406.62 um die.
 The design is **not signed off**. The partition has been taken to GDS with no routing violation, and misses
 setup by 65.6 ps at SS and hold by 5.2 ps at FF with extracted parasitics (`runs/p-route-1.rst`). The top has been
 placed and repaired with ideal clocks (+2.3 ps at SS), and its clock tree is the main open item (`runs/t-cts-1.rst`), so it has no
-routed database or GDS yet. The sign-off command has been run with `--only lock,design,bench,mutants,coverage`
-and `--early` at both levels. Bench, mutant and coverage figures come from the RTL of commit `8ca364c` (partition
+routed database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it fails slack, electrical,
+clocks and IR drop (rows in `signoff/pending`; DRC had not finished), and at the top with
+`--only lock,design,bench,mutants,coverage` and `--early`. Bench, mutant and coverage figures come from the RTL of commit `8ca364c` (partition
 RTL unchanged since `78bc2b8`), the partition's flow figures from the flow of `78bc2b8`, and the top's placement
 from commit `c6cc189`. SRAM path figures rest on the fakeram macros' typical-only Liberty and are estimates.
 
@@ -39,9 +40,9 @@ from commit `c6cc189`. SRAM path figures rest on the fakeram macros' typical-onl
 | SLVT share | <= 25% | partition 0.3%, top 0.3% | `p-route-1`, `t-repair-4` |
 | Every functional SRAM path | >= 25 ps setup slack | +171.1 ps in, +125.7 ps out routed (estimate) | `p-route-1` |
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897; top 3 x 1,159 and 894 (APB); shift simulation passes with the pre-stitch drivers removed | `runs/scan-1.rst` |
-| Clock insertion | <= 600 ps | partition 249.8 to 353.5 ps alone; top 477.6 to 1,885.3 ps with the stock tree | `p-route-1`, `t-cts-1` |
-| Skew across both levels | <= 100 ps | 103.7 ps inside the partition alone | `p-route-1` |
-| Static IR drop | <= 3% per rail (0.75% + 2.25%) | not measured | |
+| Clock insertion | <= 600 ps | partition up to 386.9 ps alone, routed; top 477.6 to 1,885.3 ps with the stock tree | `p-route-1`, `t-cts-1` |
+| Skew across both levels | <= 100 ps | 126.2 ps inside the routed partition alone (own check, placement parasitics) | `p-route-1` |
+| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.97%, VSS within 0.75%; top not measured | `p-route-1` |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst` |
 | Cells | 52,000 partition, 34,000 top (planned sizes) | 47,166 and 31,119 after synthesis | `p-synth-1`, `t-repair-3` |
 
