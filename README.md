@@ -19,8 +19,8 @@ north R0 and south MX, on an 813.89 x 406.62 um die.
 The design is **not signed off**. The partition has been taken to GDS with no routing violation, and misses
 setup by 65.6 ps at SS and hold by 5.2 ps at FF with extracted parasitics (`runs/p-route-1.rst`). The top has been
 placed and repaired with ideal clocks (+2.3 ps at SS), and its clock tree is the main open item (`runs/t-cts-1.rst`), so it has no
-routed database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it fails slack, electrical,
-clocks and IR drop (rows in `signoff/pending`; DRC had not finished), and at the top with
+routed database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it passes 24 checks (DRC and LVS
+among them) and fails slack, electrical, clocks and IR drop (rows in `signoff/pending`), and at the top with
 `--only lock,design,bench,mutants,coverage` and `--early`. Bench, mutant and coverage figures come from the RTL of commit `8ca364c` (partition
 RTL unchanged since `78bc2b8`), the partition's flow figures from the flow of `78bc2b8`, and the top's placement
 from commit `c6cc189`. SRAM path figures rest on the fakeram macros' typical-only Liberty and are estimates.
