@@ -25,7 +25,7 @@ TOP := $(BUILD)/palawan_thp
 PART_ENV := FLOW_LEVEL=thp_partition FLOW_BUILD=$(PART) FLOW_SDC=$(PARTITION_SDC) FLOW_TOP_LAYER=M6
 TOP_ENV := FLOW_LEVEL=palawan_thp FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 PARTITION_VIEWS=$(PART)
 PART_COMMON := -i flow/load.tcl -i $(PARTITION_SDC)
-TOP_COMMON := -i flow/load.tcl -i $(TOP_SDC) -i $(PART)/views_slow.hash -i $(PART)/views_typical.hash \
+TOP_COMMON := -i flow/load.tcl -i $(TOP_SDC) -i constraints/palawan_thp.tcl -i $(PART)/views_slow.hash -i $(PART)/views_typical.hash \
 	-i $(PART)/views_fast.hash
 
 # $(call openroad_stage,BUILD,ENV,COMMON,STAGE,PREVIOUS,SCRIPT[,REPORTED])
@@ -104,6 +104,9 @@ partition-report: partition-repair
 	  -o $(PART)/floorplan.txt -- env $(PART_ENV) $(OPENROAD) flow/floorplan_report.tcl
 
 # top palawan_thp
+# TOP_PARTITION= builds the top against the partition's views as they stand
+
+TOP_PARTITION ?= partition-views
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-final \
 	top-gds top-picture top-report
@@ -115,7 +118,7 @@ top-synth:
 	  -i flow/synth.sh -i flow/synth.mk -i flow/palawan_thp.mk -v "DONT_USE=$(FLOW_DONT_USE)" -o $(TOP)/1_synth.v \
 	  -- flow/synth.sh palawan_thp $(TOP_SDC) $(TOP_RTL)
 
-top-floorplan: top-synth partition-views
+top-floorplan: top-synth $(TOP_PARTITION)
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),2_floorplan,1_synth,flow/palawan_thp/floorplan.tcl)
 
 top-pdn: top-floorplan
@@ -125,13 +128,13 @@ top-scan: top-pdn
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),4_scan,3_pdn,flow/scan.tcl)
 
 top-place: top-scan
-	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),5_place,4_scan,flow/place.tcl,5_place)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/place.tcl,5_place,4_scan,flow/palawan_thp/place.tcl,5_place)
 
 top-repair: top-place
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),6_repair,5_place,flow/repair.tcl,6_repair)
 
 top-cts: top-repair
-	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl -i flow/palawan_thp/cts.tcl,7_cts,6_repair,flow/cts.tcl,7_cts)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,7_cts,6_repair,flow/palawan_thp/cts.tcl,7_cts)
 
 top-groute: top-cts
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,8_groute,7_cts,flow/groute.tcl)
@@ -142,7 +145,7 @@ top-route: top-groute
 top-final: top-route
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),10_final,9_droute,flow/final.tcl)
 
-top-gds: top-final partition-gds
+top-gds: top-final $(if $(TOP_PARTITION),partition-gds)
 	$(STAGE) $(TOP)/gds -i $(TOP)/10_final.hash -i $(PART)/gds.hash -i flow/gds.sh -o $(TOP)/final.gds \
 	  -- env PARTITION_VIEWS=$(PART) flow/gds.sh $(TOP) palawan_thp
 
@@ -154,12 +157,28 @@ top-report: top-repair
 	$(STAGE) $(TOP)/floorplan_report $(TOP_COMMON) -i $(TOP)/6_repair.hash -i flow/floorplan_report.tcl \
 	  -o $(TOP)/floorplan.txt -- env $(TOP_ENV) $(OPENROAD) flow/floorplan_report.tcl
 
+# sign-off
+# every level from its sources to GDS, the sign-off command on each, then the project's own checks; outside CI
+
+.PHONY: signoff signoff-partition signoff-top
+
+SIGNOFF_RUN := signoff run -j $(THREADS) --record
+
+signoff: signoff-partition signoff-top
+	$(MAKE) --no-print-directory -k checks
+
+signoff-partition: partition
+	$(SIGNOFF_RUN) signoff/thp_partition.toml
+
+signoff-top: top signoff-partition
+	$(SIGNOFF_RUN) signoff/palawan_thp.toml
+
 # continuous integration
 # each step runs even when an earlier one failed, and the last line counts the steps that passed and failed
 
 CI := build/constraints/ci
 CI_SIGNOFF := signoff run -j $(THREADS)
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS := lock model bench-partition bench-top flow-partition synth-top early-partition early-top \
 	floorplan-partition floorplan-faults
 

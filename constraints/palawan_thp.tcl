@@ -85,3 +85,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # three core cycles.
 set table_flops [get_cells {u_control/u_apb_regs/g_entry*.valid_q* u_control/u_apb_regs/g_entry*.tone_q*}]
 set_max_delay 3000 -ignore_clock_latency -from $table_flops -to [get_clocks core_clk]
+
+# partitions before the top's clock tree
+# A partition's timing view counts its own tree, about 300 ps at SS, into every arc, and the top's tree brings
+# the partitions' clock pins that much ahead of the top's flops. Until the tree is built, the pins take that lead
+# as an ideal latency.
+if {![info exists ::clock_tree_built]} {
+  set_clock_latency -290 [get_pins u_part*/core_clk]
+}

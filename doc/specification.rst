@@ -525,3 +525,10 @@ The sequencer first clears every fail flag. After the march it reads each partit
 read into a 64-bit result, which becomes the command's response. The number of cycles from the command's arrival
 in the core domain to its response is at most 6,000. MBIST destroys the memory contents, so the host writes them
 again afterwards. The core refuses an MBIST command while ENABLED.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``8ca364c``, the last RTL change before the first full pass of both
+levels to GDS. A later change to ``rtl/`` must name its reason (a report, a review finding or a failing test) in
+its commit message and in the run record that shows it.

@@ -1,5 +1,6 @@
 include = "signoff/palawan_thp.limits.toml"
 design = "designs/palawan_thp.json"
+patience = 3
 
 [files]
 synth = "build/flow/palawan_thp/1_synth.v"

@@ -1,6 +1,191 @@
-# The partitions' flops lie about 300 ps behind their clock pins at SS (clock tree paths of their timing views).
-# On the tree builder's macro tree they share a branch with the top's clock gates, which then open hundreds of
-# picoseconds ahead of the flops that drive their enables. The partitions' clock pins are therefore hung on the
-# register tree as early sinks, as the SRAMs are inside a partition.
-set early_masters {thp_partition}
-set early_lead_ps 300.0
+source flow/load.tcl
+source flow/clocked.tcl
+read_stage 6_repair
+
+set block [ord::get_db_block]
+set tree_buffer BUFx16f_ASAP7_75t_SL
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+
+# partitions off the tree
+# The builder would put the partitions' clock pins on its macro tree together with the top's clock gates, and
+# balance the whole register tree against the partitions' own tree paths. They get a trunk of their own below.
+set partition_pins {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] eq "thp_partition"} {
+    set iterm [$inst findITerm core_clk]
+    lappend partition_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "partition clock pins taken off: [llength $partition_pins]"
+
+# register tree
+# Buffers every 80 um on long branches and around the partitions, since most of the die is blocked and the
+# builder's branches otherwise run unbuffered across it.
+clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -sink_clustering_enable \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_levels 2 -balance_levels \
+  -distance_between_buffers 80 -obstruction_aware -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# partition trunk
+# From the clock port up the channel between u_part5 and u_part6 to the spine, then an H along the spine, so that
+# the four pin pairs (one north, one south partition each) sit at the same depth. The trunk leaves the port
+# ahead of the register tree's balancing delay, since a partition's flops lie 250 to 350 ps behind its pin.
+set port_net [[$block findBTerm core_clk] getNet]
+set spine_y 203.2
+set channel_x 406.9
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set pair_x {}
+foreach iterm [lrange $partition_pins 0 3] {
+  lassign [$iterm getAvgXY] found x y
+  lappend pair_x [ord::dbu_to_microns $x]
+}
+lassign $pair_x x0 x1 x2 x3
+set west_x [expr {($x0 + $x1) / 2}]
+set east_x [expr {($x2 + $x3) / 2}]
+
+proc trunk_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::buffer_master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set net [trunk_buffer trunk_port $port_x 2.0 $port_net]
+set net [trunk_buffer trunk_channel_0 $channel_x 60.0 $net]
+set net [trunk_buffer trunk_channel_1 $channel_x 130.0 $net]
+set spine [trunk_buffer trunk_spine $channel_x $spine_y $net]
+set net [trunk_buffer trunk_west_0 [expr {($channel_x + $west_x) / 2}] $spine_y $spine]
+set west [trunk_buffer trunk_west_1 $west_x $spine_y $net]
+set net [trunk_buffer trunk_east_0 [expr {($channel_x + $east_x) / 2}] $spine_y $spine]
+set east [trunk_buffer trunk_east_1 $east_x $spine_y $net]
+foreach column {0 1 2 3} x $pair_x input [list $west $west $east $east] {
+  set net [trunk_buffer trunk_pair_$column $x $spine_y $input]
+  foreach iterm [list [lindex $partition_pins $column] [lindex $partition_pins [expr {$column + 4}]]] {
+    $iterm connect $net
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# partition lead
+# The trunk is fed from the point of the register tree's balancing chain that puts the partitions' pins the
+# partitions' own tree ahead of the mean register arrival, so that the flops on either side of a partition edge
+# see about the same clock.
+set partition_lead_ps 300.0
+proc arrivals_ps {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise]
+  set value {}
+  dict for {clock by_corner} $times {
+    if {[dict exists $by_corner $corner]} {
+      dict set value $clock [sta::time_sta_ui [dict get $by_corner $corner]]
+    }
+  }
+  return $value
+}
+
+proc core_arrival {pin} {
+  set times [arrivals_ps $pin slow]
+  return [expr {[dict exists $times core_clk] ? [dict get $times core_clk] : ""}]
+}
+
+proc trunk_timing {} {
+  sta::worst_slack_cmd max
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      set time [core_arrival $pin]
+      if {$time ne ""} {
+        lappend registers $time
+      }
+    }
+  }
+  set pins [lmap iterm $::partition_pins {core_arrival [get_pins "[[$iterm getInst] getName]/core_clk"]}]
+  return [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+    [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]]
+}
+
+lassign [trunk_timing] register_mean pin_mean
+set source [get_pins trunk_port/A]
+set wanted [expr {[core_arrival $source] + $register_mean - $partition_lead_ps - $pin_mean}]
+set best $port_net
+set best_error [expr {abs([core_arrival $source] - $wanted)}]
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_*_core_clk [$inst getName]]} {
+    continue
+  }
+  set time [core_arrival [get_pins "[$inst getName]/Y"]]
+  if {$time ne "" && abs($time - $wanted) < $best_error} {
+    set best [[$inst findITerm Y] getNet]
+    set best_error [expr {abs($time - $wanted)}]
+  }
+}
+set input [[$block findInst trunk_port] findITerm A]
+$input disconnect
+$input connect $best
+estimate_parasitics -placement
+lassign [trunk_timing] register_mean moved_mean
+puts [format "partition trunk fed from %s: pins %.1f -> %.1f ps against a register mean of %.1f ps" \
+  [$best getName] $pin_mean $moved_mean $register_mean]
+
+# port budgets from the built tree
+# The SDC's ideal latency on the partitions' clock pins would override their propagated arrival, and reading the
+# SDC again does not remove it.
+read_clocked_sdc
+unset_clock_latency [get_pins u_part*/core_clk]
+estimate_parasitics -placement
+
+proc report_tree {title} {
+  foreach corner $::corners {
+    sta::worst_slack_cmd max
+    set leaves [dict create core_clk {} apb_clk {}]
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+      }
+      dict for {clock time} [arrivals_ps $pin $corner] {
+        dict lappend leaves $clock $time
+      }
+    }
+    dict for {clock times} $leaves {
+      if {![llength $times]} {
+        continue
+      }
+      set line [format "%s %s %s: registers %d, insertion %.1f to %.1f ps, mean %.1f" $title $corner $clock \
+        [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+      puts $line
+      puts $::tree_report $line
+    }
+    set pins {}
+    foreach iterm $::partition_pins {
+      set times [arrivals_ps [get_pins "[[$iterm getInst] getName]/core_clk"] $corner]
+      lappend pins [format %.1f [expr {[dict exists $times core_clk] ? [dict get $times core_clk] : -1}]]
+    }
+    set line "$title $corner: partition clock pins [join $pins " "] ps"
+    puts $line
+    puts $::tree_report $line
+  }
+}
+
+set tree_report [open $build/7_cts.tree w]
+report_tree built
+report_slack built $tree_report
+
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_hold 10
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tree repaired
+report_slack repaired $tree_report
+close $tree_report
+
+write_stage 7_cts
