@@ -165,5 +165,32 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - not run
      - not run
      - 40,792 cells, SLVT 0.3%
+   * - ``t-place-2``
+     - top
+     - timing repair, views of the routed partition
+     - -139.1
+     - -364.6
+     - not run
+     - not run
+     - not run
+     - 39,319 cells, SLVT 0.3%
+   * - ``t-cts-2``
+     - top
+     - clock tree and repair
+     - -473.2
+     - -175,841
+     - -185.7 SS, -165.2 FF
+     - not run
+     - not run
+     - 45,494 cells, SLVT 7.5%, insertion 529.4 to 873.2 ps
+   * - ``p-eco-1``
+     - partition
+     - ECO on the routed layout, detailed route crashed
+     - +16.0 before routing (estimate)
+     - 0
+     - +5.1 FF before routing
+     - not run
+     - not run
+     - 68 cells new or resized, no database
 
 Records of the runs that decided something are in this folder, one file each.

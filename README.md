@@ -11,24 +11,28 @@ register file, memory BIST and full scan.
 
 `thp_partition` after its clock tree and global routing (run `p-route-1`): three coefficient macro pairs along the
 north edge, the load pair beside the datapath in the south half, 177.93 um square at 53% utilization. The top
-(`doc/images/palawan_thp.png`, run `t-repair-4`, placement density) holds the eight partitions in two rows,
+(`doc/images/palawan_thp.png`, run `t-cts-2`, density map after its clock tree) holds the eight partitions in two rows,
 north R0 and south MX, on an 813.89 x 406.62 um die.
 
 ## Targets and results
 
-The design is **not signed off**. The partition has been taken to GDS with no routing violation, and misses
-setup by 65.6 ps at SS and hold by 5.2 ps at FF with extracted parasitics (`runs/p-route-1.rst`). The top has been
-placed and repaired with ideal clocks (+2.3 ps at SS), and its clock tree is the main open item (`runs/t-cts-1.rst`), so it has no
-routed database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it passes 24 checks (DRC and LVS
-among them) and fails slack, electrical, clocks and IR drop (rows in `signoff/pending`), and at the top with
-`--only lock,design,bench,mutants,coverage` and `--early`. Bench, mutant and coverage figures come from the RTL of commit `8ca364c` (partition
-RTL unchanged since `78bc2b8`), the partition's flow figures from the flow of `78bc2b8`, and the top's placement
-from commit `c6cc189`. SRAM path figures rest on the fakeram macros' typical-only Liberty and are estimates.
+The design is **not signed off**. RTL is frozen at commit `8ca364c` (`doc/specification.rst`). The partition has
+been taken to GDS with no routing violation, and misses setup by 65.6 ps at SS and hold by 5.2 ps at FF with
+extracted parasitics (`runs/p-route-1.rst`); a first ECO on its routed layout closed both before routing but its
+detailed route crashed (`runs/p-eco-1.rst`). The top has been placed against the routed partition's views and
+has a clock tree with a trunk of its own for the partitions (`runs/t-place-2.rst`, `runs/t-cts-2.rst`), but it
+misses setup by 473.2 ps and hold by 185.7 ps after the tree, its insertion reaches 873.2 ps, and it has no routed
+database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it passes
+24 checks (DRC and LVS among them) and fails slack, electrical, clocks and IR drop (rows in `signoff/pending`),
+and at the top with `--only lock,design,bench,mutants,coverage` and `--early`. Bench, mutant and coverage figures
+come from the RTL of commit `8ca364c`, the partition's flow figures from the flow of `78bc2b8`, and the top's
+placement and tree from commit `96abb7e`. SRAM path figures rest on the fakeram macros' typical-only Liberty and
+are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -65.6 ps routed (extracted); top +2.3 ps after placement (ideal clock) | `p-route-1`, `t-repair-4` |
-| Hold at SS and FF | >= 0 | partition +3.9 ps SS, -5.2 ps FF routed; top not measured | `p-route-1` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -65.6 ps routed (extracted); top -473.2 ps after its clock tree (placement parasitics) | `p-route-1`, `t-cts-2` |
+| Hold at SS and FF | >= 0 | partition +3.9 ps SS, -5.2 ps FF routed; top -185.7 ps SS, -165.2 ps FF after its tree | `p-route-1`, `t-cts-2` |
 | Setup in `mbist` and `shift`, placed | WNS >= 0 | partition +27.4 ps and +5,527 ps; top +2.3 ps and +18.0 ps | `p-repair-3`, `t-repair-4` |
 | Throughput | >= 201 Mtone/s | 221.7 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 43 | top bench `workload`, `burst`, `overlap` |
@@ -37,10 +41,10 @@ from commit `c6cc189`. SRAM path figures rest on the fakeram macros' typical-onl
 | Partition utilization | 53% | 53.2% placed | `p-repair-3` |
 | Channels between partitions | <= 12 um | 10.42 um x, 10.26 um y | top floorplan |
 | Top outline | twice as wide as tall | 813.89 x 406.62 um | top floorplan |
-| SLVT share | <= 25% | partition 0.3%, top 0.3% | `p-route-1`, `t-repair-4` |
+| SLVT share | <= 25% | partition 0.3%, top 7.5% after its tree | `p-route-1`, `t-cts-2` |
 | Every functional SRAM path | >= 25 ps setup slack | +171.1 ps in, +125.7 ps out routed (estimate) | `p-route-1` |
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897; top 3 x 1,159 and 894 (APB); shift simulation passes with the pre-stitch drivers removed | `runs/scan-1.rst` |
-| Clock insertion | <= 600 ps | partition up to 386.9 ps alone, routed; top 477.6 to 1,885.3 ps with the stock tree | `p-route-1`, `t-cts-1` |
+| Clock insertion | <= 600 ps | partition up to 386.9 ps alone, routed; top flops 529.4 to 873.2 ps, partition pins 450 ps (flops about 700 to 800 ps) | `p-route-1`, `t-cts-2` |
 | Skew across both levels | <= 100 ps | 126.2 ps inside the routed partition alone (own check, placement parasitics) | `p-route-1` |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.97%, VSS within 0.75%; top not measured | `p-route-1` |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst` |
@@ -48,21 +52,22 @@ from commit `c6cc189`. SRAM path figures rest on the fakeram macros' typical-onl
 
 ## What is closed and what is open
 
-Closed: the partition's routing and GDS (no routing violation), the specification, interface and review table (`doc/`), the reference model, the RTL of both levels, the
-benches of both levels (all runs pass), mutants of both levels (top 27 of 30 and 16 of 20, partition 29 of 30 and
-18 of 20), coverage of both levels, the constraints of every mode with their early sign-off run, the partition's
-placement at 53% with positive setup slack in every mode, and the top's placement with positive setup slack in
-every mode (+2.3 ps at SS in `func`).
+Closed: the partition's routing and GDS (no routing violation), the specification, interface and review table
+(`doc/`), the reference model, the RTL of both levels (frozen at `8ca364c`), the benches of both levels (all runs
+pass), mutants of both levels (top 27 of 30 and 16 of 20, partition 29 of 30 and 18 of 20), coverage of both
+levels (in CI from RTL freeze on), the constraints of every mode with their early sign-off run, and the
+partition's placement at 53% with positive setup slack in every mode.
 
 Open:
 
-- the top's clock tree, which needs a trunk of its own (`runs/t-cts-1.rst`),
-- the partition's routed setup (host read path) and fast-corner hold, its clock insertion and skew, and the 3,566
-  hold buffers on scan paths (`runs/p-route-1.rst`),
-- the top's routing and GDS, and the full sign-off run of both levels with every layout, timing and deck check,
-- flat timing, clock insertion and skew across both levels, IR drop, and the scan shift simulation on routed
-  netlists,
-- RTL freeze, which follows the first full pass to GDS.
+- the top's timing after its clock tree (-473.2 ps setup, -185.7 ps hold) and the tree itself, whose clock gates
+  sit on the builder's macro tree behind a 420 ps balancing chain (`runs/t-cts-2.rst`),
+- the top's routing and GDS, and the full sign-off run of the top,
+- the partition's routed setup (host read path) and fast-corner hold, slew behind the BIST select, clock slew,
+  port skew and IR drop; the ECO that fixed the first four before routing could not be routed
+  (`runs/p-eco-1.rst`),
+- clock insertion and skew across both levels, which need the partition's own tree tightened as well,
+- flat timing, IR drop split and the scan shift simulation on routed netlists of both levels.
 
 ## Use
 
@@ -71,9 +76,10 @@ the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench and mutants of both levels, the partition through global placement, the early sign-off run of each level and the floorplan check with its fault case |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both levels, the partition through global placement, the early sign-off run of each level and the floorplan check with its fault case |
 | `make tb` | both benches in Verilator |
-| `make partition`, `make top` | the flow of each level through clock tree, routing, GDS, views and pictures |
+| `make partition`, `make top` | the flow of each level through clock tree, routing, GDS, views and pictures (`TOP_PARTITION=` builds the top against the partition's views as they stand) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with `--record`, then the project's own checks; outside CI |
 | `make checks`, `make check-selftest` | the project's own checks, and each check on its bad input |
 | `make model-test` | `python3 model/test_thp_model.py` |
 
