@@ -72,3 +72,12 @@ The tree misses both limits: insertion reaches 873.2 ps at the top's flops and a
 (pin plus 250 to 353 ps), and the top's flops alone spread by 344 ps. The next tree needs the clock gates on the
 register tree at a set lead rather than on the builder's macro tree, which removes the root chain, and the long
 legs in the channels split.
+
+A scratch run on the placement of ``t-place-2`` built every gated net as a root of its own
+(``clock_tree_synthesis -clk_nets`` with the clock gates taken off their clocks) to measure the subtrees. Below
+each gate the tree takes 270 to 440 ps at SS to its 13 to 512 registers (``u_peak/u_phase_gate`` 362 ps over
+512 registers, ``u_coll/g_strip[1]`` 438 ps over 237 registers spread along two channels). With a trunk that
+reaches any point of the die in about 200 ps, the gated registers cannot come before about 500 ps, so the
+ungated registers and the partitions' pins (at the register mean less 300 ps) have to be placed around that.
+That leaves no room under the 600 ps limit unless the large gated groups are split into clock-gate copies by
+region, which shortens their subtrees.
