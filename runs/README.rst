@@ -192,5 +192,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - not run
      - not run
      - 68 cells new or resized, no database
+   * - ``t-groute-1``
+     - top
+     - global route, stopped in overflow
+     - as ``t-cts-2``
+     - as ``t-cts-2``
+     - as ``t-cts-2``
+     - not cleared after 14 iterations
+     - not run
+     - 45,494 cells
 
 Records of the runs that decided something are in this folder, one file each.

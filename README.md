@@ -21,8 +21,8 @@ been taken to GDS with no routing violation, and misses setup by 65.6 ps at SS a
 extracted parasitics (`runs/p-route-1.rst`); a first ECO on its routed layout closed both before routing but its
 detailed route crashed (`runs/p-eco-1.rst`). The top has been placed against the routed partition's views and
 has a clock tree with a trunk of its own for the partitions (`runs/t-place-2.rst`, `runs/t-cts-2.rst`), but it
-misses setup by 473.2 ps and hold by 185.7 ps after the tree, its insertion reaches 873.2 ps, and it has no routed
-database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it passes
+misses setup by 473.2 ps and hold by 185.7 ps after the tree, its insertion reaches 873.2 ps, its global route
+does not clear its overflow (`runs/t-groute-1.rst`), and it has no routed database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it passes
 24 checks (DRC and LVS among them) and fails slack, electrical, clocks and IR drop (rows in `signoff/pending`),
 and at the top with `--only lock,design,bench,mutants,coverage` and `--early`. Bench, mutant and coverage figures
 come from the RTL of commit `8ca364c`, the partition's flow figures from the flow of `78bc2b8`, and the top's
@@ -62,7 +62,8 @@ Open:
 
 - the top's timing after its clock tree (-473.2 ps setup, -185.7 ps hold) and the tree itself, whose clock gates
   sit on the builder's macro tree behind a 420 ps balancing chain (`runs/t-cts-2.rst`),
-- the top's routing and GDS, and the full sign-off run of the top,
+- the top's placement by region, so that its global route clears (`runs/t-groute-1.rst`), then its routing, GDS
+  and full sign-off run,
 - the partition's routed setup (host read path) and fast-corner hold, slew behind the BIST select, clock slew,
   port skew and IR drop; the ECO that fixed the first four before routing could not be routed
   (`runs/p-eco-1.rst`),
