@@ -2,6 +2,10 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The partitions' views carry no transition limit on their pins, so the cells' 320 ps is set for every pin. Without
+# it the broadcast along the spine reaches the far partitions unbuffered, with 4.4 ns edges.
+set_max_transition 320 [current_design]
+
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

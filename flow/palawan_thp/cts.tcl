@@ -19,6 +19,67 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "partition clock pins taken off: [llength $partition_pins]"
 
+# clock gate copies by region
+# Below a gate whose registers spread along a strip the builder's subtree takes 300 to 440 ps, and it delays every
+# other branch to match. Each gate is copied until every copy drives registers within 120 um of each other.
+set gate_span [ord::microns_to_dbu 120.0]
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($dx, $dy) <= $::gate_span || [llength $sinks] < 16} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc place_at_centroid {inst sinks} {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [split_sinks $sinks]
+  place_at_centroid $gate [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$gate getName]_copy_$index"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centroid $copy $group
+    incr gate_copies
+  }
+  puts "[$gate getName]: [llength $sinks] registers, [llength $groups] gates"
+}
+detailed_placement
+puts "clock gate copies: $gate_copies"
+
 # register tree
 # Buffers every 80 um on long branches and around the partitions, since most of the die is blocked and the
 # builder's branches otherwise run unbuffered across it.

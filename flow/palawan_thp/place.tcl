@@ -3,6 +3,183 @@
 # top's own 60% the placer does the same. The top is therefore placed timing-driven only, at a density that lets
 # each unit stay together.
 set top_density 0.80
+
+# unit fences
+# Left free, the placer packs the peak engine, the APB register file and the collector into the spine and the
+# channels, whose horizontal tracks the input broadcast needs, and global routing overflows there. Each unit is
+# fenced into a strip while the placer runs. The fences are taken away before the database is written, so that
+# repair and clock buffers can sit next to their loads. The timing-driven mode keeps
+# no buffers of its own: they would join no fence, and the placer then piles them over the partitions.
+proc row_floor {y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [ord::microns_to_dbu 0.27]
+  return [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+}
+
+proc make_fences {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [ord::microns_to_dbu 1.0]
+  set band [ord::microns_to_dbu 5.2]
+  set left 1e12
+  set right 0
+  set south 1e12
+  set north 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "thp_partition"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set left [expr {min($left, [$box xMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set south [expr {min($south, [$box yMin])}]
+    set north [expr {max($north, [$box yMax])}]
+  }
+  set left [expr {int($left)}]
+  set right [expr {int($right)}]
+  set south_top [row_floor [expr {int($south) - $halo}]]
+  set south_split [expr {$south_top - 15 * [ord::microns_to_dbu 0.27]}]
+  set north_bottom [expr {[row_floor [expr {int($north) + $halo}]] + [ord::microns_to_dbu 0.27]}]
+  set north_split [expr {$north_bottom + 15 * [ord::microns_to_dbu 0.27]}]
+  set ::control_right [expr {$left + $width}]
+
+  set channel_x [expr {($left + $right) / 2}]
+  set spine_y [expr {($south_top + $north_bottom) / 2}]
+  set reach [ord::microns_to_dbu 4.0]
+  set rise [ord::microns_to_dbu 40.0]
+
+  # west strip: distributor, beside the tone input pins
+  # centre of the spine: the reset synchronizers and pipelines, within 600 um of every flop that they reset
+  # south strip: the south row's merge next to the partitions, the APB register file and MBIST under u_part4
+  # next to the APB pins
+  # north strip: the north row's merge next to the partitions, the peak engine beyond it
+  # east strip: output queue, beside the output multiplexer's band
+  # With the peak engine in the south strip as well, global routing overflowed there (18,000 gcell edges) and
+  # over the south row's output edges (36,000), while the north strip stayed nearly empty.
+  set boxes [dict create \
+    south_merge [list $left $south_split $right $south_top] \
+    south_control [list $left [$core yMin] $::control_right $south_split] \
+    north_merge [list $left $north_bottom $right $north_split] \
+    north_logic [list $left $north_split $right [$core yMax]] \
+    east_queue [list [expr {$right + $halo}] [$core yMin] [expr {[$core xMax] - $band}] [$core yMax]] \
+    west_input [list [$core xMin] [$core yMin] [expr {$left - $halo}] [$core yMax]] \
+    reset_centre [list [expr {$channel_x - $reach}] [expr {$spine_y - $rise}] [expr {$channel_x + $reach}] \
+      [expr {$spine_y + $rise}]]]
+  set ::fence_groups {}
+  dict for {name box} $boxes {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    dict set ::fence_groups $name [odb::dbGroup_create $region $name]
+    puts [format "fence %s %.2f %.2f %.2f %.2f" $name {*}[lmap value $box {ord::dbu_to_microns $value}]]
+  }
+
+  # whole units
+  set assigned [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_peak/} $name]} {
+      dict set assigned $inst north_logic
+    } elseif {[regexp {^u_control/u_(apb_regs|cmd_core|mbist)/} $name]} {
+      dict set assigned $inst south_control
+    } elseif {[regexp {^u_dist/} $name]} {
+      dict set assigned $inst west_input
+    } elseif {[regexp {^u_control/u_reset/} $name]} {
+      dict set assigned $inst reset_centre
+    }
+  }
+
+  # each row's merge registers and the output queue's entries, with the logic in front of them
+  # The host response registers stay free, since they take data from all eight partitions.
+  set seeds {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_coll/g_strip\\\[([01])\\\]} $name -> strip]} {
+      lappend seeds [list $inst [expr {$strip ? "south_merge" : "north_merge"}]]
+    } elseif {[regexp {^u_coll/g_entry\\\[} $name]} {
+      lappend seeds [list $inst east_queue]
+    }
+  }
+  foreach seed $seeds {
+    lassign $seed inst fence
+    dict set assigned $inst $fence
+  }
+  while {[llength $seeds]} {
+    lassign [lindex $seeds end] inst fence
+    set seeds [lrange $seeds 0 end-1]
+    set master [[$inst getMaster] getName]
+    set pins [expr {[regexp {^(DFF|SDF)} $master] ? {D} : [regexp {^ICG} $master] ? {ENA} : {}}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength $pins] && [lsearch -exact $pins [[$iterm getMTerm] getName]] < 0} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set source [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $assigned $source] || [$source getGroup] ne "NULL"
+            || ![string match u_coll/* [$source getName]] || [regexp {^(DFF|SDF|ICG)} [[$source getMaster] getName]]} {
+          continue
+        }
+        dict set assigned $source $fence
+        lappend seeds [list $source $fence]
+      }
+    }
+  }
+
+  dict for {inst fence} $assigned {
+    if {[$inst getGroup] eq "NULL"} {
+      [dict get $::fence_groups $fence] addInst $inst
+    }
+  }
+  foreach name [dict keys $::fence_groups] {
+    puts "fence $name [llength [[dict get $::fence_groups $name] getInsts]] cells"
+  }
+}
+
+# port buffers follow their pins into the fences along the edges
+proc fence_port_buffers {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$box yMin] <= [$die yMin] && [$box xMax] < $::control_right} {
+      set fence south_control
+    } elseif {[$box xMax] >= [$die xMax]} {
+      set fence east_queue
+    } elseif {[$box xMin] <= [$die xMin]} {
+      set fence west_input
+    } else {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getGroup] eq "NULL" && ![$inst isBlock] && [regexp {^(input|output)\d+$} [$inst getName]]} {
+        [dict get $::fence_groups $fence] addInst $inst
+      }
+    }
+  }
+}
+
+proc remove_fences {} {
+  dict for {name group} $::fence_groups {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  set ::fence_groups {}
+}
+
 rename global_placement global_placement_flow
 proc global_placement {args} {
   set args [lsearch -all -inline -not -exact $args -routability_driven]
@@ -10,7 +187,17 @@ proc global_placement {args} {
   if {$index >= 0} {
     lset args [expr {$index + 1}] $::top_density
   }
+  if {![info exists ::fence_groups]} {
+    make_fences
+  }
+  fence_port_buffers
+  if {[lsearch -exact $args -timing_driven] >= 0} {
+    lappend args -keep_resize_below_overflow 0
+  }
   global_placement_flow {*}$args
+  if {[lsearch -exact $args -timing_driven] >= 0} {
+    remove_fences
+  }
 }
 
 source flow/place.tcl
