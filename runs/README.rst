@@ -201,5 +201,68 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - not cleared after 14 iterations
      - not run
      - 45,494 cells
+   * - ``p-signoff-1``
+     - partition
+     - sign-off run with ``--record`` on the layout of ``p-route-1`` (``runs/signoff.csv``)
+     - -65.6
+     - -449.7
+     - -5.2 FF
+     - as ``p-route-1``
+     - 0
+     - as ``p-route-1``
+   * - ``t-place-3``
+     - top
+     - placement in unit fences and repair (fourth try)
+     - -633.5
+     - -304,667
+     - not run
+     - not run
+     - not run
+     - 46,615 cells
+   * - ``t-cts-3``
+     - top
+     - clock tree with clock gate copies, on the third fenced placement
+     - -494.0
+     - -356,839
+     - -79.2 SS, -107.3 FF
+     - not run
+     - not run
+     - 50,171 cells, insertion 641.6 to 851.6 ps
+   * - ``t-groute-2``
+     - top
+     - global route of ``t-cts-3``, one iteration (scratch)
+     - -509.7
+     - not read
+     - -147.1
+     - 136,574
+     - not run
+     - 50,171 cells
+   * - ``t-cts-4``
+     - top
+     - clock tree and repair on the fourth fenced placement
+     - -615.4
+     - -393,928
+     - +10.7 SS, +9.6 FF
+     - not run
+     - not run
+     - 50,738 cells, insertion 441.9 to 676.0 ps
+   * - ``t-groute-3``
+     - top
+     - global route of ``t-cts-4``, one iteration (scratch)
+     - not read
+     - not read
+     - not read
+     - 224,204 (over the partitions)
+     - not run
+     - 50,738 cells
+   * - ``p-eco-2``
+     - partition
+     - ECO without extraction, detailed route stopped on DRT-1231
+     - +16.0 (edits, estimated)
+     - 0
+     - +5.1 FF (estimated)
+     - n/a
+     - not reached
+     - 68 cells new or resized
 
 Records of the runs that decided something are in this folder, one file each.

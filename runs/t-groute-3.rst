@@ -1,0 +1,44 @@
+t-groute-3: global route of the fourth fenced placement, one iteration
+======================================================================
+
+A scratch global route of the database of ``t-cts-4`` with the flow's layer adjustments and one congestion
+iteration (4 threads, about 3 minutes). The strips now route. The overflow left lies over the partitions:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2130791        789657           37.06%             9 /  2 / 49568
+   M3             2532381        813132           32.11%             1 /  7 / 91304
+   M4             2306282        780998           33.86%             7 /  0 / 45402
+   M5             2104416        407028           19.34%             1 /  9 / 21799
+   M7             1455192         94679            6.51%             0 /  5 / 1314
+   Total         12119547       3191387           26.33%            26 / 23 / 224204
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - ``t-groute-2`` horizontal / vertical
+     - ``t-groute-3`` horizontal / vertical
+   * - over the partitions
+     - 24,000 / 18,000
+     - 12,405 / 14,037
+   * - south strip
+     - 17,983 / 1,185
+     - 716 / 44
+   * - north strip
+     - 50 / 12
+     - 700 / 32
+   * - spine and channels
+     - 443 / 43
+     - 1,333 / 567
+
+Every overflowed gcell over a partition has a capacity of 0, and the vertical wires there were given M3 and M5,
+which the partitions' abstract blocks, while M7 carries 6.5% of its capacity. The router's resource table shows
+why: with M7 as the top routing layer it counts 1,883,727 M7 resources, about the share of the die outside the
+partitions, against 4,513,439 when M8 is allowed for signals. The partitions' abstract obstructs M1 to M6 only.
+Taking the M6 obstruction off the abstract in a scratch session left the M6 count unchanged (2,059,817), so the
+router does not take its blockage over the partitions from the abstract's obstructions. The cause was not found.
+M7 over the partitions, about 8,000 tracks for each row, is what the top's crossings between the rows need (the
+host responses and request lines of the north row run to the collector's registers, and the table and peak
+engine signals to the north strip). Detailed routing waits for that.

@@ -11,28 +11,30 @@ register file, memory BIST and full scan.
 
 `thp_partition` after its clock tree and global routing (run `p-route-1`): three coefficient macro pairs along the
 north edge, the load pair beside the datapath in the south half, 177.93 um square at 53% utilization. The top
-(`doc/images/palawan_thp.png`, run `t-cts-2`, density map after its clock tree) holds the eight partitions in two rows,
-north R0 and south MX, on an 813.89 x 406.62 um die.
+(`doc/images/palawan_thp.png`, run `t-cts-4`, density map after its clock tree) holds the eight partitions in two
+rows, north R0 and south MX, on an 813.89 x 406.62 um die, with its units fenced into the strips around them.
 
 ## Targets and results
 
 The design is **not signed off**. RTL is frozen at commit `8ca364c` (`doc/specification.rst`). The partition has
 been taken to GDS with no routing violation, and misses setup by 65.6 ps at SS and hold by 5.2 ps at FF with
-extracted parasitics (`runs/p-route-1.rst`); a first ECO on its routed layout closed both before routing but its
-detailed route crashed (`runs/p-eco-1.rst`). The top has been placed against the routed partition's views and
-has a clock tree with a trunk of its own for the partitions (`runs/t-place-2.rst`, `runs/t-cts-2.rst`), but it
-misses setup by 473.2 ps and hold by 185.7 ps after the tree, its insertion reaches 873.2 ps, its global route
-does not clear its overflow (`runs/t-groute-1.rst`), and it has no routed database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it passes
-24 checks (DRC and LVS among them) and fails slack, electrical, clocks and IR drop (rows in `signoff/pending`),
-and at the top with `--only lock,design,bench,mutants,coverage` and `--early`. Bench, mutant and coverage figures
-come from the RTL of commit `8ca364c`, the partition's flow figures from the flow of `78bc2b8`, and the top's
-placement and tree from commit `96abb7e`. SRAM path figures rest on the fakeram macros' typical-only Liberty and
-are estimates.
+extracted parasitics (`runs/p-route-1.rst`). Its full sign-off run is recorded in `runs/signoff.csv`. An ECO on
+its routed layout closes both on estimates, but its detailed route stops on a pin without access
+(`runs/p-eco-2.rst`). The top is placed with each unit fenced into a strip (`runs/t-place-3.rst`), and has a clock
+tree with clock gate copies and a trunk of its own for the partitions (`runs/t-cts-4.rst`). After the tree it
+meets hold at SS and FF but misses setup by 615.4 ps, and its insertion reaches 676.0 ps. Its global route still
+overflows over the partitions, where the router counts no M7 capacity (`runs/t-groute-3.rst`), so it has no
+routed database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it
+passes 24 checks (DRC and LVS among them) and fails slack, electrical, clocks and IR drop (rows in
+`signoff/pending`), and at the top with `--only lock,design,bench,mutants,coverage` and `--early`. Bench, mutant
+and coverage figures come from the RTL of commit `8ca364c`, the partition's flow figures from the flow of
+`78bc2b8`, and the top's placement and tree from the commit that adds `runs/t-cts-4.rst`. SRAM path figures rest
+on the fakeram macros' typical-only Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -65.6 ps routed (extracted); top -473.2 ps after its clock tree (placement parasitics) | `p-route-1`, `t-cts-2` |
-| Hold at SS and FF | >= 0 | partition +3.9 ps SS, -5.2 ps FF routed; top -185.7 ps SS, -165.2 ps FF after its tree | `p-route-1`, `t-cts-2` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -65.6 ps routed (extracted); top -615.4 ps after its clock tree (placement parasitics) | `p-signoff-1`, `t-cts-4` |
+| Hold at SS and FF | >= 0 | partition +3.9 ps SS, -5.2 ps FF routed; top +10.7 ps SS, +9.6 ps FF after its tree | `p-signoff-1`, `t-cts-4` |
 | Setup in `mbist` and `shift`, placed | WNS >= 0 | partition +27.4 ps and +5,527 ps; top +2.3 ps and +18.0 ps | `p-repair-3`, `t-repair-4` |
 | Throughput | >= 201 Mtone/s | 221.7 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 43 | top bench `workload`, `burst`, `overlap` |
@@ -41,10 +43,10 @@ are estimates.
 | Partition utilization | 53% | 53.2% placed | `p-repair-3` |
 | Channels between partitions | <= 12 um | 10.42 um x, 10.26 um y | top floorplan |
 | Top outline | twice as wide as tall | 813.89 x 406.62 um | top floorplan |
-| SLVT share | <= 25% | partition 0.3%, top 7.5% after its tree | `p-route-1`, `t-cts-2` |
-| Every functional SRAM path | >= 25 ps setup slack | +171.1 ps in, +125.7 ps out routed (estimate) | `p-route-1` |
-| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897; top 3 x 1,159 and 894 (APB); shift simulation passes with the pre-stitch drivers removed | `runs/scan-1.rst` |
-| Clock insertion | <= 600 ps | partition up to 386.9 ps alone, routed; top flops 529.4 to 873.2 ps, partition pins 450 ps (flops about 700 to 800 ps) | `p-route-1`, `t-cts-2` |
+| SLVT share | <= 25% | partition 0.3%, top 7.7% after its tree | `p-route-1`, `t-cts-4` |
+| Every functional SRAM path | >= 25 ps setup slack | +171.1 ps in, +125.7 ps out, routed with the sign-off run's parasitics (estimate) | `p-signoff-1`, `make check-sram-slack` |
+| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897, shift simulation passes on the routed netlist; top 3 x 1,159 and 894 (APB), shift simulation passes on the placed netlist | `runs/scan-1.rst`, `p-route-1` (check-scan) |
+| Clock insertion | <= 600 ps | partition up to 386.9 ps alone, routed; top flops 441.9 to 676.0 ps, partition pins 321 ps (flops about 571 to 674 ps) | `p-route-1`, `t-cts-4` |
 | Skew across both levels | <= 100 ps | 126.2 ps inside the routed partition alone (own check, placement parasitics) | `p-route-1` |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.97%, VSS within 0.75%; top not measured | `p-route-1` |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst` |
@@ -60,15 +62,16 @@ partition's placement at 53% with positive setup slack in every mode.
 
 Open:
 
-- the top's timing after its clock tree (-473.2 ps setup, -185.7 ps hold) and the tree itself, whose clock gates
-  sit on the builder's macro tree behind a 420 ps balancing chain (`runs/t-cts-2.rst`),
-- the top's placement by region, so that its global route clears (`runs/t-groute-1.rst`), then its routing, GDS
-  and full sign-off run,
+- the top's setup after its clock tree (-615.4 ps), from the reset synchronizer and the partitions to the
+  collector's free registers, and the tree itself, whose latency balancing delays every branch to the slowest
+  one (`runs/t-cts-3.rst`, `runs/t-cts-4.rst`); a trunk with taps in each strip is the next step,
+- the top's global route, whose overflow now lies only over the partitions, where the router counts no M7
+  capacity (`runs/t-groute-3.rst`), then its routing, GDS and full sign-off run,
 - the partition's routed setup (host read path) and fast-corner hold, slew behind the BIST select, clock slew,
-  port skew and IR drop; the ECO that fixed the first four before routing could not be routed
-  (`runs/p-eco-1.rst`),
+  port skew and IR drop; the ECO that fixes the first four on estimates stops in detailed routing on a pin without
+  access (`runs/p-eco-2.rst`),
 - clock insertion and skew across both levels, which need the partition's own tree tightened as well,
-- flat timing, IR drop split and the scan shift simulation on routed netlists of both levels.
+- flat timing, the IR drop split and the top's scan shift simulation on routed netlists.
 
 ## Use
 
