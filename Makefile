@@ -23,10 +23,11 @@ TOP_SDC ?= constraints/palawan_thp.func.sdc
 PART := $(BUILD)/thp_partition
 TOP := $(BUILD)/palawan_thp
 PART_ENV := FLOW_LEVEL=thp_partition FLOW_BUILD=$(PART) FLOW_SDC=$(PARTITION_SDC) FLOW_TOP_LAYER=M6
-TOP_ENV := FLOW_LEVEL=palawan_thp FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 PARTITION_VIEWS=$(PART)
+TOP_VIEWS := $(TOP)/partition
+TOP_ENV := FLOW_LEVEL=palawan_thp FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 PARTITION_VIEWS=$(TOP_VIEWS)
 PART_COMMON := -i flow/load.tcl -i $(PARTITION_SDC)
 TOP_COMMON := -i flow/load.tcl -i $(TOP_SDC) -i constraints/palawan_thp.tcl -i $(PART)/views_slow.hash -i $(PART)/views_typical.hash \
-	-i $(PART)/views_fast.hash
+	-i $(PART)/views_fast.hash -i $(TOP)/views.hash
 
 # $(call openroad_stage,BUILD,ENV,COMMON,STAGE,PREVIOUS,SCRIPT[,REPORTED])
 openroad_stage = $(STAGE) $(1)/$(4) $(3) -i $(1)/$(5).hash -i $(6) -i flow/openroad.sh $(if $(7),-i flow/report.tcl) \
@@ -108,7 +109,7 @@ partition-report: partition-repair
 
 TOP_PARTITION ?= partition-views
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-final \
+.PHONY: top-synth top-views top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-final \
 	top-gds top-picture top-report
 
 top: top-gds top-picture top-report
@@ -118,7 +119,12 @@ top-synth:
 	  -i flow/synth.sh -i flow/synth.mk -i flow/palawan_thp.mk -v "DONT_USE=$(FLOW_DONT_USE)" -o $(TOP)/1_synth.v \
 	  -- flow/synth.sh palawan_thp $(TOP_SDC) $(TOP_RTL)
 
-top-floorplan: top-synth $(TOP_PARTITION)
+# the partition's views as the top reads them (flow/palawan_thp/abstract.py)
+top-views: $(TOP_PARTITION)
+	$(STAGE) $(TOP)/views -i $(PART)/views_slow.hash -i $(PART)/views_typical.hash -i $(PART)/views_fast.hash \
+	  -i flow/palawan_thp/abstract.py -o $(TOP_VIEWS)/thp_partition.lef -- python3 flow/palawan_thp/abstract.py $(PART) $(TOP_VIEWS)
+
+top-floorplan: top-synth top-views
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),2_floorplan,1_synth,flow/palawan_thp/floorplan.tcl)
 
 top-pdn: top-floorplan

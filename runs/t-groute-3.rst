@@ -36,9 +36,35 @@ iteration (4 threads, about 3 minutes). The strips now route. The overflow left 
 Every overflowed gcell over a partition has a capacity of 0, and the vertical wires there were given M3 and M5,
 which the partitions' abstract blocks, while M7 carries 6.5% of its capacity. The router's resource table shows
 why: with M7 as the top routing layer it counts 1,883,727 M7 resources, about the share of the die outside the
-partitions, against 4,513,439 when M8 is allowed for signals. The partitions' abstract obstructs M1 to M6 only.
-Taking the M6 obstruction off the abstract in a scratch session left the M6 count unchanged (2,059,817), so the
-router does not take its blockage over the partitions from the abstract's obstructions. The cause was not found.
-M7 over the partitions, about 8,000 tracks for each row, is what the top's crossings between the rows need (the
-host responses and request lines of the north row run to the collector's registers, and the table and peak
-engine signals to the north strip). Detailed routing waits for that.
+partitions, against 4,513,439 when M8 is allowed for signals. Scratch sessions on the placement of ``t-place-3``
+(DEF of the placed top read with a chosen partition abstract, resource table only) found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition abstract and top
+     - M6 resources
+     - M7 resources
+   * - as written, obstructions M1 to M6
+     - 2,059,817
+     - 1,883,727
+   * - partitions removed
+     - n/a
+     - 8,051,323
+   * - M6 obstruction taken out of the abstract
+     - 4,589,513
+     - 8,051,323
+   * - as above, with an M6 obstruction of the top's own over each partition
+     - 2,064,809
+     - 8,051,323
+   * - power straps removed (abstract as written)
+     - 2,094,692
+     - 2,103,768
+
+The global router blocks M7 above the abstract's M6 obstruction, while an obstruction of the top's own on M6
+blocks only M6. The top now reads a copy of the abstract without the M6 obstruction
+(``flow/palawan_thp/abstract.py``, stage ``top-views``) and blocks M6 over each partition in its power-grid stage,
+after the grid has reached the partitions' M6 supply pins. The detailed router sees the same blockages as before,
+and sign-off reads the abstract as written. M7 over the partitions, about 8,000 tracks for each row, is what the
+top's crossings between the rows need (the host responses and request lines of the north row run to the
+collector's registers, and the table and peak engine signals to the north strip).

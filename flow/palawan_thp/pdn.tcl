@@ -27,6 +27,19 @@ add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 
+# M6 over the partitions
+# The top reads the partitions' abstract without its M6 obstruction, since the global router would block M7 with
+# it. M6 is blocked here instead, after the grid has reached the partitions' M6 supply pins, so that the top's
+# signals cross the partitions on M7 only.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "thp_partition"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
