@@ -252,7 +252,7 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - not read
      - not read
      - not read
-     - 224,204 (over the partitions)
+     - 224,204 over the partitions; 107,226 along the spine with the top's copy of the abstract (before the tree)
      - not run
      - 50,738 cells
    * - ``p-eco-2``

@@ -68,3 +68,9 @@ after the grid has reached the partitions' M6 supply pins. The detailed router s
 and sign-off reads the abstract as written. M7 over the partitions, about 8,000 tracks for each row, is what the
 top's crossings between the rows need (the host responses and request lines of the north row run to the
 collector's registers, and the table and peak engine signals to the north strip).
+
+With the copy of the abstract, a one-iteration global route of the repaired placement (before the tree) left
+107,226 gcell edges of overflow: 261 on M3, 75 on M5 and 23 on M7, against 91,304 on M3 before, and 74,751 on M6,
+24,155 on M4 and 7,961 on M2. The horizontal overflow lies along the spine and over the partitions next to it,
+on the input broadcast (``dist_data``, 621 of the overflowed gcells) and the collector's lines, which the spine's
+10 um do not hold with the repair buffers placed in it.

@@ -22,9 +22,11 @@ extracted parasitics (`runs/p-route-1.rst`). Its full sign-off run is recorded i
 its routed layout closes both on estimates, but its detailed route stops on a pin without access
 (`runs/p-eco-2.rst`). The top is placed with each unit fenced into a strip (`runs/t-place-3.rst`), and has a clock
 tree with clock gate copies and a trunk of its own for the partitions (`runs/t-cts-4.rst`). After the tree it
-meets hold at SS and FF but misses setup by 615.4 ps, and its insertion reaches 676.0 ps. Its global route still
-overflows over the partitions, where the router counts no M7 capacity (`runs/t-groute-3.rst`), so it has no
-routed database or GDS yet. The sign-off command has been run in full on the partition's routed layout, where it
+meets hold at SS and FF but misses setup by 615.4 ps, and its insertion reaches 676.0 ps. Its global route
+overflowed over the partitions, where the router counted no M7 capacity under the abstract's M6 obstruction. The
+top now reads the abstract without it and blocks M6 itself (`runs/t-groute-3.rst`), which removed the vertical
+overflow. Horizontal overflow remains along the spine's broadcast, so the top has no routed database or GDS
+yet. The sign-off command has been run in full on the partition's routed layout, where it
 passes 24 checks (DRC and LVS among them) and fails slack, electrical, clocks and IR drop (rows in
 `signoff/pending`), and at the top with `--only lock,design,bench,mutants,coverage` and `--early`. Bench, mutant
 and coverage figures come from the RTL of commit `8ca364c`, the partition's flow figures from the flow of
@@ -65,8 +67,8 @@ Open:
 - the top's setup after its clock tree (-615.4 ps), from the reset synchronizer and the partitions to the
   collector's free registers, and the tree itself, whose latency balancing delays every branch to the slowest
   one (`runs/t-cts-3.rst`, `runs/t-cts-4.rst`); a trunk with taps in each strip is the next step,
-- the top's global route, whose overflow now lies only over the partitions, where the router counts no M7
-  capacity (`runs/t-groute-3.rst`), then its routing, GDS and full sign-off run,
+- the top's global route, whose overflow now lies along the spine (the input broadcast to all eight partitions
+  and the collector's response lines, `runs/t-groute-3.rst`), then its routing, GDS and full sign-off run,
 - the partition's routed setup (host read path) and fast-corner hold, slew behind the BIST select, clock slew,
   port skew and IR drop; the ECO that fixes the first four on estimates stops in detailed routing on a pin without
   access (`runs/p-eco-2.rst`),
