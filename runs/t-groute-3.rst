@@ -74,3 +74,8 @@ With the copy of the abstract, a one-iteration global route of the repaired plac
 24,155 on M4 and 7,961 on M2. The horizontal overflow lies along the spine and over the partitions next to it,
 on the input broadcast (``dist_data``, 621 of the overflowed gcells) and the collector's lines, which the spine's
 10 um do not hold with the repair buffers placed in it.
+
+After the tree the spine holds about 4,100 cells (16% of its area): 1,525 of the collector (the free response and
+request logic and its buffers), 1,314 repair buffers on long wires, 501 of the distributor and 410 of the peak
+engine. Each of them takes horizontal tracks in the 10 um that the broadcast needs. The next placement keeps the
+collector's response logic out of the spine, in the strips beside each row's output edges.
