@@ -264,5 +264,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - not reached
      - 68 cells new or resized
+   * - ``t-groute-4``
+     - top
+     - global-route stage on ``t-cts-4`` with the top's copy of the abstract, stopped in overflow
+     - as ``t-cts-4``
+     - as ``t-cts-4``
+     - as ``t-cts-4``
+     - not cleared after 13 of 30 iterations (43 min)
+     - not run
+     - 50,738 cells
 
 Records of the runs that decided something are in this folder, one file each.

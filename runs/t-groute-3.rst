@@ -79,3 +79,7 @@ After the tree the spine holds about 4,100 cells (16% of its area): 1,525 of the
 request logic and its buffers), 1,314 repair buffers on long wires, 501 of the distributor and 410 of the peak
 engine. Each of them takes horizontal tracks in the 10 um that the broadcast needs. The next placement keeps the
 collector's response logic out of the spine, in the strips beside each row's output edges.
+
+The flow's global-route stage (30 congestion iterations, 8 threads) on the database of ``t-cts-4`` with the copy
+of the abstract (``t-groute-4``) was still in overflow after 13 of its extra iterations (43 minutes, each slower
+than the last) and was stopped.
