@@ -26,8 +26,7 @@ PART_ENV := FLOW_LEVEL=thp_partition FLOW_BUILD=$(PART) FLOW_SDC=$(PARTITION_SDC
 TOP_VIEWS := $(TOP)/partition
 TOP_ENV := FLOW_LEVEL=palawan_thp FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 PARTITION_VIEWS=$(TOP_VIEWS)
 PART_COMMON := -i flow/load.tcl -i $(PARTITION_SDC)
-TOP_COMMON := -i flow/load.tcl -i $(TOP_SDC) -i constraints/palawan_thp.tcl -i $(PART)/views_slow.hash -i $(PART)/views_typical.hash \
-	-i $(PART)/views_fast.hash -i $(TOP)/views.hash
+TOP_COMMON = -i flow/load.tcl -i $(TOP_SDC) -i constraints/palawan_thp.tcl -i $(TOP)/views.hash
 
 # $(call openroad_stage,BUILD,ENV,COMMON,STAGE,PREVIOUS,SCRIPT[,REPORTED])
 openroad_stage = $(STAGE) $(1)/$(4) $(3) -i $(1)/$(5).hash -i $(6) -i flow/openroad.sh $(if $(7),-i flow/report.tcl) \
@@ -85,16 +84,23 @@ partition-gds: partition-final
 	  -- flow/gds.sh $(PART) thp_partition
 
 # one session a corner, so that each view keeps its own corner's delays
-partition-views: partition-final
-	$(STAGE) $(PART)/views_slow $(PART_COMMON) -i $(PART)/10_final.hash -i flow/views.tcl \
-	  -o $(PART)/thp_partition_slow.lib -o $(PART)/thp_partition.lef \
-	  -- env $(PART_ENV) FLOW_CORNERS=slow $(OPENROAD) flow/views.tcl
-	$(STAGE) $(PART)/views_typical $(PART_COMMON) -i $(PART)/10_final.hash -i flow/views.tcl \
-	  -o $(PART)/thp_partition_typical.lib \
-	  -- env $(PART_ENV) FLOW_CORNERS=typical $(OPENROAD) flow/views.tcl
-	$(STAGE) $(PART)/views_fast $(PART_COMMON) -i $(PART)/10_final.hash -i flow/views.tcl \
-	  -o $(PART)/thp_partition_fast.lib \
-	  -- env $(PART_ENV) FLOW_CORNERS=fast $(OPENROAD) flow/views.tcl
+# PARTITION_VIEW_STAGE=8_groute writes the views of the global-routed partition into a folder of their own, so
+# that the top can be laid out while the partition routes; sign-off reads the final views in $(PART).
+PARTITION_VIEW_STAGE ?= 10_final
+PART_VIEWS := $(if $(filter 10_final,$(PARTITION_VIEW_STAGE)),$(PART),$(BUILD)/thp_partition_$(PARTITION_VIEW_STAGE))
+view_stage_target = partition-$(word 2,$(subst _, ,$(PARTITION_VIEW_STAGE)))
+VIEWS_ENV := $(PART_ENV) FLOW_VIEW_STAGE=$(PARTITION_VIEW_STAGE) FLOW_VIEWS=$(PART_VIEWS)
+
+partition-views: $(view_stage_target)
+	$(STAGE) $(PART_VIEWS)/views_slow $(PART_COMMON) -i $(PART)/$(PARTITION_VIEW_STAGE).hash -i flow/views.tcl \
+	  -o $(PART_VIEWS)/thp_partition_slow.lib -o $(PART_VIEWS)/thp_partition.lef \
+	  -- env $(VIEWS_ENV) FLOW_CORNERS=slow $(OPENROAD) flow/views.tcl
+	$(STAGE) $(PART_VIEWS)/views_typical $(PART_COMMON) -i $(PART)/$(PARTITION_VIEW_STAGE).hash -i flow/views.tcl \
+	  -o $(PART_VIEWS)/thp_partition_typical.lib \
+	  -- env $(VIEWS_ENV) FLOW_CORNERS=typical $(OPENROAD) flow/views.tcl
+	$(STAGE) $(PART_VIEWS)/views_fast $(PART_COMMON) -i $(PART)/$(PARTITION_VIEW_STAGE).hash -i flow/views.tcl \
+	  -o $(PART_VIEWS)/thp_partition_fast.lib \
+	  -- env $(VIEWS_ENV) FLOW_CORNERS=fast $(OPENROAD) flow/views.tcl
 
 partition-picture: partition-final
 	$(STAGE) $(PART)/picture -i $(PART)/10_final.hash -i flow/picture.tcl -o $(PART)/thp_partition.png \
@@ -121,8 +127,9 @@ top-synth:
 
 # the partition's views as the top reads them (flow/palawan_thp/abstract.py)
 top-views: $(TOP_PARTITION)
-	$(STAGE) $(TOP)/views -i $(PART)/views_slow.hash -i $(PART)/views_typical.hash -i $(PART)/views_fast.hash \
-	  -i flow/palawan_thp/abstract.py -o $(TOP_VIEWS)/thp_partition.lef -- python3 flow/palawan_thp/abstract.py $(PART) $(TOP_VIEWS)
+	$(STAGE) $(TOP)/views -i $(PART_VIEWS)/views_slow.hash -i $(PART_VIEWS)/views_typical.hash \
+	  -i $(PART_VIEWS)/views_fast.hash -i flow/palawan_thp/abstract.py -o $(TOP_VIEWS)/thp_partition.lef \
+	  -- python3 flow/palawan_thp/abstract.py $(PART_VIEWS) $(TOP_VIEWS)
 
 top-floorplan: top-synth top-views
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),2_floorplan,1_synth,flow/palawan_thp/floorplan.tcl)
@@ -137,13 +144,13 @@ top-place: top-scan
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/place.tcl,5_place,4_scan,flow/palawan_thp/place.tcl,5_place)
 
 top-repair: top-place
-	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),6_repair,5_place,flow/repair.tcl,6_repair)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/palawan_thp/legalize.tcl,6_repair,5_place,flow/palawan_thp/repair.tcl,6_repair)
 
 top-cts: top-repair
-	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,7_cts,6_repair,flow/palawan_thp/cts.tcl,7_cts)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl -i flow/palawan_thp/legalize.tcl,7_cts,6_repair,flow/palawan_thp/cts.tcl,7_cts)
 
 top-groute: top-cts
-	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,8_groute,7_cts,flow/groute.tcl)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl -i flow/palawan_thp/legalize.tcl,8_groute,7_cts,flow/palawan_thp/groute.tcl)
 
 top-route: top-groute
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,9_droute,8_groute,flow/droute.tcl,9_droute)

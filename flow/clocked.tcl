@@ -40,10 +40,9 @@ proc report_slack {title file} {
 
 # hold with the test and memory-test selects free, so that shift and BIST paths get hold buffers too
 proc repair_hold {margin} {
-  foreach group [list [get_ports {test_mode scan_en bist_active}] [get_pins -quiet {bist_active_q*/QN}]] {
-    if {[llength $group]} {
-      unset_case_analysis $group
-    }
+  set selects [mode_selects]
+  if {[llength $selects]} {
+    unset_case_analysis $selects
   }
   repair_timing -hold -hold_margin $margin -allow_setup_violations
   read_clocked_sdc

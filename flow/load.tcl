@@ -115,6 +115,22 @@ proc place_edge_pins {edge layer pins {from 0.0} {to 1.0}} {
   }
 }
 
+# The functional SDC holds the test and memory-test selects constant, and repair_design skips a constant net,
+# so the selects are freed while it runs: the BIST select of the SRAM wrappers was left unbuffered otherwise,
+# with 2.2 ns edges at 106 pins.
+proc mode_selects {} {
+  return [concat [get_ports -quiet {test_mode scan_en bist_active}] [get_pins -quiet {bist_active_q*/QN}]]
+}
+
+# the caller reads its SDC again afterwards
+proc repair_design_all_modes {} {
+  set selects [mode_selects]
+  if {[llength $selects]} {
+    unset_case_analysis $selects
+  }
+  repair_design
+}
+
 proc repair_ties {} {
   foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]

@@ -2,10 +2,8 @@ source flow/load.tcl
 read_stage 5_place
 
 estimate_parasitics -placement
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-repair_design
-set_case_analysis 0 $test_ports
+repair_design_all_modes
+read_sdc $env(FLOW_SDC)
 detailed_placement
 
 estimate_parasitics -placement

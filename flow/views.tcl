@@ -10,8 +10,10 @@ stage_parasitics $stage
 rename set_driving_cell ""
 rename set_driving_cell_kept set_driving_cell
 
+set views [expr {[info exists env(FLOW_VIEWS)] ? $env(FLOW_VIEWS) : $build}]
+file mkdir $views
 set corner [lindex $corners 0]
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

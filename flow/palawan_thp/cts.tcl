@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/clocked.tcl
+source flow/palawan_thp/legalize.tcl
 read_stage 6_repair
 
 set block [ord::get_db_block]
@@ -77,6 +78,7 @@ foreach gate [$block getInsts] {
   }
   puts "[$gate getName]: [llength $sinks] registers, [llength $groups] gates"
 }
+snap_off_partitions
 detailed_placement
 puts "clock gate copies: $gate_copies"
 
@@ -93,8 +95,13 @@ set_propagated_clock [all_clocks]
 # the four pin pairs (one north, one south partition each) sit at the same depth. The trunk leaves the port
 # ahead of the register tree's balancing delay, since a partition's flops lie 250 to 350 ps behind its pin.
 set port_net [[$block findBTerm core_clk] getNet]
-set spine_y 203.2
-set channel_x 406.9
+proc partition_box {name} {
+  set box [[$::block findInst $name] getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+set spine_y [expr {([lindex [partition_box u_part5] 3] + [lindex [partition_box u_part1] 1]) / 2}]
+set channel_x [expr {([lindex [partition_box u_part5] 2] + [lindex [partition_box u_part6] 0]) / 2}]
+puts [format "trunk: spine at y %.2f um, channel at x %.2f um" $spine_y $channel_x]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set pair_x {}
@@ -240,6 +247,7 @@ report_slack built $tree_report
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_hold 10
+snap_off_partitions
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose

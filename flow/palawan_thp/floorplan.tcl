@@ -8,9 +8,16 @@ set margin [expr {4 * $row_height}]
 # two rows of four partitions around a horizontal spine
 # x positions step on 0.432 um, a multiple of both the site and the M5 pitch, so that every copy's pins sit on
 # the top's tracks
-set west_strip 35.0
+# The spine is wider than the vertical channels: every horizontal wire between the west strip, the partitions'
+# input edges and the centre of the die runs in it, with the repeaters of the wires that cross the rows. In
+# one-iteration global routes of the repaired top, 12 um instead of 10 um cut the overflow from 123,320 to
+# 85,836 gcell edges, and from 14,863 to 4,516 with the repeaters moved off the partitions
+# (flow/palawan_thp/legalize.tcl). The gap stays within the 12 um that channels may take, and the west and east
+# strips grow by 2 um so that the die stays twice as wide as tall.
+set west_strip 37.0
 set north_strip 20.0
 set channel 10.0
+set spine 11.8
 set halo 1.0
 set x_grid 0.432
 
@@ -31,7 +38,7 @@ set height [ord::dbu_to_microns [$master getHeight]]
 set left [expr {ceil($west_strip / $x_grid) * $x_grid}]
 set pitch_x [expr {ceil(($width + $channel) / $x_grid) * $x_grid}]
 set bottom [expr {ceil($north_strip / $row_height) * $row_height}]
-set pitch_y [expr {ceil(($height + $channel) / $row_height) * $row_height}]
+set pitch_y [expr {ceil(($height + $spine) / $row_height) * $row_height}]
 set die_width [expr {2 * $left + 3 * $pitch_x + $width}]
 set die_width [expr {ceil($die_width / $x_grid) * $x_grid}]
 set die_height [expr {2 * $bottom + $pitch_y + $height}]

@@ -55,12 +55,15 @@ proc make_fences {} {
   # south strip: the south row's merge next to the partitions, the APB register file and MBIST under u_part4
   # next to the APB pins
   # north strip: the north row's merge next to the partitions, the peak engine beyond it
+  # south strip beside the control: the collector's host response register and the and-or in front of it,
+  # next to the command core that it feeds
   # east strip: output queue, beside the output multiplexer's band
   # With the peak engine in the south strip as well, global routing overflowed there (18,000 gcell edges) and
   # over the south row's output edges (36,000), while the north strip stayed nearly empty.
   set boxes [dict create \
     south_merge [list $left $south_split $right $south_top] \
     south_control [list $left [$core yMin] $::control_right $south_split] \
+    south_response [list [expr {$::control_right + $halo}] [$core yMin] $right $south_split] \
     north_merge [list $left $north_bottom $right $north_split] \
     north_logic [list $left $north_split $right [$core yMax]] \
     east_queue [list [expr {$right + $halo}] [$core yMin] [expr {[$core xMax] - $band}] [$core yMax]] \
@@ -91,15 +94,23 @@ proc make_fences {} {
     }
   }
 
-  # each row's merge registers and the output queue's entries, with the logic in front of them
-  # The host response registers stay free, since they take data from all eight partitions.
+  # each row's merge registers and link requests, the output queue's entries and the host response register,
+  # with the logic in front of them
+  # Left free, the response register and its and-or over all eight partitions settled in the spine (1,525
+  # cells with the request logic), on the horizontal tracks that the input broadcast needs, and the spine
+  # overflowed. The response's and-or now sits in the south strip, and the north row's response words cross
+  # the rows on vertical tracks.
   set seeds {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_coll/g_strip\\\[([01])\\\]} $name -> strip]} {
       lappend seeds [list $inst [expr {$strip ? "south_merge" : "north_merge"}]]
+    } elseif {[regexp {^u_coll/request\\\[([0-7])\\\]} $name -> part]} {
+      lappend seeds [list $inst [expr {$part >= 4 ? "south_merge" : "north_merge"}]]
     } elseif {[regexp {^u_coll/g_entry\\\[} $name]} {
       lappend seeds [list $inst east_queue]
+    } elseif {[regexp {^u_coll/response_(data|valid)} $name]} {
+      lappend seeds [list $inst south_response]
     }
   }
   foreach seed $seeds {
