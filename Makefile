@@ -42,7 +42,7 @@ clean-flow:
 # partition thp_partition
 
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan partition-place partition-repair \
-	partition-cts partition-groute partition-route partition-final partition-gds partition-views \
+	partition-cts partition-groute partition-route partition-eco partition-final partition-gds partition-views \
 	partition-picture partition-report
 
 partition: partition-gds partition-views partition-picture partition-report
@@ -75,6 +75,10 @@ partition-groute: partition-cts
 
 partition-route: partition-groute
 	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),9_droute,8_groute,flow/droute.tcl,9_droute)
+
+# timing repair on the routed partition, with the nets that it touches routed again (flow/eco.tcl)
+partition-eco: partition-route
+	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON) -i flow/clocked.tcl -i $(PART)/8_groute.hash,9_eco,9_droute,flow/eco.tcl,9_eco)
 
 partition-final: partition-route
 	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),10_final,9_droute,flow/final.tcl)
@@ -153,7 +157,7 @@ top-groute: top-cts
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl -i flow/palawan_thp/legalize.tcl,8_groute,7_cts,flow/palawan_thp/groute.tcl)
 
 top-route: top-groute
-	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,9_droute,8_groute,flow/droute.tcl,9_droute)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,9_droute,8_groute,flow/palawan_thp/droute.tcl,9_droute)
 
 top-final: top-route
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),10_final,9_droute,flow/final.tcl)

@@ -273,5 +273,59 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - not cleared after 13 of 30 iterations (43 min)
      - not run
      - 50,738 cells
+   * - ``p-route-2``
+     - partition
+     - synthesis to GDS, flow of ``3d75b67``; sign-off run recorded
+     - -145.2 (extracted)
+     - -1,136.5
+     - +16.6 SS, -7.1 FF
+     - 0
+     - 0
+     - 56,187 cells, 55.5%
+   * - ``p-eco-3``
+     - partition
+     - ECO stage on ``p-route-2``, detailed route stopped unconverged
+     - +15.9 (edits, estimated)
+     - 0
+     - +5.2 FF (estimated)
+     - n/a
+     - 162 after 10 iterations
+     - 42 cells new or resized
+   * - ``t-groute-5``
+     - top
+     - four scratch placements (spine width, repeaters off the partitions), one iteration each
+     - -442.6 to -251.3 (repair)
+     - not read
+     - not run
+     - 123,320 / 85,836 / 14,863 / 4,516
+     - not run
+     - about 46,000 cells
+   * - ``t-cts-5``
+     - top
+     - clock tree on the 11.8 um spine with the partition's views from its global route
+     - -354.2
+     - -379,112
+     - +10.7 SS, +9.6 FF
+     - not run
+     - not run
+     - 49,555 cells, insertion 505.2 to 689.0 ps
+   * - ``t-groute-6``
+     - top
+     - global-route stage on ``t-cts-5``, stopped in overflow
+     - as ``t-cts-5``
+     - as ``t-cts-5``
+     - as ``t-cts-5``
+     - not cleared after 30 iterations (55 min), restarted, stopped at 80 min
+     - not run
+     - 49,555 cells
+   * - ``t-place-4``
+     - top
+     - three placement changes for the north strip, one iteration each (scratch)
+     - -271.4 / n/a / -366.3 (repair)
+     - not read
+     - not run
+     - 14,214 / not routed / 98,923
+     - not run
+     - 47,193 and 48,797 cells
 
 Records of the runs that decided something are in this folder, one file each.

@@ -84,10 +84,12 @@ puts "clock gate copies: $gate_copies"
 
 # register tree
 # Buffers every 80 um on long branches and around the partitions, since most of the die is blocked and the
-# builder's branches otherwise run unbuffered across it.
+# builder's branches otherwise run unbuffered across it. The tree's nets take no wider spacing: global routing
+# gave it up net by net, restarting its congestion iterations for each (six restarts in 20 minutes of a scratch
+# route of t-cts-5's database).
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -sink_clustering_enable \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_levels 2 -balance_levels \
-  -distance_between_buffers 80 -obstruction_aware -repair_clock_nets
+  -distance_between_buffers 80 -obstruction_aware -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # partition trunk

@@ -7,7 +7,10 @@ read_clocked_stage 7_cts
 # the partition's derating: 0.25 on M2 and M3, 0.15 above
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$env(FLOW_TOP_LAYER) 0.15
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/8_groute.congestion.rpt -verbose
+# First pass: the overflow that is left after the strips' repeaters moved off the partitions does not converge
+# (t-groute-6 ran 30 iterations in 55 minutes and started again), so the route stops after five iterations and
+# detailed routing takes what is left.
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/8_groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_clocked_sdc
 set slack_report [open $build/8_groute.slack w]
