@@ -327,5 +327,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 14,214 / not routed / 98,923
      - not run
      - 47,193 and 48,797 cells
+   * - ``t-groute-7``
+     - top
+     - first-pass global route of ``t-cts-5``'s placement, five iterations; incremental route failed (GRT-0232)
+     - -496.6 (routed estimate)
+     - -207,294
+     - -2.5 SS, -33.4 FF (routed estimate)
+     - 2,761 (M6 1,566, M4 732, M2 457)
+     - not run
+     - 49,555 cells
 
 Records of the runs that decided something are in this folder, one file each.

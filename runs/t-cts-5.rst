@@ -46,3 +46,27 @@ register file under u_part4 into the west strip to the distributor and on to the
 Changes for the next run: the table registers are fenced into the west strip beside the distributor, the target
 density inside the fences is 0.70 instead of 0.80, and the top's tree is built without wider spacing
 (``-apply_ndr none``), so that global routing ends its iterations and reports what is left.
+
+t-groute-7: first-pass global route of the same tree
+----------------------------------------------------
+
+The tree stage was run again with ``-apply_ndr none`` (the same arrivals and slack as above), then
+``flow/palawan_thp/groute.tcl`` with five congestion iterations (8 threads):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2203181        661561           30.03%             3 /  0 / 457
+   M3             2620008        453103           17.29%             0 /  1 / 3
+   M4             2387305        705932           29.57%             3 /  0 / 732
+   M5             2177022        211287            9.71%             0 /  1 / 2
+   M6             1649541        278657           16.89%             4 /  0 / 1566
+   M7             6264181        695924           11.11%             0 /  1 / 1
+   Total         17301238       3006464           17.38%            10 /  3 / 2761
+   routed slow: setup wns -496.6 tns -207293.9, hold wns -2.5 tns -2.5
+   routed fast: setup wns -111.2 tns -417.1, hold wns -33.4 tns -400.7
+
+After the repairs on the routed estimate (about 40 minutes) the incremental route that follows them stopped
+with GRT-0232 (congestion too high), since only the first route allowed overflow; the stage failed after
+3,979 s and wrote no database. The script now allows the same overflow in the incremental route, and the stage
+was started again.
