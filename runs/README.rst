@@ -329,7 +329,7 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 47,193 and 48,797 cells
    * - ``t-groute-7``
      - top
-     - first-pass global route of ``t-cts-5``'s placement, five iterations; incremental route failed (GRT-0232)
+     - first-pass global route of ``t-cts-5``'s placement, five iterations; stopped in the repair's incremental routing (GRT-0232), twice
      - -496.6 (routed estimate)
      - -207,294
      - -2.5 SS, -33.4 FF (routed estimate)

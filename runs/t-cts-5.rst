@@ -66,7 +66,9 @@ The tree stage was run again with ``-apply_ndr none`` (the same arrivals and sla
    routed slow: setup wns -496.6 tns -207293.9, hold wns -2.5 tns -2.5
    routed fast: setup wns -111.2 tns -417.1, hold wns -33.4 tns -400.7
 
-After the repairs on the routed estimate (about 40 minutes) the incremental route that follows them stopped
-with GRT-0232 (congestion too high), since only the first route allowed overflow; the stage failed after
-3,979 s and wrote no database. The script now allows the same overflow in the incremental route, and the stage
-was started again.
+The stage then stopped with GRT-0232 (congestion too high) about 40 minutes into ``repair_design``, which runs
+inside ``global_route -start_incremental`` and reroutes each net that it buffers with no overflow allowed; the
+stage failed after 3,979 s and wrote no database. A rerun with ``-allow_congestion`` added to
+``-end_incremental`` (commit ``e563c52``) stopped the same way at the same line, after about 70 minutes, so that
+change does not reach the cause. The next run passes ``-allow_congestion`` to ``-start_incremental`` as well, or
+repairs on the global-route estimate outside the incremental mode.

@@ -25,8 +25,8 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_hold 20
 snap_off_partitions
 detailed_placement
-# the incremental route after repair keeps the overflow that the first pass allows (it stopped on GRT-0232
-# without this in t-groute-7)
+# the incremental route after repair keeps the overflow that the first pass allows; t-groute-7 stopped on
+# GRT-0232 inside repair_design, under -start_incremental, with this as well
 global_route -end_incremental -allow_congestion -congestion_report_file $build/8_groute.incremental.rpt
 estimate_parasitics -global_routing
 read_clocked_sdc

@@ -28,8 +28,8 @@ off the partitions (`flow/palawan_thp/legalize.tcl`), which cut a one-iteration 
 123,320 to 4,516 gcell edges, and its setup after the tree improved from -615.4 to -354.2 ps (`runs/t-cts-5.rst`).
 Its global route still does not converge: the peak engine's wires overflow the 20 um north strip
 (`runs/t-place-4.rst`). A first-pass route that stops after five iterations left 2,761 gcell edges of overflow
-and -496.6 ps of setup on the routed estimate, and its stage then failed in the incremental route after repair
-(`runs/t-cts-5.rst`, `t-groute-7`), so the top has no routed database or GDS yet. Bench, mutant and coverage figures come from
+and -496.6 ps of setup on the routed estimate, and its stage then stopped twice inside the repair's
+incremental routing (`runs/t-cts-5.rst`, `t-groute-7`), so the top has no routed database or GDS yet. Bench, mutant and coverage figures come from
 the RTL of commit `8ca364c`, the partition's flow figures from the flow of `3d75b67`, and the top's from the
 commit that adds `runs/t-cts-5.rst`. SRAM path figures rest on the fakeram macros' typical-only Liberty and are
 estimates.
