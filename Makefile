@@ -76,12 +76,13 @@ partition-groute: partition-cts
 partition-route: partition-groute
 	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),9_droute,8_groute,flow/droute.tcl,9_droute)
 
-# timing repair on the routed partition, with the nets that it touches routed again (flow/eco.tcl)
+# timing repair on the routed partition, then every net routed again on its global-route guides (flow/eco.tcl)
 partition-eco: partition-route
 	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON) -i flow/clocked.tcl -i $(PART)/8_groute.hash,9_eco,9_droute,flow/eco.tcl,9_eco)
 
-partition-final: partition-route
-	$(call openroad_stage,$(PART),$(PART_ENV),$(PART_COMMON),10_final,9_droute,flow/final.tcl)
+# the final layout from the ECO stage's route
+partition-final: partition-eco
+	$(call openroad_stage,$(PART),$(PART_ENV) FLOW_ROUTED_STAGE=9_eco,$(PART_COMMON),10_final,9_eco,flow/final.tcl)
 
 partition-gds: partition-final
 	$(STAGE) $(PART)/gds -i $(PART)/10_final.hash -i flow/gds.sh -o $(PART)/final.gds \

@@ -182,13 +182,22 @@ proc copy_global_guides {net} {
   return [llength [$source getGuides]]
 }
 
-# guides on the rerouted nets only
-# The router routes every net that has a guide, over its own wires where it keeps them. The guides that the
-# full route saved in 9_droute also stray from its wires and miss pins on about 8,600 nets, so every
-# unchanged net keeps its wires and loses its guides.
+# every net routed afresh on the global route's guides
+# p-eco-3 rerouted only the 93 nets whose pins changed or moved, between the routed wires of all others, and the
+# detailed route stalled at about 162 spacing violations on M1 and M2 around the new cells. The router moves
+# no wire that it did not lay in the same run, so every signal wire is now destroyed and each net is routed on
+# its guides: the unchanged nets' from 8_groute, whose placement they keep, and the rerouted nets' from the
+# incremental route above. The full route of 8_groute converged to no violation (p-route-2).
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   if {![dict exists $rerouted [$net getName]]} {
     $net clearGuides
+    copy_global_guides $net
   } elseif {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     if {![copy_global_guides $net]} {
       error "eco: net [$net getName] has no global route"
@@ -197,31 +206,7 @@ foreach net [$block getNets] {
   }
 }
 
-# A net that kept its wires can still stop the router with DRT-1231 (a pin without an access point). Such a
-# net is routed afresh on its guides from the global route stage, and the route starts again.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/9_eco.drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin] || [incr attempts] > 8} {
-    error $message
-  }
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name terminal
-  set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
-  if {[dict exists $rerouted [$net getName]]} {
-    error $message
-  }
-  odb::dbWire_destroy [$net getWire]
-  if {![copy_global_guides $net]} {
-    error $message
-  }
-  dict set rerouted [$net getName] 1
-  puts "eco: $pin has no access point, [$net getName] routed afresh"
-}
+detailed_route -output_drc $build/9_eco.drc.rpt -save_guide_updates -verbose 1
 
 # every signal net with two or more pins routed
 set open 0

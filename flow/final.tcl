@@ -1,5 +1,6 @@
 source flow/load.tcl
-read_stage 9_droute
+# the routed stage: 9_droute, or the partition's ECO stage 9_eco (Makefile)
+read_stage [expr {[info exists env(FLOW_ROUTED_STAGE)] ? $env(FLOW_ROUTED_STAGE) : "9_droute"}]
 
 # fill every row, each gap with its neighbours' threshold implant
 set fill {}

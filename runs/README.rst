@@ -336,5 +336,50 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 2,761 (M6 1,566, M4 732, M2 457)
      - not run
      - 49,555 cells
+   * - ``t-groute-8``
+     - top
+     - ``t-groute-7`` again with ``-allow_congestion`` on ``-start_incremental``: repair_design passed, setup repair made no step in 25 minutes; stopped
+     - -501.5 (routed estimate, before setup repair)
+     - -206,030
+     - not reached
+     - 2,761 (as ``t-groute-7``)
+     - not run
+     - 49,555 cells and 197 repair buffers
+   * - ``t-place-5``
+     - top
+     - peak engine in the west strip: placement, repair, tree and scratch global routes of each (6 threads)
+     - -433.3 (tree)
+     - -578,596
+     - +24.6 SS, +10.0 FF
+     - 2,702 / 684 / 341 after 1 / 5 / 20 iterations (tree)
+     - not run
+     - 47,960 cells, SLVT 5.6%
+   * - ``p-eco-4``
+     - partition
+     - ECO stage on ``p-route-2`` with every net routed again on its global-route guides; final, GDS, views, sign-off run
+     - -35.9
+     - -107.0
+     - +15.3 SS, +3.1 FF
+     - n/a
+     - 0 after 8 iterations
+     - 56,226 cells, 55.5%
+   * - ``t-groute-9``
+     - top
+     - placement of ``t-place-5`` through the new global-route stage (20 iterations, repair, 20 iterations)
+     - -556.0 (routed estimate)
+     - -648,596
+     - -109.1 SS, -172.5 FF (routed estimate; a clock branch across ``u_part4``)
+     - 350 (first route)
+     - not run
+     - 47,960 cells after the tree, 3,024 buffers and 7 clones added
+   * - ``t-cts-6``
+     - top
+     - tree with the builder's buffers moved off the partitions (scratch copy of ``6_repair``, 6 threads)
+     - -395.1
+     - -388,894
+     - +17.5 SS, +7.7 FF
+     - 24 after 20 iterations (tree, scratch)
+     - not run
+     - 48,472 cells, insertion 529.5 to 813.3 ps
 
 Records of the runs that decided something are in this folder, one file each.

@@ -91,6 +91,9 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -sink_
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_levels 2 -balance_levels \
   -distance_between_buffers 80 -obstruction_aware -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+# the builder's buffers over the partitions go to the nearer strip, as repair's do, rather than sideways into a
+# channel, from where their wires would cross a partition
+snap_off_partitions
 
 # partition trunk
 # From the clock port up the channel between u_part5 and u_part6 to the spine, then an H along the spine, so that
@@ -140,6 +143,8 @@ foreach column {0 1 2 3} x $pair_x input [list $west $west $east $east] {
     $iterm connect $net
   }
 }
+detailed_placement
+detour_clock_nets $tree_buffer
 detailed_placement
 estimate_parasitics -placement
 

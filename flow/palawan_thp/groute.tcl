@@ -7,17 +7,23 @@ read_clocked_stage 7_cts
 # the partition's derating: 0.25 on M2 and M3, 0.15 above
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$env(FLOW_TOP_LAYER) 0.15
-# First pass: the overflow that is left after the strips' repeaters moved off the partitions does not converge
-# (t-groute-6 ran 30 iterations in 55 minutes and started again), so the route stops after five iterations and
-# detailed routing takes what is left.
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/8_groute.congestion.rpt -verbose
+# First pass: with the peak engine in the north strip the overflow did not converge (t-groute-6 ran 30
+# iterations in 55 minutes and started again). With the engine in the west strip (t-place-5), 5 iterations left
+# 684 gcell edges and 20 left 341 in 6 minutes, 312 of them on one repeated net that crosses u_part4 between a
+# repeater in the west strip and one in the channel. The route stops after 20 iterations, and detailed routing
+# takes what is left.
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/8_groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_clocked_sdc
 set slack_report [open $build/8_groute.slack w]
 report_slack routed $slack_report
 
 # timing repair on the routed estimate
-global_route -start_incremental
+# Repair runs on placement parasitics, as after the tree, and the repaired placement is routed again in full.
+# Under -start_incremental the router reroutes each changed net with its congestion iterations: t-groute-7
+# stopped there on GRT-0232, and with -allow_congestion (t-groute-8) repair_design passed but setup repair made
+# no step in 25 minutes.
+estimate_parasitics -placement
 repair_design_all_modes
 read_clocked_sdc
 # the partition's margins (flow/groute.tcl)
@@ -25,9 +31,7 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_hold 20
 snap_off_partitions
 detailed_placement
-# the incremental route after repair keeps the overflow that the first pass allows; t-groute-7 stopped on
-# GRT-0232 inside repair_design, under -start_incremental, with this as well
-global_route -end_incremental -allow_congestion -congestion_report_file $build/8_groute.incremental.rpt
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/8_groute.congestion.rpt
 estimate_parasitics -global_routing
 read_clocked_sdc
 report_slack repaired $slack_report

@@ -43,3 +43,104 @@ proc snap_off_partitions {} {
   }
   puts "cells moved off the partitions: $moved"
 }
+
+# clock branches around the partitions
+# The tree builder and its wire repair buffer a branch on the straight line from driver to sinks. A branch
+# whose straight line crosses a partition horizontally has no capacity there below M7, so the router takes it
+# round through the spine or a strip, unbuffered and several times as long as the builder counted: in the
+# global route of t-groute-9 the branch from the channel east of u_part4 to the west strip's leaf buffers took
+# 283 ps instead of the builder's few tens and broke hold by 179 ps at the west strip's registers. Each such
+# sink set is moved behind two tree buffers that carry the branch out to the partition's nearer horizontal
+# edge, along it, and back in on the far side, so that each wire runs where it can be routed. Vertical
+# crossings stay, since M7 runs vertically over the partitions.
+proc detour_clock_nets {buffer_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set clearance [ord::microns_to_dbu 3.0]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # the clock network: from the clock ports through buffers, inverters and clock gates (the builder's wire
+  # repair gives its new nets no clock type)
+  set clock_nets [dict create]
+  set queue [lmap port {core_clk apb_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    dict set clock_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![$inst isBlock] && [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set detours 0
+  foreach net [dict values $clock_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[$iterm getInst] isBlock]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    # the far sinks of each crossed partition
+    set crossings [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found sx sy
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$dy > $y0 && $dy < $y1 && $sy > $y0 && $sy < $y1
+            && min($dx, $sx) < $x0 && max($dx, $sx) > $x1} {
+          dict lappend crossings $box $iterm
+          break
+        }
+      }
+    }
+    dict for {box sinks} $crossings {
+      lassign $box x0 y0 x1 y1
+      set mean_y [expr {([tcl::mathop::+ {*}[lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]] + $dy) / ([llength $sinks] + 1)}]
+      set edge_y [expr {$mean_y - $y0 < $y1 - $mean_y ? $y0 - $clearance : $y1 + $clearance}]
+      set far_x [expr {$dx < $x0 ? $x1 + $clearance : $x0 - $clearance}]
+      set near_x [expr {$dx < $x0 ? $x0 - $clearance : $x1 + $clearance}]
+      set near_x [expr {$dx < $x0 ? min($dx, $near_x) : max($dx, $near_x)}]
+      set input $net
+      foreach {x tag} [list $near_x a $far_x b] {
+        set name "detour_${detours}_$tag"
+        set inst [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $output
+        $inst setLocation $x $edge_y
+        $inst setPlacementStatus PLACED
+        set input $output
+      }
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      puts [format "clock detour %d: %s, %d sinks round the partition at y %.2f um" $detours [$net getName] \
+        [llength $sinks] [ord::dbu_to_microns $edge_y]]
+      incr detours
+    }
+  }
+  puts "clock detours: $detours"
+}

@@ -50,22 +50,25 @@ proc make_fences {} {
   set reach [ord::microns_to_dbu 4.0]
   set rise [ord::microns_to_dbu 40.0]
 
-  # west strip: distributor, beside the tone input pins
+  # west strip: distributor, beside the tone input pins, and the peak engine
   # centre of the spine: the reset synchronizers and pipelines, within 600 um of every flop that they reset
   # south strip: the south row's merge next to the partitions, the APB register file and MBIST under u_part4
   # next to the APB pins
-  # north strip: the north row's merge next to the partitions, the peak engine beyond it
+  # north strip: the north row's merge next to the partitions
   # south strip beside the control: the collector's host response register and the and-or in front of it,
   # next to the command core that it feeds
   # east strip: output queue, beside the output multiplexer's band
   # With the peak engine in the south strip as well, global routing overflowed there (18,000 gcell edges) and
-  # over the south row's output edges (36,000), while the north strip stayed nearly empty.
+  # over the south row's output edges (36,000), while the north strip stayed nearly empty. In the north strip,
+  # whose free height is 14 um, its nets needed more horizontal tracks than the strip holds, and a five-iteration
+  # route left 2,761 gcell edges of overflow (t-groute-7). The west strip is 35 um wide and 406 um tall, held
+  # only the distributor (435 um2), and lies between the engine's partners: the distributor that takes its steps
+  # and the APB register file whose reserved-tone table it reads. There the same route left 684 (t-place-5).
   set boxes [dict create \
     south_merge [list $left $south_split $right $south_top] \
     south_control [list $left [$core yMin] $::control_right $south_split] \
     south_response [list [expr {$::control_right + $halo}] [$core yMin] $right $south_split] \
     north_merge [list $left $north_bottom $right $north_split] \
-    north_logic [list $left $north_split $right [$core yMax]] \
     east_queue [list [expr {$right + $halo}] [$core yMin] [expr {[$core xMax] - $band}] [$core yMax]] \
     west_input [list [$core xMin] [$core yMin] [expr {$left - $halo}] [$core yMax]] \
     reset_centre [list [expr {$channel_x - $reach}] [expr {$spine_y - $rise}] [expr {$channel_x + $reach}] \
@@ -84,7 +87,7 @@ proc make_fences {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_peak/} $name]} {
-      dict set assigned $inst north_logic
+      dict set assigned $inst west_input
     } elseif {[regexp {^u_control/u_(apb_regs|cmd_core|mbist)/} $name]} {
       dict set assigned $inst south_control
     } elseif {[regexp {^u_dist/} $name]} {
