@@ -41,8 +41,16 @@ The same net held 312 of the 341 gcell edges of overflow in ``t-place-5``. The b
 over the partition and legalized sideways into the channel, since the tree stage moved cells off the partitions
 only after its repairs.
 
-The stage's database went on to detailed routing (``make THREADS=8 top-route``) as the first pass's fallback;
-the records below take over once the corrected tree is routed.
+The stage's database went on to detailed routing (``make THREADS=8 top-route``, then limited to 15 iterations)
+as the first pass's fallback. Its router started from 42,048 violations and cleared them slowly:
+
+.. code-block:: text
+
+   iteration    0       1       2
+   violations   42,048  20,533  19,818      (18, 25 and 25 minutes at 8 threads)
+
+It was stopped in its fourth iteration, with no database written, once the corrected tree below had been
+routed globally; at that pace fifteen iterations would have taken about five hours.
 
 t-cts-6
 -------
