@@ -381,5 +381,23 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 24 after 20 iterations (tree, scratch)
      - not run
      - 48,472 cells, insertion 529.5 to 813.3 ps
+   * - ``t-groute-10``
+     - top
+     - global-route stage on the tree of ``t-cts-6`` (6 threads)
+     - -341.6 (routed estimate)
+     - -502,143
+     - -20.9 SS, -70.4 FF (routed estimate)
+     - 17 (first route)
+     - not run
+     - 48,472 cells after the tree, 3,044 buffers added
+   * - ``t-route-1``
+     - top
+     - detailed route, five iterations (14 threads), fill, GDS
+     - -488.9 (extracted)
+     - -650,716
+     - -9.4 SS, -69.0 FF (extracted)
+     - n/a
+     - 9,147 (router), 6,452 of them in the south-west 50 um square
+     - 51,538 cells, SLVT 6.4%
 
 Records of the runs that decided something are in this folder, one file each.
