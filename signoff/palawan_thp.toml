@@ -86,3 +86,9 @@ reason = "the distributor's host register is empty whenever a command is sent, b
 module = "thp_mbist"
 text = ["if (read_ready) begin"]
 reason = "the distributor's host register is empty whenever a status read is sent, because the sequencer sends the next read only after the response to the last one, which leaves the register first"
+
+# APB byte address
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at word addresses, so the byte address's bits [1:0] are ignored (doc/interface.rst, apb_paddr)"
