@@ -647,7 +647,9 @@ def top_host(seed):
     # memory words on every macro kind
     case.note()
     targets = [(rng.randint(0, 7), macro, rng.choice((0, 255, rng.randint(1, 254)))) for macro in range(8)]
-    targets += [(7, 7, 255), (0, 0, 0)]
+    # (3, 6, 4) is the word that the accepted read among the refusals below returns: SRAM contents are unknown
+    # at power-up, so every word that the test reads back is written first
+    targets += [(7, 7, 255), (0, 0, 0), (3, 6, 4)]
     for part, macro, address in targets:
         word = random_word(rng, 128)
         for position in range(4):
