@@ -92,3 +92,11 @@ reason = "the distributor's host register is empty whenever a status read is sen
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words at word addresses, so the byte address's bits [1:0] are ignored (doc/interface.rst, apb_paddr)"
+
+# scan data into the partitions
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data into the partitions' chains: inside each partition a scan input reaches only its chain's first flop, whose scan mux scan_en = 0 holds on functional data in func and mbist; the partition's timing view cannot carry that case analysis, and in shift mode the SDC times scan_in against core_clk"
