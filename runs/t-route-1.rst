@@ -67,8 +67,38 @@ Timing of the routed database with its own extraction (the stage's report, SS an
 
 The worst setup paths are the two of ``t-place-5``: the synchronous reset from
 ``u_control/u_reset/u_core_rst_sync/chain[2]`` into the north row's merge registers (-488.9 ps), and the north
-row's responses from ``u_part1`` into ``u_coll/response_data`` (-478.6 ps). The sign-off run on this database
-is recorded in ``runs/signoff.csv``.
+row's responses from ``u_part1`` into ``u_coll/response_data`` (-478.6 ps).
+
+Sign-off
+--------
+
+``signoff run -j 8 --record signoff/palawan_thp.toml`` on this database with the final partition of ``p-eco-4``
+(1 h 26 min): ``SIGNOFF FAIL``, 19 checks passed; failed gatesim, crossings, macros, routing, drc, lvs, slack,
+clocks and electrical; open levels (the partition's own run is OPEN).
+
+.. code-block:: text
+
+   slack       setup -505.3 ps at SS (3,652 of 10,597 endpoints), u_part1/coll_data[10] to u_coll/response_data[10]
+               hold -9.4 ps SS, -64.4 ps FF (290 endpoints); tone_in_ready output setup -52.8 ps
+   electrical  slew over 0.32 ns at 1,667 pins at SS, up to 0.81 ns
+   clocks      port register skew 97.2 ps at SS (620 of 966), clock slew 113.1 ps at TT at 5 pins
+   lvs         115 shorts;  routing: the router's violations;  drc: M4.S.2 456, M5.S.2 122, V4 89, ...
+   macros      the abstract that the layout read lacks the partition's M6 obstruction (flow/palawan_thp/abstract.py)
+   ir          passes: VDD 2.17%, VSS 1.92% (with ideal supplies on the 114 M9 pin shapes of each rail)
+   gatesim     the host test read a never-written SRAM word and expected 0; fails with random initial values
+   crossings   scan data into the partitions' chains had no entry
+
+The last two were mended after the run (``scripts/gen_cases.py`` writes the word first; a static crossing entry
+for the scan data in func and mbist), and pass in runs of their own on the same netlists: bench and gatesim 24 of
+24, crossings 11 of 11. The others stand in ``signoff/pending``.
+
+Own checks on this database and the partition's: scan shift passes through all 52 chains of the top and the six
+of the partition (104 and 12 items); SLVT 6.4% and 0.3%; flat timing across both levels with each instance's
+SPEF: setup -510.3 ps SS and -190.5 ps FF, hold -113.6 ps SS and -167.7 ps FF in func and mbist. In shift the
+flat check reads -4,995.6 ps, from ``test_mode`` to the APB register file's clock gates: the check leaves
+``test_mode`` free in shift so that gated registers are timed, and so times the static test select as a
+core_clk input into apb_clk gates; that is the check's weakness, not a path of the design, and the check is to
+hold ``test_mode`` at 1 on those gates' enables instead.
 
 Next
 ----

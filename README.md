@@ -7,74 +7,82 @@ It is built in ASAP7 at 1.0 GHz as the top level `palawan_thp`, which holds eigh
 `thp_partition` (three complex MACs, six 256x128 coefficient SRAMs and two 256x64 load SRAMs each), with an APB
 register file, memory BIST and full scan.
 
-![thp_partition, routed and filled](doc/images/thp_partition.png)
+![palawan_thp, routed (first pass)](doc/images/palawan_thp.png)
 
-`thp_partition` routed and filled (run `p-route-2`): three coefficient macro pairs along the north edge, the
-load pair beside the datapath in the south half, 177.93 um square at 53% utilization before the tree and repair
-(55.5% routed). The top (`doc/images/palawan_thp.png`, run `t-cts-4`, density map after its clock tree) holds
-the eight partitions in two rows, north R0 and south MX, now on an 817.34 x 408.24 um die with an 11.8 um spine
-(`runs/t-groute-5.rst`), with its units fenced into the strips around them.
+`palawan_thp` after its first detailed route (run `t-route-1`, placement density map): 817.34 x 408.24 um, the
+eight partitions in two rows (north R0, south MX) around an 11.88 um spine and 10.42 um channels, the top's units
+in the strips around them. The routed partition is in `doc/images/thp_partition.png` (run `p-eco-4`): three
+coefficient macro pairs along the north edge, the load pair beside the datapath, 177.93 um square.
 
 ## Targets and results
 
-The design is **not signed off**. RTL is frozen at commit `8ca364c` (`doc/specification.rst`). The partition
-has been rebuilt from its sources to GDS with the flow of commit `3d75b67` (`runs/p-route-2.rst`): no routing
-violation, detailed routing in 67 minutes instead of 162, the BIST select and the shift-mode capacitance
-repaired, and its full sign-off run recorded in `runs/signoff.csv` (`SIGNOFF OPEN`, 24 checks passed; slack,
-electrical, clocks and IR drop open). It misses setup by 145.2 ps on the host read path and hold by 7.1 ps at FF.
-The ECO stage (`make partition-eco`, `runs/p-eco-3.rst`) repairs both on the routed parasitics, but its
-detailed route did not converge, so the final layout is that of the plain route. The top's repeaters now stay
-off the partitions (`flow/palawan_thp/legalize.tcl`), which cut a one-iteration global-route overflow from
-123,320 to 4,516 gcell edges, and its setup after the tree improved from -615.4 to -354.2 ps (`runs/t-cts-5.rst`).
-Its global route still does not converge: the peak engine's wires overflow the 20 um north strip
-(`runs/t-place-4.rst`). A first-pass route that stops after five iterations left 2,761 gcell edges of overflow
-and -496.6 ps of setup on the routed estimate, and its stage then stopped twice inside the repair's
-incremental routing (`runs/t-cts-5.rst`, `t-groute-7`), so the top has no routed database or GDS yet. Bench, mutant and coverage figures come from
-the RTL of commit `8ca364c`, the partition's flow figures from the flow of `3d75b67`, and the top's from the
-commit that adds `runs/t-cts-5.rst`. SRAM path figures rest on the fakeram macros' typical-only Liberty and are
-estimates.
+The design is **not signed off**. RTL is frozen at commit `8ca364c` (`doc/specification.rst`). Both levels now
+have a routed database and a GDS, and the sign-off command has been run on both in every mode.
+
+- `thp_partition` (flow of commit `7bfc835`, run `p-eco-4`): the ECO stage repairs timing on the routed
+  parasitics and routes every net again, with no routing violation. `signoff run --record`: `SIGNOFF OPEN`, 24
+  checks passed; open are slack (setup -35.9 ps at SS on the host read path, 7 endpoints; hold met), electrical
+  (slew at 9 pins), clocks (port skew 68.9 ps at one register) and IR drop (VDD 0.98%).
+- `palawan_thp` (flow of commit `bf9be34`, runs `t-place-5` to `t-route-1`): the peak engine moved into the
+  west strip and the tree's buffers off the partitions, which cut the global-route overflow from 2,761 gcell
+  edges to 17. The detailed route was stopped after five iterations with 9,147 violations, nearly all at the
+  south-west corner and along the south strip, so the first pass is routed but not clean. The stages from the tree on ran on copies of the build folder at fixed thread counts (`runs/t-route-1.rst`). Its sign-off run
+  (`signoff run --record`, figures in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 19 checks passed: it misses
+  setup by 505.3 ps at SS (north row's host
+  responses, the synchronous reset to the north merge registers), hold by 64.4 ps at FF, slew at 1,667 pins, port
+  register skew (97.2 ps), LVS with 115 shorts and DRC and routing rules in the two hotspots; IR drop passes (VDD
+  2.17%, VSS 1.92%). Its gate-level host test and its crossings also failed in that run; the
+  test (it read a never-written SRAM word) and the crossing list (scan data into the partitions) were mended
+  after it, and both checks pass in runs of their own on the same netlists.
+
+Bench, mutant and coverage figures come from the RTL of commit `8ca364c`. SRAM path figures rest on the fakeram
+macros' typical-only Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -145.2 ps routed (extracted, 16 endpoints); top -354.2 ps after its clock tree (placement parasitics) | `p-route-2` (sign-off), `t-cts-5` |
-| Hold at SS and FF | >= 0 | partition +16.6 ps SS, -7.1 ps FF routed; top +10.7 ps SS, +9.6 ps FF after its tree | `p-route-2` (sign-off), `t-cts-5` |
-| Setup in `mbist` and `shift` | WNS >= 0 | partition -145.2 ps (`mbist`, the same path) and met (`shift`), routed; top +2.3 ps and +18.0 ps placed | `p-route-2` (sign-off), `t-repair-4` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -35.9 ps (7 endpoints); top -505.3 ps (3,652 endpoints); flat across both levels -510.3 ps | `p-eco-4`, `t-route-1` (sign-off), `make check-flat-timing` |
+| Hold at SS and FF | >= 0 | partition +15.3 ps SS, +3.1 ps FF; top -9.4 ps SS, -64.4 ps FF; flat -113.6 ps SS, -167.7 ps FF | `p-eco-4`, `t-route-1` (sign-off), `make check-flat-timing` |
+| Setup in `mbist` and `shift` | WNS >= 0 | `mbist` as `func` at both levels; `shift` met in the partition; flat `shift` -4,995.6 ps from `test_mode` into the APB clock gates, which the flat check leaves free in `shift` (a weakness of the check, `runs/t-route-1.rst`) | `p-eco-4`, `t-route-1`, `make check-flat-timing` |
 | Throughput | >= 201 Mtone/s | 221.7 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 43 | top bench `workload`, `burst`, `overlap` |
 | Partition latency | <= 39 cycles | 37 | partition bench `+test=workload` |
 | MBIST, all 64 macros | <= 6,000 cycles | 5,270; a planted stuck bit is reported in exactly its macro | top bench `mbist`, `mbist_fault` |
-| Partition utilization | 53% | 53.2% placed, 55.5% routed | `p-route-2` |
-| Channels between partitions | <= 12 um | 10.42 um between columns, 11.88 um spine | top floorplan of `t-cts-5` |
-| Top outline | twice as wide as tall | 817.34 x 408.24 um (2.0021) | top floorplan of `t-cts-5` |
-| SLVT share | <= 25% | partition 0.3% routed, top 6.2% after its tree | `p-route-2`, `t-cts-5` |
-| Every functional SRAM path | >= 25 ps setup slack | +172.1 ps in, +124.5 ps out, routed with the sign-off run's parasitics (estimate) | `p-route-2`, `make check-sram-slack` |
-| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897, shift simulation passes on the routed layout; top 3 x 1,159 and 894 (APB), shift simulation passes on the placed netlist | `runs/scan-1.rst`, `p-route-2` (check-scan) |
-| Clock insertion | <= 600 ps | partition up to 386.9 ps alone, routed; top flops 505.2 to 689.0 ps, partition pins 325 ps (their flops about 575 to 680 ps) | `p-route-2` (check-clock), `t-cts-5` |
-| Skew across both levels | <= 100 ps | 126.2 ps inside the routed partition alone (own check, placement parasitics) | `p-route-2` (check-clock) |
-| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.98%, VSS within 0.75%; top not measured | `p-route-2` (sign-off) |
+| Partition utilization | 53% | 53.2% placed, 55.5% routed | `p-eco-4` |
+| Channels between partitions | <= 12 um | 10.42 um between columns, 11.88 um spine | top floorplan of `t-route-1` |
+| Top outline | twice as wide as tall | 817.34 x 408.24 um (2.0021) | top floorplan of `t-route-1` |
+| SLVT share | <= 25% | partition 0.3%, top 6.4% | `make check-slvt` on `p-eco-4`, `t-route-1` |
+| Every functional SRAM path | >= 25 ps setup slack | +170.8 ps in, +123.1 ps out (estimate) | `make check-sram-slack` on `p-eco-4` |
+| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897; top 3 x 1,159 and 894 (APB); shift simulation passes through all 52 chains of the routed top and the 6 of the partition | `make check-scan` on `p-eco-4`, `t-route-1` |
+| Clock insertion | <= 600 ps | partition up to 402.4 ps alone; top registers 529.5 to 813.3 ps after its tree | `make check-clock` on `p-eco-4`, `t-cts-6` |
+| Skew across both levels | <= 100 ps | 141.7 ps SS, 107.8 ps FF inside the partition alone | `make check-clock` on `p-eco-4` |
+| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.98%, VSS within 0.75%; top VDD 2.17%, VSS 1.92%; VDD together 3.15% | `p-eco-4`, `t-route-1` (sign-off) |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst` |
-| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,158 and 31,119 after synthesis | `p-route-2` (sign-off), `t-repair-3` |
+| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,158 and 31,119 after synthesis; 56,226 and 51,538 (with the partitions) routed | `p-eco-4`, `t-route-1` |
 
 ## What is closed and what is open
 
-Closed: the partition's routing and GDS (no routing violation) and its full sign-off run with every miss listed,
-the specification, interface and review table (`doc/`), the reference model, the RTL of both levels (frozen at
-`8ca364c`), the benches of both levels (all runs pass), mutants of both levels (top 27 of 30 and 16 of 20,
-partition 29 of 30 and 18 of 20), coverage of both levels (in CI from RTL freeze on), the constraints of every
-mode with their early sign-off run, and the partition's placement at 53% with positive setup slack in every mode.
+Closed: both levels to GDS, the sign-off run on both in every mode with every miss listed in `signoff/pending`,
+the partition's routing (no violation) and its timing within 36 ps, the specification, interface and review table
+(`doc/`), the reference model, the RTL of both levels (frozen at `8ca364c`), the benches of both levels (all runs
+pass, at gate level too), mutants of both levels, coverage of both levels (in CI from RTL freeze on), the
+constraints of every mode, scan shift through every chain of both routed levels, SLVT share and SRAM path slack.
 
 Open:
 
-- the top's global route: the peak engine packs the west end of the 20 um north strip and its wires overflow
-  there (`runs/t-place-4.rst`); the next floorplan gives it more height, then the top's detailed route, GDS and
-  full sign-off run,
-- the top's setup after its tree (-354.2 ps), led by the north row's host responses, which now cross the die to
-  the response register in the south strip, and the tree itself (its flops 505 to 689 ps, 184 ps apart),
-- the partition's routed setup (host read path, -145.2 ps) and fast-corner hold (-7.1 ps), slew in the adder
-  trees, clock slew and port skew in the gated group of `u_host/u_word`, and IR drop; the ECO stage repairs the
-  first two on the routed parasitics but its route stops at about 160 spacing violations on M1 and M2,
-- clock insertion and skew across both levels, which need the partition's own tree tightened as well,
-- flat timing, the IR drop split and the top's scan shift simulation on routed netlists.
+- the top's detailed route: 9,147 violations after five iterations at the south-west corner (APB register file,
+  reserved-tone table, distributor) and the south strip at x 450 um (host response and-or), with LVS shorts and
+  slew misses there; the next placement gives both hotspots room (`runs/t-route-1.rst`),
+- the top's setup (-505.3 ps): the north row's host responses and the synchronous reset cross the die in one
+  cycle, which needs a response register per row and a reset register per strip (RTL changes, with this run as
+  their reason), and its hold at FF (-64.4 ps, -167.7 ps flat),
+- the top's clock tree (registers 530 to 813 ps, limit 600) and skew across both levels, which need the tree's own
+  trunk with taps per strip and the partition's own tree tightened (141.7 ps alone),
+- the partition's last 35.9 ps of setup (a second ECO round on its new route), slew at 9 pins, port skew at one
+  register and VDD drop (0.98%),
+- the top was laid out against the partition's global-routed views and an abstract without its M6 obstruction
+  (the sign-off's macro check lists that difference); the next top pass reads the final views,
+- VDD drop across both levels (3.15%) is over the 3% that the split allows, by the partition's share, and the flat
+  timing check times the static `test_mode` in `shift` (-4,995.6 ps), which it should hold.
 
 ## Use
 
@@ -86,7 +94,7 @@ the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`
 | `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both levels, the partition through global placement, the early sign-off run of each level and the floorplan check with its fault case |
 | `make tb` | both benches in Verilator |
 | `make partition`, `make top` | the flow of each level through clock tree, routing, GDS, views and pictures (`TOP_PARTITION=` builds the top against the partition's views as they stand; `PARTITION_VIEW_STAGE=8_groute` writes the partition's views from its global route into a folder of their own, so that the top can be laid out while the partition routes) |
-| `make partition-eco` | timing repair on the routed partition with the touched nets routed again (`flow/eco.tcl`); not yet read by `partition-final` |
+| `make partition-eco` | timing repair on the routed partition, then every net routed again on its global-route guides (`flow/eco.tcl`); `partition-final` reads it |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with `--record`, then the project's own checks; outside CI |
 | `make checks`, `make check-selftest` | the project's own checks, and each check on its bad input |
 | `make model-test` | `python3 model/test_thp_model.py` |
