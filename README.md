@@ -53,9 +53,9 @@ macros' typical-only Liberty and are estimates.
 | SLVT share | <= 25% | partition 0.3%, top 6.4% | `make check-slvt` on `p-eco-4`, `t-route-1` |
 | Every functional SRAM path | >= 25 ps setup slack | +170.8 ps in, +123.1 ps out (estimate) | `make check-sram-slack` on `p-eco-4` |
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897; top 3 x 1,159 and 894 (APB); shift simulation passes through all 52 chains of the routed top and the 6 of the partition | `make check-scan` on `p-eco-4`, `t-route-1` |
-| Clock insertion | <= 600 ps | partition up to 402.4 ps alone; top registers 529.5 to 813.3 ps after its tree | `make check-clock` on `p-eco-4`, `t-cts-6` |
-| Skew across both levels | <= 100 ps | 141.7 ps SS, 107.8 ps FF inside the partition alone | `make check-clock` on `p-eco-4` |
-| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.98%, VSS within 0.75%; top VDD 2.17%, VSS 1.92%; VDD together 3.15% | `p-eco-4`, `t-route-1` (sign-off) |
+| Clock insertion | <= 600 ps | across both routed levels 885.4 ps at SS, 682.3 ps at FF; partition alone 402.4 ps | `make check-clock` on `t-route-1` with `p-eco-4` |
+| Skew across both levels | <= 100 ps | 402.4 ps SS, 348.1 ps FF across both routed levels; 141.7 ps SS inside the partition alone | `make check-clock` on `t-route-1` with `p-eco-4` |
+| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.98%, VSS within 0.75%; top VDD 2.17%, VSS 1.92%; together VDD 3.15% (fails), VSS 2.60% | `p-eco-4`, `t-route-1` (sign-off), `make check-ir-split` |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst` |
 | Cells | 52,000 partition, 34,000 top (planned sizes) | 47,158 and 31,119 after synthesis; 56,226 and 51,538 (with the partitions) routed | `p-eco-4`, `t-route-1` |
 
