@@ -87,7 +87,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # of its three-flop synchronizer, which is at least three core cycles after the enable flop changes, and that
 # change comes at least one APB transfer after the last table write. The table data is therefore bounded to
 # three core cycles.
-set table_flops [get_cells {u_control/u_apb_regs/g_entry*.valid_q* u_control/u_apb_regs/g_entry*.tone_q*}]
+set table_flops [get_cells {u_control/u_apb_regs/u_table/g_entry*.valid_q* u_control/u_apb_regs/u_table/g_entry*.tone_q*}]
 set_max_delay 3000 -ignore_clock_latency -from $table_flops -to [get_clocks core_clk]
 
 # partitions before the top's clock tree

@@ -532,3 +532,27 @@ RTL freeze
 The RTL of both levels is frozen at commit ``8ca364c``, the last RTL change before the first full pass of both
 levels to GDS. A later change to ``rtl/`` must name its reason (a report, a review finding or a failing test) in
 its commit message and in the run record that shows it.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - Each strip's units, the output queue's entries and the response register take the core reset from a copy
+       of their own (``thp_reset_copy``), which registers the synchronizer's second stage and so equals the
+       synchronized reset in every cycle.
+     - ``t-route-1``: the reset net from the synchronizer at the centre of the die set 2,500 of the 3,652 failing
+       endpoints, down to -489 ps at SS.
+   * - The host responses of each row are registered in their strip before the and-or of the two rows. A
+       response reaches the command bridge one cycle later.
+     - ``t-route-1``: the north row's responses into the response register, -505 ps at SS.
+   * - The spine register has a copy for partitions 2, 3, 6 and 7 (``thp_spine_register``), placed at the centre of
+       the spine.
+     - ``t-route-1``: the spine register to the east partitions' inputs, -312 ps at SS on 400 endpoints.
+   * - The reserved-tone table with its duplicate check and read port is a unit of its own (``thp_tone_table``),
+       so that it can be placed beside the distributor and the peak engine. Its behaviour is unchanged.
+     - ``t-route-1``: 6,452 of the 9,147 routing violations in the 50 um square at the south-west corner, where
+       the table's wires turned into the west strip.

@@ -78,6 +78,10 @@ module palawan_thp (
     wire [1:0]    dist_slot;
     wire          dist_parity;
     wire [203:0]  dist_data;
+    wire [2:0]    far_kind;
+    wire [1:0]    far_slot;
+    wire          far_parity;
+    wire [203:0]  far_data;
     wire [7:0]    dist_credit;
     wire [7:0]    dist_host_credit;
 
@@ -101,7 +105,7 @@ module palawan_thp (
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_sync_n) begin
+        if (!east_peak_ready) begin
             east_peak_valid <= 1'b0;
             east_peak_data <= 32'd0;
         end else begin
@@ -149,10 +153,35 @@ module palawan_thp (
         .bist_invert     (bist_invert)
     );
 
+    // local copies of the core reset
+    // The synchronizer sits at the centre of the die, and one reset net over every unit of the top misses the
+    // cycle, so each strip's units take the reset from a copy of their own.
+    wire dist_rst_n;
+    wire peak_rst_n;
+    wire spine_rst_n;
+
+    thp_reset_copy u_dist_reset (
+        .clk        (core_clk),
+        .rst_next_n (core_rst_next_n),
+        .rst_n      (dist_rst_n)
+    );
+
+    thp_reset_copy u_peak_reset (
+        .clk        (core_clk),
+        .rst_next_n (core_rst_next_n),
+        .rst_n      (peak_rst_n)
+    );
+
+    thp_reset_copy u_spine_reset (
+        .clk        (core_clk),
+        .rst_next_n (core_rst_next_n),
+        .rst_n      (spine_rst_n)
+    );
+
     // west strip
     thp_distributor u_dist (
         .clk                 (core_clk),
-        .rst_n               (core_rst_sync_n),
+        .rst_n               (dist_rst_n),
         .test_mode           (test_mode),
         .tone_in_valid       (tone_in_valid),
         .tone_in_ready       (tone_in_ready),
@@ -187,14 +216,19 @@ module palawan_thp (
         .dist_slot           (dist_slot),
         .dist_parity         (dist_parity),
         .dist_data           (dist_data),
+        .far_rst_n           (spine_rst_n),
+        .far_kind            (far_kind),
+        .far_slot            (far_slot),
+        .far_parity          (far_parity),
+        .far_data            (far_data),
         .dist_credit         (dist_credit),
         .dist_host_credit    (dist_host_credit)
     );
 
-    // south strip
+    // peak engine, beside the distributor
     thp_peak_engine u_peak (
         .clk                 (core_clk),
-        .rst_n               (core_rst_sync_n),
+        .rst_n               (peak_rst_n),
         .test_mode           (test_mode),
         .peak_valid          (east_peak_valid),
         .peak_data           (east_peak_data),
@@ -223,6 +257,7 @@ module palawan_thp (
     thp_collector u_coll (
         .clk             (core_clk),
         .rst_n           (core_rst_sync_n),
+        .rst_next_n      (core_rst_next_n),
         .test_mode       (test_mode),
         .coll_valid      (coll_valid),
         .coll_resp       (coll_resp),
@@ -320,10 +355,10 @@ module palawan_thp (
         .core_rst_n       (part_rst_n),
         .part_index       (3'd2),
         .dist_valid       (dist_valid[2]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (far_kind),
+        .dist_slot        (far_slot),
+        .dist_parity      (far_parity),
+        .dist_data        (far_data),
         .dist_credit      (dist_credit[2]),
         .dist_host_credit (dist_host_credit[2]),
         .coll_valid       (coll_valid[2]),
@@ -347,10 +382,10 @@ module palawan_thp (
         .core_rst_n       (part_rst_n),
         .part_index       (3'd3),
         .dist_valid       (dist_valid[3]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (far_kind),
+        .dist_slot        (far_slot),
+        .dist_parity      (far_parity),
+        .dist_data        (far_data),
         .dist_credit      (dist_credit[3]),
         .dist_host_credit (dist_host_credit[3]),
         .coll_valid       (coll_valid[3]),
@@ -428,10 +463,10 @@ module palawan_thp (
         .core_rst_n       (part_rst_n),
         .part_index       (3'd6),
         .dist_valid       (dist_valid[6]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (far_kind),
+        .dist_slot        (far_slot),
+        .dist_parity      (far_parity),
+        .dist_data        (far_data),
         .dist_credit      (dist_credit[6]),
         .dist_host_credit (dist_host_credit[6]),
         .coll_valid       (coll_valid[6]),
@@ -455,10 +490,10 @@ module palawan_thp (
         .core_rst_n       (part_rst_n),
         .part_index       (3'd7),
         .dist_valid       (dist_valid[7]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (far_kind),
+        .dist_slot        (far_slot),
+        .dist_parity      (far_parity),
+        .dist_data        (far_data),
         .dist_credit      (dist_credit[7]),
         .dist_host_credit (dist_host_credit[7]),
         .coll_valid       (coll_valid[7]),

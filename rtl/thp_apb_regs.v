@@ -74,17 +74,10 @@ module thp_apb_regs (
     wire [4:0]  entry = word[4:0];
     wire [11:0] new_tone = pwdata[11:0];
     wire        new_valid = pwdata[31];
-    wire [31:0] holds_tone;
+    wire        duplicate;
+    wire        table_read_valid;
+    wire [11:0] table_read_tone;
 
-    genvar g;
-    generate
-        for (g = 0; g < 32; g = g + 1) begin : g_holds
-            localparam [4:0] INDEX = g;
-            assign holds_tone[g] = table_valid[g] & (table_tone[12*g+11:12*g] == new_tone) & (entry != INDEX);
-        end
-    endgenerate
-
-    wire duplicate = |holds_tone;
     wire out_of_range = new_tone[11:9] != entry[4:2];
     wire table_refused = enable | enabled_seen | clearing | (new_valid & (out_of_range | duplicate));
     wire table_write = write & select_table & ~table_refused;
@@ -166,36 +159,21 @@ module thp_apb_regs (
     end
 
     // reserved-tone table
-    // no reset: an APB reset leaves the entries to the core until it reports ENABLED 0, and they are cleared then
-    generate
-        for (g = 0; g < 32; g = g + 1) begin : g_entry
-            localparam [4:0] INDEX = g;
-            wire entry_clk;
-
-            thp_clock_gate u_entry_gate (
-                .clk       (clk),
-                .enable    (table_clear | (table_write & (entry == INDEX))),
-                .test_mode (test_mode),
-                .gated_clk (entry_clk)
-            );
-
-            reg        valid_q;
-            reg [11:0] tone_q;
-
-            always @(posedge entry_clk) begin
-                if (table_clear) begin
-                    valid_q <= 1'b0;
-                    tone_q <= 12'd0;
-                end else begin
-                    valid_q <= new_valid;
-                    tone_q <= new_tone;
-                end
-            end
-
-            assign table_valid[g] = valid_q;
-            assign table_tone[12*g+11:12*g] = tone_q;
-        end
-    endgenerate
+    // a unit of its own, so that it can be placed beside the distributor and the peak engine that read it
+    thp_tone_table u_table (
+        .clk         (clk),
+        .test_mode   (test_mode),
+        .clear       (table_clear),
+        .write       (table_write),
+        .entry       (entry),
+        .new_valid   (new_valid),
+        .new_tone    (new_tone),
+        .table_valid (table_valid),
+        .table_tone  (table_tone),
+        .duplicate   (duplicate),
+        .read_valid  (table_read_valid),
+        .read_tone   (table_read_tone)
+    );
 
     // read data
     // entries read as invalid while CLEARING, because they are cleared before the host can use them
@@ -217,7 +195,7 @@ module thp_apb_regs (
             prdata = mbist_flags[32*word[0] +: 32];
         end
         if (select_table & ~clearing) begin
-            prdata = {table_valid[entry], 19'd0, table_tone[12*entry +: 12]};
+            prdata = {table_read_valid, 19'd0, table_read_tone};
         end
     end
 

@@ -1,6 +1,7 @@
 module thp_collector (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          rst_next_n,
     input  wire          test_mode,
 
     input  wire [7:0]    coll_valid,
@@ -19,19 +20,18 @@ module thp_collector (
 );
 
     genvar g;
-    integer k;
 
-    // link requests, registered at the strips
-    reg  [7:0] request;
-    wire [7:0] ready_q;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            request <= 8'd0;
-        end else begin
-            request <= coll_valid & ~coll_resp & ~ready_q;
+    function automatic [127:0] row_response(input [3:0] hit, input [943:0] data);
+        integer link;
+        begin
+            row_response = 128'd0;
+            for (link = 0; link < 4; link = link + 1) begin
+                row_response = row_response | ({128{hit[link]}} & data[236 * link +: 128]);
+            end
         end
-    end
+    endfunction
+
+    wire [7:0] ready_q;
 
     assign coll_ready = ready_q;
 
@@ -75,7 +75,8 @@ module thp_collector (
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_strip
             reg  [3:0]   ready_strip;
-            wire [3:0]   link_request = request[4 * g +: 4] & ~ready_strip;
+            reg  [3:0]   request_q;
+            wire [3:0]   link_request = request_q & ~ready_strip;
             wire [3:0]   link_ready = ready_strip;
             wire [3:0]   link_valid = coll_valid[4 * g +: 4];
             wire [3:0]   link_resp = coll_resp[4 * g +: 4];
@@ -88,6 +89,27 @@ module thp_collector (
             reg  [236:0] merge_q;
             reg  [236:0] merged;
             integer      m;
+
+            // reset and host responses of the row
+            wire         strip_rst_n;
+            reg          response_hit_q;
+            reg  [127:0] response_q;
+
+            thp_reset_copy u_strip_reset (
+                .clk        (clk),
+                .rst_next_n (rst_next_n),
+                .rst_n      (strip_rst_n)
+            );
+
+            always @(posedge clk) begin
+                if (!strip_rst_n) begin
+                    response_hit_q <= 1'b0;
+                    response_q <= 128'd0;
+                end else begin
+                    response_hit_q <= |(link_valid & link_resp);
+                    response_q <= row_response(link_valid & link_resp, coll_data[944 * g +: 944]);
+                end
+            end
 
             // round robin after the last grant
             always @(*) begin
@@ -109,11 +131,13 @@ module thp_collector (
             wire       transfer = |(link_ready & link_valid & ~link_resp);
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!strip_rst_n) begin
+                    request_q <= 4'd0;
                     ready_strip <= 4'd0;
                     last_grant <= 2'd0;
                     valid_q <= 1'b0;
                 end else begin
+                    request_q <= link_valid & ~link_resp & ~ready_strip;
                     ready_strip <= grant;
                     if (|grant) begin
                         last_grant <= pick_index;
@@ -134,13 +158,13 @@ module thp_collector (
 
             thp_clock_gate u_merge_gate (
                 .clk       (clk),
-                .enable    ((|link_ready) | ~rst_n),
+                .enable    ((|link_ready) | ~strip_rst_n),
                 .test_mode (test_mode),
                 .gated_clk (merge_clk)
             );
 
             always @(posedge merge_clk) begin
-                if (!rst_n) begin
+                if (!strip_rst_n) begin
                     merge_q <= 237'd0;
                 end else begin
                     merge_q <= merged;
@@ -182,17 +206,24 @@ module thp_collector (
     generate
         for (g = 0; g < 3; g = g + 1) begin : g_entry
             wire         entry_clk;
+            wire         entry_rst_n;
             reg  [236:0] entry_q;
+
+            thp_reset_copy u_entry_reset (
+                .clk        (clk),
+                .rst_next_n (rst_next_n),
+                .rst_n      (entry_rst_n)
+            );
 
             thp_clock_gate u_entry_gate (
                 .clk       (clk),
-                .enable    ((push & (write_pointer == g)) | ~rst_n),
+                .enable    ((push & (write_pointer == g)) | ~entry_rst_n),
                 .test_mode (test_mode),
                 .gated_clk (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                if (!rst_n) begin
+                if (!entry_rst_n) begin
                     entry_q <= 237'd0;
                 end else begin
                     entry_q <= push_tone;
@@ -211,26 +242,25 @@ module thp_collector (
     assign tone_out_data = head[235:0];
 
     // response lane, one response in flight at a time
+    // Each row's responses are registered in its strip first, because the north row's words otherwise cross
+    // the rows and the and-or of all eight in one cycle.
     reg         response_valid;
     reg [127:0] response_data;
-    reg [127:0] response_next;
+    wire        response_rst_n;
 
-    wire [7:0] response_hit = coll_valid & coll_resp;
-
-    always @(*) begin
-        response_next = 128'd0;
-        for (k = 0; k < 8; k = k + 1) begin
-            response_next = response_next | ({128{response_hit[k]}} & coll_data[236 * k +: 128]);
-        end
-    end
+    thp_reset_copy u_response_reset (
+        .clk        (clk),
+        .rst_next_n (rst_next_n),
+        .rst_n      (response_rst_n)
+    );
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!response_rst_n) begin
             response_valid <= 1'b0;
             response_data <= 128'd0;
         end else begin
-            response_valid <= |response_hit;
-            response_data <= response_next;
+            response_valid <= g_strip[0].response_hit_q | g_strip[1].response_hit_q;
+            response_data <= g_strip[0].response_q | g_strip[1].response_q;
         end
     end
 

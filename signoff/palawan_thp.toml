@@ -58,7 +58,7 @@ reason = "command held from the CMD write until the acknowledge is seen, read on
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control/u_apb_regs/g_entry[*].valid_q", "u_control/u_apb_regs/g_entry[*].tone_q"]
+from = ["u_control/u_apb_regs/u_table/g_entry[*].valid_q", "u_control/u_apb_regs/u_table/g_entry[*].tone_q"]
 reason = "reserved-tone table, written only while both CTRL.ENABLE and ENABLED are 0 and read only while the synchronized enable is high"
 
 # core_clk to apb_clk

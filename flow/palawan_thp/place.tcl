@@ -50,8 +50,9 @@ proc make_fences {} {
   set reach [ord::microns_to_dbu 4.0]
   set rise [ord::microns_to_dbu 40.0]
 
-  # west strip: distributor, beside the tone input pins, and the peak engine
-  # centre of the spine: the reset synchronizers and pipelines, within 600 um of every flop that they reset
+  # west strip: distributor, beside the tone input pins, the peak engine and the reserved-tone table that both read
+  # centre of the spine: the reset synchronizers and pipelines, and the spine register's copy for the east
+  # partitions
   # south strip: the south row's merge next to the partitions, the APB register file and MBIST under u_part4
   # next to the APB pins
   # north strip: the north row's merge next to the partitions
@@ -86,12 +87,18 @@ proc make_fences {} {
   set assigned [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^u_peak/} $name]} {
+    if {[regexp {^u_(peak|peak_reset|dist_reset)/} $name]} {
+      dict set assigned $inst west_input
+    } elseif {[regexp {^u_control/u_apb_regs/u_table/} $name]} {
       dict set assigned $inst west_input
     } elseif {[regexp {^u_control/u_(apb_regs|cmd_core|mbist)/} $name]} {
       dict set assigned $inst south_control
+    } elseif {[regexp {^(u_dist/u_far_spine|u_spine_reset)/} $name]} {
+      dict set assigned $inst reset_centre
     } elseif {[regexp {^u_dist/} $name]} {
       dict set assigned $inst west_input
+    } elseif {[regexp {^u_control/u_reset/u_apb_rst_core_sync/} $name]} {
+      continue
     } elseif {[regexp {^u_control/u_reset/} $name]} {
       dict set assigned $inst reset_centre
     }
@@ -112,7 +119,7 @@ proc make_fences {} {
       lappend seeds [list $inst [expr {$part >= 4 ? "south_merge" : "north_merge"}]]
     } elseif {[regexp {^u_coll/g_entry\\\[} $name]} {
       lappend seeds [list $inst east_queue]
-    } elseif {[regexp {^u_coll/response_(data|valid)} $name]} {
+    } elseif {[regexp {^u_coll/(response_(data|valid)|u_response_reset/)} $name]} {
       lappend seeds [list $inst south_response]
     }
   }
