@@ -399,5 +399,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 9,147 (router), 6,452 of them in the south-west 50 um square
      - 51,538 cells, SLVT 6.4%
+   * - ``t-place-6``
+     - top
+     - RTL of ``cec269b`` (reset copies, response registers per row, spine copy, table unit) from synthesis through the global-route stage's first route (6 threads)
+     - -319.5 (tree); -727.2 (routed estimate)
+     - -156,132 (tree)
+     - +11.1 SS, +8.7 FF (tree); -250.9 SS, -280.3 FF (routed estimate)
+     - 4,014 (first route), M6 2,831
+     - not run
+     - 50,055 cells after the tree, SLVT 3.4%
 
 Records of the runs that decided something are in this folder, one file each.

@@ -16,8 +16,12 @@ coefficient macro pairs along the north edge, the load pair beside the datapath,
 
 ## Targets and results
 
-The design is **not signed off**. RTL is frozen at commit `8ca364c` (`doc/specification.rst`). Both levels now
-have a routed database and a GDS, and the sign-off command has been run on both in every mode.
+The design is **not signed off**. RTL is frozen at commit `8ca364c` (`doc/specification.rst`), and commit
+`cec269b` changed the top's RTL after it, with the routed run `t-route-1` as the reason (reset copies per strip,
+the host responses registered per row, a copy of the spine register for the east partitions, the reserved-tone
+table as a unit of its own). Both levels have a routed database and a GDS from the RTL of `8ca364c`, and the
+sign-off command has been run on both in every mode. The top on the RTL of `cec269b` has reached global routing
+only (`t-place-6`), so the top's routed figures below still come from `t-route-1`.
 
 - `thp_partition` (flow of commit `7bfc835`, run `p-eco-4`): the ECO stage repairs timing on the routed
   parasitics and routes every net again, with no routing violation. `signoff run --record`: `SIGNOFF OPEN`, 24
@@ -35,7 +39,7 @@ have a routed database and a GDS, and the sign-off command has been run on both 
   test (it read a never-written SRAM word) and the crossing list (scan data into the partitions) were mended
   after it, and both checks pass in runs of their own on the same netlists.
 
-Bench, mutant and coverage figures come from the RTL of commit `8ca364c`. SRAM path figures rest on the fakeram
+Bench, mutant and coverage figures come from the RTL of commit `cec269b` (`runs/mutants-top-3.rst`). SRAM path figures rest on the fakeram
 macros' typical-only Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -56,7 +60,7 @@ macros' typical-only Liberty and are estimates.
 | Clock insertion | <= 600 ps | across both routed levels 885.4 ps at SS, 682.3 ps at FF; partition alone 402.4 ps | `make check-clock` on `t-route-1` with `p-eco-4` |
 | Skew across both levels | <= 100 ps | 402.4 ps SS, 348.1 ps FF across both routed levels; 141.7 ps SS inside the partition alone | `make check-clock` on `t-route-1` with `p-eco-4` |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.98%, VSS within 0.75%; top VDD 2.17%, VSS 1.92%; together VDD 3.15% (fails), VSS 2.60% | `p-eco-4`, `t-route-1` (sign-off), `make check-ir-split` |
-| Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst` |
+| Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst`; top again on `cec269b` (`runs/mutants-top-3.rst`) |
 | Cells | 52,000 partition, 34,000 top (planned sizes) | 47,158 and 31,119 after synthesis; 56,226 and 51,538 (with the partitions) routed | `p-eco-4`, `t-route-1` |
 
 ## What is closed and what is open
@@ -72,9 +76,12 @@ Open:
 - the top's detailed route: 9,147 violations after five iterations at the south-west corner (APB register file,
   reserved-tone table, distributor) and the south strip at x 450 um (host response and-or), with LVS shorts and
   slew misses there; the next placement gives both hotspots room (`runs/t-route-1.rst`),
-- the top's setup (-505.3 ps): the north row's host responses and the synchronous reset cross the die in one
-  cycle, which needs a response register per row and a reset register per strip (RTL changes, with this run as
-  their reason), and its hold at FF (-64.4 ps, -167.7 ps flat),
+- the top's setup (-505.3 ps in `t-route-1`): the reset and response paths are mended in the RTL of `cec269b`
+  and no longer fail after its tree (`t-place-6`, -319.5 ps at SS); left are the collector's arbitration, which
+  crosses the die twice, and the tone parity into the spine copy; its hold at FF (-64.4 ps, -167.7 ps flat),
+- the top's global route on the RTL of `cec269b`: 4,014 gcell edges of overflow (M6), because the spine copy's
+  inputs double the horizontal wires in the west half of the spine (`runs/t-place-6.rst`); the south-west corner
+  no longer overflows,
 - the top's clock tree (registers 530 to 813 ps, limit 600) and skew across both levels, which need the tree's own
   trunk with taps per strip and the partition's own tree tightened (141.7 ps alone),
 - the partition's last 35.9 ps of setup (a second ECO round on its new route), slew at 9 pins, port skew at one
