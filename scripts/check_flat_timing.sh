@@ -17,11 +17,13 @@ for mode in ${CHECK_MODES:-func mbist shift}; do
       CHECK_TOP_SPEF=${CHECK_TOP_SPEF_DIR:-build/signoff/palawan_thp/parasitics}/$corner.spef \
       CHECK_PART_SPEF=${CHECK_PART_SPEF_DIR:-build/signoff/thp_partition/parasitics}/$corner.spef \
       CHECK_TOP_NETLIST=${CHECK_TOP_NETLIST:-build/signoff/palawan_thp/layout/final.v} \
-      CHECK_PART_NETLIST=${CHECK_PART_NETLIST:-build/signoff/thp_partition/layout/final.v} \
+      CHECK_PART_NETLIST=${CHECK_PART_NETLIST:-build/signoff/thp_partition/layout/final.v} CHECK_OUTPUT=$build \
       timeout 3600 sta -no_init -no_splash -threads $threads -exit scripts/check_flat_timing.tcl > $log 2>&1
     status=$?
     grep -E '^(PASS|FAIL) ' $log >> $results
-    if [ $status -ne 0 ] || [ "$(grep -cE '^(PASS|FAIL) flat/(setup|hold)/' $log)" -ne 2 ]; then
+    expected=2
+    [ $mode = shift ] && expected=3
+    if [ $status -ne 0 ] || [ "$(grep -cE '^(PASS|FAIL) flat/(setup|hold|gates)/' $log)" -ne $expected ]; then
       echo "FAIL flat/$mode/$corner: the session ended with status $status, see $log" >> $results
     fi
   done

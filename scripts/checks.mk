@@ -67,10 +67,10 @@ expect_failure = @mkdir -p $(SELFTEST); \
 	else echo "FAIL selftest $(1): no line '$(2)' in $(SELFTEST)/$(1).log"; exit 1; fi
 
 .PHONY: check-selftest selftest-reset-x selftest-scan selftest-slvt selftest-sram-slack selftest-clock \
-	selftest-flat-timing selftest-ir-split
+	selftest-flat-timing selftest-flat-gates selftest-ir-split
 
 check-selftest: selftest-reset-x selftest-scan selftest-slvt selftest-sram-slack selftest-clock selftest-flat-timing \
-	selftest-ir-split
+	selftest-flat-gates selftest-ir-split
 
 selftest-reset-x:
 	$(call expect_failure,reset_x,FAIL thp_partition/coll_valid,\
@@ -102,6 +102,20 @@ selftest-flat-timing:
 	$(call expect_failure,flat_timing,partition instances (8),\
 	  env CHECK_BUILD=$(SELFTEST)/flat_timing CHECK_MODES=func CHECK_CORNERS=SS \
 	  CHECK_PART_NETLIST=$(SELFTEST_CASES)/scan_partition.v CHECK_TOP_NETLIST=$(SELFTEST_CASES)/flat_timing_top.v \
+	  scripts/check_flat_timing.sh)
+
+# a top with eight fixture partitions and one clock gate whose test enable is tied low, timed in shift
+# the parasitics are a header with one empty net, written here because the reader refuses a file without nets
+FLAT_GATES := $(SELFTEST)/flat_gates
+selftest-flat-gates:
+	@mkdir -p $(FLAT_GATES)/parasitics
+	@printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "palawan_thp"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' '*VERSION ""' \
+	  '*DESIGN_FLOW ""' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' '*T_UNIT 1 PS' '*C_UNIT 1 FF' '*R_UNIT 1 KOHM' \
+	  '*L_UNIT 1 HENRY' '*D_NET core_rst_n 0' '*CONN' '*P core_rst_n I' '*END' > $(FLAT_GATES)/parasitics/SS.spef
+	$(call expect_failure,flat_gates,FAIL flat/gates/shift/SS: 1 of 1 clock gates pass no rising edge,\
+	  env CHECK_BUILD=$(FLAT_GATES) CHECK_MODES=shift CHECK_CORNERS=SS CHECK_SDC_DIR=$(SELFTEST_CASES)/flat_timing_sdc \
+	  CHECK_PART_NETLIST=$(SELFTEST_CASES)/scan_partition.v CHECK_TOP_NETLIST=$(SELFTEST_CASES)/flat_timing_gate_top.v \
+	  CHECK_PART_SPEF_DIR=$(FLAT_GATES)/parasitics CHECK_TOP_SPEF_DIR=$(FLAT_GATES)/parasitics THREADS=1 \
 	  scripts/check_flat_timing.sh)
 
 selftest-ir-split:
