@@ -549,10 +549,12 @@ Changes after the freeze:
    * - The host responses of each row are registered in their strip before the and-or of the two rows. A
        response reaches the command bridge one cycle later.
      - ``t-route-1``: the north row's responses into the response register, -505 ps at SS.
-   * - The spine register has a copy for partitions 2, 3, 6 and 7 (``thp_spine_register``), placed at the centre of
-       the spine.
-     - ``t-route-1``: the spine register to the east partitions' inputs, -312 ps at SS on 400 endpoints.
    * - The reserved-tone table with its duplicate check and read port is a unit of its own (``thp_tone_table``),
        so that it can be placed beside the distributor and the peak engine. Its behaviour is unchanged.
      - ``t-route-1``: 6,452 of the 9,147 routing violations in the 50 um square at the south-west corner, where
        the table's wires turned into the west strip.
+
+Commit ``cec269b`` also gave the spine register a copy for partitions 2, 3, 6 and 7 at the centre of the spine,
+for the -312 ps from the spine register to the east partitions' inputs in ``t-route-1``. The copy was taken out
+again, because its inputs doubled the horizontal wires in the west half of the spine and the global route
+overflowed on 4,014 gcell edges (``t-place-6``).

@@ -78,10 +78,6 @@ module palawan_thp (
     wire [1:0]    dist_slot;
     wire          dist_parity;
     wire [203:0]  dist_data;
-    wire [2:0]    far_kind;
-    wire [1:0]    far_slot;
-    wire          far_parity;
-    wire [203:0]  far_data;
     wire [7:0]    dist_credit;
     wire [7:0]    dist_host_credit;
 
@@ -158,7 +154,6 @@ module palawan_thp (
     // cycle, so each strip's units take the reset from a copy of their own.
     wire dist_rst_n;
     wire peak_rst_n;
-    wire spine_rst_n;
 
     thp_reset_copy u_dist_reset (
         .clk        (core_clk),
@@ -170,12 +165,6 @@ module palawan_thp (
         .clk        (core_clk),
         .rst_next_n (core_rst_next_n),
         .rst_n      (peak_rst_n)
-    );
-
-    thp_reset_copy u_spine_reset (
-        .clk        (core_clk),
-        .rst_next_n (core_rst_next_n),
-        .rst_n      (spine_rst_n)
     );
 
     // west strip
@@ -216,11 +205,6 @@ module palawan_thp (
         .dist_slot           (dist_slot),
         .dist_parity         (dist_parity),
         .dist_data           (dist_data),
-        .far_rst_n           (spine_rst_n),
-        .far_kind            (far_kind),
-        .far_slot            (far_slot),
-        .far_parity          (far_parity),
-        .far_data            (far_data),
         .dist_credit         (dist_credit),
         .dist_host_credit    (dist_host_credit)
     );
@@ -355,10 +339,10 @@ module palawan_thp (
         .core_rst_n       (part_rst_n),
         .part_index       (3'd2),
         .dist_valid       (dist_valid[2]),
-        .dist_kind        (far_kind),
-        .dist_slot        (far_slot),
-        .dist_parity      (far_parity),
-        .dist_data        (far_data),
+        .dist_kind        (dist_kind),
+        .dist_slot        (dist_slot),
+        .dist_parity      (dist_parity),
+        .dist_data        (dist_data),
         .dist_credit      (dist_credit[2]),
         .dist_host_credit (dist_host_credit[2]),
         .coll_valid       (coll_valid[2]),
@@ -382,10 +366,10 @@ module palawan_thp (
         .core_rst_n       (part_rst_n),
         .part_index       (3'd3),
         .dist_valid       (dist_valid[3]),
-        .dist_kind        (far_kind),
-        .dist_slot        (far_slot),
-        .dist_parity      (far_parity),
-        .dist_data        (far_data),
+        .dist_kind        (dist_kind),
+        .dist_slot        (dist_slot),
+        .dist_parity      (dist_parity),
+        .dist_data        (dist_data),
         .dist_credit      (dist_credit[3]),
         .dist_host_credit (dist_host_credit[3]),
         .coll_valid       (coll_valid[3]),
@@ -463,10 +447,10 @@ module palawan_thp (
         .core_rst_n       (part_rst_n),
         .part_index       (3'd6),
         .dist_valid       (dist_valid[6]),
-        .dist_kind        (far_kind),
-        .dist_slot        (far_slot),
-        .dist_parity      (far_parity),
-        .dist_data        (far_data),
+        .dist_kind        (dist_kind),
+        .dist_slot        (dist_slot),
+        .dist_parity      (dist_parity),
+        .dist_data        (dist_data),
         .dist_credit      (dist_credit[6]),
         .dist_host_credit (dist_host_credit[6]),
         .coll_valid       (coll_valid[6]),
@@ -490,10 +474,10 @@ module palawan_thp (
         .core_rst_n       (part_rst_n),
         .part_index       (3'd7),
         .dist_valid       (dist_valid[7]),
-        .dist_kind        (far_kind),
-        .dist_slot        (far_slot),
-        .dist_parity      (far_parity),
-        .dist_data        (far_data),
+        .dist_kind        (dist_kind),
+        .dist_slot        (dist_slot),
+        .dist_parity      (dist_parity),
+        .dist_data        (dist_data),
         .dist_credit      (dist_credit[7]),
         .dist_host_credit (dist_host_credit[7]),
         .coll_valid       (coll_valid[7]),

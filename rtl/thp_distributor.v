@@ -40,11 +40,6 @@ module thp_distributor (
     output wire [1:0]   dist_slot,
     output wire         dist_parity,
     output wire [203:0] dist_data,
-    input  wire         far_rst_n,
-    output wire [2:0]   far_kind,
-    output wire [1:0]   far_slot,
-    output wire         far_parity,
-    output wire [203:0] far_data,
     input  wire [7:0]   dist_credit,
     input  wire [7:0]   dist_host_credit
 );
@@ -338,24 +333,6 @@ module thp_distributor (
     assign dist_slot = spine_slot;
     assign dist_parity = spine_parity;
     assign dist_data = spine_data;
-
-    // copy of the spine register for the east half of the die
-    // The copy is placed at the centre of the spine, because one register at the west strip cannot reach the
-    // east partitions' input edges within a cycle. It is a unit of its own, so that synthesis keeps both copies.
-    thp_spine_register u_far_spine (
-        .clk         (clk),
-        .rst_n       (far_rst_n),
-        .test_mode   (test_mode),
-        .load        (send_step | send_tone | send_replay | send_host),
-        .kind_next   (kind_next),
-        .slot_next   (slot_next),
-        .parity_next (parity_next),
-        .data_next   (data_next),
-        .kind        (far_kind),
-        .slot        (far_slot),
-        .parity      (far_parity),
-        .data        (far_data)
-    );
 
     // report windows
     assign window_open = open_pulse;

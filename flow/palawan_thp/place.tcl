@@ -51,8 +51,7 @@ proc make_fences {} {
   set rise [ord::microns_to_dbu 40.0]
 
   # west strip: distributor, beside the tone input pins, the peak engine and the reserved-tone table that both read
-  # centre of the spine: the reset synchronizers and pipelines, and the spine register's copy for the east
-  # partitions
+  # centre of the spine: the reset synchronizers and pipelines, within 600 um of every flop that they reset
   # south strip: the south row's merge next to the partitions, the APB register file and MBIST under u_part4
   # next to the APB pins
   # north strip: the north row's merge next to the partitions
@@ -93,8 +92,6 @@ proc make_fences {} {
       dict set assigned $inst west_input
     } elseif {[regexp {^u_control/u_(apb_regs|cmd_core|mbist)/} $name]} {
       dict set assigned $inst south_control
-    } elseif {[regexp {^(u_dist/u_far_spine|u_spine_reset)/} $name]} {
-      dict set assigned $inst reset_centre
     } elseif {[regexp {^u_dist/} $name]} {
       dict set assigned $inst west_input
     } elseif {[regexp {^u_control/u_reset/u_apb_rst_core_sync/} $name]} {
