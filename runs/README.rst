@@ -408,5 +408,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 4,014 (first route), M6 2,831
      - not run
      - 50,055 cells after the tree, SLVT 3.4%
+   * - ``t-place-7``
+     - top
+     - RTL of ``171ac9a`` (spine copy taken out) through the tree, with a five-iteration scratch route of the tree (6 and 4 threads)
+     - -368.7 (tree)
+     - -169,246 (tree)
+     - +16.8 SS, +9.6 FF (tree)
+     - 6 (five iterations, tree)
+     - not run
+     - 48,100 cells after the tree, SLVT 3.9%
 
 Records of the runs that decided something are in this folder, one file each.

@@ -21,6 +21,9 @@ branches) and mutants pass. The mutants are drawn from the RTL, so the set diffe
    * - ``mutants-top-3``
      - 26 of 30 (86.7%)
      - 16 of 20 (80%)
+   * - ``mutants-top-3`` on ``171ac9a`` (the spine copy taken out)
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
 
 Survivors
 ---------
@@ -58,5 +61,6 @@ Survivors
      - BIST write forced on during BIST reads in ``u_part2.u_coef2``
      - As survivor 105 of ``mutants-top-2``: the read writes the word that it expects.
 
-Both bars are met. Survivors 3, 93, 94 and 103 have not been traced, and no test was added for them in this
+On ``171ac9a`` the same run (bench 16 of 16, coverage 100%) leaves survivors 3, 12, 16, 93, 94, 103 and 106;
+survivor 29 went with the spine copy. Both bars are met. Survivors 3, 93, 94 and 103 have not been traced, and no test was added for them in this
 run. Gate-level mutants were not run.

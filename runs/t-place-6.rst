@@ -81,5 +81,5 @@ The spine copy must not double the west half of the spine. Its inputs can take t
 (a fence for its input buffers there), or the copy can move from the spine centre onto the channel between the
 two columns of each row. The collector's arbitration needs the grant decision beside the output queue or a
 registered ``strip_take``. The detailed route was not started on this database, because the global route has
-overflow and the routed estimate misses setup by 727 ps. The global-route stage's repair and second route were
-still running when this record was written.
+overflow and the routed estimate misses setup by 727 ps. The global-route stage was stopped after its first route,
+and the copy was taken out of the RTL (``t-place-7``).

@@ -18,10 +18,11 @@ coefficient macro pairs along the north edge, the load pair beside the datapath,
 
 The design is **not signed off**. RTL is frozen at commit `8ca364c` (`doc/specification.rst`), and commit
 `cec269b` changed the top's RTL after it, with the routed run `t-route-1` as the reason (reset copies per strip,
-the host responses registered per row, a copy of the spine register for the east partitions, the reserved-tone
-table as a unit of its own). Both levels have a routed database and a GDS from the RTL of `8ca364c`, and the
-sign-off command has been run on both in every mode. The top on the RTL of `cec269b` has reached global routing
-only (`t-place-6`), so the top's routed figures below still come from `t-route-1`.
+the host responses registered per row, the reserved-tone table as a unit of its own; a copy of the spine register
+for the east partitions was taken out again in `171ac9a`, because it overflowed the spine). Both levels have a routed database and a GDS from the RTL of `8ca364c`, and the
+sign-off command has been run on both in every mode. The top on the RTL of `171ac9a` has reached its clock tree
+(`t-place-7`: -368.7 ps at SS after the tree, overflow 6 after a five-iteration route), so the top's routed
+figures below still come from `t-route-1`.
 
 - `thp_partition` (flow of commit `7bfc835`, run `p-eco-4`): the ECO stage repairs timing on the routed
   parasitics and routes every net again, with no routing violation. `signoff run --record`: `SIGNOFF OPEN`, 24
@@ -39,14 +40,14 @@ only (`t-place-6`), so the top's routed figures below still come from `t-route-1
   test (it read a never-written SRAM word) and the crossing list (scan data into the partitions) were mended
   after it, and both checks pass in runs of their own on the same netlists.
 
-Bench, mutant and coverage figures come from the RTL of commit `cec269b` (`runs/mutants-top-3.rst`). SRAM path figures rest on the fakeram
+Bench, mutant and coverage figures come from the RTL of commit `171ac9a` (`runs/mutants-top-3.rst`). SRAM path figures rest on the fakeram
 macros' typical-only Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -35.9 ps (7 endpoints); top -505.3 ps (3,652 endpoints); flat across both levels -510.3 ps | `p-eco-4`, `t-route-1` (sign-off), `make check-flat-timing` |
 | Hold at SS and FF | >= 0 | partition +15.3 ps SS, +3.1 ps FF; top -9.4 ps SS, -64.4 ps FF; flat -113.6 ps SS, -167.7 ps FF | `p-eco-4`, `t-route-1` (sign-off), `make check-flat-timing` |
-| Setup in `mbist` and `shift` | WNS >= 0 | `mbist` as `func` at both levels; `shift` met in the partition; flat `shift` -4,995.6 ps from `test_mode` into the APB clock gates, which the flat check leaves free in `shift` (a weakness of the check, `runs/t-route-1.rst`) | `p-eco-4`, `t-route-1`, `make check-flat-timing` |
+| Setup in `mbist` and `shift` | WNS >= 0 | `mbist` as `func` at both levels; `shift` met in the partition; flat `shift` +336.7 ps SS, +653.8 ps FF with `test_mode` held at 1 as in the shift constraints (the check left it free before and read -4,995.6 ps) | `p-eco-4`, `t-route-1`, `make check-flat-timing` of commit `07456c4` with the constraints of `bf9be34` |
 | Throughput | >= 201 Mtone/s | 221.7 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 43 | top bench `workload`, `burst`, `overlap` |
 | Partition latency | <= 39 cycles | 37 | partition bench `+test=workload` |
@@ -60,7 +61,7 @@ macros' typical-only Liberty and are estimates.
 | Clock insertion | <= 600 ps | across both routed levels 885.4 ps at SS, 682.3 ps at FF; partition alone 402.4 ps | `make check-clock` on `t-route-1` with `p-eco-4` |
 | Skew across both levels | <= 100 ps | 402.4 ps SS, 348.1 ps FF across both routed levels; 141.7 ps SS inside the partition alone | `make check-clock` on `t-route-1` with `p-eco-4` |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.98%, VSS within 0.75%; top VDD 2.17%, VSS 1.92%; together VDD 3.15% (fails), VSS 2.60% | `p-eco-4`, `t-route-1` (sign-off), `make check-ir-split` |
-| Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst`; top again on `cec269b` (`runs/mutants-top-3.rst`) |
+| Coverage | >= 90% lines and branches | 100% and 100% at both levels | `runs/coverage-1.rst`; top again on `171ac9a` (`runs/mutants-top-3.rst`) |
 | Cells | 52,000 partition, 34,000 top (planned sizes) | 47,158 and 31,119 after synthesis; 56,226 and 51,538 (with the partitions) routed | `p-eco-4`, `t-route-1` |
 
 ## What is closed and what is open
@@ -77,19 +78,23 @@ Open:
   reserved-tone table, distributor) and the south strip at x 450 um (host response and-or), with LVS shorts and
   slew misses there; the next placement gives both hotspots room (`runs/t-route-1.rst`),
 - the top's setup (-505.3 ps in `t-route-1`): the reset and response paths are mended in the RTL of `cec269b`
-  and no longer fail after its tree (`t-place-6`, -319.5 ps at SS); left are the collector's arbitration, which
-  crosses the die twice, and the tone parity into the spine copy; its hold at FF (-64.4 ps, -167.7 ps flat),
-- the top's global route on the RTL of `cec269b`: 4,014 gcell edges of overflow (M6), because the spine copy's
-  inputs double the horizontal wires in the west half of the spine (`runs/t-place-6.rst`); the south-west corner
-  no longer overflows,
+  and no longer fail after its tree (`t-place-7`, -368.7 ps at SS); left is the collector's arbitration, whose
+  grant waits on the output queue's count at the east edge and so crosses the die twice; its hold at FF (-64.4
+  ps, -167.7 ps flat),
+- the top's route on the RTL of `171ac9a`: the reserved-tone table beside its readers clears the south-west
+  corner (overflow 6 after five iterations of the tree, `runs/t-place-7.rst`); the spine copy tried in `cec269b`
+  overflowed the spine (4,014, `runs/t-place-6.rst`) and was taken out, so the spine register to the east
+  partitions (-312 ps in `t-route-1`) is open again,
 - the top's clock tree (registers 530 to 813 ps, limit 600) and skew across both levels, which need the tree's own
   trunk with taps per strip and the partition's own tree tightened (141.7 ps alone),
 - the partition's last 35.9 ps of setup (a second ECO round on its new route), slew at 9 pins, port skew at one
   register and VDD drop (0.98%),
 - the top was laid out against the partition's global-routed views and an abstract without its M6 obstruction
   (the sign-off's macro check lists that difference); the next top pass reads the final views,
-- VDD drop across both levels (3.15%) is over the 3% that the split allows, by the partition's share, and the flat
-  timing check times the static `test_mode` in `shift` (-4,995.6 ps), which it should hold.
+- VDD drop across both levels (3.15%) is over the 3% that the split allows, by the partition's share,
+- in `shift` both the flat check and the sign-off still time the functional `D` pins of scan flops whose scan
+  enable comes from `scan_en` (for example `u_control/u_apb_regs/wdata[39]`, -15.3 ps hold at FF); the cause has
+  not been found.
 
 ## Use
 
