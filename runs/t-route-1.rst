@@ -98,7 +98,8 @@ SPEF: setup -510.3 ps SS and -190.5 ps FF, hold -113.6 ps SS and -167.7 ps FF in
 flat check reads -4,995.6 ps, from ``test_mode`` to the APB register file's clock gates: the check leaves
 ``test_mode`` free in shift so that gated registers are timed, and so times the static test select as a
 core_clk input into apb_clk gates; that is the check's weakness, not a path of the design, and the check is to
-hold ``test_mode`` at 1 on those gates' enables instead. The clock check across both levels: core_clk insertion
+hold ``test_mode`` at 1 on those gates' enables instead. Since commit ``07456c4`` the check holds ``test_mode`` at 1 in
+``shift`` and reads +336.7 ps at SS and +653.8 ps at FF on this database. The clock check across both levels: core_clk insertion
 up to 885.4 ps at SS (682.3 ps at FF) and skew 402.4 ps (348.1 ps), from the partitions' SRAM clock pins at
 483 ps to the top's west-strip registers; 18 of 36 items fail. The IR split: VDD 3.151% (0.980% + 2.170%, at most
 3.0%) fails, VSS 2.598% passes.
