@@ -410,11 +410,11 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 50,055 cells after the tree, SLVT 3.4%
    * - ``t-place-7``
      - top
-     - RTL of ``171ac9a`` (spine copy taken out) through the tree, with a five-iteration scratch route of the tree (6 and 4 threads)
-     - -368.7 (tree)
-     - -169,246 (tree)
-     - +16.8 SS, +9.6 FF (tree)
-     - 6 (five iterations, tree)
+     - RTL of ``171ac9a`` (spine copy taken out) through the tree and the global-route stage's first route (6 threads)
+     - -368.7 (tree); -373.7 (routed estimate)
+     - -169,246 (tree); -76,534 (routed estimate)
+     - +16.8 SS, +9.6 FF (tree); +6.9 SS, -21.9 FF (routed estimate)
+     - 0 (first route, 20 iterations)
      - not run
      - 48,100 cells after the tree, SLVT 3.9%
 

@@ -44,6 +44,17 @@ and the distributor (y 16 to 240 um). The rest of the APB register file stays in
      - 50,055, 3.4%
      - 48,100, 3.9%
 
+The global-route stage's first route (20 iterations, 2 min 51 s) ends with no overflow, against 17 in
+``t-groute-10``:
+
+.. code-block:: text
+
+   first route, 20 iterations     overflow 0, 1,386,498 um
+   routed slow: setup wns -373.7 tns -76533.6, hold wns 6.9 tns 0.0
+   routed fast: setup wns 63.7 tns 0.0, hold wns -21.9 tns -465.4
+
+``t-groute-10`` read -406.2 ps (TNS -424,025 ps) at SS and -79.0 ps hold at FF at the same point.
+
 The five-iteration route of ``t-place-5`` left 684 gcell edges of overflow, most of it at the south-west corner.
 With the table beside its readers the same route leaves 6, and the corner holds none.
 
@@ -60,5 +71,5 @@ Next
 
 The collector's grant needs the strip's free flag from a register beside the strip (for example a registered
 ``strip_free_next``, with the queue's room counted one tone deeper), which is an RTL change with this run as its
-reason. The global-route stage of this database (repair and the second route) was still running when this record
-was written, and no detailed route has been made on the RTL of ``171ac9a``.
+reason. The global-route stage's repair and second route were still running when this record was written, and no
+detailed route has been made on the RTL of ``171ac9a``.

@@ -21,7 +21,7 @@ The design is **not signed off**. RTL is frozen at commit `8ca364c` (`doc/specif
 the host responses registered per row, the reserved-tone table as a unit of its own; a copy of the spine register
 for the east partitions was taken out again in `171ac9a`, because it overflowed the spine). Both levels have a routed database and a GDS from the RTL of `8ca364c`, and the
 sign-off command has been run on both in every mode. The top on the RTL of `171ac9a` has reached its clock tree
-(`t-place-7`: -368.7 ps at SS after the tree, overflow 6 after a five-iteration route), so the top's routed
+(`t-place-7`: -368.7 ps at SS after the tree, no overflow after the global route's first 20 iterations), so the top's routed
 figures below still come from `t-route-1`.
 
 - `thp_partition` (flow of commit `7bfc835`, run `p-eco-4`): the ECO stage repairs timing on the routed
