@@ -410,11 +410,11 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 50,055 cells after the tree, SLVT 3.4%
    * - ``t-place-7``
      - top
-     - RTL of ``171ac9a`` (spine copy taken out) through the tree and the global-route stage's first route (6 threads)
-     - -368.7 (tree); -373.7 (routed estimate)
-     - -169,246 (tree); -76,534 (routed estimate)
-     - +16.8 SS, +9.6 FF (tree); +6.9 SS, -21.9 FF (routed estimate)
-     - 0 (first route, 20 iterations)
+     - RTL of ``171ac9a`` (spine copy taken out) through the tree and the global-route stage (6 threads)
+     - -368.7 (tree); -344.8 (after the stage's repair)
+     - -169,246 (tree); -166,014 (after repair)
+     - +16.8 SS, +9.6 FF (tree); +9.6 SS, -24.7 FF (after repair)
+     - 0 (first and second route, 20 iterations each)
      - not run
      - 48,100 cells after the tree, SLVT 3.9%
 

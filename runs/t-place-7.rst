@@ -55,6 +55,14 @@ The global-route stage's first route (20 iterations, 2 min 51 s) ends with no ov
 
 ``t-groute-10`` read -406.2 ps (TNS -424,025 ps) at SS and -79.0 ps hold at FF at the same point.
 
+The stage's repair then inserted 61 design buffers, 56 setup buffers (143 cells resized, 3 cloned) and 3,162 hold
+buffers, and the second route again ends with no overflow (11 minutes for the stage, 4.0 GB):
+
+.. code-block:: text
+
+   repaired slow: setup wns -344.8 tns -166014.2, hold wns 9.6 tns 0.0
+   repaired fast: setup wns -18.0 tns -40.8, hold wns -24.7 tns -341.6
+
 The five-iteration route of ``t-place-5`` left 684 gcell edges of overflow, most of it at the south-west corner.
 With the table beside its readers the same route leaves 6, and the corner holds none.
 
@@ -71,5 +79,4 @@ Next
 
 The collector's grant needs the strip's free flag from a register beside the strip (for example a registered
 ``strip_free_next``, with the queue's room counted one tone deeper), which is an RTL change with this run as its
-reason. The global-route stage's repair and second route were still running when this record was written, and no
-detailed route has been made on the RTL of ``171ac9a``.
+reason. No detailed route of this database had finished when this record was written.
