@@ -417,5 +417,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0 (first and second route, 20 iterations each)
      - not run
      - 48,100 cells after the tree, SLVT 3.9%
+   * - ``t-route-2``
+     - top
+     - detailed route of ``t-place-7``, five iterations (14 threads); no fill, GDS or sign-off
+     - -318.2 (extracted)
+     - -131,704
+     - -16.8 SS, -99.9 FF (extracted)
+     - n/a
+     - 488 (router), 272 of them in the west strip between y 50 and 200 um
+     - 51,382 cells, SLVT 3.9%
 
 Records of the runs that decided something are in this folder, one file each.

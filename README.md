@@ -20,9 +20,10 @@ The design is **not signed off**. RTL is frozen at commit `8ca364c` (`doc/specif
 `cec269b` changed the top's RTL after it, with the routed run `t-route-1` as the reason (reset copies per strip,
 the host responses registered per row, the reserved-tone table as a unit of its own; a copy of the spine register
 for the east partitions was taken out again in `171ac9a`, because it overflowed the spine). Both levels have a routed database and a GDS from the RTL of `8ca364c`, and the
-sign-off command has been run on both in every mode. The top on the RTL of `171ac9a` has reached its clock tree
-(`t-place-7`: -368.7 ps at SS after the tree, no overflow after the global route's first 20 iterations), so the top's routed
-figures below still come from `t-route-1`.
+sign-off command has been run on both in every mode. The top on the RTL of `171ac9a` has been
+routed once without fill, GDS or sign-off (`t-route-2`: 488 router violations after five iterations against
+9,147, setup -318.2 ps at SS, hold -99.9 ps at FF), so the top's sign-off figures below still come from
+`t-route-1`.
 
 - `thp_partition` (flow of commit `7bfc835`, run `p-eco-4`): the ECO stage repairs timing on the routed
   parasitics and routes every net again, with no routing violation. `signoff run --record`: `SIGNOFF OPEN`, 24
@@ -74,9 +75,10 @@ constraints of every mode, scan shift through every chain of both routed levels,
 
 Open:
 
-- the top's detailed route: 9,147 violations after five iterations at the south-west corner (APB register file,
-  reserved-tone table, distributor) and the south strip at x 450 um (host response and-or), with LVS shorts and
-  slew misses there; the next placement gives both hotspots room (`runs/t-route-1.rst`),
+- the top's detailed route: 9,147 violations after five iterations in `t-route-1`, at the south-west corner and
+  the south strip, with LVS shorts and slew misses there; on the RTL of `171ac9a`, with the reserved-tone table in
+  the west strip, five iterations leave 488, most of them in the west strip (`runs/t-route-2.rst`), and that
+  database has no fill, GDS or sign-off run yet,
 - the top's setup (-505.3 ps in `t-route-1`): the reset and response paths are mended in the RTL of `cec269b`
   and no longer fail after its tree (`t-place-7`, -368.7 ps at SS); left is the collector's arbitration, whose
   grant waits on the output queue's count at the east edge and so crosses the die twice; its hold at FF (-64.4
