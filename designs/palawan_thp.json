@@ -12,6 +12,7 @@
     "rtl/thp_reset.v",
     "rtl/thp_sync.v",
     "rtl/thp_reset_copy.v",
+    "rtl/thp_flag_copy.v",
     "rtl/thp_tone_table.v",
     "rtl/thp_partition.v",
     "rtl/thp_part_arbiter.v",

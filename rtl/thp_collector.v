@@ -20,6 +20,7 @@ module thp_collector (
 );
 
     genvar g;
+    genvar p;
 
     function automatic [127:0] row_response(input [3:0] hit, input [943:0] data);
         integer link;
@@ -90,10 +91,8 @@ module thp_collector (
             reg  [236:0] merged;
             integer      m;
 
-            // reset and host responses of the row
+            // reset of the row
             wire         strip_rst_n;
-            reg          response_hit_q;
-            reg  [127:0] response_q;
 
             thp_reset_copy u_strip_reset (
                 .clk        (clk),
@@ -101,15 +100,26 @@ module thp_collector (
                 .rst_n      (strip_rst_n)
             );
 
-            always @(posedge clk) begin
-                if (!strip_rst_n) begin
-                    response_hit_q <= 1'b0;
-                    response_q <= 128'd0;
-                end else begin
-                    response_hit_q <= |(link_valid & link_resp);
-                    response_q <= row_response(link_valid & link_resp, coll_data[944 * g +: 944]);
+            // host responses, registered for each pair of partitions next to the pair, since a register for the
+            // whole row leaves the partition at its far end most of a cycle of wire
+            for (p = 0; p < 2; p = p + 1) begin : g_pair
+                wire [1:0]   pair_hit = link_valid[2 * p +: 2] & link_resp[2 * p +: 2];
+                reg          response_hit_q;
+                reg  [127:0] response_q;
+
+                always @(posedge clk) begin
+                    if (!strip_rst_n) begin
+                        response_hit_q <= 1'b0;
+                        response_q <= 128'd0;
+                    end else begin
+                        response_hit_q <= |pair_hit;
+                        response_q <= row_response({2'b00, pair_hit}, {472'd0, coll_data[944 * g + 472 * p +: 472]});
+                    end
                 end
             end
+
+            wire         response_hit = g_pair[0].response_hit_q | g_pair[1].response_hit_q;
+            wire [127:0] response_word = g_pair[0].response_q | g_pair[1].response_q;
 
             // round robin after the last grant
             always @(*) begin
@@ -154,11 +164,21 @@ module thp_collector (
                 end
             end
 
+            // |ready_strip, from a copy of its own beside the merge register's clock gate
+            wire merge_granted;
+
+            thp_flag_copy u_merge_granted (
+                .clk   (clk),
+                .rst_n (strip_rst_n),
+                .d     (|grant),
+                .q     (merge_granted)
+            );
+
             wire merge_clk;
 
             thp_clock_gate u_merge_gate (
                 .clk       (clk),
-                .enable    ((|link_ready) | ~strip_rst_n),
+                .enable    (merge_granted | ~strip_rst_n),
                 .test_mode (test_mode),
                 .gated_clk (merge_clk)
             );
@@ -173,7 +193,6 @@ module thp_collector (
 
             assign ready_q[4 * g +: 4] = ready_strip;
             assign strip_valid[g] = valid_q;
-            assign strip_granted[g] = |link_ready;
             assign strip_tone[237 * g +: 237] = merge_q;
         end
     endgenerate
@@ -199,6 +218,17 @@ module thp_collector (
             south_first <= south_first_next;
         end
     end
+
+    // the strips' grants, |ready_strip of each strip, from a copy beside the queue control, so that the grant
+    // estimate reads a local register rather than the ready registers of four partitions
+    thp_flag_copy #(
+        .WIDTH (2)
+    ) u_queue_granted (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     ({|g_strip[1].grant, |g_strip[0].grant}),
+        .q     (strip_granted)
+    );
 
     // output queue, three entries so that the grants need no sight of tone_out_ready
     wire [236:0] push_tone = ({237{strip_take[0]}} & strip_tone[236:0]) | ({237{strip_take[1]}} & strip_tone[473:237]);
@@ -242,7 +272,7 @@ module thp_collector (
     assign tone_out_data = head[235:0];
 
     // response lane, one response in flight at a time
-    // Each row's responses are registered in its strip first, because the north row's words otherwise cross
+    // Each pair's responses are registered in its strip first, because the north row's words otherwise cross
     // the rows and the and-or of all eight in one cycle.
     reg         response_valid;
     reg [127:0] response_data;
@@ -259,8 +289,8 @@ module thp_collector (
             response_valid <= 1'b0;
             response_data <= 128'd0;
         end else begin
-            response_valid <= g_strip[0].response_hit_q | g_strip[1].response_hit_q;
-            response_data <= g_strip[0].response_q | g_strip[1].response_q;
+            response_valid <= g_strip[0].response_hit | g_strip[1].response_hit;
+            response_data <= g_strip[0].response_word | g_strip[1].response_word;
         end
     end
 
