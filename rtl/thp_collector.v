@@ -164,7 +164,8 @@ module thp_collector (
                 end
             end
 
-            // |ready_strip, from a copy of its own beside the merge register's clock gate
+            // |ready_strip, from a copy of its own, a single register for the merge register's clock gate and the
+            // grant estimate instead of the ready registers of four partitions
             wire merge_granted;
 
             thp_flag_copy u_merge_granted (
@@ -193,6 +194,7 @@ module thp_collector (
 
             assign ready_q[4 * g +: 4] = ready_strip;
             assign strip_valid[g] = valid_q;
+            assign strip_granted[g] = merge_granted;
             assign strip_tone[237 * g +: 237] = merge_q;
         end
     endgenerate
@@ -219,19 +221,12 @@ module thp_collector (
         end
     end
 
-    // the strips' grants, |ready_strip of each strip, from a copy beside the queue control, so that the grant
-    // estimate reads a local register rather than the ready registers of four partitions
-    thp_flag_copy #(
-        .WIDTH (2)
-    ) u_queue_granted (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     ({|g_strip[1].grant, |g_strip[0].grant}),
-        .q     (strip_granted)
-    );
-
     // output queue, three entries so that the grants need no sight of tone_out_ready
-    wire [236:0] push_tone = ({237{strip_take[0]}} & strip_tone[236:0]) | ({237{strip_take[1]}} & strip_tone[473:237]);
+    // An entry loads only on a push, when exactly one strip is taken, and then the south strip is the one taken
+    // exactly when it is valid and either the north strip is not or the south strip goes first. The select needs
+    // neither the count nor the room, which keeps it short in front of its 237 loads.
+    wire         push_south = strip_valid[1] & (~strip_valid[0] | south_first);
+    wire [236:0] push_tone = push_south ? strip_tone[473:237] : strip_tone[236:0];
 
     generate
         for (g = 0; g < 3; g = g + 1) begin : g_entry
