@@ -554,7 +554,24 @@ Changes after the freeze:
      - ``t-route-1``: 6,452 of the 9,147 routing violations in the 50 um square at the south-west corner, where
        the table's wires turned into the west strip.
 
+   * - The host responses are registered for each pair of partitions in its strip instead of once for the row.
+       The response latency is unchanged.
+     - ``t-route-2``: ``u_part3`` -> the north row's response register, -301.3 ps at SS, since one register for
+       four partitions leaves the far partition most of a cycle of wire.
+   * - Each strip's grant (``|ready_strip``) has a copy of its own (``thp_flag_copy``, the same next state and
+       reset), which drives the merge register's clock gate and the output queue's grant estimate.
+     - ``t-route-2``: ``ready_strip`` -> merge clock gate -318.2 ps, ``ready_strip`` -> grant estimate ->
+       ``last_grant`` -218.9 ps at SS, both through an or of four registers spread along the row.
+   * - The output queue's entries select the south strip's tone when the south strip is valid and either the
+       north strip is not or the south strip goes first. An entry loads only on a push, when exactly one strip is
+       taken, so the select equals the south strip's take there without reading the count.
+     - ``t-route-2``: ``valid_q`` -> take -> entries, -145.7 ps at SS on 712 endpoints.
+
 Commit ``cec269b`` also gave the spine register a copy for partitions 2, 3, 6 and 7 at the centre of the spine,
 for the -312 ps from the spine register to the east partitions' inputs in ``t-route-1``. The copy was taken out
 again, because its inputs doubled the horizontal wires in the west half of the spine and the global route
 overflowed on 4,014 gcell edges (``t-place-6``).
+
+Commit ``3718753`` first gave the grant estimate a copy of both strips' grants beside the output queue's control.
+That copy was taken out again in ``4080510``, because the estimate also reads both strips' valid flags, which
+stay in the strips, and the loop crossed the die three times (-583.8 ps at SS after the tree, ``t-place-8``).

@@ -82,14 +82,95 @@ snap_off_partitions
 detailed_placement
 puts "clock gate copies: $gate_copies"
 
+# taps by region
+# The partitions leave the top's registers in the strips round the die, the spine and the channels. Built from
+# the clock port alone, the builder's H-tree puts its branch points over the partitions, and the branches from
+# there to the leaf clusters in the strips differ by hundreds of microns: t-route-1's tree spread its registers
+# from 530 to 813 ps at SS, and in t-route-2 two registers of the peak engine in the west strip stood 350 ps
+# apart at FF. Each strip, the spine and the channels are therefore cut into groups of the root's sinks no wider
+# than 100 um, and each group gets a tap buffer at its centroid. The builder then makes a tree below each tap
+# and balances the taps from the port, so that every branch of the H-tree ends at a tap beside its registers.
+set tap_span [ord::microns_to_dbu 100.0]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "thp_partition"} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set partitions_west [tcl::mathfunc::min {*}[lmap box $partition_boxes {lindex $box 0}]]
+set partitions_south [tcl::mathfunc::min {*}[lmap box $partition_boxes {lindex $box 1}]]
+set partitions_east [tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 2}]]
+set partitions_north [tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 3}]]
+
+proc tap_zone {x y} {
+  if {$x < $::partitions_west} {
+    return west
+  } elseif {$x > $::partitions_east} {
+    return east
+  } elseif {$y > $::partitions_north} {
+    return north
+  } elseif {$y < $::partitions_south} {
+    return south
+  }
+  return middle
+}
+
+proc split_tap_group {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($dx, $dy) <= $::tap_span || [llength $sinks] < 8} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_tap_group [lrange $sorted 0 [expr {$half - 1}]]] [split_tap_group [lrange $sorted $half end]]]
+}
+
+set root_net [[$block findBTerm core_clk] getNet]
+set zone_sinks [dict create]
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend zone_sinks [tap_zone $x $y] [list $iterm $x $y]
+  }
+}
+set tap_count 0
+dict for {zone sinks} $zone_sinks {
+  set index 0
+  foreach group [split_tap_group $sinks] {
+    set name tap_${zone}_$index
+    incr index
+    set tap [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$tap findITerm A] connect $root_net
+    [$tap findITerm Y] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centroid $tap $group
+    incr tap_count
+    puts [format "%s: %d sinks at %.1f %.1f um" $name [llength $group] \
+      {*}[lmap value [$tap getLocation] {ord::dbu_to_microns $value}]]
+  }
+}
+puts "core_clk taps: $tap_count"
+snap_off_partitions
+detailed_placement
+
 # register tree
 # Buffers every 80 um on long branches and around the partitions, since most of the die is blocked and the
 # builder's branches otherwise run unbuffered across it. The tree's nets take no wider spacing: global routing
 # gave it up net by net, restarting its congestion iterations for each (six restarts in 20 minutes of a scratch
 # route of t-cts-5's database).
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_levels 2 -balance_levels \
-  -distance_between_buffers 80 -obstruction_aware -repair_clock_nets -apply_ndr none
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 80 -repair_clock_nets \
+  -apply_ndr none
 set_propagated_clock [all_clocks]
 # the builder's buffers over the partitions go to the nearer strip, as repair's do, rather than sideways into a
 # channel, from where their wires would cross a partition
@@ -188,19 +269,36 @@ proc trunk_timing {} {
 lassign [trunk_timing] register_mean pin_mean
 set source [get_pins trunk_port/A]
 set wanted [expr {[core_arrival $source] + $register_mean - $partition_lead_ps - $pin_mean}]
-set best $port_net
-set best_error [expr {abs([core_arrival $source] - $wanted)}]
+set candidates [list [list $port_net [expr {abs([core_arrival $source] - $wanted)}]]]
 foreach inst [$block getInsts] {
   if {![string match delaybuf_*_core_clk [$inst getName]]} {
     continue
   }
   set time [core_arrival [get_pins "[$inst getName]/Y"]]
-  if {$time ne "" && abs($time - $wanted) < $best_error} {
-    set best [[$inst findITerm Y] getNet]
-    set best_error [expr {abs($time - $wanted)}]
+  if {$time ne ""} {
+    lappend candidates [list [[$inst findITerm Y] getNet] [expr {abs($time - $wanted)}]]
   }
 }
+# The wire from a candidate to the trunk's first buffer adds its own delay, which depends on where the candidate
+# sits, so the eight candidates nearest in time are each tried and the one that puts the pins nearest their
+# target is kept.
 set input [[$block findInst trunk_port] findITerm A]
+set target [expr {$register_mean - $partition_lead_ps}]
+set best $port_net
+set best_error 1e9
+foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
+  set net [lindex $candidate 0]
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  lassign [trunk_timing] register_mean moved_mean
+  set error [expr {abs($moved_mean - $target)}]
+  puts [format "partition trunk from %s: pins %.1f ps, target %.1f" [$net getName] $moved_mean $target]
+  if {$error < $best_error} {
+    set best $net
+    set best_error $error
+  }
+}
 $input disconnect
 $input connect $best
 estimate_parasitics -placement
