@@ -426,5 +426,23 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 488 (router), 272 of them in the west strip between y 50 and 200 um
      - 51,382 cells, SLVT 3.9%
+   * - ``t-place-8``
+     - top
+     - tree (RTL of ``3718753``: grant copy beside the queue control; taps in the tree)
+     - -583.8
+     - -182,229
+     - +16.6 SS, +9.4 FF
+     - not routed
+     - not run
+     - 51,188 cells after the tree, SLVT 4.2%, insertion 724.1 to 933.4 ps
+   * - ``t-place-9``
+     - top
+     - global route (RTL of ``4080510``, tree of ``3deb1b0``; 12 threads)
+     - -391.6 (tree); -435.8 (after the global-route stage's repair)
+     - -180,251; -116,014
+     - +21.9 SS, +9.3 FF (tree); +1.2 SS, -61.0 FF (after repair)
+     - 0 (first route); 113 (second route, over the partitions)
+     - not run
+     - 53,683 cells after the tree, SLVT 3.9%, insertion 584.4 to 795.4 ps
 
 Records of the runs that decided something are in this folder, one file each.

@@ -23,7 +23,11 @@ for the east partitions was taken out again in `171ac9a`, because it overflowed 
 sign-off command has been run on both in every mode. The top on the RTL of `171ac9a` has been
 routed once without fill, GDS or sign-off (`t-route-2`: 488 router violations after five iterations against
 9,147, setup -318.2 ps at SS, hold -99.9 ps at FF), so the top's sign-off figures below still come from
-`t-route-1`.
+`t-route-1`. Commit `4080510` changed the collector again, with `t-route-2` as the reason (a response register
+per pair of partitions, a copy of each strip's grant, the output queue's select without the count), and commit
+`3deb1b0` gave the top's tree taps per strip (`runs/t-place-8.rst`, `runs/t-place-9.rst`): on the same placement
+the tree spreads the registers over 211 ps at SS instead of 304 ps, and its repair leaves -391.6 ps instead of
+-483.1 ps (TNS -180,251 ps instead of -313,083 ps).
 
 - `thp_partition` (flow of commit `7bfc835`, run `p-eco-4`): the ECO stage repairs timing on the routed
   parasitics and routes every net again, with no routing violation. `signoff run --record`: `SIGNOFF OPEN`, 24
