@@ -74,3 +74,13 @@ Global route (``8_groute``):
 
 The second route's overflow is the west strip's peak engine and distributor nets taken horizontally over
 ``u_part0`` and ``u_part4``; the detailed route is left to take them round.
+
+The tree's worst skew in the west strip, read on the tree's database with placement parasitics
+(``u_peak/request_tone[10]`` launched at 846.1 ps, ``u_peak/pending[21]`` captured at 573.3 ps): the two
+registers hang on neighbouring taps, ``tap_west_4`` and ``tap_west_5``. The root's branch to ``tap_west_4``
+carries a chain of the builder's balancing buffers (``delaybuf_181`` to ``delaybuf_187``) of which two take 90.1
+and 86.8 ps each, on wires of 34 and 37 fF, and two wire repeaters another 100 ps; the branch to ``tap_west_5``
+has seven balancing buffers of 16 ps each and reaches the tap at 433 ps against 718 ps. The balancing chain was
+laid over a partition and moved off it, so its wires run far from the straight line that the builder balanced.
+A trunk from the port to the taps, built and balanced by the flow itself as the partitions' trunk is, would
+leave the builder only the trees below the taps.
