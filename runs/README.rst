@@ -444,5 +444,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0 (first route); 113 (second route, over the partitions)
      - not run
      - 53,683 cells after the tree, SLVT 3.9%, insertion 584.4 to 795.4 ps
+   * - ``t-route-3``
+     - top
+     - detailed route of ``t-place-9``, up to 25 iterations (14 threads), still running at the record
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 539 (router) after 23 iterations, 515 during the 24th
+     - not read
 
 Records of the runs that decided something are in this folder, one file each.
