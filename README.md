@@ -46,7 +46,9 @@ router violations in 23 iterations and had not finished at the head of this reco
   test (it read a never-written SRAM word) and the crossing list (scan data into the partitions) were mended
   after it, and both checks pass in runs of their own on the same netlists.
 
-Bench, mutant and coverage figures come from the RTL of commit `171ac9a` (`runs/mutants-top-3.rst`). SRAM path figures rest on the fakeram
+Bench, mutant and coverage figures come from the RTL of commit `171ac9a` (`runs/mutants-top-3.rst`) and are
+unchanged on `4080510` (the CI run of `a45df6c`: bench passes, mutants 27 of 30 and 16 of 20, coverage 100% of
+lines and branches). SRAM path figures rest on the fakeram
 macros' typical-only Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
