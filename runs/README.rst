@@ -446,12 +446,12 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 53,683 cells after the tree, SLVT 3.9%, insertion 584.4 to 795.4 ps
    * - ``t-route-3``
      - top
-     - detailed route of ``t-place-9``, up to 25 iterations (14 threads), still running at the record
-     - not read
-     - not read
-     - not read
+     - detailed route of ``t-place-9``, 25 iterations (14 threads); no fill, GDS or sign-off
+     - -471.9 (extracted)
+     - -119,835
+     - -23.0 SS, -34.3 FF (extracted)
      - n/a
-     - 539 (router) after 23 iterations, 515 during the 24th
-     - not read
+     - 502 (router), 496 of them in the west strip between y 50 and 200 um
+     - 57,110 cells, SLVT 4.9%
 
 Records of the runs that decided something are in this folder, one file each.

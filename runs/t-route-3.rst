@@ -9,16 +9,51 @@ The global-route stage of ``t-place-9`` (RTL of ``4080510``, tree of ``3deb1b0``
 
    iteration    0       1       2       3      4      5      6      7      8    9    10   11
    violations   39,738  14,306  14,108  3,726  2,377  1,720  1,473  1,244  981  931  813  719
-   iteration    12   13   14   15   16   17     18   19   20   21   22   23
-   violations   685  671  658  634  593  1,227  725  674  574  542  539  515 (at 90%, 32 minutes)
+   iteration    12   13   14   15   16   17     18   19   20   21   22   23   24
+   violations   685  671  658  634  593  1,227  725  674  574  542  539  509  502
 
 The first five iterations took 49 minutes (``t-route-2``: 32 minutes to 488 violations on ``t-place-7``). From
 the tenth iteration on each took 7 to 15 minutes for a few percent; the router's change of strategy at the
 eighteenth put the count back up once. The route starts from more violations than ``t-route-2`` (39,738 against
 30,939), in line with the 113 overflow that the global route's second pass left over ``u_part0`` and ``u_part4``.
 
-The stage was still in its last iterations when this record was written, so its database, extraction and
-timing are not read here, and it has no fill, GDS or sign-off run.
+The stage ended after all 25 iterations with 502 violations (3 h 56 min, peak 15.5 GB); its report, in a session
+of its own on the route's extraction, reads:
+
+.. code-block:: text
+
+   violation type     Short 317, Lef58EolKeepOut 76, Metal Spacing 60, Lef58SpacingEndOfLine 21,
+                      Lef58CutSpacingTable 14, Recheck 13, Cut 1
+   where              496 of 502 at x 0 to 50 um, y 50 to 200 um (the west strip beside u_part4 and u_part0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``t-route-2``
+     - ``t-route-3``
+   * - violations after the route
+     - 488 (five iterations)
+     - 502 (25 iterations)
+   * - setup at SS, extracted (TNS)
+     - -318.2 ps (-131,704 ps)
+     - -471.9 ps (-119,835 ps)
+   * - setup at FF, extracted
+     - -21.9 ps
+     - -94.4 ps
+   * - hold at SS and FF, extracted
+     - -16.8 ps, -99.9 ps (TNS -7,629 ps)
+     - -23.0 ps, -34.3 ps (TNS -2,038 ps)
+   * - cells, SLVT share
+     - 51,382, 3.9%
+     - 57,110, 4.9%
+
+The worst setup paths are now inside the west strip: the peak engine's phase registers into ``s3_quadrant``
+(-471.9 ps), the distributor's input register into ``spine_data`` (-454.1 ps) and the engine's reset copy into
+``drops`` (-343.0 ps), where the route's violations and the tree's tap skew (``t-place-9``) both lie. The north
+row's responses from ``u_part3`` into their pair's register still miss by 333.6 ps: the register for a pair is no
+nearer the far partition's pins than the row's was, so the pair register alone does not shorten that wire.
+Hold at FF is 65 ps better than in ``t-route-2``. The database has no fill, GDS or sign-off run.
 
 Next
 ----

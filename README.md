@@ -27,8 +27,10 @@ routed once without fill, GDS or sign-off (`t-route-2`: 488 router violations af
 per pair of partitions, a copy of each strip's grant, the output queue's select without the count), and commit
 `3deb1b0` gave the top's tree taps per strip (`runs/t-place-8.rst`, `runs/t-place-9.rst`): on the same placement
 the tree spreads the registers over 211 ps at SS instead of 304 ps, and its repair leaves -391.6 ps instead of
--483.1 ps (TNS -180,251 ps instead of -313,083 ps). Its detailed route (`runs/t-route-3.rst`) comes down to 539
-router violations in 23 iterations and had not finished at the head of this record, so it has no sign-off run.
+-483.1 ps (TNS -180,251 ps instead of -313,083 ps). Its detailed route (`runs/t-route-3.rst`) ends after 25 iterations
+with 502 router violations, nearly all in the west strip, setup -471.9 ps at SS (TNS -119,835 ps, against
+-131,704 ps in `t-route-2`) in the west strip's peak engine and distributor, and hold -34.3 ps at FF (against
+-99.9 ps); it has no fill, GDS or sign-off run.
 
 - `thp_partition` (flow of commit `7bfc835`, run `p-eco-4`): the ECO stage repairs timing on the routed
   parasitics and routes every net again, with no routing violation. `signoff run --record`: `SIGNOFF OPEN`, 24
@@ -98,8 +100,9 @@ Open:
   `3deb1b0`, whose root balancing buffers, moved off the partitions, still put neighbouring taps 285 ps apart)
   and skew across both levels, which need the flow's own trunk from the port to the taps and the partition's own
   tree tightened (141.7 ps alone),
-- the top's detailed route on the RTL of `4080510`: 539 violations after 23 iterations, the later iterations
+- the top's detailed route on the RTL of `4080510`: 502 violations after 25 iterations, the later iterations
   taking up to 30 minutes each; the global route's second pass leaves overflow 113 over the west partitions,
+- the north row's responses from `u_part3` into their pair's register (-333.6 ps in `t-route-3`),
 - the partition's last 35.9 ps of setup (a second ECO round on its new route), slew at 9 pins, port skew at one
   register and VDD drop (0.98%),
 - the top was laid out against the partition's global-routed views and an abstract without its M6 obstruction
