@@ -453,5 +453,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 502 (router), 496 of them in the west strip between y 50 and 200 um
      - 57,110 cells, SLVT 4.9%
+   * - ``t-place-10``
+     - top
+     - global route (placement of ``t-place-9``; root trunk along the strips and balanced taps; 6 threads)
+     - -271.9 (tree); -182.7 (after the global-route stage's repair)
+     - -99,102; -25,600
+     - +20.1 SS, +8.7 FF (tree); +12.3 SS, -15.3 FF (after repair)
+     - 0 (first route); about 90 (second route, over the partitions)
+     - not run
+     - 50,481 cells after the tree, SLVT 5.2%, insertion 579.4 to 656.5 ps
 
 Records of the runs that decided something are in this folder, one file each.

@@ -176,20 +176,117 @@ set_propagated_clock [all_clocks]
 # channel, from where their wires would cross a partition
 snap_off_partitions
 
-# partition trunk
-# From the clock port up the channel between u_part5 and u_part6 to the spine, then an H along the spine, so that
-# the four pin pairs (one north, one south partition each) sit at the same depth. The trunk leaves the port
-# ahead of the register tree's balancing delay, since a partition's flops lie 250 to 350 ps behind its pin.
+# root trunk
+# The builder balances the taps from the port by an H-tree whose branch points and delay buffers land over the
+# partitions, and once they are moved off, their wires run hundreds of microns: in t-place-9 two neighbouring
+# taps of the west strip stood 285 ps apart, and hold repair put chains of 20 buffers on the peak engine's
+# paths. The builder's cells above the taps are replaced by a trunk along the south strip, the west and east
+# strips, the centre channel, the spine and the north strip, with a buffer every 60 um, and each tap hangs on
+# the nearest trunk buffer.
 set port_net [[$block findBTerm core_clk] getNet]
+set root_nets {}
+set root_cells {}
+set taps {}
+set queue [list $port_net]
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  lappend root_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    } elseif {[string match tap_* [$inst getName]]} {
+      lappend taps $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend root_cells $inst
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend root_cells $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    } else {
+      error "core_clk reaches [$inst getName] ahead of the taps"
+    }
+  }
+}
+foreach tap $taps {
+  [$tap findITerm A] disconnect
+}
+foreach inst $root_cells {
+  odb::dbInst_destroy $inst
+}
+foreach net [lrange $root_nets 1 end] {
+  odb::dbNet_destroy $net
+}
+puts "root tree removed: [llength $root_cells] cells above [llength $taps] taps"
+
 proc partition_box {name} {
   set box [[$::block findInst $name] getBBox]
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set spine_y [expr {([lindex [partition_box u_part5] 3] + [lindex [partition_box u_part1] 1]) / 2}]
+set south_y [expr {[lindex [partition_box u_part4] 1] / 2}]
+set north_y [expr {([lindex [partition_box u_part0] 3] + $die_height) / 2}]
+set west_strip_x [expr {[lindex [partition_box u_part0] 0] / 2}]
+set east_strip_x [expr {([lindex [partition_box u_part3] 2] + $die_width) / 2}]
 set channel_x [expr {([lindex [partition_box u_part5] 2] + [lindex [partition_box u_part6] 0]) / 2}]
-puts [format "trunk: spine at y %.2f um, channel at x %.2f um" $spine_y $channel_x]
+set west_channel_x [expr {([lindex [partition_box u_part4] 2] + [lindex [partition_box u_part5] 0]) / 2}]
+set east_channel_x [expr {([lindex [partition_box u_part6] 2] + [lindex [partition_box u_part7] 0]) / 2}]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+
+set root_nodes {}
+proc root_buffer {x y input} {
+  set name root_[llength $::root_nodes]
+  set inst [odb::dbInst_create $::block $::buffer_master $name]
+  set net [odb::dbNet_create $::block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend ::root_nodes [list $net $x $y]
+  return $net
+}
+
+proc root_run {input x0 y0 x1 y1} {
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 60.0)))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [root_buffer [expr {$x0 + ($x1 - $x0) * $index / double($count)}] \
+      [expr {$y0 + ($y1 - $y0) * $index / double($count)}] $net]
+  }
+  return $net
+}
+
+set root [root_buffer $port_x 2.0 $port_net]
+set south [root_buffer $channel_x $south_y $root]
+set turn [root_run $south $channel_x $south_y $west_strip_x $south_y]
+root_run $turn $west_strip_x $south_y $west_strip_x $spine_y
+set turn [root_run $south $channel_x $south_y $east_strip_x $south_y]
+root_run $turn $east_strip_x $south_y $east_strip_x [expr {$die_height - 100.0}]
+set hub [root_run $south $channel_x $south_y $channel_x $spine_y]
+root_run $hub $channel_x $spine_y $west_strip_x $spine_y
+root_run $hub $channel_x $spine_y [expr {$east_strip_x - 20.0}] $spine_y
+set north [root_run $hub $channel_x $spine_y $channel_x $north_y]
+root_run $north $channel_x $north_y [expr {$west_channel_x + 40.0}] $north_y
+root_run $north $channel_x $north_y [expr {$east_channel_x - 60.0}] $north_y
+puts "root trunk: [llength $root_nodes] buffers"
+
+foreach tap $taps {
+  lassign [$tap getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set nearest [lindex [lsort -real -index 1 [lmap node $root_nodes {
+    list [lindex $node 0] [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+  }]] 0]
+  [$tap findITerm A] connect [lindex $nearest 0]
+}
+
+# partition trunk
+# From the clock port up the channel between u_part5 and u_part6 to the spine, then an H along the spine, so that
+# the four pin pairs (one north, one south partition each) sit at the same depth.
 set pair_x {}
 foreach iterm [lrange $partition_pins 0 3] {
   lassign [$iterm getAvgXY] found x y
@@ -224,16 +321,20 @@ foreach column {0 1 2 3} x $pair_x input [list $west $west $east $east] {
     $iterm connect $net
   }
 }
+snap_off_partitions
 detailed_placement
 detour_clock_nets $tree_buffer
 detailed_placement
 estimate_parasitics -placement
 
-# partition lead
-# The trunk is fed from the point of the register tree's balancing chain that puts the partitions' pins the
-# partitions' own tree ahead of the mean register arrival, so that the flops on either side of a partition edge
-# see about the same clock.
+# tap balance
+# Each tap gets a chain of small buffers beside it until its registers' mean arrival at SS meets the latest
+# tap's, or the partitions' pins plus their lead if that is later, since a partition's flops lie 250 to 350 ps
+# behind its pin. The partition trunk gets the same chain at its root if it is early.
 set partition_lead_ps 300.0
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set pad_ps 15.0
+
 proc arrivals_ps {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise]
   set value {}
@@ -250,61 +351,114 @@ proc core_arrival {pin} {
   return [expr {[dict exists $times core_clk] ? [dict get $times core_clk] : ""}]
 }
 
-proc trunk_timing {} {
-  sta::worst_slack_cmd max
-  set registers {}
-  foreach pin [sta::all_registers -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      set time [core_arrival $pin]
-      if {$time ne ""} {
-        lappend registers $time
+# the tap above a register's clock pin, through the builder's buffers and the clock gates
+proc tap_of {iterm} {
+  while {$iterm ne ""} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [string match tap_* [$driver getName]]} {
+      return $driver
+    }
+    set iterm ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
       }
     }
   }
-  set pins [lmap iterm $::partition_pins {core_arrival [get_pins "[[$iterm getInst] getName]/core_clk"]}]
-  return [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
-    [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]]
+  return ""
 }
 
-lassign [trunk_timing] register_mean pin_mean
-set source [get_pins trunk_port/A]
-set wanted [expr {[core_arrival $source] + $register_mean - $partition_lead_ps - $pin_mean}]
-set candidates [list [list $port_net [expr {abs([core_arrival $source] - $wanted)}]]]
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_*_core_clk [$inst getName]]} {
-    continue
+proc tap_means {} {
+  sta::worst_slack_cmd max
+  set by_tap [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set time [core_arrival $pin]
+    set tap [tap_of [sta::sta_to_db_pin $pin]]
+    if {$time ne "" && $tap ne ""} {
+      dict lappend by_tap [$tap getName] $time
+    }
   }
-  set time [core_arrival [get_pins "[$inst getName]/Y"]]
-  if {$time ne ""} {
-    lappend candidates [list [[$inst findITerm Y] getNet] [expr {abs($time - $wanted)}]]
+  set means [dict create]
+  dict for {name times} $by_tap {
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+proc pin_mean {} {
+  set pins [lmap iterm $::partition_pins {core_arrival [get_pins "[[$iterm getInst] getName]/core_clk"]}]
+  return [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+}
+
+proc add_pads {iterm count} {
+  set input [$iterm getNet]
+  $iterm disconnect
+  lassign [[$iterm getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name "[[$iterm getInst] getName]_pad_$::pad_count"
+    incr ::pad_count
+    set inst [odb::dbInst_create $::block $::pad_master $name]
+    set net [odb::dbNet_create $::block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set input $net
+  }
+  $iterm connect $input
+}
+
+set pad_count 0
+set means [tap_means]
+set pins [pin_mean]
+set target [expr {max([tcl::mathfunc::max {*}[dict values $means]], $pins + $partition_lead_ps)}]
+puts [format "tap balance: taps %.1f to %.1f ps, partition pins %.1f ps, target %.1f ps" \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $pins $target]
+set trunk_input [[$block findInst trunk_port] findITerm A]
+set pads [dict create]
+dict for {name mean} $means {
+  set count [expr {int(round(($target - $mean) / $pad_ps))}]
+  dict set pads $name $count
+  if {$count > 0} {
+    add_pads [[$block findInst $name] findITerm A] $count
   }
 }
-# The wire from a candidate to the trunk's first buffer adds its own delay, which depends on where the candidate
-# sits, so the eight candidates nearest in time are each tried and the one that puts the pins nearest their
-# target is kept.
-set input [[$block findInst trunk_port] findITerm A]
-set target [expr {$register_mean - $partition_lead_ps}]
-set best $port_net
-set best_error 1e9
-foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
-  set net [lindex $candidate 0]
-  $input disconnect
-  $input connect $net
-  estimate_parasitics -placement
-  lassign [trunk_timing] register_mean moved_mean
-  set error [expr {abs($moved_mean - $target)}]
-  puts [format "partition trunk from %s: pins %.1f ps, target %.1f" [$net getName] $moved_mean $target]
-  if {$error < $best_error} {
-    set best $net
-    set best_error $error
-  }
+set trunk_pads [expr {int(round(($target - $partition_lead_ps - $pins) / $pad_ps))}]
+if {$trunk_pads > 0} {
+  add_pads $trunk_input $trunk_pads
 }
-$input disconnect
-$input connect $best
+detailed_placement
 estimate_parasitics -placement
-lassign [trunk_timing] register_mean moved_mean
-puts [format "partition trunk fed from %s: pins %.1f -> %.1f ps against a register mean of %.1f ps" \
-  [$best getName] $pin_mean $moved_mean $register_mean]
+
+# a second round with each tap's own delay a pad
+set padded [tap_means]
+dict for {name mean} $padded {
+  set count [dict get $pads $name]
+  set step [expr {$count > 0 ? ($mean - [dict get $means $name]) / $count : $pad_ps}]
+  set more [expr {int(round(($target - $mean) / max($step, 5.0)))}]
+  if {$more > 0} {
+    add_pads [[$block findInst $name] findITerm A] $more
+  }
+}
+set more [expr {int(round(($target - $partition_lead_ps - [pin_mean]) / $pad_ps))}]
+if {$more > 0} {
+  add_pads $trunk_input $more
+}
+detailed_placement
+estimate_parasitics -placement
+set balanced [tap_means]
+puts [format "tap balance: %d pads, taps %.1f to %.1f ps, partition pins %.1f ps" $pad_count \
+  [tcl::mathfunc::min {*}[dict values $balanced]] [tcl::mathfunc::max {*}[dict values $balanced]] [pin_mean]]
 
 # port budgets from the built tree
 # The SDC's ideal latency on the partitions' clock pins would override their propagated arrival, and reading the
