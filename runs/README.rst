@@ -446,12 +446,12 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 53,683 cells after the tree, SLVT 3.9%, insertion 584.4 to 795.4 ps
    * - ``t-route-3``
      - top
-     - detailed route of ``t-place-9``, 25 iterations (14 threads); no fill, GDS or sign-off
-     - -471.9 (extracted)
+     - sign-off (detailed route of ``t-place-9``, 25 iterations, 14 threads; GDS; ``SIGNOFF FAIL``, 20 passed)
+     - -471.9 (sign-off)
      - -119,835
-     - -23.0 SS, -34.3 FF (extracted)
+     - -23.0 SS, -34.3 FF (sign-off)
      - n/a
-     - 502 (router), 496 of them in the west strip between y 50 and 200 um
+     - 489 (router), DRC 66 markers, LVS 5 shorts, all in the west strip
      - 57,110 cells, SLVT 4.9%
    * - ``t-place-10``
      - top
