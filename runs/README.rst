@@ -462,5 +462,15 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0 (first route); about 90 (second route, over the partitions)
      - not run
      - 50,481 cells after the tree, SLVT 5.2%, insertion 579.4 to 656.5 ps
+   * - ``t-route-4``
+     - top
+     - sign-off (detailed route of ``t-place-10``, 25 iterations, 10 threads, 81 min; GDS; ``SIGNOFF FAIL``, 20
+       passed)
+     - -230.7 (sign-off)
+     - -52,900
+     - -7.5 SS, -17.5 FF (sign-off)
+     - n/a
+     - 45 (router), DRC 2 markers, LVS 2 shorts
+     - 54,086 cells, SLVT 5.2%
 
 Records of the runs that decided something are in this folder, one file each.

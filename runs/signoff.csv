@@ -2,19 +2,19 @@ name,figure,value
 palawan_thp,bench_latency_cycles,43
 palawan_thp,bench_mbist_cycles,5270
 palawan_thp,bench_mtones_per_s,221.7
-palawan_thp,cell_area_um2,8326.27
+palawan_thp,cell_area_um2,8071.17
 palawan_thp,core_area_um2,331030
 palawan_thp,die_area_um2,333673
 palawan_thp,excepted_endpoints,11731
 palawan_thp,exceptions,18
-palawan_thp,hold_slack_ns,-0.03425
+palawan_thp,hold_slack_ns,-0.017469
 palawan_thp,max_delays_ns,4
 palawan_thp,period_ns,1
-palawan_thp,power_mw,640.401
-palawan_thp,setup_slack_ns,-0.471863
+palawan_thp,power_mw,639.496
+palawan_thp,setup_slack_ns,-0.230671
 palawan_thp,synth_cells,33563
 palawan_thp,timed_endpoints,35883
-palawan_thp,wire_length_um,1.40733e+06
+palawan_thp,wire_length_um,1.34245e+06
 thp_partition,bench_latency_cycles,37
 thp_partition,cell_area_um2,7242.67
 thp_partition,core_area_um2,30895.1
