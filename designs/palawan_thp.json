@@ -13,6 +13,7 @@
     "rtl/thp_sync.v",
     "rtl/thp_reset_copy.v",
     "rtl/thp_flag_copy.v",
+    "rtl/thp_grant_estimate.v",
     "rtl/thp_tone_table.v",
     "rtl/thp_partition.v",
     "rtl/thp_part_arbiter.v",

@@ -566,6 +566,17 @@ Changes after the freeze:
        north strip is not or the south strip goes first. An entry loads only on a push, when exactly one strip is
        taken, so the select equals the south strip's take there without reading the count.
      - ``t-route-2``: ``valid_q`` -> take -> entries, -145.7 ps at SS on 712 endpoints.
+   * - Each strip computes its grant estimate in a unit of its own (``thp_grant_estimate``), from the same
+       registers as before, instead of one estimate for both strips. The grants are unchanged.
+     - ``t-place-10``: ``g_strip[0].valid_q`` -> ``ready_strip`` -271.9 ps at SS after the tree, through the
+       estimate's gates placed by the queue at the east end and back, with 660 ps of repeated wire.
+   * - The output and-or reads four copies of the read select (``thp_flag_copy``, whose reset value is now a
+       parameter), each for a quarter of the output bits.
+     - ``t-place-10``: ``read_select`` -> ``tone_out_data`` -101.4 ps at SS, one register driving 711 gates.
+   * - The host responses are registered for each partition, under a clock gate that the partition's response
+       flag enables, and the and-or of the words follows the registers. The response latency is unchanged.
+     - ``t-place-10``: ``u_part3`` -> its pair's response register -182.7 ps at SS after the global route, the
+       response flag reaching 128 and-or gates along the strip.
 
 Commit ``cec269b`` also gave the spine register a copy for partitions 2, 3, 6 and 7 at the centre of the spine,
 for the -312 ps from the spine register to the east partitions' inputs in ``t-route-1``. The copy was taken out

@@ -22,16 +22,6 @@ module thp_collector (
     genvar g;
     genvar p;
 
-    function automatic [127:0] row_response(input [3:0] hit, input [943:0] data);
-        integer link;
-        begin
-            row_response = 128'd0;
-            for (link = 0; link < 4; link = link + 1) begin
-                row_response = row_response | ({128{hit[link]}} & data[236 * link +: 128]);
-            end
-        end
-    endfunction
-
     wire [7:0] ready_q;
 
     assign coll_ready = ready_q;
@@ -49,7 +39,6 @@ module thp_collector (
     wire [1:0] strip_valid;
     wire [1:0] strip_granted;
     wire [1:0] strip_take;
-    wire [1:0] strip_free_next;
     wire [473:0] strip_tone;
 
     wire room = (count != 2'd3);
@@ -61,16 +50,12 @@ module thp_collector (
     assign strip_take[1] = strip_valid[1] & room & (~strip_valid[0] | south_first);
 
     // a strip is granted a tone two edges ahead only when its merge register is certain to be free
-    // then; the estimate uses flops alone and counts a granted tone as arriving
+    // then; the estimate (thp_grant_estimate, one in each strip) uses flops alone and counts a granted tone as
+    // arriving
     assign count_next = count + {1'b0, push} - {1'b0, popped};
 
-    wire       room_next = (count_next != 2'd3);
     wire       entries_next = (count_next != 2'd0) & ~((count_next == 2'd1) & pop);
     wire       south_first_next = (strip_take[0] & strip_valid[1]) | (south_first & ~(strip_take[1] & strip_valid[0]));
-    wire [1:0] strip_maybe = (strip_valid & ~strip_take) | strip_granted;
-
-    assign strip_free_next[0] = ~strip_maybe[0] | (room_next & (~strip_maybe[1] | ~south_first_next));
-    assign strip_free_next[1] = ~strip_maybe[1] | (room_next & (~strip_maybe[0] | south_first_next));
 
     // strip merges, north for partitions 0 to 3 and south for 4 to 7
     generate
@@ -100,26 +85,43 @@ module thp_collector (
                 .rst_n      (strip_rst_n)
             );
 
-            // host responses, registered for each pair of partitions next to the pair, since a register for the
-            // whole row leaves the partition at its far end most of a cycle of wire
-            for (p = 0; p < 2; p = p + 1) begin : g_pair
-                wire [1:0]   pair_hit = link_valid[2 * p +: 2] & link_resp[2 * p +: 2];
-                reg          response_hit_q;
+            // host responses, registered for each partition next to it under a clock gate of its own, so that a
+            // partition's response flag reaches one gate and its response word no logic at all
+            for (p = 0; p < 4; p = p + 1) begin : g_link
+                wire         hit = link_valid[p] & link_resp[p];
+                wire         response_clk;
+                reg          hit_q;
                 reg  [127:0] response_q;
+
+                thp_clock_gate u_response_gate (
+                    .clk       (clk),
+                    .enable    (hit | ~strip_rst_n),
+                    .test_mode (test_mode),
+                    .gated_clk (response_clk)
+                );
 
                 always @(posedge clk) begin
                     if (!strip_rst_n) begin
-                        response_hit_q <= 1'b0;
+                        hit_q <= 1'b0;
+                    end else begin
+                        hit_q <= hit;
+                    end
+                end
+
+                always @(posedge response_clk) begin
+                    if (!strip_rst_n) begin
                         response_q <= 128'd0;
                     end else begin
-                        response_hit_q <= |pair_hit;
-                        response_q <= row_response({2'b00, pair_hit}, {472'd0, coll_data[944 * g + 472 * p +: 472]});
+                        response_q <= coll_data[236 * (4 * g + p) +: 128];
                     end
                 end
             end
 
-            wire         response_hit = g_pair[0].response_hit_q | g_pair[1].response_hit_q;
-            wire [127:0] response_word = g_pair[0].response_q | g_pair[1].response_q;
+            wire         response_hit = g_link[0].hit_q | g_link[1].hit_q | g_link[2].hit_q | g_link[3].hit_q;
+            wire [127:0] response_word = ({128{g_link[0].hit_q}} & g_link[0].response_q)
+                                       | ({128{g_link[1].hit_q}} & g_link[1].response_q)
+                                       | ({128{g_link[2].hit_q}} & g_link[2].response_q)
+                                       | ({128{g_link[3].hit_q}} & g_link[3].response_q);
 
             // round robin after the last grant
             always @(*) begin
@@ -137,7 +139,21 @@ module thp_collector (
                 end
             end
 
-            wire [3:0] grant = strip_free_next[g] ? pick : 4'd0;
+            // the grant estimate beside the strip's grant registers
+            wire free_next;
+
+            thp_grant_estimate #(
+                .STRIP (g)
+            ) u_estimate (
+                .strip_valid   (strip_valid),
+                .strip_granted (strip_granted),
+                .count         (count),
+                .popped        (popped),
+                .south_first   (south_first),
+                .free_next     (free_next)
+            );
+
+            wire [3:0] grant = free_next ? pick : 4'd0;
             wire       transfer = |(link_ready & link_valid & ~link_resp);
 
             always @(posedge clk) begin
@@ -258,16 +274,37 @@ module thp_collector (
     endgenerate
 
     // one-hot read select, so that each output bit is a single and-or
-    wire [236:0] head = ({237{read_select[0]}} & g_entry[0].entry_q)
-                      | ({237{read_select[1]}} & g_entry[1].entry_q)
-                      | ({237{read_select[2]}} & g_entry[2].entry_q);
+    // Each quarter of the output bits reads a copy of the select, since one register would drive 711 gates.
+    wire [11:0]  read_select_copy;
+    wire [236:0] head;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_select
+            thp_flag_copy #(
+                .WIDTH (3),
+                .RESET (3'b001)
+            ) u_copy (
+                .clk   (clk),
+                .rst_n (rst_n),
+                .d     (pop ? {read_select[1:0], read_select[2]} : read_select),
+                .q     (read_select_copy[3 * g +: 3])
+            );
+        end
+
+        for (g = 0; g < 237; g = g + 1) begin : g_head
+            wire [2:0] select = read_select_copy[3 * (g / 60) +: 3];
+
+            assign head[g] = (select[0] & g_entry[0].entry_q[g]) | (select[1] & g_entry[1].entry_q[g])
+                           | (select[2] & g_entry[2].entry_q[g]);
+        end
+    endgenerate
 
     assign tone_out_valid = count_valid;
     assign tone_out_parity = head[236];
     assign tone_out_data = head[235:0];
 
     // response lane, one response in flight at a time
-    // Each pair's responses are registered in its strip first, because the north row's words otherwise cross
+    // Each partition's responses are registered in its strip first, because the north row's words otherwise cross
     // the rows and the and-or of all eight in one cycle.
     reg         response_valid;
     reg [127:0] response_data;

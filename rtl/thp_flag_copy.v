@@ -1,5 +1,6 @@
 module thp_flag_copy #(
-    parameter WIDTH = 1
+    parameter WIDTH = 1,
+    parameter [WIDTH-1:0] RESET = {WIDTH{1'b0}}
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -12,7 +13,7 @@ module thp_flag_copy #(
     // its own so that synthesis keeps it apart from the original.
     always @(posedge clk) begin
         if (!rst_n) begin
-            q <= {WIDTH{1'b0}};
+            q <= RESET;
         end else begin
             q <= d;
         end

@@ -129,37 +129,39 @@ proc split_tap_group {sinks} {
   return [concat [split_tap_group [lrange $sorted 0 [expr {$half - 1}]]] [split_tap_group [lrange $sorted $half end]]]
 }
 
-set root_net [[$block findBTerm core_clk] getNet]
-set zone_sinks [dict create]
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [$iterm getAvgXY] found x y
-    dict lappend zone_sinks [tap_zone $x $y] [list $iterm $x $y]
-  }
-}
-set tap_count 0
-dict for {zone sinks} $zone_sinks {
-  set index 0
-  foreach group [split_tap_group $sinks] {
-    set name tap_${zone}_$index
-    incr index
-    set tap [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    [$tap findITerm A] connect $root_net
-    [$tap findITerm Y] connect $net
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
+foreach clock {core_clk apb_clk} prefix {tap apb_tap} {
+  set root_net [[$block findBTerm $clock] getNet]
+  set zone_sinks [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend zone_sinks [tap_zone $x $y] [list $iterm $x $y]
     }
-    place_at_centroid $tap $group
-    incr tap_count
-    puts [format "%s: %d sinks at %.1f %.1f um" $name [llength $group] \
-      {*}[lmap value [$tap getLocation] {ord::dbu_to_microns $value}]]
   }
+  set tap_count 0
+  dict for {zone sinks} $zone_sinks {
+    set index 0
+    foreach group [split_tap_group $sinks] {
+      set name ${prefix}_${zone}_$index
+      incr index
+      set tap [odb::dbInst_create $block $buffer_master $name]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$tap findITerm A] connect $root_net
+      [$tap findITerm Y] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_at_centroid $tap $group
+      incr tap_count
+      puts [format "%s: %d sinks at %.1f %.1f um" $name [llength $group] \
+        {*}[lmap value [$tap getLocation] {ord::dbu_to_microns $value}]]
+    }
+  }
+  puts "$clock taps: $tap_count"
 }
-puts "core_clk taps: $tap_count"
 snap_off_partitions
 detailed_placement
 
@@ -182,42 +184,49 @@ snap_off_partitions
 # taps of the west strip stood 285 ps apart, and hold repair put chains of 20 buffers on the peak engine's
 # paths. The builder's cells above the taps are replaced by a trunk along the south strip, the west and east
 # strips, the centre channel, the spine and the north strip, with a buffer every 60 um, and each tap hangs on
-# the nearest trunk buffer.
-set port_net [[$block findBTerm core_clk] getNet]
-set root_nets {}
-set root_cells {}
-set taps {}
-set queue [list $port_net]
-while {[llength $queue]} {
-  set net [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  lappend root_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal]} {
-      continue
-    } elseif {[string match tap_* [$inst getName]]} {
-      lappend taps $inst
-    } elseif {[string match clkload* [$inst getName]]} {
-      lappend root_cells $inst
-    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend root_cells $inst
-      lappend queue [[$inst findITerm Y] getNet]
-    } else {
-      error "core_clk reaches [$inst getName] ahead of the taps"
+# the nearest trunk buffer. apb_clk gets the same, with its own taps and a trunk through the south-west corner
+# (t-route-1: its registers 225 to 426 ps at SS).
+proc remove_root {clock} {
+  set root_nets {}
+  set root_cells {}
+  set taps {}
+  set queue [list [[$::block findBTerm $clock] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    lappend root_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[regexp {^(apb_)?tap_} [$inst getName]]} {
+        lappend taps $inst
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend root_cells $inst
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend root_cells $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        error "$clock reaches [$inst getName] ahead of the taps"
+      }
     }
   }
+  foreach tap $taps {
+    [$tap findITerm A] disconnect
+  }
+  foreach inst $root_cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lrange $root_nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+  puts "$clock root tree removed: [llength $root_cells] cells above [llength $taps] taps"
+  return $taps
 }
-foreach tap $taps {
-  [$tap findITerm A] disconnect
-}
-foreach inst $root_cells {
-  odb::dbInst_destroy $inst
-}
-foreach net [lrange $root_nets 1 end] {
-  odb::dbNet_destroy $net
-}
-puts "root tree removed: [llength $root_cells] cells above [llength $taps] taps"
+
+set port_net [[$block findBTerm core_clk] getNet]
+set taps [remove_root core_clk]
+set apb_taps [remove_root apb_clk]
 
 proc partition_box {name} {
   set box [[$::block findInst $name] getBBox]
@@ -236,9 +245,9 @@ set east_channel_x [expr {([lindex [partition_box u_part6] 2] + [lindex [partiti
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 
-set root_nodes {}
-proc root_buffer {x y input} {
-  set name root_[llength $::root_nodes]
+set root_nodes [dict create core_clk {} apb_clk {}]
+proc root_buffer {clock x y input} {
+  set name [expr {$clock eq "core_clk" ? "root" : "apb_root"}]_[llength [dict get $::root_nodes $clock]]
   set inst [odb::dbInst_create $::block $::buffer_master $name]
   set net [odb::dbNet_create $::block ${name}_clk]
   $net setSigType CLOCK
@@ -246,39 +255,51 @@ proc root_buffer {x y input} {
   [$inst findITerm Y] connect $net
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  lappend ::root_nodes [list $net $x $y]
+  dict lappend ::root_nodes $clock [list $net $x $y]
   return $net
 }
 
-proc root_run {input x0 y0 x1 y1} {
+proc root_run {clock input x0 y0 x1 y1} {
   set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 60.0)))}]
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
-    set net [root_buffer [expr {$x0 + ($x1 - $x0) * $index / double($count)}] \
+    set net [root_buffer $clock [expr {$x0 + ($x1 - $x0) * $index / double($count)}] \
       [expr {$y0 + ($y1 - $y0) * $index / double($count)}] $net]
   }
   return $net
 }
 
-set root [root_buffer $port_x 2.0 $port_net]
-set south [root_buffer $channel_x $south_y $root]
-set turn [root_run $south $channel_x $south_y $west_strip_x $south_y]
-root_run $turn $west_strip_x $south_y $west_strip_x $spine_y
-set turn [root_run $south $channel_x $south_y $east_strip_x $south_y]
-root_run $turn $east_strip_x $south_y $east_strip_x [expr {$die_height - 100.0}]
-set hub [root_run $south $channel_x $south_y $channel_x $spine_y]
-root_run $hub $channel_x $spine_y $west_strip_x $spine_y
-root_run $hub $channel_x $spine_y [expr {$east_strip_x - 20.0}] $spine_y
-set north [root_run $hub $channel_x $spine_y $channel_x $north_y]
-root_run $north $channel_x $north_y [expr {$west_channel_x + 40.0}] $north_y
-root_run $north $channel_x $north_y [expr {$east_channel_x - 60.0}] $north_y
-puts "root trunk: [llength $root_nodes] buffers"
+set root [root_buffer core_clk $port_x 2.0 $port_net]
+set south [root_buffer core_clk $channel_x $south_y $root]
+set turn [root_run core_clk $south $channel_x $south_y $west_strip_x $south_y]
+root_run core_clk $turn $west_strip_x $south_y $west_strip_x $spine_y
+set turn [root_run core_clk $south $channel_x $south_y $east_strip_x $south_y]
+root_run core_clk $turn $east_strip_x $south_y $east_strip_x [expr {$die_height - 100.0}]
+set hub [root_run core_clk $south $channel_x $south_y $channel_x $spine_y]
+root_run core_clk $hub $channel_x $spine_y $west_strip_x $spine_y
+root_run core_clk $hub $channel_x $spine_y [expr {$east_strip_x - 20.0}] $spine_y
+set north [root_run core_clk $hub $channel_x $spine_y $channel_x $north_y]
+root_run core_clk $north $channel_x $north_y [expr {$west_channel_x + 40.0}] $north_y
+root_run core_clk $north $channel_x $north_y [expr {$east_channel_x - 60.0}] $north_y
 
-foreach tap $taps {
+# apb_clk: the APB register file and the reserved-tone table lie in the south-west corner, its reset
+# synchronizer at the centre of the spine
+set apb_port_net [[$block findBTerm apb_clk] getNet]
+set apb_port_box [[lindex [[$block findBTerm apb_clk] getBPins] 0] getBBox]
+set apb_port_x [ord::dbu_to_microns [expr {([$apb_port_box xMin] + [$apb_port_box xMax]) / 2}]]
+set apb_root [root_buffer apb_clk $apb_port_x $south_y $apb_port_net]
+set turn [root_run apb_clk $apb_root $apb_port_x $south_y $west_strip_x $south_y]
+root_run apb_clk $turn $west_strip_x $south_y $west_strip_x [expr {$spine_y - 40.0}]
+set turn [root_run apb_clk $apb_root $apb_port_x $south_y $channel_x $south_y]
+root_run apb_clk $turn $channel_x $south_y $channel_x $spine_y
+puts "root trunks: [llength [dict get $root_nodes core_clk]] and [llength [dict get $root_nodes apb_clk]] buffers"
+
+foreach tap [concat $taps $apb_taps] {
+  set clock [expr {[string match apb_* [$tap getName]] ? "apb_clk" : "core_clk"}]
   lassign [$tap getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
-  set nearest [lindex [lsort -real -index 1 [lmap node $root_nodes {
+  set nearest [lindex [lsort -real -index 1 [lmap node [dict get $root_nodes $clock] {
     list [lindex $node 0] [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
   }]] 0]
   [$tap findITerm A] connect [lindex $nearest 0]
@@ -346,9 +367,9 @@ proc arrivals_ps {pin corner} {
   return $value
 }
 
-proc core_arrival {pin} {
+proc core_arrival {pin {clock core_clk}} {
   set times [arrivals_ps $pin slow]
-  return [expr {[dict exists $times core_clk] ? [dict get $times core_clk] : ""}]
+  return [expr {[dict exists $times $clock] ? [dict get $times $clock] : ""}]
 }
 
 # the tap above a register's clock pin, through the builder's buffers and the clock gates
@@ -360,7 +381,7 @@ proc tap_of {iterm} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || [string match tap_* [$driver getName]]} {
+    if {$driver eq "" || [regexp {^(apb_)?tap_} [$driver getName]]} {
       return $driver
     }
     set iterm ""
@@ -373,7 +394,7 @@ proc tap_of {iterm} {
   return ""
 }
 
-proc tap_means {} {
+proc tap_means {{clock core_clk}} {
   sta::worst_slack_cmd max
   set by_tap [dict create]
   foreach pin [sta::all_registers -clock_pins] {
@@ -381,7 +402,7 @@ proc tap_means {} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set time [core_arrival $pin]
+    set time [core_arrival $pin $clock]
     set tap [tap_of [sta::sta_to_db_pin $pin]]
     if {$time ne "" && $tap ne ""} {
       dict lappend by_tap [$tap getName] $time
@@ -459,6 +480,35 @@ estimate_parasitics -placement
 set balanced [tap_means]
 puts [format "tap balance: %d pads, taps %.1f to %.1f ps, partition pins %.1f ps" $pad_count \
   [tcl::mathfunc::min {*}[dict values $balanced]] [tcl::mathfunc::max {*}[dict values $balanced]] [pin_mean]]
+
+# apb_clk's taps to its latest one
+set means [tap_means apb_clk]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set pads [dict create]
+dict for {name mean} $means {
+  set count [expr {int(round(($target - $mean) / $pad_ps))}]
+  dict set pads $name $count
+  if {$count > 0} {
+    add_pads [[$block findInst $name] findITerm A] $count
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set padded [tap_means apb_clk]
+dict for {name mean} $padded {
+  set count [dict get $pads $name]
+  set step [expr {$count > 0 ? ($mean - [dict get $means $name]) / $count : $pad_ps}]
+  set more [expr {int(round(($target - $mean) / max($step, 5.0)))}]
+  if {$more > 0} {
+    add_pads [[$block findInst $name] findITerm A] $more
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set balanced [tap_means apb_clk]
+puts [format "apb_clk tap balance: taps %.1f to %.1f ps before, %.1f to %.1f ps after" \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+  [tcl::mathfunc::min {*}[dict values $balanced]] [tcl::mathfunc::max {*}[dict values $balanced]]]
 
 # port budgets from the built tree
 # The SDC's ideal latency on the partitions' clock pins would override their propagated arrival, and reading the

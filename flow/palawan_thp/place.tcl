@@ -57,18 +57,23 @@ proc make_fences {} {
   # north strip: the north row's merge next to the partitions
   # south strip beside the control: the collector's host response register and the and-or in front of it,
   # next to the command core that it feeds
-  # east strip: output queue, beside the output multiplexer's band
+  # east strip: output queue, beside the output multiplexer's band, and the peak request registers beside the
+  # peak pins, whose input delay leaves them half a cycle (t-place-10: -193.6 ps at SS with the registers at
+  # the west strip's end of the wire)
   # With the peak engine in the south strip as well, global routing overflowed there (18,000 gcell edges) and
   # over the south row's output edges (36,000), while the north strip stayed nearly empty. In the north strip,
   # whose free height is 14 um, its nets needed more horizontal tracks than the strip holds, and a five-iteration
   # route left 2,761 gcell edges of overflow (t-groute-7). The west strip is 35 um wide and 406 um tall, held
   # only the distributor (435 um2), and lies between the engine's partners: the distributor that takes its steps
   # and the APB register file whose reserved-tone table it reads. There the same route left 684 (t-place-5).
+  set grant_left [expr {$right - [ord::microns_to_dbu 60.0]}]
   set boxes [dict create \
-    south_merge [list $left $south_split $right $south_top] \
+    south_merge [list $left $south_split [expr {$grant_left - $halo}] $south_top] \
+    south_grant [list $grant_left $south_split $right $south_top] \
     south_control [list $left [$core yMin] $::control_right $south_split] \
     south_response [list [expr {$::control_right + $halo}] [$core yMin] $right $south_split] \
-    north_merge [list $left $north_bottom $right $north_split] \
+    north_merge [list $left $north_bottom [expr {$grant_left - $halo}] $north_split] \
+    north_grant [list $grant_left $north_bottom $right $north_split] \
     east_queue [list [expr {$right + $halo}] [$core yMin] [expr {[$core xMax] - $band}] [$core yMax]] \
     west_input [list [$core xMin] [$core yMin] [expr {$left - $halo}] [$core yMax]] \
     reset_centre [list [expr {$channel_x - $reach}] [expr {$spine_y - $rise}] [expr {$channel_x + $reach}] \
@@ -88,6 +93,8 @@ proc make_fences {} {
     set name [$inst getName]
     if {[regexp {^u_(peak|peak_reset|dist_reset)/} $name]} {
       dict set assigned $inst west_input
+    } elseif {[regexp {^east_peak_} $name]} {
+      dict set assigned $inst east_queue
     } elseif {[regexp {^u_control/u_apb_regs/u_table/} $name]} {
       dict set assigned $inst west_input
     } elseif {[regexp {^u_control/u_(apb_regs|cmd_core|mbist)/} $name]} {
@@ -107,10 +114,21 @@ proc make_fences {} {
   # cells with the request logic), on the horizontal tracks that the input broadcast needs, and the spine
   # overflowed. The response's and-or now sits in the south strip, and the north row's response words cross
   # the rows on vertical tracks.
+  # Each strip's valid flag sits by the queue, whose take and push select read it, and each strip's grant
+  # estimate reads it across the die once (t-place-10: valid_q -> entries -160.5 ps at SS on 711 endpoints).
+  # Each strip's grant registers and estimate sit at the strip's east end, next to the queue, so that the loop
+  # from the valid flags and the queue's count through the estimate to the grants stays there, and the grants
+  # and requests of the far partitions have the whole cycle for the strip's length (t-place-11: valid_q ->
+  # estimate -> last_grant -352.4 ps at SS after the tree, with the estimate and the grant registers placed
+  # apart).
   set seeds {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^u_coll/g_strip\\\[([01])\\\]} $name -> strip]} {
+    if {[regexp {^u_coll/g_strip\\\[[01]\\\]\.valid_q} $name]} {
+      dict set assigned $inst east_queue
+    } elseif {[regexp {^u_coll/g_strip\\\[([01])\\\]\.(ready_strip|request_q|last_grant|u_merge_granted|u_estimate)} $name -> strip]} {
+      lappend seeds [list $inst [expr {$strip ? "south_grant" : "north_grant"}]]
+    } elseif {[regexp {^u_coll/g_strip\\\[([01])\\\]} $name -> strip]} {
       lappend seeds [list $inst [expr {$strip ? "south_merge" : "north_merge"}]]
     } elseif {[regexp {^u_coll/request\\\[([0-7])\\\]} $name -> part]} {
       lappend seeds [list $inst [expr {$part >= 4 ? "south_merge" : "north_merge"}]]
