@@ -472,5 +472,24 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 45 (router), DRC 2 markers, LVS 2 shorts
      - 54,086 cells, SLVT 5.2%
+   * - ``t-place-11``
+     - top
+     - global route (RTL of ``c222803``: estimate per strip, response register per partition, read select
+       copies; valid flags by the queue; apb_clk trunk; 4 threads)
+     - -352.4 (tree); -195.8 (after the global-route stage's repair)
+     - -4,100; -6,826
+     - +9.6 SS, +8.7 FF (tree); +17.7 SS, -26.1 FF (after repair)
+     - 0 (first route)
+     - not run
+     - 54,972 cells after the tree, SLVT 5.5%, insertion 586.0 to 661.1 ps
+   * - ``t-place-12``
+     - top
+     - global route (``t-place-11`` with the grant registers fenced at the strips' east ends; 5 threads)
+     - -79.8 (tree); -118.7 (after the global-route stage's repair)
+     - -707; -3,907
+     - +7.9 SS, +6.0 FF (tree); +19.6 SS, -0.6 FF (after repair)
+     - 0 (first route); 10 (second route)
+     - not run
+     - 55,484 cells after the tree, SLVT 5.3%, insertion 597.7 to 660.9 ps
 
 Records of the runs that decided something are in this folder, one file each.

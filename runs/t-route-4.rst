@@ -100,3 +100,14 @@ The project's own checks on this route and ``p-eco-4`` (``make -k -j2 checks CHE
                  partitions' SRAM clock pins (485 ps) to the collector's valid flags
                  apb_clk skew 142.4 ps SS, 112.5 ps FF (fail; this tree has no apb_clk trunk)
    check-slvt    top 5.2%, partition 0.3%
+   check-flat    setup -230.0 ps SS (TNS -64,749 ps), -59.6 ps FF in func and mbist; hold -23.7 ps SS, -17.5 ps FF;
+                 shift setup +337.2 ps SS, +652.1 ps FF, hold -23.7 ps SS, -17.5 ps FF; 319 clock gates pass
+   check-ir      VDD 3.611% across both levels (partition 0.980% + top 2.631%), fails; VSS 1.903%
+   check-scan    shift passes through the partition's 6 chains and the top's 52
+   reset-x       no control output of either level unknown after reset
+   sram-slack    every SRAM path of the partition +123.1 ps or more (estimate)
+
+``make check-floorplan-top`` on the placement of this route fails on the scan chains: the three core chains hold
+1,334, 1,334 and 1,335 flops against 1,200, since the RTL after the freeze has 4,003 core flops (about 3,300
+planned, review finding R5). The check is not part of ``make checks`` and had not been run on the top since
+``t-route-1``.
