@@ -22,7 +22,8 @@ CLOCK_LEVEL ?= palawan_thp
 
 .PHONY: checks check-reset-x check-scan check-slvt check-sram-slack check-clock check-flat-timing check-ir-split
 
-checks: check-reset-x check-scan check-slvt check-sram-slack check-clock check-flat-timing check-ir-split
+checks: check-reset-x check-scan check-slvt check-sram-slack check-clock check-flat-timing check-ir-split \
+	check-floorplan-top
 
 check-reset-x:
 	CHECK_BUILD=$(CHECK_BUILD)/reset_x scripts/check_reset_x.sh
