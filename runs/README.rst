@@ -491,5 +491,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0 (first route); 10 (second route)
      - not run
      - 55,484 cells after the tree, SLVT 5.3%, insertion 597.7 to 660.9 ps
+   * - ``t-route-5``
+     - top
+     - detailed route of ``t-place-12``, stopped after 13 of 25 iterations (8 threads)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,901 (router, iteration 13)
+     - not reported
 
 Records of the runs that decided something are in this folder, one file each.
