@@ -8,7 +8,7 @@ The global-routed database of ``t-place-12`` (RTL and fences of ``c222803``) rou
 .. code-block:: text
 
    violations after iteration   1       4      9      10     13
-   t-route-4 (10 threads)       32,115  1,423  156    137    93
+   t-route-4 (10 threads)       32,115  1,423  156    137    100
    t-route-5 (8 threads)        39,830  7,633  4,571  3,484  1,901
 
    iteration 13, t-route-5:

@@ -86,7 +86,7 @@ Open:
   partitions; hold at FF (-17.5 ps) and slew at 584 pins, for which the top has no repair stage on routed
   parasitics yet,
 - the detailed route of `c222803`'s placement (`t-route-5`) converges much more slowly than `t-route-4`
-  (1,901 violations after 13 iterations against 93, stopped there; `runs/t-route-5.rst`),
+  (1,901 violations after 13 iterations against 100, stopped there; `runs/t-route-5.rst`),
 - the top's routing leftovers: 45 router violations, 2 LVS shorts, 2 DRC markers (`t-route-4`),
 - VDD drop: the top's 2.63% at the clock tree's dummy loads in the south-west corner, and 3.61% across both
   levels,
