@@ -69,3 +69,7 @@ max = 46
 [[goal]]
 figure = "bench_max_mbist_cycles"     # FIGURE mbist_cycles, start to done for all 64 macros
 max = 6000
+
+[[goal]]
+figure = "die_area_um2"               # outline at RTL freeze: 817.34 x 408.24 um, twice as wide as tall
+max = 334000

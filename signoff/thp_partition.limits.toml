@@ -28,3 +28,7 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_max_latency_cycles"   # FIGURE latency_cycles, partition input register to output register
 max = 39
+
+[[goal]]
+figure = "die_area_um2"               # outline at RTL freeze: 177.93 um square at 53% utilization
+max = 31700
