@@ -159,7 +159,7 @@ Peak report
 ~~~~~~~~~~~
 
 A report is taken at every edge where ``peak_valid`` and ``peak_ready`` are both 1. It is registered beside the
-pins, and the engine judges a report taken at edge e at edge e + 3 (see the specification).
+pins, and the engine judges a report taken at edge e at edge e + 6 (see the specification).
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,15 @@ all partitions on the spine, each partition has its own ``dist_valid``.
    * - ``coll_ready``
      - in
      - 1
-     - the collector takes a tone
+     - the collector has a slot for the item presented
+   * - ``coll_ack``
+     - in
+     - 1
+     - one-cycle pulse: the item last sent was kept
+   * - ``coll_nack``
+     - in
+     - 1
+     - one-cycle pulse: the item last sent was dropped and must be presented again
    * - ``bist_active``
      - in
      - 1
@@ -361,7 +369,7 @@ Distributor transfers
 
 Each partition holds one start credit and one host command credit after reset, and the distributor assumes the
 same. Kinds 0, 1 and 2 take a start credit, kinds 4, 5 and 6 a host command credit. Kinds 3 and 7 are sent to all
-partitions in the same cycle and take no credit. A transfer that needs a credit is never sent without it.
+partitions by one transfer and take no credit. A transfer that needs a credit is never sent without it.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +408,13 @@ partitions in the same cycle and take no credit. A transfer that needs a credit 
 Collector transfers
 ~~~~~~~~~~~~~~~~~~~
 
-A tone is taken at an edge where ``coll_valid`` is 1, ``coll_resp`` is 0 and ``coll_ready`` is 1. A response is
-taken at any edge where ``coll_valid`` and ``coll_resp`` are both 1, whatever ``coll_ready`` is, because only one
-host command is outstanding at a time. The partition may present a response in a cycle where a tone waits, and
-presents the tone again afterwards. Each host command gives exactly one response. The response data is the word
+An item, a tone or a response, is sent at an edge where ``coll_valid`` and ``coll_ready`` are both 1. The
+partition keeps the item and holds ``coll_valid`` at 0 until exactly one of ``coll_ack`` and ``coll_nack`` has
+pulsed, at least two cycles after the send. After ``coll_ack`` the item is gone. After ``coll_nack`` the partition
+presents the same item again, with the same data. ``coll_ack`` and ``coll_nack`` never pulse while no item is in
+flight. The partition may present a response in a cycle where a tone waits, and presents the tone afterwards.
+Each host command gives exactly one response, and its host command credit returns on ``dist_host_credit`` in the
+cycle after the response's ``coll_ack``. The response data is the word
 read for a memory read ([127:0]; for u_load0 and u_load1 [63:0]), zero for a memory write, and for a status read
 [7:0] the MBIST fail flags of the partition's macros (bit m for macro m, numbered as in CMD.MACRO).
 

@@ -23,15 +23,15 @@ Units
    * - distributor
      - top
      - tone input register, reserved-tone lookup, start credits, arbitration between input tones, replays, step
-       broadcasts, symbol starts and host commands, spine register
+       broadcasts, symbol starts and host commands, spine register and its two stages along the spine
    * - partition
      - ``thp_partition``
      - input register, start credit and output buffer, host command register, reserved-tone store, coefficient
        stream, feedback recursion, lattice fold, feedforward, memory collars
    * - collector
      - top
-     - merges partition outputs in the north and south strips, output FIFO, steers host responses to the
-       command bridge
+     - conveyor of the partitions' results along the north strip, output register, host response register,
+       acknowledge and drop of every item
    * - peak engine
      - top
      - peak report intake, correlation, step broadcasts, replay requests
@@ -312,16 +312,18 @@ Start credits and output space
 ------------------------------
 
 Each partition holds one start credit after reset, and returns it with a one-cycle pulse on ``dist_credit`` in
-cycle 32 of its tone, so that a tone sent at once reaches the input register exactly when the next start slot
-opens. The top's credit loop takes at least four cycles: a tone sent on a credit returned in partition cycle c
-reaches the input register in cycle c + 4 or later. A partition therefore starts tones at least 36 cycles apart,
-and must accept a start at any cycle from 36 on. The credit also stands for output space: the partition has a two-entry output buffer, and it returns
+cycle 32 - ret(k) - fwd(k) of its tone, where k is its column (see Latency below), so that a tone sent at once
+reaches the input register exactly when the next start slot opens. The top's credit loop of column k takes at
+least 4 + ret(k) + fwd(k) cycles: a tone sent on a credit returned in partition cycle c reaches the input register
+in cycle c + 4 + ret(k) + fwd(k) or later. A partition therefore starts tones at least 36 cycles apart, and must
+accept a start at any cycle from 36 on. The credit also stands for output space: the partition has a two-entry output buffer, and it returns
 the credit only when an entry is reserved for the next tone, counting the tones in flight. When the collector
 stalls, results stay in the output buffers, credits stop, and the stall reaches ``tone_in_ready``. No precoded
 vector is ever lost.
 
-The partition presents results on the ``coll_`` link in its own start order. A host response takes the link in
-any cycle where one is ready, ahead of a waiting tone.
+The partition presents results on the ``coll_`` link in its own start order, one item in flight at a time, and
+keeps each until the collector acknowledges it (see Output link below). A host response is presented ahead of a
+waiting tone.
 
 Distributor
 -----------
@@ -333,6 +335,9 @@ order gives next: partition 0 after reset, and the partition after that of the l
 or leaving, and the partition at the pointer holds its start credit (or gets it back in that cycle). A tone that
 breaks the order is accepted and waits in the input register until its own partition has its credit. The latency
 limits then do not hold for it.
+
+The distributor keeps a host command's kind and partition, and reads its payload from the APB half's command
+registers, which hold it until the command's response has been copied, when it sends the command.
 
 The block keeps a symbol parity. It is 1 after a core reset and toggles when a tone with index 0 is accepted,
 so the first full symbol has parity 0. Every tone carries the parity current after its own acceptance. Before a
@@ -351,10 +356,141 @@ symbol start goes out with tone 0 when the spine is free, and otherwise in the c
 is then one cycle longer (44, within the limit). Replays are issued at most one every two cycles, the two parities
 taking turns.
 
-Block latency, from the edge at which a tone is accepted at ``tone_in`` to the edge at which ``tone_out_valid``
-is first sampled with its result, minus one, is 43 cycles for every tone of a full-rate symbol in interleaved
-order with ``tone_out_ready`` held high, against the specification's limit of 46: two cycles in the input and
-spine registers, 37 in the partition, and four in the collector.
+Block latency is measured from the edge at which a tone is accepted at ``tone_in`` to the edge at which
+``tone_out_valid`` is first sampled with its result, minus one. It is given below for each column.
+
+Spine, north strip and east end
+-------------------------------
+
+The top's floorplan puts the partitions in two rows of four, with the spine between the rows and a strip along each
+edge of the die. Column k (0 to 3, west to east) holds partitions k and k + 4. A hop is one partition pitch along the
+spine or a strip, one crossing of a partition on M7 between the spine and the north strip, or one step between the
+east end of the spine or the north strip and the east strip. No path of the top that is timed in one core cycle
+spans more than one hop, so every transfer between columns goes from register to register.
+
+Spine stages
+~~~~~~~~~~~~
+
+The distributor's spine register (stage 0) lies at column 0 and drives the ``dist_`` ports of columns 0 and 1.
+Stage 1 at column 1 copies stage 0 one cycle later and drives column 2, and stage 2 at column 2 copies stage 1
+and drives column 3. Every field of a transfer, ``dist_valid`` included, travels through the same stages, so a
+transfer reaches column k fwd(k) = 0, 0, 1 and 2 cycles after it reaches column 0. A step broadcast and a symbol
+start are still one transfer each, and every partition receives its own transfers in the order in which they
+were sent.
+
+``dist_credit`` and ``dist_host_credit`` of column k pass through ret(k) = k registers, one for each hop, before
+the distributor's credit registers. The ``bist_`` broadcast takes the same stages as the ``dist_`` bus. Each
+partition's ``core_rst_n`` comes from the core reset synchronizer through 2 + fwd(k) registers.
+
+Output link
+~~~~~~~~~~~
+
+A partition sends the head of its output buffer at an edge where ``coll_valid`` and ``coll_ready`` are both 1.
+The head stays in the buffer until its outcome arrives. A one-cycle pulse on ``coll_ack`` means that the collector
+has kept it, and the entry is freed. A pulse on ``coll_nack`` means that it was dropped, and the partition
+presents it again. While a sent item waits for its outcome, ``coll_valid`` is 0. The outcome comes at least two
+cycles after the send. A host response leaves under the same rules, ahead of a waiting tone, and its host command
+credit is returned (``dist_host_credit``) when it is acknowledged. The start credit's count of output entries frees
+an entry on ``coll_ack``.
+
+Collector
+~~~~~~~~~
+
+The collector is a conveyor of four registers, C0 to C3, one at each column in the north strip, followed by the
+output register and the host response register in the east strip. Both rows' partitions have their ``coll_`` pins
+on the edge that faces the spine, and their links cross the north row to the conveyor on M7. Each conveyor
+register holds one item (valid, response flag, parity, 236 data bits and the sending partition's index) and
+passes it on at every edge. C0 takes only column 0's partitions, and C(k) takes column k's partitions in any cycle
+in which C(k-1) is empty. Items never stop in the conveyor.
+
+The column control of column k lies in the spine beside the partitions' pins. It raises ``coll_ready`` of both of
+its partitions for a cycle in which the slot that reaches C(k) is empty, which it knows one cycle ahead from a
+copy of C(k-1)'s valid bit kept by column k-1. Where both partitions send in the same cycle, the north partition's
+item is taken and the south partition is sent ``coll_nack`` at once. Otherwise a sent item's outcome comes from the
+east end.
+
+The east end takes each item that leaves C3. A response goes to the host response register, which is always free
+because only one host command is outstanding. A tone goes to the output register when it is empty or when its tone
+leaves at the same edge (``tone_out_valid`` and ``tone_out_ready`` both 1), and is dropped otherwise. For each
+item the east end sends an outcome, acknowledge or drop with the partition's index, westward through one register
+for each hop to the column controls, which pass it to the partition as ``coll_ack`` or ``coll_nack``. With
+``tone_out_ready`` held high nothing is dropped. When the output stalls, the partitions' output buffers hold the
+results and send them again until they are kept, so no vector is lost or duplicated on a stall of any length.
+Each partition has at most one item in flight, so its own order is kept. The order across partitions is free.
+
+The host response register keeps its word until the next response. The command bridge learns of a response, and
+the MBIST sequencer of a partition's fail flags, from a notice (valid and the word's bits [7:0]) that travels to
+them through one register for each hop. The APB half copies the response word from the host response register.
+
+Peak report lane
+~~~~~~~~~~~~~~~~
+
+The peak report register at the east pins and the engine's first stage in the west strip are joined by three
+registers, one for each hop. ``peak_ready`` and the lane's registers take the core reset through as many stages as
+the engine's first stage does, so a report is taken only while the logic that judges it is out of reset.
+
+Latency
+~~~~~~~
+
+A tone of column k reaches its partition's input register fwd(k) cycles after a tone of column 0 would, and its
+result reaches the output register 4 - k cycles after it leaves the partition. For every tone of a full-rate
+symbol in interleaved order with ``tone_out_ready`` held high, block latency is 44 cycles for columns 0 (partitions
+0 and 4) and 43 for the others when no two results meet in the conveyor. A result that finds its slot taken waits
+one cycle, and in the workload's bursts of eight tones on consecutive cycles each later result meets the one
+before it once, which gives 44 cycles for every tone. Tone 0 after a symbol start sent in the cycle before it takes
+45. The limit is 46.
+
+A partition starts at most one tone every 36 cycles, and the credit loop of column k takes 4 + ret(k) + fwd(k)
+cycles (4, 5, 7 and 9). Each partition therefore returns its start credit in cycle 32 - ret(k) - fwd(k) of its tone
+(32, 31, 29 and 27), with k taken from ``part_index`` bits [1:0], so that a tone sent at once reaches the input
+register in cycle 36 in every column, and throughput stays at 222.2 Mtone/s.
+
+Flop budget
+~~~~~~~~~~~
+
+The top has four scan chains of at most 1,200 flops. Chain 3 holds the APB domain's flops and chains 0 to 2 the
+core domain's, which must therefore stay within 3,600.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Unit
+     - Flops
+     - Of which
+   * - APB register file, table and synchronizers
+     - 894
+     - chain 3
+   * - distributor with spine stage 0
+     - 470
+     - input register 204, stage 0 212
+   * - spine stages 1 and 2
+     - 426
+     -
+   * - credit return registers, BIST broadcast stages, reset pipelines
+     - 90
+     -
+   * - peak engine
+     - 740
+     - correlations 512, quadrants 64
+   * - peak report register and lane
+     - 133
+     -
+   * - command bridge (core half) and MBIST sequencer
+     - 160
+     -
+   * - conveyor C0 to C3
+     - 968
+     - 4 x 242
+   * - column controls, outcome lane, notice lane
+     - 90
+     -
+   * - output register and host response register
+     - 366
+     - 238 + 128
+   * - core total
+     - 3,443
+     - limit 3,600 on chains 0 to 2
 
 Throughput
 ----------
@@ -394,8 +530,8 @@ Peak reports
 ~~~~~~~~~~~~
 
 The engine takes one peak report a cycle. ``peak_ready`` is driven from a flop beside the pins that copies the
-core reset synchronizer's second stage, so it is 1 exactly while the core domain is out of reset. Reports
-are registered beside the pins, and a report taken at an edge e is judged at edge e + 3 against the window and
+core reset as the report lane and the engine's first stage see it, so it is 1 exactly while the logic that takes
+and judges a report is out of reset. Reports are registered beside the pins and cross the die in the report lane, and a report taken at an edge e is judged at edge e + 6 against the window and
 round count that hold after that edge. A report of parity p is accepted when the report window of parity p is
 open and fewer than three rounds of parity p have ended. Every other report is dropped and counted. The window
 of parity p opens when tone 4095 is accepted with parity p, and closes in the cycle after the next symbol start of parity p is sent. Closing the window also clears parity p's
@@ -444,7 +580,9 @@ Clocks and resets
 
 The clocks are asynchronous. Every flop has a synchronous reset. ``core_rst_n`` and ``apb_rst_n`` are
 asynchronous inputs, each taken through a three-flop synchronizer of its own domain. The core reset then reaches
-each partition's ``core_rst_n`` port through a two-stage pipeline. SRAM contents survive both resets. Their contents at power-up are unknown, so every word that a tone reads
+each unit through registers, one for each hop from the synchronizer, and each partition's ``core_rst_n`` port
+through 2 + fwd(k) registers for column k. A partition is out of reset before any transfer that the distributor
+sends after its own reset can reach it. Every unit is in reset for at least as long as ``core_rst_n`` is low. SRAM contents survive both resets. Their contents at power-up are unknown, so every word that a tone reads
 must be written first, by host commands or by an MBIST command, which leaves the checkerboard background, not
 inverted, in every word of every macro.
 
@@ -577,6 +715,17 @@ Changes after the freeze:
        flag enables, and the and-or of the words follows the registers. The response latency is unchanged.
      - ``t-place-10``: ``u_part3`` -> its pair's response register -182.7 ps at SS after the global route, the
        response flag reaching 128 and-or gates along the strip.
+   * - The collector is a conveyor of one register per column along the north strip, with acknowledge and drop
+       of every item from the east end, and the partitions' output links move to the edge that faces the spine.
+       The spine gets two stages for columns 2 and 3, the credits, the BIST broadcast, the resets and the peak
+       reports a register for each hop. Host responses take the conveyor. Each partition returns its start credit
+       earlier by the length of its column's loop, and keeps each sent item until its outcome arrives. The peak
+       engine forms its phases from the registered report instead of registering 16 bits of partial sums for each
+       entry.
+     - ``t-route-4``: -230.7 ps at SS in the collector, the grant registers at each strip's east end reaching the
+       far partitions' ``coll_ready`` in one cycle; ``t-route-5``: 1,901 routing violations after 13 iterations
+       with 1,024 response flops in the strips; ``t-place-12``: ``u_dist`` -> ``u_part3`` ``dist_valid``
+       -118.7 ps; check-floorplan-top: three core chains of 1,510 flops against 1,200.
 
 Commit ``cec269b`` also gave the spine register a copy for partitions 2, 3, 6 and 7 at the centre of the spine,
 for the -312 ps from the spine register to the east partitions' inputs in ``t-route-1``. The copy was taken out
