@@ -68,7 +68,7 @@ Top level ports
    * - ``peak_ready``
      - out
      - 1
-     - peak report ready, registered, high whenever the core domain is out of reset
+     - peak report ready, registered, high exactly while the report lane and the engine are out of reset
    * - ``peak_data``
      - in
      - 32
@@ -410,11 +410,12 @@ Collector transfers
 
 An item, a tone or a response, is sent at an edge where ``coll_valid`` and ``coll_ready`` are both 1. The
 partition keeps the item and holds ``coll_valid`` at 0 until exactly one of ``coll_ack`` and ``coll_nack`` has
-pulsed, at least two cycles after the send. After ``coll_ack`` the item is gone. After ``coll_nack`` the partition
-presents the same item again, with the same data. ``coll_ack`` and ``coll_nack`` never pulse while no item is in
-flight. The partition may present a response in a cycle where a tone waits, and presents the tone afterwards.
-Each host command gives exactly one response, and its host command credit returns on ``dist_host_credit`` in the
-cycle after the response's ``coll_ack``. The response data is the word
+pulsed. The outcome is sampled at the second edge after the send at the earliest, and a response's outcome at
+exactly that edge. After ``coll_ack`` the item is gone. After ``coll_nack`` the partition presents the same item
+again, with the same data. ``coll_ack`` and ``coll_nack`` never pulse while no item is in flight. A response is
+presented only between tones (see the specification, Output link), and a tone that has been dropped lets a
+response go first. Each host command gives exactly one response, and its host command credit returns on
+``dist_host_credit`` in the cycle after the response's ``coll_ack``. The response data is the word
 read for a memory read ([127:0]; for u_load0 and u_load1 [63:0]), zero for a memory write, and for a status read
 [7:0] the MBIST fail flags of the partition's macros (bit m for macro m, numbered as in CMD.MACRO).
 

@@ -322,8 +322,8 @@ stalls, results stay in the output buffers, credits stop, and the stall reaches 
 vector is ever lost.
 
 The partition presents results on the ``coll_`` link in its own start order, one item in flight at a time, and
-keeps each until the collector acknowledges it (see Output link below). A host response is presented ahead of a
-waiting tone.
+keeps each until the collector acknowledges it (see Output link below). A host response holds no output entry
+and is presented between tones, so that it never delays one.
 
 Distributor
 -----------
@@ -337,7 +337,8 @@ breaks the order is accepted and waits in the input register until its own parti
 limits then do not hold for it.
 
 The distributor keeps a host command's kind and partition, and reads its payload from the APB half's command
-registers, which hold it until the command's response has been copied, when it sends the command.
+registers when it sends the command. Those registers take the payload from CMD and WDATA at the CMD write and
+hold it, without a reset, until the next CMD write, which the APB half accepts only while BUSY is 0.
 
 The block keeps a symbol parity. It is 1 after a core reset and toggles when a tone with index 0 is accepted,
 so the first full symbol has parity 0. Every tone carries the parity current after its own acceptance. Before a
@@ -353,7 +354,7 @@ in the order step broadcast, symbol start, replay, host command. ``tone_in_ready
 broadcast may be sent in the next two cycles, and it is not raised for a partition whose credit a waiting replay
 needs, so steps and replays never delay an accepted tone and replays cannot starve while the input is idle. The
 symbol start goes out with tone 0 when the spine is free, and otherwise in the cycle before tone 0, whose latency
-is then one cycle longer (44, within the limit). Replays are issued at most one every two cycles, the two parities
+is then one cycle longer (45, within the limit). Replays are issued at most one every two cycles, the two parities
 taking turns.
 
 Block latency is measured from the edge at which a tone is accepted at ``tone_in`` to the edge at which
@@ -373,25 +374,31 @@ Spine stages
 
 The distributor's spine register (stage 0) lies at column 0 and drives the ``dist_`` ports of columns 0 and 1.
 Stage 1 at column 1 copies stage 0 one cycle later and drives column 2, and stage 2 at column 2 copies stage 1
-and drives column 3. Every field of a transfer, ``dist_valid`` included, travels through the same stages, so a
+and drives column 3. The register of bit b of each stage lies beside the pin of bit b of its column, so that
+each bit travels one pitch from stage to stage and the spine carries one copy of the bus at every cut. Every field of a transfer, ``dist_valid`` included, travels through the same stages, so a
 transfer reaches column k fwd(k) = 0, 0, 1 and 2 cycles after it reaches column 0. A step broadcast and a symbol
 start are still one transfer each, and every partition receives its own transfers in the order in which they
 were sent.
 
 ``dist_credit`` and ``dist_host_credit`` of column k pass through ret(k) = k registers, one for each hop, before
-the distributor's credit registers. The ``bist_`` broadcast takes the same stages as the ``dist_`` bus. Each
-partition's ``core_rst_n`` comes from the core reset synchronizer through 2 + fwd(k) registers.
+the distributor's credit registers. The ``bist_`` broadcast takes the same stages as the ``dist_`` bus.
 
 Output link
 ~~~~~~~~~~~
 
-A partition sends the head of its output buffer at an edge where ``coll_valid`` and ``coll_ready`` are both 1.
-The head stays in the buffer until its outcome arrives. A one-cycle pulse on ``coll_ack`` means that the collector
-has kept it, and the entry is freed. A pulse on ``coll_nack`` means that it was dropped, and the partition
-presents it again. While a sent item waits for its outcome, ``coll_valid`` is 0. The outcome comes at least two
-cycles after the send. A host response leaves under the same rules, ahead of a waiting tone, and its host command
-credit is returned (``dist_host_credit``) when it is acknowledged. The start credit's count of output entries frees
-an entry on ``coll_ack``.
+A partition sends the item that it presents at an edge where ``coll_valid`` and ``coll_ready`` are both 1. The
+item stays in the partition until its outcome arrives. A one-cycle pulse on ``coll_ack`` means that the collector
+has kept it, and a tone's output entry is freed. A pulse on ``coll_nack`` means that it was dropped, and the
+partition presents it again. While a sent item waits for its outcome, ``coll_valid`` is 0. An outcome is sampled
+at the second edge after the send at the earliest. The start credit's count of output entries frees an entry on
+``coll_ack``.
+
+A host response holds no output entry. The partition presents it only in a cycle in which no item is in flight,
+no tone in its buffer waits for its first send, and no result reaches the output buffer at any of the next three
+edges, and it takes it back from the link when a result is due. A tone that has been dropped lets a response go
+first, so that host commands complete while the output is stalled. The east end keeps every response, so a
+response's outcome comes from its column control at the second edge after the send. Its host command credit is
+returned on ``dist_host_credit`` in the cycle after its ``coll_ack``.
 
 Collector
 ~~~~~~~~~
@@ -401,13 +408,16 @@ output register and the host response register in the east strip. Both rows' par
 on the edge that faces the spine, and their links cross the north row to the conveyor on M7. Each conveyor
 register holds one item (valid, response flag, parity, 236 data bits and the sending partition's index) and
 passes it on at every edge. C0 takes only column 0's partitions, and C(k) takes column k's partitions in any cycle
-in which C(k-1) is empty. Items never stop in the conveyor.
+in which C(k-1) is empty. Items never stop in the conveyor. As in the spine, the register of bit b of C(k) lies
+beside the pins of bit b of column k's partitions.
 
 The column control of column k lies in the spine beside the partitions' pins. It raises ``coll_ready`` of both of
-its partitions for a cycle in which the slot that reaches C(k) is empty, which it knows one cycle ahead from a
-copy of C(k-1)'s valid bit kept by column k-1. Where both partitions send in the same cycle, the north partition's
-item is taken and the south partition is sent ``coll_nack`` at once. Otherwise a sent item's outcome comes from the
-east end.
+its partitions for a cycle in which the slot that reaches C(k) is empty. ``coll_ready`` of column k is driven from
+a register at column k whose input column k-1 forms from its own copy of C(k-2)'s valid bit and its partitions'
+sends, so the slot is known one cycle ahead within one hop. Where both partitions of a column send at the same
+edge, a tone is taken before a response, and the north partition's item before the south partition's item of
+the same kind. The other partition gets ``coll_nack`` at the second edge after the send. A response's outcome
+comes from its column control, and a tone's from the east end.
 
 The east end takes each item that leaves C3. A response goes to the host response register, which is always free
 because only one host command is outstanding. A tone goes to the output register when it is empty or when its tone
@@ -420,7 +430,23 @@ Each partition has at most one item in flight, so its own order is kept. The ord
 
 The host response register keeps its word until the next response. The command bridge learns of a response, and
 the MBIST sequencer of a partition's fail flags, from a notice (valid and the word's bits [7:0]) that travels to
-them through one register for each hop. The APB half copies the response word from the host response register.
+them through one register for each hop. For a memory command the APB half copies the response word from the
+host response register. The MBIST result and the core status come from the command bridge's own registers.
+
+Three crossings of held data into the other clock's domain span several hops: the command payload into spine
+stage 0, the host response word into the APB half, and the MBIST result and core status into the APB half. The
+payload is stable for at least three core cycles before the distributor reads it, and the response word for at
+least the notice lane's cycles and the acknowledge's three ``apb_clk`` synchronizer stages before the APB half
+copies it. Their constraints take those bounds.
+
+Resets
+~~~~~~
+
+The core reset synchronizer lies at the centre of the spine. Every unit of the top takes the reset from its
+third stage through three registers, one for each hop and more for a unit that lies nearer, so that all of them
+enter and leave reset at the same edge, and ``tone_in_ready``, ``tone_out_valid`` and ``peak_ready`` are 0 at
+the same edges. Each partition of column k takes it through 3 + fwd(k) registers, so that it leaves reset fwd(k)
+cycles after the distributor and before any transfer sent after the distributor's reset can reach it.
 
 Peak report lane
 ~~~~~~~~~~~~~~~~
@@ -434,10 +460,11 @@ Latency
 
 A tone of column k reaches its partition's input register fwd(k) cycles after a tone of column 0 would, and its
 result reaches the output register 4 - k cycles after it leaves the partition. For every tone of a full-rate
-symbol in interleaved order with ``tone_out_ready`` held high, block latency is 44 cycles for columns 0 (partitions
+symbol in interleaved order with ``tone_out_ready`` held high, block latency is 44 cycles for column 0 (partitions
 0 and 4) and 43 for the others when no two results meet in the conveyor. A result that finds its slot taken waits
 one cycle, and in the workload's bursts of eight tones on consecutive cycles each later result meets the one
-before it once, which gives 44 cycles for every tone. Tone 0 after a symbol start sent in the cycle before it takes
+before it once, which gives 44 cycles for every tone. A replay or a host response in the conveyor can make a tone
+meet one more item, which adds one cycle. Tone 0 after a symbol start sent in the cycle before it takes
 45. The limit is 46.
 
 A partition starts at most one tone every 36 cycles, and the credit loop of column k takes 4 + ret(k) + fwd(k)
@@ -463,7 +490,7 @@ core domain's, which must therefore stay within 3,600.
      - chain 3
    * - distributor with spine stage 0
      - 470
-     - input register 204, stage 0 212
+     - input register 204, stage 0 218
    * - spine stages 1 and 2
      - 426
      -
@@ -489,7 +516,7 @@ core domain's, which must therefore stay within 3,600.
      - 366
      - 238 + 128
    * - core total
-     - 3,443
+     - 3,449
      - limit 3,600 on chains 0 to 2
 
 Throughput
@@ -580,9 +607,8 @@ Clocks and resets
 
 The clocks are asynchronous. Every flop has a synchronous reset. ``core_rst_n`` and ``apb_rst_n`` are
 asynchronous inputs, each taken through a three-flop synchronizer of its own domain. The core reset then reaches
-each unit through registers, one for each hop from the synchronizer, and each partition's ``core_rst_n`` port
-through 2 + fwd(k) registers for column k. A partition is out of reset before any transfer that the distributor
-sends after its own reset can reach it. Every unit is in reset for at least as long as ``core_rst_n`` is low. SRAM contents survive both resets. Their contents at power-up are unknown, so every word that a tone reads
+every unit and partition through the registers given under Resets above, and every unit is in reset for at least
+as long as ``core_rst_n`` is low. SRAM contents survive both resets. Their contents at power-up are unknown, so every word that a tone reads
 must be written first, by host commands or by an MBIST command, which leaves the checkerboard background, not
 inverted, in every word of every macro.
 
