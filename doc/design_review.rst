@@ -1,10 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice before design work by reviewers who had only the requirements and the plan. Each
-finding below was worked as a concrete case, and the plan was corrected before the RTL was written. The last
-column names the testbench run (``tb/palawan_thp_tb.sv`` or ``tb/thp_partition_tb.sv``, by plusargs) or the flow
-check that covers the finding.
+The plan was reviewed twice before design work by reviewers who had only the requirements and the plan, and a
+third time when the collector and the spine were redesigned during closure. Each finding below was worked as a
+concrete case. The first review's findings were fixed in the plan before the RTL was written. The second
+review's findings were fixed in the RTL, when it was first written. The third review's findings were fixed in
+the specification before the new RTL was written (commit ``1edb9fb``). The last column names the testbench run
+(``tb/palawan_thp_tb.sv`` or ``tb/thp_partition_tb.sv``, by plusargs) or the flow check that covers the
+finding.
 
 First review
 ------------
@@ -126,3 +129,78 @@ Second review
      - A symbol start of parity p clears that parity's captured bits, steps and stepped bits in every
        partition, and the engine's round count, correlations and unsent replays of p.
      - top ``+test=peak``
+
+Collector review
+----------------
+
+The reviewer had the requirements, the changed sections of the specification and interface, and the floorplan
+figures of the implementation document, and worked the cases through a cycle model of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A memory-write response that is ready in partition 0 when its tone's result arrives goes first and holds
+       the link for its outcome's round trip through the east end. The tone reaches the output register in cycle
+       1028 after its acceptance at edge 974, 54 cycles against 46. The worst cases by partition were 54, 52, 50,
+       48, 53, 52, 50 and 48.
+     - high
+     - A response holds no output entry and is presented only between tones: no item in flight, no tone waiting
+       for its first send, no result due at the next three edges. Its outcome comes from its column control at
+       the second edge, since the east end keeps every response. A tone wins a double send against a response.
+       A dropped tone lets a response go first, so host commands complete while the output is stalled.
+     - top ``+test=host`` (reads and status commands among full-rate tones, latency limit 46),
+       ``+test=stall`` (reads while ``tone_out_ready`` is low); partition ``+test=host``
+   * - C2
+     - With stage 0 of the spine lumped at one place it must sit east of x = 215.74 um to reach column 1's far
+       pins in one pitch, and the spine west of it then carries its inputs and its outputs back to column 0,
+       about 470 wires on 429 tracks, the doubling that overflowed the global route in ``t-place-6``.
+     - high
+     - The register of bit b of each spine stage and conveyor register lies beside the pin of bit b of its
+       column, so every cut carries one copy of the bus.
+     - top global route (overflow in the spine over column 0), flat timing on the stage paths
+   * - C3
+     - The host response word crosses from the east strip to the APB half and the command payload from the APB
+       half to spine stage 0 over several hops, under the one-cycle bound of the clock-domain crossings.
+     - medium
+     - Bounds from the handshake for the three held-data crossings, written into the constraints with their
+       reasons.
+     - flat timing; sign-off ``crossings``
+   * - C4
+     - A WDATA write while BUSY is 1 would change the payload of a command that a core reset makes the core
+       execute again, if the distributor read WDATA.
+     - medium
+     - The payload comes from the APB half's command registers, taken at the CMD write and held until the next
+       CMD write, which is accepted only while BUSY is 0.
+     - top ``+test=handshake`` (WDATA write while BUSY, core reset before the acknowledge, word read back)
+   * - C5
+     - Stage 0 drives columns 0 and 1 and feeds stage 1, so it holds eight ``dist_valid`` bits, 218 flops
+       against 212 in the budget table.
+     - low
+     - Budget corrected to 3,449 core flops.
+     - ``make check-floorplan-top`` after synthesis
+   * - C6
+     - The cycle of the ``coll_nack`` that a double send gives was not stated.
+     - low
+     - The loser's ``coll_nack`` and a response's outcome are sampled at the second edge after the send.
+     - partition runs (outcome timing); top ``+test=burst``, ``+test=host``
+   * - C7
+     - The distributor section still gave 44 cycles for tone 0 after a symbol start, the interface said that
+       ``peak_ready`` is high whenever the core domain is out of reset, and no reset depth was given for the
+       units, so the ports' behaviour after a core reset could not be checked.
+     - low
+     - 45 cycles for tone 0, ``peak_ready`` high while the report lane and the engine are out of reset, and the
+       reset depth of every unit and partition.
+     - top ``+test=resets``, ``+test=burst``
+   * - C8
+     - After an MBIST command the host response register holds partition 7's status read, so a fail in another
+       partition would be lost if the APB half copied that register.
+     - low
+     - The MBIST result and the core status come from the command bridge's own registers.
+     - top ``+test=mbist_fault`` (fault in partition 6)
