@@ -394,9 +394,10 @@ at the second edge after the send at the earliest. The start credit's count of o
 ``coll_ack``.
 
 A host response holds no output entry. The partition presents it only in a cycle in which no item is in flight,
-no tone in its buffer waits for its first send, and no result reaches the output buffer at any of the next three
-edges, and it takes it back from the link when a result is due. A tone that has been dropped lets a response go
-first, so that host commands complete while the output is stalled. The east end keeps every response, so a
+the tone at the head of its buffer, if any, has been sent before, and no result reaches the output buffer at the
+edge that ends the cycle or at either of the two edges after it. It takes the response back from the link when a
+result is due, and presents a dropped response again under the same rule. A tone that has been dropped lets a
+response go first, so that host commands complete while the output is stalled. The east end keeps every response, so a
 response's outcome comes from its column control at the second edge after the send. Its host command credit is
 returned on ``dist_host_credit`` in the cycle after its ``coll_ack``.
 
@@ -444,8 +445,10 @@ Resets
 
 The core reset synchronizer lies at the centre of the spine. Every unit of the top takes the reset from its
 third stage through three registers, one for each hop and more for a unit that lies nearer, so that all of them
-enter and leave reset at the same edge, and ``tone_in_ready``, ``tone_out_valid`` and ``peak_ready`` are 0 at
-the same edges. Each partition of column k takes it through 3 + fwd(k) registers, so that it leaves reset fwd(k)
+enter and leave reset at the same edge. ``tone_in_ready``, ``tone_out_valid`` and ``peak_ready`` are 0 after the
+seventh edge at which ``core_rst_n`` is sampled low and until the seventh edge at which it is sampled high again
+(three synchronizer stages, three registers and the port's own register). Each partition of column k takes the
+reset through 3 + fwd(k) registers of the top, so that it leaves reset fwd(k)
 cycles after the distributor and before any transfer sent after the distributor's reset can reach it.
 
 Peak report lane
