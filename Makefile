@@ -274,6 +274,9 @@ check-floorplan-faults:
 model-test:
 	python3 model/test_thp_model.py
 
+# hand-off views of both levels
+include flow/handoff.mk
+
 # benches and the project's own checks
 include tb/bench.mk
 -include scripts/checks.mk
