@@ -1,134 +1,136 @@
 Palawan-THP integration notes
 =============================
 
-Palawan-THP is delivered as one hard block, ``palawan_thp``, that holds eight copies of the hardened partition
-``thp_partition`` and 64 SRAM macros. The plan outline is about 811 x 406 um, twice as wide as tall. Tone input
-pins lie on the west edge, precoded output and peak report pins on the east edge, and APB, clock, reset and test
-pins on the south edge. The block has two clocks, ``core_clk`` at 1.0 GHz and ``apb_clk`` at 100 MHz, asynchronous
-to each other, and one asynchronous reset for each. Its ports and registers are given in the Palawan-THP interface
-document, and its floorplan, budgets and clocking in the Palawan-THP implementation document.
+Palawan-THP is delivered as one hard block, ``palawan_thp``, which holds eight copies of the hardened partition
+``thp_partition`` and 64 SRAM macros. Tone vectors enter on the west edge, precoded vectors leave and peak reports
+enter on the east edge beside the transmit IFFTs, and APB, clocks, resets and test pins are on the south edge. The
+block has two clocks, ``core_clk`` at 1.0 GHz and ``apb_clk`` at 100 MHz, asynchronous to each other, and an
+asynchronous reset for each. Its ports, formats and registers are given in the Palawan-THP interface document, and
+its floorplan, budgets and clocking in the Palawan-THP implementation document. The scan chains and the memory
+BIST have documents of their own.
 
-The block is not signed off. Figures marked as measured name the run that gave them, and every other figure is a
-plan figure.
+The block is not signed off. The collector and spine of the Palawan-THP specification, section "Spine, north
+strip and east end", have not been laid out, so the release run does not exist yet. A figure below names the run
+that measured it, and a figure that only the release run can give is stated as not measured. The last routed
+databases are ``p-eco-4`` for the partition and ``t-route-4`` for the top, which holds the collector that comes
+before the one in the specification.
 
-Hand-off views
---------------
+Pins
+----
 
-The flow runs from the repository's root with ``make``. ``make partition`` builds the partition's views, layout
-picture and floorplan report, ``make top`` the top's database through timing repair, its picture and report, and
-``make flow`` both. Sign-off (``signoff run signoff/LEVEL.toml``) writes the final netlist and extracts the
-parasitics of a routed level itself.
+The outline of ``t-route-4`` is 817.344 x 408.24 um. Signal pins lie on three edges, spread evenly over the span
+given below, and the LEF abstract of the delivered database gives every pin's position. The abstract obstructs
+every metal layer from M1 to M9 over the whole outline, so no chip wiring can cross the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 36 18 14
+   :widths: 10 44 8 8 16 14
 
-   * - View
-     - Level
-     - File
-     - Built by
-     - State
-   * - GDS
-     - both
-     - ``build/flow/LEVEL/final.gds``
-     - no target yet
-     - not built
-   * - LEF abstract
-     - ``thp_partition``
-     - ``build/flow/thp_partition/thp_partition.lef``
-     - ``make partition-views``
-     - not yet built, written from the repaired placement
-   * - LEF abstract
-     - ``palawan_thp``
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span in ``t-route-4`` (um)
+     - Pitch (um)
+   * - west
+     - ``tone_in_valid``, ``tone_in_ready``, ``tone_in_data``
+     - 206
+     - M4
+     - y 42.4 to 365.8
+     - 1.58
+   * - east
+     - ``tone_out_*`` and ``peak_*``, with ``tone_out_valid``, ``tone_out_ready``, ``tone_out_parity`` and the
+       peak pins in the middle (y 182.7 to 225.6) and ``tone_out_data`` on either side
+     - 273
+     - M4
+     - y 42.0 to 366.2
+     - 1.19
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_*``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 191
+     - M5
+     - x 44.7 to 772.7
+     - 3.83
+   * - north
      - none
-     - no target yet
-     - not built
-   * - Liberty, SS and FF
-     - ``thp_partition``
-     - ``build/flow/thp_partition/thp_partition_slow.lib``, ``thp_partition_fast.lib``
-     - ``make partition-views``
-     - not yet built, written from the repaired placement with estimated parasitics
-   * - Liberty, TT
-     - ``thp_partition``
-     - ``build/flow/thp_partition/thp_partition_typical.lib``
-     - no target yet
-     - not built
-   * - Liberty
-     - ``palawan_thp``
-     - none
-     - no target yet
-     - not built
-   * - synthesized netlist
-     - both
-     - ``build/flow/LEVEL/1_synth.v``
-     - ``make partition-synth``, ``make top-synth``
-     - built
-   * - final netlist
-     - both
-     - ``build/signoff/LEVEL/layout/final.v``
-     - ``signoff run``
-     - needs a routed database
-   * - SPEF, each corner
-     - both
-     - ``build/signoff/LEVEL/parasitics/CORNER.spef``
-     - ``signoff run``
-     - needs a routed database
-   * - SDC, each mode
-     - both
-     - ``constraints/LEVEL.MODE.sdc`` with ``constraints/LEVEL.tcl``
-     - committed
-     - complete
+     - 0
+     -
+     -
+     -
 
-The partition's Liberty views are written in one session a corner, from a copy of the functional SDC without
-``set_driving_cell``, because the timing model would otherwise count the clock port's driving cell into every
-arc. The SDC files give times in ps and loads in fF. They source the sign-off installation's ``sdc.tcl`` for
-``at_mean_arrival``, which sets each port delay against the mean clock arrival at the registers. A tool without it
-must give the same delays with ``-clock core_clk`` (or ``apb_clk``) before the clock tree is built.
+The supply pins are described under Power.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 24 62
+   :widths: 14 26 60
 
    * - Port
      - Frequency
-     - Notes
+     - Reaches
    * - ``core_clk``
-     - 1.0 GHz, 100 MHz in scan shift
-     - insertion at most 600 ps from the pin to every flop and SRAM clock pin in every mode (560 ps planned at
-       SS), skew within 100 ps
+     - 1.0 GHz in ``func`` and ``mbist``, 100 MHz in ``shift``
+     - every flop but the APB domain's, every partition's ``core_clk`` pin, every SRAM clock pin
    * - ``apb_clk``
-     - 100 MHz
-     - asynchronous to ``core_clk``
+     - 100 MHz in every mode
+     - the APB register file, the reserved-tone table and the APB half of the command handshake
 
-The chip's clock tree should reach the block's ``core_clk`` pin early by the block's insertion, as it does for the
-transmit blocks beside it, so that the block's registers are clocked with the chip's. The port budgets in the
-implementation document, section Timing budgets, count from the mean clock arrival at the block's registers, not
-from the pin. Input budgets assume a BUFx4_ASAP7_75t_R driver and output budgets a 4 fF load. The block
-contains no clock multiplexer, and the test clock must be applied at ``core_clk`` and ``apb_clk`` themselves.
+The specification limits the insertion delay from each clock pin to every flop and SRAM clock pin to 600 ps in
+every mode, and the skew across both levels to 100 ps. The block's registers must be clocked together with those
+of the transmit blocks beside it. The port budgets count from the mean clock arrival at the block's registers,
+not from the pin, so the chip's clock tree must reach the block's ``core_clk`` pin earlier than the transmit
+blocks' registers by the block's mean insertion delay. The timing views count the block's own tree from the pin
+into every arc, and a chip-level analysis with them needs no separate latency for the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean clock arrival at the top's registers (``t-route-4``, sign-off)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 594.1 ps
+     - 466.8 ps
+     - 400.2 ps
+   * - ``apb_clk``
+     - 247.2 ps
+     - 195.7 ps
+     - 170.0 ps
+
+In ``t-route-4`` the insertion across both levels reaches 687.2 ps at SS and the skew 201.8 ps, both over the
+limits (``make check-clock``). The mean arrival of the release run, which the chip's tree must match, is not
+measured yet. The block contains no clock multiplexer, and the scan shift clock is applied at ``core_clk`` and
+``apb_clk`` themselves.
 
 Resets
 ------
 
 Both resets are active low and asynchronous to both clocks. Each is taken through a three-flop synchronizer of its
-own domain, and the flops behind it have synchronous resets. The clock of each domain must therefore run while
-its reset is held. ``core_rst_n`` reaches the partitions through a further two-stage pipeline. The resets may be
-asserted at any time, alone or together, and released in any order.
+own domain, and every flop behind it has a synchronous reset, so the clock of each domain must run while its reset
+is low. The core reset then reaches each unit through one register for each hop, and the partitions of column k
+through 2 + fwd(k) registers (fwd(k) = 0, 0, 1 and 2 for columns 0 to 3). The resets may be asserted at any time,
+alone or together, and released in any order.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Minimum length
+     - Minimum low time
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
 
-Each reset clears its own domain only. What the other side of the block shows is summarized below. The full rules
-are in the Palawan-THP specification, section Clocks and resets.
+A port shows its domain's reset once the reset has passed the synchronizer and the registers on the way to the
+port's logic, some cycles after the pin falls. A transfer taken in those cycles is lost with the reset. After the
+release, no input transfer is taken before the logic behind the port is out of reset. Each reset clears its own
+domain only. What the rest of the block does is summarized below, and the full rules are in the Palawan-THP
+specification, section Clocks and resets.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +140,9 @@ are in the Palawan-THP specification, section Clocks and resets.
      - ``core_rst_n`` alone
      - ``apb_rst_n`` alone
    * - ``tone_in_ready``, ``tone_out_valid``, ``peak_ready``
-     - 0 while in reset. Tones in flight, stored reserved-tone vectors, steps and MBIST state are lost
-     - ``tone_in_ready`` falls because CTRL.ENABLE is cleared. Accepted tones and replays already sent still
+     - 0 while in reset. Tones in flight, stored reserved-tone vectors, steps, peak-engine state and MBIST state
+       are lost
+     - ``tone_in_ready`` falls, because CTRL.ENABLE is cleared. Accepted tones and replays already sent still
        leave. Peak reports are dropped and counted
    * - ``apb_pready``
      - unaffected
@@ -160,149 +163,211 @@ are in the Palawan-THP specification, section Clocks and resets.
 Modes
 -----
 
-``test_mode`` and ``scan_en`` are 0 in functional use. MBIST is selected internally by the MBIST command and needs
-no pin.
-
 .. list-table::
    :header-rows: 1
+   :widths: 10 10 10 12 12 46
 
    * - Mode
      - ``test_mode``
      - ``scan_en``
      - ``core_clk``
      - ``apb_clk``
-     - SDC
+     - Entered by
    * - ``func``
      - 0
      - 0
      - 1.0 GHz
      - 100 MHz
-     - ``constraints/palawan_thp.func.sdc``
+     - releasing both resets, then CTRL.ENABLE = 1 over APB
    * - ``mbist``
      - 0
      - 0
      - 1.0 GHz
      - 100 MHz
-     - ``constraints/palawan_thp.mbist.sdc``
+     - CTRL.ENABLE = 0, then CMD with OP = 3, after which the march ends by itself (Palawan-THP memory BIST)
    * - ``shift``
      - 1
      - 1
      - 100 MHz
      - 100 MHz
-     - ``constraints/palawan_thp.shift.sdc``
+     - the pins alone, with both resets held high (Palawan-THP scan chains)
 
-``test_mode`` at 1 opens all clock gates. The constraints define no capture mode, and a capture cycle with
+``test_mode`` at 1 opens every clock gate. The constraints define no capture mode, and a capture cycle with
 ``scan_en`` at 0 is not timed.
 
-Scan chains
+Programming
 -----------
 
-The block has 52 chains on ``scan_in[51:0]`` and ``scan_out[51:0]``, none planned over 1,200 flops. Chains never
-mix clock domains, and chain 3 shifts on ``apb_clk``. Both clocks therefore run in shift. Each scan flop (SDFHx1)
-passes its inverted output to the next one. A bit shifted in is loaded into the k-th flop of its chain inverted
-k - 1 times, and leaves ``scan_out`` inverted once for every flop of the chain.
+The APB slave has no wait states, and a transfer takes two ``apb_clk`` cycles. Memory, MBIST and status commands
+are posted. A write to CMD returns at once and sets STATUS.BUSY, and the host polls STATUS until BUSY is 0 before it
+reads ERROR and the response registers or writes the next command. A CMD write while BUSY is 1 is refused with
+``apb_pslverr``. After power-up the host:
+
+#. releases both resets and polls STATUS until BUSY and CLEARING are 0,
+#. runs MBIST, since the SRAM contents are unknown at power-up and every word that a tone reads must be written
+   by the host or by MBIST first,
+#. writes the memories. For each word it writes WDATA0 to WDATA3 (0x010 to 0x01C), then CMD with OP = 1 and the
+   partition, macro and address, and polls BUSY. A partition needs 64 x 19 = 1,216 coefficient words and 512 load
+   words, 13,824 memory writes for the block. The WDATA registers keep their contents, so only those that change
+   need to be written again,
+#. writes the reserved-tone table, TABLE0 to TABLE31 at 0x100 + 4i,
+#. writes CTRL.ENABLE = 1. STATUS.ENABLED rises once the core runs, and ``tone_in_ready`` follows.
+
+To change the table, the host writes CTRL.ENABLE = 0 and polls STATUS until ENABLED is 0. The core has then
+stopped taking tones, finished those already accepted and cleared every stored reserved-tone vector. Memory writes
+and reads are accepted while the block runs, and take SRAM cycles that the tones leave free.
+
+Power
+-----
+
+The supply pins are the block's VDD and VSS straps on M9. They run vertically over the full height, 1.6 um wide at
+a pitch of 21.6 um for each net, above horizontal M8 straps at the same pitch. The block expects to be fed at the
+chip's bumps on these straps. Sign-off feeds every strap at its pins, and a feed at fewer points gives a larger
+drop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 36 14 32
+   :widths: 46 24 30
 
-   * - Chain
-     - Contents
-     - Clock
-     - Length
-   * - 0, 1, 2
-     - core flops of the top
-     - ``core_clk``
-     - about 1,106 each, planned from synthesis
-   * - 3
-     - APB flops of the top
-     - ``apb_clk``
-     - about 894, planned from synthesis
-   * - 4 + 6p + c
-     - chain c of partition p (p = 0 to 7, c = 0 to 5)
-     - ``core_clk``
-     - 895 or 896, measured (``build/flow/thp_partition/scan_chains.txt``)
+   * - Figure
+     - Value
+     - Run
+   * - power of the block on the workload, TT, 0.70 V
+     - 639.5 mW, about 0.91 A
+     - ``t-route-4`` sign-off
+   * - of which each partition
+     - 78.4 mW
+     - ``p-eco-4`` sign-off
+   * - SRAMs at the specification's 6 mW for each ``fakeram_256x128`` and 4 mW for each ``fakeram_256x64``
+     - 352 mW for the 64
+     - counted into the figures above
 
-At 100 MHz the longest chain loads in about 11.1 us. The chains of the top are not yet stitched, and the order of
-the flops in each chain is listed in the level's ``build/flow/LEVEL/scan_chains.txt`` once it is.
+The partitions' figures count each SRAM at the specification's power on top of its Liberty power, and they are
+estimates. The power of the release run is not measured.
 
-Memory BIST
------------
-
-One MBIST command tests all 64 SRAMs at once with March C- on a solid and a checkerboard background. It takes at
-most 6,000 ``core_clk`` cycles from its arrival in the core domain, and 5,270 were measured on the RTL
-(``build/tb/top/mbist.log``). The test destroys the memory contents and leaves the checkerboard background in every
-word.
-
-#. Write CTRL.ENABLE = 0 and poll STATUS until ENABLED and BUSY are 0. The core refuses an MBIST command while
-   ENABLED, and STATUS.ERROR then reads 1.
-#. Write CMD with OP = 3.
-#. Poll STATUS until BUSY is 0, and check that ERROR is 0.
-#. Read MBIST0 (0x030) and MBIST1 (0x034). Bit 8p + m of the 64-bit value is 1 when macro m of partition p failed,
-   with macros 0 to 5 for u_coef0 to u_coef5, 6 for u_load0 and 7 for u_load1.
-#. Write the memories again before enabling the block.
-
-APB programming
----------------
-
-The APB slave has no wait states, and a transfer takes two ``apb_clk`` cycles. Memory, MBIST and status
-commands are posted. A write to CMD returns at once and sets STATUS.BUSY, and the host polls STATUS until BUSY is 0
-before it reads ERROR and the response registers or writes the next command. A CMD write while BUSY is 1 is refused
-with ``apb_pslverr``. The normal sequence after power-up is:
-
-#. Release both resets and poll STATUS until BUSY and CLEARING are 0.
-#. Run MBIST as above. The SRAMs' contents are unknown at power-up, and each word that a tone reads must be written
-   by the host or by MBIST before the block is enabled.
-#. Write the memories. For each word, write WDATA0 to WDATA3 (0x010 to 0x01C), then CMD with OP = 1 and the
-   partition, macro and address, and poll BUSY. A partition needs 64 x 19 = 1,216 coefficient words and 512 load
-   words, so the whole block needs 13,824 memory writes. WDATA registers keep their contents, and only those that
-   change need to be written again. The layout of the coefficient words is given in the specification, section
-   Coefficient layout.
-#. Write the reserved-tone table, TABLE0 to TABLE31 at 0x100 + 4i. A write is refused with ``apb_pslverr`` while
-   CTRL.ENABLE, STATUS.ENABLED or STATUS.CLEARING is 1, and when a valid entry i holds a tone outside partition
-   i/4 or a tone that another valid entry holds.
-#. Write CTRL.ENABLE = 1. STATUS.ENABLED rises once the core runs, and ``tone_in_ready`` follows.
-
-To change the table, write CTRL.ENABLE = 0 and poll STATUS until ENABLED is 0. The core then has stopped taking
-tones, finished those already accepted and cleared every stored reserved-tone vector. Memory writes and reads are
-accepted while the block runs and take SRAM cycles that tone processing leaves free. A memory read returns the word
-in RDATA0 to RDATA3 (0x020 to 0x02C). A core status command (OP = 4) returns the dropped peak report count in
-RDATA0[15:0] and the core's own ENABLED state in RDATA0[16].
-
-Power and IR drop
------------------
-
-The block's supply pins are its VDD and VSS straps on M9, 1.6 um wide at a 21.6 um pitch. The block uses all
-routing layers up to M9, and no chip wiring can pass over it. The specification allows a static drop of 3% of the
-supply on each rail from these pins to every cell and macro, 21 mV at the typical 0.70 V. The top level is given
-2.25% and each partition 0.75%, and the chip's own drop comes on top of the 3%. The block expects to be fed at the
-chip's bumps on its M9 straps. Until the bump positions are agreed, the top's drop is computed with every M9 strap
-as a feed point.
-
-Each ``fakeram_256x128`` is counted at 6 mW and each ``fakeram_256x64`` at 4 mW, 352 mW for the 64 macros. The
-power of the logic has not been measured.
-
-Not yet measured
-----------------
+The specification allows a static drop of 3% of the supply on each rail from the block's pins to every cell and
+macro, 21 mV at 0.70 V. The drops of the two levels add, and the limit is shared between them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 14 16 24 24
 
-   * - Item
-     - State
-   * - GDS, top-level LEF and Liberty, final netlists, SPEF
-     - the flow ends at timing repair after placement and has no route or GDS stage yet
-   * - clock insertion and skew
-     - no clock tree built by the flow yet
-   * - setup and hold at SS and FF with extracted parasitics, flat across both levels
-     - not run
-   * - SRAM path slack
-     - measured only on the partition's placement with ideal clocks, and an estimate while the SRAMs have typical
-       views alone
-   * - power and IR drop
-     - not run
-   * - top chain lengths
-     - planned from synthesis, not stitched
-   * - DRC and LVS
-     - not run
+   * - Level
+     - Share
+     - At 0.70 V
+     - VDD drop
+     - VSS drop
+   * - ``palawan_thp``
+     - 2.25%
+     - 15.75 mV
+     - 2.63% (``t-route-4``)
+     - 1.23% (``t-route-4``)
+   * - ``thp_partition``
+     - 0.75%
+     - 5.25 mV
+     - 0.98% (``p-eco-4``)
+     - 0.68% (``p-eco-4``)
+   * - both
+     - 3%
+     - 21 mV
+     - 3.61%
+     - 1.90%
+
+VDD misses both shares in these runs (``make check-ir-split``). The chip's own drop comes on top of the block's
+3%.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases into ``build/handoff/LEVEL/``, and
+then reads every view back with the tool that uses it. A missing or unreadable view fails the target, and so does
+a scan chain that differs from the flow's chain list. ``make handoff-check`` repeats the read-back alone. By
+default the target builds each level to its final database first. ``HANDOFF_PART_DB=`` and ``HANDOFF_TOP_DB=``
+name other final databases, and the flow's chain lists are taken from beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 42 32
+
+   * - File (in ``build/handoff/LEVEL/``)
+     - Use
+     - Read back by
+   * - ``final.gds``
+     - layout for the chip's stream-out, with the partitions' layouts inside the top's
+     - KLayout: one top cell, the abstract's outline, no empty cell but the SRAMs
+   * - ``final.def``
+     - the placed and routed layout in DEF
+     - KLayout, which streams the GDS from it
+   * - ``LEVEL.lef``
+     - abstract for chip floorplanning and routing: outline, pins, supply straps and obstructions
+     - OpenROAD, with the pins held to each Liberty view
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS, TT and FF for chip-level timing in ``func``
+     - OpenROAD
+   * - ``final.v``
+     - netlist without physical-only cells and supply pins, for timing, simulation and equivalence
+     - OpenSTA, with the SPEF and each mode's SDC
+   * - ``final.physical.v``
+     - netlist with taps, fill and supply pins, for LVS and power
+     - OpenROAD, linked against the cell abstracts, with as many instances as ``final.def``
+   * - ``final.spef``
+     - parasitics of the level's own nets (at the top, without the partitions' insides)
+     - OpenSTA, every driver of a loaded net annotated
+   * - ``LEVEL.func.sdc``, ``LEVEL.mbist.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode as the views were written, with the port delays against this layout's mean clock
+       arrival, with times in ps and loads in fF
+     - OpenSTA, timed on the netlist
+   * - ``scan_chains.rst``, ``scan_chains.tsv``
+     - scan chain description: each chain's ports, clock, length, end flops, lockup latches and the order of its
+       flops (``scripts/scan_description.tcl``)
+     - the check that each traced chain matches the flow's list
+
+The kit's extraction rules hold one corner, so one SPEF serves all three timing views. The timing views of both
+levels are written each in a session with its own corner alone, because with several corners loaded the fast view
+gets the slow delays. Their SDC is read without ``set_driving_cell``, because the timing model would otherwise
+count the input driver into every arc. The partition's SDC files are written the same way, since at the top its
+inputs are driven by the top's own cells. The top's SDC files keep the specification's driver
+(BUFx4_ASAP7_75t_R) and output load (4 fF), so that its netlist and SPEF time as in sign-off. The area in a
+Liberty view is that of its cells, and the outline is the LEF's.
+
+``make handoff`` was run on ``p-eco-4`` and ``t-route-4``, which are not the release, and took about 19 minutes
+with three threads and at most 3.4 GB. Every view read back without error. The top's netlist, SPEF and SDC give
+at SS the sign-off's figures of ``t-route-4`` in ``func`` and ``mbist`` (setup -230.7 ps, hold -7.5 ps). In ``shift``
+they give +539.7 ps of setup and -5.6 ps of hold against the sign-off's +337.2 ps and -7.5 ps. The sign-off's worst
+shift path, from the core half's response registers into the APB read registers, is not found in the read-back,
+where no path starts at those registers at all, and why has not been found. The partition's SDC has no input driver, so its
+netlist gives -29.2 ps of setup at SS against the sign-off's -35.9 ps of ``p-eco-4``, and -35.9 ps with the
+constraints of the repository. The views of the release run are not written yet.
+
+Using the partition's views
+---------------------------
+
+The top is laid out and timed against the partition's abstract and timing views. Only flat timing and the
+gate-level simulations read the partition's netlist. The partition's signal pins are on M5, all on the edge that faces the spine once the collector of the
+specification is laid out (in ``p-eco-4`` the ``coll_`` pins are on the opposite edge). Its abstract obstructs M1
+to M6, and its supply pins are its M6 straps, which the top joins with M7 straps every 10.8 um. The global router
+takes an M6 obstruction as a blockage of M7 too, so the top is laid out with a copy of the abstract without it
+(``flow/palawan_thp/abstract.py``) and an M6 obstruction of its own over each instance. The sign-off's macro check
+lists that difference.
+
+One timing view at each corner serves all eight placements, since mirroring changes no delay. The views are
+written in ``func`` and count the partition's own clock tree from its ``core_clk`` pin into every arc. Inputs that
+the functional constraints hold constant (``bist_active``, ``scan_en`` and ``test_mode``) have no arcs, so the paths
+through them in ``mbist`` and ``shift`` are judged only in flat timing (``make check-flat-timing``), which reads
+each level's ``final.v`` and each partition's SPEF under its instance.
+
+Known limits
+------------
+
+- The block is not signed off, and the figures of ``t-route-4`` miss setup (-230.7 ps at SS), hold (-17.5 ps at
+  FF), clock insertion and skew, the VDD drop, routing (45 router violations, 2 LVS shorts, 2 DRC markers) and the
+  scan chain length (1,334 flops against 1,200).
+- The kit's ``fakeram_256x128`` and ``fakeram_256x64`` have typical Liberty views only, which are used at every
+  corner with a derate of 10%. Every figure that rests on them is an estimate, among them the SRAM path slack, the
+  partition's timing views, the hold at the SRAM inputs and the power and IR figures above.
+- The fakerams have no layout, and the GDS holds them as empty cells. DRC and LVS do not see their insides, and
+  a real SRAM must replace them.
+- The reserved-tone table can replay a slot's older vector after a symbol that leaves out its reserved tone
+  (see the specification, section Enable).
+- In ``shift`` the sign-off and the flat check time the functional D pins of scan flops whose scan enable comes
+  from ``scan_en``, and hold in ``shift`` misses by up to 23.7 ps at SS in the flat check of ``t-route-4``.

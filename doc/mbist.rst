@@ -90,10 +90,10 @@ Every macro is left holding the checkerboard background, not inverted, in every 
 
 The specification allows 6,000 ``core_clk`` cycles from the command's arrival in the core domain to its response.
 The top testbench's ``mbist`` run counts the core cycles from the CMD write to the STATUS read that shows BUSY at
-0, which also includes both clock crossings of the command and the polling, and it fails above 6,000. It measured
-5,270 cycles (``build/tb/top/mbist.log``) on the collector that precedes the one in the specification's section
-"Spine, north strip and east end". The responses of that collector take a different path, and the count on its
-RTL has not been measured.
+0, which also includes both clock crossings of the command and the polling, and it fails above 6,000. On the RTL of
+``c222803``, whose collector precedes the one in the specification's section "Spine, north strip and east end", it
+measured 5,270 cycles (``build/tb/top/mbist.log``). The responses of the new collector take another path, and the
+count on its RTL has not been measured.
 
 Starting and reading a march
 ----------------------------
@@ -116,7 +116,7 @@ The march is a host command. The registers are those of the interface document.
        the start
    * - 0x008
      - CMD
-     - OP = 3 starts the march; the other fields are not used
+     - OP = 3 starts the march, and the other fields are not used
    * - 0x030
      - MBIST0
      - fail flags of partitions 0 to 3

@@ -97,11 +97,11 @@ Measured
      - Chains
      - Run
    * - ``thp_partition``
-     - 896, 896, 897, 896, 896 and 897 flops, all ``core_clk``; shift simulation passes on all 6
+     - 896, 896, 897, 896, 896 and 897 flops, all on ``core_clk``. The shift simulation passes on all 6
      - ``p-eco-4``, ``make check-scan``
    * - ``palawan_thp``
-     - core chains of 1,334, 1,334 and 1,335 flops, over the specification's 1,200; APB chain of 894 flops; shift
-       simulation passes on all 52
+     - core chains of 1,334, 1,334 and 1,335 flops, over the specification's 1,200, and an APB chain of 894 flops.
+       The shift simulation passes on all 52
      - ``t-route-4`` with ``p-eco-4``, ``make check-scan``
 
 The core chains of ``t-route-4`` are too long because the collector of that run has more flops than the
