@@ -322,6 +322,10 @@ name other final databases, and the flow's chain lists are taken from beside the
        flops (``scripts/scan_description.tcl``)
      - the check that each traced chain matches the flow's list
 
+The databases themselves stay in ``build/flow/LEVEL/final.odb``, or where ``HANDOFF_PART_DB=`` and
+``HANDOFF_TOP_DB=`` point. The partition's port budgets are those of the
+Palawan-THP implementation document, section Partition ports, and its hand-off SDC files carry them.
+
 The kit's extraction rules hold one corner, so one SPEF serves all three timing views. The timing views of both
 levels are written each in a session with its own corner alone, because with several corners loaded the fast view
 gets the slow delays. Their SDC is read without ``set_driving_cell``, because the timing model would otherwise
