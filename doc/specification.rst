@@ -608,7 +608,7 @@ Clocks and resets
      - 10 ns
      - APB register file, reserved-tone table, APB half of the command handshake
 
-The clocks are asynchronous. Every flop has a synchronous reset. ``core_rst_n`` and ``apb_rst_n`` are
+The clocks are asynchronous. Every control flop has a synchronous reset, and the data registers named below hold no reset. ``core_rst_n`` and ``apb_rst_n`` are
 asynchronous inputs, each taken through a three-flop synchronizer of its own domain. The core reset then reaches
 every unit and partition through the registers given under Resets above, and every unit is in reset for at least
 as long as ``core_rst_n`` is low. SRAM contents survive both resets. Their contents at power-up are unknown, so every word that a tone reads
