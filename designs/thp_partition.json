@@ -6,6 +6,7 @@
     "rtl/thp_part_credit.v",
     "rtl/thp_part_host.v",
     "rtl/thp_reg_bank.v",
+    "rtl/thp_flag_copy.v",
     "rtl/thp_clock_gate.v",
     "rtl/thp_part_output.v",
     "rtl/thp_part_reserve.v",

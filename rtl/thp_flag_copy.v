@@ -8,9 +8,9 @@ module thp_flag_copy #(
     output reg  [WIDTH-1:0] q
 );
 
-    // A register that copies another one: it takes the same next state and the same reset, so that it equals
-    // its original in every cycle and can sit beside a reader that is far from the original. It is a unit of
-    // its own so that synthesis keeps it apart from the original.
+    // A register that takes the same next state and the same reset as another one, so that the two are equal in
+    // every cycle and each can sit beside its own readers. It is a unit of its own so that synthesis keeps the
+    // copies apart.
     always @(posedge clk) begin
         if (!rst_n) begin
             q <= RESET;

@@ -68,36 +68,43 @@ module thp_part_arbiter (
     endgenerate
 
     // return select, one cycle after the read
-    reg [7:0] return_select;
+    // Each quarter of the read data takes a copy of its own. With one register for all 128 bits of a macro, the
+    // host read reached the word register through 230 ps of buffering and missed setup by 35.9 ps (p-eco-4).
+    wire [7:0]  read_use = datapath_use | (host_access & ~{8{host_write}});
+    wire [31:0] return_select;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            return_select <= 8'd0;
-        end else begin
-            return_select <= datapath_use | (host_access & ~{8{host_write}});
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : g_select
+            thp_flag_copy #(
+                .WIDTH (8)
+            ) u_select (
+                .clk   (clk),
+                .rst_n (rst_n),
+                .d     (read_use),
+                .q     (return_select[8*m+7:8*m])
+            );
         end
-    end
+    endgenerate
 
     // read data muxes
     // macros that were not read drive unknown data, so every input is masked by its select
-    reg [127:0] coef_merge;
-    reg [63:0]  load_merge;
+    wire [127:0] coef_merge;
+    wire [63:0]  load_merge;
 
-    integer i;
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : g_merge
+            wire [7:0] select = return_select[8*m+7:8*m];
 
-    always @(*) begin
-        coef_merge = 128'd0;
-        for (i = 0; i < 6; i = i + 1) begin
-            coef_merge = coef_merge | (coef_rdata[128*i +: 128] & {128{return_select[i]}});
+            assign coef_merge[32*m+31:32*m] = (coef_rdata[32*m+31:32*m] & {32{select[0]}})
+                                            | (coef_rdata[128+32*m+31:128+32*m] & {32{select[1]}})
+                                            | (coef_rdata[256+32*m+31:256+32*m] & {32{select[2]}})
+                                            | (coef_rdata[384+32*m+31:384+32*m] & {32{select[3]}})
+                                            | (coef_rdata[512+32*m+31:512+32*m] & {32{select[4]}})
+                                            | (coef_rdata[640+32*m+31:640+32*m] & {32{select[5]}});
+            assign load_merge[16*m+15:16*m] = (load_rdata[16*m+15:16*m] & {16{select[6]}})
+                                            | (load_rdata[64+16*m+15:64+16*m] & {16{select[7]}});
         end
-    end
-
-    always @(*) begin
-        load_merge = 64'd0;
-        for (i = 0; i < 2; i = i + 1) begin
-            load_merge = load_merge | (load_rdata[64*i +: 64] & {64{return_select[6+i]}});
-        end
-    end
+    endgenerate
 
     assign coef_rd_data = coef_merge[119:0];
     assign load_rd_data = load_merge;
