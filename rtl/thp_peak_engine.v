@@ -33,13 +33,12 @@ module thp_peak_engine (
 
     genvar i;
 
-    // report register
+    // report register, the engine's first stage
     reg        s1_valid;
     reg        s1_last;
     reg        s1_parity;
     reg [2:0]  s1_line;
     reg [12:0] s1_sample;
-    reg [12:0] s1_triple;
     reg        s1_positive;
     reg        s1_negative;
 
@@ -50,7 +49,6 @@ module thp_peak_engine (
             s1_parity <= 1'b0;
             s1_line <= 3'd0;
             s1_sample <= 13'd0;
-            s1_triple <= 13'd0;
             s1_positive <= 1'b0;
             s1_negative <= 1'b0;
         end else begin
@@ -59,13 +57,12 @@ module thp_peak_engine (
             s1_parity <= peak_data[30];
             s1_line <= peak_data[29:27];
             s1_sample <= peak_data[26:14];
-            s1_triple <= {peak_data[25:14], 1'b0} + peak_data[26:14];
             s1_positive <= ~peak_data[13] & (|peak_data[12:0]);
             s1_negative <= peak_data[13];
         end
     end
 
-    // stage two holds each entry's phase as two partial sums
+    // stage two
     reg        s2_valid;
     reg        s2_last;
     reg        s2_parity;
@@ -91,25 +88,30 @@ module thp_peak_engine (
         end
     end
 
-    // the table is read only while the core runs with it
-    wire phase_clk;
+    // the sample and its triple, the multiples that the phases are formed from
+    wire [12:0] s2_sample;
+    wire [12:0] s2_triple;
 
-    thp_clock_gate u_phase_gate (
+    thp_reg_bank #(
+        .WIDTH (26)
+    ) u_multiples (
         .clk       (clk),
-        .enable    ((s1_valid & run) | ~rst_n),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
-        .gated_clk (phase_clk)
+        .enable    (s1_valid & run),
+        .d         ({{s1_sample[11:0], 1'b0} + s1_sample, s1_sample}),
+        .q         ({s2_triple, s2_sample})
     );
 
     // phase (k * n) mod 8192 for every entry, as six rows picked by the radix-4 digits of k;
     // only bits 12 and 11, the quadrant, are kept
     // bits 11 to 9 of a valid entry's tone equal i / 4, which the register file enforces, so they are
     // taken as constants; an invalid entry is never counted
-    // Rows 3 to 5 are zero below bit 6, so the two partial sums need only bits 12 to 6. The carry out of
-    // bits 5 to 0 of rows 0 to 2 is kept apart and added at stage three, to keep the carry chain short.
+    // Rows 3 to 5 are zero below bit 6, so the sums need only bits 12 to 6 and the carry out of bits 5 to 0 of
+    // rows 0 to 2.
     wire [63:0] quadrant_next;
     reg  [63:0] s3_quadrant;
-    wire [12:0] sample_double = {s1_sample[11:0], 1'b0};
+    wire [12:0] sample_double = {s2_sample[11:0], 1'b0};
 
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_phase
@@ -118,31 +120,16 @@ module thp_peak_engine (
             genvar d;
             for (d = 0; d < 6; d = d + 1) begin : g_row
                 wire [1:0]  digit = tone[2 * d +: 2];
-                wire [12:0] multiple = ({13{digit == 2'd1}} & s1_sample)
+                wire [12:0] multiple = ({13{digit == 2'd1}} & s2_sample)
                                      | ({13{digit == 2'd2}} & sample_double)
-                                     | ({13{digit == 2'd3}} & s1_triple);
+                                     | ({13{digit == 2'd3}} & s2_triple);
                 assign rows[13 * d +: 13] = multiple << (2 * d);
             end
-            wire [6:0]  low = rows[12:6] + rows[25:19] + rows[38:32];
-            wire [7:0]  low_carry = {2'd0, rows[5:0]} + {2'd0, rows[18:13]} + {2'd0, rows[31:26]};
-            wire [6:0]  high = rows[51:45] + rows[64:58] + rows[77:71];
-            reg  [6:0]  low_q;
-            reg  [1:0]  low_carry_q;
-            reg  [6:0]  high_q;
+            wire [6:0] low = rows[12:6] + rows[25:19] + rows[38:32];
+            wire [7:0] low_carry = {2'd0, rows[5:0]} + {2'd0, rows[18:13]} + {2'd0, rows[31:26]};
+            wire [6:0] high = rows[51:45] + rows[64:58] + rows[77:71];
+            wire [6:0] phase = low + high + {5'd0, low_carry[7:6]};
 
-            always @(posedge phase_clk) begin
-                if (!rst_n) begin
-                    low_q <= 7'd0;
-                    low_carry_q <= 2'd0;
-                    high_q <= 7'd0;
-                end else begin
-                    low_q <= low;
-                    low_carry_q <= low_carry[7:6];
-                    high_q <= high;
-                end
-            end
-
-            wire [6:0] phase = low_q + high_q + {5'd0, low_carry_q};
             assign quadrant_next[2 * i +: 2] = phase[6:5];
         end
     endgenerate
