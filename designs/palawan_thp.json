@@ -3,7 +3,11 @@
   "files": [
     "rtl/palawan_thp.v",
     "rtl/thp_distributor.v",
+    "rtl/thp_spine_stage.v",
     "rtl/thp_collector.v",
+    "rtl/thp_coll_column.v",
+    "rtl/thp_coll_conveyor.v",
+    "rtl/thp_coll_east.v",
     "rtl/thp_peak_engine.v",
     "rtl/thp_control.v",
     "rtl/thp_apb_regs.v",
@@ -12,8 +16,8 @@
     "rtl/thp_reset.v",
     "rtl/thp_sync.v",
     "rtl/thp_reset_copy.v",
+    "rtl/thp_reset_pipe.v",
     "rtl/thp_flag_copy.v",
-    "rtl/thp_grant_estimate.v",
     "rtl/thp_tone_table.v",
     "rtl/thp_partition.v",
     "rtl/thp_part_arbiter.v",

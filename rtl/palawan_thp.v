@@ -34,7 +34,6 @@ module palawan_thp (
 
     wire          core_rst_sync_n;
     wire          core_rst_next_n;
-    wire          part_rst_n;
 
     wire [31:0]   table_valid;
     wire [383:0]  table_tone;
@@ -47,8 +46,9 @@ module palawan_thp (
     wire [2:0]    host_cmd_kind;
     wire [2:0]    host_cmd_part;
     wire [138:0]  host_cmd_data;
-    wire          host_resp_valid;
     wire [127:0]  host_resp_data;
+    wire          notice_valid;
+    wire [7:0]    notice_flags;
     wire [15:0]   drop_count;
 
     wire          bist_active;
@@ -74,10 +74,15 @@ module palawan_thp (
     wire          window_close_parity;
 
     wire [7:0]    dist_valid;
-    wire [2:0]    dist_kind;
-    wire [1:0]    dist_slot;
-    wire          dist_parity;
-    wire [203:0]  dist_data;
+    wire [8:0]    dist_kind;
+    wire [5:0]    dist_slot;
+    wire [2:0]    dist_parity;
+    wire [611:0]  dist_data;
+    wire [2:0]    stage_bist_active;
+    wire [5:0]    stage_bist_op;
+    wire [23:0]   stage_bist_addr;
+    wire [2:0]    stage_bist_background;
+    wire [2:0]    stage_bist_invert;
     wire [7:0]    dist_credit;
     wire [7:0]    dist_host_credit;
 
@@ -86,18 +91,78 @@ module palawan_thp (
     wire [7:0]    coll_parity;
     wire [1887:0] coll_data;
     wire [7:0]    coll_ready;
+    wire [7:0]    coll_ack;
+    wire [7:0]    coll_nack;
+
+    // core reset
+    // The synchronizer sits at the centre of the spine, and the reset reaches every unit through one register for
+    // each hop. The spine's two halves copy the synchronizer's second stage, so they equal the synchronized
+    // reset, and each unit takes a copy of its half. Those copies take no reset, since the reset travels through
+    // them as data.
+    wire spine_west_rst_n;
+    wire spine_east_rst_n;
+    wire dist_rst_n;
+    wire peak_rst_n;
+    wire bridge_rst_n;
+    wire [3:0] spine_rst_n = {spine_east_rst_n, spine_east_rst_n, spine_west_rst_n, spine_west_rst_n};
+
+    thp_reset_copy u_spine_west_reset (
+        .clk        (core_clk),
+        .rst_next_n (core_rst_next_n),
+        .rst_n      (spine_west_rst_n)
+    );
+
+    thp_reset_copy u_spine_east_reset (
+        .clk        (core_clk),
+        .rst_next_n (core_rst_next_n),
+        .rst_n      (spine_east_rst_n)
+    );
+
+    thp_reset_copy u_dist_reset (
+        .clk        (core_clk),
+        .rst_next_n (spine_west_rst_n),
+        .rst_n      (dist_rst_n)
+    );
+
+    thp_reset_copy u_peak_reset (
+        .clk        (core_clk),
+        .rst_next_n (spine_west_rst_n),
+        .rst_n      (peak_rst_n)
+    );
+
+    thp_reset_copy u_bridge_reset (
+        .clk        (core_clk),
+        .rst_next_n (spine_west_rst_n),
+        .rst_n      (bridge_rst_n)
+    );
+
+    // partition resets, 2 + fwd(k) registers from the synchronizer for column k, so that a partition leaves its
+    // reset before the first transfer that the distributor sends after its own can reach it
+    wire [3:0] part_rst_n;
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_part_reset
+            thp_reset_pipe #(
+                .STAGES ((k < 2) ? 2 : k + 1)
+            ) u_pipe (
+                .clk      (core_clk),
+                .rst_in_n (core_rst_sync_n),
+                .rst_n    (part_rst_n[k])
+            );
+        end
+    endgenerate
 
     // peak report register at the east pins
-    // The engine's first stage sits beside the distributor, a die's width away, so reports take one cycle here.
-    // peak_ready comes from a flop here as well, because the core reset synchronizer is a die's width away. The
-    // flop copies the synchronizer's second stage, so it equals the core reset in every cycle and no report is
-    // taken while the core is in reset. It takes no reset of its own, since the reset travels through it as data.
+    // peak_ready copies the core reset as the engine's first stage sees it, a hop beyond the spine's half, so no
+    // report is taken while the logic that judges it is in reset. It takes no reset of its own, since the reset
+    // travels through it as data.
     reg        east_peak_ready;
     reg        east_peak_valid;
     reg [31:0] east_peak_data;
 
     always @(posedge core_clk) begin
-        east_peak_ready <= core_rst_next_n;
+        east_peak_ready <= spine_east_rst_n;
     end
 
     always @(posedge core_clk) begin
@@ -112,7 +177,44 @@ module palawan_thp (
 
     assign peak_ready = east_peak_ready;
 
-    // register file, command bridge, MBIST and resets
+    // peak report lane, one register for each hop from the east pins to the engine in the west strip
+    // Each register takes the core reset through as many stages as the engine does, from the spine's east half,
+    // the synchronizer and the spine's west half in turn.
+    wire [3:0]   lane_peak_valid;
+    wire [127:0] lane_peak_data;
+    wire [2:0]   lane_reset_source = {spine_west_rst_n, core_rst_sync_n, spine_east_rst_n};
+
+    assign lane_peak_valid[0] = east_peak_valid;
+    assign lane_peak_data[31:0] = east_peak_data;
+
+    generate
+        for (k = 1; k < 4; k = k + 1) begin : g_peak_lane
+            wire        lane_rst_n;
+            reg         valid_q;
+            reg  [31:0] data_q;
+
+            thp_reset_copy u_reset (
+                .clk        (core_clk),
+                .rst_next_n (lane_reset_source[k - 1]),
+                .rst_n      (lane_rst_n)
+            );
+
+            always @(posedge core_clk) begin
+                if (!lane_rst_n) begin
+                    valid_q <= 1'b0;
+                    data_q <= 32'd0;
+                end else begin
+                    valid_q <= lane_peak_valid[k - 1];
+                    data_q <= lane_peak_data[32*k-1:32*k-32];
+                end
+            end
+
+            assign lane_peak_valid[k] = valid_q;
+            assign lane_peak_data[32*k+31:32*k] = data_q;
+        end
+    endgenerate
+
+    // register file, command bridge, MBIST and reset synchronizers
     thp_control u_control (
         .apb_clk         (apb_clk),
         .apb_rst_n       (apb_rst_n),
@@ -126,10 +228,10 @@ module palawan_thp (
         .apb_pslverr     (apb_pslverr),
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
+        .bridge_rst_n    (bridge_rst_n),
         .test_mode       (test_mode),
         .core_rst_sync_n (core_rst_sync_n),
         .core_rst_next_n (core_rst_next_n),
-        .part_rst_n      (part_rst_n),
         .table_valid     (table_valid),
         .table_tone      (table_tone),
         .core_enable_req (core_enable_req),
@@ -139,7 +241,8 @@ module palawan_thp (
         .host_cmd_kind   (host_cmd_kind),
         .host_cmd_part   (host_cmd_part),
         .host_cmd_data   (host_cmd_data),
-        .host_resp_valid (host_resp_valid),
+        .notice_valid    (notice_valid),
+        .notice_flags    (notice_flags),
         .host_resp_data  (host_resp_data),
         .drop_count      (drop_count),
         .bist_active     (bist_active),
@@ -149,64 +252,81 @@ module palawan_thp (
         .bist_invert     (bist_invert)
     );
 
-    // local copies of the core reset
-    // The synchronizer sits at the centre of the die, and one reset net over every unit of the top misses the
-    // cycle, so each strip's units take the reset from a copy of their own.
-    wire dist_rst_n;
-    wire peak_rst_n;
+    // BIST broadcast, stage 0 at column 0 of the spine
+    // stages 1 and 2 are the spine stages of the distributor
+    reg       spine_bist_active;
+    reg [1:0] spine_bist_op;
+    reg [7:0] spine_bist_addr;
+    reg       spine_bist_background;
+    reg       spine_bist_invert;
 
-    thp_reset_copy u_dist_reset (
-        .clk        (core_clk),
-        .rst_next_n (core_rst_next_n),
-        .rst_n      (dist_rst_n)
-    );
+    always @(posedge core_clk) begin
+        if (!spine_west_rst_n) begin
+            spine_bist_active <= 1'b0;
+            spine_bist_op <= 2'd0;
+            spine_bist_addr <= 8'd0;
+            spine_bist_background <= 1'b0;
+            spine_bist_invert <= 1'b0;
+        end else begin
+            spine_bist_active <= bist_active;
+            spine_bist_op <= bist_op;
+            spine_bist_addr <= bist_addr;
+            spine_bist_background <= bist_background;
+            spine_bist_invert <= bist_invert;
+        end
+    end
 
-    thp_reset_copy u_peak_reset (
-        .clk        (core_clk),
-        .rst_next_n (core_rst_next_n),
-        .rst_n      (peak_rst_n)
-    );
-
-    // west strip
+    // west strip and spine stages
     thp_distributor u_dist (
-        .clk                 (core_clk),
-        .rst_n               (dist_rst_n),
-        .test_mode           (test_mode),
-        .tone_in_valid       (tone_in_valid),
-        .tone_in_ready       (tone_in_ready),
-        .tone_in_data        (tone_in_data),
-        .table_valid         (table_valid),
-        .table_tone          (table_tone),
-        .core_enable_req     (core_enable_req),
-        .core_enabled        (core_enabled),
-        .run                 (run),
-        .host_cmd_valid      (host_cmd_valid),
-        .host_cmd_ready      (host_cmd_ready),
-        .host_cmd_kind       (host_cmd_kind),
-        .host_cmd_part       (host_cmd_part),
-        .host_cmd_data       (host_cmd_data),
-        .step_valid          (step_valid),
-        .step_parity         (step_parity),
-        .step_line           (step_line),
-        .step_data           (step_data),
-        .step_soon           (step_soon),
-        .replay_valid        (replay_valid),
-        .replay_entry        (replay_entry),
-        .replay_parity       (replay_parity),
-        .replay_tone         (replay_tone),
-        .replay_take         (replay_take),
-        .engine_idle         (engine_idle),
-        .window_open         (window_open),
-        .window_open_parity  (window_open_parity),
-        .window_close        (window_close),
-        .window_close_parity (window_close_parity),
-        .dist_valid          (dist_valid),
-        .dist_kind           (dist_kind),
-        .dist_slot           (dist_slot),
-        .dist_parity         (dist_parity),
-        .dist_data           (dist_data),
-        .dist_credit         (dist_credit),
-        .dist_host_credit    (dist_host_credit)
+        .clk                   (core_clk),
+        .rst_n                 (dist_rst_n),
+        .spine_rst_n           (spine_rst_n[3:1]),
+        .test_mode             (test_mode),
+        .tone_in_valid         (tone_in_valid),
+        .tone_in_ready         (tone_in_ready),
+        .tone_in_data          (tone_in_data),
+        .table_valid           (table_valid),
+        .table_tone            (table_tone),
+        .core_enable_req       (core_enable_req),
+        .core_enabled          (core_enabled),
+        .run                   (run),
+        .host_cmd_valid        (host_cmd_valid),
+        .host_cmd_ready        (host_cmd_ready),
+        .host_cmd_kind         (host_cmd_kind),
+        .host_cmd_part         (host_cmd_part),
+        .host_cmd_data         (host_cmd_data),
+        .step_valid            (step_valid),
+        .step_parity           (step_parity),
+        .step_line             (step_line),
+        .step_data             (step_data),
+        .step_soon             (step_soon),
+        .replay_valid          (replay_valid),
+        .replay_entry          (replay_entry),
+        .replay_parity         (replay_parity),
+        .replay_tone           (replay_tone),
+        .replay_take           (replay_take),
+        .engine_idle           (engine_idle),
+        .window_open           (window_open),
+        .window_open_parity    (window_open_parity),
+        .window_close          (window_close),
+        .window_close_parity   (window_close_parity),
+        .bist_active           (spine_bist_active),
+        .bist_op               (spine_bist_op),
+        .bist_addr             (spine_bist_addr),
+        .bist_background       (spine_bist_background),
+        .bist_invert           (spine_bist_invert),
+        .dist_valid            (dist_valid),
+        .dist_kind             (dist_kind),
+        .dist_slot             (dist_slot),
+        .dist_parity           (dist_parity),
+        .dist_data             (dist_data),
+        .stage_bist_active     (stage_bist_active),
+        .stage_bist_op         (stage_bist_op),
+        .stage_bist_addr       (stage_bist_addr),
+        .stage_bist_background (stage_bist_background),
+        .stage_bist_invert     (stage_bist_invert),
+        .dist_credit           (dist_credit),
+        .dist_host_credit      (dist_host_credit)
     );
 
     // peak engine, beside the distributor
@@ -214,8 +334,8 @@ module palawan_thp (
         .clk                 (core_clk),
         .rst_n               (peak_rst_n),
         .test_mode           (test_mode),
-        .peak_valid          (east_peak_valid),
-        .peak_data           (east_peak_data),
+        .peak_valid          (lane_peak_valid[3]),
+        .peak_data           (lane_peak_data[127:96]),
         .run                 (run),
         .table_valid         (table_valid),
         .table_tone          (table_tone),
@@ -237,58 +357,38 @@ module palawan_thp (
         .drop_count          (drop_count)
     );
 
-    // north, south and east strips
+    // column controls in the spine, conveyor in the north strip, output and response registers in the east strip
     thp_collector u_coll (
         .clk             (core_clk),
-        .rst_n           (core_rst_sync_n),
-        .rst_next_n      (core_rst_next_n),
+        .spine_rst_n     (spine_rst_n),
         .test_mode       (test_mode),
         .coll_valid      (coll_valid),
         .coll_resp       (coll_resp),
         .coll_parity     (coll_parity),
         .coll_data       (coll_data),
         .coll_ready      (coll_ready),
+        .coll_ack        (coll_ack),
+        .coll_nack       (coll_nack),
         .tone_out_valid  (tone_out_valid),
         .tone_out_ready  (tone_out_ready),
         .tone_out_data   (tone_out_data),
         .tone_out_parity (tone_out_parity),
-        .host_resp_valid (host_resp_valid),
-        .host_resp_data  (host_resp_data)
+        .host_resp_data  (host_resp_data),
+        .notice_valid    (notice_valid),
+        .notice_flags    (notice_flags)
     );
 
-    // BIST broadcast, one spine stage between the sequencer and the partitions
-    reg       spine_bist_active;
-    reg [1:0] spine_bist_op;
-    reg [7:0] spine_bist_addr;
-    reg       spine_bist_background;
-    reg       spine_bist_invert;
-
-    always @(posedge core_clk) begin
-        if (!core_rst_sync_n) begin
-            spine_bist_active <= 1'b0;
-            spine_bist_op <= 2'd0;
-            spine_bist_addr <= 8'd0;
-            spine_bist_background <= 1'b0;
-            spine_bist_invert <= 1'b0;
-        end else begin
-            spine_bist_active <= bist_active;
-            spine_bist_op <= bist_op;
-            spine_bist_addr <= bist_addr;
-            spine_bist_background <= bist_background;
-            spine_bist_invert <= bist_invert;
-        end
-    end
-
     // partitions, north row 0 to 3 and south row 4 to 7
+    // column k takes spine stage fwd(k), which is 0 for columns 0 and 1
     thp_partition u_part0 (
         .core_clk         (core_clk),
-        .core_rst_n       (part_rst_n),
+        .core_rst_n       (part_rst_n[0]),
         .part_index       (3'd0),
         .dist_valid       (dist_valid[0]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (dist_kind[2:0]),
+        .dist_slot        (dist_slot[1:0]),
+        .dist_parity      (dist_parity[0]),
+        .dist_data        (dist_data[203:0]),
         .dist_credit      (dist_credit[0]),
         .dist_host_credit (dist_host_credit[0]),
         .coll_valid       (coll_valid[0]),
@@ -296,11 +396,13 @@ module palawan_thp (
         .coll_parity      (coll_parity[0]),
         .coll_data        (coll_data[235:0]),
         .coll_ready       (coll_ready[0]),
-        .bist_active      (spine_bist_active),
-        .bist_op          (spine_bist_op),
-        .bist_addr        (spine_bist_addr),
-        .bist_background  (spine_bist_background),
-        .bist_invert      (spine_bist_invert),
+        .coll_ack         (coll_ack[0]),
+        .coll_nack        (coll_nack[0]),
+        .bist_active      (stage_bist_active[0]),
+        .bist_op          (stage_bist_op[1:0]),
+        .bist_addr        (stage_bist_addr[7:0]),
+        .bist_background  (stage_bist_background[0]),
+        .bist_invert      (stage_bist_invert[0]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .scan_in          (scan_in[9:4]),
@@ -309,13 +411,13 @@ module palawan_thp (
 
     thp_partition u_part1 (
         .core_clk         (core_clk),
-        .core_rst_n       (part_rst_n),
+        .core_rst_n       (part_rst_n[1]),
         .part_index       (3'd1),
         .dist_valid       (dist_valid[1]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (dist_kind[2:0]),
+        .dist_slot        (dist_slot[1:0]),
+        .dist_parity      (dist_parity[0]),
+        .dist_data        (dist_data[203:0]),
         .dist_credit      (dist_credit[1]),
         .dist_host_credit (dist_host_credit[1]),
         .coll_valid       (coll_valid[1]),
@@ -323,11 +425,13 @@ module palawan_thp (
         .coll_parity      (coll_parity[1]),
         .coll_data        (coll_data[471:236]),
         .coll_ready       (coll_ready[1]),
-        .bist_active      (spine_bist_active),
-        .bist_op          (spine_bist_op),
-        .bist_addr        (spine_bist_addr),
-        .bist_background  (spine_bist_background),
-        .bist_invert      (spine_bist_invert),
+        .coll_ack         (coll_ack[1]),
+        .coll_nack        (coll_nack[1]),
+        .bist_active      (stage_bist_active[0]),
+        .bist_op          (stage_bist_op[1:0]),
+        .bist_addr        (stage_bist_addr[7:0]),
+        .bist_background  (stage_bist_background[0]),
+        .bist_invert      (stage_bist_invert[0]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .scan_in          (scan_in[15:10]),
@@ -336,13 +440,13 @@ module palawan_thp (
 
     thp_partition u_part2 (
         .core_clk         (core_clk),
-        .core_rst_n       (part_rst_n),
+        .core_rst_n       (part_rst_n[2]),
         .part_index       (3'd2),
         .dist_valid       (dist_valid[2]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (dist_kind[5:3]),
+        .dist_slot        (dist_slot[3:2]),
+        .dist_parity      (dist_parity[1]),
+        .dist_data        (dist_data[407:204]),
         .dist_credit      (dist_credit[2]),
         .dist_host_credit (dist_host_credit[2]),
         .coll_valid       (coll_valid[2]),
@@ -350,11 +454,13 @@ module palawan_thp (
         .coll_parity      (coll_parity[2]),
         .coll_data        (coll_data[707:472]),
         .coll_ready       (coll_ready[2]),
-        .bist_active      (spine_bist_active),
-        .bist_op          (spine_bist_op),
-        .bist_addr        (spine_bist_addr),
-        .bist_background  (spine_bist_background),
-        .bist_invert      (spine_bist_invert),
+        .coll_ack         (coll_ack[2]),
+        .coll_nack        (coll_nack[2]),
+        .bist_active      (stage_bist_active[1]),
+        .bist_op          (stage_bist_op[3:2]),
+        .bist_addr        (stage_bist_addr[15:8]),
+        .bist_background  (stage_bist_background[1]),
+        .bist_invert      (stage_bist_invert[1]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .scan_in          (scan_in[21:16]),
@@ -363,13 +469,13 @@ module palawan_thp (
 
     thp_partition u_part3 (
         .core_clk         (core_clk),
-        .core_rst_n       (part_rst_n),
+        .core_rst_n       (part_rst_n[3]),
         .part_index       (3'd3),
         .dist_valid       (dist_valid[3]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (dist_kind[8:6]),
+        .dist_slot        (dist_slot[5:4]),
+        .dist_parity      (dist_parity[2]),
+        .dist_data        (dist_data[611:408]),
         .dist_credit      (dist_credit[3]),
         .dist_host_credit (dist_host_credit[3]),
         .coll_valid       (coll_valid[3]),
@@ -377,11 +483,13 @@ module palawan_thp (
         .coll_parity      (coll_parity[3]),
         .coll_data        (coll_data[943:708]),
         .coll_ready       (coll_ready[3]),
-        .bist_active      (spine_bist_active),
-        .bist_op          (spine_bist_op),
-        .bist_addr        (spine_bist_addr),
-        .bist_background  (spine_bist_background),
-        .bist_invert      (spine_bist_invert),
+        .coll_ack         (coll_ack[3]),
+        .coll_nack        (coll_nack[3]),
+        .bist_active      (stage_bist_active[2]),
+        .bist_op          (stage_bist_op[5:4]),
+        .bist_addr        (stage_bist_addr[23:16]),
+        .bist_background  (stage_bist_background[2]),
+        .bist_invert      (stage_bist_invert[2]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .scan_in          (scan_in[27:22]),
@@ -390,13 +498,13 @@ module palawan_thp (
 
     thp_partition u_part4 (
         .core_clk         (core_clk),
-        .core_rst_n       (part_rst_n),
+        .core_rst_n       (part_rst_n[0]),
         .part_index       (3'd4),
         .dist_valid       (dist_valid[4]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (dist_kind[2:0]),
+        .dist_slot        (dist_slot[1:0]),
+        .dist_parity      (dist_parity[0]),
+        .dist_data        (dist_data[203:0]),
         .dist_credit      (dist_credit[4]),
         .dist_host_credit (dist_host_credit[4]),
         .coll_valid       (coll_valid[4]),
@@ -404,11 +512,13 @@ module palawan_thp (
         .coll_parity      (coll_parity[4]),
         .coll_data        (coll_data[1179:944]),
         .coll_ready       (coll_ready[4]),
-        .bist_active      (spine_bist_active),
-        .bist_op          (spine_bist_op),
-        .bist_addr        (spine_bist_addr),
-        .bist_background  (spine_bist_background),
-        .bist_invert      (spine_bist_invert),
+        .coll_ack         (coll_ack[4]),
+        .coll_nack        (coll_nack[4]),
+        .bist_active      (stage_bist_active[0]),
+        .bist_op          (stage_bist_op[1:0]),
+        .bist_addr        (stage_bist_addr[7:0]),
+        .bist_background  (stage_bist_background[0]),
+        .bist_invert      (stage_bist_invert[0]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .scan_in          (scan_in[33:28]),
@@ -417,13 +527,13 @@ module palawan_thp (
 
     thp_partition u_part5 (
         .core_clk         (core_clk),
-        .core_rst_n       (part_rst_n),
+        .core_rst_n       (part_rst_n[1]),
         .part_index       (3'd5),
         .dist_valid       (dist_valid[5]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (dist_kind[2:0]),
+        .dist_slot        (dist_slot[1:0]),
+        .dist_parity      (dist_parity[0]),
+        .dist_data        (dist_data[203:0]),
         .dist_credit      (dist_credit[5]),
         .dist_host_credit (dist_host_credit[5]),
         .coll_valid       (coll_valid[5]),
@@ -431,11 +541,13 @@ module palawan_thp (
         .coll_parity      (coll_parity[5]),
         .coll_data        (coll_data[1415:1180]),
         .coll_ready       (coll_ready[5]),
-        .bist_active      (spine_bist_active),
-        .bist_op          (spine_bist_op),
-        .bist_addr        (spine_bist_addr),
-        .bist_background  (spine_bist_background),
-        .bist_invert      (spine_bist_invert),
+        .coll_ack         (coll_ack[5]),
+        .coll_nack        (coll_nack[5]),
+        .bist_active      (stage_bist_active[0]),
+        .bist_op          (stage_bist_op[1:0]),
+        .bist_addr        (stage_bist_addr[7:0]),
+        .bist_background  (stage_bist_background[0]),
+        .bist_invert      (stage_bist_invert[0]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .scan_in          (scan_in[39:34]),
@@ -444,13 +556,13 @@ module palawan_thp (
 
     thp_partition u_part6 (
         .core_clk         (core_clk),
-        .core_rst_n       (part_rst_n),
+        .core_rst_n       (part_rst_n[2]),
         .part_index       (3'd6),
         .dist_valid       (dist_valid[6]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (dist_kind[5:3]),
+        .dist_slot        (dist_slot[3:2]),
+        .dist_parity      (dist_parity[1]),
+        .dist_data        (dist_data[407:204]),
         .dist_credit      (dist_credit[6]),
         .dist_host_credit (dist_host_credit[6]),
         .coll_valid       (coll_valid[6]),
@@ -458,11 +570,13 @@ module palawan_thp (
         .coll_parity      (coll_parity[6]),
         .coll_data        (coll_data[1651:1416]),
         .coll_ready       (coll_ready[6]),
-        .bist_active      (spine_bist_active),
-        .bist_op          (spine_bist_op),
-        .bist_addr        (spine_bist_addr),
-        .bist_background  (spine_bist_background),
-        .bist_invert      (spine_bist_invert),
+        .coll_ack         (coll_ack[6]),
+        .coll_nack        (coll_nack[6]),
+        .bist_active      (stage_bist_active[1]),
+        .bist_op          (stage_bist_op[3:2]),
+        .bist_addr        (stage_bist_addr[15:8]),
+        .bist_background  (stage_bist_background[1]),
+        .bist_invert      (stage_bist_invert[1]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .scan_in          (scan_in[45:40]),
@@ -471,13 +585,13 @@ module palawan_thp (
 
     thp_partition u_part7 (
         .core_clk         (core_clk),
-        .core_rst_n       (part_rst_n),
+        .core_rst_n       (part_rst_n[3]),
         .part_index       (3'd7),
         .dist_valid       (dist_valid[7]),
-        .dist_kind        (dist_kind),
-        .dist_slot        (dist_slot),
-        .dist_parity      (dist_parity),
-        .dist_data        (dist_data),
+        .dist_kind        (dist_kind[8:6]),
+        .dist_slot        (dist_slot[5:4]),
+        .dist_parity      (dist_parity[2]),
+        .dist_data        (dist_data[611:408]),
         .dist_credit      (dist_credit[7]),
         .dist_host_credit (dist_host_credit[7]),
         .coll_valid       (coll_valid[7]),
@@ -485,11 +599,13 @@ module palawan_thp (
         .coll_parity      (coll_parity[7]),
         .coll_data        (coll_data[1887:1652]),
         .coll_ready       (coll_ready[7]),
-        .bist_active      (spine_bist_active),
-        .bist_op          (spine_bist_op),
-        .bist_addr        (spine_bist_addr),
-        .bist_background  (spine_bist_background),
-        .bist_invert      (spine_bist_invert),
+        .coll_ack         (coll_ack[7]),
+        .coll_nack        (coll_nack[7]),
+        .bist_active      (stage_bist_active[2]),
+        .bist_op          (stage_bist_op[5:4]),
+        .bist_addr        (stage_bist_addr[23:16]),
+        .bist_background  (stage_bist_background[2]),
+        .bist_invert      (stage_bist_invert[2]),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
         .scan_in          (scan_in[51:46]),

@@ -21,7 +21,9 @@ module thp_apb_regs (
     output reg  [127:0] command_wdata,
     input  wire         command_ack,
     input  wire         response_error,
-    input  wire [127:0] response_data,
+    input  wire [127:0] response_word,
+    input  wire [63:0]  response_flags,
+    input  wire [16:0]  response_status,
     input  wire         core_enabled
 );
 
@@ -124,16 +126,20 @@ module thp_apb_regs (
             end
 
             // handshake
+            // the response is copied from the core register that holds it, which the held OP picks
             if (command_write) begin
                 command_request <= 1'b1;
             end else if (response_take) begin
                 command_request <= 1'b0;
                 error <= response_error;
                 if (!response_error && command_op == 3'd3) begin
-                    mbist_flags <= response_data[63:0];
+                    mbist_flags <= response_flags;
                 end
-                if (!response_error && (command_op == 3'd2 || command_op == 3'd4)) begin
-                    rdata <= response_data;
+                if (!response_error && command_op == 3'd2) begin
+                    rdata <= response_word;
+                end
+                if (!response_error && command_op == 3'd4) begin
+                    rdata <= {111'd0, response_status};
                 end
             end
         end

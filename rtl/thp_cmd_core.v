@@ -5,24 +5,18 @@ module thp_cmd_core (
     input  wire         command_request,
     input  wire [2:0]   command_op,
     input  wire [2:0]   command_part,
-    input  wire [2:0]   command_macro,
-    input  wire [7:0]   command_addr,
-    input  wire [127:0] command_wdata,
     output reg          command_ack,
     output reg          response_error,
-    output reg  [127:0] response_data,
+    output reg  [16:0]  response_status,
     input  wire         core_enabled,
     input  wire [15:0]  drop_count,
     output wire         host_cmd_valid,
     input  wire         host_cmd_ready,
     output wire [2:0]   host_cmd_kind,
     output wire [2:0]   host_cmd_part,
-    output wire [138:0] host_cmd_data,
-    input  wire         host_resp_valid,
-    input  wire [127:0] host_resp_data,
+    input  wire         notice_valid,
     output reg          mbist_start,
     input  wire         mbist_done,
-    input  wire [63:0]  mbist_result,
     input  wire         mbist_read_valid,
     input  wire [2:0]   mbist_read_part
 );
@@ -53,7 +47,7 @@ module thp_cmd_core (
     wire op_host = ~command_op[2] & (command_op[1] ^ command_op[0]);
     wire op_mbist = command_op == 3'd3;
     wire finish_local = start & ~op_host & (~op_mbist | core_enabled);
-    wire finish_host = (state == WAIT) & host_resp_valid;
+    wire finish_host = (state == WAIT) & notice_valid;
     wire finish_mbist = (state == MBIST) & mbist_done;
     wire finish = finish_local | finish_host | finish_mbist;
     wire withdrawn = (state != IDLE) & ~request_seen;
@@ -87,7 +81,7 @@ module thp_cmd_core (
                     end
                 end
                 WAIT: begin
-                    if (host_resp_valid) begin
+                    if (notice_valid) begin
                         state <= IDLE;
                     end
                 end
@@ -115,8 +109,9 @@ module thp_cmd_core (
         end
     end
 
-    // held response
-    // no reset, for the same reason as the acknowledge
+    // held error and core status
+    // No reset, for the same reason as the acknowledge. A memory read's word stays in the collector's host
+    // response register and an MBIST result in the sequencer, so neither is copied here.
     wire response_clk;
 
     thp_clock_gate u_response_gate (
@@ -128,19 +123,12 @@ module thp_cmd_core (
 
     always @(posedge response_clk) begin
         response_error <= finish_local & op_mbist;
-        if (finish_host) begin
-            response_data <= host_resp_data;
-        end else if (finish_mbist) begin
-            response_data <= {64'd0, mbist_result};
-        end else begin
-            response_data <= {111'd0, core_enabled, drop_count};
-        end
+        response_status <= {core_enabled, drop_count};
     end
 
     // host command port, shared with the MBIST status reads
     assign host_cmd_valid = send_valid | mbist_read_valid;
     assign host_cmd_kind = mbist_read_valid ? 3'd6 : {2'b10, send_read};
     assign host_cmd_part = mbist_read_valid ? mbist_read_part : send_part;
-    assign host_cmd_data = send_valid ? {command_macro, command_addr, command_wdata} : 139'd0;
 
 endmodule

@@ -11,10 +11,10 @@ module thp_control (
     output wire         apb_pslverr,
     input  wire         core_clk,
     input  wire         core_rst_n,
+    input  wire         bridge_rst_n,
     input  wire         test_mode,
     output wire         core_rst_sync_n,
     output wire         core_rst_next_n,
-    output wire         part_rst_n,
     output wire [31:0]  table_valid,
     output wire [383:0] table_tone,
     output wire         core_enable_req,
@@ -24,7 +24,8 @@ module thp_control (
     output wire [2:0]   host_cmd_kind,
     output wire [2:0]   host_cmd_part,
     output wire [138:0] host_cmd_data,
-    input  wire         host_resp_valid,
+    input  wire         notice_valid,
+    input  wire [7:0]   notice_flags,
     input  wire [127:0] host_resp_data,
     input  wire [15:0]  drop_count,
     output wire         bist_active,
@@ -45,7 +46,6 @@ module thp_control (
         .apb_rst_n       (apb_rst_n),
         .core_rst_sync_n (core_rst_sync_n),
         .core_rst_next_n (core_rst_next_n),
-        .part_rst_n      (part_rst_n),
         .apb_rst_sync_n  (apb_rst_sync_n),
         .apb_rst_core_n  (apb_rst_core_n)
     );
@@ -60,7 +60,8 @@ module thp_control (
     wire [127:0] command_wdata;
     wire         command_ack;
     wire         response_error;
-    wire [127:0] response_data;
+    wire [16:0]  response_status;
+    wire [63:0]  mbist_result;
 
     thp_apb_regs u_apb_regs (
         .clk             (apb_clk),
@@ -85,7 +86,9 @@ module thp_control (
         .command_wdata   (command_wdata),
         .command_ack     (command_ack),
         .response_error  (response_error),
-        .response_data   (response_data),
+        .response_word   (host_resp_data),
+        .response_flags  (mbist_result),
+        .response_status (response_status),
         .core_enabled    (core_enabled)
     );
 
@@ -94,7 +97,7 @@ module thp_control (
 
     thp_sync u_enable_sync (
         .clk   (core_clk),
-        .rst_n (core_rst_sync_n),
+        .rst_n (bridge_rst_n),
         .d     (enable),
         .q     (enable_sync)
     );
@@ -102,44 +105,40 @@ module thp_control (
     assign core_enable_req = enable_sync & apb_rst_core_n;
 
     // core half
+    // the payload of a host command is read straight from the held command registers when it is sent
     wire        mbist_start;
     wire        mbist_done;
-    wire [63:0] mbist_result;
     wire        mbist_read_valid;
     wire [2:0]  mbist_read_part;
 
+    assign host_cmd_data = {command_macro, command_addr, command_wdata};
+
     thp_cmd_core u_cmd_core (
         .clk              (core_clk),
-        .rst_n            (core_rst_sync_n),
+        .rst_n            (bridge_rst_n),
         .test_mode        (test_mode),
         .command_request  (command_request),
         .command_op       (command_op),
         .command_part     (command_part),
-        .command_macro    (command_macro),
-        .command_addr     (command_addr),
-        .command_wdata    (command_wdata),
         .command_ack      (command_ack),
         .response_error   (response_error),
-        .response_data    (response_data),
+        .response_status  (response_status),
         .core_enabled     (core_enabled),
         .drop_count       (drop_count),
         .host_cmd_valid   (host_cmd_valid),
         .host_cmd_ready   (host_cmd_ready),
         .host_cmd_kind    (host_cmd_kind),
         .host_cmd_part    (host_cmd_part),
-        .host_cmd_data    (host_cmd_data),
-        .host_resp_valid  (host_resp_valid),
-        .host_resp_data   (host_resp_data),
+        .notice_valid     (notice_valid),
         .mbist_start      (mbist_start),
         .mbist_done       (mbist_done),
-        .mbist_result     (mbist_result),
         .mbist_read_valid (mbist_read_valid),
         .mbist_read_part  (mbist_read_part)
     );
 
     thp_mbist u_mbist (
         .clk             (core_clk),
-        .rst_n           (core_rst_sync_n),
+        .rst_n           (bridge_rst_n),
         .test_mode       (test_mode),
         .start           (mbist_start),
         .done            (mbist_done),
@@ -152,8 +151,8 @@ module thp_control (
         .read_valid      (mbist_read_valid),
         .read_part       (mbist_read_part),
         .read_ready      (host_cmd_ready),
-        .resp_valid      (host_resp_valid),
-        .resp_flags      (host_resp_data[7:0])
+        .resp_valid      (notice_valid),
+        .resp_flags      (notice_flags)
     );
 
 endmodule

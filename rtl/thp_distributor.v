@@ -1,6 +1,7 @@
 module thp_distributor (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire [3:1]   spine_rst_n,
     input  wire         test_mode,
 
     input  wire         tone_in_valid,
@@ -35,11 +36,22 @@ module thp_distributor (
     output wire         window_close,
     output wire         window_close_parity,
 
+    input  wire         bist_active,
+    input  wire [1:0]   bist_op,
+    input  wire [7:0]   bist_addr,
+    input  wire         bist_background,
+    input  wire         bist_invert,
+
     output wire [7:0]   dist_valid,
-    output wire [2:0]   dist_kind,
-    output wire [1:0]   dist_slot,
-    output wire         dist_parity,
-    output wire [203:0] dist_data,
+    output wire [8:0]   dist_kind,
+    output wire [5:0]   dist_slot,
+    output wire [2:0]   dist_parity,
+    output wire [611:0] dist_data,
+    output wire [2:0]   stage_bist_active,
+    output wire [5:0]   stage_bist_op,
+    output wire [23:0]  stage_bist_addr,
+    output wire [2:0]   stage_bist_background,
+    output wire [2:0]   stage_bist_invert,
     input  wire [7:0]   dist_credit,
     input  wire [7:0]   dist_host_credit
 );
@@ -66,7 +78,8 @@ module thp_distributor (
     reg [7:0]   host_credit;
 
     reg         host_valid;
-    reg  [144:0] host_word;
+    reg  [2:0]  host_kind;
+    reg  [2:0]  host_part;
 
     reg         open_pulse;
 
@@ -108,7 +121,6 @@ module thp_distributor (
     // spine arbitration
     // an accepted tone in interleaved order already holds its credit, so it goes ahead of replays and
     // host commands; only a step or its own symbol start can hold it back, and tone_in_ready allows for both
-    wire [2:0]  host_part = host_word[141:139];
     wire [2:0]  replay_part = replay_entry[4:2];
 
     wire [7:0]  held_for_port = ready_q ? (8'd1 << pointer) : 8'd0;
@@ -134,6 +146,46 @@ module thp_distributor (
 
     assign replay_take = send_replay;
 
+    // credit return, one register for each hop from column k back to column 0
+    // Register g_hop[j] of column k sits at column j and passes the north and south partitions' start and host
+    // credits on towards column j - 1.
+    wire [7:0]  credit_back;
+    wire [7:0]  host_credit_back;
+
+    assign credit_back[0] = dist_credit[0];
+    assign credit_back[4] = dist_credit[4];
+    assign host_credit_back[0] = dist_host_credit[0];
+    assign host_credit_back[4] = dist_host_credit[4];
+
+    genvar k;
+    genvar j;
+    generate
+        for (k = 1; k < 4; k = k + 1) begin : g_return
+            wire [4*k+3:0] hop_credit;
+
+            assign hop_credit[4*k+3:4*k] = {dist_host_credit[k + 4], dist_host_credit[k], dist_credit[k + 4], dist_credit[k]};
+
+            for (j = 1; j <= k; j = j + 1) begin : g_hop
+                reg [3:0] credit_q;
+
+                always @(posedge clk) begin
+                    if (!spine_rst_n[j]) begin
+                        credit_q <= 4'd0;
+                    end else begin
+                        credit_q <= hop_credit[4*j+3:4*j];
+                    end
+                end
+
+                assign hop_credit[4*j-1:4*j-4] = credit_q;
+            end
+
+            assign credit_back[k] = hop_credit[0];
+            assign credit_back[k + 4] = hop_credit[1];
+            assign host_credit_back[k] = hop_credit[2];
+            assign host_credit_back[k + 4] = hop_credit[3];
+        end
+    endgenerate
+
     // credits
     wire [7:0]  tone_take = send_tone ? (8'd1 << in_part) : 8'd0;
     wire [7:0]  replay_credit_take = send_replay ? (8'd1 << replay_part) : 8'd0;
@@ -147,8 +199,8 @@ module thp_distributor (
             host_credit <= 8'hff;
         end else begin
             credit <= credit_next;
-            credit_return <= dist_credit;
-            host_credit <= (host_credit & ~host_take) | dist_host_credit;
+            credit_return <= credit_back;
+            host_credit <= (host_credit & ~host_take) | host_credit_back;
         end
     end
 
@@ -157,7 +209,7 @@ module thp_distributor (
     wire        ordered_next = accept ? (port_part == pointer) : in_ordered;
     wire        symbol_owed_next = accept ? (port_first & ~send_port_symbol) : (in_symbol_owed & ~send_symbol);
     wire [2:0]  pointer_next = accept ? (port_part + 3'd1) : pointer;
-    wire        pointer_credit = credit_next[pointer_next] | dist_credit[pointer_next];
+    wire        pointer_credit = credit_next[pointer_next] | credit_back[pointer_next];
     wire        sure_to_leave = ordered_next & ~symbol_owed_next;
 
     // replays go ahead of input tones, so tone_in_ready is not raised for, and lets go of, a partition
@@ -211,28 +263,19 @@ module thp_distributor (
     assign tone_in_ready = ready_q;
 
     // host command register
+    // only the kind and the partition are kept, and the payload is read from the APB half's command registers,
+    // which hold it until the command's response has been copied
     always @(posedge clk) begin
         if (!rst_n) begin
             host_valid <= 1'b0;
+            host_kind <= 3'd0;
+            host_part <= 3'd0;
         end else begin
             host_valid <= (host_valid & ~send_host) | (host_cmd_valid & ~host_valid);
-        end
-    end
-
-    wire host_clk;
-
-    thp_clock_gate u_host_gate (
-        .clk       (clk),
-        .enable    (~host_valid | ~rst_n),
-        .test_mode (test_mode),
-        .gated_clk (host_clk)
-    );
-
-    always @(posedge host_clk) begin
-        if (!rst_n) begin
-            host_word <= 145'd0;
-        end else begin
-            host_word <= {host_cmd_kind, host_cmd_part, host_cmd_data};
+            if (~host_valid) begin
+                host_kind <= host_cmd_kind;
+                host_part <= host_cmd_part;
+            end
         end
     end
 
@@ -256,7 +299,7 @@ module thp_distributor (
     wire [203:0] tone_payload = in_data;
     wire [203:0] replay_payload = {replay_tone, 192'd0};
     wire [203:0] step_payload = {73'd0, step_line, step_data};
-    wire [203:0] host_payload = {65'd0, host_word[138:0]};
+    wire [203:0] host_payload = {65'd0, host_cmd_data};
 
     wire [203:0] data_next = ({204{send_step}} & step_payload)
                            | ({204{send_tone}} & tone_payload)
@@ -307,7 +350,7 @@ module thp_distributor (
             slot_next = replay_entry[1:0];
             parity_next = replay_parity;
         end else if (send_host) begin
-            kind_next = host_word[144:142];
+            kind_next = host_kind;
             parity_next = 1'b0;
         end
     end
@@ -328,16 +371,72 @@ module thp_distributor (
         end
     end
 
-    assign dist_valid = spine_valid | {8{spine_port_symbol}};
-    assign dist_kind = spine_kind;
-    assign dist_slot = spine_slot;
-    assign dist_parity = spine_parity;
-    assign dist_data = spine_data;
+    wire [7:0] stage0_valid = spine_valid | {8{spine_port_symbol}};
+
+    // spine stages 1 and 2 at columns 1 and 2, which drive columns 2 and 3
+    // Stage 1 carries the valid bits of partitions 2, 6, 3 and 7, stage 2 those of partitions 3 and 7.
+    wire [3:0] stage1_valid;
+    wire [1:0] stage2_valid;
+
+    assign dist_kind[2:0] = spine_kind;
+    assign dist_slot[1:0] = spine_slot;
+    assign dist_parity[0] = spine_parity;
+    assign dist_data[203:0] = spine_data;
+    assign stage_bist_active[0] = bist_active;
+    assign stage_bist_op[1:0] = bist_op;
+    assign stage_bist_addr[7:0] = bist_addr;
+    assign stage_bist_background[0] = bist_background;
+    assign stage_bist_invert[0] = bist_invert;
+
+    generate
+        for (k = 1; k < 3; k = k + 1) begin : g_stage
+            wire [5-2*k:0] bound_valid;
+            wire [5-2*k:0] valid;
+
+            if (k == 1) begin : g_first
+                assign bound_valid = {stage0_valid[7], stage0_valid[3], stage0_valid[6], stage0_valid[2]};
+                assign stage1_valid = valid;
+            end else begin : g_second
+                assign bound_valid = stage1_valid[3:2];
+                assign stage2_valid = valid;
+            end
+
+            thp_spine_stage #(
+                .VALID_WIDTH (6 - 2 * k)
+            ) u_stage (
+                .clk                (clk),
+                .rst_n              (spine_rst_n[k]),
+                .test_mode          (test_mode),
+                .in_valid           (bound_valid),
+                .in_kind            (dist_kind[3*k-1:3*k-3]),
+                .in_slot            (dist_slot[2*k-1:2*k-2]),
+                .in_parity          (dist_parity[k - 1]),
+                .in_data            (dist_data[204*k-1:204*k-204]),
+                .in_bist_active     (stage_bist_active[k - 1]),
+                .in_bist_op         (stage_bist_op[2*k-1:2*k-2]),
+                .in_bist_addr       (stage_bist_addr[8*k-1:8*k-8]),
+                .in_bist_background (stage_bist_background[k - 1]),
+                .in_bist_invert     (stage_bist_invert[k - 1]),
+                .valid              (valid),
+                .kind               (dist_kind[3*k+2:3*k]),
+                .slot               (dist_slot[2*k+1:2*k]),
+                .parity             (dist_parity[k]),
+                .data               (dist_data[204*k+203:204*k]),
+                .bist_active        (stage_bist_active[k]),
+                .bist_op            (stage_bist_op[2*k+1:2*k]),
+                .bist_addr          (stage_bist_addr[8*k+7:8*k]),
+                .bist_background    (stage_bist_background[k]),
+                .bist_invert        (stage_bist_invert[k])
+            );
+        end
+    endgenerate
+
+    assign dist_valid = {stage2_valid[1], stage1_valid[1], stage0_valid[5:4], stage2_valid[0], stage1_valid[0], stage0_valid[1:0]};
 
     // report windows
     assign window_open = open_pulse;
     assign window_open_parity = in_parity;
-    assign window_close = dist_valid[0] & (spine_kind == KIND_SYMBOL);
+    assign window_close = stage0_valid[0] & (spine_kind == KIND_SYMBOL);
     assign window_close_parity = spine_parity;
 
 endmodule

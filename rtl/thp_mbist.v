@@ -62,7 +62,6 @@ module thp_mbist #(
         if (!rst_n) begin
             state <= IDLE;
             done <= 1'b0;
-            result <= 64'd0;
             bist_active <= 1'b0;
             bist_op <= OP_IDLE;
             bist_addr <= 8'd0;
@@ -89,7 +88,6 @@ module thp_mbist #(
                         element <= 3'd0;
                         phase <= 1'b0;
                         address <= 8'd0;
-                        result <= 64'd0;
                         state <= MARCH;
                     end
                 end
@@ -142,11 +140,6 @@ module thp_mbist #(
 
                 default: begin
                     if (resp_valid) begin
-                        for (part = 0; part < 8; part = part + 1) begin
-                            if (read_part == part) begin
-                                result[8*part +: 8] <= resp_flags;
-                            end
-                        end
                         if (read_part == 3'd7) begin
                             done <= 1'b1;
                             state <= IDLE;
@@ -158,6 +151,23 @@ module thp_mbist #(
                     end
                 end
             endcase
+        end
+    end
+
+    // result
+    // It is the command's held response, which the APB half may still be copying through a core reset, so it
+    // takes no reset and is cleared when a march starts.
+    wire collect = rst_n & (state == WAIT) & resp_valid;
+
+    always @(posedge sequencer_clk) begin
+        if (rst_n & (state == IDLE) & start) begin
+            result <= 64'd0;
+        end else begin
+            for (part = 0; part < 8; part = part + 1) begin
+                if (collect & (read_part == part[2:0])) begin
+                    result[8*part +: 8] <= resp_flags;
+                end
+            end
         end
     end
 

@@ -1,6 +1,7 @@
 module thp_part_host (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         port_rst_n,
     input  wire         test_mode,
     input  wire         in_valid,
     input  wire [2:0]   in_kind,
@@ -15,8 +16,10 @@ module thp_part_host (
     input  wire         host_grant,
     input  wire [127:0] coef_word,
     input  wire [63:0]  load_word,
-    output reg          response_valid,
-    output wire [127:0] response_data
+    input  wire         response_acked,
+    output reg          response_pending,
+    output wire [127:0] response_data,
+    output reg          dist_host_credit
 );
 
     // command register
@@ -91,11 +94,22 @@ module thp_part_host (
     assign host_word = word;
     assign response_data = word;
 
+    // the response waits in the word register until the collector keeps it, and the command register is free
+    // again in the cycle after that
     always @(posedge clk) begin
         if (!rst_n) begin
-            response_valid <= 1'b0;
+            response_pending <= 1'b0;
         end else begin
-            response_valid <= response_load;
+            response_pending <= response_load | (response_pending & ~response_acked);
+        end
+    end
+
+    // the credit's port register also takes the port's reset, as the start credit's does
+    always @(posedge clk) begin
+        if (!rst_n || !port_rst_n) begin
+            dist_host_credit <= 1'b0;
+        end else begin
+            dist_host_credit <= response_acked;
         end
     end
 

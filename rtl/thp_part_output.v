@@ -8,14 +8,17 @@ module thp_part_output (
     input  wire [223:0] result_data,
     input  wire [11:0]  result_index,
     input  wire         result_parity,
-    input  wire         response_valid,
+    input  wire         response_pending,
     input  wire [127:0] response_data,
     input  wire         coll_ready,
+    input  wire         coll_ack,
+    input  wire         coll_nack,
     output wire         coll_valid,
     output wire         coll_resp,
     output wire         coll_parity,
     output wire [235:0] coll_data,
-    output wire         tone_leaving
+    output wire         tone_acked,
+    output wire         response_acked
 );
 
     // result of the tone in flight, dropped for a replay of an empty slot
@@ -32,7 +35,20 @@ module thp_part_output (
 
     wire result_arrives = result_valid & result_kept;
 
-    // two entries, the head drives the link
+    // link state
+    reg present;
+    reg present_resp;
+    reg flight;
+    reg flight_resp;
+
+    wire send = present & coll_ready;
+    wire acked = flight & coll_ack;
+    wire outcome = flight & (coll_ack | coll_nack);
+
+    assign tone_acked = acked & ~flight_resp;
+    assign response_acked = acked & flight_resp;
+
+    // two entries, the head is presented and stays until its acknowledge
     reg head_valid;
     reg second_valid;
 
@@ -40,11 +56,10 @@ module thp_part_output (
     wire [236:0] second;
     wire [236:0] result_entry = {result_parity, result_index, result_data};
 
-    // a response takes the link ahead of the head tone
-    wire leaving = head_valid & ~response_valid & coll_ready;
-    wire head_free = ~head_valid | leaving;
+    wire head_free = ~head_valid | tone_acked;
     wire head_load = head_free & (second_valid | result_arrives);
     wire second_load = result_arrives & (second_valid | ~head_free);
+    wire head_valid_next = ~head_free | second_valid | result_arrives;
 
     thp_reg_bank #(
         .WIDTH (237)
@@ -73,16 +88,34 @@ module thp_part_output (
             head_valid <= 1'b0;
             second_valid <= 1'b0;
         end else begin
-            head_valid <= ~head_free | second_valid | result_arrives;
+            head_valid <= head_valid_next;
             second_valid <= second_load | (second_valid & ~head_free);
         end
     end
 
-    // link
-    assign coll_valid = head_valid | response_valid;
-    assign coll_resp = response_valid;
+    // one item in flight, a waiting response ahead of the head tone, also after the tone's drop
+    wire flight_next = send | (flight & ~outcome);
+    wire response_waiting = response_pending & ~response_acked;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            present <= 1'b0;
+            present_resp <= 1'b0;
+            flight <= 1'b0;
+            flight_resp <= 1'b0;
+        end else begin
+            present <= ~flight_next & (response_waiting | head_valid_next);
+            present_resp <= response_waiting;
+            flight <= flight_next;
+            if (send) begin
+                flight_resp <= present_resp;
+            end
+        end
+    end
+
+    assign coll_valid = present;
+    assign coll_resp = present_resp;
     assign coll_parity = head[236];
-    assign coll_data = response_valid ? {108'd0, response_data} : head[235:0];
-    assign tone_leaving = leaving;
+    assign coll_data = present_resp ? {108'd0, response_data} : head[235:0];
 
 endmodule

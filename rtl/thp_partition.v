@@ -14,6 +14,8 @@ module thp_partition (
     output wire         coll_parity,
     output wire [235:0] coll_data,
     input  wire         coll_ready,
+    input  wire         coll_ack,
+    input  wire         coll_nack,
     input  wire         bist_active,
     input  wire [1:0]   bist_op,
     input  wire [7:0]   bist_addr,
@@ -164,14 +166,16 @@ module thp_partition (
     );
 
     // start credit
-    wire tone_leaving;
+    wire tone_acked;
 
     thp_part_credit u_credit (
         .clk           (core_clk),
         .rst_n         (rst_n),
+        .port_rst_n    (core_rst_n),
+        .column        (part_index_q[1:0]),
         .slot_start    (start),
         .precode_start (start & result_expected),
-        .tone_leaving  (tone_leaving),
+        .tone_acked    (tone_acked),
         .dist_credit   (dist_credit)
     );
 
@@ -185,52 +189,56 @@ module thp_partition (
     wire [127:0] coef_word;
     wire [63:0]  load_word;
     wire [7:0]   fail_flags;
-    wire         response_valid;
+    wire         response_acked;
+    wire         response_pending;
     wire [127:0] response_data;
 
     thp_part_host u_host (
-        .clk            (core_clk),
-        .rst_n          (rst_n),
-        .test_mode      (test_mode),
-        .in_valid       (in_valid),
-        .in_kind        (in_kind),
-        .in_data        (in_data[138:0]),
-        .bist_busy      (bist_active_q),
-        .fail_flags     (fail_flags),
-        .host_request   (host_request),
-        .host_write     (host_write),
-        .host_macro     (host_macro),
-        .host_address   (host_address),
-        .host_word      (host_word),
-        .host_grant     (host_grant),
-        .coef_word      (coef_word),
-        .load_word      (load_word),
-        .response_valid (response_valid),
-        .response_data  (response_data)
+        .clk              (core_clk),
+        .rst_n            (rst_n),
+        .port_rst_n       (core_rst_n),
+        .test_mode        (test_mode),
+        .in_valid         (in_valid),
+        .in_kind          (in_kind),
+        .in_data          (in_data[138:0]),
+        .bist_busy        (bist_active_q),
+        .fail_flags       (fail_flags),
+        .host_request     (host_request),
+        .host_write       (host_write),
+        .host_macro       (host_macro),
+        .host_address     (host_address),
+        .host_word        (host_word),
+        .host_grant       (host_grant),
+        .coef_word        (coef_word),
+        .load_word        (load_word),
+        .response_acked   (response_acked),
+        .response_pending (response_pending),
+        .response_data    (response_data),
+        .dist_host_credit (dist_host_credit)
     );
-
-    // the command register frees when its response is presented
-    assign dist_host_credit = response_valid;
 
     // output buffer and link
     thp_part_output u_output (
-        .clk             (core_clk),
-        .rst_n           (rst_n),
-        .test_mode       (test_mode),
-        .start           (start),
-        .result_expected (result_expected),
-        .result_valid    (result_valid),
-        .result_data     (result_data),
-        .result_index    (result_index),
-        .result_parity   (result_parity),
-        .response_valid  (response_valid),
-        .response_data   (response_data),
-        .coll_ready      (coll_ready),
-        .coll_valid      (coll_valid),
-        .coll_resp       (coll_resp),
-        .coll_parity     (coll_parity),
-        .coll_data       (coll_data),
-        .tone_leaving    (tone_leaving)
+        .clk              (core_clk),
+        .rst_n            (rst_n),
+        .test_mode        (test_mode),
+        .start            (start),
+        .result_expected  (result_expected),
+        .result_valid     (result_valid),
+        .result_data      (result_data),
+        .result_index     (result_index),
+        .result_parity    (result_parity),
+        .response_pending (response_pending),
+        .response_data    (response_data),
+        .coll_ready       (coll_ready),
+        .coll_ack         (coll_ack),
+        .coll_nack        (coll_nack),
+        .coll_valid       (coll_valid),
+        .coll_resp        (coll_resp),
+        .coll_parity      (coll_parity),
+        .coll_data        (coll_data),
+        .tone_acked       (tone_acked),
+        .response_acked   (response_acked)
     );
 
     // sram ports

@@ -5,7 +5,6 @@ module thp_reset (
     input  wire apb_rst_n,
     output wire core_rst_sync_n,
     output wire core_rst_next_n,
-    output wire part_rst_n,
     output wire apb_rst_sync_n,
     output wire apb_rst_core_n
 );
@@ -34,15 +33,5 @@ module thp_reset (
         .d     (apb_rst_n),
         .q     (apb_rst_core_n)
     );
-
-    // partition reset pipeline
-    // the reset travels along it as data, so its flops take no reset of their own
-    reg [1:0] part_pipe;
-
-    always @(posedge core_clk) begin
-        part_pipe <= {part_pipe[0], core_rst_sync_n};
-    end
-
-    assign part_rst_n = part_pipe[1];
 
 endmodule

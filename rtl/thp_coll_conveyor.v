@@ -1,0 +1,68 @@
+module thp_coll_conveyor #(
+    parameter COLUMN = 0
+) (
+    input  wire         clk,
+    input  wire         rst_spine_n,
+    input  wire         test_mode,
+    input  wire         upstream_valid,
+    input  wire [240:0] upstream_item,
+    input  wire [1:0]   link_valid,
+    input  wire [1:0]   link_resp,
+    input  wire [1:0]   link_parity,
+    input  wire [471:0] link_data,
+    output reg          valid,
+    output wire [240:0] item
+);
+
+    localparam [2:0] NORTH = COLUMN;
+    localparam [2:0] SOUTH = COLUMN + 4;
+
+    // reset, one hop from the spine's copy
+    wire rst_n;
+
+    thp_reset_copy u_reset (
+        .clk        (clk),
+        .rst_next_n (rst_spine_n),
+        .rst_n      (rst_n)
+    );
+
+    // an item is the sending partition's index, the response flag, the parity and the data
+    wire [240:0] north_item = {NORTH, link_resp[0], link_parity[0], link_data[235:0]};
+    wire [240:0] south_item = {SOUTH, link_resp[1], link_parity[1], link_data[471:236]};
+    wire [240:0] link_item = link_valid[0] ? north_item : south_item;
+
+    // The upstream item goes on, and otherwise a partition's item is taken. A partition sends only into an empty
+    // slot, and the north one wins when both send, so the next state needs no sight of the grant.
+    wire         valid_next;
+    wire [240:0] item_next;
+
+    generate
+        if (COLUMN == 0) begin : g_head
+            assign valid_next = link_valid[0] | link_valid[1];
+            assign item_next = link_item;
+        end else begin : g_follow
+            assign valid_next = upstream_valid | link_valid[0] | link_valid[1];
+            assign item_next = upstream_valid ? upstream_item : link_item;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid <= 1'b0;
+        end else begin
+            valid <= valid_next;
+        end
+    end
+
+    thp_reg_bank #(
+        .WIDTH (241)
+    ) u_item (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .enable    (valid_next),
+        .d         (item_next),
+        .q         (item)
+    );
+
+endmodule
