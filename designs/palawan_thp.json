@@ -104,7 +104,7 @@
   },
   "goal": {
     "figure": "bench_max_latency_cycles",
-    "claimed": 43
+    "claimed": 44
   },
   "lineage": {
     "kind": "own",
