@@ -629,6 +629,18 @@ def unsent_replays_cancelled():
 
 
 @test
+def column_timing():
+    expect([m.column(part) for part in range(8)], [0, 1, 2, 3, 0, 1, 2, 3], "columns")
+    expect([m.credit_loop(part) for part in range(4)], [4, 5, 7, 9], "credit loops")
+    expect([m.credit_cycle(part) for part in range(8)], [32, 31, 29, 27] * 2, "credit cycles")
+    expect([m.isolated_latency(part) for part in range(8)], [44, 43, 43, 43] * 2, "latencies")
+    for part in range(8):
+        expect(m.credit_cycle(part) + m.credit_loop(part), m.INITIATION_INTERVAL, "next start in cycle 36")
+        expect(m.isolated_latency(part) <= m.BLOCK_LATENCY_LIMIT, True, "within the limit")
+    expect_raises(ValueError, m.credit_cycle, 8)
+
+
+@test
 def core_reset_state():
     block = reserved_setup()
     reserved_symbol(block)

@@ -22,6 +22,17 @@ DROP_LIMIT = 65535
 SYMBOL_TONES = 4096
 LAST_TONE = 4095
 
+# timing seen at the ports
+COLUMNS = 4
+FORWARD_STAGES = (0, 0, 1, 2)
+INITIATION_INTERVAL = 36
+PARTITION_LATENCY = 37
+PARTITION_LATENCY_LIMIT = 39
+BLOCK_LATENCY_LIMIT = 46
+SYMBOL_START_LATENCY = 45
+OUTCOME_DELAY_MIN = 2
+PEAK_JUDGE_DELAY = 6
+
 KIND_TONE = 0
 KIND_RESERVED = 1
 KIND_REPLAY = 2
@@ -139,6 +150,36 @@ def storage_order():
 def set_storage_order(order):
     global _storage_order
     _storage_order = None if order is None else checked_order(order)
+
+
+# column timing
+
+def column(part):
+    check_range("part", part, 0, PARTITIONS - 1)
+    return part % COLUMNS
+
+
+def forward_stages(part):
+    return FORWARD_STAGES[column(part)]
+
+
+def return_stages(part):
+    return column(part)
+
+
+def credit_loop(part):
+    """Cycles from a start credit in the partition to a tone sent on it reaching the input register."""
+    return 4 + return_stages(part) + forward_stages(part)
+
+
+def credit_cycle(part):
+    return INITIATION_INTERVAL - credit_loop(part)
+
+
+def isolated_latency(part):
+    """Block latency of a tone whose result meets no other in the conveyor: the input and spine registers, the
+    spine stages, the partition, its send into the conveyor and the conveyor to the output register."""
+    return 2 + forward_stages(part) + PARTITION_LATENCY + 1 + COLUMNS - column(part)
 
 
 # arithmetic

@@ -56,6 +56,7 @@ PART_RELEASE = 0x0A
 PART_NOTE = 0x0B
 PART_RESET = 0x0C
 PART_RESET_PULSE = 0x0D
+PART_OUTCOME = 0x0E
 
 ERROR_NO = 0
 ERROR_YES = 1
@@ -1024,6 +1025,21 @@ class PartitionCase:
     def wait_out(self, timeout=5000):
         self.emit(PART_WAIT_OUT, timeout)
 
+    def ready(self, mode, percent=100):
+        self.emit(PART_READY, mode | (percent << 8))
+
+    def outcome(self, shortest=model.OUTCOME_DELAY_MIN, longest=12, drop_percent=0, drop_run=0, responses=False):
+        """How the testbench's collector answers each send: acknowledge or drop after a delay in the range. The
+        share of drops applies to tones, and to responses too when asked; the run of drops to the next sends."""
+        self.emit(PART_OUTCOME, shortest | (longest << 8) | (drop_percent << 16) | (int(responses) << 24)
+                  | (drop_run << 32))
+
+    def latency(self, on=True):
+        if on:
+            self.emit(PART_LATENCY, 1 | (model.PARTITION_LATENCY_LIMIT << 32) | (model.PARTITION_LATENCY << 64))
+        else:
+            self.emit(PART_LATENCY, 0)
+
     def load_memory(self, groups, locals_used):
         for group in groups:
             coef = random_coefficients(self.rng)
@@ -1035,7 +1051,8 @@ class PartitionCase:
     def finish(self, watchdog=40000):
         self.wait_out()
         self.emit(PART_END)
-        self.commands.insert(0, command(PART_RESET, watchdog | (self.part_index << 32)))
+        timing = (model.credit_cycle(self.part_index) << 40) | (model.credit_loop(self.part_index) << 48)
+        self.commands.insert(0, command(PART_RESET, watchdog | (self.part_index << 32) | timing))
 
     def save(self, directory):
         write_hex(os.path.join(directory, "part_%s.hex" % self.name), self.commands)
@@ -1048,12 +1065,25 @@ def part_workload(seed):
     case.emit(PART_IDLE, 4)
     case.note()
     case.load_memory(range(64), range(512))
+
+    # full cadence, every send kept at the earliest outcome and then after random delays
     case.note()
-    case.emit(PART_LATENCY, 1 | (39 << 32))
-    for local in range(512):
+    case.latency()
+    case.outcome(model.OUTCOME_DELAY_MIN, model.OUTCOME_DELAY_MIN)
+    for local in range(256):
+        case.tone(local, parity=local & 1)
+    case.outcome()
+    for local in range(256, 512):
         case.tone(local, parity=local & 1)
     case.wait_out()
-    case.emit(PART_LATENCY, 0)
+    case.latency(False)
+
+    # acknowledges later than the next credit slot: each credit waits for the entry to free
+    case.note()
+    case.outcome(30, 45)
+    for local in case.rng.sample(range(512), 24):
+        case.tone(local, parity=1)
+    case.outcome()
     for _ in range(8):
         case.read(*case.written_word())
     case.finish(watchdog=60000)
@@ -1072,7 +1102,7 @@ def part_host(seed):
 
     # host commands between tones at the full cadence and with random start gaps
     case.note()
-    case.emit(PART_LATENCY, 1 | (39 << 32))
+    case.latency()
     for count in range(150):
         delay = 0 if count < 60 else rng.choice((0, 0, 1, 2, 5, 13))
         case.tone(rng.choice(locals_used), parity=rng.randint(0, 1), delay=delay)
@@ -1088,7 +1118,7 @@ def part_host(seed):
         if count % 25 == 0:
             case.status()
     case.wait_out()
-    case.emit(PART_LATENCY, 0)
+    case.latency(False)
 
     # words written over running tones are used by later ones
     case.note()
@@ -1102,6 +1132,27 @@ def part_host(seed):
     case.wait_out()
     for _ in range(4):
         case.tone(local)
+
+    # responses and tones dropped at random, and a response dropped many times while tones wait behind it
+    case.note()
+    case.outcome(2, 16, drop_percent=35, responses=True)
+    for count in range(40):
+        case.tone(rng.choice(locals_used), parity=rng.randint(0, 1), delay=rng.choice((0, 0, 3)))
+        if rng.random() < 0.6:
+            case.read(*case.written_word())
+        if count % 10 == 9:
+            case.status()
+    case.wait_out()
+    case.outcome()
+    case.tone(rng.choice(locals_used))
+    case.tone(rng.choice(locals_used))
+    case.emit(PART_IDLE, 20)
+    case.outcome(drop_run=25)
+    case.read(*case.written_word())
+    case.tone(rng.choice(locals_used))
+    case.write(*model.coef_location(spare[1], 4), random_word(rng, 128))
+    case.wait_out()
+    case.outcome()
     case.finish()
     return case
 
@@ -1115,6 +1166,7 @@ def part_reserved(seed):
     locals_used = [8 * group + offset for group in groups for offset in rng.sample(range(8), 3)]
     case.load_memory(groups, locals_used)
     slots_local = rng.sample(locals_used, 4)
+    case.outcome(2, 10, drop_percent=20)
 
     def deltas():
         return [(rng.randint(-1, 1), rng.randint(-1, 1)) for _ in range(32)]
@@ -1238,7 +1290,7 @@ def part_bist(seed):
 
 
 def part_stall(seed):
-    case = PartitionCase("stall", seed, 7)
+    case = PartitionCase("stall", seed, 4)
     rng = case.rng
     case.emit(PART_RELEASE, 8)
     case.emit(PART_IDLE, 4)
@@ -1246,32 +1298,55 @@ def part_stall(seed):
     locals_used = [8 * group + offset for group in groups for offset in range(8)]
     case.load_memory(groups, locals_used)
 
-    # long stall: credits stop, results wait, responses still pass
+    # stalled output: every tone is dropped, credits stop after two tones, responses still pass
     case.note()
-    case.emit(PART_READY, 0)
+    case.outcome(drop_percent=100)
     for _ in range(2):
         case.tone(rng.choice(locals_used))
     case.emit(PART_QUIET, 300)
     case.read(*case.written_word())
     case.status()
     case.emit(PART_QUIET, 200)
-    case.emit(PART_READY, 1)
+    case.outcome()
     for _ in range(20):
         case.tone(rng.choice(locals_used))
 
-    # ready at random under full cadence
+    # no slot in the conveyor for a long time: nothing is sent, and a response waits in front of the tones
     case.note()
-    case.emit(PART_READY, 2 | (20 << 8))
+    case.wait_out()
+    case.ready(0)
+    for _ in range(2):
+        case.tone(rng.choice(locals_used))
+    case.read(*case.written_word())
+    case.emit(PART_QUIET, 300)
+    case.ready(1)
+    case.wait_out()
+
+    # ready and drops at random under full cadence
+    case.note()
+    case.ready(2, 20)
+    case.outcome(2, 12, drop_percent=40)
     for _ in range(40):
         case.tone(rng.choice(locals_used))
         if rng.random() < 0.3:
             case.read(*model.load_location(rng.choice(locals_used)))
-    case.emit(PART_READY, 2 | (80 << 8))
+    case.ready(2, 80)
+    case.outcome(2, 30, drop_percent=15)
     for _ in range(40):
         case.tone(rng.choice(locals_used))
     case.wait_out()
-    case.emit(PART_READY, 1)
-    case.finish()
+    case.ready(1)
+
+    # long runs of drops, with slow and with the fastest answers
+    case.note()
+    for run, shortest, longest in ((300, 2, 12), (1000, 2, 2), (60, 20, 40)):
+        case.outcome(shortest, longest, drop_run=run)
+        for _ in range(6):
+            case.tone(rng.choice(locals_used))
+        case.read(*case.written_word())
+        case.wait_out(timeout=20000)
+    case.outcome()
+    case.finish(watchdog=80000)
     return case
 
 
@@ -1292,7 +1367,7 @@ def part_reset(seed):
             if delay % 3 == 1:
                 macro, address = model.load_location(rng.choice(locals_used))
                 case.write(macro, address, case.partition.read(macro, address))
-            case.emit(PART_RESET_PULSE, delay | (rng.randint(1, 3) << 32) | (settle << 64))
+            case.emit(PART_RESET_PULSE, delay | (rng.choice((2, 3, 8)) << 32) | (settle << 64))
             case.partition.reset()
             if delay % 2 == 0:
                 case.tone(rng.choice(locals_used), parity=delay & 1)
@@ -1300,12 +1375,13 @@ def part_reset(seed):
                 case.read(*model.coef_location(groups[0], rng.randint(0, 18)))
             case.wait_out()
 
-    # reset in each cycle of a tone and of a host command
+    # reset in each cycle of a tone and of a host command, until their outcomes have come
     case.note()
+    case.outcome(2, 8, drop_percent=30, responses=True)
     case.symbol_start(1)
     for slot in range(4):
         case.reserved(locals_used[slot], slot, 1)
-    reset_sweep(range(0, 44), 2)
+    reset_sweep(range(0, 56), 2)
 
     # stored slots are lost with the reset
     case.note()

@@ -2,10 +2,12 @@
 
 module thp_partition_tb;
 
-localparam int COMMAND_DEPTH = 8192;
+localparam int COMMAND_DEPTH = 16384;
 localparam int EXPECTED_DEPTH = 4096;
+localparam int SEQUENCE_DEPTH = 8192;
 localparam int ERROR_LIMIT = 20;
 localparam int OUTPUT_ENTRIES = 2;
+localparam int CREDIT_POLLS = 20000;
 
 // command codes of the case files
 localparam logic [7:0] OP_END = 8'h00;
@@ -22,6 +24,7 @@ localparam logic [7:0] OP_RELEASE = 8'h0a;
 localparam logic [7:0] OP_NOTE = 8'h0b;
 localparam logic [7:0] OP_RESET = 8'h0c;
 localparam logic [7:0] OP_RESET_PULSE = 8'h0d;
+localparam logic [7:0] OP_OUTCOME = 8'h0e;
 
 localparam logic [1:0] BIST_IDLE = 2'd0;
 localparam logic [1:0] BIST_WRITE = 2'd1;
@@ -42,6 +45,8 @@ logic coll_resp;
 logic coll_parity;
 logic [235:0] coll_data;
 logic coll_ready = 1'b1;
+logic coll_ack = 1'b0;
+logic coll_nack = 1'b0;
 logic bist_active = 1'b0;
 logic [1:0] bist_op = BIST_IDLE;
 logic [7:0] bist_addr = '0;
@@ -68,6 +73,8 @@ thp_partition dut (
   .coll_parity(coll_parity),
   .coll_data(coll_data),
   .coll_ready(coll_ready),
+  .coll_ack(coll_ack),
+  .coll_nack(coll_nack),
   .bist_active(bist_active),
   .bist_op(bist_op),
   .bist_addr(bist_addr),
@@ -91,9 +98,14 @@ string test_name;
 string case_dir;
 int unsigned seed;
 int errors = 0;
-longint core_edge = 0;
 longint watchdog_cycles = 200000;
 bit finished = 1'b0;
+
+// edges are numbered from 0; a posedge block reads its own edge's number and a negedge reads the next one's
+longint edge_count = 0;
+
+always @(posedge core_clk)
+  edge_count <= edge_count + 1;
 
 task automatic fail(input string message);
   errors++;
@@ -104,72 +116,109 @@ task automatic fail(input string message);
   end
 endtask
 
-always @(posedge core_clk) begin
-  core_edge <= core_edge + 1;
-  if (core_edge > watchdog_cycles && !finished) begin
-    $display("ERROR %0.1f ns: watchdog after %0d cycles", $realtime, core_edge);
+always @(posedge core_clk)
+  if (edge_count > watchdog_cycles && !finished) begin
+    $display("ERROR %0.1f ns: watchdog after %0d cycles", $realtime, edge_count);
     $display("BENCH FAIL (watchdog)");
     $finish;
   end
-end
 
 logic [255:0] command_mem [0:COMMAND_DEPTH-1];
 logic [255:0] expected_mem [0:EXPECTED_DEPTH-1];
 int expected_count;
 
-// expected tones and responses, each in its own order
-int tone_entries [$];
-int response_entries [$];
-longint tone_start_edge [$];
-int tones_sent = 0;
-int tones_taken = 0;
-int responses_pending = 0;
-longint head_first_edge = -1;
-bit head_reported = 1'b0;
-bit latency_on = 1'b0;
-int latency_max = 0;
-int latency_count = 0;
-int latency_limit = 39;
+// column timing of this placement, from the case file
+int credit_cycle = 32;
+int credit_loop = 4;
+
+// starts that take the start credit
+longint start_edge [0:SEQUENCE_DEPTH-1];
+int start_older [0:SEQUENCE_DEPTH-1];
+bit start_output [0:SEQUENCE_DEPTH-1];
+int start_count = 0;
+int credit_next = 0;
+
+// expected tones in start order
+int output_entry [0:SEQUENCE_DEPTH-1];
+longint output_start [0:SEQUENCE_DEPTH-1];
+longint output_first [0:SEQUENCE_DEPTH-1];
+longint output_ack [0:SEQUENCE_DEPTH-1];
+bit output_blocked [0:SEQUENCE_DEPTH-1];
+bit output_reported [0:SEQUENCE_DEPTH-1];
+int output_count = 0;
+int output_head = 0;
+int output_floor = 0;
+
+// expected host responses in command order
+int response_entry [0:SEQUENCE_DEPTH-1];
+int response_count = 0;
+int response_head = 0;
 
 // credits as the distributor keeps them
 int start_credits = 1;
 int host_credits = 1;
 longint start_earliest = 0;
 longint host_earliest = 0;
+longint host_credit_due = -1;
 bit quiet_on = 1'b0;
 
-always @(posedge core_clk) begin
-  if (core_rst_n) begin
-    if (dist_credit) begin
-      if (quiet_on)
-        fail("start credit returned while the output is stalled and both entries are taken");
-      if (start_credits != 0)
-        fail("start credit returned while the distributor still holds it");
-      start_credits = 1;
-      start_earliest = core_edge + 3;
-    end
-    if (dist_host_credit) begin
-      if (host_credits != 0)
-        fail("host credit returned while the distributor still holds it");
-      host_credits = 1;
-      host_earliest = core_edge + 3;
-    end
-  end
-end
-
-// port trace
-bit verbose = 1'b0;
-
-always @(posedge core_clk)
-  if (verbose && (dist_valid || dist_credit || dist_host_credit || coll_valid))
-    $display("%0d: dist %b kind %0d slot %0d parity %b index %0d | credit %b host %b | coll %b resp %b ready %b parity %b index %0d data %h",
-             core_edge, dist_valid, dist_kind, dist_slot, dist_parity, dist_data[203:192], dist_credit,
-             dist_host_credit, coll_valid, coll_resp, coll_ready, coll_parity, coll_data[235:224], coll_data[127:0]);
-
-// output link
+// collector behaviour
 int ready_mode = 1;
 int ready_percent = 100;
+int delay_min = 2;
+int delay_max = 12;
+int drop_percent = 0;
+bit drop_responses = 1'b0;
+int drop_run = 0;
 
+// the item on the link
+bit in_flight = 1'b0;
+bit flight_nack = 1'b0;
+longint flight_send = 0;
+longint flight_outcome = 0;
+bit flight_resp = 1'b0;
+logic flight_parity = 1'b0;
+logic [235:0] flight_data = '0;
+bit waiting_resend = 1'b0;
+bit held_valid = 1'b0;
+bit held_resp = 1'b0;
+logic held_parity = 1'b0;
+logic [235:0] held_data = '0;
+
+// latency of tones whose presentation no other item held back
+bit latency_on = 1'b0;
+int latency_max = 0;
+int latency_count = 0;
+int latency_blocked = 0;
+int latency_limit = 39;
+int latency_nominal = 37;
+
+// statistics
+int sends = 0;
+int drops = 0;
+int tones_acked = 0;
+int responses_acked = 0;
+int longest_drop_run = 0;
+int current_drop_run = 0;
+
+function automatic string item_text(input bit resp, input logic parity, input logic [235:0] data);
+  if (resp)
+    return $sformatf("response %h", data[127:0]);
+  return $sformatf("tone %0d parity %0d", data[235:224], parity);
+endfunction
+
+// the edge at which the output entry that start s needs was freed; -1 when none was taken
+function automatic longint freed_edge(input int s);
+  int older;
+  older = start_older[s];
+  if (older < output_floor)
+    return -1;
+  if (older >= output_head)
+    return 64'h7fffffffffffffff;
+  return output_ack[older];
+endfunction
+
+// collector drive
 // inputs change at the falling edge, so every simulator samples them at the next rising edge
 always @(negedge core_clk) begin
   if (ready_mode == 0)
@@ -178,53 +227,215 @@ always @(negedge core_clk) begin
     coll_ready = 1'b1;
   else
     coll_ready = ($urandom % 100) < ready_percent;
+  coll_ack = in_flight && core_rst_n && edge_count == flight_outcome && !flight_nack;
+  coll_nack = in_flight && core_rst_n && edge_count == flight_outcome && flight_nack;
 end
 
+// port trace
+bit verbose = 1'b0;
+
+always @(posedge core_clk)
+  if (verbose && (dist_valid || dist_credit || dist_host_credit || coll_valid || coll_ack || coll_nack))
+    $display("%0d: dist %b kind %0d slot %0d parity %b index %0d | credit %b host %b | coll %b resp %b ready %b ack %b nack %b parity %b index %0d data %h",
+             edge_count, dist_valid, dist_kind, dist_slot, dist_parity, dist_data[203:192], dist_credit,
+             dist_host_credit, coll_valid, coll_resp, coll_ready, coll_ack, coll_nack, coll_parity,
+             coll_data[235:224], coll_data[127:0]);
+
+// link, credit and output checks
+longint reset_low_edges = 0;
+
 always @(posedge core_clk) begin
+  longint now;
+  longint expected_edge;
+  longint freed;
+  bit waiting;
   int entry;
   int latency;
-  if (core_rst_n && coll_valid && coll_resp) begin
-    if (response_entries.size() == 0)
-      fail($sformatf("response %h without a host command", coll_data[127:0]));
-    else begin
-      entry = response_entries.pop_front();
-      if (coll_data[127:0] !== expected_mem[entry][127:0])
-        fail($sformatf("response %0d: %h expected, seen %h", entry, expected_mem[entry][127:0], coll_data[127:0]));
-      responses_pending--;
-    end
+  now = edge_count;
+
+  if (!core_rst_n) begin
+    reset_low_edges++;
+    in_flight = 1'b0;
+    held_valid = 1'b0;
+    waiting_resend = 1'b0;
+    host_credit_due = -1;
+    // checked from the third low edge, which leaves room for one register between core_rst_n and the outputs
+    if (reset_low_edges >= 3 && (coll_valid !== 1'b0 || dist_credit !== 1'b0 || dist_host_credit !== 1'b0))
+      fail($sformatf("coll_valid %b, dist_credit %b, dist_host_credit %b during reset", coll_valid, dist_credit,
+                     dist_host_credit));
   end
-  else if (core_rst_n && coll_valid) begin
-    if (tone_entries.size() == 0 || tone_start_edge.size() == 0)
-      fail($sformatf("tone %0d presented with none outstanding", coll_data[235:224]));
-    else begin
-      entry = tone_entries[0];
-      if (head_first_edge < 0) begin
-        head_first_edge = core_edge;
-        latency = int'(core_edge - tone_start_edge[0]) - 1;
-        latency_count++;
-        if (latency > latency_max)
-          latency_max = latency;
-        if (latency_on && latency > latency_limit)
-          fail($sformatf("tone %0d latency %0d cycles, limit %0d", coll_data[235:224], latency, latency_limit));
+  else begin
+    reset_low_edges = 0;
+
+    // outcome of the item in flight
+    waiting = in_flight;
+    if (coll_ack || coll_nack) begin
+      if (!in_flight || now != flight_outcome)
+        fail("testbench drove an outcome with no item in flight");
+      else if (coll_nack) begin
+        waiting_resend = 1'b1;
+        drops++;
+        current_drop_run++;
+        if (current_drop_run > longest_drop_run)
+          longest_drop_run = current_drop_run;
       end
-      if ((coll_data !== expected_mem[entry][235:0] || coll_parity !== expected_mem[entry][236]) && !head_reported) begin
-        head_reported = 1'b1;
-        fail($sformatf("tone output %0d: tone %0d parity %0d data %h expected, seen tone %0d parity %0d data %h",
-                       entry, expected_mem[entry][235:224], expected_mem[entry][236], expected_mem[entry][223:0],
-                       coll_data[235:224], coll_parity, coll_data[223:0]));
+      else begin
+        current_drop_run = 0;
+        waiting_resend = 1'b0;
+        if (flight_resp) begin
+          response_head++;
+          responses_acked++;
+          host_credit_due = now + 1;
+        end
+        else begin
+          output_ack[output_head] = now;
+          output_head++;
+          tones_acked++;
+        end
       end
+      in_flight = 1'b0;
+    end
+
+    // host command credit, in the cycle after the response's acknowledge
+    if (dist_host_credit) begin
+      if (now != host_credit_due)
+        fail(host_credit_due < 0 ? "host credit returned with no response acknowledged"
+                                 : $sformatf("host credit returned %0d cycles after the acknowledge, 1 expected",
+                                             now - host_credit_due + 1));
+      if (host_credits != 0)
+        fail("host credit returned while the distributor still holds it");
+      host_credits = 1;
+      host_earliest = now + credit_loop - 1;
+      host_credit_due = -1;
+    end
+    else if (host_credit_due >= 0 && now >= host_credit_due) begin
+      fail("no host credit in the cycle after the response's acknowledge");
+      host_credit_due = -1;
+    end
+
+    // start credit, in cycle credit_cycle of the start unless both output entries are taken
+    if (dist_credit) begin
+      if (quiet_on)
+        fail("start credit returned while the output is stalled and both entries are taken");
+      if (start_credits != 0 || credit_next >= start_count)
+        fail("start credit returned while the distributor still holds it");
+      else begin
+        expected_edge = start_edge[credit_next] + credit_cycle + 1;
+        freed = freed_edge(credit_next);
+        if (now < expected_edge)
+          fail($sformatf("start credit in cycle %0d of its tone, %0d expected", now - start_edge[credit_next] - 1,
+                         credit_cycle));
+        else if (now > expected_edge && freed <= expected_edge - 2)
+          fail($sformatf("start credit in cycle %0d of its tone with an output entry free, %0d expected",
+                         now - start_edge[credit_next] - 1, credit_cycle));
+        else if (start_output[credit_next] && freed > now)
+          fail("start credit returned while both output entries are taken");
+        credit_next++;
+      end
+      start_credits = 1;
+      start_earliest = now + credit_loop - 1;
+    end
+    else if (credit_next < start_count) begin
+      expected_edge = start_edge[credit_next] + credit_cycle + 1;
+      if (now == expected_edge && freed_edge(credit_next) <= expected_edge - 2)
+        fail($sformatf("no start credit in cycle %0d of the tone started at edge %0d, an output entry is free",
+                       credit_cycle, start_edge[credit_next]));
+    end
+
+    // tones that a busy link holds back do not count for latency
+    for (int o = output_head; o < output_count; o++)
+      if (output_first[o] < 0 && now >= output_start[o] + latency_nominal + 1)
+        if (waiting || (coll_valid && (coll_resp || o != output_head)))
+          output_blocked[o] = 1'b1;
+
+    // item presented
+    if (coll_valid && waiting)
+      fail($sformatf("coll_valid is 1 while the %s sent at edge %0d waits for its outcome",
+                     item_text(flight_resp, flight_parity, flight_data), flight_send));
+    else if (coll_valid) begin
+      if (held_valid && !(coll_resp && !held_resp) &&
+          (coll_resp !== held_resp || coll_parity !== held_parity || coll_data !== held_data))
+        fail($sformatf("the %s presented at the last edge changed to %s before it was sent",
+                       item_text(held_resp, held_parity, held_data), item_text(coll_resp, coll_parity, coll_data)));
+      if (waiting_resend && !coll_resp && !flight_resp &&
+          (coll_parity !== flight_parity || coll_data !== flight_data))
+        fail($sformatf("%s presented after the drop of %s", item_text(1'b0, coll_parity, coll_data),
+                       item_text(1'b0, flight_parity, flight_data)));
+      if (waiting_resend && flight_resp && !coll_resp)
+        fail("a tone presented after the drop of a response, before the response");
+
+      if (coll_resp) begin
+        if (response_head >= response_count)
+          fail($sformatf("response %h without a host command", coll_data[127:0]));
+        else begin
+          entry = response_entry[response_head];
+          if (coll_data[127:0] !== expected_mem[entry][127:0])
+            fail($sformatf("response %0d: %h expected, seen %h", entry, expected_mem[entry][127:0],
+                           coll_data[127:0]));
+        end
+      end
+      else if (output_head >= output_count)
+        fail($sformatf("tone %0d presented with none outstanding", coll_data[235:224]));
+      else begin
+        entry = output_entry[output_head];
+        if (output_first[output_head] < 0) begin
+          output_first[output_head] = now;
+          latency = int'(now - output_start[output_head]) - 1;
+          if (output_blocked[output_head])
+            latency_blocked++;
+          else begin
+            latency_count++;
+            if (latency > latency_max)
+              latency_max = latency;
+            if (latency_on && latency > latency_limit)
+              fail($sformatf("tone %0d latency %0d cycles, limit %0d", coll_data[235:224], latency,
+                             latency_limit));
+          end
+        end
+        if ((coll_data !== expected_mem[entry][235:0] || coll_parity !== expected_mem[entry][236]) &&
+            !output_reported[output_head]) begin
+          output_reported[output_head] = 1'b1;
+          fail($sformatf("tone output %0d: tone %0d parity %0d data %h expected, seen tone %0d parity %0d data %h",
+                         entry, expected_mem[entry][235:224], expected_mem[entry][236], expected_mem[entry][223:0],
+                         coll_data[235:224], coll_parity, coll_data[223:0]));
+        end
+      end
+
+      // send
       if (coll_ready) begin
-        head_reported = 1'b0;
-        void'(tone_entries.pop_front());
-        void'(tone_start_edge.pop_front());
-        tones_taken++;
-        head_first_edge = -1;
+        in_flight = 1'b1;
+        waiting_resend = 1'b0;
+        held_valid = 1'b0;
+        flight_send = now;
+        flight_resp = coll_resp;
+        flight_parity = coll_parity;
+        flight_data = coll_data;
+        flight_outcome = now + delay_min + ($urandom % (delay_max - delay_min + 1));
+        if (drop_run > 0) begin
+          flight_nack = 1'b1;
+          drop_run--;
+        end
+        else
+          flight_nack = (!coll_resp || drop_responses) && ($urandom % 100) < drop_percent;
+        sends++;
+      end
+      else begin
+        held_valid = 1'b1;
+        held_resp = coll_resp;
+        held_parity = coll_parity;
+        held_data = coll_data;
       end
     end
+    else begin
+      if (held_valid)
+        fail($sformatf("coll_valid fell before the %s was sent", item_text(held_resp, held_parity, held_data)));
+      held_valid = 1'b0;
+    end
+
+    if (output_count - output_head > OUTPUT_ENTRIES)
+      fail($sformatf("%0d tones started and not yet acknowledged, the output buffer holds %0d",
+                     output_count - output_head, OUTPUT_ENTRIES));
   end
-  if (tones_sent - tones_taken > OUTPUT_ENTRIES)
-    fail($sformatf("%0d tones started and not yet taken, the output buffer holds %0d", tones_sent - tones_taken,
-                   OUTPUT_ENTRIES));
 end
 
 // BIST broadcast
@@ -261,6 +472,22 @@ task automatic march(input logic background);
     bist_cycle(BIST_COMPARE, address[7:0], background, 1'b0);
 endtask
 
+// whatever was in flight is lost
+task automatic forget_outstanding();
+  output_head = output_count;
+  output_floor = output_count;
+  response_head = response_count;
+  credit_next = start_count;
+  start_credits = 1;
+  host_credits = 1;
+  start_earliest = 0;
+  host_earliest = 0;
+endtask
+
+function automatic bit link_idle();
+  return output_head == output_count && response_head == response_count && !in_flight;
+endfunction
+
 // command interpreter
 logic [255:0] command;
 logic [7:0] opcode;
@@ -272,7 +499,7 @@ string path;
 
 initial begin
   if (!$value$plusargs("test=%s", test_name))
-    test_name = "tones";
+    test_name = "workload";
   if (!$value$plusargs("cases=%s", case_dir))
     case_dir = "tests/cases";
   if (!$value$plusargs("seed=%d", seed))
@@ -284,6 +511,18 @@ initial begin
     command_mem[i] = '0;
   for (int i = 0; i < EXPECTED_DEPTH; i++)
     expected_mem[i] = '0;
+  for (int i = 0; i < SEQUENCE_DEPTH; i++) begin
+    start_edge[i] = 0;
+    start_older[i] = -1;
+    start_output[i] = 1'b0;
+    output_entry[i] = 0;
+    output_start[i] = 0;
+    output_first[i] = -1;
+    output_ack[i] = 0;
+    output_blocked[i] = 1'b0;
+    output_reported[i] = 1'b0;
+    response_entry[i] = 0;
+  end
   path = {case_dir, "/part_", test_name, ".hex"};
   $readmemh(path, command_mem);
   path = {case_dir, "/part_", test_name, "_out.hex"};
@@ -294,7 +533,6 @@ initial begin
     $display("BENCH FAIL");
     $finish;
   end
-  $display("test %s: %0d expected outputs, core clock %0.3f ns", test_name, expected_count, core_period_ns);
 
   next_tone = 1;
   next_response = 1;
@@ -312,59 +550,67 @@ initial begin
       OP_RESET: begin
         watchdog_cycles = longint'(command[31:0]);
         part_index = command[34:32];
+        credit_cycle = int'(command[47:40]);
+        credit_loop = int'(command[55:48]);
+        $display("test %s: partition %0d, start credit in cycle %0d, credit loop %0d cycles, %0d expected outputs, core clock %0.3f ns",
+                 test_name, part_index, credit_cycle, credit_loop, expected_count, core_period_ns);
       end
 
       OP_RELEASE: begin
         repeat (command[31:0]) @(negedge core_clk);
         core_rst_n = 1'b1;
-        start_credits = 1;
-        host_credits = 1;
+        forget_outstanding();
       end
 
-      // kinds 0 to 2 wait for the start credit and kinds 4 to 6 for the host credit
+      // kinds 0 to 2 wait for the start credit and kinds 4 to 6 for the host credit, each at least a credit loop
+      // after its return, as the distributor sends them
       OP_DIST: begin
         logic [2:0] kind;
-        int entry;
         kind = command[210:208];
-        entry = 0;
         polls = 0;
         if (kind <= 3'd2) begin
-          while ((start_credits == 0 || core_edge < start_earliest + longint'(command[231:224])) &&
-                 polls < 10000) begin
+          while ((start_credits == 0 || edge_count < start_earliest + longint'(command[231:224])) &&
+                 polls < CREDIT_POLLS) begin
             @(negedge core_clk);
             polls++;
           end
           start_credits = 0;
         end
         else if (kind >= 3'd4 && kind <= 3'd6) begin
-          while ((host_credits == 0 || core_edge < host_earliest) && polls < 10000) begin
+          while ((host_credits == 0 || edge_count < host_earliest) && polls < CREDIT_POLLS) begin
             @(negedge core_clk);
             polls++;
           end
           host_credits = 0;
         end
-        if (polls >= 10000)
-          fail($sformatf("no credit for a kind %0d transfer within 10000 cycles", kind));
+        if (polls >= CREDIT_POLLS)
+          fail($sformatf("no credit for a kind %0d transfer within %0d cycles", kind, CREDIT_POLLS));
 
         dist_valid = 1'b1;
         dist_kind = kind;
         dist_slot = command[213:212];
         dist_parity = command[216];
         dist_data = command[203:0];
+        if (kind <= 3'd2) begin
+          start_edge[start_count] = edge_count;
+          start_output[start_count] = command[217];
+          start_older[start_count] = output_count - 1;
+          start_count++;
+        end
         if (kind <= 3'd2 && command[217]) begin
           while (next_tone <= expected_count && expected_mem[next_tone][237])
             next_tone++;
-          tone_entries.push_back(next_tone);
-          tone_start_edge.push_back(core_edge);
+          output_entry[output_count] = next_tone;
+          output_start[output_count] = edge_count;
+          output_count++;
           next_tone++;
-          tones_sent++;
         end
         if (kind >= 3'd4 && kind <= 3'd6) begin
           while (next_response <= expected_count && !expected_mem[next_response][237])
             next_response++;
-          response_entries.push_back(next_response);
+          response_entry[response_count] = next_response;
+          response_count++;
           next_response++;
-          responses_pending++;
         end
         @(negedge core_clk);
         dist_valid = 1'b0;
@@ -373,21 +619,15 @@ initial begin
 
       OP_WAIT_OUT: begin
         polls = 0;
-        while ((tone_entries.size() != 0 || responses_pending != 0) && polls < command[31:0]) begin
+        while (!link_idle() && polls < command[31:0]) begin
           @(negedge core_clk);
           polls++;
         end
         // after a long quiet time the partition owes no credit, so the lost transfers are dropped to check the rest
-        if (tone_entries.size() != 0 || responses_pending != 0) begin
-          fail($sformatf("%0d tones and %0d responses still outstanding after %0d cycles", tone_entries.size(),
-                         responses_pending, command[31:0]));
-          tone_entries.delete();
-          tone_start_edge.delete();
-          response_entries.delete();
-          responses_pending = 0;
-          tones_taken = tones_sent;
-          start_credits = 1;
-          host_credits = 1;
+        if (!link_idle()) begin
+          fail($sformatf("%0d tones and %0d responses still outstanding after %0d cycles", output_count - output_head,
+                         response_count - response_head, command[31:0]));
+          forget_outstanding();
         end
       end
 
@@ -415,17 +655,8 @@ initial begin
         core_rst_n = 1'b0;
         repeat (command[63:32]) @(negedge core_clk);
         core_rst_n = 1'b1;
+        forget_outstanding();
         repeat (command[95:64]) @(negedge core_clk);
-        tone_entries.delete();
-        tone_start_edge.delete();
-        response_entries.delete();
-        responses_pending = 0;
-        tones_taken = tones_sent;
-        head_first_edge = -1;
-        start_credits = 1;
-        host_credits = 1;
-        start_earliest = 0;
-        host_earliest = 0;
       end
 
       OP_READY: begin
@@ -433,16 +664,32 @@ initial begin
         ready_percent = int'(command[15:8]);
       end
 
+      // outcome delay range, share of tones dropped (and of responses with bit 24), and a run of drops for the next
+      // sends of either kind
+      OP_OUTCOME: begin
+        delay_min = int'(command[7:0]);
+        delay_max = int'(command[15:8]);
+        drop_percent = int'(command[23:16]);
+        drop_responses = command[24];
+        drop_run = int'(command[47:32]);
+        if (delay_min < 2 || delay_max < delay_min)
+          fail($sformatf("outcome delay %0d to %0d: the collector answers at least two cycles after a send",
+                         delay_min, delay_max));
+      end
+
       OP_LATENCY: begin
         latency_on = command[0];
         if (command[0]) begin
           latency_max = 0;
           latency_count = 0;
+          latency_blocked = 0;
           latency_limit = int'(command[63:32]);
+          latency_nominal = int'(command[95:64]);
         end
         else begin
           $display("FIGURE latency_cycles %0d", latency_max);
-          $display("latency: %0d tones, largest %0d cycles", latency_count, latency_max);
+          $display("latency: %0d tones, largest %0d cycles, %0d held back by another item on the link",
+                   latency_count, latency_max, latency_blocked);
         end
       end
 
@@ -459,9 +706,11 @@ initial begin
 
   if (!done)
     fail("command file has no end");
-  if (tone_entries.size() != 0 || responses_pending != 0)
-    fail($sformatf("%0d tones and %0d responses never seen", tone_entries.size(), responses_pending));
-  $display("test %s: %0d tones, %0d errors", test_name, tones_taken, errors);
+  if (!link_idle())
+    fail($sformatf("%0d tones and %0d responses never acknowledged", output_count - output_head,
+                   response_count - response_head));
+  $display("test %s: %0d tones and %0d responses acknowledged, %0d sends, %0d drops (longest run %0d), %0d errors",
+           test_name, tones_acked, responses_acked, sends, drops, longest_drop_run, errors);
   finished = 1'b1;
   if (errors == 0)
     $display("BENCH PASS");
