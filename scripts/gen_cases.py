@@ -40,6 +40,10 @@ OP_APB_IDLE = 0x16
 OP_NOTE = 0x17
 OP_APB_RESET_RELEASE = 0x19
 OP_APB_READ_FLAGS = 0x1A
+OP_OUT_PATTERN = 0x1B
+OP_WAIT_IDLE = 0x1C
+OP_CHECK_SPACING = 0x1D
+OP_APB_POLL_WATCH = 0x1E
 
 # partition bench commands
 PART_END = 0x00
@@ -70,6 +74,7 @@ STATUS_CLEARING = 8
 MASK32 = 0xFFFFFFFF
 CORE_RESET_CYCLES = 8
 APB_RESET_CYCLES = 4
+THROUGHPUT_NEEDED = 201.2
 
 
 def command(op, value=0):
@@ -184,9 +189,15 @@ class TopCase:
         self.emit(OP_APB_POLL, value | (address << 32) | (mask << 64) | (timeout << 96))
         self.estimate += 100
 
-    def poll_done(self, timeout=200):
+    def poll_done(self, timeout=200, watch=False):
+        """With watch, the testbench reads a response register between polls."""
         error = STATUS_ERROR if self.block.error else 0
-        self.apb_poll(model.ADDRESS_STATUS, error, STATUS_BUSY | STATUS_ERROR, timeout)
+        if watch:
+            mask = STATUS_BUSY | STATUS_ERROR
+            self.emit(OP_APB_POLL_WATCH, error | (model.ADDRESS_STATUS << 32) | (mask << 64) | (timeout << 96))
+            self.estimate += 200
+        else:
+            self.apb_poll(model.ADDRESS_STATUS, error, STATUS_BUSY | STATUS_ERROR, timeout)
 
     def command_write(self, part=0, macro=0, address=0, op=0, error=None):
         self.apb_write(model.ADDRESS_CMD, model.command_word(part, macro, address, op), error)
@@ -198,9 +209,9 @@ class TopCase:
         self.command_write(part, macro, address, model.OP_MEMORY_WRITE)
         self.poll_done()
 
-    def memory_read(self, part, macro, address, check=True):
+    def memory_read(self, part, macro, address, check=True, watch=False):
         self.command_write(part, macro, address, model.OP_MEMORY_READ)
-        self.poll_done()
+        self.poll_done(watch=watch)
         if check:
             words = 2 if macro >= model.COEF_MACROS else 4
             for position in range(words):
@@ -261,6 +272,10 @@ class TopCase:
         self.emit(OP_PEAK, word)
         return first, last
 
+    def wait_peaks(self):
+        """Until the last report has been judged."""
+        self.emit(OP_WAIT_PEAKS, model.PEAK_JUDGE_DELAY)
+
     def peak_round(self, parity, lines, last=True, sample=None, value=None):
         """One report per entry of lines, the last one ending the round."""
         first = self.next_entry()
@@ -269,7 +284,7 @@ class TopCase:
             v = self.rng.randint(-8192, 8191) if value is None else value
             end = int(last and position == len(lines) - 1)
             self.peak(model.pack_peak(end, parity, line, n, v))
-        self.emit(OP_WAIT_PEAKS)
+        self.wait_peaks()
         return first, self.next_entry() - 1
 
     def idle(self, cycles):
@@ -281,6 +296,25 @@ class TopCase:
 
     def out_ready(self, mode, percent=100):
         self.emit(OP_OUT_READY, mode | (percent << 8))
+
+    def out_pattern(self, low, high, repeats=1):
+        """tone_out_ready low for low edges and high for high edges, repeated, ahead of the mode."""
+        self.emit(OP_OUT_PATTERN, low | (high << 16) | (repeats << 32))
+        self.estimate += (low + high) * repeats
+
+    def latency(self, limits, first=model.BLOCK_LATENCY_LIMIT):
+        """Latency of every tone from here on, with a limit for each column and one for tone 0."""
+        value = 1 | (first << 64)
+        for column, limit in enumerate(limits):
+            value |= limit << (32 + 8 * column)
+        self.emit(OP_LATENCY, value)
+
+    def latency_end(self, by_column=False):
+        self.emit(OP_LATENCY, int(by_column) << 1)
+
+    def wait_idle(self, edges=8, timeout=5000):
+        self.emit(OP_WAIT_IDLE, edges | (timeout << 32))
+        self.estimate += edges
 
     def core_reset(self, cycles=CORE_RESET_CYCLES):
         self.emit(OP_CORE_RESET)
@@ -376,7 +410,7 @@ def top_workload(seed):
     case.enable()
 
     case.note()
-    case.emit(OP_LATENCY, 1 | (46 << 32))
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
     case.emit(OP_THROUGHPUT, 1)
     symbols = 2
     last_tones = []
@@ -387,8 +421,8 @@ def top_workload(seed):
         case.wait_accepted(stream)
         symbol_rounds(case, parity)
     case.drain(timeout=60000)
-    case.emit(OP_THROUGHPUT, 0 | (201 << 32))
-    case.emit(OP_LATENCY, 0)
+    case.emit(OP_THROUGHPUT, 0 | (round(10 * THROUGHPUT_NEEDED) << 32))
+    case.latency_end()
     case.core_status()
     case.finish()
     return case
@@ -436,14 +470,14 @@ def top_overlap(seed):
     parity_a = case.block.parity
     case.wait_accepted(symbol_a[-1])
 
-    # tone 0 may wait a cycle behind its symbol start
+    # every result of a burst meets the one before it once, and tone 0 may wait a cycle behind its symbol start
     case.note()
-    case.emit(OP_LATENCY, 1 | (43 << 32) | (44 << 64))
+    case.latency([model.isolated_latency(0)] * model.COLUMNS, model.SYMBOL_START_LATENCY)
     symbol_b = case.tones(full_symbol())
     symbol_rounds(case, parity_a)
     case.wait_accepted(symbol_b[-1])
     case.drain(timeout=60000)
-    case.emit(OP_LATENCY, 0)
+    case.latency_end()
     case.finish()
     return case
 
@@ -504,6 +538,31 @@ def top_resets(seed):
     case.drain()
     case.core_status()
 
+    # core reset while results are in the conveyor and dropped at the east end, swept over a burst's way out;
+    # tones pushed during the reset are offered from the release on, and a read outstanding over some resets is
+    # either executed again or keeps its answer
+    case.note()
+    case.out_ready(2, 60)
+    for offset in range(0, 90, 3):
+        busy_locals = rng.sample(range(60, 200), 2)
+        streams = case.tones([512 * part + local for local in busy_locals for part in range(model.PARTITIONS)])
+        case.wait_accepted(streams[0])
+        case.idle(offset)
+        read = offset % 9 == 0
+        if read:
+            target = (rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255))
+            case.command_write(*target, model.OP_MEMORY_READ)
+        case.core_reset()
+        boundary = case.next_entry()
+        case.tones([512 * part + rng.randint(60, 200) for part in range(model.PARTITIONS)])
+        case.core_release(boundary=boundary)
+        if read:
+            case.poll_done(watch=True)
+            case.apb_read(model.ADDRESS_RDATA)
+        case.wait_accepted(case.stream - 1)
+        case.drain()
+    case.out_ready(2, 70)
+
     # peak rounds after the core reset
     case.note()
     parity = case.block.parity
@@ -528,7 +587,7 @@ def top_resets(seed):
         case.apb_read(model.ADDRESS_TABLE + 4 * entry)
     case.drain(accepted_only=True)
     case.peak(model.pack_peak(1, parity, 2, 5, 5))
-    case.emit(OP_WAIT_PEAKS)
+    case.wait_peaks()
     table = choose_reserved(rng, 2, locals_pool=range(1, 60))
     case.write_table(table)
     reserved_locals = sorted({index & 511 for index in table.values()})
@@ -592,7 +651,7 @@ def top_handshake(seed):
         case.idle(delay)
         case.core_reset()
         case.core_release()
-        case.poll_done()
+        case.poll_done(watch=True)
         if delay % 2 == 0:
             case.apb_read(model.ADDRESS_RDATA)
             case.apb_read(model.ADDRESS_RDATA + 4)
@@ -754,6 +813,23 @@ def top_host(seed):
     case.enable()
     case.drain()
     case.core_status()
+
+    # host responses in the conveyor among tones at full rate
+    case.note()
+    case.apb_write(model.ADDRESS_CTRL, 0)
+    case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_ENABLED)
+    case.mbist()
+    case.enable()
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
+    for _ in range(2):
+        case.tones(short_symbol(rng, 24))
+    for _ in range(16):
+        case.memory_read(rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255), watch=True)
+        if rng.random() < 0.3:
+            case.core_status()
+    case.wait_accepted(case.stream - 1)
+    case.drain()
+    case.latency_end()
     case.finish()
     return case
 
@@ -774,7 +850,8 @@ def top_stall(seed):
     case.out_ready(0)
     case.idle(200)
     case.emit(OP_QUIET, 100)
-    case.memory_read(4, 3, rng.randint(0, 255))
+    for part in (0, 4, 3):
+        case.memory_read(part, rng.randint(0, 7), rng.randint(0, 255), watch=True)
     case.core_status()
     case.apb_read(model.ADDRESS_MBIST)
     case.apb_read(model.ADDRESS_MBIST + 4)
@@ -802,6 +879,21 @@ def top_stall(seed):
     symbol_rounds(case, case.block.parity, 2)
     case.drain()
     case.out_ready(1)
+
+    # stalls of many lengths and regular patterns at full rate, with host reads running beside them
+    case.note()
+    for low, high, repeats in ((1, 1, 150), (2, 1, 80), (1, 3, 60), (5, 3, 40), (9, 1, 30), (3, 36, 10)):
+        case.out_pattern(low, high, repeats)
+    lengths = list(range(1, 13)) + [14, 16, 20, 24, 28, 33, 36, 40, 47, 64, 100, 200, 500]
+    rng.shuffle(lengths)
+    for low in lengths:
+        case.out_pattern(low, rng.choice((1, 2, 3, 4, 6, 9, 15, 30, 60)))
+    for _ in range(3):
+        case.tones(short_symbol(rng, 40, reserved_locals))
+    for _ in range(6):
+        case.memory_read(rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255), watch=True)
+    case.wait_accepted(case.stream - 1)
+    case.drain()
     case.finish()
     return case
 
@@ -814,6 +906,26 @@ def top_peak(seed):
     setup_traffic(case, rng, table)
     reserved_locals = sorted({index & 511 for index in table.values()})
 
+    # the edge at which a report is judged: taken seven edges before tone 4095 is accepted it finds the window
+    # closed and is dropped, taken six edges before it ends a round
+    for spacing in (model.PEAK_JUDGE_DELAY + 1, model.PEAK_JUDGE_DELAY):
+        case.note()
+        symbol = short_symbol(rng, 8, reserved_locals)
+        case.tones(symbol[:-1])
+        case.wait_accepted(case.stream - 1)
+        case.wait_idle()
+        report = model.pack_peak(1, case.block.parity, rng.randint(0, 7), rng.randint(1, 8191), 3000)
+        if spacing > model.PEAK_JUDGE_DELAY:
+            first, last = case.peak(report)
+            stream = case.tone(symbol[-1], gap=spacing)
+        else:
+            stream = case.tone(symbol[-1], gap=spacing)
+            first, last = case.peak(report)
+        case.emit(OP_CHECK_SPACING, stream | (spacing << 32))
+        case.wait_peaks()
+        case.wait_matched(first, last)
+        case.core_status()
+
     # early report, before tone 4095 of the symbol
     case.note()
     symbol_a = short_symbol(rng, 20, reserved_locals)
@@ -823,7 +935,7 @@ def top_peak(seed):
     case.wait_accepted(case.stream - 1)
     case.idle(20)
     case.peak(model.pack_peak(1, parity_a, 0, 1234, 500))
-    case.emit(OP_WAIT_PEAKS)
+    case.wait_peaks()
     case.idle(20)
     case.tone(symbol_a[-1])
     case.wait_accepted(case.stream - 1)
@@ -831,7 +943,7 @@ def top_peak(seed):
 
     # wrong parity
     case.peak(model.pack_peak(1, parity_a ^ 1, 0, 99, -300))
-    case.emit(OP_WAIT_PEAKS)
+    case.wait_peaks()
     case.idle(300)
     case.core_status()
 
@@ -862,7 +974,7 @@ def top_peak(seed):
     case.wait_accepted(case.stream - 1)
     case.idle(30)
     case.peak(model.pack_peak(1, parity_a, 4, 2, 2))
-    case.emit(OP_WAIT_PEAKS)
+    case.wait_peaks()
     case.idle(300)
     case.core_status()
     for index in symbol_c[1:]:
@@ -911,14 +1023,38 @@ def top_burst(seed):
     case.mbist()
     random_memory_words(case, rng, 1, [rng.randint(0, 511)])
     case.enable()
-    case.emit(OP_LATENCY, 1 | (46 << 32))
+
+    # each partition alone, so that no two results meet in the conveyor
+    case.note()
+    case.latency([model.isolated_latency(column) for column in range(model.COLUMNS)])
+    for local in rng.sample(range(1, 511), 3):
+        for part in range(model.PARTITIONS):
+            case.tone(512 * part + local, gap=80)
+    case.drain()
+    case.latency_end(by_column=True)
+
+    # bursts of eight tones on consecutive cycles, some back to back on the credits
+    case.note()
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
     locals_used = rng.sample(range(1, 511), 24)
     for burst, local in enumerate(locals_used):
         gap = 0 if burst % 6 == 5 else rng.randint(40, 90)
         for part in range(model.PARTITIONS):
             case.tone(512 * part + local, gap=gap if part == 0 else 0)
+
+    # tone 0 right behind tone 4095, so its symbol start takes the next cycle, and tone 0 after an idle spine
+    case.note()
+    for _ in range(3):
+        case.tone(511, gap=80)
+        case.tones([512 * part + 511 for part in range(1, model.PARTITIONS - 1)])
+        case.tone(model.LAST_TONE, gap=50)
+        case.tones([512 * part for part in range(model.PARTITIONS - 1)])
+        local = rng.randint(1, 510)
+        case.tone(512 * (model.PARTITIONS - 1) + local)
+        case.tone(0, gap=80)
+        case.tones([512 * part + local for part in range(1, model.PARTITIONS)])
     case.drain()
-    case.emit(OP_LATENCY, 0)
+    case.latency_end()
     case.finish()
     return case
 

@@ -7,6 +7,12 @@ localparam int EXPECTED_DEPTH = 16384;
 localparam int STREAM_DEPTH = 16384;
 localparam int PEAK_DEPTH = 1024;
 localparam int ERROR_LIMIT = 20;
+localparam int PATTERN_DEPTH = 4096;
+localparam int CORE_RESET_MIN = 8;
+
+// A change of core_rst_n reaches a port through the three-flop synchronizer, a register for each hop, the unit's
+// own register and the port's register. Eleven edges allow six hops, from the synchronizer to the east end.
+localparam int RESET_REACH = 11;
 
 // command codes of the case files
 localparam logic [7:0] OP_END = 8'h00;
@@ -35,6 +41,10 @@ localparam logic [7:0] OP_APB_IDLE = 8'h16;
 localparam logic [7:0] OP_NOTE = 8'h17;
 localparam logic [7:0] OP_APB_RESET_RELEASE = 8'h19;
 localparam logic [7:0] OP_APB_READ_FLAGS = 8'h1a;
+localparam logic [7:0] OP_OUT_PATTERN = 8'h1b;
+localparam logic [7:0] OP_WAIT_IDLE = 8'h1c;
+localparam logic [7:0] OP_CHECK_SPACING = 8'h1d;
+localparam logic [7:0] OP_APB_POLL_WATCH = 8'h1e;
 
 logic core_clk = 1'b0;
 logic apb_clk = 1'b0;
@@ -198,6 +208,7 @@ bit stream_flushed [0:STREAM_DEPTH-1];
 longint accept_edge [0:STREAM_DEPTH-1];
 int accepted_count = 0;
 bit withdraw_request = 1'b0;
+bit stream_hold = 1'b0;
 int gap_left = 0;
 
 task automatic flush_stream();
@@ -229,7 +240,7 @@ always @(posedge core_clk) begin
   end
   if (stream_offered >= 0 && gap_left > 0)
     gap_left--;
-  else if (stream_offered < 0 && stream_next < stream_tail) begin
+  else if (stream_offered < 0 && stream_next < stream_tail && !stream_hold) begin
     stream_offered = stream_next;
     gap_left = stream_gap[stream_next];
     stream_next++;
@@ -250,16 +261,20 @@ int peak_tail = 0;
 int peak_next = 0;
 bit peak_busy = 1'b0;
 bit peak_withdraw = 1'b0;
+bit peak_hold = 1'b0;
+longint peak_taken_edge = -1;
 
 always @(posedge core_clk) begin
-  if (peak_valid && peak_ready)
+  if (peak_valid && peak_ready) begin
     peak_busy = 1'b0;
+    peak_taken_edge = core_edge;
+  end
   if (peak_withdraw) begin
     peak_withdraw = 1'b0;
     peak_busy = 1'b0;
     peak_next = peak_tail;
   end
-  if (!peak_busy && peak_next < peak_tail) begin
+  if (!peak_busy && peak_next < peak_tail && !peak_hold) begin
     peak_busy = 1'b1;
     peak_data <= peak_queue[peak_next];
     peak_next++;
@@ -278,13 +293,30 @@ int last_original [0:7];
 int matched_count = 0;
 bit latency_on = 1'b0;
 int latency_max = 0;
-int latency_limit = 46;
+int latency_limit [0:3];
 int latency_limit_first = 46;
+int latency_column_max [0:3];
+int latency_first_max = 0;
 int latency_count = 0;
 int output_count = 0;
 
+// segments of tone_out_ready that run ahead of the mode
+bit pattern_level [0:PATTERN_DEPTH-1];
+int pattern_length [0:PATTERN_DEPTH-1];
+int pattern_head = 0;
+int pattern_tail = 0;
+int pattern_left = 0;
+
 always @(posedge core_clk) begin
-  if (ready_mode == 0)
+  if (pattern_left == 0 && pattern_head < pattern_tail) begin
+    pattern_left = pattern_length[pattern_head];
+    pattern_head++;
+  end
+  if (pattern_left > 0) begin
+    tone_out_ready <= pattern_level[pattern_head - 1];
+    pattern_left--;
+  end
+  else if (ready_mode == 0)
     tone_out_ready <= 1'b0;
   else if (ready_mode == 1)
     tone_out_ready <= 1'b1;
@@ -297,7 +329,9 @@ task automatic match_output(input logic [235:0] data, input logic parity, input 
   int found;
   int entry;
   int part;
+  int column;
   int latency;
+  int limit;
   key = {parity, data[235:224]};
   found = -1;
   for (int position = 0; position < key_queue[key].size(); position++) begin
@@ -329,6 +363,7 @@ task automatic match_output(input logic [235:0] data, input logic parity, input 
   entry_matched[entry] = 1'b1;
   matched_count++;
   part = int'(data[235:233]);
+  column = part % 4;
   if (!entry_replay(entry)) begin
     if (!stream_accepted[entry_stream(entry)])
       fail($sformatf("tone %0d (stream %0d) left before it was accepted", data[235:224], entry_stream(entry)));
@@ -337,18 +372,31 @@ task automatic match_output(input logic [235:0] data, input logic parity, input 
     last_original[part] = entry_stream(entry);
     if (latency_on) begin
       latency = int'(first_edge - accept_edge[entry_stream(entry)]) - 1;
+      limit = data[235:224] == 12'd0 ? latency_limit_first : latency_limit[column];
       latency_count++;
       if (latency > latency_max)
         latency_max = latency;
-      if (latency > (data[235:224] == 12'd0 ? latency_limit_first : latency_limit))
-        fail($sformatf("tone %0d latency %0d cycles, limit %0d", data[235:224], latency,
-                       data[235:224] == 12'd0 ? latency_limit_first : latency_limit));
+      if (latency > latency_column_max[column])
+        latency_column_max[column] = latency;
+      if (data[235:224] == 12'd0 && latency > latency_first_max)
+        latency_first_max = latency;
+      if (latency > limit)
+        fail($sformatf("tone %0d (partition %0d) latency %0d cycles, limit %0d", data[235:224], part, latency, limit));
     end
   end
 endtask
 
+// The output register may take its reset up to RESET_REACH edges after the pin, so outputs are not judged from
+// the pin's fall until that long after its release. Vectors of tones accepted before the reset are cancelled only
+// at the end of that time.
+int output_high_edges = 0;
+
 always @(posedge core_clk) begin
-  if (!core_rst_n) begin
+  if (!core_rst_n)
+    output_high_edges = 0;
+  else if (output_high_edges <= RESET_REACH)
+    output_high_edges++;
+  if (!core_rst_n || output_high_edges <= RESET_REACH) begin
     presenting = 1'b0;
   end
   else if (tone_out_valid) begin
@@ -377,20 +425,31 @@ always @(posedge core_clk) begin
 end
 
 // reset state seen at the ports
+// Every unit is in reset for at least as long as the pin is low, from at most RESET_REACH edges after it falls
+// until at least two edges after it rises, so the ports are 0 in the edges common to all of them.
 int core_low_edges = 0;
 int core_high_edges = 0;
+int core_last_low = 0;
+int peak_low_edges = 0;
 int apb_low_edges = 0;
 
 always @(posedge core_clk) begin
+  bit in_reset;
   if (!core_rst_n) begin
     core_low_edges++;
     core_high_edges = 0;
   end
   else begin
+    if (core_low_edges > 0)
+      core_last_low = core_low_edges;
     core_high_edges++;
     core_low_edges = 0;
   end
-  if (core_low_edges >= 6) begin
+  if (!core_rst_n)
+    in_reset = core_low_edges >= RESET_REACH;
+  else
+    in_reset = core_last_low >= CORE_RESET_MIN && core_high_edges <= 3 && core_last_low + core_high_edges >= RESET_REACH;
+  if (in_reset) begin
     if (tone_in_ready !== 1'b0)
       fail("tone_in_ready is not 0 during core reset");
     if (tone_out_valid !== 1'b0)
@@ -398,7 +457,16 @@ always @(posedge core_clk) begin
     if (peak_ready !== 1'b0)
       fail("peak_ready is not 0 during core reset");
   end
-  if (core_high_edges >= 8 && peak_ready !== 1'b1)
+
+  // peak_ready copies the reset of the logic that judges a report
+  if (peak_ready === 1'b0)
+    peak_low_edges++;
+  else begin
+    if (peak_low_edges > 0 && core_rst_n && core_high_edges < RESET_REACH && peak_low_edges < core_last_low)
+      fail($sformatf("peak_ready was 0 for %0d edges, core_rst_n for %0d", peak_low_edges, core_last_low));
+    peak_low_edges = 0;
+  end
+  if (core_rst_n && core_high_edges >= RESET_REACH && peak_ready !== 1'b1)
     fail("peak_ready is not 1 with the core out of reset");
 end
 
@@ -410,6 +478,101 @@ always @(posedge apb_clk) begin
   if (apb_low_edges >= 5 && apb_pready !== 1'b0)
     fail("apb_pready is not 0 during APB reset");
 end
+
+// held data of the clock crossings
+// The core's response word, the command payload and the table cross between the clocks without a hold check,
+// because each is held while a synchronized request or acknowledge travels. What the registers show of that is
+// checked on every APB transfer:
+// - RDATA0 to RDATA3 change at most once while a memory read or core status command is outstanding, and never
+//   otherwise; MBIST0 and MBIST1 likewise for an MBIST command. A response word that changed between the core's
+//   acknowledge and the APB half's copy, or an answer discarded by an APB reset that still arrived, shows here.
+//   A command is outstanding from its accepted CMD write until STATUS reads BUSY 0, and a register may show its
+//   answer at the first read after that too.
+// - the cases never write WDATA while a command is outstanding, since the core reads the payload from those
+//   registers until the response is copied.
+// - a table write is accepted only while CTRL.ENABLE was last written 0 and STATUS has read ENABLED and CLEARING 0
+//   since then.
+localparam int RESPONSE_WORDS = 6;
+
+bit command_open = 1'b0;
+logic [2:0] command_op = '0;
+bit response_known [0:RESPONSE_WORDS-1];
+bit response_changed [0:RESPONSE_WORDS-1];
+bit response_writer [0:RESPONSE_WORDS-1];
+logic [31:0] response_last [0:RESPONSE_WORDS-1];
+bit control_enable = 1'b0;
+bit enabled_seen = 1'b1;
+
+task automatic forget_responses();
+  for (int word = 0; word < RESPONSE_WORDS; word++) begin
+    response_known[word] = 1'b0;
+    response_changed[word] = 1'b0;
+    response_writer[word] = 1'b0;
+  end
+endtask
+
+function automatic bit command_writes(input logic [2:0] op, input int word);
+  if (word < 4)
+    return op == 3'd2 || op == 3'd4;
+  return op == 3'd3;
+endfunction
+
+task automatic observe_apb(input logic write, input logic [11:0] byte_address, input logic [31:0] wdata,
+                           input logic [31:0] rdata, input logic slverr);
+  logic [11:0] address;
+  int word;
+  address = {byte_address[11:2], 2'b00};
+  if (write && slverr === 1'b0) begin
+    if (address == 12'h000)
+      control_enable = wdata[0];
+    if (address == 12'h008) begin
+      if (command_open)
+        fail("CMD write accepted while a command is outstanding");
+      command_open = 1'b1;
+      command_op = wdata[2:0];
+      for (int position = 0; position < RESPONSE_WORDS; position++)
+        if (command_writes(wdata[2:0], position)) begin
+          response_changed[position] = 1'b0;
+          response_writer[position] = 1'b1;
+        end
+    end
+    if (address >= 12'h010 && address <= 12'h01c && command_open)
+      fail($sformatf("the case writes WDATA%0d while a command is outstanding", (address - 12'h010) >> 2));
+    if (address >= 12'h100 && address <= 12'h17c && (control_enable || enabled_seen))
+      fail($sformatf("TABLE%0d write accepted while CTRL.ENABLE is %b and ENABLED or CLEARING was last read 1",
+                     (address - 12'h100) >> 2, control_enable));
+  end
+  if (!write && slverr === 1'b0) begin
+    if (address == 12'h004) begin
+      if (rdata[0] === 1'b0)
+        command_open = 1'b0;
+      if (rdata[2] === 1'b1 || rdata[3] === 1'b1)
+        enabled_seen = 1'b1;
+      else if (!control_enable)
+        enabled_seen = 1'b0;
+    end
+    word = -1;
+    if (address >= 12'h020 && address <= 12'h02c)
+      word = (address - 12'h020) >> 2;
+    if (address == 12'h030 || address == 12'h034)
+      word = 4 + ((address - 12'h030) >> 2);
+    if (word >= 0) begin
+      if (response_known[word] && rdata !== response_last[word]) begin
+        if (!response_writer[word])
+          fail($sformatf("%s changed from %h to %h with no command that writes it since the last read",
+                         word < 4 ? $sformatf("RDATA%0d", word) : $sformatf("MBIST%0d", word - 4),
+                         response_last[word], rdata));
+        else if (response_changed[word])
+          fail($sformatf("%s changed twice during one command, to %h", word < 4 ? $sformatf("RDATA%0d", word)
+                         : $sformatf("MBIST%0d", word - 4), rdata));
+        response_changed[word] = 1'b1;
+      end
+      response_known[word] = 1'b1;
+      response_last[word] = rdata;
+      response_writer[word] = command_open && command_writes(command_op, word);
+    end
+  end
+endtask
 
 // APB master
 // inputs change at the falling edge and outputs are sampled at the rising edge. A transfer that follows another
@@ -439,6 +602,7 @@ task automatic apb_transfer(input logic write, input logic [11:0] address, input
   end while (apb_pready !== 1'b1);
   rdata = apb_prdata;
   slverr = apb_pslverr;
+  observe_apb(write, address, wdata, rdata, slverr);
   @(negedge apb_clk);
   apb_psel = 1'b0;
   apb_penable = 1'b0;
@@ -543,6 +707,15 @@ initial begin
   end
   for (int part = 0; part < 8; part++)
     last_original[part] = -1;
+  for (int column = 0; column < 4; column++) begin
+    latency_limit[column] = 46;
+    latency_column_max[column] = 0;
+  end
+  for (int segment = 0; segment < PATTERN_DEPTH; segment++) begin
+    pattern_level[segment] = 1'b1;
+    pattern_length[segment] = 0;
+  end
+  forget_responses();
   for (int entry = 1; entry <= expected_count; entry++) begin
     key_queue[{entry_parity(entry), entry_index(entry)}].push_back(entry);
     entry_optional[entry] = expected_mem[entry][238];
@@ -557,7 +730,8 @@ initial begin
     command = command_mem[pc];
     opcode = command[255:248];
     if (opcode != OP_APB_WRITE && opcode != OP_APB_READ && opcode != OP_APB_POLL && opcode != OP_APB_IDLE &&
-        opcode != OP_APB_READ_FLAGS && opcode != OP_TONE && opcode != OP_PEAK && opcode != OP_NOTE)
+        opcode != OP_APB_READ_FLAGS && opcode != OP_APB_POLL_WATCH && opcode != OP_TONE && opcode != OP_PEAK &&
+        opcode != OP_OUT_PATTERN && opcode != OP_NOTE)
       apb_aligned = 1'b0;
     case (opcode)
       OP_END:
@@ -611,6 +785,27 @@ initial begin
           fail($sformatf("APB poll of %h: pslverr", command[43:32]));
       end
 
+      // a poll of STATUS.BUSY with a response register read between polls, so that the held-data check sees the
+      // response registers before and after the APB half's copy
+      OP_APB_POLL_WATCH: begin
+        int register_number;
+        logic [11:0] watched;
+        polls = 0;
+        register_number = 0;
+        do begin
+          apb_transfer(1'b0, 12'h004, 32'h0, read_data, read_error);
+          polls++;
+          if ((read_data & command[95:64]) === (command[31:0] & command[95:64]))
+            break;
+          watched = register_number < 4 ? 12'h020 + 12'(4 * register_number) : 12'h030 + 12'(4 * (register_number - 4));
+          apb_transfer(1'b0, watched, 32'h0, read_data, read_error);
+          register_number = (register_number + 1) % RESPONSE_WORDS;
+        end while (polls < command[127:96]);
+        if ((read_data & command[95:64]) !== (command[31:0] & command[95:64]))
+          fail($sformatf("STATUS poll: %h expected under mask %h, still %h after %0d reads", command[31:0],
+                         command[95:64], read_data, polls));
+      end
+
       OP_APB_IDLE:
         repeat (command[31:0]) @(negedge apb_clk);
 
@@ -655,32 +850,38 @@ initial begin
         peak_tail++;
       end
 
+      // until the last report has been judged, command[31:0] edges after it was taken
       OP_WAIT_PEAKS: begin
         polls = 0;
         while ((peak_busy || peak_next < peak_tail) && polls < 100000) begin
           @(negedge core_clk);
           polls++;
         end
-        @(negedge core_clk);
+        repeat (command[31:0] + 1) @(negedge core_clk);
       end
 
       OP_IDLE:
         repeat (command[31:0]) @(negedge core_clk);
 
-      // tones and reports pushed after this command are offered only once the reset has acted
+      // tones and reports pushed after this command are offered from the release on
       OP_CORE_RESET: begin
         @(negedge core_clk);
         core_rst_n = 1'b0;
         withdraw_request = 1'b1;
         peak_withdraw = 1'b1;
+        stream_hold = 1'b1;
+        peak_hold = 1'b1;
         flush_stream();
-        repeat (6) @(negedge core_clk);
+        @(negedge core_clk);
       end
 
       OP_CORE_RELEASE: begin
         while (core_low_edges < int'(command[31:0]))
           @(negedge core_clk);
         core_rst_n = 1'b1;
+        stream_hold = 1'b0;
+        peak_hold = 1'b0;
+        repeat (RESET_REACH + 1) @(negedge core_clk);
         cancel_before(int'(command[63:32]), 1'b0);
       end
 
@@ -690,11 +891,19 @@ initial begin
           @(negedge apb_clk);
         apb_rst_n = 1'b1;
         apb_aligned = 1'b1;
+        command_open = 1'b0;
+        control_enable = 1'b0;
+        enabled_seen = 1'b1;
+        forget_responses();
       end
 
       OP_APB_RESET: begin
         @(negedge apb_clk);
         apb_rst_n = 1'b0;
+        command_open = 1'b0;
+        control_enable = 1'b0;
+        enabled_seen = 1'b1;
+        forget_responses();
         if (command[64])
           flush_stream();
         cancel_before(int'(command[63:32]), 1'b1);
@@ -709,19 +918,29 @@ initial begin
         core_rst_n = 1'b0;
         withdraw_request = 1'b1;
         peak_withdraw = 1'b1;
+        stream_hold = 1'b1;
+        peak_hold = 1'b1;
         flush_stream();
         @(negedge apb_clk);
         apb_rst_n = 1'b0;
+        command_open = 1'b0;
+        control_enable = 1'b0;
+        enabled_seen = 1'b1;
+        forget_responses();
         fork
           begin
             repeat (command[31:0]) @(negedge core_clk);
             core_rst_n = 1'b1;
+            stream_hold = 1'b0;
+            peak_hold = 1'b0;
           end
           begin
             repeat (command[95:64]) @(negedge apb_clk);
             apb_rst_n = 1'b1;
           end
         join
+        while (core_high_edges <= RESET_REACH)
+          @(negedge core_clk);
         cancel_before(int'(command[63:32]), 1'b0);
       end
 
@@ -745,17 +964,29 @@ initial begin
           cancel_before(int'(command[63:32]), 1'b0);
       end
 
+      // limits by column in bytes [63:32] and for tone 0 in [71:64]. When it ends, bit 1 prints a figure for
+      // each column instead of the largest latency.
       OP_LATENCY: begin
         latency_on = command[0];
         if (command[0]) begin
           latency_max = 0;
           latency_count = 0;
-          latency_limit = int'(command[63:32]);
-          latency_limit_first = command[95:64] != 0 ? int'(command[95:64]) : latency_limit;
+          latency_first_max = 0;
+          for (int column = 0; column < 4; column++) begin
+            latency_limit[column] = int'(command[32 + 8 * column +: 8]);
+            latency_column_max[column] = 0;
+          end
+          latency_limit_first = int'(command[71:64]);
         end
         else begin
-          $display("FIGURE latency_cycles %0d", latency_max);
-          $display("latency: %0d tones, largest %0d cycles", latency_count, latency_max);
+          if (command[1])
+            for (int column = 0; column < 4; column++)
+              $display("FIGURE latency_column%0d_cycles %0d", column, latency_column_max[column]);
+          else
+            $display("FIGURE latency_cycles %0d", latency_max);
+          $display("latency: %0d tones, largest %0d cycles, by column %0d %0d %0d %0d, tone 0 %0d", latency_count,
+                   latency_max, latency_column_max[0], latency_column_max[1], latency_column_max[2],
+                   latency_column_max[3], latency_first_max);
         end
       end
 
@@ -773,8 +1004,8 @@ initial begin
             rate = throughput_outputs * 1000.0 / (throughput_last_ns - throughput_first_ns);
           $display("throughput: %0d vectors in %0.1f ns", throughput_outputs, throughput_last_ns - throughput_first_ns);
           $display("FIGURE mtones_per_s %0.1f", rate);
-          if (rate < real'(command[63:32]))
-            fail($sformatf("throughput %0.1f Mtone/s below %0d", rate, command[63:32]));
+          if (rate < real'(command[63:32]) / 10.0)
+            fail($sformatf("throughput %0.1f Mtone/s below %0.1f", rate, real'(command[63:32]) / 10.0));
         end
       end
 
@@ -788,6 +1019,51 @@ initial begin
 
       OP_MARK:
         mark_edge = core_edge;
+
+      // low for [15:0] edges and high for [31:16], [47:32] times, after the segments already queued
+      OP_OUT_PATTERN:
+        for (int repeat_number = 0; repeat_number < int'(command[47:32]); repeat_number++) begin
+          if (pattern_tail + 2 > PATTERN_DEPTH)
+            fail("tone_out_ready pattern too long");
+          else begin
+            pattern_level[pattern_tail] = 1'b0;
+            pattern_length[pattern_tail] = int'(command[15:0]);
+            pattern_level[pattern_tail + 1] = 1'b1;
+            pattern_length[pattern_tail + 1] = int'(command[31:16]);
+            pattern_tail += 2;
+          end
+        end
+
+      // nothing queued or offered, and tone_in_ready high for command[31:0] edges in a row
+      OP_WAIT_IDLE: begin
+        int ready_edges;
+        polls = 0;
+        ready_edges = 0;
+        while (ready_edges < int'(command[31:0]) && polls < int'(command[63:32])) begin
+          @(posedge core_clk);
+          if (tone_in_ready === 1'b1 && stream_offered < 0 && stream_next == stream_tail && !peak_busy &&
+              peak_next == peak_tail)
+            ready_edges++;
+          else
+            ready_edges = 0;
+          polls++;
+        end
+        @(negedge core_clk);
+        if (ready_edges < int'(command[31:0]))
+          fail($sformatf("tone_in_ready not high and idle for %0d edges within %0d", command[31:0], command[63:32]));
+      end
+
+      // the tone of stream number command[31:0] is accepted command[63:32] edges after the last report was taken
+      OP_CHECK_SPACING: begin
+        polls = 0;
+        while (!stream_accepted[command[31:0]] && polls < 1000) begin
+          @(negedge core_clk);
+          polls++;
+        end
+        if (!stream_accepted[command[31:0]] || accept_edge[command[31:0]] - peak_taken_edge != longint'(command[63:32]))
+          fail($sformatf("the tone was to be accepted %0d edges after the report, it was %0d: the run cannot judge the report's edge",
+                         command[63:32], stream_accepted[command[31:0]] ? accept_edge[command[31:0]] - peak_taken_edge : -1));
+      end
 
       OP_FIGURE: begin
         $display("FIGURE mbist_cycles %0d", core_edge - mark_edge);
