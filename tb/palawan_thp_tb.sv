@@ -488,8 +488,8 @@ end
 //   acknowledge and the APB half's copy, or an answer discarded by an APB reset that still arrived, shows here.
 //   A command is outstanding from its accepted CMD write until STATUS reads BUSY 0, and a register may show its
 //   answer at the first read after that too.
-// - the cases never write WDATA while a command is outstanding, since the core reads the payload from those
-//   registers until the response is copied.
+// - WDATA0 to WDATA3 read back what was last written to them, and the cases never write them while a command is
+//   outstanding, since the core reads the payload from those registers until the response is copied.
 // - a table write is accepted only while CTRL.ENABLE was last written 0 and STATUS has read ENABLED and CLEARING 0
 //   since then.
 localparam int RESPONSE_WORDS = 6;
@@ -500,6 +500,8 @@ bit response_known [0:RESPONSE_WORDS-1];
 bit response_changed [0:RESPONSE_WORDS-1];
 bit response_writer [0:RESPONSE_WORDS-1];
 logic [31:0] response_last [0:RESPONSE_WORDS-1];
+bit payload_known [0:3];
+logic [31:0] payload_last [0:3];
 bit control_enable = 1'b0;
 bit enabled_seen = 1'b1;
 
@@ -509,6 +511,8 @@ task automatic forget_responses();
     response_changed[word] = 1'b0;
     response_writer[word] = 1'b0;
   end
+  for (int word = 0; word < 4; word++)
+    payload_known[word] = 1'b0;
 endtask
 
 function automatic bit command_writes(input logic [2:0] op, input int word);
@@ -536,8 +540,12 @@ task automatic observe_apb(input logic write, input logic [11:0] byte_address, i
           response_writer[position] = 1'b1;
         end
     end
-    if (address >= 12'h010 && address <= 12'h01c && command_open)
-      fail($sformatf("the case writes WDATA%0d while a command is outstanding", (address - 12'h010) >> 2));
+    if (address >= 12'h010 && address <= 12'h01c) begin
+      if (command_open)
+        fail($sformatf("the case writes WDATA%0d while a command is outstanding", (address - 12'h010) >> 2));
+      payload_known[(address - 12'h010) >> 2] = 1'b1;
+      payload_last[(address - 12'h010) >> 2] = wdata;
+    end
     if (address >= 12'h100 && address <= 12'h17c && (control_enable || enabled_seen))
       fail($sformatf("TABLE%0d write accepted while CTRL.ENABLE is %b and ENABLED or CLEARING was last read 1",
                      (address - 12'h100) >> 2, control_enable));
@@ -551,6 +559,10 @@ task automatic observe_apb(input logic write, input logic [11:0] byte_address, i
       else if (!control_enable)
         enabled_seen = 1'b0;
     end
+    if (address >= 12'h010 && address <= 12'h01c && payload_known[(address - 12'h010) >> 2] &&
+        rdata !== payload_last[(address - 12'h010) >> 2])
+      fail($sformatf("WDATA%0d reads %h, %h was written", (address - 12'h010) >> 2, rdata,
+                     payload_last[(address - 12'h010) >> 2]));
     word = -1;
     if (address >= 12'h020 && address <= 12'h02c)
       word = (address - 12'h020) >> 2;
@@ -785,8 +797,8 @@ initial begin
           fail($sformatf("APB poll of %h: pslverr", command[43:32]));
       end
 
-      // a poll of STATUS.BUSY with a response register read between polls, so that the held-data check sees the
-      // response registers before and after the APB half's copy
+      // a poll of STATUS.BUSY with a response or payload register read between polls, so that the held-data check
+      // sees them before and after the APB half's copy
       OP_APB_POLL_WATCH: begin
         int register_number;
         logic [11:0] watched;
@@ -797,9 +809,14 @@ initial begin
           polls++;
           if ((read_data & command[95:64]) === (command[31:0] & command[95:64]))
             break;
-          watched = register_number < 4 ? 12'h020 + 12'(4 * register_number) : 12'h030 + 12'(4 * (register_number - 4));
+          if (register_number < 4)
+            watched = 12'h020 + 12'(4 * register_number);
+          else if (register_number < RESPONSE_WORDS)
+            watched = 12'h030 + 12'(4 * (register_number - 4));
+          else
+            watched = 12'h010 + 12'(4 * (register_number - RESPONSE_WORDS));
           apb_transfer(1'b0, watched, 32'h0, read_data, read_error);
-          register_number = (register_number + 1) % RESPONSE_WORDS;
+          register_number = (register_number + 1) % (RESPONSE_WORDS + 4);
         end while (polls < command[127:96]);
         if ((read_data & command[95:64]) !== (command[31:0] & command[95:64]))
           fail($sformatf("STATUS poll: %h expected under mask %h, still %h after %0d reads", command[31:0],
