@@ -538,9 +538,9 @@ def top_resets(seed):
     case.drain()
     case.core_status()
 
-    # core reset while results are in the conveyor and dropped at the east end, swept over a burst's way out;
-    # tones pushed during the reset are offered from the release on, and a read outstanding over some resets is
-    # either executed again or keeps its answer
+    # core reset while results are in the conveyor and dropped at the east end, swept over a burst's way out.
+    # Tones pushed during the reset are offered from the release on, and a read outstanding over some resets is
+    # either executed again or keeps its answer.
     case.note()
     case.out_ready(2, 60)
     for offset in range(0, 90, 3):
@@ -906,8 +906,8 @@ def top_peak(seed):
     setup_traffic(case, rng, table)
     reserved_locals = sorted({index & 511 for index in table.values()})
 
-    # the edge at which a report is judged: taken seven edges before tone 4095 is accepted it finds the window
-    # closed and is dropped, taken six edges before it ends a round
+    # a report taken seven edges before tone 4095 is accepted finds the window closed, and one taken six edges
+    # before ends a round
     for spacing in (model.PEAK_JUDGE_DELAY + 1, model.PEAK_JUDGE_DELAY):
         case.note()
         symbol = short_symbol(rng, 8, reserved_locals)
@@ -1214,7 +1214,7 @@ def part_workload(seed):
     case.wait_out()
     case.latency(False)
 
-    # acknowledges later than the next credit slot: each credit waits for the entry to free
+    # acknowledges later than the next credit slot, so each credit waits for its entry
     case.note()
     case.outcome(30, 45)
     for local in case.rng.sample(range(512), 24):
@@ -1434,7 +1434,7 @@ def part_stall(seed):
     locals_used = [8 * group + offset for group in groups for offset in range(8)]
     case.load_memory(groups, locals_used)
 
-    # stalled output: every tone is dropped, credits stop after two tones, responses still pass
+    # every tone dropped as on a stalled output, so credits stop after two tones while responses still pass
     case.note()
     case.outcome(drop_percent=100)
     for _ in range(2):
@@ -1447,7 +1447,7 @@ def part_stall(seed):
     for _ in range(20):
         case.tone(rng.choice(locals_used))
 
-    # no slot in the conveyor for a long time: nothing is sent, and a response waits in front of the tones
+    # no conveyor slot for a long time, so nothing is sent and a response waits in front of the tones
     case.note()
     case.wait_out()
     case.ready(0)

@@ -484,7 +484,7 @@ end
 // because each is held while a synchronized request or acknowledge travels. What the registers show of that is
 // checked on every APB transfer:
 // - RDATA0 to RDATA3 change at most once while a memory read or core status command is outstanding, and never
-//   otherwise; MBIST0 and MBIST1 likewise for an MBIST command. A response word that changed between the core's
+//   otherwise. MBIST0 and MBIST1 do the same for an MBIST command. A response word that changed between the core's
 //   acknowledge and the APB half's copy, or an answer discarded by an APB reset that still arrived, shows here.
 //   A command is outstanding from its accepted CMD write until STATUS reads BUSY 0, and a register may show its
 //   answer at the first read after that too.

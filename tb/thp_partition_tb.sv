@@ -101,7 +101,7 @@ int errors = 0;
 longint watchdog_cycles = 200000;
 bit finished = 1'b0;
 
-// edges are numbered from 0; a posedge block reads its own edge's number and a negedge reads the next one's
+// edges are numbered from 0, and a posedge block reads its own edge's number while a negedge reads the next one's
 longint edge_count = 0;
 
 always @(posedge core_clk)
