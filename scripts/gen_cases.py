@@ -1165,8 +1165,9 @@ class PartitionCase:
         self.emit(PART_READY, mode | (percent << 8))
 
     def outcome(self, shortest=model.OUTCOME_DELAY_MIN, longest=12, drop_percent=0, drop_run=0, responses=False):
-        """How the testbench's collector answers each send: acknowledge or drop after a delay in the range. The
-        share of drops applies to tones, and to responses too when asked; the run of drops to the next sends."""
+        """How the testbench's collector answers each send. A tone is kept or dropped after a delay in the range. A
+        response is answered at the earliest edge, and with responses set it loses a double send at the same share
+        as the tones' drops. The run of drops applies to the next sends of either kind."""
         self.emit(PART_OUTCOME, shortest | (longest << 8) | (drop_percent << 16) | (int(responses) << 24)
                   | (drop_run << 32))
 
@@ -1269,7 +1270,8 @@ def part_host(seed):
     for _ in range(4):
         case.tone(local)
 
-    # responses and tones dropped at random, and a response dropped many times while tones wait behind it
+    # responses that lose double sends and tones dropped at random, then a run of drops over a response and the
+    # tone started after it
     case.note()
     case.outcome(2, 16, drop_percent=35, responses=True)
     for count in range(40):
@@ -1289,6 +1291,17 @@ def part_host(seed):
     case.write(*model.coef_location(spare[1], 4), random_word(rng, 128))
     case.wait_out()
     case.outcome()
+
+    # reads at the full cadence while the conveyor seldom has a slot, so that a response waiting for its send is
+    # taken back when a result is due
+    case.note()
+    case.ready(2, 15)
+    for _ in range(40):
+        case.tone(rng.choice(locals_used), parity=rng.randint(0, 1))
+        for _ in range(rng.randint(1, 2)):
+            case.read(*case.written_word())
+    case.wait_out()
+    case.ready(1)
     case.finish()
     return case
 
@@ -1434,7 +1447,8 @@ def part_stall(seed):
     locals_used = [8 * group + offset for group in groups for offset in range(8)]
     case.load_memory(groups, locals_used)
 
-    # every tone dropped as on a stalled output, so credits stop after two tones while responses still pass
+    # every tone dropped as on a stalled output, so credits stop after two tones while responses pass the dropped
+    # head
     case.note()
     case.outcome(drop_percent=100)
     for _ in range(2):
@@ -1447,7 +1461,7 @@ def part_stall(seed):
     for _ in range(20):
         case.tone(rng.choice(locals_used))
 
-    # no conveyor slot for a long time, so nothing is sent and a response waits in front of the tones
+    # no conveyor slot for a long time, so nothing is sent and a response waits behind the unsent tones
     case.note()
     case.wait_out()
     case.ready(0)

@@ -8,6 +8,7 @@ localparam int SEQUENCE_DEPTH = 8192;
 localparam int ERROR_LIMIT = 20;
 localparam int OUTPUT_ENTRIES = 2;
 localparam int CREDIT_POLLS = 20000;
+localparam int RESPONSE_OUTCOME_DELAY = 2;
 
 // command codes of the case files
 localparam logic [7:0] OP_END = 8'h00;
@@ -143,6 +144,7 @@ int output_entry [0:SEQUENCE_DEPTH-1];
 longint output_start [0:SEQUENCE_DEPTH-1];
 longint output_first [0:SEQUENCE_DEPTH-1];
 longint output_ack [0:SEQUENCE_DEPTH-1];
+bit output_sent [0:SEQUENCE_DEPTH-1];
 bit output_blocked [0:SEQUENCE_DEPTH-1];
 bit output_reported [0:SEQUENCE_DEPTH-1];
 int output_count = 0;
@@ -182,6 +184,7 @@ logic [235:0] flight_data = '0;
 bit waiting_resend = 1'b0;
 bit held_valid = 1'b0;
 bit held_resp = 1'b0;
+bit response_reported = 1'b0;
 logic held_parity = 1'b0;
 logic [235:0] held_data = '0;
 
@@ -200,6 +203,9 @@ int tones_acked = 0;
 int responses_acked = 0;
 int longest_drop_run = 0;
 int current_drop_run = 0;
+int response_drops = 0;
+int responses_withdrawn = 0;
+int responses_past_drop = 0;
 
 function automatic string item_text(input bit resp, input logic parity, input logic [235:0] data);
   if (resp)
@@ -216,6 +222,35 @@ function automatic longint freed_edge(input int s);
   if (older >= output_head)
     return 64'h7fffffffffffffff;
   return output_ack[older];
+endfunction
+
+// A response may be presented at edge e when no tone result reaches the output buffer at edges e to e + 2 and
+// the head of the buffer is not a tone that has arrived and was never sent. Tones behind a dropped head do not
+// hold a response back, since on a stalled output the head is dropped again and again while the second entry
+// waits, and host commands must still complete.
+function automatic bit response_allowed(input longint now);
+  longint arrival;
+  for (int o = output_head; o < output_count; o++) begin
+    arrival = output_start[o] + latency_nominal;
+    if (arrival >= now && arrival <= now + 2)
+      return 1'b0;
+    if (o == output_head && arrival < now && !output_sent[o])
+      return 1'b0;
+  end
+  return 1'b1;
+endfunction
+
+function automatic string response_blocker(input longint now);
+  longint arrival;
+  for (int o = output_head; o < output_count; o++) begin
+    arrival = output_start[o] + latency_nominal;
+    if (arrival >= now && arrival <= now + 2)
+      return $sformatf("the result of the tone started at edge %0d reaches the output buffer at edge %0d",
+                       output_start[o], arrival);
+    if (o == output_head && arrival < now && !output_sent[o])
+      return $sformatf("the tone started at edge %0d waits for its first send", output_start[o]);
+  end
+  return "nothing";
 endfunction
 
 // collector drive
@@ -249,9 +284,11 @@ always @(posedge core_clk) begin
   longint expected_edge;
   longint freed;
   bit waiting;
+  int head_before;
   int entry;
   int latency;
   now = edge_count;
+  head_before = output_head;
 
   if (!core_rst_n) begin
     reset_low_edges++;
@@ -275,6 +312,8 @@ always @(posedge core_clk) begin
       else if (coll_nack) begin
         waiting_resend = 1'b1;
         drops++;
+        if (flight_resp)
+          response_drops++;
         current_drop_run++;
         if (current_drop_run > longest_drop_run)
           longest_drop_run = current_drop_run;
@@ -342,27 +381,39 @@ always @(posedge core_clk) begin
                        credit_cycle, start_edge[credit_next]));
     end
 
-    // tones that a busy link holds back do not count for latency
-    for (int o = output_head; o < output_count; o++)
-      if (output_first[o] < 0 && now >= output_start[o] + latency_nominal + 1)
-        if (waiting || (coll_valid && (coll_resp || o != output_head)))
-          output_blocked[o] = 1'b1;
+    // only an older tone on the link may hold a result back, since a response never delays one
+    for (int o = head_before; o < output_count; o++)
+      if (output_first[o] < 0 && now >= output_start[o] + latency_nominal + 1 && o != head_before)
+        output_blocked[o] = 1'b1;
 
     // item presented
     if (coll_valid && waiting)
       fail($sformatf("coll_valid is 1 while the %s sent at edge %0d waits for its outcome",
                      item_text(flight_resp, flight_parity, flight_data), flight_send));
     else if (coll_valid) begin
-      if (held_valid && !(coll_resp && !held_resp) &&
-          (coll_resp !== held_resp || coll_parity !== held_parity || coll_data !== held_data))
+      if (held_valid && held_resp && !coll_resp) begin
+        responses_withdrawn++;
+        if (response_allowed(now))
+          fail($sformatf("the response presented at the last edge was taken back for %s with no result due",
+                         item_text(coll_resp, coll_parity, coll_data)));
+      end
+      else if (held_valid && coll_resp == held_resp &&
+               (coll_data !== held_data || (!coll_resp && coll_parity !== held_parity)))
         fail($sformatf("the %s presented at the last edge changed to %s before it was sent",
                        item_text(held_resp, held_parity, held_data), item_text(coll_resp, coll_parity, coll_data)));
       if (waiting_resend && !coll_resp && !flight_resp &&
           (coll_parity !== flight_parity || coll_data !== flight_data))
         fail($sformatf("%s presented after the drop of %s", item_text(1'b0, coll_parity, coll_data),
                        item_text(1'b0, flight_parity, flight_data)));
-      if (waiting_resend && flight_resp && !coll_resp)
-        fail("a tone presented after the drop of a response, before the response");
+      if (waiting_resend && flight_resp && !coll_resp && response_allowed(now))
+        fail($sformatf("%s presented after the drop of a response that could go again",
+                       item_text(1'b0, coll_parity, coll_data)));
+      if (coll_resp && !response_allowed(now) && !response_reported) begin
+        response_reported = 1'b1;
+        fail($sformatf("response %h presented while %s", coll_data[127:0], response_blocker(now)));
+      end
+      if (!coll_resp)
+        response_reported = 1'b0;
 
       if (coll_resp) begin
         if (response_head >= response_count)
@@ -384,6 +435,9 @@ always @(posedge core_clk) begin
           if (output_blocked[output_head])
             latency_blocked++;
           else begin
+            if (latency != latency_nominal)
+              fail($sformatf("tone %0d first presented %0d cycles after its start with the link free, the partition's latency is %0d",
+                             coll_data[235:224], latency, latency_nominal));
             latency_count++;
             if (latency > latency_max)
               latency_max = latency;
@@ -403,6 +457,9 @@ always @(posedge core_clk) begin
 
       // send
       if (coll_ready) begin
+        if (coll_resp && waiting_resend && !flight_resp)
+          responses_past_drop++;
+        response_reported = 1'b0;
         in_flight = 1'b1;
         waiting_resend = 1'b0;
         held_valid = 1'b0;
@@ -410,7 +467,12 @@ always @(posedge core_clk) begin
         flight_resp = coll_resp;
         flight_parity = coll_parity;
         flight_data = coll_data;
-        flight_outcome = now + delay_min + ($urandom % (delay_max - delay_min + 1));
+        if (coll_resp)
+          flight_outcome = now + RESPONSE_OUTCOME_DELAY;
+        else begin
+          output_sent[output_head] = 1'b1;
+          flight_outcome = now + delay_min + ($urandom % (delay_max - delay_min + 1));
+        end
         if (drop_run > 0) begin
           flight_nack = 1'b1;
           drop_run--;
@@ -427,9 +489,15 @@ always @(posedge core_clk) begin
       end
     end
     else begin
-      if (held_valid)
+      if (held_valid && held_resp) begin
+        responses_withdrawn++;
+        if (response_allowed(now))
+          fail("the response presented at the last edge was taken back with no result due");
+      end
+      else if (held_valid)
         fail($sformatf("coll_valid fell before the %s was sent", item_text(held_resp, held_parity, held_data)));
       held_valid = 1'b0;
+      response_reported = 1'b0;
     end
 
     if (output_count - output_head > OUTPUT_ENTRIES)
@@ -519,6 +587,7 @@ initial begin
     output_start[i] = 0;
     output_first[i] = -1;
     output_ack[i] = 0;
+    output_sent[i] = 1'b0;
     output_blocked[i] = 1'b0;
     output_reported[i] = 1'b0;
     response_entry[i] = 0;
@@ -664,8 +733,9 @@ initial begin
         ready_percent = int'(command[15:8]);
       end
 
-      // outcome delay range, share of tones dropped (and of responses with bit 24), and a run of drops for the next
-      // sends of either kind
+      // the outcome delay range and share of drops of tones, bit 24 for responses to lose a double send at the same
+      // share, and a run of drops over the next sends of either kind. A response's outcome always comes at the
+      // second edge after its send.
       OP_OUTCOME: begin
         delay_min = int'(command[7:0]);
         delay_max = int'(command[15:8]);
@@ -711,6 +781,8 @@ initial begin
                    response_count - response_head));
   $display("test %s: %0d tones and %0d responses acknowledged, %0d sends, %0d drops (longest run %0d), %0d errors",
            test_name, tones_acked, responses_acked, sends, drops, longest_drop_run, errors);
+  $display("responses: %0d dropped, %0d taken back for a result, %0d sent ahead of a dropped tone", response_drops,
+           responses_withdrawn, responses_past_drop);
   finished = 1'b1;
   if (errors == 0)
     $display("BENCH PASS");
