@@ -304,6 +304,7 @@ class TopCase:
 
     def latency(self, limits, first=model.BLOCK_LATENCY_LIMIT):
         """Latency of every tone from here on, with a limit for each column and one for tone 0."""
+        assert max(limits + [first]) <= model.BLOCK_LATENCY_LIMIT
         value = 1 | (first << 64)
         for column, limit in enumerate(limits):
             value |= limit << (32 + 8 * column)
@@ -470,9 +471,11 @@ def top_overlap(seed):
     parity_a = case.block.parity
     case.wait_accepted(symbol_a[-1])
 
-    # every result of a burst meets the one before it once, and tone 0 may wait a cycle behind its symbol start
+    # every result of a burst meets the one before it once, tone 0 may wait a cycle behind its symbol start, and a
+    # replay in the conveyor can add one more meeting
     case.note()
-    case.latency([model.isolated_latency(0)] * model.COLUMNS, model.SYMBOL_START_LATENCY)
+    extra = model.CONVEYOR_ITEM_CYCLES
+    case.latency([model.BURST_LATENCY + extra] * model.COLUMNS, model.SYMBOL_START_LATENCY + extra)
     symbol_b = case.tones(full_symbol())
     symbol_rounds(case, parity_a)
     case.wait_accepted(symbol_b[-1])
@@ -657,6 +660,32 @@ def top_handshake(seed):
             case.apb_read(model.ADDRESS_RDATA + 4)
     for address, word in written:
         case.memory_read(5, 6, address)
+
+    # A WDATA write while BUSY is 1 changes the register but not the command in progress, also when a core reset
+    # before the acknowledge makes the core execute the command again. The reset comes after the WDATA write, or
+    # right after the CMD write with the WDATA write inside it.
+    case.note()
+    for part, macro, address, reset in ((4, 7, 33, None), (6, 1, 140, None), (7, 6, 12, "after"), (3, 2, 250, "after"),
+                                        (1, 6, 250, "inside"), (2, 4, 9, "inside")):
+        width = 64 if macro >= model.COEF_MACROS else 128
+        word = random_word(rng, width)
+        for position in range(width // 32):
+            case.apb_write(model.ADDRESS_WDATA + 4 * position, (word >> (32 * position)) & MASK32)
+        case.command_write(part, macro, address, model.OP_MEMORY_WRITE)
+        if reset == "inside":
+            case.core_reset()
+            case.apb_read(model.ADDRESS_STATUS, STATUS_BUSY, STATUS_BUSY)
+        # one write only before a reset that follows it, so that the reset still comes before the acknowledge
+        for position in range(1 if reset == "after" else width // 32):
+            case.apb_write(model.ADDRESS_WDATA + 4 * position, random_word(rng, 32))
+        if reset == "after":
+            case.core_reset()
+        if reset is not None:
+            case.core_release()
+        case.poll_done(watch=True)
+        case.apb_read(model.ADDRESS_WDATA)
+        case.memory_read(part, macro, address)
+        assert case.block.partitions[part].read(macro, address) == word
 
     # APB reset in each APB cycle of a command: the old answer is never taken
     case.note()
@@ -1033,9 +1062,10 @@ def top_burst(seed):
     case.drain()
     case.latency_end(by_column=True)
 
-    # bursts of eight tones on consecutive cycles, some back to back on the credits
+    # bursts of eight tones on consecutive cycles, some back to back on the credits, with no replay or host
+    # response in the conveyor
     case.note()
-    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
+    case.latency([model.BURST_LATENCY] * model.COLUMNS, model.SYMBOL_START_LATENCY)
     locals_used = rng.sample(range(1, 511), 24)
     for burst, local in enumerate(locals_used):
         gap = 0 if burst % 6 == 5 else rng.randint(40, 90)

@@ -8,11 +8,10 @@ localparam int STREAM_DEPTH = 16384;
 localparam int PEAK_DEPTH = 1024;
 localparam int ERROR_LIMIT = 20;
 localparam int PATTERN_DEPTH = 4096;
-localparam int CORE_RESET_MIN = 8;
 
-// A change of core_rst_n reaches a port through the three-flop synchronizer, a register for each hop, the unit's
-// own register and the port's register. Eleven edges allow six hops, from the synchronizer to the east end.
-localparam int RESET_REACH = 11;
+// core_rst_n sampled at edge e reaches tone_in_ready, tone_out_valid and peak_ready at edge e + 7: three
+// synchronizer stages, the three registers that every unit takes the reset through, and the port's register
+localparam int RESET_DEPTH = 7;
 
 // command codes of the case files
 localparam logic [7:0] OP_END = 8'h00;
@@ -386,17 +385,22 @@ task automatic match_output(input logic [235:0] data, input logic parity, input 
   end
 endtask
 
-// The output register may take its reset up to RESET_REACH edges after the pin, so outputs are not judged from
-// the pin's fall until that long after its release. Vectors of tones accepted before the reset are cancelled only
-// at the end of that time.
-int output_high_edges = 0;
+// core_rst_n as the ports see it, RESET_DEPTH edges late
+logic [RESET_DEPTH-1:0] core_pin_history = '0;
+int core_pin_edges = 0;
+wire ports_known = core_pin_edges >= RESET_DEPTH;
+wire ports_in_reset = !core_pin_history[RESET_DEPTH-1];
 
 always @(posedge core_clk) begin
-  if (!core_rst_n)
-    output_high_edges = 0;
-  else if (output_high_edges <= RESET_REACH)
-    output_high_edges++;
-  if (!core_rst_n || output_high_edges <= RESET_REACH) begin
+  core_pin_history <= {core_pin_history[RESET_DEPTH-2:0], core_rst_n};
+  if (core_pin_edges < RESET_DEPTH)
+    core_pin_edges <= core_pin_edges + 1;
+end
+
+// outputs are judged in every edge in which the output register is out of reset, so a vector that leaves between
+// the pin's fall and the reset's arrival is matched like any other
+always @(posedge core_clk) begin
+  if (!ports_known || ports_in_reset) begin
     presenting = 1'b0;
   end
   else if (tone_out_valid) begin
@@ -425,49 +429,32 @@ always @(posedge core_clk) begin
 end
 
 // reset state seen at the ports
-// Every unit is in reset for at least as long as the pin is low, from at most RESET_REACH edges after it falls
-// until at least two edges after it rises, so the ports are 0 in the edges common to all of them.
+// All three ports are 0 in exactly the edges in which the pin, RESET_DEPTH edges earlier, was low, and peak_ready
+// is 1 in every other edge.
 int core_low_edges = 0;
 int core_high_edges = 0;
-int core_last_low = 0;
-int peak_low_edges = 0;
 int apb_low_edges = 0;
 
 always @(posedge core_clk) begin
-  bit in_reset;
   if (!core_rst_n) begin
     core_low_edges++;
     core_high_edges = 0;
   end
   else begin
-    if (core_low_edges > 0)
-      core_last_low = core_low_edges;
     core_high_edges++;
     core_low_edges = 0;
   end
-  if (!core_rst_n)
-    in_reset = core_low_edges >= RESET_REACH;
-  else
-    in_reset = core_last_low >= CORE_RESET_MIN && core_high_edges <= 3 && core_last_low + core_high_edges >= RESET_REACH;
-  if (in_reset) begin
-    if (tone_in_ready !== 1'b0)
-      fail("tone_in_ready is not 0 during core reset");
-    if (tone_out_valid !== 1'b0)
-      fail("tone_out_valid is not 0 during core reset");
-    if (peak_ready !== 1'b0)
-      fail("peak_ready is not 0 during core reset");
-  end
 
-  // peak_ready copies the reset of the logic that judges a report
-  if (peak_ready === 1'b0)
-    peak_low_edges++;
-  else begin
-    if (peak_low_edges > 0 && core_rst_n && core_high_edges < RESET_REACH && peak_low_edges < core_last_low)
-      fail($sformatf("peak_ready was 0 for %0d edges, core_rst_n for %0d", peak_low_edges, core_last_low));
-    peak_low_edges = 0;
+  if (ports_known && ports_in_reset) begin
+    if (tone_in_ready !== 1'b0)
+      fail("tone_in_ready is not 0 in an edge that the core reset covers");
+    if (tone_out_valid !== 1'b0)
+      fail("tone_out_valid is not 0 in an edge that the core reset covers");
+    if (peak_ready !== 1'b0)
+      fail("peak_ready is not 0 in an edge that the core reset covers");
   end
-  if (core_rst_n && core_high_edges >= RESET_REACH && peak_ready !== 1'b1)
-    fail("peak_ready is not 1 with the core out of reset");
+  if (ports_known && !ports_in_reset && peak_ready !== 1'b1)
+    fail($sformatf("peak_ready is %b with the report lane and the engine out of reset", peak_ready));
 end
 
 always @(posedge apb_clk) begin
@@ -480,16 +467,15 @@ always @(posedge apb_clk) begin
 end
 
 // held data of the clock crossings
-// The core's response word, the command payload and the table cross between the clocks without a hold check,
-// because each is held while a synchronized request or acknowledge travels. What the registers show of that is
-// checked on every APB transfer:
+// The command payload, the core's response word and the table cross between the clocks as held data, stable while
+// a synchronized request or acknowledge travels. What the registers show of that is checked on every APB transfer:
 // - RDATA0 to RDATA3 change at most once while a memory read or core status command is outstanding, and never
 //   otherwise. MBIST0 and MBIST1 do the same for an MBIST command. A response word that changed between the core's
 //   acknowledge and the APB half's copy, or an answer discarded by an APB reset that still arrived, shows here.
 //   A command is outstanding from its accepted CMD write until STATUS reads BUSY 0, and a register may show its
 //   answer at the first read after that too.
-// - WDATA0 to WDATA3 read back what was last written to them, and the cases never write them while a command is
-//   outstanding, since the core reads the payload from those registers until the response is copied.
+// - WDATA0 to WDATA3 read back what was last written to them, also after a write while BUSY is 1, which leaves
+//   the command in progress alone because the core reads its payload from the command registers.
 // - a table write is accepted only while CTRL.ENABLE was last written 0 and STATUS has read ENABLED and CLEARING 0
 //   since then.
 localparam int RESPONSE_WORDS = 6;
@@ -541,8 +527,6 @@ task automatic observe_apb(input logic write, input logic [11:0] byte_address, i
         end
     end
     if (address >= 12'h010 && address <= 12'h01c) begin
-      if (command_open)
-        fail($sformatf("the case writes WDATA%0d while a command is outstanding", (address - 12'h010) >> 2));
       payload_known[(address - 12'h010) >> 2] = 1'b1;
       payload_last[(address - 12'h010) >> 2] = wdata;
     end
@@ -898,7 +882,7 @@ initial begin
         core_rst_n = 1'b1;
         stream_hold = 1'b0;
         peak_hold = 1'b0;
-        repeat (RESET_REACH + 1) @(negedge core_clk);
+        repeat (RESET_DEPTH + 1) @(negedge core_clk);
         cancel_before(int'(command[63:32]), 1'b0);
       end
 
@@ -956,7 +940,7 @@ initial begin
             apb_rst_n = 1'b1;
           end
         join
-        while (core_high_edges <= RESET_REACH)
+        while (core_high_edges <= RESET_DEPTH)
           @(negedge core_clk);
         cancel_before(int'(command[63:32]), 1'b0);
       end
