@@ -40,6 +40,10 @@ OP_APB_IDLE = 0x16
 OP_NOTE = 0x17
 OP_APB_RESET_RELEASE = 0x19
 OP_APB_READ_FLAGS = 0x1A
+OP_OUT_PATTERN = 0x1B
+OP_WAIT_IDLE = 0x1C
+OP_CHECK_SPACING = 0x1D
+OP_APB_POLL_WATCH = 0x1E
 
 # partition bench commands
 PART_END = 0x00
@@ -56,6 +60,7 @@ PART_RELEASE = 0x0A
 PART_NOTE = 0x0B
 PART_RESET = 0x0C
 PART_RESET_PULSE = 0x0D
+PART_OUTCOME = 0x0E
 
 ERROR_NO = 0
 ERROR_YES = 1
@@ -69,6 +74,7 @@ STATUS_CLEARING = 8
 MASK32 = 0xFFFFFFFF
 CORE_RESET_CYCLES = 8
 APB_RESET_CYCLES = 4
+THROUGHPUT_NEEDED = 201.2
 
 
 def command(op, value=0):
@@ -183,9 +189,15 @@ class TopCase:
         self.emit(OP_APB_POLL, value | (address << 32) | (mask << 64) | (timeout << 96))
         self.estimate += 100
 
-    def poll_done(self, timeout=200):
+    def poll_done(self, timeout=200, watch=False):
+        """With watch, the testbench reads a response register between polls."""
         error = STATUS_ERROR if self.block.error else 0
-        self.apb_poll(model.ADDRESS_STATUS, error, STATUS_BUSY | STATUS_ERROR, timeout)
+        if watch:
+            mask = STATUS_BUSY | STATUS_ERROR
+            self.emit(OP_APB_POLL_WATCH, error | (model.ADDRESS_STATUS << 32) | (mask << 64) | (timeout << 96))
+            self.estimate += 200
+        else:
+            self.apb_poll(model.ADDRESS_STATUS, error, STATUS_BUSY | STATUS_ERROR, timeout)
 
     def command_write(self, part=0, macro=0, address=0, op=0, error=None):
         self.apb_write(model.ADDRESS_CMD, model.command_word(part, macro, address, op), error)
@@ -197,9 +209,9 @@ class TopCase:
         self.command_write(part, macro, address, model.OP_MEMORY_WRITE)
         self.poll_done()
 
-    def memory_read(self, part, macro, address, check=True):
+    def memory_read(self, part, macro, address, check=True, watch=False):
         self.command_write(part, macro, address, model.OP_MEMORY_READ)
-        self.poll_done()
+        self.poll_done(watch=watch)
         if check:
             words = 2 if macro >= model.COEF_MACROS else 4
             for position in range(words):
@@ -260,6 +272,10 @@ class TopCase:
         self.emit(OP_PEAK, word)
         return first, last
 
+    def wait_peaks(self):
+        """Until the last report has been judged."""
+        self.emit(OP_WAIT_PEAKS, model.PEAK_JUDGE_DELAY)
+
     def peak_round(self, parity, lines, last=True, sample=None, value=None):
         """One report per entry of lines, the last one ending the round."""
         first = self.next_entry()
@@ -268,7 +284,7 @@ class TopCase:
             v = self.rng.randint(-8192, 8191) if value is None else value
             end = int(last and position == len(lines) - 1)
             self.peak(model.pack_peak(end, parity, line, n, v))
-        self.emit(OP_WAIT_PEAKS)
+        self.wait_peaks()
         return first, self.next_entry() - 1
 
     def idle(self, cycles):
@@ -280,6 +296,26 @@ class TopCase:
 
     def out_ready(self, mode, percent=100):
         self.emit(OP_OUT_READY, mode | (percent << 8))
+
+    def out_pattern(self, low, high, repeats=1):
+        """tone_out_ready low for low edges and high for high edges, repeated, ahead of the mode."""
+        self.emit(OP_OUT_PATTERN, low | (high << 16) | (repeats << 32))
+        self.estimate += (low + high) * repeats
+
+    def latency(self, limits, first=model.BLOCK_LATENCY_LIMIT):
+        """Latency of every tone from here on, with a limit for each column and one for tone 0."""
+        assert max(limits + [first]) <= model.BLOCK_LATENCY_LIMIT
+        value = 1 | (first << 64)
+        for column, limit in enumerate(limits):
+            value |= limit << (32 + 8 * column)
+        self.emit(OP_LATENCY, value)
+
+    def latency_end(self, by_column=False):
+        self.emit(OP_LATENCY, int(by_column) << 1)
+
+    def wait_idle(self, edges=8, timeout=5000):
+        self.emit(OP_WAIT_IDLE, edges | (timeout << 32))
+        self.estimate += edges
 
     def core_reset(self, cycles=CORE_RESET_CYCLES):
         self.emit(OP_CORE_RESET)
@@ -375,7 +411,7 @@ def top_workload(seed):
     case.enable()
 
     case.note()
-    case.emit(OP_LATENCY, 1 | (46 << 32))
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
     case.emit(OP_THROUGHPUT, 1)
     symbols = 2
     last_tones = []
@@ -386,8 +422,8 @@ def top_workload(seed):
         case.wait_accepted(stream)
         symbol_rounds(case, parity)
     case.drain(timeout=60000)
-    case.emit(OP_THROUGHPUT, 0 | (201 << 32))
-    case.emit(OP_LATENCY, 0)
+    case.emit(OP_THROUGHPUT, 0 | (round(10 * THROUGHPUT_NEEDED) << 32))
+    case.latency_end()
     case.core_status()
     case.finish()
     return case
@@ -435,14 +471,16 @@ def top_overlap(seed):
     parity_a = case.block.parity
     case.wait_accepted(symbol_a[-1])
 
-    # tone 0 may wait a cycle behind its symbol start
+    # every result of a burst meets the one before it once, tone 0 may wait a cycle behind its symbol start, and a
+    # replay in the conveyor can add one more meeting
     case.note()
-    case.emit(OP_LATENCY, 1 | (43 << 32) | (44 << 64))
+    extra = model.CONVEYOR_ITEM_CYCLES
+    case.latency([model.BURST_LATENCY + extra] * model.COLUMNS, model.SYMBOL_START_LATENCY + extra)
     symbol_b = case.tones(full_symbol())
     symbol_rounds(case, parity_a)
     case.wait_accepted(symbol_b[-1])
     case.drain(timeout=60000)
-    case.emit(OP_LATENCY, 0)
+    case.latency_end()
     case.finish()
     return case
 
@@ -503,6 +541,31 @@ def top_resets(seed):
     case.drain()
     case.core_status()
 
+    # core reset while results are in the conveyor and dropped at the east end, swept over a burst's way out.
+    # Tones pushed during the reset are offered from the release on, and a read outstanding over some resets is
+    # either executed again or keeps its answer.
+    case.note()
+    case.out_ready(2, 60)
+    for offset in range(0, 90, 3):
+        busy_locals = rng.sample(range(60, 200), 2)
+        streams = case.tones([512 * part + local for local in busy_locals for part in range(model.PARTITIONS)])
+        case.wait_accepted(streams[0])
+        case.idle(offset)
+        read = offset % 9 == 0
+        if read:
+            target = (rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255))
+            case.command_write(*target, model.OP_MEMORY_READ)
+        case.core_reset()
+        boundary = case.next_entry()
+        case.tones([512 * part + rng.randint(60, 200) for part in range(model.PARTITIONS)])
+        case.core_release(boundary=boundary)
+        if read:
+            case.poll_done(watch=True)
+            case.apb_read(model.ADDRESS_RDATA)
+        case.wait_accepted(case.stream - 1)
+        case.drain()
+    case.out_ready(2, 70)
+
     # peak rounds after the core reset
     case.note()
     parity = case.block.parity
@@ -527,7 +590,7 @@ def top_resets(seed):
         case.apb_read(model.ADDRESS_TABLE + 4 * entry)
     case.drain(accepted_only=True)
     case.peak(model.pack_peak(1, parity, 2, 5, 5))
-    case.emit(OP_WAIT_PEAKS)
+    case.wait_peaks()
     table = choose_reserved(rng, 2, locals_pool=range(1, 60))
     case.write_table(table)
     reserved_locals = sorted({index & 511 for index in table.values()})
@@ -591,12 +654,38 @@ def top_handshake(seed):
         case.idle(delay)
         case.core_reset()
         case.core_release()
-        case.poll_done()
+        case.poll_done(watch=True)
         if delay % 2 == 0:
             case.apb_read(model.ADDRESS_RDATA)
             case.apb_read(model.ADDRESS_RDATA + 4)
     for address, word in written:
         case.memory_read(5, 6, address)
+
+    # A WDATA write while BUSY is 1 changes the register but not the command in progress, also when a core reset
+    # before the acknowledge makes the core execute the command again. The reset comes after the WDATA write, or
+    # right after the CMD write with the WDATA write inside it.
+    case.note()
+    for part, macro, address, reset in ((4, 7, 33, None), (6, 1, 140, None), (7, 6, 12, "after"), (3, 2, 250, "after"),
+                                        (1, 6, 250, "inside"), (2, 4, 9, "inside")):
+        width = 64 if macro >= model.COEF_MACROS else 128
+        word = random_word(rng, width)
+        for position in range(width // 32):
+            case.apb_write(model.ADDRESS_WDATA + 4 * position, (word >> (32 * position)) & MASK32)
+        case.command_write(part, macro, address, model.OP_MEMORY_WRITE)
+        if reset == "inside":
+            case.core_reset()
+            case.apb_read(model.ADDRESS_STATUS, STATUS_BUSY, STATUS_BUSY)
+        # one write only before a reset that follows it, so that the reset still comes before the acknowledge
+        for position in range(1 if reset == "after" else width // 32):
+            case.apb_write(model.ADDRESS_WDATA + 4 * position, random_word(rng, 32))
+        if reset == "after":
+            case.core_reset()
+        if reset is not None:
+            case.core_release()
+        case.poll_done(watch=True)
+        case.apb_read(model.ADDRESS_WDATA)
+        case.memory_read(part, macro, address)
+        assert case.block.partitions[part].read(macro, address) == word
 
     # APB reset in each APB cycle of a command: the old answer is never taken
     case.note()
@@ -753,6 +842,23 @@ def top_host(seed):
     case.enable()
     case.drain()
     case.core_status()
+
+    # host responses in the conveyor among tones at full rate
+    case.note()
+    case.apb_write(model.ADDRESS_CTRL, 0)
+    case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_ENABLED)
+    case.mbist()
+    case.enable()
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
+    for _ in range(2):
+        case.tones(short_symbol(rng, 24))
+    for _ in range(16):
+        case.memory_read(rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255), watch=True)
+        if rng.random() < 0.3:
+            case.core_status()
+    case.wait_accepted(case.stream - 1)
+    case.drain()
+    case.latency_end()
     case.finish()
     return case
 
@@ -773,7 +879,8 @@ def top_stall(seed):
     case.out_ready(0)
     case.idle(200)
     case.emit(OP_QUIET, 100)
-    case.memory_read(4, 3, rng.randint(0, 255))
+    for part in (0, 4, 3):
+        case.memory_read(part, rng.randint(0, 7), rng.randint(0, 255), watch=True)
     case.core_status()
     case.apb_read(model.ADDRESS_MBIST)
     case.apb_read(model.ADDRESS_MBIST + 4)
@@ -801,6 +908,21 @@ def top_stall(seed):
     symbol_rounds(case, case.block.parity, 2)
     case.drain()
     case.out_ready(1)
+
+    # stalls of many lengths and regular patterns at full rate, with host reads running beside them
+    case.note()
+    for low, high, repeats in ((1, 1, 150), (2, 1, 80), (1, 3, 60), (5, 3, 40), (9, 1, 30), (3, 36, 10)):
+        case.out_pattern(low, high, repeats)
+    lengths = list(range(1, 13)) + [14, 16, 20, 24, 28, 33, 36, 40, 47, 64, 100, 200, 500]
+    rng.shuffle(lengths)
+    for low in lengths:
+        case.out_pattern(low, rng.choice((1, 2, 3, 4, 6, 9, 15, 30, 60)))
+    for _ in range(3):
+        case.tones(short_symbol(rng, 40, reserved_locals))
+    for _ in range(6):
+        case.memory_read(rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255), watch=True)
+    case.wait_accepted(case.stream - 1)
+    case.drain()
     case.finish()
     return case
 
@@ -813,6 +935,26 @@ def top_peak(seed):
     setup_traffic(case, rng, table)
     reserved_locals = sorted({index & 511 for index in table.values()})
 
+    # a report taken seven edges before tone 4095 is accepted finds the window closed, and one taken six edges
+    # before ends a round
+    for spacing in (model.PEAK_JUDGE_DELAY + 1, model.PEAK_JUDGE_DELAY):
+        case.note()
+        symbol = short_symbol(rng, 8, reserved_locals)
+        case.tones(symbol[:-1])
+        case.wait_accepted(case.stream - 1)
+        case.wait_idle()
+        report = model.pack_peak(1, case.block.parity, rng.randint(0, 7), rng.randint(1, 8191), 3000)
+        if spacing > model.PEAK_JUDGE_DELAY:
+            first, last = case.peak(report)
+            stream = case.tone(symbol[-1], gap=spacing)
+        else:
+            stream = case.tone(symbol[-1], gap=spacing)
+            first, last = case.peak(report)
+        case.emit(OP_CHECK_SPACING, stream | (spacing << 32))
+        case.wait_peaks()
+        case.wait_matched(first, last)
+        case.core_status()
+
     # early report, before tone 4095 of the symbol
     case.note()
     symbol_a = short_symbol(rng, 20, reserved_locals)
@@ -822,7 +964,7 @@ def top_peak(seed):
     case.wait_accepted(case.stream - 1)
     case.idle(20)
     case.peak(model.pack_peak(1, parity_a, 0, 1234, 500))
-    case.emit(OP_WAIT_PEAKS)
+    case.wait_peaks()
     case.idle(20)
     case.tone(symbol_a[-1])
     case.wait_accepted(case.stream - 1)
@@ -830,7 +972,7 @@ def top_peak(seed):
 
     # wrong parity
     case.peak(model.pack_peak(1, parity_a ^ 1, 0, 99, -300))
-    case.emit(OP_WAIT_PEAKS)
+    case.wait_peaks()
     case.idle(300)
     case.core_status()
 
@@ -861,7 +1003,7 @@ def top_peak(seed):
     case.wait_accepted(case.stream - 1)
     case.idle(30)
     case.peak(model.pack_peak(1, parity_a, 4, 2, 2))
-    case.emit(OP_WAIT_PEAKS)
+    case.wait_peaks()
     case.idle(300)
     case.core_status()
     for index in symbol_c[1:]:
@@ -910,14 +1052,39 @@ def top_burst(seed):
     case.mbist()
     random_memory_words(case, rng, 1, [rng.randint(0, 511)])
     case.enable()
-    case.emit(OP_LATENCY, 1 | (46 << 32))
+
+    # each partition alone, so that no two results meet in the conveyor
+    case.note()
+    case.latency([model.isolated_latency(column) for column in range(model.COLUMNS)])
+    for local in rng.sample(range(1, 511), 3):
+        for part in range(model.PARTITIONS):
+            case.tone(512 * part + local, gap=80)
+    case.drain()
+    case.latency_end(by_column=True)
+
+    # bursts of eight tones on consecutive cycles, some back to back on the credits, with no replay or host
+    # response in the conveyor
+    case.note()
+    case.latency([model.BURST_LATENCY] * model.COLUMNS, model.SYMBOL_START_LATENCY)
     locals_used = rng.sample(range(1, 511), 24)
     for burst, local in enumerate(locals_used):
         gap = 0 if burst % 6 == 5 else rng.randint(40, 90)
         for part in range(model.PARTITIONS):
             case.tone(512 * part + local, gap=gap if part == 0 else 0)
+
+    # tone 0 right behind tone 4095, so its symbol start takes the next cycle, and tone 0 after an idle spine
+    case.note()
+    for _ in range(3):
+        case.tone(511, gap=80)
+        case.tones([512 * part + 511 for part in range(1, model.PARTITIONS - 1)])
+        case.tone(model.LAST_TONE, gap=50)
+        case.tones([512 * part for part in range(model.PARTITIONS - 1)])
+        local = rng.randint(1, 510)
+        case.tone(512 * (model.PARTITIONS - 1) + local)
+        case.tone(0, gap=80)
+        case.tones([512 * part + local for part in range(1, model.PARTITIONS)])
     case.drain()
-    case.emit(OP_LATENCY, 0)
+    case.latency_end()
     case.finish()
     return case
 
@@ -1024,6 +1191,22 @@ class PartitionCase:
     def wait_out(self, timeout=5000):
         self.emit(PART_WAIT_OUT, timeout)
 
+    def ready(self, mode, percent=100):
+        self.emit(PART_READY, mode | (percent << 8))
+
+    def outcome(self, shortest=model.OUTCOME_DELAY_MIN, longest=12, drop_percent=0, drop_run=0, responses=False):
+        """How the testbench's collector answers each send. A tone is kept or dropped after a delay in the range. A
+        response is answered at the earliest edge, and with responses set it loses a double send at the same share
+        as the tones' drops. The run of drops applies to the next sends of either kind."""
+        self.emit(PART_OUTCOME, shortest | (longest << 8) | (drop_percent << 16) | (int(responses) << 24)
+                  | (drop_run << 32))
+
+    def latency(self, on=True):
+        if on:
+            self.emit(PART_LATENCY, 1 | (model.PARTITION_LATENCY_LIMIT << 32) | (model.PARTITION_LATENCY << 64))
+        else:
+            self.emit(PART_LATENCY, 0)
+
     def load_memory(self, groups, locals_used):
         for group in groups:
             coef = random_coefficients(self.rng)
@@ -1035,7 +1218,8 @@ class PartitionCase:
     def finish(self, watchdog=40000):
         self.wait_out()
         self.emit(PART_END)
-        self.commands.insert(0, command(PART_RESET, watchdog | (self.part_index << 32)))
+        timing = (model.credit_cycle(self.part_index) << 40) | (model.credit_loop(self.part_index) << 48)
+        self.commands.insert(0, command(PART_RESET, watchdog | (self.part_index << 32) | timing))
 
     def save(self, directory):
         write_hex(os.path.join(directory, "part_%s.hex" % self.name), self.commands)
@@ -1048,12 +1232,25 @@ def part_workload(seed):
     case.emit(PART_IDLE, 4)
     case.note()
     case.load_memory(range(64), range(512))
+
+    # full cadence, every send kept at the earliest outcome and then after random delays
     case.note()
-    case.emit(PART_LATENCY, 1 | (39 << 32))
-    for local in range(512):
+    case.latency()
+    case.outcome(model.OUTCOME_DELAY_MIN, model.OUTCOME_DELAY_MIN)
+    for local in range(256):
+        case.tone(local, parity=local & 1)
+    case.outcome()
+    for local in range(256, 512):
         case.tone(local, parity=local & 1)
     case.wait_out()
-    case.emit(PART_LATENCY, 0)
+    case.latency(False)
+
+    # acknowledges later than the next credit slot, so each credit waits for its entry
+    case.note()
+    case.outcome(30, 45)
+    for local in case.rng.sample(range(512), 24):
+        case.tone(local, parity=1)
+    case.outcome()
     for _ in range(8):
         case.read(*case.written_word())
     case.finish(watchdog=60000)
@@ -1072,7 +1269,7 @@ def part_host(seed):
 
     # host commands between tones at the full cadence and with random start gaps
     case.note()
-    case.emit(PART_LATENCY, 1 | (39 << 32))
+    case.latency()
     for count in range(150):
         delay = 0 if count < 60 else rng.choice((0, 0, 1, 2, 5, 13))
         case.tone(rng.choice(locals_used), parity=rng.randint(0, 1), delay=delay)
@@ -1088,7 +1285,7 @@ def part_host(seed):
         if count % 25 == 0:
             case.status()
     case.wait_out()
-    case.emit(PART_LATENCY, 0)
+    case.latency(False)
 
     # words written over running tones are used by later ones
     case.note()
@@ -1102,6 +1299,39 @@ def part_host(seed):
     case.wait_out()
     for _ in range(4):
         case.tone(local)
+
+    # responses that lose double sends and tones dropped at random, then a run of drops over a response and the
+    # tone started after it
+    case.note()
+    case.outcome(2, 16, drop_percent=35, responses=True)
+    for count in range(40):
+        case.tone(rng.choice(locals_used), parity=rng.randint(0, 1), delay=rng.choice((0, 0, 3)))
+        if rng.random() < 0.6:
+            case.read(*case.written_word())
+        if count % 10 == 9:
+            case.status()
+    case.wait_out()
+    case.outcome()
+    case.tone(rng.choice(locals_used))
+    case.tone(rng.choice(locals_used))
+    case.emit(PART_IDLE, 20)
+    case.outcome(drop_run=25)
+    case.read(*case.written_word())
+    case.tone(rng.choice(locals_used))
+    case.write(*model.coef_location(spare[1], 4), random_word(rng, 128))
+    case.wait_out()
+    case.outcome()
+
+    # reads at the full cadence while the conveyor seldom has a slot, so that a response waiting for its send is
+    # taken back when a result is due
+    case.note()
+    case.ready(2, 15)
+    for _ in range(40):
+        case.tone(rng.choice(locals_used), parity=rng.randint(0, 1))
+        for _ in range(rng.randint(1, 2)):
+            case.read(*case.written_word())
+    case.wait_out()
+    case.ready(1)
     case.finish()
     return case
 
@@ -1115,6 +1345,7 @@ def part_reserved(seed):
     locals_used = [8 * group + offset for group in groups for offset in rng.sample(range(8), 3)]
     case.load_memory(groups, locals_used)
     slots_local = rng.sample(locals_used, 4)
+    case.outcome(2, 10, drop_percent=20)
 
     def deltas():
         return [(rng.randint(-1, 1), rng.randint(-1, 1)) for _ in range(32)]
@@ -1238,7 +1469,7 @@ def part_bist(seed):
 
 
 def part_stall(seed):
-    case = PartitionCase("stall", seed, 7)
+    case = PartitionCase("stall", seed, 4)
     rng = case.rng
     case.emit(PART_RELEASE, 8)
     case.emit(PART_IDLE, 4)
@@ -1246,32 +1477,56 @@ def part_stall(seed):
     locals_used = [8 * group + offset for group in groups for offset in range(8)]
     case.load_memory(groups, locals_used)
 
-    # long stall: credits stop, results wait, responses still pass
+    # every tone dropped as on a stalled output, so credits stop after two tones while responses pass the dropped
+    # head
     case.note()
-    case.emit(PART_READY, 0)
+    case.outcome(drop_percent=100)
     for _ in range(2):
         case.tone(rng.choice(locals_used))
     case.emit(PART_QUIET, 300)
     case.read(*case.written_word())
     case.status()
     case.emit(PART_QUIET, 200)
-    case.emit(PART_READY, 1)
+    case.outcome()
     for _ in range(20):
         case.tone(rng.choice(locals_used))
 
-    # ready at random under full cadence
+    # no conveyor slot for a long time, so nothing is sent and a response waits behind the unsent tones
     case.note()
-    case.emit(PART_READY, 2 | (20 << 8))
+    case.wait_out()
+    case.ready(0)
+    for _ in range(2):
+        case.tone(rng.choice(locals_used))
+    case.read(*case.written_word())
+    case.emit(PART_QUIET, 300)
+    case.ready(1)
+    case.wait_out()
+
+    # ready and drops at random under full cadence
+    case.note()
+    case.ready(2, 20)
+    case.outcome(2, 12, drop_percent=40)
     for _ in range(40):
         case.tone(rng.choice(locals_used))
         if rng.random() < 0.3:
             case.read(*model.load_location(rng.choice(locals_used)))
-    case.emit(PART_READY, 2 | (80 << 8))
+    case.ready(2, 80)
+    case.outcome(2, 30, drop_percent=15)
     for _ in range(40):
         case.tone(rng.choice(locals_used))
     case.wait_out()
-    case.emit(PART_READY, 1)
-    case.finish()
+    case.ready(1)
+
+    # long runs of drops, with slow and with the fastest answers
+    case.note()
+    for run, shortest, longest in ((300, 2, 12), (1000, 2, 2), (60, 20, 40)):
+        case.outcome(shortest, longest, drop_run=run)
+        for _ in range(6):
+            case.tone(rng.choice(locals_used))
+        case.read(*case.written_word())
+        case.wait_out(timeout=20000)
+    case.outcome()
+    case.finish(watchdog=80000)
     return case
 
 
@@ -1292,7 +1547,7 @@ def part_reset(seed):
             if delay % 3 == 1:
                 macro, address = model.load_location(rng.choice(locals_used))
                 case.write(macro, address, case.partition.read(macro, address))
-            case.emit(PART_RESET_PULSE, delay | (rng.randint(1, 3) << 32) | (settle << 64))
+            case.emit(PART_RESET_PULSE, delay | (rng.choice((2, 3, 8)) << 32) | (settle << 64))
             case.partition.reset()
             if delay % 2 == 0:
                 case.tone(rng.choice(locals_used), parity=delay & 1)
@@ -1300,12 +1555,13 @@ def part_reset(seed):
                 case.read(*model.coef_location(groups[0], rng.randint(0, 18)))
             case.wait_out()
 
-    # reset in each cycle of a tone and of a host command
+    # reset in each cycle of a tone and of a host command, until their outcomes have come
     case.note()
+    case.outcome(2, 8, drop_percent=30, responses=True)
     case.symbol_start(1)
     for slot in range(4):
         case.reserved(locals_used[slot], slot, 1)
-    reset_sweep(range(0, 44), 2)
+    reset_sweep(range(0, 56), 2)
 
     # stored slots are lost with the reset
     case.note()
