@@ -7,10 +7,11 @@ set_clock_uncertainty -hold 10 [get_clocks {core_clk apb_clk}]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# the sequencer's select register and its spine copy stay high through the march, so the partitions take the
+# the sequencer's select register and its spine copies stay high through the march, so the partitions take the
 # broadcast operation (the flops have only QN, which is low)
 set_case_analysis 0 [get_pins {u_control/u_mbist/bist_active*/QN}]
 set_case_analysis 0 [get_pins {spine_bist_active*/QN}]
+set_case_analysis 0 [get_pins {u_dist/g_stage*u_stage/bist_active*/QN}]
 
 set tone_input_budget 400
 set input_budget 500

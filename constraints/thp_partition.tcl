@@ -31,8 +31,9 @@ set_output_delay {*}$outside -min $output_hold $credits
 set link_out [get_ports {coll_valid coll_resp coll_parity coll_data}]
 set_output_delay {*}$outside -max $output_budget $link_out
 set_output_delay {*}$outside -min $output_hold $link_out
-set_input_delay {*}$outside -max $input_budget [get_ports coll_ready]
-set_input_delay {*}$outside -min $input_hold [get_ports coll_ready]
+set link_control [get_ports {coll_ready coll_ack coll_nack}]
+set_input_delay {*}$outside -max $input_budget $link_control
+set_input_delay {*}$outside -min $input_hold $link_control
 
 # bist broadcast
 set bist [get_ports {bist_active bist_op bist_addr bist_background bist_invert}]

@@ -12,6 +12,8 @@ module check_reset_x_partition;
     reg dist_parity;
     reg [203:0] dist_data;
     reg coll_ready = 1'b0;
+    reg coll_ack = 1'b0;
+    reg coll_nack = 1'b0;
     reg bist_active = 1'b0;
 
     wire dist_credit;
@@ -39,6 +41,8 @@ module check_reset_x_partition;
         .coll_parity      (coll_parity),
         .coll_data        (coll_data),
         .coll_ready       (coll_ready),
+        .coll_ack         (coll_ack),
+        .coll_nack        (coll_nack),
         .bist_active      (bist_active),
         .bist_op          (2'bxx),
         .bist_addr        (8'bxxxxxxxx),
