@@ -90,44 +90,6 @@ place_edge_pins left M4 $west 0.1 0.9
 place_edge_pins right M4 $east 0.1 0.9
 place_edge_pins bottom M5 $south 0.05 0.95
 
-# output multiplexer
-# The cells from the output queue's registers to tone_out_data and tone_out_parity are fenced in a band along
-# the east pins, so that the read select and the output paths stay short and the queue's own registers take the
-# distance to the strips.
-set fence_cells {}
-set seen [dict create]
-set nets [lmap port [concat $east_data tone_out_parity] {[$block findBTerm $port] getNet}]
-while {[llength $nets]} {
-  set net [lindex $nets end]
-  set nets [lrange $nets 0 end-1]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![$iterm isOutputSignal] || [dict exists $seen $inst] || [$inst isBlock]
-        || [regexp {^(DFF|SDF|ICG)} $master]} {
-      continue
-    }
-    dict set seen $inst 1
-    lappend fence_cells $inst
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend nets [$input getNet]
-      }
-    }
-  }
-}
-set band 5.0
-set core [$block getCoreArea]
-set region [odb::dbRegion_create $block east_output]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {[$core xMax] - [ord::microns_to_dbu $band]}] \
-  [expr {round(0.1 * [$core yMax])}] [$core xMax] [expr {round(0.9 * [$core yMax])}]
-set group [odb::dbGroup_create $region east_output]
-foreach inst $fence_cells {
-  $group addInst $inst
-}
-puts "east output fence: [llength $fence_cells] cells"
-
 repair_ties
 
 write_stage 2_floorplan

@@ -21,63 +21,81 @@ proc make_fences {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set halo [ord::microns_to_dbu 1.0]
-  set band [ord::microns_to_dbu 5.2]
   set left 1e12
   set right 0
   set south 1e12
   set north 0
+  set columns [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "thp_partition"} {
       continue
     }
     set box [$inst getBBox]
-    set width [[$inst getMaster] getWidth]
     set left [expr {min($left, [$box xMin])}]
     set right [expr {max($right, [$box xMax])}]
     set south [expr {min($south, [$box yMin])}]
     set north [expr {max($north, [$box yMax])}]
+    dict set columns [$box xMin] [$box xMax]
   }
   set left [expr {int($left)}]
   set right [expr {int($right)}]
   set south_top [row_floor [expr {int($south) - $halo}]]
-  set south_split [expr {$south_top - 15 * [ord::microns_to_dbu 0.27]}]
   set north_bottom [expr {[row_floor [expr {int($north) + $halo}]] + [ord::microns_to_dbu 0.27]}]
-  set north_split [expr {$north_bottom + 15 * [ord::microns_to_dbu 0.27]}]
-  set ::control_right [expr {$left + $width}]
+  set ::control_right $right
+
+  # the spine lies between the south row's top edge and the north row's bottom edge
+  set spine_bottom 0
+  set spine_top 1e12
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "thp_partition"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] == $south} {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+  }
+  set spine_bottom [expr {[row_floor [expr {int($spine_bottom) + $halo}]] + [ord::microns_to_dbu 0.27]}]
+  set spine_top [row_floor [expr {int($spine_top) - $halo}]]
 
   set channel_x [expr {($left + $right) / 2}]
-  set spine_y [expr {($south_top + $north_bottom) / 2}]
+  set spine_y [expr {($spine_bottom + $spine_top) / 2}]
   set reach [ord::microns_to_dbu 4.0]
-  set rise [ord::microns_to_dbu 40.0]
+  set rise [ord::microns_to_dbu 4.0]
 
-  # west strip: distributor, beside the tone input pins, the peak engine and the reserved-tone table that both read
-  # centre of the spine: the reset synchronizers and pipelines, within 600 um of every flop that they reset
-  # south strip: the south row's merge next to the partitions, the APB register file and MBIST under u_part4
-  # next to the APB pins
-  # north strip: the north row's merge next to the partitions
-  # south strip beside the control: the collector's host response register and the and-or in front of it,
-  # next to the command core that it feeds
-  # east strip: output queue, beside the output multiplexer's band, and the peak request registers beside the
-  # peak pins, whose input delay leaves them half a cycle (t-place-10: -193.6 ps at SS with the registers at
-  # the west strip's end of the wire)
-  # With the peak engine in the south strip as well, global routing overflowed there (18,000 gcell edges) and
-  # over the south row's output edges (36,000), while the north strip stayed nearly empty. In the north strip,
-  # whose free height is 14 um, its nets needed more horizontal tracks than the strip holds, and a five-iteration
-  # route left 2,761 gcell edges of overflow (t-groute-7). The west strip is 35 um wide and 406 um tall, held
-  # only the distributor (435 um2), and lies between the engine's partners: the distributor that takes its steps
-  # and the APB register file whose reserved-tone table it reads. There the same route left 684 (t-place-5).
-  set grant_left [expr {$right - [ord::microns_to_dbu 60.0]}]
+  # west strip: input register, distributor, peak engine, reserved-tone table, command bridge and MBIST sequencer
+  # south strip: the APB register file next to the APB pins
+  # spine, one fence a column: the spine stage and the column control of that column, the credit return and
+  # reset registers that sit there and the peak report lane's register of that column
+  # north strip, one fence a column: that column's conveyor register
+  # east strip: output and host response registers, the heads of the outcome and notice lanes, the peak report
+  # register
+  # centre of the spine: the reset synchronizers
+  # Each column's fences span the column's partitions, so that the placer lines each bit up with its pins.
   set boxes [dict create \
-    south_merge [list $left $south_split [expr {$grant_left - $halo}] $south_top] \
-    south_grant [list $grant_left $south_split $right $south_top] \
-    south_control [list $left [$core yMin] $::control_right $south_split] \
-    south_response [list [expr {$::control_right + $halo}] [$core yMin] $right $south_split] \
-    north_merge [list $left $north_bottom [expr {$grant_left - $halo}] $north_split] \
-    north_grant [list $grant_left $north_bottom $right $north_split] \
-    east_queue [list [expr {$right + $halo}] [$core yMin] [expr {[$core xMax] - $band}] [$core yMax]] \
+    south_control [list $left [$core yMin] $right $south_top] \
+    east_queue [list [expr {$right + $halo}] [$core yMin] [$core xMax] [$core yMax]] \
     west_input [list [$core xMin] [$core yMin] [expr {$left - $halo}] [$core yMax]] \
     reset_centre [list [expr {$channel_x - $reach}] [expr {$spine_y - $rise}] [expr {$channel_x + $reach}] \
       [expr {$spine_y + $rise}]]]
+  set column 0
+  foreach x_min [lsort -integer [dict keys $columns]] {
+    set x_max [dict get $columns $x_min]
+    if {$column == 1 || $column == 2} {
+      set reset_left [expr {$channel_x - $reach - $halo}]
+      set reset_right [expr {$channel_x + $reach + $halo}]
+      if {$column == 1} {
+        set x_max [expr {min($x_max, $reset_left)}]
+      } else {
+        set x_min [expr {max($x_min, $reset_right)}]
+      }
+    }
+    dict set boxes spine_$column [list $x_min $spine_bottom $x_max $spine_top]
+    dict set boxes north_$column [list $x_min $north_bottom $x_max [$core yMax]]
+    incr column
+  }
   set ::fence_groups {}
   dict for {name box} $boxes {
     set region [odb::dbRegion_create $block $name]
@@ -87,82 +105,37 @@ proc make_fences {} {
     puts [format "fence %s %.2f %.2f %.2f %.2f" $name {*}[lmap value $box {ord::dbu_to_microns $value}]]
   }
 
-  # whole units
   set assigned [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^u_(peak|peak_reset|dist_reset)/} $name]} {
-      dict set assigned $inst west_input
+    if {[regexp {^u_coll/g_column\\\[([0-3])\\\]\.u_conveyor/} $name -> column]} {
+      dict set assigned $inst north_$column
+    } elseif {[regexp {^u_coll/g_column\\\[([0-3])\\\]\.} $name -> column]} {
+      dict set assigned $inst spine_$column
+    } elseif {[regexp {^u_coll/} $name]} {
+      dict set assigned $inst east_queue
+    } elseif {[regexp {^u_dist/g_stage\\\[([0-3])\\\]\.} $name -> column]} {
+      dict set assigned $inst spine_$column
+    } elseif {[regexp {^u_dist/g_return\\\[[0-7]\\\]\.g_hop\\\[([0-3])\\\]\.} $name -> column]} {
+      dict set assigned $inst spine_$column
+    } elseif {[regexp {^u_dist/(spine_|u_spine_)} $name]} {
+      dict set assigned $inst spine_0
+    } elseif {[regexp {^g_part_reset\\\[([0-3])\\\]\.} $name -> column]} {
+      dict set assigned $inst spine_$column
+    } elseif {[regexp {^g_peak_lane\\\[([1-3])\\\]\.} $name -> lane]} {
+      dict set assigned $inst spine_[expr {4 - $lane}]
     } elseif {[regexp {^east_peak_} $name]} {
       dict set assigned $inst east_queue
     } elseif {[regexp {^u_control/u_apb_regs/u_table/} $name]} {
       dict set assigned $inst west_input
-    } elseif {[regexp {^u_control/u_(apb_regs|cmd_core|mbist)/} $name]} {
+    } elseif {[regexp {^u_control/u_apb_regs/} $name]} {
       dict set assigned $inst south_control
-    } elseif {[regexp {^u_dist/} $name]} {
-      dict set assigned $inst west_input
     } elseif {[regexp {^u_control/u_reset/u_apb_rst_core_sync/} $name]} {
       continue
     } elseif {[regexp {^u_control/u_reset/} $name]} {
       dict set assigned $inst reset_centre
-    }
-  }
-
-  # each row's merge registers and link requests, the output queue's entries and the host response register,
-  # with the logic in front of them
-  # Left free, the response register and its and-or over all eight partitions settled in the spine (1,525
-  # cells with the request logic), on the horizontal tracks that the input broadcast needs, and the spine
-  # overflowed. The response's and-or now sits in the south strip, and the north row's response words cross
-  # the rows on vertical tracks.
-  # Each strip's valid flag sits by the queue, whose take and push select read it, and each strip's grant
-  # estimate reads it across the die once (t-place-10: valid_q -> entries -160.5 ps at SS on 711 endpoints).
-  # Each strip's grant registers and estimate sit at the strip's east end, next to the queue, so that the loop
-  # from the valid flags and the queue's count through the estimate to the grants stays there, and the grants
-  # and requests of the far partitions have the whole cycle for the strip's length (t-place-11: valid_q ->
-  # estimate -> last_grant -352.4 ps at SS after the tree, with the estimate and the grant registers placed
-  # apart).
-  set seeds {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^u_coll/g_strip\\\[[01]\\\]\.valid_q} $name]} {
-      dict set assigned $inst east_queue
-    } elseif {[regexp {^u_coll/g_strip\\\[([01])\\\]\.(ready_strip|request_q|last_grant|u_merge_granted|u_estimate)} $name -> strip]} {
-      lappend seeds [list $inst [expr {$strip ? "south_grant" : "north_grant"}]]
-    } elseif {[regexp {^u_coll/g_strip\\\[([01])\\\]} $name -> strip]} {
-      lappend seeds [list $inst [expr {$strip ? "south_merge" : "north_merge"}]]
-    } elseif {[regexp {^u_coll/request\\\[([0-7])\\\]} $name -> part]} {
-      lappend seeds [list $inst [expr {$part >= 4 ? "south_merge" : "north_merge"}]]
-    } elseif {[regexp {^u_coll/g_entry\\\[} $name]} {
-      lappend seeds [list $inst east_queue]
-    } elseif {[regexp {^u_coll/(response_(data|valid)|u_response_reset/)} $name]} {
-      lappend seeds [list $inst south_response]
-    }
-  }
-  foreach seed $seeds {
-    lassign $seed inst fence
-    dict set assigned $inst $fence
-  }
-  while {[llength $seeds]} {
-    lassign [lindex $seeds end] inst fence
-    set seeds [lrange $seeds 0 end-1]
-    set master [[$inst getMaster] getName]
-    set pins [expr {[regexp {^(DFF|SDF)} $master] ? {D} : [regexp {^ICG} $master] ? {ENA} : {}}]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      if {[llength $pins] && [lsearch -exact $pins [[$iterm getMTerm] getName]] < 0} {
-        continue
-      }
-      foreach driver [[$iterm getNet] getITerms] {
-        set source [$driver getInst]
-        if {![$driver isOutputSignal] || [dict exists $assigned $source] || [$source getGroup] ne "NULL"
-            || ![string match u_coll/* [$source getName]] || [regexp {^(DFF|SDF|ICG)} [[$source getMaster] getName]]} {
-          continue
-        }
-        dict set assigned $source $fence
-        lappend seeds [list $source $fence]
-      }
+    } elseif {[regexp {^(u_control/|u_dist/|u_peak/|u_dist_reset/|u_peak_reset/|u_bridge_reset/)} $name]} {
+      dict set assigned $inst west_input
     }
   }
 
