@@ -124,9 +124,11 @@ The channels measure 10.01 um after the macros are snapped to the site and pin g
 Pins
 ~~~~
 
-The input edge of the partition is its south edge in R0. It faces the spine in both rows, because the south row
-is placed MX. Pins are spread evenly along each edge on M5 tracks, with ``core_clk`` in the middle of the input
-edge.
+Every pin of the partition lies on its south edge in R0, which faces the spine in both rows, because the south
+row is placed MX. The output link's pins share that edge, so that both rows' links can cross the north row to
+the conveyor in the north strip on M7. Pins are spread evenly along the edge on M5 tracks, with ``core_clk`` in
+the middle, and the bits of ``coll_data`` and ``dist_data`` in increasing order from west to east, so that the
+top's stage registers line up with them.
 
 .. list-table::
    :header-rows: 1
@@ -137,15 +139,11 @@ edge.
      - Pins
      - Pitch (um)
    * - south
-     - ``core_clk``, ``core_rst_n``, ``part_index``, ``dist_*``, ``bist_*``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 245
-     - 0.72
-   * - north
-     - ``coll_valid``, ``coll_resp``, ``coll_parity``, ``coll_data``, ``coll_ready``
-     - 240
-     - 0.74
-   * - east, west
+     - ``core_clk``, ``core_rst_n``, ``part_index``, ``dist_*``, ``bist_*``, ``coll_*``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 487
+     - 0.36
+   * - north, east, west
      - none
      - 0
      -
@@ -236,32 +234,36 @@ top therefore runs in the spine and the strips on M2, M4 and M6.
      - Contents
      - Horizontal tracks on M4 and M6
    * - spine
-     - spine register and its broadcast of the ``dist_`` and ``bist_`` buses, start and host credits, reset
-       pipeline, clock trunk
-     - 373, for about 250 signals
+     - spine stages 0 to 2 and their broadcast of the ``dist_`` and ``bist_`` buses, column controls, credit
+       return registers, outcome lane, peak report lane, reset registers and synchronizer, clock trunk
+     - 373, for about 300 signals
    * - west strip
-     - tone input pins, input register, distributor arbitration and reserved-tone lookup
+     - tone input pins, input register, distributor, reserved-tone lookup, peak engine, command bridge (core half)
+       and MBIST sequencer
      -
    * - east strip
-     - final merge, output FIFO, peak report register and ``peak_ready`` flop, output and peak report pins
+     - output register, host response register, heads of the outcome and notice lanes, peak report register and
+       ``peak_ready`` flop, output and peak report pins
      -
    * - north strip
-     - merge register of the north row
-     - 737, for at most about 480 signals at one cut
+     - conveyor registers C0 to C3
+     - 737, for about 250 signals at every cut
    * - south strip
-     - merge register of the south row, APB slave, MBIST sequencer, peak engine, south pins
-     - 737, as the north strip
+     - APB register file, notice lane, south pins
+     - 737
 
-The spine carries 210 shared ``dist_`` bits, eight ``dist_valid``, sixteen credits and thirteen ``bist_`` bits.
-In a strip with its merge register near the middle, the links of the two partitions on one side, 2 x 240 wires,
-cross the strip at the worst cut. M2 adds about 6 tracks a row between the rails in both regions.
+The spine carries one copy of the 210 shared ``dist_`` bits, the ``dist_valid`` bits of the columns still ahead,
+the ``bist_`` bits, the credits, the outcome lane and the peak report lane. Each stage's bit lies beside its
+column's pin, so that no cut carries the bus twice. The north strip carries the conveyor, 242 bits, and each
+column's links, 2 x 240 wires, cross the north row on M7 to it. M2 adds about 6 tracks a row between the rails in
+both regions.
 
 The top's standard cells can only be placed in the strips and channels, because the rows under the partitions are
-cut. The placer decides in which strip each unit lies, with one exception. The and-or cells between the output
-queue's registers and ``tone_out_data`` and ``tone_out_parity`` are fenced in an exclusive band 5 um wide along
-the east edge, over the span of the east pins, so that the output paths are short and the queue's registers take
-the distance to the strips on their full-cycle paths. The fence holds only those cells, because the scan stage
-replaces every flop with a new instance, which belongs to no region.
+cut. During global placement each unit is fenced (``flow/palawan_thp/place.tcl``): the west strip, the south
+strip, the east strip, the centre of the spine for the reset synchronizers, and for each column one fence in the
+spine and one in the north strip, each as wide as the column's partitions, so that every stage bit is placed
+beside its pins. The fences are removed before repair and the clock tree, so that buffers can sit next to their
+loads.
 
 Pins
 ~~~~
