@@ -5,6 +5,7 @@ module thp_part_output (
     input  wire         start,
     input  wire         result_expected,
     input  wire         result_valid,
+    input  wire         result_near,
     input  wire [223:0] result_data,
     input  wire [11:0]  result_index,
     input  wire         result_parity,
@@ -93,9 +94,29 @@ module thp_part_output (
         end
     end
 
-    // one item in flight, a waiting response ahead of the head tone, also after the tone's drop
+    // the head tone has been sent at least once since it reached the head
+    reg head_sent;
+
+    wire tone_send = send & ~present_resp;
+    wire head_sent_next = ~head_free & (head_sent | tone_send);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_sent <= 1'b0;
+        end else begin
+            head_sent <= head_sent_next;
+        end
+    end
+
+    // one item in flight
+    // A response is presented only between tones: never while a result is due within the response's outcome
+    // time or the head tone waits for its first send. It is taken back when a result becomes due, so that it
+    // never delays a tone, and it goes ahead of a tone that has been dropped.
     wire flight_next = send | (flight & ~outcome);
     wire response_waiting = response_pending & ~response_acked;
+    wire result_due = result_near & result_kept;
+    wire response_clear = ~result_due & ~(head_valid_next & ~head_sent_next);
+    wire present_resp_next = ~flight_next & response_waiting & response_clear;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -104,8 +125,8 @@ module thp_part_output (
             flight <= 1'b0;
             flight_resp <= 1'b0;
         end else begin
-            present <= ~flight_next & (response_waiting | head_valid_next);
-            present_resp <= response_waiting;
+            present <= present_resp_next | (~flight_next & head_valid_next);
+            present_resp <= present_resp_next;
             flight <= flight_next;
             if (send) begin
                 flight_resp <= present_resp;

@@ -138,6 +138,7 @@ module thp_partition (
     wire [7:0]   load_rd_addr;
     wire [63:0]  load_rd_data;
     wire         result_valid;
+    wire         result_near;
     wire [223:0] result_data;
     wire [11:0]  result_index;
     wire         result_parity;
@@ -160,6 +161,7 @@ module thp_partition (
         .load_rd_addr  (load_rd_addr),
         .load_rd_data  (load_rd_data),
         .result_valid  (result_valid),
+        .result_near   (result_near),
         .result_data   (result_data),
         .result_index  (result_index),
         .result_parity (result_parity)
@@ -225,6 +227,7 @@ module thp_partition (
         .start            (start),
         .result_expected  (result_expected),
         .result_valid     (result_valid),
+        .result_near      (result_near),
         .result_data      (result_data),
         .result_index     (result_index),
         .result_parity    (result_parity),

@@ -18,6 +18,7 @@ module thp_precoder #(
     output reg [7:0]   load_rd_addr,
     input      [63:0]  load_rd_data,
     output reg         result_valid,
+    output             result_near,
     output     [223:0] result_data,
     output     [11:0]  result_index,
     output             result_parity
@@ -41,6 +42,9 @@ always @(posedge core_clk) begin
         cycle <= cycle + 6'd1;
     end
 end
+
+// the result reaches the output buffer at the second, third or fourth edge from now
+assign result_near = (cycle >= ROWS - 6'd3) & (cycle != ROWS);
 
 wire              rom_coef_read;
 wire [2:0]        rom_coef_macro;
