@@ -33,7 +33,6 @@ module palawan_thp (
 );
 
     wire          core_rst_sync_n;
-    wire          core_rst_next_n;
 
     wire [31:0]   table_valid;
     wire [383:0]  table_tone;
@@ -95,78 +94,99 @@ module palawan_thp (
     wire [7:0]    coll_nack;
 
     // core reset
-    // The synchronizer sits at the centre of the spine, and the reset reaches every unit through one register for
-    // each hop. The spine's two halves copy the synchronizer's second stage, so they equal the synchronized
-    // reset, and each unit takes a copy of its half. Those copies take no reset, since the reset travels through
-    // them as data.
-    wire spine_west_rst_n;
-    wire spine_east_rst_n;
-    wire dist_rst_n;
-    wire peak_rst_n;
-    wire bridge_rst_n;
-    wire [3:0] spine_rst_n = {spine_east_rst_n, spine_east_rst_n, spine_west_rst_n, spine_west_rst_n};
+    // The synchronizer sits at the centre of the spine. Every unit takes its third stage through three registers, a
+    // copy for each half of the spine, a copy at each column and the unit's own copy, so that all units enter and
+    // leave reset at the same edge. The copies take no reset, since the reset travels through them as data.
+    wire       west_rst_n;
+    wire       east_rst_n;
+    wire [3:0] column_rst_n;
+    wire [3:0] spine_rst_n;
+    wire       dist_rst_n;
+    wire       peak_rst_n;
+    wire       bridge_rst_n;
 
-    thp_reset_copy u_spine_west_reset (
+    thp_reset_copy u_west_reset (
         .clk        (core_clk),
-        .rst_next_n (core_rst_next_n),
-        .rst_n      (spine_west_rst_n)
+        .rst_next_n (core_rst_sync_n),
+        .rst_n      (west_rst_n)
     );
 
-    thp_reset_copy u_spine_east_reset (
+    thp_reset_copy u_east_reset (
         .clk        (core_clk),
-        .rst_next_n (core_rst_next_n),
-        .rst_n      (spine_east_rst_n)
+        .rst_next_n (core_rst_sync_n),
+        .rst_n      (east_rst_n)
     );
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_column_reset
+            thp_reset_copy u_column (
+                .clk        (core_clk),
+                .rst_next_n ((k < 2) ? west_rst_n : east_rst_n),
+                .rst_n      (column_rst_n[k])
+            );
+
+            thp_reset_copy u_spine (
+                .clk        (core_clk),
+                .rst_next_n (column_rst_n[k]),
+                .rst_n      (spine_rst_n[k])
+            );
+        end
+    endgenerate
 
     thp_reset_copy u_dist_reset (
         .clk        (core_clk),
-        .rst_next_n (spine_west_rst_n),
+        .rst_next_n (column_rst_n[0]),
         .rst_n      (dist_rst_n)
     );
 
     thp_reset_copy u_peak_reset (
         .clk        (core_clk),
-        .rst_next_n (spine_west_rst_n),
+        .rst_next_n (column_rst_n[0]),
         .rst_n      (peak_rst_n)
     );
 
     thp_reset_copy u_bridge_reset (
         .clk        (core_clk),
-        .rst_next_n (spine_west_rst_n),
+        .rst_next_n (column_rst_n[0]),
         .rst_n      (bridge_rst_n)
     );
 
-    // partition resets, 2 + fwd(k) registers from the synchronizer for column k, so that a partition leaves its
+    // partition resets, 3 + fwd(k) registers from the synchronizer for column k, so that a partition leaves its
     // reset before the first transfer that the distributor sends after its own can reach it
     wire [3:0] part_rst_n;
 
-    genvar k;
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : g_part_reset
-            thp_reset_pipe #(
-                .STAGES ((k < 2) ? 2 : k + 1)
-            ) u_pipe (
-                .clk      (core_clk),
-                .rst_in_n (core_rst_sync_n),
-                .rst_n    (part_rst_n[k])
-            );
-        end
-    endgenerate
+    assign part_rst_n[1:0] = spine_rst_n[1:0];
+
+    thp_reset_copy u_part_reset2 (
+        .clk        (core_clk),
+        .rst_next_n (spine_rst_n[2]),
+        .rst_n      (part_rst_n[2])
+    );
+
+    thp_reset_pipe #(
+        .STAGES (2)
+    ) u_part_reset3 (
+        .clk      (core_clk),
+        .rst_in_n (spine_rst_n[3]),
+        .rst_n    (part_rst_n[3])
+    );
 
     // peak report register at the east pins
-    // peak_ready copies the core reset as the engine's first stage sees it, a hop beyond the spine's half, so no
-    // report is taken while the logic that judges it is in reset. It takes no reset of its own, since the reset
-    // travels through it as data.
+    // It takes the reset of the east strip, and peak_ready copies that reset, so a report is taken only while the
+    // register, the lane and the engine are out of reset. Neither copy takes a reset of its own.
+    reg        east_peak_rst_n;
     reg        east_peak_ready;
     reg        east_peak_valid;
     reg [31:0] east_peak_data;
 
     always @(posedge core_clk) begin
-        east_peak_ready <= spine_east_rst_n;
+        east_peak_rst_n <= column_rst_n[3];
+        east_peak_ready <= east_peak_rst_n;
     end
 
     always @(posedge core_clk) begin
-        if (!east_peak_ready) begin
+        if (!east_peak_rst_n) begin
             east_peak_valid <= 1'b0;
             east_peak_data <= 32'd0;
         end else begin
@@ -178,11 +198,8 @@ module palawan_thp (
     assign peak_ready = east_peak_ready;
 
     // peak report lane, one register for each hop from the east pins to the engine in the west strip
-    // Each register takes the core reset through as many stages as the engine does, from the spine's east half,
-    // the synchronizer and the spine's west half in turn.
     wire [3:0]   lane_peak_valid;
     wire [127:0] lane_peak_data;
-    wire [2:0]   lane_reset_source = {spine_west_rst_n, core_rst_sync_n, spine_east_rst_n};
 
     assign lane_peak_valid[0] = east_peak_valid;
     assign lane_peak_data[31:0] = east_peak_data;
@@ -195,7 +212,7 @@ module palawan_thp (
 
             thp_reset_copy u_reset (
                 .clk        (core_clk),
-                .rst_next_n (lane_reset_source[k - 1]),
+                .rst_next_n (column_rst_n[3 - k]),
                 .rst_n      (lane_rst_n)
             );
 
@@ -231,7 +248,6 @@ module palawan_thp (
         .bridge_rst_n    (bridge_rst_n),
         .test_mode       (test_mode),
         .core_rst_sync_n (core_rst_sync_n),
-        .core_rst_next_n (core_rst_next_n),
         .table_valid     (table_valid),
         .table_tone      (table_tone),
         .core_enable_req (core_enable_req),
@@ -261,7 +277,7 @@ module palawan_thp (
     reg       spine_bist_invert;
 
     always @(posedge core_clk) begin
-        if (!spine_west_rst_n) begin
+        if (!spine_rst_n[0]) begin
             spine_bist_active <= 1'b0;
             spine_bist_op <= 2'd0;
             spine_bist_addr <= 8'd0;
@@ -360,7 +376,7 @@ module palawan_thp (
     // column controls in the spine, conveyor in the north strip, output and response registers in the east strip
     thp_collector u_coll (
         .clk             (core_clk),
-        .spine_rst_n     (spine_rst_n),
+        .column_rst_n    (column_rst_n),
         .test_mode       (test_mode),
         .coll_valid      (coll_valid),
         .coll_resp       (coll_resp),

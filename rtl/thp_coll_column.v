@@ -2,7 +2,7 @@ module thp_coll_column #(
     parameter COLUMN = 0
 ) (
     input  wire       clk,
-    input  wire       rst_spine_n,
+    input  wire       rst_column_n,
     input  wire       upstream_full,
     output wire       full,
     input  wire [1:0] link_valid,
@@ -24,12 +24,12 @@ module thp_coll_column #(
     localparam [2:0] NORTH = COLUMN;
     localparam [2:0] SOUTH = COLUMN + 4;
 
-    // reset, one hop from the spine's copy
+    // reset, the column's copy registered once more
     wire rst_n;
 
     thp_reset_copy u_reset (
         .clk        (clk),
-        .rst_next_n (rst_spine_n),
+        .rst_next_n (rst_column_n),
         .rst_n      (rst_n)
     );
 

@@ -2,7 +2,7 @@ module thp_coll_conveyor #(
     parameter COLUMN = 0
 ) (
     input  wire         clk,
-    input  wire         rst_spine_n,
+    input  wire         rst_column_n,
     input  wire         test_mode,
     input  wire         upstream_valid,
     input  wire [240:0] upstream_item,
@@ -17,12 +17,12 @@ module thp_coll_conveyor #(
     localparam [2:0] NORTH = COLUMN;
     localparam [2:0] SOUTH = COLUMN + 4;
 
-    // reset, one hop from the spine's copy
+    // reset, the column's copy registered once more
     wire rst_n;
 
     thp_reset_copy u_reset (
         .clk        (clk),
-        .rst_next_n (rst_spine_n),
+        .rst_next_n (rst_column_n),
         .rst_n      (rst_n)
     );
 

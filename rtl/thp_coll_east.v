@@ -1,6 +1,6 @@
 module thp_coll_east (
     input  wire         clk,
-    input  wire         rst_spine_n,
+    input  wire         rst_column_n,
     input  wire         test_mode,
     input  wire         item_valid,
     input  wire [240:0] item,
@@ -16,12 +16,12 @@ module thp_coll_east (
     output reg  [7:0]   notice_flags
 );
 
-    // reset, one hop from the spine's copy
+    // reset, the column's copy registered once more
     wire rst_n;
 
     thp_reset_copy u_reset (
         .clk        (clk),
-        .rst_next_n (rst_spine_n),
+        .rst_next_n (rst_column_n),
         .rst_n      (rst_n)
     );
 

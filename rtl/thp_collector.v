@@ -1,6 +1,6 @@
 module thp_collector (
     input  wire          clk,
-    input  wire [3:0]    spine_rst_n,
+    input  wire [3:0]    column_rst_n,
     input  wire          test_mode,
 
     input  wire [7:0]    coll_valid,
@@ -66,7 +66,7 @@ module thp_collector (
                 .COLUMN (k)
             ) u_control (
                 .clk               (clk),
-                .rst_spine_n       (spine_rst_n[k]),
+                .rst_column_n       (column_rst_n[k]),
                 .upstream_full     (upstream_full),
                 .full              (full[k]),
                 .link_valid        ({coll_valid[k + 4], coll_valid[k]}),
@@ -89,7 +89,7 @@ module thp_collector (
                 .COLUMN (k)
             ) u_conveyor (
                 .clk            (clk),
-                .rst_spine_n    (spine_rst_n[k]),
+                .rst_column_n    (column_rst_n[k]),
                 .test_mode      (test_mode),
                 .upstream_valid (upstream_valid),
                 .upstream_item  (upstream_item),
@@ -106,7 +106,7 @@ module thp_collector (
     // east end
     thp_coll_east u_east (
         .clk             (clk),
-        .rst_spine_n     (spine_rst_n[3]),
+        .rst_column_n     (column_rst_n[3]),
         .test_mode       (test_mode),
         .item_valid      (conveyor_valid[3]),
         .item            (conveyor_item[963:723]),

@@ -14,7 +14,6 @@ module thp_control (
     input  wire         bridge_rst_n,
     input  wire         test_mode,
     output wire         core_rst_sync_n,
-    output wire         core_rst_next_n,
     output wire [31:0]  table_valid,
     output wire [383:0] table_tone,
     output wire         core_enable_req,
@@ -45,7 +44,6 @@ module thp_control (
         .apb_clk         (apb_clk),
         .apb_rst_n       (apb_rst_n),
         .core_rst_sync_n (core_rst_sync_n),
-        .core_rst_next_n (core_rst_next_n),
         .apb_rst_sync_n  (apb_rst_sync_n),
         .apb_rst_core_n  (apb_rst_core_n)
     );

@@ -4,7 +4,6 @@ module thp_reset (
     input  wire apb_clk,
     input  wire apb_rst_n,
     output wire core_rst_sync_n,
-    output wire core_rst_next_n,
     output wire apb_rst_sync_n,
     output wire apb_rst_core_n
 );
@@ -13,9 +12,8 @@ module thp_reset (
     thp_sync u_core_rst_sync (
         .clk   (core_clk),
         .rst_n (1'b1),
-        .d      (core_rst_n),
-        .q      (core_rst_sync_n),
-        .q_next (core_rst_next_n)
+        .d     (core_rst_n),
+        .q     (core_rst_sync_n)
     );
 
     thp_sync u_apb_rst_sync (

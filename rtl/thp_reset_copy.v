@@ -4,8 +4,7 @@ module thp_reset_copy (
     output reg  rst_n
 );
 
-    // The copy takes the synchronizer's second stage, so it equals the synchronized reset in every cycle. It
-    // takes no reset of its own, since the reset travels through it as data.
+    // the reset travels through the copy as data, so it takes no reset of its own
     always @(posedge clk) begin
         rst_n <= rst_next_n;
     end

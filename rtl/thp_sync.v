@@ -6,8 +6,7 @@ module thp_sync #(
     input  wire             clk,
     input  wire             rst_n,
     input  wire [WIDTH-1:0] d,
-    output wire [WIDTH-1:0] q,
-    output wire [WIDTH-1:0] q_next
+    output wire [WIDTH-1:0] q
 );
 
     // a reset synchronizer ties rst_n high and takes the raw reset pin on d
@@ -22,6 +21,5 @@ module thp_sync #(
     end
 
     assign q = chain[WIDTH*STAGES-1:WIDTH*(STAGES-1)];
-    assign q_next = chain[WIDTH*(STAGES-1)-1:WIDTH*(STAGES-2)];
 
 endmodule
