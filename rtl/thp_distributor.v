@@ -81,8 +81,6 @@ module thp_distributor (
     reg  [2:0]  host_kind;
     reg  [2:0]  host_part;
 
-    reg         open_pulse;
-
     reg [7:0]   spine_valid;
     reg         spine_port_symbol;
     reg [2:0]   spine_kind;
@@ -227,14 +225,12 @@ module thp_distributor (
             in_parity <= 1'b0;
             in_ordered <= 1'b0;
             in_symbol_owed <= 1'b0;
-            open_pulse <= 1'b0;
         end else begin
             ready_q <= ready_next;
             pointer <= pointer_next;
             in_valid <= in_valid_next;
             in_ordered <= ordered_next;
             in_symbol_owed <= symbol_owed_next;
-            open_pulse <= accept & port_last;
             if (accept) begin
                 parity <= port_parity;
                 in_parity <= port_parity;
@@ -434,8 +430,10 @@ module thp_distributor (
     assign dist_valid = {stage2_valid[1], stage1_valid[1], stage0_valid[5:4], stage2_valid[0], stage1_valid[0], stage0_valid[1:0]};
 
     // report windows
-    assign window_open = open_pulse;
-    assign window_open_parity = in_parity;
+    // A window opens at the edge that accepts tone 4095, so a report judged at that edge already finds it open.
+    // Tone 4095 leaves the parity unchanged.
+    assign window_open = accept & port_last;
+    assign window_open_parity = parity;
     assign window_close = stage0_valid[0] & (spine_kind == KIND_SYMBOL);
     assign window_close_parity = spine_parity;
 

@@ -278,20 +278,18 @@ module thp_peak_engine (
         end
     end
 
-    // tone_in_ready is raised only when no step can take the spine in either of the next two cycles,
-    // so an accepted tone is never held back by a step; the estimate leaves out acceptance and errs
-    // on the side of a step
-    wire [2:0] line2_known = s2_parity ? line1 : line0;
+    // tone_in_ready is raised only when no step can take the spine in either of the next two cycles, so an
+    // accepted tone is never held back by a step. Stages three and two count only a report that is accepted, and
+    // the estimate for stage one leaves out acceptance and errs on the side of a step.
     wire [2:0] line1_known = s1_parity ? line1 : line0;
-    wire       line2_may_change = (line_valid[s2_parity] & (line2_known != s2_line))
-                                | (s3_valid & (s3_parity == s2_parity) & ~s3_last & (s3_line != s2_line));
     wire       line1_may_change = (line_valid[s1_parity] & (line1_known != s1_line))
                                 | (s3_valid & (s3_parity == s1_parity) & ~s3_last & (s3_line != s1_line))
                                 | (s2_valid & (s2_parity == s1_parity) & ~s2_last & (s2_line != s1_line));
 
     assign step_soon = (|step_owed)
-                     | (s3_valid & s3_last)
-                     | (s2_valid & (s2_last | line2_may_change))
+                     | (s3_accept & s3_last)
+                     | line_change
+                     | (accept & s2_last)
                      | (s1_valid & line1_may_change);
 
     // correlations, saturating at -7 and +7
