@@ -3,9 +3,10 @@ module thp_coll_column #(
 ) (
     input  wire       clk,
     input  wire       rst_column_n,
-    input  wire       upstream_full,
-    output wire       full,
+    input  wire       slot_taken_in,
+    output wire       slot_taken_out,
     input  wire [1:0] link_valid,
+    input  wire [1:0] link_resp,
     output wire [1:0] link_ready,
     output wire [1:0] link_ack,
     output wire [1:0] link_nack,
@@ -34,49 +35,83 @@ module thp_coll_column #(
     );
 
     // grant
-    // Both partitions may send in a cycle whose slot into this column's conveyor register is empty, which the
-    // copy of the upstream register's valid bit shows a cycle ahead. Column 0 has no upstream register.
+    // The slot that reaches this column's conveyor register is empty when the register upstream is, which the
+    // column upstream forms a cycle ahead from its own copy of the register before it and its partitions' sends.
+    // Both the grant and the copy are registers here, so the far side of the hop is a flop. C0 has no register
+    // upstream.
     wire ready;
+    wire upstream_full;
 
     generate
         if (COLUMN == 0) begin : g_head
             assign ready = rst_n;
+            assign upstream_full = 1'b0;
         end else begin : g_follow
-            assign ready = rst_n & ~upstream_full;
+            reg ready_q;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    ready_q <= 1'b0;
+                end else begin
+                    ready_q <= ~slot_taken_in;
+                end
+            end
+
+            assign ready = ready_q;
+
+            if (COLUMN < 3) begin : g_copy
+                reg full_q;
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        full_q <= 1'b0;
+                    end else begin
+                        full_q <= slot_taken_in;
+                    end
+                end
+
+                assign upstream_full = full_q;
+            end else begin : g_last
+                // no column lies further east to take the slot
+                assign upstream_full = 1'b0;
+            end
         end
     endgenerate
 
     assign link_ready = {2{ready}};
 
-    // copy of the conveyor register's valid bit, with its next state and reset, for the next column's grant
-    generate
-        if (COLUMN < 3) begin : g_copy
-            thp_flag_copy u_full (
-                .clk   (clk),
-                .rst_n (rst_n),
-                .d     (upstream_full | link_valid[0] | link_valid[1]),
-                .q     (full)
-            );
-        end else begin : g_last
-            assign full = 1'b0;
-        end
-    endgenerate
+    wire [1:0] send = link_valid & {2{ready}};
 
-    // a double send keeps the north item and drops the south one, whose drop comes two edges after the send
-    reg double_send;
-    reg double_drop;
+    assign slot_taken_out = upstream_full | send[0] | send[1];
+
+    // a double send keeps the north item, as the conveyor does
+    wire [1:0] kept;
+
+    assign kept[0] = send[0];
+    assign kept[1] = send[1] & ~send[0];
+
+    // Outcomes decided here reach the partition at the second edge after the send: the acknowledge of a kept
+    // response, since the east end keeps every response, and the drop of the item that lost a double send.
+    reg [1:0] response_kept;
+    reg [1:0] response_ack;
+    reg [1:0] double_lost;
+    reg [1:0] double_drop;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            double_send <= 1'b0;
-            double_drop <= 1'b0;
+            response_kept <= 2'd0;
+            response_ack <= 2'd0;
+            double_lost <= 2'd0;
+            double_drop <= 2'd0;
         end else begin
-            double_send <= ready & link_valid[0] & link_valid[1];
-            double_drop <= double_send;
+            response_kept <= kept & link_resp;
+            response_ack <= response_kept;
+            double_lost <= send & ~kept;
+            double_drop <= double_lost;
         end
     end
 
-    // outcome lane
+    // outcome lane, tones only
     reg       outcome_valid;
     reg       outcome_ack;
     reg [2:0] outcome_part;
@@ -96,10 +131,10 @@ module thp_coll_column #(
     wire north_outcome = outcome_valid & (outcome_part == NORTH);
     wire south_outcome = outcome_valid & (outcome_part == SOUTH);
 
-    assign link_ack[0] = north_outcome & outcome_ack;
-    assign link_ack[1] = south_outcome & outcome_ack;
-    assign link_nack[0] = north_outcome & ~outcome_ack;
-    assign link_nack[1] = (south_outcome & ~outcome_ack) | double_drop;
+    assign link_ack[0] = (north_outcome & outcome_ack) | response_ack[0];
+    assign link_ack[1] = (south_outcome & outcome_ack) | response_ack[1];
+    assign link_nack[0] = (north_outcome & ~outcome_ack) | double_drop[0];
+    assign link_nack[1] = (south_outcome & ~outcome_ack) | double_drop[1];
 
     assign outcome_out_valid = outcome_valid & ~north_outcome & ~south_outcome;
     assign outcome_out_ack = outcome_ack;

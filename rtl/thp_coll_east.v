@@ -69,6 +69,7 @@ module thp_coll_east (
     end
 
     // heads of the outcome lane and the notice lane
+    // only a tone gets its outcome from here, since a response's column control acknowledges it
     always @(posedge clk) begin
         if (!rst_n) begin
             outcome_valid <= 1'b0;
@@ -77,8 +78,8 @@ module thp_coll_east (
             notice_valid <= 1'b0;
             notice_flags <= 8'd0;
         end else begin
-            outcome_valid <= item_valid;
-            outcome_ack <= response | tone_kept;
+            outcome_valid <= tone;
+            outcome_ack <= tone_kept;
             outcome_part <= item_part;
             notice_valid <= response;
             if (response) begin

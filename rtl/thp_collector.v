@@ -25,7 +25,7 @@ module thp_collector (
 
     // conveyor registers C0 to C3, column controls and the two lanes
     // Index k of the lane buses is the input of column k, and index 3 comes from the east end.
-    wire [3:0]   full;
+    wire [3:0]   slot_taken;
     wire [3:0]   conveyor_valid;
     wire [963:0] conveyor_item;
     wire [3:0]   outcome_valid;
@@ -36,7 +36,7 @@ module thp_collector (
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_column
-            wire         upstream_full;
+            wire         upstream_taken;
             wire         upstream_valid;
             wire [240:0] upstream_item;
             wire         outcome_out_valid;
@@ -46,13 +46,13 @@ module thp_collector (
             wire [7:0]   notice_out_flags;
 
             if (k == 0) begin : g_head
-                assign upstream_full = 1'b0;
+                assign upstream_taken = 1'b0;
                 assign upstream_valid = 1'b0;
                 assign upstream_item = 241'd0;
                 assign notice_valid = notice_out_valid;
                 assign notice_flags = notice_out_flags;
             end else begin : g_follow
-                assign upstream_full = full[k - 1];
+                assign upstream_taken = slot_taken[k - 1];
                 assign upstream_valid = conveyor_valid[k - 1];
                 assign upstream_item = conveyor_item[241*k-1:241*k-241];
                 assign outcome_valid[k - 1] = outcome_out_valid;
@@ -66,10 +66,11 @@ module thp_collector (
                 .COLUMN (k)
             ) u_control (
                 .clk               (clk),
-                .rst_column_n       (column_rst_n[k]),
-                .upstream_full     (upstream_full),
-                .full              (full[k]),
+                .rst_column_n      (column_rst_n[k]),
+                .slot_taken_in     (upstream_taken),
+                .slot_taken_out    (slot_taken[k]),
                 .link_valid        ({coll_valid[k + 4], coll_valid[k]}),
+                .link_resp         ({coll_resp[k + 4], coll_resp[k]}),
                 .link_ready        ({coll_ready[k + 4], coll_ready[k]}),
                 .link_ack          ({coll_ack[k + 4], coll_ack[k]}),
                 .link_nack         ({coll_nack[k + 4], coll_nack[k]}),
@@ -89,7 +90,7 @@ module thp_collector (
                 .COLUMN (k)
             ) u_conveyor (
                 .clk            (clk),
-                .rst_column_n    (column_rst_n[k]),
+                .rst_column_n   (column_rst_n[k]),
                 .test_mode      (test_mode),
                 .upstream_valid (upstream_valid),
                 .upstream_item  (upstream_item),
@@ -106,7 +107,7 @@ module thp_collector (
     // east end
     thp_coll_east u_east (
         .clk             (clk),
-        .rst_column_n     (column_rst_n[3]),
+        .rst_column_n    (column_rst_n[3]),
         .test_mode       (test_mode),
         .item_valid      (conveyor_valid[3]),
         .item            (conveyor_item[963:723]),
