@@ -1,6 +1,6 @@
 module thp_coll_east (
     input  wire         clk,
-    input  wire         rst_spine_n,
+    input  wire         rst_column_n,
     input  wire         test_mode,
     input  wire         item_valid,
     input  wire [240:0] item,
@@ -16,12 +16,12 @@ module thp_coll_east (
     output reg  [7:0]   notice_flags
 );
 
-    // reset, one hop from the spine's copy
+    // reset, the column's copy registered once more
     wire rst_n;
 
     thp_reset_copy u_reset (
         .clk        (clk),
-        .rst_next_n (rst_spine_n),
+        .rst_next_n (rst_column_n),
         .rst_n      (rst_n)
     );
 
@@ -69,6 +69,7 @@ module thp_coll_east (
     end
 
     // heads of the outcome lane and the notice lane
+    // only a tone gets its outcome from here, since a response's column control acknowledges it
     always @(posedge clk) begin
         if (!rst_n) begin
             outcome_valid <= 1'b0;
@@ -77,8 +78,8 @@ module thp_coll_east (
             notice_valid <= 1'b0;
             notice_flags <= 8'd0;
         end else begin
-            outcome_valid <= item_valid;
-            outcome_ack <= response | tone_kept;
+            outcome_valid <= tone;
+            outcome_ack <= tone_kept;
             outcome_part <= item_part;
             notice_valid <= response;
             if (response) begin
