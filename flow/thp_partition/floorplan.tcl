@@ -130,21 +130,24 @@ foreach blockage [$block getBlockages] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# ports
-# input link, test, clock and reset on the south edge, output link on the north edge
-set north {}
-set south {}
+# ports, all on the south edge, which faces the spine in both rows
+# The output link takes the west half, its data bits in increasing order from west to east so that the top's
+# conveyor registers line up with them, and its control pins beside core_clk at the middle.
+set link_data {}
+set link_control {}
+set east {}
 foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
-  if {[string match coll_* $port]} {
-    lappend north $port
+  if {[string match coll_data* $port]} {
+    lappend link_data $port
+  } elseif {[string match coll_* $port]} {
+    lappend link_control $port
   } elseif {$port ne "core_clk"} {
-    lappend south $port
+    lappend east $port
   }
 }
-set middle [expr {[llength $south] / 2}]
-set south [linsert $south $middle core_clk]
-place_edge_pins bottom M5 $south
-place_edge_pins top M5 $north
+place_edge_pins bottom M5 [concat $link_data $link_control] 0.0 0.5
+place_edge_pins bottom M5 core_clk
+place_edge_pins bottom M5 $east 0.5 1.0
 
 repair_ties
 
