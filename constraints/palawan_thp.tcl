@@ -90,6 +90,19 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set table_flops [get_cells {u_control/u_apb_regs/u_table/g_entry*.valid_q* u_control/u_apb_regs/u_table/g_entry*.tone_q*}]
 set_max_delay 3000 -ignore_clock_latency -from $table_flops -to [get_clocks core_clk]
 
+# held answers and command payload across the die
+# The command payload reaches spine stage 0 at column 0 and the memory command's answer leaves the host response
+# register in the east strip, each several hops from the APB register file. The payload is written at the CMD
+# write and read by the distributor only after the request has passed its three-flop synchronizer and the
+# command bridge, at least three core cycles later. An answer is written at least five core cycles (the notice
+# lane) before the command bridge raises the acknowledge, which the APB half sees through three apb_clk flops,
+# at least 20 ns, before it copies the answer. The payload is therefore bounded to three core cycles and the
+# answers to 5 ns.
+set payload_flops [get_cells {u_control/u_apb_regs/command_*}]
+set_max_delay 3000 -ignore_clock_latency -from $payload_flops -to [get_clocks core_clk]
+set answer_flops [get_cells {u_coll/u_east/response_data* u_control/u_mbist/result* u_control/u_cmd_core/response_*}]
+set_max_delay 5000 -ignore_clock_latency -from $answer_flops -to [get_clocks apb_clk]
+
 # partitions before the top's clock tree
 # A partition's timing view counts its own tree, about 300 ps at SS, into every arc, and the top's tree brings
 # the partitions' clock pins that much ahead of the top's flops. Until the tree is built, the pins take that lead

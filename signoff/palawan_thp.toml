@@ -69,8 +69,8 @@ reason = "command acknowledge and the core's ENABLED state, each through a three
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control/u_cmd_core/response_error", "u_control/u_cmd_core/response_data"]
-reason = "response held from the acknowledge until the request falls, copied once the synchronized acknowledge is high"
+from = ["u_control/u_cmd_core/response_error", "u_control/u_cmd_core/response_status", "u_coll/u_east/response_data", "u_control/u_mbist/result"]
+reason = "answers held from before the acknowledge until the next command: the core status and error in the command bridge, a memory command's word in the collector's host response register, the MBIST result in the sequencer; the APB half copies the one that its held command code names once the synchronized acknowledge is high"
 
 [[coverage.exclude]]
 module = "thp_precoder"
