@@ -98,7 +98,8 @@ set_max_delay 3000 -ignore_clock_latency -from $table_flops -to [get_clocks core
 # lane) before the command bridge raises the acknowledge, which the APB half sees through three apb_clk flops,
 # at least 20 ns, before it copies the answer. The payload is therefore bounded to three core cycles and the
 # answers to 5 ns.
-set payload_flops [get_cells {u_control/u_apb_regs/command_*}]
+set payload_flops [get_cells {u_control/u_apb_regs/command_op* u_control/u_apb_regs/command_part*
+  u_control/u_apb_regs/command_macro* u_control/u_apb_regs/command_addr* u_control/u_apb_regs/command_wdata*}]
 set_max_delay 3000 -ignore_clock_latency -from $payload_flops -to [get_clocks core_clk]
 set answer_flops [get_cells {u_coll/u_east/response_data* u_control/u_mbist/result* u_control/u_cmd_core/response_*}]
 set_max_delay 5000 -ignore_clock_latency -from $answer_flops -to [get_clocks apb_clk]
