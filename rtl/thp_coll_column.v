@@ -84,11 +84,13 @@ module thp_coll_column #(
 
     assign slot_taken_out = upstream_full | send[0] | send[1];
 
-    // a double send keeps the north item, as the conveyor does
+    // A double send keeps a tone before a response, and the north item before the south one of the same kind.
+    // The conveyor makes the same choice from the same inputs.
+    wire south_first = link_resp[0] & ~link_resp[1];
     wire [1:0] kept;
 
-    assign kept[0] = send[0];
-    assign kept[1] = send[1] & ~send[0];
+    assign kept[0] = send[0] & (~send[1] | ~south_first);
+    assign kept[1] = send[1] & (~send[0] | south_first);
 
     // Outcomes decided here reach the partition at the second edge after the send: the acknowledge of a kept
     // response, since the east end keeps every response, and the drop of the item that lost a double send.

@@ -29,10 +29,12 @@ module thp_coll_conveyor #(
     // an item is the sending partition's index, the response flag, the parity and the data
     wire [240:0] north_item = {NORTH, link_resp[0], link_parity[0], link_data[235:0]};
     wire [240:0] south_item = {SOUTH, link_resp[1], link_parity[1], link_data[471:236]};
-    wire [240:0] link_item = link_valid[0] ? north_item : south_item;
+    wire         south_first = link_resp[0] & ~link_resp[1];
+    wire [240:0] link_item = (link_valid[0] & ~(link_valid[1] & south_first)) ? north_item : south_item;
 
     // The upstream item goes on, and otherwise a partition's item is taken. A partition sends only into an empty
-    // slot, and the north one wins when both send, so the next state needs no sight of the grant.
+    // slot, and a double send keeps the tone before the response and the north item before the south one, as
+    // the column control decides, so the next state needs no sight of the grant.
     wire         valid_next;
     wire [240:0] item_next;
 
