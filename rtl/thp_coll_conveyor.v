@@ -29,24 +29,28 @@ module thp_coll_conveyor #(
     // an item is the sending partition's index, the response flag, the parity and the data
     wire [240:0] north_item = {NORTH, link_resp[0], link_parity[0], link_data[235:0]};
     wire [240:0] south_item = {SOUTH, link_resp[1], link_parity[1], link_data[471:236]};
-    wire         south_first = link_resp[0] & ~link_resp[1];
-    wire [240:0] link_item = (link_valid[0] & ~(link_valid[1] & south_first)) ? north_item : south_item;
 
     // The upstream item goes on, and otherwise a partition's item is taken. A partition sends only into an empty
     // slot, and a double send keeps the tone before the response and the north item before the south one, as
     // the column control decides, so the next state needs no sight of the grant.
-    wire         valid_next;
-    wire [240:0] item_next;
+    wire south_first = link_resp[0] & ~link_resp[1];
+    wire upstream_take;
 
     generate
         if (COLUMN == 0) begin : g_head
-            assign valid_next = link_valid[0] | link_valid[1];
-            assign item_next = link_item;
+            assign upstream_take = 1'b0;
         end else begin : g_follow
-            assign valid_next = upstream_valid | link_valid[0] | link_valid[1];
-            assign item_next = upstream_valid ? upstream_item : link_item;
+            assign upstream_take = upstream_valid;
         end
     endgenerate
+
+    wire north_take = ~upstream_take & link_valid[0] & ~(link_valid[1] & south_first);
+    wire south_take = ~upstream_take & link_valid[1] & ~north_take;
+
+    wire         valid_next = upstream_take | link_valid[0] | link_valid[1];
+    wire [240:0] item_next = ({241{upstream_take}} & upstream_item)
+                           | ({241{north_take}} & north_item)
+                           | ({241{south_take}} & south_item);
 
     always @(posedge clk) begin
         if (!rst_n) begin
