@@ -84,10 +84,21 @@ module thp_coll_column #(
 
     assign slot_taken_out = upstream_full | send[0] | send[1];
 
-    // A double send keeps a tone before a response, and the north item before the south one of the same kind.
-    // The conveyor makes the same choice from the same inputs.
-    wire south_first = link_resp[0] & ~link_resp[1];
+    // A double send keeps a tone before a response, and the north item before the south one of the same kind,
+    // except that a response that lost the last such double send wins the next one. The conveyor makes the same
+    // choice from the same inputs and a copy of the flag.
+    reg  response_owed;
+    wire south_first = response_owed ? (link_resp[1] & ~link_resp[0]) : (link_resp[0] & ~link_resp[1]);
+    wire mixed_double = send[0] & send[1] & (link_resp[0] ^ link_resp[1]);
     wire [1:0] kept;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            response_owed <= 1'b0;
+        end else if (mixed_double) begin
+            response_owed <= ~response_owed;
+        end
+    end
 
     assign kept[0] = send[0] & (~send[1] | ~south_first);
     assign kept[1] = send[1] & (~send[0] | south_first);

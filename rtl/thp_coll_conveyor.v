@@ -32,9 +32,12 @@ module thp_coll_conveyor #(
 
     // The upstream item goes on, and otherwise a partition's item is taken. A partition sends only into an empty
     // slot, and a double send keeps the tone before the response and the north item before the south one, as
-    // the column control decides, so the next state needs no sight of the grant.
-    wire south_first = link_resp[0] & ~link_resp[1];
+    // the column control decides, so the next state needs no sight of the grant. A response that lost a double
+    // send wins the next one, or a stalled output would keep a response behind a tone that is dropped each time.
+    reg  response_owed;
     wire upstream_take;
+    wire south_first = response_owed ? (link_resp[1] & ~link_resp[0]) : (link_resp[0] & ~link_resp[1]);
+    wire mixed_double = ~upstream_take & link_valid[0] & link_valid[1] & (link_resp[0] ^ link_resp[1]);
 
     generate
         if (COLUMN == 0) begin : g_head
@@ -51,6 +54,14 @@ module thp_coll_conveyor #(
     wire [240:0] item_next = ({241{upstream_take}} & upstream_item)
                            | ({241{north_take}} & north_item)
                            | ({241{south_take}} & south_item);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            response_owed <= 1'b0;
+        end else if (mixed_double) begin
+            response_owed <= ~response_owed;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
