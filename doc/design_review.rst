@@ -204,3 +204,10 @@ figures of the implementation document, and worked the cases through a cycle mod
      - low
      - The MBIST result and the core status come from the command bridge's own registers.
      - top ``+test=mbist_fault`` (fault in partition 6)
+   * - C9
+     - Found after the review by the top testbench's stall run. With ``tone_out_ready`` held low, a memory read
+       from partition 3 lost 2,472 double sends in a row to partition 7's tone, which the east end dropped each
+       time, and the read never completed.
+     - high
+     - A response that lost the column's last double send of a tone and a response wins the next one.
+     - top ``+test=stall`` (reads while ``tone_out_ready`` is low)
