@@ -263,7 +263,7 @@ if {$level eq "thp_partition"} {
 
 # pin sides
 if {$level eq "thp_partition"} {
-  set sides {coll_* north * south}
+  set sides {* south}
 } else {
   set sides {tone_in_* west tone_out_* east peak_* east apb_* south core_clk south core_rst_n south \
     test_mode south scan_* south * none}
