@@ -12,15 +12,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# an output link pin moved to the input edge
+# an output link pin moved from the spine edge to the north edge
 set pin [lindex [[$block findBTerm coll_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 set x0 [$box xMin]
 set x1 [$box xMax]
 set depth [$box getDY]
+set top [[$block getDieArea] yMax]
 odb::dbBox_destroy $box
-odb::dbBox_create $pin $layer $x0 0 $x1 $depth
+odb::dbBox_create $pin $layer $x0 [expr {$top - $depth}] $x1 $top
 
 # channel blockages dropped
 foreach blockage [$block getBlockages] {
