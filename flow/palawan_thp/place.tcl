@@ -41,7 +41,7 @@ proc make_fences {} {
   set right [expr {int($right)}]
   set south_top [row_floor [expr {int($south) - $halo}]]
   set north_bottom [expr {[row_floor [expr {int($north) + $halo}]] + [ord::microns_to_dbu 0.27]}]
-  set ::control_right $right
+  set ::control_right [dict get $columns [lindex [lsort -integer [dict keys $columns]] 0]]
 
   # the spine lies between the south row's top edge and the north row's bottom edge
   set spine_bottom 0
@@ -66,7 +66,8 @@ proc make_fences {} {
   set rise [ord::microns_to_dbu 4.0]
 
   # west strip: input register, distributor, peak engine, reserved-tone table, command bridge and MBIST sequencer
-  # south strip: the APB register file next to the APB pins
+  # south strip under the first column: the APB register file next to the APB pins, kept together for its read
+  # multiplexer
   # spine, one fence a column: the spine stage and the column control of that column, the credit return and
   # reset registers that sit there and the peak report lane's register of that column
   # north strip, one fence a column: that column's conveyor register
@@ -75,7 +76,7 @@ proc make_fences {} {
   # centre of the spine: the reset synchronizers
   # Each column's fences span the column's partitions, so that the placer lines each bit up with its pins.
   set boxes [dict create \
-    south_control [list $left [$core yMin] $right $south_top] \
+    south_control [list $left [$core yMin] $::control_right $south_top] \
     east_queue [list [expr {$right + $halo}] [$core yMin] [$core xMax] [$core yMax]] \
     west_input [list [$core xMin] [$core yMin] [expr {$left - $halo}] [$core yMax]] \
     reset_centre [list [expr {$channel_x - $reach}] [expr {$spine_y - $rise}] [expr {$channel_x + $reach}] \
