@@ -209,5 +209,6 @@ figures of the implementation document, and worked the cases through a cycle mod
        from partition 3 lost 2,472 double sends in a row to partition 7's tone, which the east end dropped each
        time, and the read never completed.
      - high
-     - A response that lost the column's last double send of a tone and a response wins the next one.
+     - A response that lost a double send to a tone is owed the next slot, and its partner's ``coll_ready`` is
+       held low until the response has been sent.
      - top ``+test=stall`` (reads while ``tone_out_ready`` is low)

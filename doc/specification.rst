@@ -417,9 +417,9 @@ its partitions for a cycle in which the slot that reaches C(k) is empty. ``coll_
 a register at column k whose input column k-1 forms from its own copy of C(k-2)'s valid bit and its partitions'
 sends, so the slot is known one cycle ahead within one hop. Where both partitions of a column send at the same
 edge, a tone is taken before a response, and the north partition's item before the south partition's item of
-the same kind, except that a response that lost the column's last double send of a tone and a response wins the
-next one. Without that exception a stalled output would keep a response behind a tone that the east end drops
-each time. The other partition gets ``coll_nack`` at the second edge after the send. A response's outcome
+the same kind. A response that lost a double send to a tone is owed the next slot: the column control holds its
+partner's ``coll_ready`` low until the response has been sent. Without that a stalled output would keep a
+response behind a tone that the east end drops each time. The other partition gets ``coll_nack`` at the second edge after the send. A response's outcome
 comes from its column control, and a tone's from the east end.
 
 The east end takes each item that leaves C3. A response goes to the host response register, which is always free

@@ -78,27 +78,35 @@ module thp_coll_column #(
         end
     endgenerate
 
-    assign link_ready = {2{ready}};
+    // A response that lost a double send to a tone is owed the next slot: its partner's grant is held until it
+    // has been sent, or a stalled output would keep the response behind a tone that the east end drops each time.
+    // The conveyor keeps a copy of the flag with the same next state.
+    reg        response_owed;
+    reg        owed_south;
+    wire [1:0] held = {response_owed & ~owed_south, response_owed & owed_south};
 
-    wire [1:0] send = link_valid & {2{ready}};
+    assign link_ready = {2{ready}} & ~held;
 
-    assign slot_taken_out = upstream_full | send[0] | send[1];
-
-    // A double send keeps a tone before a response, and the north item before the south one of the same kind,
-    // except that a response that lost the last such double send wins the next one. The conveyor makes the same
-    // choice from the same inputs and a copy of the flag.
-    reg  response_owed;
-    wire south_first = response_owed ? (link_resp[1] & ~link_resp[0]) : (link_resp[0] & ~link_resp[1]);
-    wire mixed_double = send[0] & send[1] & (link_resp[0] ^ link_resp[1]);
-    wire [1:0] kept;
+    wire [1:0] send = link_valid & link_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             response_owed <= 1'b0;
-        end else if (mixed_double) begin
-            response_owed <= ~response_owed;
+            owed_south <= 1'b0;
+        end else if (send[0] & send[1] & (link_resp[0] ^ link_resp[1])) begin
+            response_owed <= 1'b1;
+            owed_south <= link_resp[1];
+        end else if (response_owed & send[owed_south]) begin
+            response_owed <= 1'b0;
         end
     end
+
+    assign slot_taken_out = upstream_full | send[0] | send[1];
+
+    // A double send keeps a tone before a response, and the north item before the south one of the same kind.
+    // The conveyor makes the same choice from the same inputs.
+    wire south_first = link_resp[0] & ~link_resp[1];
+    wire [1:0] kept;
 
     assign kept[0] = send[0] & (~send[1] | ~south_first);
     assign kept[1] = send[1] & (~send[0] | south_first);

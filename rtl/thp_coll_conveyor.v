@@ -32,12 +32,27 @@ module thp_coll_conveyor #(
 
     // The upstream item goes on, and otherwise a partition's item is taken. A partition sends only into an empty
     // slot, and a double send keeps the tone before the response and the north item before the south one, as
-    // the column control decides, so the next state needs no sight of the grant. A response that lost a double
-    // send wins the next one, or a stalled output would keep a response behind a tone that is dropped each time.
-    reg  response_owed;
+    // the column control decides, so the next state needs no sight of the grant.
+    wire south_first = link_resp[0] & ~link_resp[1];
     wire upstream_take;
-    wire south_first = response_owed ? (link_resp[1] & ~link_resp[0]) : (link_resp[0] & ~link_resp[1]);
-    wire mixed_double = ~upstream_take & link_valid[0] & link_valid[1] & (link_resp[0] ^ link_resp[1]);
+
+    // the column control's flag of a response owed the next slot, whose partner is then not granted
+    reg        response_owed;
+    reg        owed_south;
+    wire [1:0] offered = link_valid & ~{response_owed & ~owed_south, response_owed & owed_south};
+    wire [1:0] sent = offered & {2{~upstream_take}};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            response_owed <= 1'b0;
+            owed_south <= 1'b0;
+        end else if (sent[0] & sent[1] & (link_resp[0] ^ link_resp[1])) begin
+            response_owed <= 1'b1;
+            owed_south <= link_resp[1];
+        end else if (response_owed & sent[owed_south]) begin
+            response_owed <= 1'b0;
+        end
+    end
 
     generate
         if (COLUMN == 0) begin : g_head
@@ -47,21 +62,13 @@ module thp_coll_conveyor #(
         end
     endgenerate
 
-    wire north_take = ~upstream_take & link_valid[0] & ~(link_valid[1] & south_first);
-    wire south_take = ~upstream_take & link_valid[1] & ~north_take;
+    wire north_take = ~upstream_take & offered[0] & ~(offered[1] & south_first);
+    wire south_take = ~upstream_take & offered[1] & ~north_take;
 
-    wire         valid_next = upstream_take | link_valid[0] | link_valid[1];
+    wire         valid_next = upstream_take | offered[0] | offered[1];
     wire [240:0] item_next = ({241{upstream_take}} & upstream_item)
                            | ({241{north_take}} & north_item)
                            | ({241{south_take}} & south_item);
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            response_owed <= 1'b0;
-        end else if (mixed_double) begin
-            response_owed <= ~response_owed;
-        end
-    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
