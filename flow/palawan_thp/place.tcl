@@ -131,12 +131,51 @@ proc make_fences {} {
       dict set assigned $inst west_input
     } elseif {[regexp {^u_control/u_apb_regs/} $name]} {
       dict set assigned $inst south_control
+    } elseif {[regexp {^g_column_reset\\\[([0-3])\\\]\.} $name -> column]} {
+      dict set assigned $inst spine_$column
+    } elseif {[regexp {^u_west_reset/} $name]} {
+      dict set assigned $inst spine_1
+    } elseif {[regexp {^u_east_reset/} $name]} {
+      dict set assigned $inst spine_2
+    } elseif {[regexp {^u_part_reset([23])/} $name -> column]} {
+      dict set assigned $inst spine_$column
     } elseif {[regexp {^u_control/u_reset/u_apb_rst_core_sync/} $name]} {
-      continue
+      dict set assigned $inst west_input
     } elseif {[regexp {^u_control/u_reset/} $name]} {
       dict set assigned $inst reset_centre
     } elseif {[regexp {^(u_control/|u_dist/|u_peak/|u_dist_reset/|u_peak_reset/|u_bridge_reset/)} $name]} {
       dict set assigned $inst west_input
+    }
+  }
+
+  # A gate in front of a stage register, such as its synchronous reset, goes with the register. Left in its unit's
+  # fence, the credit return registers' reset gates sat in the west strip and each hop crossed the die twice
+  # (5_place: dist_host_credit of u_part7 to its first return register -2,003 ps).
+  dict for {inst fence} $assigned {
+    if {![regexp {^(west_input|east_queue|south_control)$} $fence]
+        || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set targets {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set sink [$load getInst]
+        if {![regexp {^(DFF|SDF)} [[$sink getMaster] getName]] || ![dict exists $assigned $sink]} {
+          set targets {none}
+          break
+        }
+        lappend targets [dict get $assigned $sink]
+      }
+    }
+    set targets [lsort -unique $targets]
+    if {[llength $targets] == 1 && [regexp {^(spine|north)_} [lindex $targets 0]]} {
+      dict set assigned $inst [lindex $targets 0]
     }
   }
 
