@@ -179,9 +179,13 @@ proc make_fences {} {
     }
   }
 
+  set ::spine_flops [dict create]
   dict for {inst fence} $assigned {
     if {[$inst getGroup] eq "NULL"} {
       [dict get $::fence_groups $fence] addInst $inst
+    }
+    if {[regexp {^spine_([0-3])$} $fence -> column] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      dict set ::spine_flops $inst $column
     }
   }
   foreach name [dict keys $::fence_groups] {
@@ -229,6 +233,54 @@ proc remove_fences {} {
   set ::fence_groups {}
 }
 
+# Each spine stage's bit lies beside its column's pin of that bit, so that every bit travels one pitch to the
+# next column and the spine carries one copy of the bus. Timing-driven placement piled stage 0's 218 registers
+# at the west end of the spine, where their outputs fanned out over two columns and the spine and the west strip
+# overflowed on 18,416 gcell edges (t-place-13). After global placement each stage register that drives
+# partition pins is moved to the x of its bit's pin in its own column, and legalization follows in repair.
+proc align_stage_bits {} {
+  set block [ord::get_db_block]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "thp_partition"} {
+      lappend columns [[$inst getBBox] xMin]
+    }
+  }
+  set columns [lsort -integer -unique $columns]
+  set pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set moved 0
+  dict for {inst column} $::spine_flops {
+    set west {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getInst] isBlock]} {
+          set x [[$load getBBox] xMin]
+          if {$west eq "" || $x < $west} {
+            set west $x
+          }
+        }
+      }
+    }
+    if {$west eq ""} {
+      continue
+    }
+    set pin_column 0
+    foreach edge $columns {
+      if {$edge <= $west} {
+        set pin_column [lsearch -exact $columns $edge]
+      }
+    }
+    set x [expr {$west - ($pin_column - $column) * $pitch}]
+    lassign [$inst getLocation] old_x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    incr moved
+  }
+  puts "stage registers aligned with their pins: $moved"
+}
+
 rename global_placement global_placement_flow
 proc global_placement {args} {
   set args [lsearch -all -inline -not -exact $args -routability_driven]
@@ -246,6 +298,7 @@ proc global_placement {args} {
   global_placement_flow {*}$args
   if {[lsearch -exact $args -timing_driven] >= 0} {
     remove_fences
+    align_stage_bits
   }
 }
 
