@@ -250,16 +250,32 @@ proc align_stage_bits {} {
   set pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
   set moved 0
   dict for {inst column} $::spine_flops {
+    # the flops have only QN, so the pins sit behind an inverter or a buffer
     set west {}
+    set nets {}
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [list [$iterm getNet] 0]
       }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[[$load getInst] isBlock]} {
+    }
+    while {[llength $nets]} {
+      lassign [lindex $nets 0] net depth
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set sink [$load getInst]
+        if {[$sink isBlock]} {
           set x [[$load getBBox] xMin]
           if {$west eq "" || $x < $west} {
             set west $x
+          }
+        } elseif {$depth < 2 && [regexp {^(INV|BUF)} [[$sink getMaster] getName]]} {
+          foreach out [$sink getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend nets [list [$out getNet] [expr {$depth + 1}]]
+            }
           }
         }
       }
