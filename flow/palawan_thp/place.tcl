@@ -253,6 +253,7 @@ proc align_stage_bits {} {
     # the flops have only QN, so the pins sit behind an inverter or a buffer
     set west {}
     set nets {}
+    set followers {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend nets [list [$iterm getNet] 0]
@@ -272,6 +273,7 @@ proc align_stage_bits {} {
             set west $x
           }
         } elseif {$depth < 2 && [regexp {^(INV|BUF)} [[$sink getMaster] getName]]} {
+          lappend followers $sink
           foreach out [$sink getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend nets [list [$out getNet] [expr {$depth + 1}]]
@@ -290,8 +292,10 @@ proc align_stage_bits {} {
       }
     }
     set x [expr {$west - ($pin_column - $column) * $pitch}]
-    lassign [$inst getLocation] old_x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    foreach cell [concat [list $inst] $followers] {
+      lassign [$cell getLocation] old_x y
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+    }
     incr moved
   }
   puts "stage registers aligned with their pins: $moved"
