@@ -500,5 +500,23 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 1,901 (router, iteration 13)
      - not reported
+   * - ``p-groute-1``
+     - partition
+     - global route (conveyor RTL, output link on the spine edge; 6 threads)
+     - +2.5 (tree); +17.6 (after the global-route stage's repair)
+     - 0.0; 0.0
+     - +38.8 SS, +19.4 FF (after repair)
+     - 0
+     - not run
+     - 47,252 cells after synthesis, 177.93 um square
+   * - ``t-place-13``
+     - top
+     - global route, stopped in its repair (conveyor RTL of ``8a83bd2``; 6 threads)
+     - +1.4 (placement's repair); -104.0 (tree); -801.0 (first global route)
+     - -1,233 (tree); -177,571 (global route)
+     - +16.4 SS (tree); -133.9 SS, -138.1 FF (global route)
+     - 18,416 (M6 15,732)
+     - not run
+     - 34,136 cells after placement, 3,441 core flops, insertion 624.7 to 681.2 ps
 
 Records of the runs that decided something are in this folder, one file each.
