@@ -500,7 +500,7 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 1,901 (router, iteration 13)
      - not reported
-   * - ``p-groute-1``
+   * - ``p-groute-2``
      - partition
      - global route (conveyor RTL, output link on the spine edge; 6 threads)
      - +2.5 (tree); +17.6 (after the global-route stage's repair)

@@ -6,7 +6,7 @@ strip, spine stages for columns 2 and 3, column controls in the spine, a registe
 the BIST broadcast and the peak reports. Placement fences: one in the spine and one in the north strip for each
 column, as wide as the column's partitions, the east strip for the east end and the lanes' heads, the west strip
 for the distributor, the peak engine, the command bridge and the MBIST sequencer, the APB register file in the
-south strip under the first column. Against the views of ``p-groute-1``, with ``make top-groute TOP_PARTITION=
+south strip under the first column. Against the views of ``p-groute-2``, with ``make top-groute TOP_PARTITION=
 PARTITION_VIEW_STAGE=8_groute THREADS=6``.
 
 A first attempt spread the APB register file's fence over the whole south strip, and its read multiplexer took 5

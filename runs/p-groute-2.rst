@@ -1,4 +1,4 @@
-p-groute-1: the partition with the output link on the spine edge
+p-groute-2: the partition with the output link on the spine edge
 ================================================================
 
 The partition of the conveyor architecture: the output link's pins (``coll_*``, with the new ``coll_ack`` and
@@ -15,7 +15,7 @@ PARTITION_VIEW_STAGE=8_groute THREADS=6``; the views in ``build/flow/thp_partiti
 
    * - Figure
      - ``p-eco-4`` (RTL of ``c222803``)
-     - ``p-groute-1``
+     - ``p-groute-2``
    * - cells after synthesis
      - 47,166
      - 47,252

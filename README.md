@@ -39,7 +39,7 @@ the peak reports; host responses on the conveyor, between tones. It was reviewed
 - the top's core flops are 3,441 and its chains 3 x 1,147 core flops and 894 APB flops, within 1,200
   (`make check-floorplan-top` on the placement of `t-place-14`); 32,414 cells after synthesis against 34,000,
 - the partition with its output link on the spine edge reaches +17.6 ps at SS after the global route's repair,
-  177.93 um square (`runs/p-groute-1.rst`),
+  177.93 um square (`runs/p-groute-2.rst`),
 - the top's first placement of it overflowed at the spine's west end, where placement had piled spine stage 0
   (`runs/t-place-13.rst`); the stage registers are now placed beside their pins (`t-place-14`).
 
@@ -82,7 +82,7 @@ Open:
 
 - the redesigned top has been placed and routed globally only (`t-place-13`, `t-place-14`); it has no detailed
   route, GDS or sign-off run yet, and the routed figures of the table are those of the older RTL,
-- the partition of the redesign (`p-groute-1`) has not been routed to the end; its new clock tree and grid
+- the partition of the redesign (`p-groute-2`) has not been routed to the end; its new clock tree and grid
   (insertion and skew inside the partition, VDD drop 0.98% against 0.75%) are being built,
 - clock insertion and skew across both levels (687.2 ps and 201.8 ps at SS on `t-route-4`): the top's trunk is
   still the strip trunk with padded taps,
