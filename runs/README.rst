@@ -518,5 +518,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 18,416 (M6 15,732)
      - not run
      - 34,136 cells after placement, 3,441 core flops, insertion 624.7 to 681.2 ps
+   * - ``t-place-14``
+     - top
+     - global route (``t-place-13`` with the spine stage registers moved beside their pins; 6 threads)
+     - -94.2 (tree); -123.1 (first global route); -64.6 (after the global-route stage's repair)
+     - -7,453; -8,716; -503
+     - +17.2 SS (tree); -17.7 FF (after repair)
+     - 12
+     - not run
+     - chains 3 x 1,147 core flops and 894 APB flops
 
 Records of the runs that decided something are in this folder, one file each.

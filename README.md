@@ -41,7 +41,10 @@ the peak reports; host responses on the conveyor, between tones. It was reviewed
 - the partition with its output link on the spine edge reaches +17.6 ps at SS after the global route's repair,
   177.93 um square (`runs/p-groute-2.rst`),
 - the top's first placement of it overflowed at the spine's west end, where placement had piled spine stage 0
-  (`runs/t-place-13.rst`); the stage registers are now placed beside their pins (`t-place-14`).
+  (`runs/t-place-13.rst`). With the stage registers placed beside their pins (`runs/t-place-14.rst`) the global
+  route overflows on 12 gcell edges, and setup after its repair is -64.6 ps at SS (TNS -503 ps), left only at the
+  ports and in the west strip, against -118.7 ps and -3,907 ps for the older RTL at the same stage
+  (`t-place-12`); hold at FF -17.7 ps.
 
 Bench, mutant and coverage figures of the older RTL: the CI run of `a45df6c` (mutants 27 of 30 and 16 of 20,
 coverage 100% of lines and branches). SRAM path figures rest on the fakeram macros' typical-only Liberty and are
