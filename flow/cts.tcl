@@ -4,6 +4,7 @@ read_stage 6_repair
 
 # tree settings, which a level's hook may change
 set tree_buffer BUFx12f_ASAP7_75t_L
+set tree_options {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels}
 set early_masters {fakeram_*}
 set early_lead_ps 40.0
 if {[file exists flow/$level/cts.tcl]} {
@@ -36,9 +37,14 @@ foreach inst [$block getInsts] {
 }
 puts "early sinks taken off: [llength $early_pins]"
 
-# register tree
-clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels
+# register tree, with the steps that a level's hook may add before and after it
+if {[info procs before_tree] ne ""} {
+  before_tree
+}
+clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] {*}$tree_options
+if {[info procs after_tree] ne ""} {
+  after_tree
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -132,6 +138,11 @@ set index 0
 set early_buffers {}
 foreach early $early_pins {
   lassign $early iterm old
+
+  # an early sink that the level's hook has already hung on the tree keeps its place
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
   lassign [$iterm getAvgXY] found px py
   set best [best_tap $px $py $target]
   set buffer [odb::dbInst_create $block $master early_clkbuf_$index]
