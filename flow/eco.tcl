@@ -77,12 +77,15 @@ foreach net [$block getNets] {
 
 # port register skew
 # One of the two branches under the output head register's clock gate reaches its 127 registers about 75 ps
-# before the other, and up to 53 ps ahead of the mean arrival at SS, so that branch is delayed by a buffer.
-set driver [get_cells clkbuf_1_1__f_u_output/u_head/gated_clk]
-lassign [[sta::sta_to_db_inst $driver] getLocation] x y
-set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects [get_pins [get_full_name $driver]/Y]] \
-  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_skewbuf -net_name eco_skewnet]
-[[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+# before the other, and up to 53 ps ahead of the mean arrival at SS, so that branch is delayed by a buffer. A tree
+# with the gates at its leaves has no such branch.
+set driver [get_cells -quiet clkbuf_1_1__f_u_output/u_head/gated_clk]
+if {$driver ne ""} {
+  lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects [get_pins [get_full_name $driver]/Y]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_skewbuf -net_name eco_skewnet]
+  [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+}
 
 # enable of the second output stage's clock gate
 # The gate sits about 75 um from the logic that drives its enable, and the slow edge there costs 93 ps of
