@@ -120,8 +120,8 @@ partition-report: partition-repair
 
 TOP_PARTITION ?= partition-views
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-final \
-	top-gds top-picture top-report
+.PHONY: top-synth top-views top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-eco \
+	top-final top-gds top-picture top-report
 
 top: top-gds top-picture top-report
 
@@ -159,6 +159,13 @@ top-groute: top-cts
 
 top-route: top-groute
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON) -i flow/clocked.tcl,9_droute,8_groute,flow/palawan_thp/droute.tcl,9_droute)
+
+# repair on the routed top, then a detailed route of the nets that the repair changed, each in a session of its own
+# (flow/palawan_thp/eco.tcl, eco_route.tcl)
+ECO_COMMON = $(TOP_COMMON) -i flow/clocked.tcl -i flow/palawan_thp/electrical.tcl
+top-eco: top-route
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/palawan_thp/legalize.tcl,9_eco_repair,9_droute,flow/palawan_thp/eco.tcl)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON),9_eco,9_eco_repair,flow/palawan_thp/eco_route.tcl,9_eco)
 
 top-final: top-route
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),10_final,9_droute,flow/final.tcl)
