@@ -12,6 +12,31 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+
+# VDD straps at the inner edges of the west and east strips
+# The M7 pairs repeat every 10.8 um, and a strap that would fall in a partition's halo is left out, so up to 11 um
+# of the strips' rows next to the partitions hang on the M1 and M2 rails alone. In t-route-4 the worst drop,
+# 18.4 mV (2.63%), lay on such a row end in the west strip under a group of clock buffers, and a VDD strap there
+# and at the east strip's edge took it to 7.9 mV (1.13%) in a trial on that layout. Each strap is centred 0.8 um
+# outside its partitions' halo, or further out where it would meet a strap of the pairs. Offsets count from the
+# core's edge to the strap's centre.
+set block [ord::get_db_block]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set outlines [lmap inst [$block getInsts] {expr {[$inst isBlock] ? [$inst getBBox] : [continue]}}]
+set west [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $outlines {$box xMin}]]]
+set east [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $outlines {$box xMax}]]]
+foreach edge [list $west $east] side {-1 1} {
+  set centre [expr {$edge + $side * 1.8}]
+  while {1} {
+    set phase [expr {fmod($centre - $core_x - 2.0, 10.8)}]
+    if {min($phase, 10.8 - $phase) >= 0.8 && min(abs($phase - 0.8), 10.8 - abs($phase - 0.8)) >= 0.8} {
+      break
+    }
+    set centre [expr {$centre + $side * 0.8}]
+  }
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset [expr {$centre - $core_x}] -number_of_straps 1 \
+    -nets VDD
+}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
@@ -31,7 +56,6 @@ pdngen
 # The top reads the partitions' abstract without its M6 obstruction, since the global router would block M7 with
 # it. M6 is blocked here instead, after the grid has reached the partitions' M6 supply pins, so that the top's
 # signals cross the partitions on M7 only.
-set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "thp_partition"} {
