@@ -178,14 +178,10 @@ set_propagated_clock [all_clocks]
 # channel, from where their wires would cross a partition
 snap_off_partitions
 
-# root trunk
+# trunks
 # The builder balances the taps from the port by an H-tree whose branch points and delay buffers land over the
-# partitions, and once they are moved off, their wires run hundreds of microns: in t-place-9 two neighbouring
-# taps of the west strip stood 285 ps apart, and hold repair put chains of 20 buffers on the peak engine's
-# paths. The builder's cells above the taps are replaced by a trunk along the south strip, the west and east
-# strips, the centre channel, the spine and the north strip, with a buffer every 60 um, and each tap hangs on
-# the nearest trunk buffer. apb_clk gets the same, with its own taps and a trunk through the south-west corner
-# (t-route-1: its registers 225 to 426 ps at SS).
+# partitions, and once they are moved off, their wires run hundreds of microns (t-place-9: two neighbouring taps
+# of the west strip 285 ps apart). The builder's cells above the taps are replaced by the trunks below.
 proc remove_root {clock} {
   set root_nets {}
   set root_cells {}
@@ -224,101 +220,20 @@ proc remove_root {clock} {
   return $taps
 }
 
-set port_net [[$block findBTerm core_clk] getNet]
 set taps [remove_root core_clk]
 set apb_taps [remove_root apb_clk]
 
-proc partition_box {name} {
-  set box [[$::block findInst $name] getBBox]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-}
-set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set spine_y [expr {([lindex [partition_box u_part5] 3] + [lindex [partition_box u_part1] 1]) / 2}]
-set south_y [expr {[lindex [partition_box u_part4] 1] / 2}]
-set north_y [expr {([lindex [partition_box u_part0] 3] + $die_height) / 2}]
-set west_strip_x [expr {[lindex [partition_box u_part0] 0] / 2}]
-set east_strip_x [expr {([lindex [partition_box u_part3] 2] + $die_width) / 2}]
-set channel_x [expr {([lindex [partition_box u_part5] 2] + [lindex [partition_box u_part6] 0]) / 2}]
-set west_channel_x [expr {([lindex [partition_box u_part4] 2] + [lindex [partition_box u_part5] 0]) / 2}]
-set east_channel_x [expr {([lindex [partition_box u_part6] 2] + [lindex [partition_box u_part7] 0]) / 2}]
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+# The partitions' ideal latency in the SDC would hide their pins' propagated arrival, and reading the SDC again
+# does not remove it.
+read_clocked_sdc
+unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name == thp_partition"] -filter "name == core_clk"]
+estimate_parasitics -placement
 
-set root_nodes [dict create core_clk {} apb_clk {}]
-proc root_buffer {clock x y input} {
-  set name [expr {$clock eq "core_clk" ? "root" : "apb_root"}]_[llength [dict get $::root_nodes $clock]]
-  set inst [odb::dbInst_create $::block $::buffer_master $name]
-  set net [odb::dbNet_create $::block ${name}_clk]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  dict lappend ::root_nodes $clock [list $net $x $y]
-  return $net
-}
-
-proc root_run {clock input x0 y0 x1 y1} {
-  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 60.0)))}]
-  set net $input
-  for {set index 1} {$index <= $count} {incr index} {
-    set net [root_buffer $clock [expr {$x0 + ($x1 - $x0) * $index / double($count)}] \
-      [expr {$y0 + ($y1 - $y0) * $index / double($count)}] $net]
-  }
-  return $net
-}
-
-set root [root_buffer core_clk $port_x 2.0 $port_net]
-set south [root_buffer core_clk $channel_x $south_y $root]
-set turn [root_run core_clk $south $channel_x $south_y $west_strip_x $south_y]
-root_run core_clk $turn $west_strip_x $south_y $west_strip_x $spine_y
-set turn [root_run core_clk $south $channel_x $south_y $east_strip_x $south_y]
-root_run core_clk $turn $east_strip_x $south_y $east_strip_x [expr {$die_height - 100.0}]
-set hub [root_run core_clk $south $channel_x $south_y $channel_x $spine_y]
-root_run core_clk $hub $channel_x $spine_y $west_strip_x $spine_y
-root_run core_clk $hub $channel_x $spine_y [expr {$east_strip_x - 20.0}] $spine_y
-set north [root_run core_clk $hub $channel_x $spine_y $channel_x $north_y]
-root_run core_clk $north $channel_x $north_y [expr {$west_channel_x + 40.0}] $north_y
-root_run core_clk $north $channel_x $north_y [expr {$east_channel_x - 60.0}] $north_y
-
-# apb_clk: the APB register file and the reserved-tone table lie in the south-west corner, its reset
-# synchronizer at the centre of the spine
-set apb_port_net [[$block findBTerm apb_clk] getNet]
-set apb_port_box [[lindex [[$block findBTerm apb_clk] getBPins] 0] getBBox]
-set apb_port_x [ord::dbu_to_microns [expr {([$apb_port_box xMin] + [$apb_port_box xMax]) / 2}]]
-set apb_root [root_buffer apb_clk $apb_port_x $south_y $apb_port_net]
-set turn [root_run apb_clk $apb_root $apb_port_x $south_y $west_strip_x $south_y]
-root_run apb_clk $turn $west_strip_x $south_y $west_strip_x [expr {$spine_y - 40.0}]
-set turn [root_run apb_clk $apb_root $apb_port_x $south_y $channel_x $south_y]
-root_run apb_clk $turn $channel_x $south_y $channel_x $spine_y
-puts "root trunks: [llength [dict get $root_nodes core_clk]] and [llength [dict get $root_nodes apb_clk]] buffers"
-
-foreach tap [concat $taps $apb_taps] {
-  set clock [expr {[string match apb_* [$tap getName]] ? "apb_clk" : "core_clk"}]
-  lassign [$tap getLocation] x y
-  set x [ord::dbu_to_microns $x]
-  set y [ord::dbu_to_microns $y]
-  set nearest [lindex [lsort -real -index 1 [lmap node [dict get $root_nodes $clock] {
-    list [lindex $node 0] [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
-  }]] 0]
-  [$tap findITerm A] connect [lindex $nearest 0]
-}
-
-# partition trunk
-# From the clock port up the channel between u_part5 and u_part6 to the spine, then an H along the spine, so that
-# the four pin pairs (one north, one south partition each) sit at the same depth.
-set pair_x {}
-foreach iterm [lrange $partition_pins 0 3] {
-  lassign [$iterm getAvgXY] found x y
-  lappend pair_x [ord::dbu_to_microns $x]
-}
-lassign $pair_x x0 x1 x2 x3
-set west_x [expr {($x0 + $x1) / 2}]
-set east_x [expr {($x2 + $x3) / 2}]
-
-proc trunk_buffer {name x y input} {
-  set inst [odb::dbInst_create $::block $::buffer_master $name]
+# Trunk buffers are BUFx12f: against BUFx16f and BUFx24 every 70 to 160 um, the trunk to the partition pins was
+# fastest with BUFx12f every 130 um (270 ps at SS against 278 to 311 ps, placement estimates).
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+proc clock_buffer {name x y input {master ""}} {
+  set inst [odb::dbInst_create $::block [expr {$master eq "" ? $::trunk_master : $master}] $name]
   set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -328,34 +243,190 @@ proc trunk_buffer {name x y input} {
   return $net
 }
 
-set net [trunk_buffer trunk_port $port_x 2.0 $port_net]
-set net [trunk_buffer trunk_channel_0 $channel_x 60.0 $net]
-set net [trunk_buffer trunk_channel_1 $channel_x 130.0 $net]
-set spine [trunk_buffer trunk_spine $channel_x $spine_y $net]
-set net [trunk_buffer trunk_west_0 [expr {($channel_x + $west_x) / 2}] $spine_y $spine]
-set west [trunk_buffer trunk_west_1 $west_x $spine_y $net]
-set net [trunk_buffer trunk_east_0 [expr {($channel_x + $east_x) / 2}] $spine_y $spine]
-set east [trunk_buffer trunk_east_1 $east_x $spine_y $net]
-foreach column {0 1 2 3} x $pair_x input [list $west $west $east $east] {
-  set net [trunk_buffer trunk_pair_$column $x $spine_y $input]
-  foreach iterm [list [lindex $partition_pins $column] [lindex $partition_pins [expr {$column + 4}]]] {
-    $iterm connect $net
+# a delay of count stages at one place: small buffers, and a trunk buffer last to drive the wire beyond
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+proc delay_chain {prefix input x y count} {
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [clock_buffer ${prefix}_$index $x $y $net [expr {$index < $count ? $::delay_master : ""}]]
+  }
+  return $net
+}
+
+set partition_outlines {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend partition_outlines [lmap value $outline {ord::dbu_to_microns $value}]
   }
 }
-snap_off_partitions
-detailed_placement
-detour_clock_nets $tree_buffer
-detailed_placement
-estimate_parasitics -placement
 
-# tap balance
-# Each tap gets a chain of small buffers beside it until its registers' mean arrival at SS meets the latest
-# tap's, or the partitions' pins plus their lead if that is later, since a partition's flops lie 250 to 350 ps
-# behind its pin. The partition trunk gets the same chain at its root if it is early.
-set partition_lead_ps 300.0
-set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set pad_ps 15.0
+proc over_partition {x y} {
+  foreach box $::partition_outlines {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 1.0 && $x < $x1 + 1.0 && $y > $y0 - 1.0 && $y < $y1 + 1.0} {
+      return 1
+    }
+  }
+  return 0
+}
 
+proc path_length {path} {
+  set length 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc path_point {path distance} {
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} {
+      set share [expr {$length > 0 ? $distance / $length : 1.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $path end]
+}
+
+# count buffers spread evenly along a path of corner points, the last at its end
+# A buffer that would stand over a partition moves on along the path to the partition's far edge, because only M7
+# crosses a partition and no cell can sit there.
+proc clock_chain {prefix input path count} {
+  set length [path_length $path]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$length * $index / double($count)}]
+    lassign [path_point $path $distance] x y
+    while {[over_partition $x $y] && $distance < $length} {
+      set distance [expr {min($length, $distance + 1.0)}]
+      lassign [path_point $path $distance] x y
+    }
+    set net [clock_buffer ${prefix}_$index $x $y $net]
+  }
+  return $net
+}
+
+set trunk_step 130.0
+proc trunk_run {prefix input path} {
+  clock_chain $prefix $input $path [expr {max(1, int(ceil([path_length $path] / $::trunk_step)))}]
+}
+
+# a balanced tree along the spine over a sorted list of columns {x pins}, from a node at x
+# Each node drives two runs of the same length, and the last buffer of a run to a single column drives its pins.
+# The nodes are kept with their depth.
+set tree_nodes {}
+proc spine_tree {prefix input x columns {depth 0}} {
+  if {$depth == 0} {
+    lappend ::tree_nodes [list $input $x 0]
+  }
+  set half [expr {[llength $columns] / 2}]
+  foreach group [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] side {w e} {
+    set xs [lmap column $group {lindex $column 0}]
+    set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set net [trunk_run ${prefix}$side $input [list [list $x $::spine_y] [list $centre $::spine_y]]]
+    lappend ::tree_nodes [list $net $centre [expr {$depth + 1}]]
+    if {[llength $group] == 1} {
+      foreach iterm [lindex $group 0 1] {
+        $iterm connect $net
+      }
+    } else {
+      spine_tree ${prefix}$side $net $centre $group [expr {$depth + 1}]
+    }
+  }
+}
+
+# core_clk trunk
+# A root buffer at the clock pin drives a run along the south strip and up the channel at the centre of the spine
+# to a hub there. From the hub an H runs along the spine: two branches to the middle of each half, and from each of
+# those two to the column centres, where the last buffer drives the clock pins of the column's north and south
+# partitions, 6 um away. Every partition pin therefore sits behind the same buffers and the same lengths of wire,
+# with a buffer at most 130 um from the next. Each node drives two runs of the same length, or the two pins.
+set columns [dict create]
+set pin_ys {}
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend columns [format %.3f [ord::dbu_to_microns $x]] $iterm
+  lappend pin_ys [ord::dbu_to_microns $y]
+}
+set columns [lsort -real -index 0 [lmap {x pins} $columns {list $x $pins}]]
+set spine_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+set hub_x [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2.0}]
+set south_y [expr {[tcl::mathfunc::min {*}[lmap box $partition_outlines {lindex $box 1}]] / 2.0}]
+
+proc port_x {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+set port_net [[$block findBTerm core_clk] getNet]
+set root [clock_buffer trunk_root [port_x core_clk] 1.5 $port_net]
+set hub [trunk_run trunk_hub $root [list [list [port_x core_clk] $south_y] [list $hub_x $south_y] \
+  [list $hub_x $spine_y]]]
+spine_tree trunk_ $hub $hub_x $columns
+puts [format "core_clk trunk: hub at %.1f %.1f um, %d columns" $hub_x $spine_y [llength $columns]]
+
+# tap network
+# The taps of the top's own registers hang on one more buffer at every node of that tree, the hub, the two
+# midpoints and the four column ends, so that all pins still see the same loads. Each tap is fed from a node by a
+# wire along the spine and then straight to the tap, across a partition on M7 where the tap lies in the north or
+# south strip.
+set tap_nodes {}
+foreach node $tree_nodes {
+  lassign $node net x depth
+  set name tapnet_[llength $tap_nodes]
+  lappend tap_nodes [list [clock_buffer $name $x $spine_y $net] $x $spine_y $depth $name]
+}
+
+proc clock_nodes {pattern} {
+  set nodes {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend nodes [list [[$inst findITerm Y] getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  return $nodes
+}
+
+proc feed_path {tap node} {
+  lassign [$tap getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  lassign $node net node_x node_y
+  return [list [list $node_x $node_y] [list $x $node_y] [list $x $y]]
+}
+
+# the buffers between a tap and its node: one every 130 um where cells can stand, and extra ones on request
+proc feed_tap {tap node extra} {
+  foreach inst [$::block getInsts] {
+    if {[string match "[$tap getName]_feed_*" [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  [$tap findITerm A] disconnect
+  lassign $node net x y
+  set net [delay_chain "[$tap getName]_feed_extra" $net $x $y $extra]
+  set path [feed_path $tap $node]
+  set length [path_length $path]
+  set count 0
+  for {set distance $::trunk_step} {$distance < $length - 10.0} {set distance [expr {$distance + $::trunk_step}]} {
+    incr count [expr {![over_partition {*}[path_point $path $distance]]}]
+  }
+  set path [lreplace $path end end [path_point $path [expr {$length * $count / ($count + 1.0)}]]]
+  [$tap findITerm A] connect [clock_chain "[$tap getName]_feed" $net $path $count]
+}
+
+# register arrivals at SS
 proc arrivals_ps {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise]
   set value {}
@@ -367,7 +438,7 @@ proc arrivals_ps {pin corner} {
   return $value
 }
 
-proc core_arrival {pin {clock core_clk}} {
+proc slow_arrival {pin clock} {
   set times [arrivals_ps $pin slow]
   return [expr {[dict exists $times $clock] ? [dict get $times $clock] : ""}]
 }
@@ -381,7 +452,7 @@ proc tap_of {iterm} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || [regexp {^(apb_)?tap_} [$driver getName]]} {
+    if {$driver eq "" || [regexp {^(apb_)?tap_[a-z]+_[0-9]+$} [$driver getName]]} {
       return $driver
     }
     set iterm ""
@@ -394,15 +465,15 @@ proc tap_of {iterm} {
   return ""
 }
 
-proc tap_means {{clock core_clk}} {
+proc tap_means {clock} {
+  estimate_parasitics -placement
   sta::worst_slack_cmd max
   set by_tap [dict create]
   foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[sta::sta_to_db_inst [$pin instance]] isBlock]} {
       continue
     }
-    set time [core_arrival $pin $clock]
+    set time [slow_arrival $pin $clock]
     set tap [tap_of [sta::sta_to_db_pin $pin]]
     if {$time ne "" && $tap ne ""} {
       dict lappend by_tap [$tap getName] $time
@@ -415,106 +486,156 @@ proc tap_means {{clock core_clk}} {
   return $means
 }
 
-proc pin_mean {} {
-  set pins [lmap iterm $::partition_pins {core_arrival [get_pins "[[$iterm getInst] getName]/core_clk"]}]
-  return [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+proc pin_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lmap iterm $::partition_pins {slow_arrival [get_pins "[[$iterm getInst] getName]/core_clk"] core_clk}
 }
 
-proc add_pads {iterm count} {
-  set input [$iterm getNet]
-  $iterm disconnect
-  lassign [[$iterm getInst] getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name "[[$iterm getInst] getName]_pad_$::pad_count"
-    incr ::pad_count
-    set inst [odb::dbInst_create $::block $::pad_master $name]
-    set net [odb::dbNet_create $::block ${name}_clk]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set input $net
-  }
-  $iterm connect $input
+proc spread {values} {
+  format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-set pad_count 0
-set means [tap_means]
-set pins [pin_mean]
-set target [expr {max([tcl::mathfunc::max {*}[dict values $means]], $pins + $partition_lead_ps)}]
-puts [format "tap balance: taps %.1f to %.1f ps, partition pins %.1f ps, target %.1f ps" \
-  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $pins $target]
-set trunk_input [[$block findInst trunk_port] findITerm A]
-set pads [dict create]
-dict for {name mean} $means {
-  set count [expr {int(round(($target - $mean) / $pad_ps))}]
-  dict set pads $name $count
-  if {$count > 0} {
-    add_pads [[$block findInst $name] findITerm A] $count
+# The taps of a node whose needs lie within two stages of each other share a run of buffers at the node, as many as
+# the earliest of them needs. What each tap still lacks is made up by buffers of its own at the start of its feed.
+set stage_ps 15.0
+set offsets 0
+proc balance_taps {clock target} {
+  set means [tap_means $clock]
+  set by_node [dict create]
+  dict for {name feed} $::feeds {
+    if {[dict exists $means $name]} {
+      dict lappend by_node [lindex $feed 0] [list $name [expr {$target - [dict get $means $name]}]]
+    }
   }
+  dict for {node needs} $by_node {
+    lassign $node net x y
+    set group {}
+    foreach need [concat [lsort -real -index 1 $needs] {{"" 1e9}}] {
+      if {[llength $group] && [lindex $need 1] - [lindex $group 0 1] > 2 * $::stage_ps} {
+        set count [expr {int(floor([lindex $group 0 1] / $::stage_ps))}]
+        if {$count > 0} {
+          set offset [delay_chain offset_$::offsets $net $x $y $count]
+          incr ::offsets
+          foreach member $group {
+            set name [lindex $member 0]
+            dict set ::feeds $name [list [list $offset $x $y] 0]
+            feed_tap [$::block findInst $name] [list $offset $x $y] 0
+          }
+        }
+        set group {}
+      }
+      lappend group $need
+    }
+  }
+  foreach round {1 2} {
+    set before [tap_means $clock]
+    dict for {name feed} $::feeds {
+      if {![dict exists $before $name]} {
+        continue
+      }
+      lassign $feed node extra
+      set more [expr {int(round(($target - [dict get $before $name]) / $::stage_ps))}]
+      if {$more > 0} {
+        dict set ::feeds $name [list $node [expr {$extra + $more}]]
+        feed_tap [$::block findInst $name] $node [expr {$extra + $more}]
+      }
+    }
+  }
+  set after [tap_means $clock]
+  puts [format "%s taps: %s before, %s after, target %.1f ps" $clock [spread [dict values $means]] \
+    [spread [dict values $after]] $target]
 }
-set trunk_pads [expr {int(round(($target - $partition_lead_ps - $pins) / $pad_ps))}]
-if {$trunk_pads > 0} {
-  add_pads $trunk_input $trunk_pads
-}
-detailed_placement
-estimate_parasitics -placement
 
-# a second round with each tap's own delay a pad
-set padded [tap_means]
-dict for {name mean} $padded {
-  set count [dict get $pads $name]
-  set step [expr {$count > 0 ? ($mean - [dict get $means $name]) / $count : $pad_ps}]
-  set more [expr {int(round(($target - $mean) / max($step, 5.0)))}]
-  if {$more > 0} {
-    add_pads [[$block findInst $name] findITerm A] $more
-  }
+# core_clk taps to the partitions' registers, which lie 250 to 350 ps behind their pins at SS
+# Each tap takes the column end nearest to it. A tap whose registers come later than the target then moves to the
+# nearest node of a shallower depth at which they come nearest to the target without passing it by more than
+# 10 ps, or else to the hub. The arrival there is predicted from its registers' mean arrival at the column end,
+# less that node's arrival and 0.4 ps for each um of its path.
+set partition_lead_ps 300.0
+set feed_ps_per_um 0.4
+set feeds [dict create]
+proc nearest_node {tap depth} {
+  lassign [$tap getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set nodes [lmap node $::tap_nodes {expr {[lindex $node 3] == $depth ? $node : [continue]}}]
+  return [lindex [lsort -real -index 1 [lmap node $nodes {list $node [expr {abs([lindex $node 1] - $x)}]}]] 0 0]
 }
-set more [expr {int(round(($target - $partition_lead_ps - [pin_mean]) / $pad_ps))}]
-if {$more > 0} {
-  add_pads $trunk_input $more
+set deepest [tcl::mathfunc::max {*}[lmap node $tap_nodes {lindex $node 3}]]
+foreach tap $taps {
+  set node [nearest_node $tap $deepest]
+  dict set feeds [$tap getName] [list $node 0]
+  feed_tap $tap $node 0
 }
-detailed_placement
-estimate_parasitics -placement
-set balanced [tap_means]
-puts [format "tap balance: %d pads, taps %.1f to %.1f ps, partition pins %.1f ps" $pad_count \
-  [tcl::mathfunc::min {*}[dict values $balanced]] [tcl::mathfunc::max {*}[dict values $balanced]] [pin_mean]]
+set pins [pin_arrivals]
+set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $partition_lead_ps}]
+puts "partition clock pins: [spread $pins]"
 
-# apb_clk's taps to its latest one
-set means [tap_means apb_clk]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-set pads [dict create]
-dict for {name mean} $means {
-  set count [expr {int(round(($target - $mean) / $pad_ps))}]
-  dict set pads $name $count
-  if {$count > 0} {
-    add_pads [[$block findInst $name] findITerm A] $count
-  }
+set means [tap_means core_clk]
+set node_times [dict create]
+foreach node $tap_nodes {
+  dict set node_times [lindex $node 4] [slow_arrival [get_pins [lindex $node 4]/Y] core_clk]
 }
+proc predicted {tap node own} {
+  expr {[dict get $::node_times [lindex $node 4]] + $::feed_ps_per_um * [path_length [feed_path $tap $node]] + $own}
+}
+dict for {name feed} $feeds {
+  if {[dict get $means $name] <= $target + 10.0} {
+    continue
+  }
+  set tap [$block findInst $name]
+  set node [lindex $feed 0]
+  set own [expr {[dict get $means $name] - [predicted $tap $node 0.0]}]
+  set best [nearest_node $tap 0]
+  for {set depth 1} {$depth < $deepest} {incr depth} {
+    set choice [nearest_node $tap $depth]
+    if {[predicted $tap $choice $own] <= $target + 10.0} {
+      set best $choice
+    }
+  }
+  dict set feeds $name [list $best 0]
+  feed_tap $tap $best 0
+}
+balance_taps core_clk $target
+
+# apb_clk trunk
+# A root buffer at the APB clock pin drives a run along the south strip towards the tap farthest from the pin,
+# the APB reset synchronizer at the centre of the spine in t-route-4. Each tap takes the run's buffer nearest to
+# it and is brought to the latest tap's arrival as above.
+set apb_x [port_x apb_clk]
+set apb_root [clock_buffer apb_root $apb_x 1.5 [[$block findBTerm apb_clk] getNet]]
+set far [lindex [lsort -real -decreasing -index 1 [lmap tap $apb_taps {
+  lassign [$tap getLocation] x y
+  list $tap [expr {abs([ord::dbu_to_microns $x] - $apb_x) + [ord::dbu_to_microns $y]}]
+}]] 0 0]
+lassign [lmap value [$far getLocation] {ord::dbu_to_microns $value}] far_x far_y
+trunk_run apb_trunk $apb_root [list [list $apb_x $south_y] [list $far_x $south_y] [list $far_x $far_y]]
+set nodes [concat [list [list $apb_root $apb_x 1.5]] [clock_nodes apb_trunk_*]]
+foreach tap $apb_taps {
+  lassign [lmap value [$tap getLocation] {ord::dbu_to_microns $value}] x y
+  set node [lindex [lsort -real -index 1 [lmap node $nodes {
+    list $node [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+  }]] 0 0]
+  dict set feeds [$tap getName] [list $node 0]
+  feed_tap $tap $node 0
+}
+balance_taps apb_clk [tcl::mathfunc::max {*}[dict values [tap_means apb_clk]]]
+
+snap_off_partitions
+detailed_placement
+detour_clock_nets $tree_buffer
 detailed_placement
 estimate_parasitics -placement
-set padded [tap_means apb_clk]
-dict for {name mean} $padded {
-  set count [dict get $pads $name]
-  set step [expr {$count > 0 ? ($mean - [dict get $means $name]) / $count : $pad_ps}]
-  set more [expr {int(round(($target - $mean) / max($step, 5.0)))}]
-  if {$more > 0} {
-    add_pads [[$block findInst $name] findITerm A] $more
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-set balanced [tap_means apb_clk]
-puts [format "apb_clk tap balance: taps %.1f to %.1f ps before, %.1f to %.1f ps after" \
-  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
-  [tcl::mathfunc::min {*}[dict values $balanced]] [tcl::mathfunc::max {*}[dict values $balanced]]]
+puts "trunk buffers: [llength [clock_nodes trunk_*]] to the partition pins, [llength [clock_nodes tapnet_*]] in the tap\
+  network, [llength [clock_nodes apb_*]] on apb_clk, [llength [clock_nodes offset_*]] shared by a node's taps and\
+  [llength [clock_nodes *_feed_*]] in the taps' own feeds"
+puts "partition clock pins: [spread [pin_arrivals]]"
+puts "core_clk taps: [spread [dict values [tap_means core_clk]]]"
+puts "apb_clk taps: [spread [dict values [tap_means apb_clk]]]"
 
 # port budgets from the built tree
-# The SDC's ideal latency on the partitions' clock pins would override their propagated arrival, and reading the
-# SDC again does not remove it.
 read_clocked_sdc
-unset_clock_latency [get_pins u_part*/core_clk]
+unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name == thp_partition"] -filter "name == core_clk"]
 estimate_parasitics -placement
 
 proc report_tree {title} {

@@ -88,7 +88,15 @@ set half [expr {[llength $east_data] / 2}]
 set east [concat [lrange $east_data 0 [expr {$half - 1}]] $east_control [lrange $east_data $half end]]
 place_edge_pins left M4 $west 0.1 0.9
 place_edge_pins right M4 $east 0.1 0.9
-place_edge_pins bottom M5 $south 0.05 0.95
+# core_clk sits under the channel at the centre of the spine, where its trunk rises to the hub, and the other
+# south pins share the rest of the edge on either side. From the pin's sorted place, 46 um to the west in
+# t-route-4, the trunk to the partition pins took 270 ps at SS instead of 251 ps (placement estimates).
+set south [lsearch -all -inline -not -exact $south core_clk]
+set middle [expr {($left + $pitch_x + $width + $left + 2 * $pitch_x) / 2 / $die_width}]
+set half [expr {[llength $south] / 2}]
+place_edge_pins bottom M5 [lrange $south 0 [expr {$half - 1}]] 0.05 [expr {$middle - 0.005}]
+place_edge_pins bottom M5 core_clk [expr {$middle - 0.005}] [expr {$middle + 0.005}]
+place_edge_pins bottom M5 [lrange $south $half end] [expr {$middle + 0.005}] 0.95
 
 # output multiplexer
 # The cells from the output queue's registers to tone_out_data and tone_out_parity are fenced in a band along

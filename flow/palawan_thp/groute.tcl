@@ -4,6 +4,10 @@ source flow/clocked.tcl
 source flow/palawan_thp/legalize.tcl
 read_clocked_stage 7_cts
 
+# The clock's trunks, the nets between its buffers, go on M6 and M7, whose resistance is about 60% of M5's. The
+# router keeps the clock layers for those nets only, and leaf nets take the signal layers to their registers.
+set_routing_layers -signal M2-$env(FLOW_TOP_LAYER) -clock M6-$env(FLOW_TOP_LAYER)
+
 # the partition's derating: 0.25 on M2 and M3, 0.15 above
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$env(FLOW_TOP_LAYER) 0.15
