@@ -46,6 +46,25 @@ the peak reports; host responses on the conveyor, between tones. It was reviewed
   ports and in the west strip, against -118.7 ps and -3,907 ps for the older RTL at the same stage
   (`t-place-12`); hold at FF -17.7 ps.
 
+The physical scripts for the rest of the closure were proven on the last routed databases and have not yet run
+on the redesigned RTL:
+
+- the partition's clock tree with its clock gates at the leaves and the SRAM clock pins on branches of their own
+  (`runs/p-cts-1.rst`): registers 190.4 to 227.2 ps at SS from its clock pin, SRAM pins 199.4 to 208.0 ps, skew
+  36.8 ps, against 249.8 to 353.5 ps and 103.7 ps before, and a static VDD drop estimate of 0.27% with M5 straps
+  in the gaps between the coefficient pairs (0.99% before),
+- the top's core_clk trunk from the clock pin to a hub at the spine's centre and an H along the spine, the same
+  buffers and wire to every partition pin, and the top's taps at the tree's nodes (`runs/t-cts-6.rst`): on the
+  placement of `t-route-4` at global route, insertion 599.3 ps at SS (685.3 before), the partition pins within 2
+  ps, apb_clk skew 58.0 ps (179.0), 186 delay cells (470),
+- a top ECO stage on the routed database, `make top-eco` (`runs/t-eco-2.rst`): on `t-route-4` slew pins at SS
+  584 to 18, hold at FF -17.5 ps to -1.7 ps, router violations 45 to 14,
+- VDD straps at the inner edges of the west and east strips (`runs/t-ir-1.rst`): `t-route-4`'s worst VDD drop
+  2.63% reads 1.13% in a trial on that layout,
+- the partition's M6 obstruction: the global router takes a block's obstruction as a blockage of the layer above
+  as well, and no setting avoids it (`runs/t-groute-10.rst`), so the top still reads a copy of the abstract
+  without it.
+
 Bench, mutant and coverage figures of the older RTL: the CI run of `a45df6c` (mutants 27 of 30 and 16 of 20,
 coverage 100% of lines and branches). SRAM path figures rest on the fakeram macros' typical-only Liberty and are
 estimates.
@@ -85,13 +104,13 @@ Open:
 
 - the redesigned top has been placed and routed globally only (`t-place-13`, `t-place-14`); it has no detailed
   route, GDS or sign-off run yet, and the routed figures of the table are those of the older RTL,
-- the partition of the redesign (`p-groute-2`) has not been routed to the end; its new clock tree and grid
-  (insertion and skew inside the partition, VDD drop 0.98% against 0.75%) are being built,
-- clock insertion and skew across both levels (687.2 ps and 201.8 ps at SS on `t-route-4`): the top's trunk is
-  still the strip trunk with padded taps,
-- the top has no ECO stage on routed parasitics yet (hold at FF, slew),
-- VDD drop at the top (2.63%) and across both levels (3.61%),
-- the top is laid out with a copy of the partition's abstract without its M6 obstruction,
+- the partition of the redesign (`p-groute-2`) has not been routed to the end, nor with its new clock tree and
+  grid,
+- clock insertion and skew across both levels (687.2 ps and 201.8 ps at SS on `t-route-4`), VDD drop at the top
+  (2.63%) and across both levels (3.61%), hold at FF and slew: the new tree, trunk, grid and ECO stage above have
+  not yet run together on one routed pair,
+- the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
+  router's behaviour (`runs/t-groute-10.rst`),
 - mutants 3, 93/94, 103/104 and 106/107 of the older RTL survived; the mutants of the redesigned RTL are in CI
   and their survivors are not yet listed,
 - in `shift` both the flat check and the sign-off time the functional `D` pins of scan flops whose scan enable
@@ -108,6 +127,7 @@ the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`
 | `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both levels, the partition through global placement, the early sign-off run of each level and the floorplan check with its fault case |
 | `make tb` | both benches in Verilator |
 | `make partition`, `make top` | the flow of each level through clock tree, routing, GDS, views and pictures (`TOP_PARTITION=` builds the top against the partition's views as they stand; `PARTITION_VIEW_STAGE=8_groute` writes the partition's views from its global route into a folder of their own, so that the top can be laid out while the partition routes) |
+| `make top-eco` | the top's ECO on its routed database: slew and capacitance repair, setup at SS and hold at FF on the routed parasitics, then the detailed route of the changed nets (`flow/palawan_thp/eco.tcl`) |
 | `make partition-eco` | timing repair on the routed partition, then every net routed again on its global-route guides (`flow/eco.tcl`); `partition-final` reads it |
 | `make handoff` | each level's views from its final database (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode, scan description), each read back by the tool that uses it |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with `--record`, then the project's own checks; outside CI |
