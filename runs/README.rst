@@ -527,5 +527,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 12
      - not run
      - chains 3 x 1,147 core flops and 894 APB flops
+   * - ``p-groute-3``
+     - partition
+     - global route (``p-groute-2`` with the tree of ``p-cts-1`` and the gap straps; 6 threads)
+     - +18.0 (tree); +6.5 (after the global-route stage's repair)
+     - 0.0; 0.0
+     - +29.4 SS, +19.8 FF (after repair)
+     - 0
+     - not run
+     - registers 196.4 to 226.7 ps at SS, skew 30.3 ps
 
 Records of the runs that decided something are in this folder, one file each.

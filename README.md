@@ -104,8 +104,10 @@ Open:
 
 - the redesigned top has been placed and routed globally only (`t-place-13`, `t-place-14`); it has no detailed
   route, GDS or sign-off run yet, and the routed figures of the table are those of the older RTL,
-- the partition of the redesign (`p-groute-2`) has not been routed to the end, nor with its new clock tree and
-  grid,
+- the partition of the redesign has not been routed to the end; with its new clock tree and grid it reaches
+  +6.5 ps at SS after the global route's repair, registers 196.4 to 226.7 ps at SS, skew 30.3 ps
+  (`runs/p-groute-3.rst`), and on the older RTL the same tree and grid route and sign off with 222.3 ps of
+  insertion, 42.9 ps of skew, VDD drop 0.33% and slew over the limit at 11 pins (`runs/p-route-3.rst`),
 - clock insertion and skew across both levels (687.2 ps and 201.8 ps at SS on `t-route-4`), VDD drop at the top
   (2.63%) and across both levels (3.61%), hold at FF and slew: the new tree, trunk, grid and ECO stage above have
   not yet run together on one routed pair,
