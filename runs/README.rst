@@ -500,5 +500,42 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 1,901 (router, iteration 13)
      - not reported
+   * - ``t-eco-2``
+     - top
+     - ECO stage on ``t-route-4`` in one session (6 threads, 68 min, 26.2 GB)
+     - -232.0
+     - -40,221
+     - +5.3 SS, -1.7 FF
+     - n/a
+     - 14 (router)
+     - 54,500 cells, SLVT 6.0%
+   * - ``t-cts-6``
+     - top
+     - global route of ``t-place-10`` with the spine trunk of ``db9a6da`` (6 threads)
+     - -313.9 (tree); -233.2 (after the global-route stage's repair)
+     - -104,088; -59,895
+     - +12.4 SS, +9.4 FF (tree); +0.6 SS, -4.2 FF (after repair)
+     - 0 (first route)
+     - not run
+     - 49,983 cells after the tree, SLVT 4.8%, insertion 535.8 to 652.9 ps (global route)
+   * - ``t-eco-3``
+     - top
+     - ECO stage on ``t-route-4`` in two sessions, margins 20% and 10 ps (6 threads, 3 h; route restarted on
+       DRT-1231)
+     - -225.5
+     - -53,612
+     - +24.4 SS, -11.3 FF
+     - n/a
+     - 1,482 (router)
+     - 54,652 cells, SLVT 6.0%
+   * - ``t-eco-4``
+     - top
+     - ECO stage on ``t-route-4`` in two sessions, margins 10% and 5 ps (6 threads, 66 min, 22.9 GB)
+     - -232.0
+     - -40,221
+     - +5.3 SS, -1.7 FF
+     - n/a
+     - 14 (router)
+     - 54,500 cells, SLVT 6.0%
 
 Records of the runs that decided something are in this folder, one file each.

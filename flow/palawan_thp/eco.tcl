@@ -74,12 +74,14 @@ foreach net [$block getNets] {
 puts "eco: $clock_buffers clock buffers"
 
 # slew and capacitance in every mode
-# The margins leave room for the new route, which lays the repaired nets afresh.
+# The margins leave room for the new route, which lays the repaired nets afresh. With 20% here and 10 ps of hold
+# margin the ECO made 841 new or resized cells against 636, and its route stalled at about 1,490 violations, mostly
+# shorts on M2 and M3 (t-eco-3); with 10% and 5 ps it ended with 14 (t-eco-2).
 set selects [mode_selects]
 if {[llength $selects]} {
   unset_case_analysis $selects
 }
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 read_clocked_sdc
 
 # setup at SS in both at-speed modes, with a margin for the nets that fall back to an estimate
@@ -95,7 +97,7 @@ foreach sdc {constraints/palawan_thp.func.sdc constraints/palawan_thp.mbist.sdc}
 read_clocked_sdc
 
 # hold at FF
-repair_hold 10
+repair_hold 5
 report_slack repaired $slack_report
 report_electrical repaired $slack_report
 

@@ -5,10 +5,33 @@ read_clocked_stage 9_eco_repair
 
 # The router lays the nets without wires and repairs around them. The other wires stay where they are, unless a
 # violation lies on them.
-detailed_route -output_drc $build/9_eco.drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 24
+# In t-eco-3 the route stopped in its third iteration with DRT-1231 on the D pin of a register that the ECO had
+# left in place, u_coll/g_strip[0].g_pair[0].response_q[96], among new hold and repeater cells. When that happens
+# the wires of the named cell's nets are destroyed as well and the route starts again.
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $build/9_eco.drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 24
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name term]} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: [$net getName] of $inst_name routed again"
+    }
+  }
+}
 
 # every signal net with two or more pins routed
-set block [ord::get_db_block]
 set open 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
