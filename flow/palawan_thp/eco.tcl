@@ -151,7 +151,6 @@ global_route -end_incremental -congestion_report_file $build/9_eco.congestion.rp
 check_placement -verbose
 close $slack_report
 
-# The detailed route runs in a session of its own (flow/palawan_thp/eco_route.tcl): with the routed parasitics and
-# the repairs' state still loaded, the router peaked at 26.2 GB
-# (t-eco-2).
+# The detailed route runs in a session of its own (flow/palawan_thp/eco_route.tcl). With the routed parasitics
+# still loaded the stage peaked at 26.2 GB (t-eco-2); alone the router still reaches 22.9 GB (t-eco-4).
 write_stage 9_eco_repair
