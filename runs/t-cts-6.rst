@@ -85,7 +85,8 @@ partition of ``p-eco-4`` with its own extraction) gives 611.3 ps of insertion at
 
 The latest register at SS is ``east_peak_data[6]``, which stands at the west end of its wire far from its leaf
 driver (182 ps clock slew in ``t-route-4``). The ECO stage gives such registers a buffer of their own
-(``t-eco-4``). The skew of the top's registers at SS passes without it.
+(``t-eco-4``). Without it the top's registers span 535.8 to 619.6 ps in late arrival at SS; the check was not
+run that way.
 
 Setup after the global-route stage is worse by 50 ps on the same path as before, ``u_coll/g_strip[0].valid_q``
 to ``ready_strip``, which crosses the die in one cycle in this RTL and is removed by the conveyor; after the tree
