@@ -74,12 +74,14 @@ foreach net [$block getNets] {
 puts "eco: $clock_buffers clock buffers"
 
 # slew and capacitance in every mode
-# The margins leave room for the new route, which lays the repaired nets afresh.
+# The margins leave room for the new route, which lays the repaired nets afresh. With 20% here and 10 ps of hold
+# margin the ECO made 841 new or resized cells against 636, and its route stalled at about 1,490 violations, mostly
+# shorts on M2 and M3 (t-eco-3); with 10% and 5 ps it ended with 14 (t-eco-2).
 set selects [mode_selects]
 if {[llength $selects]} {
   unset_case_analysis $selects
 }
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 read_clocked_sdc
 
 # setup at SS in both at-speed modes, with a margin for the nets that fall back to an estimate
@@ -95,7 +97,7 @@ foreach sdc {constraints/palawan_thp.func.sdc constraints/palawan_thp.mbist.sdc}
 read_clocked_sdc
 
 # hold at FF
-repair_hold 10
+repair_hold 5
 report_slack repaired $slack_report
 report_electrical repaired $slack_report
 
@@ -149,7 +151,6 @@ global_route -end_incremental -congestion_report_file $build/9_eco.congestion.rp
 check_placement -verbose
 close $slack_report
 
-# The detailed route runs in a session of its own (flow/palawan_thp/eco_route.tcl): with the routed parasitics and
-# the repairs' state still loaded, the router peaked at 26.2 GB
-# (t-eco-2).
+# The detailed route runs in a session of its own (flow/palawan_thp/eco_route.tcl). With the routed parasitics
+# still loaded the stage peaked at 26.2 GB (t-eco-2); alone the router still reaches 22.9 GB (t-eco-4).
 write_stage 9_eco_repair
