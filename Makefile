@@ -167,8 +167,9 @@ top-eco: top-route
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/palawan_thp/legalize.tcl,9_eco_repair,9_droute,flow/palawan_thp/eco.tcl)
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON),9_eco,9_eco_repair,flow/palawan_thp/eco_route.tcl,9_eco)
 
-top-final: top-route
-	$(call openroad_stage,$(TOP),$(TOP_ENV),$(TOP_COMMON),10_final,9_droute,flow/final.tcl)
+# the final layout from the ECO stage's route
+top-final: top-eco
+	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=9_eco,$(TOP_COMMON),10_final,9_eco,flow/final.tcl)
 
 top-gds: top-final $(if $(TOP_PARTITION),partition-gds)
 	$(STAGE) $(TOP)/gds -i $(TOP)/10_final.hash -i $(PART)/gds.hash -i flow/gds.sh -o $(TOP)/final.gds \

@@ -60,7 +60,8 @@ module palawan_thp (
     wire          step_parity;
     wire [2:0]    step_line;
     wire [127:0]  step_data;
-    wire          step_soon;
+    wire          step_soon_open;
+    wire          step_soon_closed;
     wire          replay_valid;
     wire [4:0]    replay_entry;
     wire          replay_parity;
@@ -315,7 +316,8 @@ module palawan_thp (
         .step_parity           (step_parity),
         .step_line             (step_line),
         .step_data             (step_data),
-        .step_soon             (step_soon),
+        .step_soon_open        (step_soon_open),
+        .step_soon_closed      (step_soon_closed),
         .replay_valid          (replay_valid),
         .replay_entry          (replay_entry),
         .replay_parity         (replay_parity),
@@ -363,7 +365,8 @@ module palawan_thp (
         .step_parity         (step_parity),
         .step_line           (step_line),
         .step_data           (step_data),
-        .step_soon           (step_soon),
+        .step_soon_open      (step_soon_open),
+        .step_soon_closed    (step_soon_closed),
         .replay_valid        (replay_valid),
         .replay_entry        (replay_entry),
         .replay_parity       (replay_parity),

@@ -24,7 +24,8 @@ module thp_distributor (
     input  wire         step_parity,
     input  wire [2:0]   step_line,
     input  wire [127:0] step_data,
-    input  wire         step_soon,
+    input  wire         step_soon_open,
+    input  wire         step_soon_closed,
     input  wire         replay_valid,
     input  wire [4:0]   replay_entry,
     input  wire         replay_parity,
@@ -213,6 +214,7 @@ module thp_distributor (
     // replays go ahead of input tones, so tone_in_ready is not raised for, and lets go of, a partition
     // whose credit the next replay waits for; a tone already accepted keeps its credit
     wire        replay_first = replay_valid & (replay_part == pointer_next);
+    wire        step_soon = window_open ? step_soon_open : step_soon_closed;
     wire        ready_next = core_enable_req & pointer_credit & ~replay_first & ~step_soon
                            & (~in_valid_next | sure_to_leave);
 
@@ -320,7 +322,8 @@ module thp_distributor (
     end
 
     // A symbol start sent at the port edge has a flop of its own beside the port and joins the spine valid at
-    // the output, because the tone index arrives late and the spine valid flops sit toward the partitions.
+    // the output, because the tone index arrives late and the spine valid flops sit toward the partitions. Its
+    // parity comes from the port's parity register in the same way.
     wire        broadcast = send_step | send_symbol;
     wire [7:0]  unicast = tone_take | replay_credit_take | host_take;
 
@@ -331,7 +334,7 @@ module thp_distributor (
     always @(*) begin
         kind_next = KIND_SYMBOL;
         slot_next = 2'd0;
-        parity_next = port_parity;
+        parity_next = parity;
         if (send_step) begin
             kind_next = KIND_STEP;
             parity_next = step_parity;
@@ -376,7 +379,9 @@ module thp_distributor (
 
     assign dist_kind[2:0] = spine_kind;
     assign dist_slot[1:0] = spine_slot;
-    assign dist_parity[0] = spine_parity;
+    // A symbol start sent at the port edge takes its parity from the port's parity register, which that edge
+    // loads with the tone's parity, so no path runs from the port to the spine register.
+    assign dist_parity[0] = spine_port_symbol ? parity : spine_parity;
     assign dist_data[203:0] = spine_data;
     assign stage_bist_active[0] = bist_active;
     assign stage_bist_op[1:0] = bist_op;
@@ -435,6 +440,6 @@ module thp_distributor (
     assign window_open = accept & port_last;
     assign window_open_parity = parity;
     assign window_close = stage0_valid[0] & (spine_kind == KIND_SYMBOL);
-    assign window_close_parity = spine_parity;
+    assign window_close_parity = dist_parity[0];
 
 endmodule

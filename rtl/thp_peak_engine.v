@@ -19,7 +19,8 @@ module thp_peak_engine (
     output wire         step_parity,
     output wire [2:0]   step_line,
     output wire [127:0] step_data,
-    output wire         step_soon,
+    output wire         step_soon_open,
+    output wire         step_soon_closed,
 
     output wire         replay_valid,
     output wire [4:0]   replay_entry,
@@ -286,11 +287,28 @@ module thp_peak_engine (
                                 | (s3_valid & (s3_parity == s1_parity) & ~s3_last & (s3_line != s1_line))
                                 | (s2_valid & (s2_parity == s1_parity) & ~s2_last & (s2_line != s1_line));
 
-    assign step_soon = (|step_owed)
-                     | (s3_accept & s3_last)
-                     | line_change
-                     | (accept & s2_last)
-                     | (s1_valid & line1_may_change);
+    // The window opens at the edge that accepts tone 4095, which the distributor decodes from its port late in
+    // the cycle. step_soon is therefore given for both values of window_open, and the distributor selects one
+    // beside its tone_in_ready register; each is the expression above with window_next taken at that value.
+    wire [1:0] window_kept;
+    wire [1:0] window_opened;
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_soon
+            wire closes = window_close & (window_close_parity == i);
+            assign window_kept[i] = run & window[i] & ~closes;
+            assign window_opened[i] = run & ((window_open_parity == i) | (window[i] & ~closes));
+        end
+    endgenerate
+
+    wire soon_base = (|step_owed)
+                   | (s3_accept & s3_last)
+                   | (s1_valid & line1_may_change);
+    wire soon_if_accepted = s2_valid & run & ~rounds_full
+                          & ((line_valid_next[s2_parity] & (line_seen != s2_line)) | s2_last);
+
+    assign step_soon_closed = soon_base | (soon_if_accepted & window_kept[s2_parity]);
+    assign step_soon_open = soon_base | (soon_if_accepted & window_opened[s2_parity]);
 
     // correlations, saturating at -7 and +7
     wire [255:0] corr_current = s3_parity ? corr1 : corr0;
