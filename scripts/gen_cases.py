@@ -115,6 +115,57 @@ def random_word(rng, width):
     return rng.getrandbits(width)
 
 
+def full_scale_coefficients(rng):
+    return [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(model.GROUP_COEFFICIENTS)]
+
+
+def uniform_load_word(rng, exponent, offsets=True):
+    """The same lattice exponent on every line, with random offsets or none."""
+    word = 0
+    for line in range(model.LINES):
+        offset_real, offset_imaginary = (rng.randint(-2, 1), rng.randint(-2, 1)) if offsets else (0, 0)
+        word |= model.load_byte(exponent, offset_real, offset_imaginary) << (8 * line)
+    return word
+
+
+def hidden_vector_bits(partition, index, samples, parity):
+    """Bits of a stored vector that leave its replay's output unchanged when inverted."""
+    expected = partition.precode(index, samples, parity, None, True)["data"]
+    packed = model.pack_samples(samples, 12, 24)
+    hidden = []
+    for bit in range(192):
+        changed = model.unpack_samples(packed ^ (1 << bit), 12, 24)
+        if partition.precode(index, changed, parity, None, True)["data"] == expected:
+            hidden.append(bit)
+    return hidden
+
+
+def visible_vectors(rng, partition, index, parity, tries=40):
+    """Samples whose every bit shows in the replay's output, both as drawn and inverted, so that a stored bit stuck
+    at either value changes one of the two replays."""
+    for _ in range(tries):
+        samples = random_samples(rng)
+        inverted = [(~real, ~imaginary) for real, imaginary in samples]
+        if not hidden_vector_bits(partition, index, samples, parity) and \
+                not hidden_vector_bits(partition, index, inverted, parity):
+            return samples, inverted
+    raise RuntimeError("no samples of tone %d show every stored bit" % index)
+
+
+def hidden_steps(partition, index, samples, parity, steps):
+    """Step fields whose change by one leaves the replay's output unchanged."""
+    expected = partition.precode(index, samples, parity, steps, True)["data"]
+    hidden = []
+    for line in range(model.LINES):
+        for part in range(2):
+            changed = [list(step) for step in steps]
+            changed[line][part] += -1 if changed[line][part] > 0 else 1
+            changed = [tuple(step) for step in changed]
+            if partition.precode(index, samples, parity, changed, True)["data"] == expected:
+                hidden.append((line, part))
+    return hidden
+
+
 def short_symbol(rng, rows, reserved_locals=()):
     """Tones in interleaved partition order, from tone 0 to tone 4095."""
     locals_used = {0, 511} | set(reserved_locals)
@@ -1404,6 +1455,62 @@ def part_reserved(seed):
     case.reserved(slots_local[0], 0, 0)
     case.step(7, 0, same_sign(1, 0))
     case.replay(slots_local[0], 0, 0)
+    case.wait_out()
+
+    # Both parts of every line of every slot walk through each step value and into both saturations, one step a
+    # replay, each from its own phase of the walk. The tones have lattice exponent 5 on every line, so that a step
+    # of one shows in the output and the steps stay clear of its saturation.
+    case.note()
+    spare = [group for group in range(64) if group not in groups]
+    walk = [1, 1, 1, 1, 0, -1, -1, -1, -1, -1, -1, -1, 0, 1, 1, 1]
+    group = spare[0]
+    for macro, address, word in model.coefficient_writes(group, full_scale_coefficients(rng)):
+        case.write(macro, address, word)
+    walk_locals = rng.sample(range(8 * group, 8 * group + 8), 4)
+    for local in walk_locals:
+        case.write(*model.load_location(local), uniform_load_word(rng, 5))
+    own = model.SLOTS * case.part_index
+    for parity in (0, 1):
+        case.symbol_start(parity)
+        for slot, local in enumerate(walk_locals):
+            case.reserved(local, slot, parity)
+        for round_number in range(len(walk)):
+            for line in range(model.LINES):
+                step_deltas = deltas()
+                for slot in range(model.SLOTS):
+                    phase = round_number + 2 * slot + 3 * line + 7 * parity
+                    step_deltas[own + slot] = (walk[phase % len(walk)], walk[(phase + 5) % len(walk)])
+                case.step(line, parity, step_deltas)
+            for slot, local in enumerate(walk_locals):
+                partition = case.partition
+                hidden = hidden_steps(partition, 512 * case.part_index + local, partition.vectors[parity][slot],
+                                      parity, partition.steps[parity][slot])
+                assert not hidden, "steps %s of slot %d parity %d do not show" % (hidden, slot, parity)
+                case.replay(local, slot, parity)
+    case.wait_out()
+
+    # Every bit of every slot's stored vector, once as drawn and once inverted, on tones with lattice exponent 12 and
+    # no offsets, so that every bit of a sample shows in the replay.
+    case.note()
+    group = spare[1]
+    for macro, address, word in model.coefficient_writes(group, full_scale_coefficients(rng)):
+        case.write(macro, address, word)
+    vector_locals = list(range(8 * group, 8 * group + 8))
+    for local in vector_locals:
+        case.write(*model.load_location(local), uniform_load_word(rng, 12, offsets=False))
+    draws = {}
+    for parity in (0, 1):
+        for slot in range(model.SLOTS):
+            index = 512 * case.part_index + vector_locals[model.SLOTS * parity + slot]
+            draws[parity, slot] = visible_vectors(rng, case.partition, index, parity)
+    for version in (0, 1):
+        for parity in (0, 1):
+            for slot in range(model.SLOTS):
+                case.reserved(vector_locals[model.SLOTS * parity + slot], slot, parity,
+                              samples=draws[parity, slot][version])
+        for parity in (0, 1):
+            for slot in range(model.SLOTS):
+                case.replay(vector_locals[model.SLOTS * parity + slot], slot, parity)
     case.wait_out()
     case.finish()
     return case
