@@ -44,6 +44,7 @@ OP_OUT_PATTERN = 0x1B
 OP_WAIT_IDLE = 0x1C
 OP_CHECK_SPACING = 0x1D
 OP_APB_POLL_WATCH = 0x1E
+OP_READ_VICTIMS = 0x1F
 
 # partition bench commands
 PART_END = 0x00
@@ -497,7 +498,8 @@ def top_mbist(seed):
 
 
 def top_mbist_fault(seed):
-    """The testbench takes the expected MBIST flags from the fault that its plusargs plant."""
+    """The testbench takes the expected MBIST flags, and the victim words of the coupled macros, from the faults that
+    its plusargs plant."""
     case = TopCase("mbist_fault", seed)
     case.power_up()
     case.command_write(op=model.OP_MBIST)
@@ -505,6 +507,7 @@ def top_mbist_fault(seed):
     case.emit(OP_APB_READ_FLAGS, model.ADDRESS_MBIST << 32)
     case.emit(OP_APB_READ_FLAGS, ((model.ADDRESS_MBIST + 4) << 32) | 1)
     case.status()
+    case.emit(OP_READ_VICTIMS)
     case.finish()
     return case
 
@@ -1092,8 +1095,81 @@ def top_peak(seed):
     symbol_rounds(case, case.block.parity, 1)
     case.drain()
     case.core_status()
+
+    # every slot of every partition in use, the same locals in each partition
+    case.note()
+    case.enable(False)
+    slot_locals = rng.sample(range(41, 511, 2), model.SLOTS)
+    case.write_table({model.SLOTS * part + slot: 512 * part + local for part in range(model.PARTITIONS)
+                      for slot, local in enumerate(slot_locals)})
+    case.enable()
+
+    # Both parts of every line of every slot take each walk of steps below over the three rounds of a symbol. A report
+    # at sample 0 correlates every entry alike, so each line's report sets its step for all entries. The rounds of the
+    # two parities end eight reports apart, so the second parity's replays wait for a pass that starts as the first
+    # one ends. The odd locals hold the MBIST image's lattice exponent 5, so a step of one shows in the output.
+    walks = ((-1, -1, -1), (1, 1, 1), (-1, -1, 1), (1, 1, -1), (-1, 1, 0), (1, -1, 0), (-1, 0, 1), (1, 0, -1))
+    for pair in range(len(walks)):
+        parities = symbol_pair(case, slot_locals)
+        for round_number in range(model.ROUND_LIMIT):
+            first = case.next_entry()
+            for position, parity in enumerate(parities):
+                deltas = [walks[(line + pair + 4 * position) % len(walks)][round_number] for line in range(model.LINES)]
+                for line, delta in enumerate(deltas):
+                    case.peak(model.pack_peak(int(line == model.LINES - 1), parity, line, 0, -3000 * delta))
+                check_slot_steps(case.block, parity)
+            case.wait_peaks()
+            case.wait_matched(first, case.next_entry() - 1)
+
+    # Every bit of every slot's stored vector, as drawn in one symbol of each parity and inverted in the next two, on
+    # tones with lattice exponent 12 and no offsets, so that every bit of a sample shows in the replay. A report with
+    # value 0 ends each round with no step.
+    case.note()
+    draws = {}
+    for part in range(model.PARTITIONS):
+        for local in slot_locals:
+            case.memory_write(part, *model.load_location(local), uniform_load_word(rng, 12, offsets=False))
+    for part in range(model.PARTITIONS):
+        for local in slot_locals:
+            for parity in (0, 1):
+                draws[parity, 512 * part + local] = visible_vectors(rng, case.block.partitions[part], 512 * part + local,
+                                                                    parity)
+    for version in (0, 1):
+        parity = case.block.parity ^ 1
+        samples = [{index: draws[(parity + position) % 2, index][version] for _, index in draws} for position in (0, 1)]
+        parities = symbol_pair(case, slot_locals, samples)
+        first = case.next_entry()
+        for parity in parities:
+            case.peak(model.pack_peak(1, parity, 0, 0, 0))
+        case.wait_peaks()
+        case.wait_matched(first, case.next_entry() - 1)
+    case.drain()
     case.finish()
     return case
+
+
+def symbol_pair(case, reserved_locals, samples=({}, {})):
+    """Two short symbols, so that the report windows of both parities are open. samples gives each symbol's samples
+    of some of its tones by index."""
+    parities = []
+    for position in (0, 1):
+        for index in short_symbol(case.rng, len(reserved_locals) + 2, reserved_locals):
+            case.tone(index, samples=samples[position].get(index))
+        parities.append(case.block.parity)
+    case.wait_accepted(case.stream - 1)
+    return parities
+
+
+def check_slot_steps(block, parity):
+    """Every step of every captured slot of the parity shows in its replay."""
+    for entry in range(model.TABLE_ENTRIES):
+        partition = block.partitions[entry // model.SLOTS]
+        slot = entry % model.SLOTS
+        if not block.table_valid[entry] or not partition.captured[parity][slot]:
+            continue
+        hidden = hidden_steps(partition, block.table_tone[entry], partition.vectors[parity][slot], parity,
+                              partition.steps[parity][slot])
+        assert not hidden, "steps %s of entry %d parity %d do not show" % (hidden, entry, parity)
 
 
 def top_burst(seed):

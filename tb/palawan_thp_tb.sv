@@ -44,6 +44,7 @@ localparam logic [7:0] OP_OUT_PATTERN = 8'h1b;
 localparam logic [7:0] OP_WAIT_IDLE = 8'h1c;
 localparam logic [7:0] OP_CHECK_SPACING = 8'h1d;
 localparam logic [7:0] OP_APB_POLL_WATCH = 8'h1e;
+localparam logic [7:0] OP_READ_VICTIMS = 8'h1f;
 
 logic core_clk = 1'b0;
 logic apb_clk = 1'b0;
@@ -135,10 +136,13 @@ longint apb_edge = 0;
 longint watchdog_cycles = 200000;
 bit finished = 1'b0;
 
+// the run stops at the limit, and nothing is printed after its BENCH FAIL line while the time step ends
 task automatic fail(input string message);
   errors++;
+  if (errors > ERROR_LIMIT)
+    return;
   $display("ERROR %0.1f ns: %s", $realtime, message);
-  if (errors >= ERROR_LIMIT) begin
+  if (errors == ERROR_LIMIT) begin
     $display("BENCH FAIL (%0d errors)", errors);
     $finish;
   end
@@ -633,7 +637,7 @@ task automatic report_open(input int first, input int last);
                        entry_parity(entry), entry_replay(entry) ? " replay" : "", entry_samples(entry)));
       shown++;
     end
-  if (shown > 8)
+  if (shown > 8 && errors < ERROR_LIMIT)
     $display("ERROR %0.1f ns: %0d more outputs missing", $realtime, shown - 8);
 endtask
 
@@ -661,6 +665,42 @@ string path;
 logic [63:0] fault_flags = '0;
 int fault_part = -1;
 int fault_macro = -1;
+int couple_parts = 0;
+
+// The victim word of a coupled macro holds the checkerboard with its coupled bit inverted after a march, because
+// the last write to the aggressor comes after the victim's last write and the compares only read. The aggressor and
+// bit follow from the partition and macro as in the SRAM models.
+task automatic check_victim(input int part, input int macro);
+  int width;
+  int victim;
+  int coupled_bit;
+  int polls_left;
+  logic [31:0] data;
+  logic error;
+  logic [127:0] expected;
+  logic [127:0] seen;
+  width = macro < 6 ? 128 : 64;
+  victim = 32 * macro + 4 * part + 2;
+  coupled_bit = (11 * macro + 5 * part + 3) % width;
+  expected = '0;
+  seen = '0;
+  for (int position = 0; position < width; position++)
+    expected[position] = victim[0] ^ position[0];
+  expected[coupled_bit] = ~expected[coupled_bit];
+  apb_transfer(1'b1, 12'h008, {8'h00, 8'(victim), 5'd0, 3'(macro), 1'b0, 3'(part), 4'd2}, data, error);
+  polls_left = 200;
+  do begin
+    apb_transfer(1'b0, 12'h004, 32'h0, data, error);
+    polls_left--;
+  end while (data[0] !== 1'b0 && polls_left > 0);
+  for (int word = 0; word < width / 32; word++) begin
+    apb_transfer(1'b0, 12'h020 + 12'(4 * word), 32'h0, data, error);
+    seen[32 * word +: 32] = data;
+  end
+  if (seen !== expected)
+    fail($sformatf("victim word %0d of macro %0d in partition %0d: %h expected with bit %0d inverted, seen %h", victim,
+                   macro, part, expected, coupled_bit, seen));
+endtask
 
 initial begin
   if (!$value$plusargs("test=%s", test_name))
@@ -673,6 +713,10 @@ initial begin
   if ($value$plusargs("fault_part=%d", fault_part) && $value$plusargs("fault_macro=%d", fault_macro))
     if (fault_part >= 0 && fault_part < 8 && fault_macro >= 0 && fault_macro < 8)
       fault_flags[8 * fault_part + fault_macro] = 1'b1;
+  if ($value$plusargs("couple_parts=%d", couple_parts))
+    for (int part = 0; part < 8; part++)
+      if (couple_parts[part])
+        fault_flags[8 * part +: 8] = 8'hff;
 
   for (int i = 0; i < COMMAND_DEPTH; i++)
     command_mem[i] = '0;
@@ -727,7 +771,7 @@ initial begin
     opcode = command[255:248];
     if (opcode != OP_APB_WRITE && opcode != OP_APB_READ && opcode != OP_APB_POLL && opcode != OP_APB_IDLE &&
         opcode != OP_APB_READ_FLAGS && opcode != OP_APB_POLL_WATCH && opcode != OP_TONE && opcode != OP_PEAK &&
-        opcode != OP_OUT_PATTERN && opcode != OP_NOTE)
+        opcode != OP_OUT_PATTERN && opcode != OP_NOTE && opcode != OP_READ_VICTIMS)
       apb_aligned = 1'b0;
     case (opcode)
       OP_END:
@@ -766,6 +810,15 @@ initial begin
         if (read_data !== fault_flags[32 * command[0] +: 32])
           fail($sformatf("MBIST flags at %h: %h expected for a fault in macro %0d of partition %0d, seen %h",
                          command[43:32], fault_flags[32 * command[0] +: 32], fault_macro, fault_part, read_data));
+      end
+
+      OP_READ_VICTIMS: begin
+        if (couple_parts == 0)
+          fail("no coupling planted: +couple_parts= names no partition");
+        for (int part = 0; part < 8; part++)
+          if (couple_parts[part])
+            for (int macro = 0; macro < 8; macro++)
+              check_victim(part, macro);
       end
 
       OP_APB_POLL: begin

@@ -108,10 +108,13 @@ longint edge_count = 0;
 always @(posedge core_clk)
   edge_count <= edge_count + 1;
 
+// the run stops at the limit, and nothing is printed after its BENCH FAIL line while the time step ends
 task automatic fail(input string message);
   errors++;
+  if (errors > ERROR_LIMIT)
+    return;
   $display("ERROR %0.1f ns: %s", $realtime, message);
-  if (errors >= ERROR_LIMIT) begin
+  if (errors == ERROR_LIMIT) begin
     $display("BENCH FAIL (%0d errors)", errors);
     $finish;
   end
