@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5 +fill_memories",
       "+test=handshake",
       "+test=host",
       "+test=stall",

@@ -36,7 +36,8 @@
       "+test=host",
       "+test=stall",
       "+test=bist",
-      "+test=reset"
+      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5 +fill_memories"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,6 +45,8 @@ OP_WAIT_IDLE = 0x1C
 OP_CHECK_SPACING = 0x1D
 OP_APB_POLL_WATCH = 0x1E
 OP_READ_VICTIMS = 0x1F
+OP_RESET_PAIR = 0x20
+OP_HOLD_INPUT = 0x21
 
 # partition bench commands
 PART_END = 0x00
@@ -192,6 +194,7 @@ class TopCase:
         self.stream = 0
         self.step_number = 0
         self.estimate = 0
+        self.held = []
 
     # bookkeeping
 
@@ -228,13 +231,16 @@ class TopCase:
         self.emit(OP_APB_WRITE, (data & MASK32) | (address << 32) | (ERROR_YES << 48))
         self.estimate += 30
 
-    def apb_read(self, address, value=None, mask=MASK32, error=None):
+    def apb_read(self, address, value=None, mask=MASK32, error=None, alternative=None):
         model_value, refused = self.block.apb_read(address)
         if value is None:
             value = model_value
         if error is None:
             error = ERROR_YES if refused else ERROR_NO
-        self.emit(OP_APB_READ, (value & MASK32) | (address << 32) | (error << 48) | (mask << 64))
+        word = (value & MASK32) | (address << 32) | (error << 48) | (mask << 64)
+        if alternative is not None:
+            word |= (1 << 50) | ((alternative & MASK32) << 96)
+        self.emit(OP_APB_READ, word)
         self.estimate += 30
 
     def apb_poll(self, address, value, mask, timeout=200):
@@ -310,6 +316,20 @@ class TopCase:
 
     def tones(self, indices, gap=0):
         return [self.tone(index, gap=gap) for index in indices]
+
+    def held_tone(self, index):
+        """A tone pushed now, which the model accepts at release_held."""
+        samples = random_samples(self.rng)
+        self.emit(OP_TONE, model.pack_tone_in(samples, index))
+        self.held.append((self.stream, index, samples))
+        self.stream += 1
+        self.estimate += 5
+        return self.stream - 1
+
+    def release_held(self):
+        for stream, index, samples in self.held:
+            self.add_outputs(self.block.accept_tone(index, samples), stream=stream)
+        self.held = []
 
     def wait_accepted(self, stream, timeout=50000):
         self.emit(OP_WAIT_ACCEPTED, stream | (timeout << 32))
@@ -387,6 +407,19 @@ class TopCase:
         self.emit(OP_BOTH_RESET, core_cycles | (self.next_entry() << 32) | (apb_cycles << 64))
         self.block.core_reset()
         self.block.apb_reset()
+
+    def reset_pair(self, core_cycles, apb_cycles, core_delay=0, apb_delay=0, keep_input=False, first_read=None):
+        """Both resets, each from its own delay and for its own length. first_read is (address, value, mask) of a read
+        in the first APB cycle after the APB reset."""
+        value = core_cycles | (self.next_entry() << 32) | (apb_cycles << 64) | (core_delay << 96) | (apb_delay << 112)
+        value |= int(keep_input) << 173
+        if first_read is not None:
+            address, expected, mask = first_read
+            value |= (expected << 128) | (address << 160) | (1 << 172) | (mask << 176)
+        self.emit(OP_RESET_PAIR, value)
+        self.block.core_reset()
+        self.block.apb_reset()
+        self.estimate += 100 + core_delay + core_cycles + 10 * (apb_delay + apb_cycles)
 
     def power_up(self):
         """Both resets are low from time zero; each is released at its minimum length."""
@@ -676,6 +709,127 @@ def top_resets(seed):
         case.drain()
         case.core_status()
 
+    # The sweeps below keep two table entries, which are written again after each APB reset, and send tones that the
+    # table does not name.
+    case.note()
+    case.out_ready(2, 70)
+    case.enable(False)
+    sweep_table = {entry: table[entry] for entry in (0, 29)}
+    for entry in table:
+        if entry not in sweep_table:
+            case.table_write(entry, 0)
+
+    def sweep_traffic(count):
+        return case.tones([512 * rng.randrange(model.PARTITIONS) + rng.randint(200, 400) for _ in range(count)])
+
+    def table_cleared():
+        case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_BUSY | STATUS_ENABLED | STATUS_CLEARING)
+        for entry in sweep_table:
+            case.apb_read(model.ADDRESS_TABLE + 4 * entry)
+
+    # core reset in each core cycle of the enable crossing, from the CTRL write until STATUS shows ENABLED
+    for delay in range(60):
+        case.apb_write(model.ADDRESS_CTRL, 1)
+        case.idle(delay)
+        case.core_reset()
+        case.core_release()
+        case.apb_poll(model.ADDRESS_STATUS, STATUS_ENABLED, STATUS_BUSY | STATUS_ENABLED | STATUS_CLEARING)
+        case.wait_accepted(sweep_traffic(1)[-1])
+        case.drain()
+        case.enable(False)
+
+    # core reset in each core cycle of the disable crossing, with tones in flight and waiting
+    case.note()
+    case.enable()
+    for delay in range(110):
+        streams = sweep_traffic(8)
+        case.wait_accepted(streams[2])
+        case.apb_write(model.ADDRESS_CTRL, 0)
+        case.idle(delay)
+        case.core_reset()
+        case.core_release()
+        case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_BUSY | STATUS_ENABLED | STATUS_CLEARING)
+        case.drain()
+        case.enable()
+
+    # APB reset in each APB cycle of the enable crossing
+    case.note()
+    case.enable(False)
+    for delay in range(8):
+        case.apb_write(model.ADDRESS_CTRL, 1)
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        case.apb_read(model.ADDRESS_CTRL)
+        table_cleared()
+        case.write_table(sweep_table)
+
+    # APB reset in each APB cycle of the disable crossing, with tones in flight and waiting. The tone that waits at
+    # the port when the core stops is taken after the next enable.
+    case.note()
+    case.enable()
+    for delay in range(10):
+        streams = sweep_traffic(8)
+        case.wait_accepted(streams[2])
+        case.apb_write(model.ADDRESS_CTRL, 0)
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        table_cleared()
+        case.drain(accepted_only=True)
+        case.write_table(sweep_table)
+        case.enable()
+
+    # core reset in each core cycle of the CLEARING sequence that an APB reset starts while tones are in flight, the
+    # first 40 of them inside the APB reset
+    case.note()
+    for delay in range(140):
+        streams = sweep_traffic(8)
+        case.wait_accepted(streams[2])
+        case.reset_pair(CORE_RESET_CYCLES, APB_RESET_CYCLES, core_delay=delay)
+        table_cleared()
+        case.drain()
+        case.write_table(sweep_table)
+        case.enable()
+
+    # APB reset in each APB cycle of the CLEARING sequence
+    case.note()
+    for delay in range(12):
+        streams = sweep_traffic(8)
+        case.wait_accepted(streams[2])
+        case.apb_reset()
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        table_cleared()
+        case.drain(accepted_only=True)
+        case.write_table(sweep_table)
+        case.enable()
+
+    # Both resets together, each at its minimum length or one of them longer, over tones in flight. A tone and a
+    # report wait at the ports from the first core cycle after the core reset, and STATUS is read in the first APB
+    # cycle after the APB reset, before the core's state has crossed. The report is dropped, since the core is not
+    # ENABLED, and the tone is taken once the host has enabled the core again.
+    case.note()
+    first_status = STATUS_BUSY | STATUS_ENABLED | STATUS_CLEARING
+    for core_cycles, apb_cycles, core_delay, apb_delay in ((CORE_RESET_CYCLES, APB_RESET_CYCLES, 0, 0),
+                                                           (60, APB_RESET_CYCLES, 0, 0),
+                                                           (CORE_RESET_CYCLES, APB_RESET_CYCLES, 20, 0),
+                                                           (60, APB_RESET_CYCLES, 0, 2),
+                                                           (CORE_RESET_CYCLES, 9, 0, 0)):
+        case.wait_accepted(sweep_traffic(8)[-1])
+        case.emit(OP_HOLD_INPUT)
+        held = case.held_tone(512 * rng.randrange(model.PARTITIONS) + rng.randint(200, 400))
+        report = model.pack_peak(1, rng.randint(0, 1), rng.randint(0, 7), rng.randint(0, 8191), 1000)
+        case.emit(OP_PEAK, report)
+        case.reset_pair(core_cycles, apb_cycles, core_delay, apb_delay, keep_input=True,
+                        first_read=(model.ADDRESS_STATUS, first_status, first_status))
+        case.block.peak_report(report)
+        table_cleared()
+        case.write_table(sweep_table)
+        case.enable()
+        case.release_held()
+        case.wait_accepted(held)
+        case.drain()
+        case.core_status()
+
     case.out_ready(1)
     case.finish()
     return case
@@ -752,6 +906,71 @@ def top_handshake(seed):
         for position in range(4):
             case.apb_read(model.ADDRESS_RDATA + 4 * position)
         case.memory_read(5, 7, 201)
+
+    # Core status in each core cycle around a core reset, after reports dropped while the core is not ENABLED. The
+    # answer holds the count from before the reset when the core acknowledged first, and 0 when the core ran the
+    # command again after the reset. A command written while the core is in reset runs after it.
+    case.note()
+    for delay in range(110):
+        for _ in range(2):
+            case.peak(model.pack_peak(0, rng.randint(0, 1), rng.randint(0, 7), rng.randint(0, 8191), 300))
+        case.wait_peaks()
+        count = case.block.drop_count
+        case.command_write(op=model.OP_CORE_STATUS)
+        case.idle(delay)
+        case.core_reset()
+        case.core_release()
+        case.poll_done(watch=True)
+        case.apb_read(model.ADDRESS_RDATA, value=count, alternative=0)
+    for cycles in (CORE_RESET_CYCLES, 30, 120):
+        case.peak(model.pack_peak(0, 0, 2, 9, -300))
+        case.wait_peaks()
+        case.core_reset()
+        case.command_write(op=model.OP_CORE_STATUS)
+        case.core_release(cycles)
+        case.poll_done(watch=True)
+        case.apb_read(model.ADDRESS_RDATA)
+
+    # core status in each APB cycle around an APB reset: the answer is discarded and RDATA keeps its reset value
+    case.note()
+    for delay in range(16):
+        case.command_write(op=model.OP_CORE_STATUS)
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_BUSY | STATUS_ERROR | STATUS_ENABLED | STATUS_CLEARING)
+        case.apb_read(model.ADDRESS_RDATA)
+    case.core_status()
+
+    # MBIST with a core reset at several points: written while the core is in reset, in its first cycles, in the
+    # march, among the status reads at its end and around its answer, which the core keeps once it has acknowledged
+    case.note()
+    case.core_reset()
+    case.command_write(op=model.OP_MBIST)
+    case.core_release(30)
+    case.poll_done(timeout=2000)
+    case.apb_read(model.ADDRESS_MBIST)
+    for delay in (0, 3, 40, 2600, 5150, 5230, 5290, 5330):
+        case.command_write(op=model.OP_MBIST)
+        case.idle(delay)
+        case.core_reset()
+        case.core_release()
+        case.poll_done(timeout=2000)
+        case.apb_read(model.ADDRESS_MBIST)
+        case.apb_read(model.ADDRESS_MBIST + 4)
+        case.memory_read(rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255))
+        case.estimate += 11000
+
+    # MBIST with an APB reset at its start and around its answer, which the APB half discards
+    case.note()
+    for delay in (0, 2, 520, 530, 540):
+        case.command_write(op=model.OP_MBIST)
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        case.poll_done(timeout=2000)
+        case.apb_read(model.ADDRESS_MBIST)
+        case.apb_read(model.ADDRESS_MBIST + 4)
+        case.memory_read(rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255))
+        case.estimate += 6000
 
     # MBIST outstanding over a core reset is run again
     case.note()

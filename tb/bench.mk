@@ -15,7 +15,10 @@ TB_PART_RTL = $(call tb_design_files,thp_partition)
 
 TB_TOP_TESTS ?= workload mbist resets handshake host stall peak burst overlap hold mbist_fault
 TB_TOP_FAULT ?= +fault_part=6 +fault_macro=5 +fault_addr=201 +fault_bit=93 +fault_value=0 +couple_parts=15
-TB_PART_TESTS ?= workload reserved host stall bist reset
+TB_PART_TESTS ?= workload reserved host stall bist reset reset_random
+
+# the top's resets run and the partition's reset_random run start from random registers and memory words
+TB_RANDOM_START ?= +verilator+rand+reset+2 +verilator+seed+5 +fill_memories
 
 .PHONY: tb tb-cases tb-top tb-part tb-top-build tb-part-build
 
@@ -45,7 +48,8 @@ tb-top: $(TB_BUILD)/top/Vpalawan_thp_tb
 	@failed=0; for test in $(TB_TOP_TESTS); do \
 	  start=$$(date +%s.%N); \
 	  fault=$$([ $$test = mbist_fault ] && echo "$(TB_TOP_FAULT)"); \
-	  $< +test=$$test $$fault +cases=$(TB_CASES) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/top/$$test.log 2>&1; \
+	  random=$$([ $$test = resets ] && echo "$(TB_RANDOM_START)"); \
+	  $< +test=$$test $$fault $$random +cases=$(TB_CASES) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/top/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v '^- ' $(TB_BUILD)/top/$$test.log | tail -1); \
 	  printf '%-10s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
@@ -56,7 +60,8 @@ tb-top: $(TB_BUILD)/top/Vpalawan_thp_tb
 tb-part: $(TB_BUILD)/part/Vthp_partition_tb
 	@failed=0; for test in $(TB_PART_TESTS); do \
 	  start=$$(date +%s.%N); \
-	  $< +test=$$test +cases=$(TB_CASES) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/part/$$test.log 2>&1; \
+	  random=$$(case $$test in *_random) echo "$(TB_RANDOM_START)";; esac); \
+	  $< +test=$${test%_random} $$random +cases=$(TB_CASES) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/part/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v '^- ' $(TB_BUILD)/part/$$test.log | tail -1); \
 	  printf '%-10s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \

@@ -45,6 +45,8 @@ localparam logic [7:0] OP_WAIT_IDLE = 8'h1c;
 localparam logic [7:0] OP_CHECK_SPACING = 8'h1d;
 localparam logic [7:0] OP_APB_POLL_WATCH = 8'h1e;
 localparam logic [7:0] OP_READ_VICTIMS = 8'h1f;
+localparam logic [7:0] OP_RESET_PAIR = 8'h20;
+localparam logic [7:0] OP_HOLD_INPUT = 8'h21;
 
 logic core_clk = 1'b0;
 logic apb_clk = 1'b0;
@@ -771,7 +773,7 @@ initial begin
     opcode = command[255:248];
     if (opcode != OP_APB_WRITE && opcode != OP_APB_READ && opcode != OP_APB_POLL && opcode != OP_APB_IDLE &&
         opcode != OP_APB_READ_FLAGS && opcode != OP_APB_POLL_WATCH && opcode != OP_TONE && opcode != OP_PEAK &&
-        opcode != OP_OUT_PATTERN && opcode != OP_NOTE && opcode != OP_READ_VICTIMS)
+        opcode != OP_OUT_PATTERN && opcode != OP_NOTE && opcode != OP_READ_VICTIMS && opcode != OP_HOLD_INPUT)
       apb_aligned = 1'b0;
     case (opcode)
       OP_END:
@@ -790,14 +792,16 @@ initial begin
                          error_text(command[49:48]), read_error));
       end
 
+      // with bit 50 set, [127:96] is accepted as well
       OP_APB_READ: begin
         apb_transfer(1'b0, command[43:32], 32'h0, read_data, read_error);
         if (command[49:48] != 2'd2 && read_error !== command[48])
           fail($sformatf("APB read of %h: %s expected, seen %b", command[43:32], error_text(command[49:48]),
                          read_error));
-        if ((read_data & command[95:64]) !== (command[31:0] & command[95:64]))
-          fail($sformatf("APB read of %h: %h expected under mask %h, seen %h", command[43:32], command[31:0],
-                         command[95:64], read_data));
+        if ((read_data & command[95:64]) !== (command[31:0] & command[95:64]) &&
+            !(command[50] && (read_data & command[95:64]) === (command[127:96] & command[95:64])))
+          fail($sformatf("APB read of %h: %h%s expected under mask %h, seen %h", command[43:32], command[31:0],
+                         command[50] ? $sformatf(" or %h", command[127:96]) : "", command[95:64], read_data));
       end
 
       // the expected value is the half of fault_flags that bit 0 names
@@ -996,6 +1000,61 @@ initial begin
         while (core_high_edges <= RESET_DEPTH)
           @(negedge core_clk);
         cancel_before(int'(command[63:32]), 1'b0);
+      end
+
+      // tones and reports pushed from here on wait until a core reset is released
+      OP_HOLD_INPUT: begin
+        stream_hold = 1'b1;
+        peak_hold = 1'b1;
+      end
+
+      // Each reset is asserted after its own delay from here, core_rst_n after [111:96] core cycles and apb_rst_n
+      // after [127:112] APB cycles, and released after its own length, [31:0] core and [95:64] APB cycles. The core
+      // reset drops the input that waits at the ports, or with bit 173 keeps the held input, which is offered from
+      // the core release on. With bit 172 set, a read of [171:160] drives its setup phase at the APB release and
+      // expects [159:128] under the mask [207:176].
+      OP_RESET_PAIR: begin
+        fork
+          begin
+            repeat (command[111:96]) @(negedge core_clk);
+            core_rst_n = 1'b0;
+            if (!command[173]) begin
+              withdraw_request = 1'b1;
+              peak_withdraw = 1'b1;
+              stream_hold = 1'b1;
+              peak_hold = 1'b1;
+              flush_stream();
+            end
+            repeat (command[31:0]) @(negedge core_clk);
+            core_rst_n = 1'b1;
+            stream_hold = 1'b0;
+            peak_hold = 1'b0;
+          end
+          begin
+            repeat (command[127:112] + 1) @(negedge apb_clk);
+            apb_rst_n = 1'b0;
+            command_open = 1'b0;
+            control_enable = 1'b0;
+            enabled_seen = 1'b1;
+            forget_responses();
+            repeat (command[95:64]) @(negedge apb_clk);
+            apb_rst_n = 1'b1;
+            apb_aligned = 1'b1;
+            if (command[172]) begin
+              logic [31:0] first_data;
+              logic first_error;
+              apb_transfer(1'b0, command[171:160], 32'h0, first_data, first_error);
+              if ((first_data & command[207:176]) !== (command[159:128] & command[207:176]) || first_error !== 1'b0)
+                fail($sformatf("read of %h in the first APB cycle after the reset: %h expected under mask %h, seen %h%s",
+                               command[171:160], command[159:128], command[207:176], first_data,
+                               first_error ? " with pslverr" : ""));
+            end
+          end
+        join
+        while (core_high_edges <= RESET_DEPTH)
+          @(negedge core_clk);
+        cancel_before(int'(command[63:32]), 1'b0);
+        apb_aligned = 1'b0;
       end
 
       OP_OUT_READY: begin
