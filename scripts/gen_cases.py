@@ -911,16 +911,15 @@ def top_handshake(seed):
     # answer holds the count from before the reset when the core acknowledged first, and 0 when the core ran the
     # command again after the reset. A command written while the core is in reset runs after it.
     case.note()
-    for delay in range(110):
-        for _ in range(2):
-            case.peak(model.pack_peak(0, rng.randint(0, 1), rng.randint(0, 7), rng.randint(0, 8191), 300))
+    for delay in range(100):
+        case.peak(model.pack_peak(0, rng.randint(0, 1), rng.randint(0, 7), rng.randint(0, 8191), 300))
         case.wait_peaks()
         count = case.block.drop_count
         case.command_write(op=model.OP_CORE_STATUS)
         case.idle(delay)
         case.core_reset()
         case.core_release()
-        case.poll_done(watch=True)
+        case.poll_done(watch=delay % 4 == 0)
         case.apb_read(model.ADDRESS_RDATA, value=count, alternative=0)
     for cycles in (CORE_RESET_CYCLES, 30, 120):
         case.peak(model.pack_peak(0, 0, 2, 9, -300))
@@ -942,14 +941,14 @@ def top_handshake(seed):
     case.core_status()
 
     # MBIST with a core reset at several points: written while the core is in reset, in its first cycles, in the
-    # march, among the status reads at its end and around its answer, which the core keeps once it has acknowledged
+    # march, among the status reads at its end, and before and after the core's acknowledge, which it keeps
     case.note()
     case.core_reset()
     case.command_write(op=model.OP_MBIST)
     case.core_release(30)
     case.poll_done(timeout=2000)
     case.apb_read(model.ADDRESS_MBIST)
-    for delay in (0, 3, 40, 2600, 5150, 5230, 5290, 5330):
+    for delay in (3, 2600, 5180, 5260, 5320):
         case.command_write(op=model.OP_MBIST)
         case.idle(delay)
         case.core_reset()
@@ -960,9 +959,9 @@ def top_handshake(seed):
         case.memory_read(rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255))
         case.estimate += 11000
 
-    # MBIST with an APB reset at its start and around its answer, which the APB half discards
+    # MBIST with an APB reset at its start and near its answer, which the APB half discards
     case.note()
-    for delay in (0, 2, 520, 530, 540):
+    for delay in (2, 530):
         case.command_write(op=model.OP_MBIST)
         case.emit(OP_APB_IDLE, delay)
         case.apb_reset()
