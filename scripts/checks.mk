@@ -55,6 +55,16 @@ check-flat-timing:
 check-ir-split:
 	scripts/check_ir_split.sh build/signoff/thp_partition/report.json build/signoff/palawan_thp/report.json
 
+# endpoints that each timing exception covers, on the synthesized netlists with the top timed flat
+# make check-exceptions EXCEPTION_PART_NETLIST= times the top with the partitions as black boxes
+EXCEPTION_PART_NETLIST ?= build/flow/thp_partition/1_synth.v
+
+.PHONY: check-exceptions
+
+check-exceptions:
+	CHECK_BUILD=$(CHECK_BUILD)/exceptions THREADS=$(CHECK_THREADS) CHECK_PART_NETLIST=$(EXCEPTION_PART_NETLIST) \
+	  scripts/exceptions.sh
+
 # each check once on a bad input from tests/cases/checks, where it must fail with the line named
 # the SRAM and clock cases run on the placed partition, whose clock tree is not built yet
 SELFTEST := $(CHECK_BUILD)/selftest
