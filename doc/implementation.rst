@@ -463,24 +463,8 @@ mode.
      - 0.95 early, 1.05 late
    * - on-chip variation, SRAM cells (typical view only)
      - 0.90 early, 1.10 late
-   * - clock domain crossings
-     - 1,000 ps maximum delay each way, no hold check
-   * - reserved-tone table to ``core_clk`` flops
-     - 3,000 ps maximum delay, no hold check
-   * - ``scan_in``, ``scan_out`` in ``func`` and ``mbist``
-     - not timed (timed in ``shift``)
-   * - ``core_rst_n``, ``apb_rst_n`` to the first synchronizer flop
-     - 1,000 ps maximum delay
 
-The reserved-tone table is written only while CTRL.ENABLE and ENABLED are both 0, and the core reads it only
-once the enable has passed its three-flop synchronizer. The first core edge that samples with the synchronized
-enable comes at least three core cycles after the enable flop changes, and that change comes at least one APB
-transfer (20 ns) after the last table write. The table flops therefore take a bound of three core cycles in
-place of the crossing's one. The testbench's host run writes the table while enabled and reads it back, which
-shows that the refused writes change nothing, and its resets run applies an APB reset while enabled.
-
-With ``scan_en`` held low no flop reads ``scan_in``, and ``scan_out`` carries no data, so the scan ports are
-timed only in ``shift``, against its 4,000 ps budgets.
+The exceptions to these margins are listed under Timing exceptions below.
 
 Top ports
 ~~~~~~~~~
@@ -591,6 +575,114 @@ partition's own clock-to-output gives.
 The return credits enter the distributor both at a register and, through the multiplexer of the interleaving
 pointer, at the register of ``tone_in_ready``. That is the one top path from the far partitions to the west strip
 without a register between, about 740 um from partitions 3 and 7, and it is checked first when the top is placed.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The partition's constraints contain no timing exception in any mode. The top's exceptions bound its two
+asynchronous reset pins and the paths between ``apb_clk`` and ``core_clk``, and ``constraints/palawan_thp.tcl``
+sets them for every mode. The ``func`` and ``mbist`` files add false paths on the scan ports, which are timed only
+in ``shift``, against its 4,000 ps budgets. Case analysis selects a mode and is not counted as an exception.
+
+The endpoint counts come from ``make check-exceptions`` (``scripts/exceptions.sh``). It reads each mode's SDC as
+written and then again for every statement. A maximum delay is timed with all other statements in place and its
+own value replaced by a bound of 10 us, which keeps its priority, and every endpoint with a path of more than 1 us
+slack is counted. A false path takes precedence over every other exception, so it is timed alone in the same way.
+The counts below were taken at SS with ideal clocks on the netlists synthesized from commit a2a763e
+(``build/flow/palawan_thp/1_synth.v``, with the eight partitions flat from ``build/flow/thp_partition/1_synth.v``),
+and are the same in all three modes (``build/checks/exceptions/results.txt``). Of the 55,532 timed endpoints of
+each mode, 950 are covered by an exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 34 12
+
+   * - Statement
+     - Level, modes
+     - Covers
+     - Reason
+     - Endpoints
+   * - ``palawan_thp.tcl:75``, 1,000 ps maximum delay from ``core_rst_n`` and ``apb_rst_n``
+     - top, all
+     - the first flops of the three reset synchronizers, one for ``core_rst_n`` and two for ``apb_rst_n`` (in the
+       APB and in the core domain)
+     - The reset pins are asynchronous to both clocks and reach no other flop, so a bound replaces a budget.
+     - 3
+   * - ``palawan_thp.tcl:80``, 1,000 ps maximum delay from ``apb_clk`` to ``core_clk``
+     - top, all
+     - the first flops of the synchronizers of CTRL.ENABLE and of the command request
+     - Both bits cross through three-flop synchronizers. The statement matches 752 endpoints, and the table and
+       payload bounds below govern the other 750.
+     - 2
+   * - ``palawan_thp.tcl:81``, no hold check from ``apb_clk`` to ``core_clk``
+     - top, all
+     - every ``core_clk`` endpoint with a path launched by ``apb_clk``
+     - The clocks are asynchronous, so a hold check between them has no meaning. Each crossing is either
+       synchronized or held.
+     - 752
+   * - ``palawan_thp.tcl:82``, 1,000 ps maximum delay from ``core_clk`` to ``apb_clk``
+     - top, all
+     - the first flops of the synchronizers of the command acknowledge and of ENABLED
+     - As in the other direction. The statement matches 195 endpoints, and the answer bound governs the other 193.
+     - 2
+   * - ``palawan_thp.tcl:83``, no hold check from ``core_clk`` to ``apb_clk``
+     - top, all
+     - every ``apb_clk`` endpoint with a path launched by ``core_clk``
+     - As in the other direction.
+     - 195
+   * - ``palawan_thp.tcl:91``, 3,000 ps maximum delay from the reserved-tone table (416 flops) to ``core_clk``
+     - top, all
+     - the distributor's reserved-tone lookup and the peak engine's correlation, quadrant and request registers
+     - The table changes only while the core is disabled, and the core reads it only under the synchronized
+       enable (see below).
+     - 600
+   * - ``palawan_thp.tcl:103``, 3,000 ps maximum delay from the command payload (145 flops) to ``core_clk``
+     - top, all
+     - the command bridge's state, send, acknowledge, MBIST start and error registers and its response clock
+       gate, and the distributor's spine data register (139 bits)
+     - The payload is written with the CMD write and read only once the request has passed its three-flop
+       synchronizer, at least three core cycles later.
+     - 150
+   * - ``palawan_thp.tcl:105``, 5,000 ps maximum delay from the answers (210 flops) to ``apb_clk``
+     - top, all
+     - the APB copies of the response word, the MBIST flags and the error bit
+     - An answer is written no later than the edge at which the command bridge raises the acknowledge. The APB
+       half copies it only after the acknowledge has passed three ``apb_clk`` flops, at least 20 ns later.
+     - 193
+   * - ``palawan_thp.func.sdc:18``, ``palawan_thp.mbist.sdc:24``, false path from ``scan_in``
+     - top, ``func`` and ``mbist``
+     - the scan input (SI) of the first flop of each chain
+     - With ``scan_en`` held low no flop reads ``scan_in``.
+     - 0 (52)
+   * - ``palawan_thp.func.sdc:19``, ``palawan_thp.mbist.sdc:25``, false path to ``scan_out``
+     - top, ``func`` and ``mbist``
+     - the ``scan_out`` ports
+     - With ``scan_en`` held low ``scan_out`` carries no data.
+     - 0 (52)
+
+The table flops cover 32 entries of a valid bit and a 12-bit tone. The table is written only while CTRL.ENABLE and
+ENABLED are both 0, and every core reader (the distributor's lookup, and the peak engine through its ``run``
+input) is qualified by the enable out of the three-flop synchronizer. The first core edge that samples with the
+synchronized enable comes at least three core cycles after the enable flop changes, and that change comes at least
+one APB transfer (20 ns) after the last table write. The table flops therefore take a bound of three core cycles in
+place of the crossing's one. The testbench's host run writes the table while enabled and reads it back, which shows
+that the refused writes change nothing, and its resets run applies an APB reset while enabled.
+
+The command payload is the CMD register's operation, partition, macro, address and write data fields. The
+answers are the collector's host response word, the MBIST sequencer's result flags and the command bridge's error
+and status registers.
+
+The synthesized netlist has no scan chains, because they are stitched after placement, so the scan port false
+paths cover no endpoint there. The figures in parentheses were counted in ``func`` and ``mbist`` on the hand-off
+netlists of ``t-route-4`` and ``p-eco-4`` (``build/handoff/palawan_thp/final.v``, with the partitions flat from
+``build/handoff/thp_partition/final.v``, in ``build/checks/exceptions-final-top/results.txt``). Those netlists
+predate the partition's ``coll_ack`` and ``coll_nack`` ports, so they were read with the constraints of commit
+cec269b, which had no payload and answer bounds yet. On them the two 1,000 ps crossing bounds governed 152 and 195
+endpoints, because every reader of the held payload and answers took the crossing's bound.
+
+The sign-off command keeps its own count for the top (``runs/signoff.csv``: 18 exceptions, 11,731 excepted of
+35,883 timed endpoints), taken on an earlier routed layout with the partitions as Liberty views. It counts by its
+own rule, which has not been compared with the one above.
 
 Latency and throughput
 ----------------------
