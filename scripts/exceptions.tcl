@@ -16,9 +16,12 @@ proc fail {text} {
   exit 1
 }
 
+# paths from the project's root, also where the timer has resolved the build folder's link
 proc relative {path} {
-  if {[string first $::root/ $path] == 0} {
-    return [string range $path [string length $::root/] end]
+  foreach {prefix short} [list [file dirname [file normalize $::root/build/flow]]/ build/ $::root/ ""] {
+    if {[string first $prefix $path] == 0} {
+      return $short[string range $path [string length $prefix] end]
+    }
   }
   return $path
 }
