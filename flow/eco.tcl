@@ -38,6 +38,33 @@ read_clocked_sdc constraints/thp_partition.mbist.sdc
 foreach group [list [get_ports {test_mode scan_en bist_active}] [get_pins {bist_active_q*/QN}]] {
   unset_case_analysis $group
 }
+
+# test enable at the clock gate copies
+# test_mode reaches every copy of every clock gate. Repair sizes its buffers on placement estimates, and the
+# routed wires to the far gates reach up to 0.39 ns at SS, so the far pins of each such net get a buffer of their
+# own at their centroid. This runs ahead of repair, which estimates every wire again from placement.
+set enable_slew_limit 280
+set enable_pins [dict create]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"] {
+  if {[get_property $pin slew_max] > $enable_slew_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend enable_pins [[$iterm getNet] getName] $pin
+  }
+}
+dict for {net pins} $enable_pins {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $pins]
+  set location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location $location \
+    -buffer_name eco_enablebuf -net_name eco_enablenet]
+  puts "test enable slew: $net, $count pins behind [get_full_name $buffer] at $location"
+}
 repair_design
 read_clocked_sdc
 
