@@ -191,14 +191,18 @@ Tests
      - with one stuck bit planted in a macro model by plusargs, MBIST0 and MBIST1 read exactly that macro's flag.
        ``make tb`` plants bit 93 of word 201 of u_coef5 in partition 6, stuck at 0 (``TB_TOP_FAULT`` in
        ``tb/bench.mk``), and another macro is chosen with ``make tb-top TB_TOP_TESTS=mbist_fault
-       TB_TOP_FAULT="+fault_part=P +fault_macro=M ..."``
+       TB_TOP_FAULT="+fault_part=P +fault_macro=M ..."``. The same run plants an inversion coupling fault in every
+       macro of four partitions (``+couple_parts``), expects exactly those flags, and reads every victim word back
+       after the march. The bench list of ``designs/palawan_thp.json`` runs it twice, for partitions 0 to 3 and 4
+       to 7, with stuck bits in partitions 6 and 3
    * - top ``+test=handshake``
-     - a march cut by a core reset starts again and completes, and a march outstanding over an APB reset finishes
-       before the next command is taken
+     - a march cut by a core reset starts again and completes, also with the core reset at five points of the
+       march and held from its start, and a march outstanding over an APB reset, at two points, finishes before
+       the next command is taken
    * - partition ``+test=bist``
      - a full march leaves the checkerboard in every macro, a compare against the wrong background fails, one word
        changed between write and compare sets the flag of its own macro only, and a host command waits while the
        BIST owns the memories
 
-The ``mbist_fault`` run in ``make tb`` plants a fault in one of the 64 macros only. The SRAM models are
+The stuck bits sit in one macro a run and the coupling faults follow one pattern a macro. The SRAM models are
 behavioural, and the march has not been run on a netlist with a fault model of a real SRAM.

@@ -17,15 +17,16 @@ square.
 
 ## Targets and results
 
-The design is **not signed off**. The top's collector and spine were redesigned for closure (commit `8a7608d`
-and the records below), so the routed figures of the table come from the last routed pair, which has the older
-RTL:
+The design is **not signed off**. The figures below come from commit `60d1f5e` and the runs it names.
 
-- `thp_partition`, run `p-eco-4` (RTL of `c222803`): `SIGNOFF OPEN`, 24 checks passed. Open are setup (-35.9 ps
-  at SS on the host read path), slew at 9 pins, port skew at one register and VDD drop (0.98%).
-- `palawan_thp`, run `t-route-4` (RTL of `4080510`): `SIGNOFF FAIL`, 20 checks passed. Setup -230.7 ps at SS
-  (1,200 endpoints, in the collector), hold -17.5 ps at FF, slew at 584 pins, port skew at one register, LVS 2
-  shorts, DRC 2 markers, 45 router violations, the abstract's M6 obstruction, IR drop VDD 2.63%.
+- `thp_partition` on the redesigned RTL, run `p-eco-7` (`runs/p-eco-7.rst`): `SIGNOFF FAIL` with one check left,
+  DRC (one V1.S.2 marker beside a clock gate copy). Setup +16.4 ps at SS, hold +14.1 ps at FF, port skew 14.1 ps,
+  clock slew 37.4 ps, no slew pin over the limit, VDD drop 0.33% and VSS 0.74%. The other failures of that run are
+  pending rows that had nothing left under them and are now removed.
+- `palawan_thp` on the redesigned RTL, run `t-place-15` (`runs/t-place-15.rst`): placed with the spine trunk and
+  routed globally, -43.8 ps at SS after the global route's repair (TNS -390 ps), hold -24.4 ps at SS and -15.0 ps
+  at FF, top register insertion 519.9 to 581.8 ps at SS; its detailed route (`t-route-6`) is in progress. The
+  last signed-off top is `t-route-4` on the older RTL (RTL of `4080510`): `SIGNOFF FAIL`, setup -230.7 ps at SS.
 
 The redesign makes every transfer between columns register to register, one partition pitch a cycle: a conveyor
 of one register a column along the north strip, which both rows' output links reach on M7 from the spine edge,
@@ -102,19 +103,18 @@ shift through every chain, SLVT share and SRAM path slack on the last routed pai
 
 Open:
 
-- the redesigned top has been placed and routed globally only (`t-place-13`, `t-place-14`); it has no detailed
-  route, GDS or sign-off run yet, and the routed figures of the table are those of the older RTL,
-- the partition of the redesign has not been routed to the end; with its new clock tree and grid it reaches
-  +6.5 ps at SS after the global route's repair, registers 196.4 to 226.7 ps at SS, skew 30.3 ps
-  (`runs/p-groute-3.rst`), and on the older RTL the same tree and grid route and sign off with 222.3 ps of
-  insertion, 42.9 ps of skew, VDD drop 0.33% and slew over the limit at 11 pins (`runs/p-route-3.rst`),
+- the redesigned top has been placed and routed globally only (`t-place-13` to `t-place-16`); it has no
+  detailed route, GDS or sign-off run yet, and the routed top figures of the table are those of the older RTL,
+- the partition's one DRC marker (V1.S.2 beside a clock gate copy, `runs/p-eco-7.rst`); its views changed by up
+  to 6.3 ps from those of `p-route-4`, against which the top of `t-place-15` was laid out,
 - clock insertion and skew across both levels (687.2 ps and 201.8 ps at SS on `t-route-4`), VDD drop at the top
   (2.63%) and across both levels (3.61%), hold at FF and slew: the new tree, trunk, grid and ECO stage above have
   not yet run together on one routed pair,
 - the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
   router's behaviour (`runs/t-groute-10.rst`),
-- mutants 3, 93/94, 103/104 and 106/107 of the older RTL survived; the mutants of the redesigned RTL are in CI
-  and their survivors are not yet listed,
+- of the mutants drawn on the redesigned RTL, only the partition's mutant 3 survives, and it changes no output
+  for any input (argument in `tests/cases/README.rst`); the other six survivors of the first draw now fail the
+  benches (`peak`, `reserved`, `mbist_fault`),
 - in `shift` both the flat check and the sign-off time the functional `D` pins of scan flops whose scan enable
   comes from `scan_en`; the cause has not been found,
 - `make signoff` has not been run in one go from a clean checkout, and no release has been made.
