@@ -573,5 +573,77 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 14 (router)
      - 54,500 cells, SLVT 6.0%
+   * - ``p-cts-1``
+     - partition
+     - global route (clock gates at the tree's leaves, SRAM branches, gap straps; RTL of ``p-eco-4``)
+     - -5.7 (first global route); +32.1 (after the global-route stage's repair)
+     - -35.9; 0
+     - +30.7 SS, +19.3 FF (after repair)
+     - 0
+     - not run
+     - registers 190.4 to 227.2 ps at SS, skew 36.8 ps
+   * - ``p-route-3``
+     - partition
+     - sign-off (``p-cts-1`` routed, ECO ``p-eco-5``; 6 threads)
+     - +16.9
+     - 0
+     - +13.4 FF
+     - 0
+     - 0
+     - insertion 222.3 ps, skew 42.9 ps, VDD 0.33%, 11 slew pins
+   * - ``t-eco-1``
+     - top
+     - ECO stage on ``t-route-4``, stopped by GRT-0703 in the setup repair's first move
+     - -216.5 (start of the setup repair)
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 272 buffers of design repair in 251 nets
+   * - ``t-ir-1``
+     - top
+     - static IR trial on ``t-route-4`` with VDD straps at the strips' inner edges
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - VDD drop 2.63% to 1.13% (trial)
+   * - ``p-route-4``
+     - partition
+     - sign-off (conveyor RTL, tree with gates at the leaves, gap straps; 8 threads; droute 50 min, 19.0 GB)
+     - +16.6
+     - 0
+     - +22.1 SS, +14.4 FF
+     - 0
+     - 0 (router), 1 (sign-off, V1.S.2)
+     - 54,096 cells, 55.2%, 36 slew pins
+   * - ``p-eco-7``
+     - partition
+     - sign-off (``p-route-4`` with test-enable buffers in the ECO stage; 8 threads; ECO 46 min, 22.2 GB)
+     - +16.4
+     - 0
+     - +23.9 SS, +14.1 FF
+     - 0
+     - 0 (router), 1 (sign-off, V1.S.2)
+     - no slew pin over the limit, VDD 0.33%, VSS 0.74%
+   * - ``t-place-15``
+     - top
+     - global route (conveyor RTL of ``a2a763e``, spine trunk, views of ``p-route-4``; 6 threads)
+     - -19.2 (tree); -75.2 (first global route); -43.8 (after the global-route stage's repair)
+     - -47; -1,826; -390
+     - -24.4 SS, -15.0 FF (after repair)
+     - 169
+     - not run
+     - 42,820 cells after the tree, insertion 519.9 to 581.8 ps at SS
+   * - ``t-place-16``
+     - top
+     - global route (``t-place-15`` with a second follow pass; rejected)
+     - -10.6 (tree); -91.7 (after the global-route stage's repair)
+     - -12; -1,037
+     - -2.0 SS, -0.3 FF (after repair)
+     - 2,845
+     - not run
+     - 210 gates more in the spine fences
 
 Records of the runs that decided something are in this folder, one file each.
