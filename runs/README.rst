@@ -646,4 +646,22 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - not run
      - 210 gates more in the spine fences
 
+   * - ``t-place-17``
+     - top
+     - global route (second follow pass for inverters and buffers only)
+     - -17.0 (tree); -90.0 (after the global-route stage's repair)
+     - -44; -664
+     - +2.3 SS, +5.5 FF (after repair)
+     - 42
+     - not run
+     - 31 gates more in the spine fences
+   * - ``t-place-18``
+     - top
+     - global route (RTL of ``7a49dfb``: enable register, four multiples copies; views of ``p-eco-7``)
+     - -14.4 (tree); -35.2 (first global route); -19.5 (after the global-route stage's repair)
+     - -25; -174; -43
+     - +37.4 SS, +10.3 FF (after repair)
+     - 0
+     - not run
+     - 32,673 cells after synthesis, 3,520 core flops, top registers 520.5 to 580.3 ps at SS
 Records of the runs that decided something are in this folder, one file each.

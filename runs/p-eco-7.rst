@@ -50,6 +50,16 @@ no repair after the route for it yet. The VSS drop of 0.740% is within 0.01 poin
      - 0.330%, 0.731%
      - 0.330%, 0.740%
 
+``make check-clock CLOCK_DB=build/signoff/thp_partition/layout/final.odb CLOCK_LEVEL=thp_partition`` and ``make
+check-sram-slack`` on this layout (18 and 16 checks pass):
+
+.. code-block:: text
+
+   PASS clock/func/SS/core_clk/insertion: 262.1 ps at u_coef0/u_ram/clk, 5416 clock pins (at most 600)
+   PASS clock/func/SS/core_clk/skew: 42.1 ps, 220.0 at u_precoder/mac[2].m2_onehot[12]$_SDFF_PN0_/CLK to 262.1 at u_coef0/u_ram/clk (at most 100)
+   PASS clock/func/FF/core_clk/skew: 54.5 ps, 145.8 at u_reserve/g_slot[3].u_vector/q[107]$_SDFF_PN0_/CLK to 200.3 at u_coef0/u_ram/clk (at most 100)
+   PASS sram_slack u_coef0/u_ram/out: 206.2 ps, u_coef0/u_ram/rd_out[42] to u_host/u_word/q[42]$_SDFF_PN0_/D (estimate)
+
 The top of ``t-route-6`` was laid out against the views of ``p-route-4``. The Liberty views of ``p-eco-7`` differ
 from them by up to 5.1 ps at SS and 6.3 ps at FF, on the ``coll_data`` output arcs (about 1% of 510 ps), and the
 LEF is the same.
