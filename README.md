@@ -17,16 +17,25 @@ square.
 
 ## Targets and results
 
-The design is **not signed off**. The figures below come from commit `60d1f5e` and the runs it names.
+The design is **not signed off**. The figures come from the runs named in each line, on the commits that their
+records give. The current RTL (commit `7a49dfb` and later) has been taken to global route at the top; the last
+routed top has the RTL of `a2a763e`.
 
-- `thp_partition` on the redesigned RTL, run `p-eco-7` (`runs/p-eco-7.rst`): `SIGNOFF FAIL` with one check left,
-  DRC (one V1.S.2 marker beside a clock gate copy). Setup +16.4 ps at SS, hold +14.1 ps at FF, port skew 14.1 ps,
-  clock slew 37.4 ps, no slew pin over the limit, VDD drop 0.33% and VSS 0.74%. The other failures of that run are
-  pending rows that had nothing left under them and are now removed.
-- `palawan_thp` on the redesigned RTL, run `t-place-15` (`runs/t-place-15.rst`): placed with the spine trunk and
-  routed globally, -43.8 ps at SS after the global route's repair (TNS -390 ps), hold -24.4 ps at SS and -15.0 ps
-  at FF, top register insertion 519.9 to 581.8 ps at SS; its detailed route (`t-route-6`) is in progress. The
-  last signed-off top is `t-route-4` on the older RTL (RTL of `4080510`): `SIGNOFF FAIL`, setup -230.7 ps at SS.
+- `thp_partition`, run `p-eco-7` (`runs/p-eco-7.rst`, flow of `af092f7`): `SIGNOFF FAIL` on DRC alone (one
+  V1.S.2 marker beside a clock gate copy). Setup +16.4 ps at SS, hold +14.1 ps at FF, port skew 14.1 ps, clock
+  slew 37.4 ps, no slew pin over the limit, VDD drop 0.33% and VSS 0.74%, insertion 262.1 ps and skew 42.1 ps
+  at SS from its clock pin (`make check-clock` on its layout). The run's other failures were pending rows with
+  nothing left under them, which are now removed.
+- `palawan_thp`, run `t-route-6` (`runs/t-route-6.rst`, RTL of `a2a763e`, against the views of `p-route-4`):
+  detailed route with 251 router violations left after 25 iterations, setup -118.0 ps at SS (TNS -4,334 ps),
+  hold -57.5 ps at SS and -38.0 ps at FF on the flow's extraction. The worst setup paths are the peak engine's
+  quadrant sums (63 endpoints) and its request into the spine data gate. No sign-off run has been made on it.
+- `palawan_thp`, run `t-place-18` (`runs/t-place-18.rst`, RTL of `7a49dfb`): with the enable registered after
+  its synchronizer and four copies of the peak engine's multiples register, -19.5 ps at SS after the global
+  route's repair (TNS -43 ps), hold +10.3 ps at FF, no overflow. Its clock taps were balanced to a stale
+  partition lead, which is now taken from the partition's views (`t-route-7` continues from this placement).
+- The last top with a sign-off run is `t-route-4` on the older RTL (RTL of `4080510`): `SIGNOFF FAIL`, setup
+  -230.7 ps at SS.
 
 The redesign makes every transfer between columns register to register, one partition pitch a cycle: a conveyor
 of one register a column along the north strip, which both rows' output links reach on M7 from the spine edge,
@@ -36,88 +45,73 @@ the peak reports; host responses on the conveyor, between tones. It was reviewed
 (`doc/design_review.rst`, collector review). On it:
 
 - both benches pass every run: block latency 44 cycles for column 0 and 43 for the others, 45 for tone 0 after a
-  symbol start, 221.6 Mtone/s, MBIST 5,330 cycles (`make tb`); CI passes on the branch (10 of 10 steps),
-- the top's core flops are 3,441 and its chains 3 x 1,147 core flops and 894 APB flops, within 1,200
-  (`make check-floorplan-top` on the placement of `t-place-14`); 32,414 cells after synthesis against 34,000,
-- the partition with its output link on the spine edge reaches +17.6 ps at SS after the global route's repair,
-  177.93 um square (`runs/p-groute-2.rst`),
-- the top's first placement of it overflowed at the spine's west end, where placement had piled spine stage 0
-  (`runs/t-place-13.rst`). With the stage registers placed beside their pins (`runs/t-place-14.rst`) the global
-  route overflows on 12 gcell edges, and setup after its repair is -64.6 ps at SS (TNS -503 ps), left only at the
-  ports and in the west strip, against -118.7 ps and -3,907 ps for the older RTL at the same stage
-  (`t-place-12`); hold at FF -17.7 ps.
+  symbol start, 221.6 Mtone/s, MBIST 5,330 cycles (`make tb`); the reset runs start from random registers and
+  memory words and sweep each reset over the enable crossings and the CLEARING sequence, and the MBIST fault run
+  plants coupling faults in 32 macros a run,
+- of the mutants drawn on the current RTL only the partition's mutant 3 survives, and it changes no output for
+  any input (`tests/cases/README.rst`),
+- the top's core flops are 3,520 after the timing fixes (three core chains of 1,173 or 1,174 flops by the
+  specification's count, one APB chain of 894), 32,673 cells after synthesis against 34,000,
+- the partition routes without a router violation and meets setup, hold, port skew, slew and IR drop at
+  sign-off (`p-eco-7`),
+- the top's spine trunk lands the eight partition clock pins within 2.4 ps of each other (`t-place-18`).
 
-The physical scripts for the rest of the closure were proven on the last routed databases and have not yet run
-on the redesigned RTL:
-
-- the partition's clock tree with its clock gates at the leaves and the SRAM clock pins on branches of their own
-  (`runs/p-cts-1.rst`): registers 190.4 to 227.2 ps at SS from its clock pin, SRAM pins 199.4 to 208.0 ps, skew
-  36.8 ps, against 249.8 to 353.5 ps and 103.7 ps before, and a static VDD drop estimate of 0.27% with M5 straps
-  in the gaps between the coefficient pairs (0.99% before),
-- the top's core_clk trunk from the clock pin to a hub at the spine's centre and an H along the spine, the same
-  buffers and wire to every partition pin, and the top's taps at the tree's nodes (`runs/t-cts-6.rst`): on the
-  placement of `t-route-4` at global route, insertion 599.3 ps at SS (685.3 before), the partition pins within 2
-  ps, apb_clk skew 58.0 ps (179.0), 186 delay cells (470),
-- a top ECO stage on the routed database, `make top-eco` (`runs/t-eco-2.rst`): on `t-route-4` slew pins at SS
-  584 to 18, hold at FF -17.5 ps to -1.7 ps, router violations 45 to 14,
-- VDD straps at the inner edges of the west and east strips (`runs/t-ir-1.rst`): `t-route-4`'s worst VDD drop
-  2.63% reads 1.13% in a trial on that layout,
-- the partition's M6 obstruction: the global router takes a block's obstruction as a blockage of the layer above
-  as well, and no setting avoids it (`runs/t-groute-10.rst`), so the top still reads a copy of the abstract
-  without it.
-
-Bench, mutant and coverage figures of the older RTL: the CI run of `a45df6c` (mutants 27 of 30 and 16 of 20,
-coverage 100% of lines and branches). SRAM path figures rest on the fakeram macros' typical-only Liberty and are
-estimates.
+Bench, mutant and coverage figures: the sign-off function checks on `0bdf49d` (both levels pass design, bench and
+mutants) and CI on `c75b225` (10 of 10 steps). SRAM path figures rest on the fakeram macros' typical-only
+Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition -35.9 ps (7 endpoints); top -230.7 ps (1,200 endpoints); flat across both levels -230.0 ps | `p-eco-4`, `t-route-4` (sign-off), `make check-flat-timing` |
-| Hold at SS and FF | >= 0 | partition +15.3 ps SS, +3.1 ps FF; top -7.5 ps SS, -17.5 ps FF; flat -23.7 ps SS, -17.5 ps FF | `p-eco-4`, `t-route-4` (sign-off), `make check-flat-timing` |
-| Setup in `mbist` and `shift` | WNS >= 0 | `mbist` as `func` at both levels; `shift` met in the partition and at the top; flat `shift` setup +337.2 ps SS, +652.1 ps FF, hold -23.7 ps SS, -17.5 ps FF | `p-eco-4`, `t-route-4`, `make check-flat-timing` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +16.4 ps; top -118.0 ps (flow's extraction, 251 router violations left), -19.5 ps at global route on the current RTL; last top sign-off -230.7 ps | `p-eco-7` (sign-off); `t-route-6`; `t-place-18`; `t-route-4` (sign-off) |
+| Hold at SS and FF | >= 0 | partition +23.9 ps SS, +14.1 ps FF; top -57.5 ps SS, -38.0 ps FF before its ECO | `p-eco-7` (sign-off); `t-route-6` |
+| Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.5 ns; top: `mbist` as `func` and `shift` met on `t-route-4` | `p-eco-7`, `t-route-4` (sign-off) |
 | Throughput | >= 201 Mtone/s | 221.6 Mtone/s | top bench `+test=workload` |
-| Block latency | <= 46 cycles | 44 (45 for tone 0 after a symbol start) on the conveyor RTL; 43 on the older RTL | top bench `workload`, `burst`, `overlap` |
+| Block latency | <= 46 cycles | 44 (45 for tone 0 after a symbol start) | top bench `workload`, `burst`, `overlap` |
 | Partition latency | <= 39 cycles | 37 | partition bench `+test=workload` |
-| MBIST, all 64 macros | <= 6,000 cycles | 5,330; a planted stuck bit is reported in exactly its macro | top bench `mbist`, `mbist_fault` |
-| Partition utilization | 53% | 53.2% placed, 55.5% routed | `p-eco-4` |
+| MBIST, all 64 macros | <= 6,000 cycles | 5,330; a planted stuck bit and planted coupling faults are reported in exactly their macros | top bench `mbist`, `mbist_fault` |
+| Partition utilization | 53% | 55.2% routed | `p-eco-7` |
 | Channels between partitions | <= 12 um | 10.42 um between columns, 11.88 um spine | `make check-floorplan-top` on `t-place-9` |
 | Top outline | twice as wide as tall | 817.34 x 408.24 um (2.0021) | `make check-floorplan-top` on `t-place-9` |
-| SLVT share | <= 25% | partition 0.3%, top 5.2% | `make check-slvt` on `p-eco-4`, `t-route-4` |
-| Every functional SRAM path | >= 25 ps setup slack | +170.8 ps in, +123.1 ps out (estimate) | `make check-sram-slack` on `p-eco-4` |
-| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 896 or 897 (`p-eco-4`); top 3 x 1,147 core flops and 894 APB on the conveyor RTL; shift simulation passes through all 52 chains of the routed `t-route-4` and the 6 of `p-eco-4` | `make check-floorplan-top` on `t-place-14`; `make check-scan` on `p-eco-4`, `t-route-4` |
-| Clock insertion | <= 600 ps | across both routed levels 687.2 ps at SS (fails), 462.3 ps at FF; partition alone 402.4 ps | `make check-clock` on `t-route-4` with `p-eco-4` |
-| Skew across both levels | <= 100 ps | core_clk 201.8 ps SS, 120.5 ps FF; apb_clk 142.4 ps SS (this tree has no apb_clk trunk); 141.7 ps SS inside the partition alone | `make check-clock` on `t-route-4` with `p-eco-4` |
-| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.98%, VSS 0.68%; top VDD 2.63% (fails), VSS 1.23%; together VDD 3.61% (fails), VSS 1.90% | `p-eco-4`, `t-route-4` (sign-off), `make check-ir-split` |
-| Coverage | >= 90% lines and branches | 100% and 100% at both levels | CI run of `a45df6c`; top again on `c222803` |
-| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,158 and 33,563 after synthesis; 56,226 and 54,086 (with the partitions) routed | `p-eco-4`, `t-route-4` |
+| SLVT share | <= 25% | partition 0.0%; top 2.6% | `p-eco-7` (flow report); `t-route-6` (flow report) |
+| Every functional SRAM path | >= 25 ps setup slack | +276.6 ps in, +206.2 ps out (estimate) | `make check-sram-slack` on `p-eco-7` |
+| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6 (`p-eco-7`); top 3 x 1,147 core flops and 894 APB on the RTL of `a2a763e`, 3,520 core flops on the current RTL; the top's shift simulation last ran on `t-route-4` | `make check-scan` on `p-eco-7`; `make check-floorplan-top` on `t-place-14`; `make check-scan` on `t-route-4` |
+| Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; top registers 519.9 to 581.8 ps at SS after the tree, partition pins 245.1 to 247.5 ps (`t-place-18`); across both routed levels 687.2 ps on the last pair measured | `make check-clock` on `p-eco-7`; `t-place-15`, `t-place-18` (flow); `make check-clock` on `t-route-4` with `p-eco-4` |
+| Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 201.8 ps on the last pair measured | `make check-clock` on `p-eco-7`; on `t-route-4` with `p-eco-4` |
+| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.33%, VSS 0.74%; top VDD 2.63% (fails) on `t-route-4`, 1.13% in a trial with the strips' straps | `p-eco-7` (sign-off); `t-route-4` (sign-off); `t-ir-1` |
+| Coverage | >= 90% lines and branches | 100% and 100% at both levels | CI on `c75b225` |
+| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,673 after synthesis; partition 54,096 routed, top 45,876 routed on the RTL of `a2a763e` | `p-eco-7`, `t-place-18`, `t-route-6` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (`doc/`), with the collector review of the redesign; the
 reference model; the RTL of both levels with every change after the freeze listed with its reason in the
-specification; the benches of both levels on the redesigned RTL; the top's flop budget and its four chains
-within 1,200 flops; the constraints of every mode, with the held-data crossings of the redesign bounded; scan
-shift through every chain, SLVT share and SRAM path slack on the last routed pair; the hand-off target
+specification; the benches of both levels, with the reset runs from a random start and better tests for the
+first draw's surviving mutants; the top's flop budget and its four chains within 1,200 flops; the constraints of
+every mode, with every timing exception listed with its endpoints (`doc/implementation.rst`, `make
+check-exceptions`); the partition's timing, clocks, slew and IR drop at sign-off (`p-eco-7`); the hand-off target
 (`make handoff`, with each view read back) and the scan and MBIST descriptions (`doc/scan.rst`,
 `doc/mbist.rst`), proved on `p-eco-4` and `t-route-4`.
 
-Open:
+Open, by class:
 
-- the redesigned top has been placed and routed globally only (`t-place-13` to `t-place-16`); it has no
-  detailed route, GDS or sign-off run yet, and the routed top figures of the table are those of the older RTL,
-- the partition's one DRC marker (V1.S.2 beside a clock gate copy, `runs/p-eco-7.rst`); its views changed by up
-  to 6.3 ps from those of `p-route-4`, against which the top of `t-place-15` was laid out,
-- clock insertion and skew across both levels (687.2 ps and 201.8 ps at SS on `t-route-4`), VDD drop at the top
-  (2.63%) and across both levels (3.61%), hold at FF and slew: the new tree, trunk, grid and ECO stage above have
-  not yet run together on one routed pair,
+- top timing: `t-route-6` is at -118.0 ps at SS with hold misses at SS and FF before its ECO; the current RTL
+  (`t-place-18`) is at -19.5 ps at global route and has not been routed in detail (`t-route-7`), left at
+  `tone_out_ready` into the output gates, one quadrant sum, and the round step into the spine data gate,
+- top routing: 251 router violations after 25 iterations in `t-route-6` (162 shorts, 48 spacing, 174 on M3),
+  203 of them in the west strip between y = 100 and 200 um, where the distributor and the peak engine sit; LVS
+  and DRC of the redesigned top not run,
+- the partition's one DRC marker (V1.S.2 beside a clock gate copy, `runs/p-eco-7.rst`),
+- clock insertion and skew across both levels: not yet measured on a routed pair of the redesign; the top's taps
+  are now balanced to the partition's own register arrival (195.9 ps behind its pin at SS),
+- VDD drop at the top and across both levels (2.63% and 3.61% on `t-route-4`; 1.13% in the `t-ir-1` trial),
 - the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
   router's behaviour (`runs/t-groute-10.rst`),
-- of the mutants drawn on the redesigned RTL, only the partition's mutant 3 survives, and it changes no output
-  for any input (argument in `tests/cases/README.rst`); the other six survivors of the first draw now fail the
-  benches (`peak`, `reserved`, `mbist_fault`),
+- the partition's mutant 3 survives and changes no output for any input (argument in `tests/cases/README.rst`),
 - in `shift` both the flat check and the sign-off time the functional `D` pins of scan flops whose scan enable
   comes from `scan_en`; the cause has not been found,
-- `make signoff` has not been run in one go from a clean checkout, and no release has been made.
+- `make signoff` has not been run in one go from a clean checkout, and no release has been made; the partition
+  budget tables from a release run and the implementation document's first-pass clocking and macro figures
+  remain.
 
 ## Use
 
