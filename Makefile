@@ -89,6 +89,7 @@ partition-gds: partition-final
 	  -- flow/gds.sh $(PART) thp_partition
 
 # one session a corner, so that each view keeps its own corner's delays
+# The top hashes the views' content, so that a view written again with other threads builds nothing new.
 # PARTITION_VIEW_STAGE=8_groute writes the views of the global-routed partition into a folder of their own, so
 # that the top can be laid out while the partition routes; sign-off reads the final views in $(PART).
 PARTITION_VIEW_STAGE ?= 10_final
@@ -98,14 +99,14 @@ VIEWS_ENV := $(PART_ENV) FLOW_VIEW_STAGE=$(PARTITION_VIEW_STAGE) FLOW_VIEWS=$(PA
 
 partition-views: $(view_stage_target)
 	$(STAGE) $(PART_VIEWS)/views_slow $(PART_COMMON) -i $(PART)/$(PARTITION_VIEW_STAGE).hash -i flow/views.tcl \
-	  -o $(PART_VIEWS)/thp_partition_slow.lib -o $(PART_VIEWS)/thp_partition.lef \
-	  -- env $(VIEWS_ENV) FLOW_CORNERS=slow $(OPENROAD) flow/views.tcl
+	  -i flow/openroad.sh -o $(PART_VIEWS)/thp_partition_slow.lib -o $(PART_VIEWS)/thp_partition.lef \
+	  -- env $(VIEWS_ENV) FLOW_CORNERS=slow flow/openroad.sh flow/views.tcl
 	$(STAGE) $(PART_VIEWS)/views_typical $(PART_COMMON) -i $(PART)/$(PARTITION_VIEW_STAGE).hash -i flow/views.tcl \
-	  -o $(PART_VIEWS)/thp_partition_typical.lib \
-	  -- env $(VIEWS_ENV) FLOW_CORNERS=typical $(OPENROAD) flow/views.tcl
+	  -i flow/openroad.sh -o $(PART_VIEWS)/thp_partition_typical.lib \
+	  -- env $(VIEWS_ENV) FLOW_CORNERS=typical flow/openroad.sh flow/views.tcl
 	$(STAGE) $(PART_VIEWS)/views_fast $(PART_COMMON) -i $(PART)/$(PARTITION_VIEW_STAGE).hash -i flow/views.tcl \
-	  -o $(PART_VIEWS)/thp_partition_fast.lib \
-	  -- env $(VIEWS_ENV) FLOW_CORNERS=fast $(OPENROAD) flow/views.tcl
+	  -i flow/openroad.sh -o $(PART_VIEWS)/thp_partition_fast.lib \
+	  -- env $(VIEWS_ENV) FLOW_CORNERS=fast flow/openroad.sh flow/views.tcl
 
 partition-picture: partition-final
 	$(STAGE) $(PART)/picture -i $(PART)/10_final.hash -i flow/picture.tcl -o $(PART)/thp_partition.png \
@@ -132,8 +133,9 @@ top-synth:
 
 # the partition's views as the top reads them (flow/palawan_thp/abstract.py)
 top-views: $(TOP_PARTITION)
-	$(STAGE) $(TOP)/views -i $(PART_VIEWS)/views_slow.hash -i $(PART_VIEWS)/views_typical.hash \
-	  -i $(PART_VIEWS)/views_fast.hash -i flow/palawan_thp/abstract.py -o $(TOP_VIEWS)/thp_partition.lef \
+	$(STAGE) $(TOP)/views -i $(PART_VIEWS)/thp_partition_slow.lib -i $(PART_VIEWS)/thp_partition_typical.lib \
+	  -i $(PART_VIEWS)/thp_partition_fast.lib -i $(PART_VIEWS)/thp_partition.lef -i flow/palawan_thp/abstract.py \
+	  -o $(TOP_VIEWS)/thp_partition.lef \
 	  -- python3 flow/palawan_thp/abstract.py $(PART_VIEWS) $(TOP_VIEWS)
 
 top-floorplan: top-synth top-views

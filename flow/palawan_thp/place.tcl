@@ -150,33 +150,49 @@ proc make_fences {} {
 
   # A gate in front of a stage register, such as its synchronous reset, goes with the register. Left in its unit's
   # fence, the credit return registers' reset gates sat in the west strip and each hop crossed the die twice
-  # (5_place: dist_host_credit of u_part7 to its first return register -2,003 ps).
-  dict for {inst fence} $assigned {
-    if {![regexp {^(west_input|east_queue|south_control)$} $fence]
-        || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set targets {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+  # (5_place: dist_host_credit of u_part7 to its first return register -2,003 ps). A second pass takes the gate in
+  # front of such a gate too, since an inverter ahead of a reset AND stayed in the west strip and its hop crossed
+  # the spine twice (t-place-15: credit_q of hop 3 to hop 2 -18.1 ps at global route).
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set followed [dict create]
+    dict for {inst fence} $assigned {
+      if {![regexp {^(west_input|east_queue|south_control)$} $fence]
+          || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} {
+      set targets {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
           continue
         }
-        set sink [$load getInst]
-        if {![regexp {^(DFF|SDF)} [[$sink getMaster] getName]] || ![dict exists $assigned $sink]} {
-          set targets {none}
-          break
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set sink [$load getInst]
+          if {![dict exists $assigned $sink]} {
+            set targets {none}
+            break
+          }
+          set sink_fence [dict get $assigned $sink]
+          if {[regexp {^(DFF|SDF)} [[$sink getMaster] getName]]
+              || ($pass > 0 && [regexp {^(spine|north)_} $sink_fence])} {
+            lappend targets $sink_fence
+          } else {
+            set targets {none}
+            break
+          }
         }
-        lappend targets [dict get $assigned $sink]
+      }
+      set targets [lsort -unique $targets]
+      if {[llength $targets] == 1 && [regexp {^(spine|north)_} [lindex $targets 0]]} {
+        dict set followed $inst [lindex $targets 0]
       }
     }
-    set targets [lsort -unique $targets]
-    if {[llength $targets] == 1 && [regexp {^(spine|north)_} [lindex $targets 0]]} {
-      dict set assigned $inst [lindex $targets 0]
+    dict for {inst fence} $followed {
+      dict set assigned $inst $fence
     }
+    puts "gates that follow their stage registers, pass $pass: [dict size $followed]"
   }
 
   set ::spine_flops [dict create]
