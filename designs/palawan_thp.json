@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5 +fill_memories",
       "+test=handshake",
       "+test=host",
       "+test=stall",
@@ -84,8 +84,8 @@
       "+test=burst",
       "+test=overlap",
       "+test=hold",
-      "+test=mbist_fault +fault_part=6 +fault_macro=5 +fault_addr=201 +fault_bit=93 +fault_value=0",
-      "+test=mbist_fault +fault_part=3 +fault_macro=7 +fault_addr=14 +fault_bit=60 +fault_value=1"
+      "+test=mbist_fault +fault_part=6 +fault_macro=5 +fault_addr=201 +fault_bit=93 +fault_value=0 +couple_parts=15",
+      "+test=mbist_fault +fault_part=3 +fault_macro=7 +fault_addr=14 +fault_bit=60 +fault_value=1 +couple_parts=240"
     ]
   },
   "spec": "doc/specification.rst",

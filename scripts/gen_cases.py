@@ -44,6 +44,9 @@ OP_OUT_PATTERN = 0x1B
 OP_WAIT_IDLE = 0x1C
 OP_CHECK_SPACING = 0x1D
 OP_APB_POLL_WATCH = 0x1E
+OP_READ_VICTIMS = 0x1F
+OP_RESET_PAIR = 0x20
+OP_HOLD_INPUT = 0x21
 
 # partition bench commands
 PART_END = 0x00
@@ -115,6 +118,57 @@ def random_word(rng, width):
     return rng.getrandbits(width)
 
 
+def full_scale_coefficients(rng):
+    return [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(model.GROUP_COEFFICIENTS)]
+
+
+def uniform_load_word(rng, exponent, offsets=True):
+    """The same lattice exponent on every line, with random offsets or none."""
+    word = 0
+    for line in range(model.LINES):
+        offset_real, offset_imaginary = (rng.randint(-2, 1), rng.randint(-2, 1)) if offsets else (0, 0)
+        word |= model.load_byte(exponent, offset_real, offset_imaginary) << (8 * line)
+    return word
+
+
+def hidden_vector_bits(partition, index, samples, parity):
+    """Bits of a stored vector that leave its replay's output unchanged when inverted."""
+    expected = partition.precode(index, samples, parity, None, True)["data"]
+    packed = model.pack_samples(samples, 12, 24)
+    hidden = []
+    for bit in range(192):
+        changed = model.unpack_samples(packed ^ (1 << bit), 12, 24)
+        if partition.precode(index, changed, parity, None, True)["data"] == expected:
+            hidden.append(bit)
+    return hidden
+
+
+def visible_vectors(rng, partition, index, parity, tries=40):
+    """Samples whose every bit shows in the replay's output, both as drawn and inverted, so that a stored bit stuck
+    at either value changes one of the two replays."""
+    for _ in range(tries):
+        samples = random_samples(rng)
+        inverted = [(~real, ~imaginary) for real, imaginary in samples]
+        if not hidden_vector_bits(partition, index, samples, parity) and \
+                not hidden_vector_bits(partition, index, inverted, parity):
+            return samples, inverted
+    raise RuntimeError("no samples of tone %d show every stored bit" % index)
+
+
+def hidden_steps(partition, index, samples, parity, steps):
+    """Step fields whose change by one leaves the replay's output unchanged."""
+    expected = partition.precode(index, samples, parity, steps, True)["data"]
+    hidden = []
+    for line in range(model.LINES):
+        for part in range(2):
+            changed = [list(step) for step in steps]
+            changed[line][part] += -1 if changed[line][part] > 0 else 1
+            changed = [tuple(step) for step in changed]
+            if partition.precode(index, samples, parity, changed, True)["data"] == expected:
+                hidden.append((line, part))
+    return hidden
+
+
 def short_symbol(rng, rows, reserved_locals=()):
     """Tones in interleaved partition order, from tone 0 to tone 4095."""
     locals_used = {0, 511} | set(reserved_locals)
@@ -140,6 +194,7 @@ class TopCase:
         self.stream = 0
         self.step_number = 0
         self.estimate = 0
+        self.held = []
 
     # bookkeeping
 
@@ -176,13 +231,16 @@ class TopCase:
         self.emit(OP_APB_WRITE, (data & MASK32) | (address << 32) | (ERROR_YES << 48))
         self.estimate += 30
 
-    def apb_read(self, address, value=None, mask=MASK32, error=None):
+    def apb_read(self, address, value=None, mask=MASK32, error=None, alternative=None):
         model_value, refused = self.block.apb_read(address)
         if value is None:
             value = model_value
         if error is None:
             error = ERROR_YES if refused else ERROR_NO
-        self.emit(OP_APB_READ, (value & MASK32) | (address << 32) | (error << 48) | (mask << 64))
+        word = (value & MASK32) | (address << 32) | (error << 48) | (mask << 64)
+        if alternative is not None:
+            word |= (1 << 50) | ((alternative & MASK32) << 96)
+        self.emit(OP_APB_READ, word)
         self.estimate += 30
 
     def apb_poll(self, address, value, mask, timeout=200):
@@ -258,6 +316,20 @@ class TopCase:
 
     def tones(self, indices, gap=0):
         return [self.tone(index, gap=gap) for index in indices]
+
+    def held_tone(self, index):
+        """A tone pushed now, which the model accepts at release_held."""
+        samples = random_samples(self.rng)
+        self.emit(OP_TONE, model.pack_tone_in(samples, index))
+        self.held.append((self.stream, index, samples))
+        self.stream += 1
+        self.estimate += 5
+        return self.stream - 1
+
+    def release_held(self):
+        for stream, index, samples in self.held:
+            self.add_outputs(self.block.accept_tone(index, samples), stream=stream)
+        self.held = []
 
     def wait_accepted(self, stream, timeout=50000):
         self.emit(OP_WAIT_ACCEPTED, stream | (timeout << 32))
@@ -335,6 +407,19 @@ class TopCase:
         self.emit(OP_BOTH_RESET, core_cycles | (self.next_entry() << 32) | (apb_cycles << 64))
         self.block.core_reset()
         self.block.apb_reset()
+
+    def reset_pair(self, core_cycles, apb_cycles, core_delay=0, apb_delay=0, keep_input=False, first_read=None):
+        """Both resets, each from its own delay and for its own length. first_read is (address, value, mask) of a read
+        in the first APB cycle after the APB reset."""
+        value = core_cycles | (self.next_entry() << 32) | (apb_cycles << 64) | (core_delay << 96) | (apb_delay << 112)
+        value |= int(keep_input) << 173
+        if first_read is not None:
+            address, expected, mask = first_read
+            value |= (expected << 128) | (address << 160) | (1 << 172) | (mask << 176)
+        self.emit(OP_RESET_PAIR, value)
+        self.block.core_reset()
+        self.block.apb_reset()
+        self.estimate += 100 + core_delay + core_cycles + 10 * (apb_delay + apb_cycles)
 
     def power_up(self):
         """Both resets are low from time zero; each is released at its minimum length."""
@@ -446,7 +531,8 @@ def top_mbist(seed):
 
 
 def top_mbist_fault(seed):
-    """The testbench takes the expected MBIST flags from the fault that its plusargs plant."""
+    """The testbench takes the expected MBIST flags, and the victim words of the coupled macros, from the faults that
+    its plusargs plant."""
     case = TopCase("mbist_fault", seed)
     case.power_up()
     case.command_write(op=model.OP_MBIST)
@@ -454,6 +540,7 @@ def top_mbist_fault(seed):
     case.emit(OP_APB_READ_FLAGS, model.ADDRESS_MBIST << 32)
     case.emit(OP_APB_READ_FLAGS, ((model.ADDRESS_MBIST + 4) << 32) | 1)
     case.status()
+    case.emit(OP_READ_VICTIMS)
     case.finish()
     return case
 
@@ -622,6 +709,127 @@ def top_resets(seed):
         case.drain()
         case.core_status()
 
+    # The sweeps below keep two table entries, which are written again after each APB reset, and send tones that the
+    # table does not name.
+    case.note()
+    case.out_ready(2, 70)
+    case.enable(False)
+    sweep_table = {entry: table[entry] for entry in (0, 29)}
+    for entry in table:
+        if entry not in sweep_table:
+            case.table_write(entry, 0)
+
+    def sweep_traffic(count):
+        return case.tones([512 * rng.randrange(model.PARTITIONS) + rng.randint(200, 400) for _ in range(count)])
+
+    def table_cleared():
+        case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_BUSY | STATUS_ENABLED | STATUS_CLEARING)
+        for entry in sweep_table:
+            case.apb_read(model.ADDRESS_TABLE + 4 * entry)
+
+    # core reset in each core cycle of the enable crossing, from the CTRL write until STATUS shows ENABLED
+    for delay in range(60):
+        case.apb_write(model.ADDRESS_CTRL, 1)
+        case.idle(delay)
+        case.core_reset()
+        case.core_release()
+        case.apb_poll(model.ADDRESS_STATUS, STATUS_ENABLED, STATUS_BUSY | STATUS_ENABLED | STATUS_CLEARING)
+        case.wait_accepted(sweep_traffic(1)[-1])
+        case.drain()
+        case.enable(False)
+
+    # core reset in each core cycle of the disable crossing, with tones in flight and waiting
+    case.note()
+    case.enable()
+    for delay in range(110):
+        streams = sweep_traffic(8)
+        case.wait_accepted(streams[2])
+        case.apb_write(model.ADDRESS_CTRL, 0)
+        case.idle(delay)
+        case.core_reset()
+        case.core_release()
+        case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_BUSY | STATUS_ENABLED | STATUS_CLEARING)
+        case.drain()
+        case.enable()
+
+    # APB reset in each APB cycle of the enable crossing
+    case.note()
+    case.enable(False)
+    for delay in range(8):
+        case.apb_write(model.ADDRESS_CTRL, 1)
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        case.apb_read(model.ADDRESS_CTRL)
+        table_cleared()
+        case.write_table(sweep_table)
+
+    # APB reset in each APB cycle of the disable crossing, with tones in flight and waiting. The tone that waits at
+    # the port when the core stops is taken after the next enable.
+    case.note()
+    case.enable()
+    for delay in range(10):
+        streams = sweep_traffic(8)
+        case.wait_accepted(streams[2])
+        case.apb_write(model.ADDRESS_CTRL, 0)
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        table_cleared()
+        case.drain(accepted_only=True)
+        case.write_table(sweep_table)
+        case.enable()
+
+    # core reset in each core cycle of the CLEARING sequence that an APB reset starts while tones are in flight, the
+    # first 40 of them inside the APB reset
+    case.note()
+    for delay in range(140):
+        streams = sweep_traffic(8)
+        case.wait_accepted(streams[2])
+        case.reset_pair(CORE_RESET_CYCLES, APB_RESET_CYCLES, core_delay=delay)
+        table_cleared()
+        case.drain()
+        case.write_table(sweep_table)
+        case.enable()
+
+    # APB reset in each APB cycle of the CLEARING sequence
+    case.note()
+    for delay in range(12):
+        streams = sweep_traffic(8)
+        case.wait_accepted(streams[2])
+        case.apb_reset()
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        table_cleared()
+        case.drain(accepted_only=True)
+        case.write_table(sweep_table)
+        case.enable()
+
+    # Both resets together, each at its minimum length or one of them longer, over tones in flight. A tone and a
+    # report wait at the ports from the first core cycle after the core reset, and STATUS is read in the first APB
+    # cycle after the APB reset, before the core's state has crossed. The report is dropped, since the core is not
+    # ENABLED, and the tone is taken once the host has enabled the core again.
+    case.note()
+    first_status = STATUS_BUSY | STATUS_ENABLED | STATUS_CLEARING
+    for core_cycles, apb_cycles, core_delay, apb_delay in ((CORE_RESET_CYCLES, APB_RESET_CYCLES, 0, 0),
+                                                           (60, APB_RESET_CYCLES, 0, 0),
+                                                           (CORE_RESET_CYCLES, APB_RESET_CYCLES, 20, 0),
+                                                           (60, APB_RESET_CYCLES, 0, 2),
+                                                           (CORE_RESET_CYCLES, 9, 0, 0)):
+        case.wait_accepted(sweep_traffic(8)[-1])
+        case.emit(OP_HOLD_INPUT)
+        held = case.held_tone(512 * rng.randrange(model.PARTITIONS) + rng.randint(200, 400))
+        report = model.pack_peak(1, rng.randint(0, 1), rng.randint(0, 7), rng.randint(0, 8191), 1000)
+        case.emit(OP_PEAK, report)
+        case.reset_pair(core_cycles, apb_cycles, core_delay, apb_delay, keep_input=True,
+                        first_read=(model.ADDRESS_STATUS, first_status, first_status))
+        case.block.peak_report(report)
+        table_cleared()
+        case.write_table(sweep_table)
+        case.enable()
+        case.release_held()
+        case.wait_accepted(held)
+        case.drain()
+        case.core_status()
+
     case.out_ready(1)
     case.finish()
     return case
@@ -698,6 +906,70 @@ def top_handshake(seed):
         for position in range(4):
             case.apb_read(model.ADDRESS_RDATA + 4 * position)
         case.memory_read(5, 7, 201)
+
+    # Core status in each core cycle around a core reset, after reports dropped while the core is not ENABLED. The
+    # answer holds the count from before the reset when the core acknowledged first, and 0 when the core ran the
+    # command again after the reset. A command written while the core is in reset runs after it.
+    case.note()
+    for delay in range(100):
+        case.peak(model.pack_peak(0, rng.randint(0, 1), rng.randint(0, 7), rng.randint(0, 8191), 300))
+        case.wait_peaks()
+        count = case.block.drop_count
+        case.command_write(op=model.OP_CORE_STATUS)
+        case.idle(delay)
+        case.core_reset()
+        case.core_release()
+        case.poll_done(watch=delay % 4 == 0)
+        case.apb_read(model.ADDRESS_RDATA, value=count, alternative=0)
+    for cycles in (CORE_RESET_CYCLES, 30, 120):
+        case.peak(model.pack_peak(0, 0, 2, 9, -300))
+        case.wait_peaks()
+        case.core_reset()
+        case.command_write(op=model.OP_CORE_STATUS)
+        case.core_release(cycles)
+        case.poll_done(watch=True)
+        case.apb_read(model.ADDRESS_RDATA)
+
+    # core status in each APB cycle around an APB reset: the answer is discarded and RDATA keeps its reset value
+    case.note()
+    for delay in range(16):
+        case.command_write(op=model.OP_CORE_STATUS)
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_BUSY | STATUS_ERROR | STATUS_ENABLED | STATUS_CLEARING)
+        case.apb_read(model.ADDRESS_RDATA)
+    case.core_status()
+
+    # MBIST with a core reset at several points: written while the core is in reset, in its first cycles, in the
+    # march, among the status reads at its end, and before and after the core's acknowledge, which it keeps
+    case.note()
+    case.core_reset()
+    case.command_write(op=model.OP_MBIST)
+    case.core_release(30)
+    case.poll_done(timeout=2000)
+    case.apb_read(model.ADDRESS_MBIST)
+    for delay in (3, 2600, 5180, 5260, 5320):
+        case.command_write(op=model.OP_MBIST)
+        case.idle(delay)
+        case.core_reset()
+        case.core_release()
+        case.poll_done(timeout=2000)
+        case.apb_read(model.ADDRESS_MBIST)
+        case.apb_read(model.ADDRESS_MBIST + 4)
+        case.memory_read(rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255))
+        case.estimate += 11000
+
+    # MBIST with an APB reset at its start and near its answer, which the APB half discards
+    case.note()
+    for delay in (2, 530):
+        case.command_write(op=model.OP_MBIST)
+        case.emit(OP_APB_IDLE, delay)
+        case.apb_reset()
+        case.poll_done(timeout=2000)
+        case.apb_read(model.ADDRESS_MBIST)
+        case.apb_read(model.ADDRESS_MBIST + 4)
+        case.memory_read(rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 255))
+        case.estimate += 6000
 
     # MBIST outstanding over a core reset is run again
     case.note()
@@ -1041,8 +1313,81 @@ def top_peak(seed):
     symbol_rounds(case, case.block.parity, 1)
     case.drain()
     case.core_status()
+
+    # every slot of every partition in use, the same locals in each partition
+    case.note()
+    case.enable(False)
+    slot_locals = rng.sample(range(41, 511, 2), model.SLOTS)
+    case.write_table({model.SLOTS * part + slot: 512 * part + local for part in range(model.PARTITIONS)
+                      for slot, local in enumerate(slot_locals)})
+    case.enable()
+
+    # Both parts of every line of every slot take each walk of steps below over the three rounds of a symbol. A report
+    # at sample 0 correlates every entry alike, so each line's report sets its step for all entries. The rounds of the
+    # two parities end eight reports apart, so the second parity's replays wait for a pass that starts as the first
+    # one ends. The odd locals hold the MBIST image's lattice exponent 5, so a step of one shows in the output.
+    walks = ((-1, -1, -1), (1, 1, 1), (-1, -1, 1), (1, 1, -1), (-1, 1, 0), (1, -1, 0), (-1, 0, 1), (1, 0, -1))
+    for pair in range(len(walks)):
+        parities = symbol_pair(case, slot_locals)
+        for round_number in range(model.ROUND_LIMIT):
+            first = case.next_entry()
+            for position, parity in enumerate(parities):
+                deltas = [walks[(line + pair + 4 * position) % len(walks)][round_number] for line in range(model.LINES)]
+                for line, delta in enumerate(deltas):
+                    case.peak(model.pack_peak(int(line == model.LINES - 1), parity, line, 0, -3000 * delta))
+                check_slot_steps(case.block, parity)
+            case.wait_peaks()
+            case.wait_matched(first, case.next_entry() - 1)
+
+    # Every bit of every slot's stored vector, as drawn in one symbol of each parity and inverted in the next two, on
+    # tones with lattice exponent 12 and no offsets, so that every bit of a sample shows in the replay. A report with
+    # value 0 ends each round with no step.
+    case.note()
+    draws = {}
+    for part in range(model.PARTITIONS):
+        for local in slot_locals:
+            case.memory_write(part, *model.load_location(local), uniform_load_word(rng, 12, offsets=False))
+    for part in range(model.PARTITIONS):
+        for local in slot_locals:
+            for parity in (0, 1):
+                draws[parity, 512 * part + local] = visible_vectors(rng, case.block.partitions[part], 512 * part + local,
+                                                                    parity)
+    for version in (0, 1):
+        parity = case.block.parity ^ 1
+        samples = [{index: draws[(parity + position) % 2, index][version] for _, index in draws} for position in (0, 1)]
+        parities = symbol_pair(case, slot_locals, samples)
+        first = case.next_entry()
+        for parity in parities:
+            case.peak(model.pack_peak(1, parity, 0, 0, 0))
+        case.wait_peaks()
+        case.wait_matched(first, case.next_entry() - 1)
+    case.drain()
     case.finish()
     return case
+
+
+def symbol_pair(case, reserved_locals, samples=({}, {})):
+    """Two short symbols, so that the report windows of both parities are open. samples gives each symbol's samples
+    of some of its tones by index."""
+    parities = []
+    for position in (0, 1):
+        for index in short_symbol(case.rng, len(reserved_locals) + 2, reserved_locals):
+            case.tone(index, samples=samples[position].get(index))
+        parities.append(case.block.parity)
+    case.wait_accepted(case.stream - 1)
+    return parities
+
+
+def check_slot_steps(block, parity):
+    """Every step of every captured slot of the parity shows in its replay."""
+    for entry in range(model.TABLE_ENTRIES):
+        partition = block.partitions[entry // model.SLOTS]
+        slot = entry % model.SLOTS
+        if not block.table_valid[entry] or not partition.captured[parity][slot]:
+            continue
+        hidden = hidden_steps(partition, block.table_tone[entry], partition.vectors[parity][slot], parity,
+                              partition.steps[parity][slot])
+        assert not hidden, "steps %s of entry %d parity %d do not show" % (hidden, entry, parity)
 
 
 def top_burst(seed):
@@ -1404,6 +1749,62 @@ def part_reserved(seed):
     case.reserved(slots_local[0], 0, 0)
     case.step(7, 0, same_sign(1, 0))
     case.replay(slots_local[0], 0, 0)
+    case.wait_out()
+
+    # Both parts of every line of every slot walk through each step value and into both saturations, one step a
+    # replay, each from its own phase of the walk. The tones have lattice exponent 5 on every line, so that a step
+    # of one shows in the output and the steps stay clear of its saturation.
+    case.note()
+    spare = [group for group in range(64) if group not in groups]
+    walk = [1, 1, 1, 1, 0, -1, -1, -1, -1, -1, -1, -1, 0, 1, 1, 1]
+    group = spare[0]
+    for macro, address, word in model.coefficient_writes(group, full_scale_coefficients(rng)):
+        case.write(macro, address, word)
+    walk_locals = rng.sample(range(8 * group, 8 * group + 8), 4)
+    for local in walk_locals:
+        case.write(*model.load_location(local), uniform_load_word(rng, 5))
+    own = model.SLOTS * case.part_index
+    for parity in (0, 1):
+        case.symbol_start(parity)
+        for slot, local in enumerate(walk_locals):
+            case.reserved(local, slot, parity)
+        for round_number in range(len(walk)):
+            for line in range(model.LINES):
+                step_deltas = deltas()
+                for slot in range(model.SLOTS):
+                    phase = round_number + 2 * slot + 3 * line + 7 * parity
+                    step_deltas[own + slot] = (walk[phase % len(walk)], walk[(phase + 5) % len(walk)])
+                case.step(line, parity, step_deltas)
+            for slot, local in enumerate(walk_locals):
+                partition = case.partition
+                hidden = hidden_steps(partition, 512 * case.part_index + local, partition.vectors[parity][slot],
+                                      parity, partition.steps[parity][slot])
+                assert not hidden, "steps %s of slot %d parity %d do not show" % (hidden, slot, parity)
+                case.replay(local, slot, parity)
+    case.wait_out()
+
+    # Every bit of every slot's stored vector, once as drawn and once inverted, on tones with lattice exponent 12 and
+    # no offsets, so that every bit of a sample shows in the replay.
+    case.note()
+    group = spare[1]
+    for macro, address, word in model.coefficient_writes(group, full_scale_coefficients(rng)):
+        case.write(macro, address, word)
+    vector_locals = list(range(8 * group, 8 * group + 8))
+    for local in vector_locals:
+        case.write(*model.load_location(local), uniform_load_word(rng, 12, offsets=False))
+    draws = {}
+    for parity in (0, 1):
+        for slot in range(model.SLOTS):
+            index = 512 * case.part_index + vector_locals[model.SLOTS * parity + slot]
+            draws[parity, slot] = visible_vectors(rng, case.partition, index, parity)
+    for version in (0, 1):
+        for parity in (0, 1):
+            for slot in range(model.SLOTS):
+                case.reserved(vector_locals[model.SLOTS * parity + slot], slot, parity,
+                              samples=draws[parity, slot][version])
+        for parity in (0, 1):
+            for slot in range(model.SLOTS):
+                case.replay(vector_locals[model.SLOTS * parity + slot], slot, parity)
     case.wait_out()
     case.finish()
     return case
