@@ -76,10 +76,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}
 
 # clock domain crossings
 # apb_clk and core_clk meet only at three-flop synchronizers and at command, response and table data that is
-# held while a synchronized request or acknowledge travels, so each direction is bounded to 1 ns with no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# held while a synchronized request or acknowledge travels. The synchronizers' first flops are bounded to 1 ns,
+# the held data below, and no crossing has a hold check.
+set core_synchronizers [get_cells {u_control/u_enable_sync/chain* u_control/u_cmd_core/u_request_sync/chain*}]
+set apb_synchronizers [get_cells {u_control/u_apb_regs/u_ack_sync/chain* u_control/u_apb_regs/u_enabled_sync/chain*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to $core_synchronizers
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $apb_synchronizers
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # reserved-tone table
@@ -93,8 +96,8 @@ set_max_delay 3000 -ignore_clock_latency -from $table_flops -to [get_clocks core
 # held answers and command payload across the die
 # The command payload reaches spine stage 0 at column 0 and the memory command's answer leaves the host response
 # register in the east strip, each several hops from the APB register file. The payload is written at the CMD
-# write and read by the distributor only after the request has passed its three-flop synchronizer and the
-# command bridge, at least three core cycles later. An answer is written at least five core cycles (the notice
+# write and read by the command bridge and the distributor only after the request has passed its three-flop
+# synchronizer, at least three core cycles later. An answer is written at least five core cycles (the notice
 # lane) before the command bridge raises the acknowledge, which the APB half sees through three apb_clk flops,
 # at least 20 ns, before it copies the answer. The payload is therefore bounded to three core cycles and the
 # answers to 5 ns.
