@@ -150,14 +150,17 @@ proc make_fences {} {
 
   # A gate in front of a stage register, such as its synchronous reset, goes with the register. Left in its unit's
   # fence, the credit return registers' reset gates sat in the west strip and each hop crossed the die twice
-  # (5_place: dist_host_credit of u_part7 to its first return register -2,003 ps). A second pass takes the gate in
-  # front of such a gate too, since an inverter ahead of a reset AND stayed in the west strip and its hop crossed
-  # the spine twice (t-place-15: credit_q of hop 3 to hop 2 -18.1 ps at global route).
+  # (5_place: dist_host_credit of u_part7 to its first return register -2,003 ps). A second pass takes an inverter
+  # or buffer in front of such a gate too, since an inverter ahead of a reset AND stayed in the west strip and its
+  # hop crossed the spine twice (t-place-15: credit_q of hop 3 to hop 2 -18.1 ps at global route). Any gate in the
+  # second pass took 210 gates into the spine and overflowed it (t-place-16).
+  set first_followers {}
   for {set pass 0} {$pass < 2} {incr pass} {
     set followed [dict create]
     dict for {inst fence} $assigned {
       if {![regexp {^(west_input|east_queue|south_control)$} $fence]
-          || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+          || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]
+          || ($pass > 0 && ![regexp {^(INV|BUF)} [[$inst getMaster] getName]])} {
         continue
       }
       set targets {}
@@ -176,7 +179,7 @@ proc make_fences {} {
           }
           set sink_fence [dict get $assigned $sink]
           if {[regexp {^(DFF|SDF)} [[$sink getMaster] getName]]
-              || ($pass > 0 && [regexp {^(spine|north)_} $sink_fence])} {
+              || ($pass > 0 && [dict exists $first_followers $sink])} {
             lappend targets $sink_fence
           } else {
             set targets {none}
@@ -191,6 +194,9 @@ proc make_fences {} {
     }
     dict for {inst fence} $followed {
       dict set assigned $inst $fence
+    }
+    if {$pass == 0} {
+      set first_followers $followed
     }
     puts "gates that follow their stage registers, pass $pass: [dict size $followed]"
   }
