@@ -90,19 +90,27 @@ module thp_peak_engine (
     end
 
     // the sample and its triple, the multiples that the phases are formed from
-    wire [12:0] s2_sample;
-    wire [12:0] s2_triple;
+    // Entry i reads copy i / 8, so that each copy drives a quarter of the phase sums and can sit among them. The
+    // copies are kept so that synthesis does not merge them.
+    wire [12:0] s1_triple = {s1_sample[11:0], 1'b0} + s1_sample;
+    wire [51:0] s2_sample;
+    wire [51:0] s2_triple;
 
-    thp_reg_bank #(
-        .WIDTH (26)
-    ) u_multiples (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .enable    (s1_valid & run),
-        .d         ({{s1_sample[11:0], 1'b0} + s1_sample, s1_sample}),
-        .q         ({s2_triple, s2_sample})
-    );
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_multiples
+            (* keep *)
+            thp_reg_bank #(
+                .WIDTH (26)
+            ) u_multiples (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .test_mode (test_mode),
+                .enable    (s1_valid & run),
+                .d         ({s1_triple, s1_sample}),
+                .q         ({s2_triple[13 * i +: 13], s2_sample[13 * i +: 13]})
+            );
+        end
+    endgenerate
 
     // phase (k * n) mod 8192 for every entry, as six rows picked by the radix-4 digits of k;
     // only bits 12 and 11, the quadrant, are kept
@@ -112,18 +120,20 @@ module thp_peak_engine (
     // rows 0 to 2.
     wire [63:0] quadrant_next;
     reg  [63:0] s3_quadrant;
-    wire [12:0] sample_double = {s2_sample[11:0], 1'b0};
 
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_phase
             wire [11:0] tone = {i[4:2], table_tone[12 * i +: 9]};
+            wire [12:0] sample = s2_sample[13 * (i / 8) +: 13];
+            wire [12:0] sample_double = {sample[11:0], 1'b0};
+            wire [12:0] triple = s2_triple[13 * (i / 8) +: 13];
             wire [77:0] rows;
             genvar d;
             for (d = 0; d < 6; d = d + 1) begin : g_row
                 wire [1:0]  digit = tone[2 * d +: 2];
-                wire [12:0] multiple = ({13{digit == 2'd1}} & s2_sample)
+                wire [12:0] multiple = ({13{digit == 2'd1}} & sample)
                                      | ({13{digit == 2'd2}} & sample_double)
-                                     | ({13{digit == 2'd3}} & s2_triple);
+                                     | ({13{digit == 2'd3}} & triple);
                 assign rows[13 * d +: 13] = multiple << (2 * d);
             end
             wire [6:0] low = rows[12:6] + rows[25:19] + rows[38:32];
