@@ -91,7 +91,10 @@ module thp_control (
     );
 
     // enable into the core
+    // The request is registered after the synchronizer and the APB reset term, so that no path to its loads in
+    // the distributor and the peak engine starts at the synchronizer's last flop. It arrives one cycle later.
     wire enable_sync;
+    reg  enable_request;
 
     thp_sync u_enable_sync (
         .clk   (core_clk),
@@ -100,7 +103,15 @@ module thp_control (
         .q     (enable_sync)
     );
 
-    assign core_enable_req = enable_sync & apb_rst_core_n;
+    always @(posedge core_clk) begin
+        if (!bridge_rst_n) begin
+            enable_request <= 1'b0;
+        end else begin
+            enable_request <= enable_sync & apb_rst_core_n;
+        end
+    end
+
+    assign core_enable_req = enable_request;
 
     // core half
     // the payload of a host command is read straight from the held command registers when it is sent
