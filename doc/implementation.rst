@@ -662,11 +662,12 @@ each mode, 950 are covered by an exception.
 
 The table flops cover 32 entries of a valid bit and a 12-bit tone. The table is written only while CTRL.ENABLE and
 ENABLED are both 0, and every core reader (the distributor's lookup, and the peak engine through its ``run``
-input) is qualified by the enable out of the three-flop synchronizer. The first core edge that samples with the
-synchronized enable comes at least three core cycles after the enable flop changes, and that change comes at least
-one APB transfer (20 ns) after the last table write. The table flops therefore take a bound of three core cycles in
-place of the crossing's one. The testbench's host run writes the table while enabled and reads it back, which shows
-that the refused writes change nothing, and its resets run applies an APB reset while enabled.
+input) is qualified by the enable request, a register that follows the three-flop synchronizer. The first core
+edge that samples with the request comes at least four core cycles after the enable flop changes, and that change
+comes at least one APB transfer (20 ns) after the last table write. The table flops therefore take a bound of three
+core cycles in place of the crossing's one, which leaves a cycle to spare. The testbench's host run writes the
+table while enabled and reads it back, which shows that the refused writes change nothing, and its resets run
+applies an APB reset while enabled.
 
 The command payload is the CMD register's operation, partition, macro, address and write data fields. The
 answers are the collector's host response word, the MBIST sequencer's result flags and the command bridge's error

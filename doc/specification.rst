@@ -481,7 +481,8 @@ Flop budget
 ~~~~~~~~~~~
 
 The top has four scan chains of at most 1,200 flops. Chain 3 holds the APB domain's flops and chains 0 to 2 the
-core domain's, which must therefore stay within 3,600.
+core domain's, which must therefore stay within 3,600. The counts below are those of the synthesized netlist
+(``build/flow/palawan_thp/1_synth.v``, ``make top-synth``).
 
 .. list-table::
    :header-rows: 1
@@ -494,35 +495,37 @@ core domain's, which must therefore stay within 3,600.
      - 894
      - chain 3
    * - distributor with spine stage 0
-     - 470
-     - input register 204, stage 0 218
+     - 464
+     - input register 204, stage 0 219
    * - spine stages 1 and 2
-     - 426
+     - 452
      -
-   * - credit return registers, BIST broadcast stages, reset pipelines
-     - 90
+   * - credit return registers, BIST broadcast stage 0, reset synchronizers and copies
+     - 71
      -
    * - peak engine
-     - 740
-     - correlations 512, quadrants 64
-   * - peak report register and lane
-     - 133
+     - 806
+     - correlations 512, multiples 4 x 26, quadrants 64
+   * - peak report register and lane, ``peak_ready``
+     - 134
      -
-   * - command bridge (core half) and MBIST sequencer
-     - 160
+   * - command bridge (core half), MBIST sequencer, enable synchronizer and request
+     - 136
      -
    * - conveyor C0 to C3
-     - 968
-     - 4 x 242
+     - 976
+     - 4 x 244
    * - column controls, outcome lane, notice lane
-     - 90
+     - 115
      -
    * - output register and host response register
      - 366
      - 238 + 128
    * - core total
-     - 3,449
+     - 3,520
      - limit 3,600 on chains 0 to 2
+
+Cut into three stripes, the core flops give chains of 1,173, 1,173 and 1,174.
 
 Throughput
 ----------
@@ -649,7 +652,9 @@ can never be matched with an old answer.
 Enable
 ~~~~~~
 
-CTRL.ENABLE is synchronized into the core. On a rising ENABLE the core starts taking tones and reports ENABLED 1.
+CTRL.ENABLE is synchronized into the core by three flops and registered once more, together with the APB reset
+term, before the distributor and the peak engine read it. On a rising ENABLE the core starts taking tones and
+reports ENABLED 1.
 On a falling ENABLE it behaves as after an APB reset: it stops taking tones, closes the windows, cancels unsent
 replays, lets accepted tones and replays already sent finish, and then reports ENABLED 0. Stored slots survive a disable.
 A full symbol captures the slot of every valid entry again before its window opens, so replays after the next
@@ -757,6 +762,13 @@ Changes after the freeze:
        far partitions' ``coll_ready`` in one cycle; ``t-route-5``: 1,901 routing violations after 13 iterations
        with 1,024 response flops in the strips; ``t-place-12``: ``u_dist`` -> ``u_part3`` ``dist_valid``
        -118.7 ps; check-floorplan-top: three core chains of 1,510 flops against 1,200.
+   * - The core's enable request is a register after the synchronizer of CTRL.ENABLE and the APB reset term, so
+       the core sees a change of ENABLE one cycle later. The peak engine's multiples register has four copies,
+       each feeding the phase sums of eight consecutive entries, and its function is unchanged.
+     - ``t-place-17``: ``u_control/u_enable_sync/chain[2]`` -> ``u_dist/ready_q`` -90.0 ps at SS after the global
+       route's repair, about 20 levels through ``run``, the engine's acceptance and ``step_soon``, and -28.9 ps
+       into ``u_peak/pending``. ``t-place-15`` and ``t-place-17``: ``u_peak/u_multiples/q`` -> ``s3_quadrant``,
+       -31.8 ps on 18 and -40.0 ps on 29 endpoints, one register driving 32 entries through BUFx2 cells.
 
 Commit ``cec269b`` also gave the spine register a copy for partitions 2, 3, 6 and 7 at the centre of the spine,
 for the -312 ps from the spine register to the east partitions' inputs in ``t-route-1``. The copy was taken out
