@@ -100,6 +100,7 @@ VIEWS_ENV := $(PART_ENV) FLOW_VIEW_STAGE=$(PARTITION_VIEW_STAGE) FLOW_VIEWS=$(PA
 partition-views: $(view_stage_target)
 	$(STAGE) $(PART_VIEWS)/views_slow $(PART_COMMON) -i $(PART)/$(PARTITION_VIEW_STAGE).hash -i flow/views.tcl \
 	  -i flow/openroad.sh -o $(PART_VIEWS)/thp_partition_slow.lib -o $(PART_VIEWS)/thp_partition.lef \
+	  -o $(PART_VIEWS)/thp_partition_clock.txt \
 	  -- env $(VIEWS_ENV) FLOW_CORNERS=slow flow/openroad.sh flow/views.tcl
 	$(STAGE) $(PART_VIEWS)/views_typical $(PART_COMMON) -i $(PART)/$(PARTITION_VIEW_STAGE).hash -i flow/views.tcl \
 	  -i flow/openroad.sh -o $(PART_VIEWS)/thp_partition_typical.lib \
@@ -134,7 +135,8 @@ top-synth:
 # the partition's views as the top reads them (flow/palawan_thp/abstract.py)
 top-views: $(TOP_PARTITION)
 	$(STAGE) $(TOP)/views -i $(PART_VIEWS)/thp_partition_slow.lib -i $(PART_VIEWS)/thp_partition_typical.lib \
-	  -i $(PART_VIEWS)/thp_partition_fast.lib -i $(PART_VIEWS)/thp_partition.lef -i flow/palawan_thp/abstract.py \
+	  -i $(PART_VIEWS)/thp_partition_fast.lib -i $(PART_VIEWS)/thp_partition.lef \
+	  -i $(PART_VIEWS)/thp_partition_clock.txt -i flow/palawan_thp/abstract.py \
 	  -o $(TOP_VIEWS)/thp_partition.lef \
 	  -- python3 flow/palawan_thp/abstract.py $(PART_VIEWS) $(TOP_VIEWS)
 

@@ -16,4 +16,9 @@ set corner [lindex $corners 0]
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+  # mean register clock arrival behind the clock pin, which the top balances its own taps to
+  set file [open $views/${level}_clock.txt w]
+  puts $file [format "%.1f" [mean_clock_arrival core_clk]]
+  close $file
 }

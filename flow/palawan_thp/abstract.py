@@ -22,8 +22,7 @@ text = text[:obstruction.start(1)] + body.rstrip("\n") + text[obstruction.end(1)
 with open(os.path.join(target, "thp_partition.lef"), "w") as handle:
     handle.write(text)
 
-for corner in ("slow", "typical", "fast"):
-    name = f"thp_partition_{corner}.lib"
+for name in [f"thp_partition_{corner}.lib" for corner in ("slow", "typical", "fast")] + ["thp_partition_clock.txt"]:
     link = os.path.join(target, name)
     if os.path.lexists(link):
         os.remove(link)

@@ -547,12 +547,15 @@ proc balance_taps {clock target} {
     [spread [dict values $after]] $target]
 }
 
-# core_clk taps to the partitions' registers, which lie 250 to 350 ps behind their pins at SS
+# core_clk taps to the partitions' registers, whose mean arrival behind their pin at SS comes with the views
 # Each tap takes the column end nearest to it. A tap whose registers come later than the target then moves to the
 # nearest node of a shallower depth at which they come nearest to the target without passing it by more than
 # 10 ps, or else to the hub. The arrival there is predicted from its registers' mean arrival at the column end,
 # less that node's arrival and 0.4 ps for each um of its path.
-set partition_lead_ps 300.0
+set file [open $::env(PARTITION_VIEWS)/thp_partition_clock.txt]
+set partition_lead_ps [string trim [read $file]]
+close $file
+puts "partition registers behind their clock pin: $partition_lead_ps ps"
 set feed_ps_per_um 0.4
 set feeds [dict create]
 proc nearest_node {tap depth} {
