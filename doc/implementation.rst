@@ -387,30 +387,38 @@ limits the skew to 100 ps across both levels, SRAM pins included. The budget is 
    * - Segment, at SS
      - Budget
      - Measured
-   * - ``core_clk`` pin to each partition's ``core_clk`` pin, by a trunk from the south edge up a channel and
-       along the spine
+   * - ``core_clk`` pin to each partition's ``core_clk`` pin, by a trunk from the south edge up a channel to a
+       hub at the spine's centre and along the spine
      - 260 ps
-     - no trunk yet (``t-cts-1``)
-   * - partition ``core_clk`` pin to its flops
+     - 245.1 to 247.5 ps (``t-place-18``, after the tree)
+   * - partition ``core_clk`` pin to its flops and SRAM clock pins
      - 300 ps
-     - 249.8 to 353.5 ps (``p-route-1``)
+     - 220.0 to 262.1 ps from the clock port through its BUFx4 driver (``make check-clock`` on ``p-eco-7``);
+       registers' mean 205.4 ps from the pin at sign-off
    * - margin to the limit
      - 40 ps
      -
    * - top flops
      - balanced to the partitions' flops
-     - 477.6 to 1,885.3 ps with the stock tree (``t-cts-1``)
+     - 520.5 to 580.3 ps (``t-place-18``), about 100 ps after the partitions' flops
    * - skew across both levels, SRAM pins included
      - 100 ps
-     - 103.7 ps inside the partition alone (``p-route-1``)
+     - 42.1 ps inside the partition alone (``p-eco-7``); across both levels not measured on the redesign
 
-The tree is built by the project's own stage (``flow/cts.tcl``). A trial of the stock tree builder on the placed
-partition gave 623.9 ps of insertion at SS inside the partition alone, with the SRAM clock pins 195 ps ahead of
-the latest flop, because it puts the SRAMs on a macro tree of their own. The stage therefore takes the SRAM clock
-pins off the net before the tree is built, builds the register tree with BUFx12f buffers and M5 wire estimates,
-and then gives each SRAM clock pin a buffer of its own beside the macro, fed from the tree net whose arrival
-comes nearest to 40 ps ahead of the mean register arrival. At the top the tree builder balances the partitions'
-clock pins against the top's flops by the clock tree paths in the partitions' timing views.
+The partition's tree is built by the project's own stage (``flow/cts.tcl`` with ``flow/thp_partition/cts.tcl``).
+The SRAM clock pins are taken off the net before the tree is built, the registers are grouped into leaves of
+equal size, and each clock gate is copied into the leaves of its registers, so that a gate copy stands where a
+leaf buffer would and adds no level. The leaves are fed by a BUFx12f tree on M5 wire estimates, and each SRAM
+clock pin gets a buffer of its own beside the macro, fed from the tree net whose arrival comes nearest to 40 ps
+ahead of the mean register arrival.
+
+The top's tree (``flow/palawan_thp/cts.tcl``) runs a trunk from the south clock pin to a hub at the spine's
+centre and an H along the spine, with the same buffers and wire to every partition pin. The top's registers hang
+on taps at the trunk's nodes, each balanced by delay cells in its feed to the partition pins' mean arrival plus
+300 ps. The partition's registers lie 195.9 ps behind its pin on the flow's extraction, but the taps behind
+clock gates in the long strips reach up to 689 ps even from the hub, and balancing the others down to the
+partition's arrival spread the top's registers over 265 ps (``t-cts-7``). The 100 ps between the levels is an
+open item.
 
 The SRAM clock pins are fed from an early branch about 40 ps ahead of the register leaves. A partition has 976
 SRAM input pins (six times 138 and two times 74), each driven from a flop through the BIST multiplexer of the
@@ -797,9 +805,9 @@ and RVT cells only, and SLVT cells enter only where timing repair needs them, ag
 Measured so far
 ---------------
 
-The runs and their figures are kept in ``runs/`` (``runs/README.rst`` has the table). The partition has been
-taken to GDS with no routing violation, missing setup by 65.6 ps at SS and hold by 5.2 ps at FF with extracted
-parasitics (``p-route-1``). The top has been placed and
-repaired to a worst slack of +2.3 ps at SS with ideal clocks (``t-repair-4``), and its first clock tree showed
-that the stock tree builder cannot serve a die that the partitions block to 77% (``t-cts-1``). Every SRAM path
-figure rests on the fakeram macros' typical-only Liberty and is an estimate.
+The runs and their figures are kept in ``runs/`` (``runs/README.rst`` has the table). The partition of the
+redesigned RTL routes with no router violation and passes setup (+16.4 ps at SS), hold (+14.1 ps at FF), port
+skew, slew and IR drop at sign-off, with one DRC marker left (``p-eco-7``). The top of the redesign has been
+routed in detail once, with 251 router violations left and -118.0 ps at SS on the flow's extraction
+(``t-route-6``), and the current RTL reaches -19.5 ps at SS with no overflow at global route (``t-place-18``).
+Every SRAM path figure rests on the fakeram macros' typical-only Liberty and is an estimate.

@@ -53,6 +53,6 @@ quadrant misses fell from 29 endpoints at -40.0 ps to one at -13.5 ps. The globa
 The tree shows a fault of the top's clock script. The partition pins arrive within 2.4 ps of each other, but the
 top's taps were balanced to the pins' mean plus a fixed 300 ps, the lead of the older partition tree, while the
 partition's registers now lie 195.9 ps behind their pin on average (``p-eco-7``'s slow view session). The top's
-registers therefore come about 100 ps after the partitions'. The lead is now written by the partition's view
-session and read by ``flow/palawan_thp/cts.tcl``, and this placement was taken on from the tree with it
-(``t-route-7``).
+registers therefore come about 100 ps after the partitions'. The partition's view session now writes its lead,
+and a tree balanced to it was tried and rejected (``t-cts-7``). This placement goes on to detailed route with the
+300 ps lead (``t-route-7``), whose tree and global route repeat these figures exactly.

@@ -32,8 +32,8 @@ routed top has the RTL of `a2a763e`.
   quadrant sums (63 endpoints) and its request into the spine data gate. No sign-off run has been made on it.
 - `palawan_thp`, run `t-place-18` (`runs/t-place-18.rst`, RTL of `7a49dfb`): with the enable registered after
   its synchronizer and four copies of the peak engine's multiples register, -19.5 ps at SS after the global
-  route's repair (TNS -43 ps), hold +10.3 ps at FF, no overflow. Its clock taps were balanced to a stale
-  partition lead, which is now taken from the partition's views (`t-route-7` continues from this placement).
+  route's repair (TNS -43 ps), hold +10.3 ps at FF, no overflow. Its detailed route (`t-route-7`) has not
+  finished.
 - The last top with a sign-off run is `t-route-4` on the older RTL (RTL of `4080510`): `SIGNOFF FAIL`, setup
   -230.7 ps at SS.
 
@@ -102,7 +102,8 @@ Open, by class:
   and DRC of the redesigned top not run,
 - the partition's one DRC marker (V1.S.2 beside a clock gate copy, `runs/p-eco-7.rst`),
 - clock insertion and skew across both levels: not yet measured on a routed pair of the redesign; the top's taps
-  are now balanced to the partition's own register arrival (195.9 ps behind its pin at SS),
+  are balanced to the partition pins plus 300 ps, about 100 ps after the partitions' registers (195.9 ps behind
+  their pin), because the taps behind clock gates reach 689 ps even from the hub (`runs/t-cts-7.rst`),
 - VDD drop at the top and across both levels (2.63% and 3.61% on `t-route-4`; 1.13% in the `t-ir-1` trial),
 - the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
   router's behaviour (`runs/t-groute-10.rst`),
