@@ -664,4 +664,22 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0
      - not run
      - 32,673 cells after synthesis, 3,520 core flops, top registers 520.5 to 580.3 ps at SS
+   * - ``t-cts-7``
+     - top
+     - clock tree (``t-place-18`` with the taps balanced to the partition's 195.9 ps lead; rejected)
+     - -361.5 (tree, before its repair)
+     - -43,139
+     - -220.6 SS (before repair)
+     - not run
+     - not run
+     - top registers 432.0 to 697.0 ps at SS
+   * - ``t-route-6``
+     - top
+     - detailed route of ``t-place-15`` (8 threads, 25 iterations, 3 h 26 min, 12.4 GB)
+     - -118.0
+     - -4,334
+     - -57.5 SS, -38.0 FF
+     - n/a
+     - 251 (router)
+     - 45,876 cells, SLVT 2.6%
 Records of the runs that decided something are in this folder, one file each.
