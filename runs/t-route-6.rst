@@ -33,4 +33,23 @@ Failing endpoints on the flow's extraction, grouped:
 
 Setup reads 74 ps worse than at the global route's repair (-43.8 ps), most of it in the peak engine's quadrant
 sums, the broadcast that ``t-place-18`` splits into four copies. The worst hold misses at SS end in the MBIST
-sequencer's registers. The database goes on to the ECO stage.
+sequencer's registers.
+
+ECO
+---
+
+``make top-eco TOP_PARTITION= THREADS=6``. The repair session (``9_eco_repair``, 399 s) works on the routed
+SPEF for its first report and on placement estimates after its design repair:
+
+.. code-block:: text
+
+   routed slow: 1318 pins over their slew or capacitance limit
+   repaired slow: setup wns 1.1 tns 0.0, hold wns 21.8 tns 0.0
+   repaired fast: setup wns 180.2 tns 0.0, hold wns 5.0 tns 0.0
+   repaired slow: 4 pins over their slew or capacitance limit
+   eco: 1687 new or resized cells
+   eco: 2833 nets rerouted
+
+Its detailed route (``9_eco``) left 71,662 violations after its first iteration, against 29,590 for the whole
+route's first iteration, and had not converged when this record was written, so no routed figure of the ECO
+exists yet. ``t-eco-4`` on ``t-route-4`` had rerouted fewer nets and reached 14 violations.
