@@ -52,4 +52,5 @@ SPEF for its first report and on placement estimates after its design repair:
 
 Its detailed route (``9_eco``) left 71,662 violations after its first iteration, against 29,590 for the whole
 route's first iteration, and had not converged when this record was written, so no routed figure of the ECO
-exists yet. ``t-eco-4`` on ``t-route-4`` had rerouted fewer nets and reached 14 violations.
+exists yet. ``t-eco-4`` on ``t-route-4`` had 636 new or resized cells and 1,201 rerouted nets, and reached 14
+violations.
