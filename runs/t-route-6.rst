@@ -50,7 +50,8 @@ SPEF for its first report and on placement estimates after its design repair:
    eco: 1687 new or resized cells
    eco: 2833 nets rerouted
 
-Its detailed route (``9_eco``) left 71,662 violations after its first iteration, against 29,590 for the whole
-route's first iteration, and had not converged when this record was written, so no routed figure of the ECO
-exists yet. ``t-eco-4`` on ``t-route-4`` had 636 new or resized cells and 1,201 rerouted nets, and reached 14
+Its detailed route (``9_eco``) left 71,662, 46,069 and 44,843 violations after its first three iterations,
+against 29,590, 10,577 and 10,782 for the whole route's, and was stopped there, so no routed figure of the ECO
+exists. The stage destroys the wires of every net whose pins changed or moved and routes them on their old
+guides, and with 2,833 such nets in the crowded west strip that no longer converges. ``t-eco-4`` on ``t-route-4`` had 636 new or resized cells and 1,201 rerouted nets, and reached 14
 violations.
