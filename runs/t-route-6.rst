@@ -53,5 +53,5 @@ SPEF for its first report and on placement estimates after its design repair:
 Its detailed route (``9_eco``) left 71,662, 46,069 and 44,843 violations after its first three iterations,
 against 29,590, 10,577 and 10,782 for the whole route's, and was stopped there, so no routed figure of the ECO
 exists. The stage destroys the wires of every net whose pins changed or moved and routes them on their old
-guides, and with 2,833 such nets in the crowded west strip that no longer converges. ``t-eco-4`` on ``t-route-4`` had 636 new or resized cells and 1,201 rerouted nets, and reached 14
+guides; where the 2,833 nets and the new violations lie was not examined. ``t-eco-4`` on ``t-route-4`` had 636 new or resized cells and 1,201 rerouted nets, and reached 14
 violations.
