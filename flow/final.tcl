@@ -1,6 +1,163 @@
 source flow/load.tcl
 # the routed stage: 9_droute, or the partition's ECO stage 9_eco (Makefile)
 read_stage [expr {[info exists env(FLOW_ROUTED_STAGE)] ? $env(FLOW_ROUTED_STAGE) : "9_droute"}]
+set block [ord::get_db_block]
+
+# V1 cuts of a via or cell in its own coordinates
+proc v1_boxes {boxes} {
+  set cuts {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+      lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $cuts
+}
+
+# routed V1 cuts closer than limit (nm) corner to corner to another V1 cut, routed or in a cell
+proc v1_corner_pairs {block limit} {
+  set bin 1000
+  set cuts [dict create]
+
+  # cells
+  set master_cuts [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $master_cuts $name]} {
+      set boxes [$master getObstructions]
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          lappend boxes {*}[$mpin getGeometry]
+        }
+      }
+      dict set master_cuts $name [expr {[$master isCore] ? [v1_boxes $boxes] : {}}]
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach box [dict get $master_cuts $name] {
+      lassign $box x0 y0 x1 y1
+      switch $orient {
+        R0 { set cut [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+        MX { set cut [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
+        MY { set cut [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
+        R180 { set cut [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
+        default { error "v1 corners: [$inst getName] has orientation $orient" }
+      }
+      lappend cut "" [$inst getName]
+      dict lappend cuts "[expr {[lindex $cut 0] / $bin}] [expr {[lindex $cut 1] / $bin}]" $cut
+    }
+  }
+
+  # signal wires
+  set via_cuts [dict create]
+  set routed {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        continue
+      }
+      if {![dict exists $via_cuts [$via getName]]} {
+        dict set via_cuts [$via getName] [v1_boxes [$via getBoxes]]
+      }
+      lassign [$decoder getPoint] x y
+      foreach box [dict get $via_cuts [$via getName]] {
+        lassign $box x0 y0 x1 y1
+        set cut [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] [$net getName] ""]
+        lappend routed $cut
+        dict lappend cuts "[expr {($x + $x0) / $bin}] [expr {($y + $y0) / $bin}]" $cut
+      }
+    }
+  }
+  $decoder -delete
+
+  # pairs with no overlap in x or y, so that only their corners face
+  set pairs {}
+  foreach cut $routed {
+    lassign $cut x0 y0 x1 y1
+    set column [expr {$x0 / $bin}]
+    set row [expr {$y0 / $bin}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+        if {![dict exists $cuts $key]} {
+          continue
+        }
+        foreach other [dict get $cuts $key] {
+          lassign $other u0 v0 u1 v1 other_net
+          set gap_x [expr {max($u0 - $x1, $x0 - $u1)}]
+          set gap_y [expr {max($v0 - $y1, $y0 - $v1)}]
+          if {$gap_x <= 0 || $gap_y <= 0 || $gap_x * $gap_x + $gap_y * $gap_y >= $limit * $limit} {
+            continue
+          }
+          if {$other_net ne "" && [list $u0 $v0] < [list $x0 $y0]} {
+            continue
+          }
+          lappend pairs [list $cut $other [expr {sqrt($gap_x * $gap_x + $gap_y * $gap_y)}]]
+        }
+      }
+    }
+  }
+  return $pairs
+}
+
+# V1 corner spacing
+# The router holds V1 cuts 18 nm apart, and the PDK asks 23 nm corner to corner between cuts with an M2 end-cap
+# (V1.S.2). A via dropped on a CLK finger of an ICGx8DC beside the cell's own V1 breaks it, so each such via is
+# covered by a V1 blockage of its own size and its net is routed again. The blockages are removed before the
+# layout is written.
+set v1 [[[ord::get_db] getTech] findLayer V1]
+set blockages {}
+for {set pass 0} {1} {incr pass} {
+  set pairs [v1_corner_pairs $block 23]
+  puts "v1 corners: [llength $pairs] vias under 23 nm after $pass routes"
+  if {![llength $pairs]} {
+    break
+  }
+  if {$pass == 3} {
+    error "v1 corners: vias still under 23 nm after three routes"
+  }
+  set nets [dict create]
+  foreach pair $pairs {
+    lassign $pair cut other distance
+    lassign $cut x0 y0 x1 y1 name
+    puts [format "v1 corners: %s at (%.3f, %.3f), %.1f nm from %s" $name [expr {($x0 + $x1) / 2000.0}] \
+      [expr {($y0 + $y1) / 2000.0}] $distance [expr {[lindex $other 5] eq "" ? [lindex $other 4] : [lindex $other 5]}]]
+    lappend blockages [odb::dbObstruction_create $block $v1 $x0 $y0 $x1 $y1]
+    dict set nets $name 1
+  }
+  foreach name [dict keys $nets] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  detailed_route -output_drc $build/10_final.drc.rpt -verbose 1
+  foreach name [dict keys $nets] {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "v1 corners: $name has no wires after the route"
+    }
+  }
+  if {[file size $build/10_final.drc.rpt] > 0} {
+    error "v1 corners: the route left violations, see $build/10_final.drc.rpt"
+  }
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+if {[llength $blockages]} {
+  check_antennas -report_file $build/10_final.antenna.rpt
+}
 
 # fill every row, each gap with its neighbours' threshold implant
 set fill {}
