@@ -682,4 +682,13 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 251 (router)
      - 45,876 cells, SLVT 2.6%
+   * - ``p-drc-1``
+     - partition
+     - final layout of ``p-eco-7`` with the V1 corner step (2 threads, 52 min, 17.6 GB); sign-off DRC only
+     - +16.3
+     - 0
+     - +23.8 SS, +15.2 FF
+     - 0
+     - 0 (sign-off, 65 of 324 windows; whole-die V1 scan 0 pairs)
+     - clock skew 42.1 ps SS, 54.5 ps FF
 Records of the runs that decided something are in this folder, one file each.

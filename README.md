@@ -22,7 +22,9 @@ records give. The current RTL (commit `7a49dfb` and later) has been taken to glo
 routed top has the RTL of `a2a763e`.
 
 - `thp_partition`, run `p-eco-7` (`runs/p-eco-7.rst`, flow of `af092f7`): `SIGNOFF FAIL` on DRC alone (one
-  V1.S.2 marker beside a clock gate copy). Setup +16.4 ps at SS, hold +14.1 ps at FF, port skew 14.1 ps, clock
+  V1.S.2 marker beside a clock gate copy). The final stage now scans the die for V1 cuts under 23 nm corner to
+  corner and routes their nets again; on `p-eco-7` it found that marker's two vias and none after, and the
+  sign-off DRC on the result has no judged marker (`runs/p-drc-1.rst`; only the DRC check was run on it). Setup +16.4 ps at SS, hold +14.1 ps at FF, port skew 14.1 ps, clock
   slew 37.4 ps, no slew pin over the limit, VDD drop 0.33% and VSS 0.74%, insertion 262.1 ps and skew 42.1 ps
   at SS from its clock pin (`make check-clock` on its layout). The run's other failures were pending rows with
   nothing left under them, which are now removed.
@@ -100,7 +102,8 @@ Open, by class:
 - top routing: 251 router violations after 25 iterations in `t-route-6` (162 shorts, 48 spacing, 174 on M3),
   203 of them in the west strip between y = 100 and 200 um, where the distributor and the peak engine sit; LVS
   and DRC of the redesigned top not run,
-- the partition's one DRC marker (V1.S.2 beside a clock gate copy, `runs/p-eco-7.rst`),
+- the partition has no full sign-off run on the final layout with the V1 step (`p-drc-1` ran the DRC check only);
+  the step's route takes 52 minutes at the partition and has not run at the top,
 - clock insertion and skew across both levels: not yet measured on a routed pair of the redesign; the top's taps
   are balanced to the partition pins plus 300 ps, about 100 ps after the partitions' registers (195.9 ps behind
   their pin), because the taps behind clock gates reach 689 ps even from the hub (`runs/t-cts-7.rst`),
