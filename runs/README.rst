@@ -691,4 +691,14 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0
      - 0 (sign-off, 65 of 324 windows; whole-die V1 scan 0 pairs)
      - clock skew 42.1 ps SS, 54.5 ps FF
+   * - ``t-place-19``
+     - top
+     - global route (``t-place-18`` with the clock gates as leaves of the tree, taps at the partitions' mean
+       register arrival, 20% slew margin in the global route's repair)
+     - -22.0 (tree); -39.7 (first global route); -9.9 (after the global-route stage's repair)
+     - -154; -605; -66
+     - +34.0 SS, +4.7 FF (after repair)
+     - 0
+     - not run
+     - top registers 426.3 to 480.9 ps at SS (mean 444.0), partition pins 245.9 to 247.7 ps
 Records of the runs that decided something are in this folder, one file each.

@@ -20,22 +20,36 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "partition clock pins taken off: [llength $partition_pins]"
 
-# clock gate copies by region
-# Below a gate whose registers spread along a strip the builder's subtree takes 300 to 440 ps, and it delays every
-# other branch to match. Each gate is copied until every copy drives registers within 120 um of each other.
-set gate_span [ord::microns_to_dbu 120.0]
-proc split_sinks {sinks} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($dx, $dy) <= $::gate_span || [llength $sinks] < 16} {
-    return [list $sinks]
+# clock gates as leaves
+# With each gate in front of a subtree of its own, copied until its registers lay within 120 um, the gated
+# registers came 90 to 150 ps behind their gate and every other branch was delayed to match: the top's registers
+# arrived at 520 to 580 ps at SS while the partitions' came about 100 ps earlier (t-place-18). As in the
+# partition, the gates' registers are therefore hung on the gate's own clock for the build, so that the taps and
+# the builder group them by place with the free ones, and the leaves are built again afterwards with a copy of
+# the gate in place of each leaf buffer of gated registers.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set leaf_size 20
+set gate_of [dict create]
+set gate_uses [dict create]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
   }
-  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+  set clock [[$gate findITerm CLK] getNet]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        error "[$gate getName] drives the clock gate [[$iterm getInst] getName]"
+      }
+      dict set gate_of $iterm $gate
+      $iterm disconnect
+      $iterm connect $clock
+    }
+  }
+  [$gate findITerm CLK] disconnect
+  dict set gate_uses $gate 0
 }
+puts "clock gates taken off: [dict size $gate_uses], their registers: [dict size $gate_of]"
 
 proc place_at_centroid {inst sinks} {
   set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
@@ -43,44 +57,6 @@ proc place_at_centroid {inst sinks} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-
-set gate_copies 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  set groups [split_sinks $sinks]
-  place_at_centroid $gate [lindex $groups 0]
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set name "[$gate getName]_copy_$index"
-    set copy [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK ENA SE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block ${name}_gclk]
-    [$copy findITerm GCLK] connect $net
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    place_at_centroid $copy $group
-    incr gate_copies
-  }
-  puts "[$gate getName]: [llength $sinks] registers, [llength $groups] gates"
-}
-snap_off_partitions
-detailed_placement
-puts "clock gate copies: $gate_copies"
 
 # taps by region
 # The partitions leave the top's registers in the strips round the die, the spine and the channels. Built from
@@ -172,8 +148,192 @@ detailed_placement
 # route of t-cts-5's database).
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -sink_clustering_enable \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 80 -repair_clock_nets \
-  -apply_ndr none
+  -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# leaves built again
+# Below each net of the tree that feeds leaf buffers, the registers of those leaves are grouped by gate and place
+# into leaves of at most leaf_size: a tree buffer of the builder's for free registers, and the gate or a copy of
+# it for gated ones, each fed from that net and placed at its registers' centre.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# items, each a list of an object and its x and y, in groups of at most size and of nearly equal size, split
+# across the longer side
+proc split_group {items size {groups 0}} {
+  if {$groups == 0} {
+    set groups [expr {([llength $items] + $size - 1) / $size}]
+  }
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $across $items]
+  set first [expr {$groups / 2}]
+  set cut [expr {round([llength $sorted] * double($first) / $groups)}]
+  return [concat [split_group [lrange $sorted 0 [expr {$cut - 1}]] $size $first] \
+    [split_group [lrange $sorted $cut end] $size [expr {$groups - $first}]]]
+}
+
+proc leaf_centre {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+set parents [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf [driver_of $net]
+  if {$leaf eq "" || [[$leaf getMaster] getName] ne $tree_buffer} {
+    continue
+  }
+  set loads [loads_of $net]
+  if {![llength $loads] || [llength [lmap iterm $loads {expr {[$iterm isClocked] ? [continue] : 1}}]]} {
+    continue
+  }
+  set parent [[$leaf findITerm A] getNet]
+  if {$parent ne "NULL"} {
+    dict lappend parents $parent $leaf
+  }
+}
+set leaf_count 0
+set regrouped 0
+dict for {parent leaves} $parents {
+  set by_gate [dict create]
+  set gated 0
+  foreach leaf $leaves {
+    foreach iterm [loads_of [[$leaf findITerm Y] getNet]] {
+      lassign [$iterm getAvgXY] found x y
+      set gate [expr {[dict exists $gate_of $iterm] ? [dict get $gate_of $iterm] : "free"}]
+      incr gated [expr {$gate ne "free"}]
+      dict lappend by_gate $gate [list $iterm $x $y]
+    }
+  }
+  if {!$gated} {
+    continue
+  }
+  incr regrouped
+  set spare $leaves
+  dict for {gate items} $by_gate {
+    foreach group [split_group $items $leaf_size] {
+      if {$gate eq "free"} {
+        set spare [lassign $spare driver]
+        if {$driver eq ""} {
+          set driver [odb::dbInst_create $block $buffer_master clkbuf_regrouped_$leaf_count]
+          set net [odb::dbNet_create $block clknet_regrouped_$leaf_count]
+          $net setSigType CLOCK
+          [$driver findITerm Y] connect $net
+        }
+        set input A
+        set output Y
+      } else {
+        # the gate itself serves its first leaf, copies serve the others
+        set count [dict get $gate_uses $gate]
+        dict set gate_uses $gate [expr {$count + 1}]
+        if {$count == 0} {
+          set driver $gate
+          $gate swapMaster $gate_master
+        } else {
+          set driver [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$count"]
+          foreach pin {ENA SE} {
+            [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_leaf$count"]
+          $net setSigType CLOCK
+          [$driver findITerm GCLK] connect $net
+        }
+        [[$driver findITerm GCLK] getNet] setSigType CLOCK
+        set input CLK
+        set output GCLK
+      }
+      [$driver findITerm $input] disconnect
+      [$driver findITerm $input] connect $parent
+      $driver setLocation {*}[leaf_centre $group]
+      $driver setPlacementStatus PLACED
+      set net [[$driver findITerm $output] getNet]
+      foreach item $group {
+        set iterm [lindex $item 0]
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      incr leaf_count
+    }
+  }
+  foreach driver $spare {
+    set net [[$driver findITerm Y] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+# gated registers left on a net that was not built again, each group behind a copy of its gate beside it
+set stray [dict create]
+dict for {iterm gate} $gate_of {
+  set driver [driver_of [$iterm getNet]]
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]
+    || [[$driver findITerm ENA] getNet] ne [[$gate findITerm ENA] getNet]} {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend stray [list [$iterm getNet] $gate] [list $iterm $x $y]
+  }
+}
+dict for {key items} $stray {
+  lassign $key parent gate
+  foreach group [split_group $items $leaf_size] {
+    set count [dict get $gate_uses $gate]
+    dict set gate_uses $gate [expr {$count + 1}]
+    if {$count == 0} {
+      set driver $gate
+      $gate swapMaster $gate_master
+    } else {
+      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$count"]
+      foreach pin {ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_leaf$count"]
+      [$driver findITerm GCLK] connect $net
+    }
+    [[$driver findITerm GCLK] getNet] setSigType CLOCK
+    [$driver findITerm CLK] disconnect
+    [$driver findITerm CLK] connect $parent
+    $driver setLocation {*}[leaf_centre $group]
+    $driver setPlacementStatus PLACED
+    set net [[$driver findITerm GCLK] getNet]
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+  }
+}
+puts "gated registers outside the rebuilt leaves: [llength [concat {*}[dict values $stray]]] in [dict size $stray] groups"
+
+set unused 0
+dict for {gate count} $gate_uses {
+  if {!$count} {
+    incr unused
+  }
+}
+if {$unused} {
+  error "$unused clock gates have no registers left after the tree"
+}
+puts "leaves built again below $regrouped nets: $leaf_count leaves,\
+  [expr {[tcl::mathop::+ {*}[dict values $gate_uses]]}] of them gates or copies of the [dict size $gate_uses] gates"
 # the builder's buffers over the partitions go to the nearer strip, as repair's do, rather than sideways into a
 # channel, from where their wires would cross a partition
 snap_off_partitions
@@ -548,19 +708,20 @@ proc balance_taps {clock target} {
 }
 
 # core_clk taps to the partitions' registers
-# The partition's registers lie 195.9 ps behind its pin at SS (thp_partition_clock.txt, written with its views),
-# but with that lead as the target the taps behind clock gates stayed at up to 689 ps while the others were
-# brought to 440 ps, and the top's registers spread over 265 ps (t-cts-7). The taps are therefore balanced to the
-# older lead of 300 ps, which they meet within 60 ps (t-place-18), and the top's registers come about 100 ps after
-# the partitions'.
+# The taps are balanced to the mean arrival of the partitions' registers: their pins' mean arrival plus the
+# registers' mean lead behind the pin at SS, which the partition's slow view session writes
+# (thp_partition_clock.txt). With the gates in front of subtrees of their own, the taps behind them could not come
+# that early, and balanced to that lead the top's registers spread over 265 ps (t-cts-7); with the gates as
+# leaves they can.
 # Each tap takes the column end nearest to it. A tap whose registers come later than the target then moves to the
 # nearest node of a shallower depth at which they come nearest to the target without passing it by more than
-# 10 ps, or else to the hub. The arrival there is predicted from its registers' mean arrival at the column end,
-# less that node's arrival and 0.4 ps for each um of its path.
+# 10 ps, or else to the node at which they come earliest. The arrival there is predicted from its registers' mean
+# arrival at the column end, less that node's arrival and 0.4 ps for each um of its path. A tap that comes later
+# after the move than before goes back.
 set file [open $::env(PARTITION_VIEWS)/thp_partition_clock.txt]
-puts "partition registers behind their clock pin: [string trim [read $file]] ps"
+set partition_lead_ps [string trim [read $file]]
 close $file
-set partition_lead_ps 300.0
+puts "partition registers behind their clock pin: $partition_lead_ps ps"
 set feed_ps_per_um 0.4
 set feeds [dict create]
 proc nearest_node {tap depth} {
@@ -587,6 +748,7 @@ foreach node $tap_nodes {
 proc predicted {tap node own} {
   expr {[dict get $::node_times [lindex $node 4]] + $::feed_ps_per_um * [path_length [feed_path $tap $node]] + $own}
 }
+set moved_taps [dict create]
 dict for {name feed} $feeds {
   if {[dict get $means $name] <= $target + 10.0} {
     continue
@@ -594,15 +756,36 @@ dict for {name feed} $feeds {
   set tap [$block findInst $name]
   set node [lindex $feed 0]
   set own [expr {[dict get $means $name] - [predicted $tap $node 0.0]}]
-  set best [nearest_node $tap 0]
-  for {set depth 1} {$depth < $deepest} {incr depth} {
+  set best ""
+  set earliest ""
+  for {set depth 0} {$depth < $deepest} {incr depth} {
     set choice [nearest_node $tap $depth]
-    if {[predicted $tap $choice $own] <= $target + 10.0} {
+    set time [predicted $tap $choice $own]
+    if {$time <= $target + 10.0} {
       set best $choice
     }
+    if {$earliest eq "" || $time < [lindex $earliest 1]} {
+      set earliest [list $choice $time]
+    }
   }
+  if {$best eq ""} {
+    lassign $earliest best time
+    if {$time >= [dict get $means $name] - 5.0} {
+      continue
+    }
+  }
+  dict set moved_taps $name $node
   dict set feeds $name [list $best 0]
   feed_tap $tap $best 0
+}
+set after_move [tap_means core_clk]
+dict for {name node} $moved_taps {
+  if {[dict get $after_move $name] > [dict get $means $name]} {
+    puts [format "%s back to its column end: %.1f ps after the move, %.1f before" $name \
+      [dict get $after_move $name] [dict get $means $name]]
+    dict set feeds $name [list $node 0]
+    feed_tap [$block findInst $name] $node 0
+  }
 }
 balance_taps core_clk $target
 

@@ -27,8 +27,15 @@ report_slack routed $slack_report
 # Under -start_incremental the router reroutes each changed net with its congestion iterations: t-groute-7
 # stopped there on GRT-0232, and with -allow_congestion (t-groute-8) repair_design passed but setup repair made
 # no step in 25 minutes.
+# Slew and capacitance are repaired with a margin of 20%: t-place-18's global route read 301 pins over their limit
+# where its placement estimate read 21, up to 28% over, and t-route-6's routed top read 1,318. With the margin the
+# same global route read 20 (repair_design on t-place-18's 8_groute, 2,366 new cells).
 estimate_parasitics -placement
-repair_design_all_modes
+set selects [mode_selects]
+if {[llength $selects]} {
+  unset_case_analysis $selects
+}
+repair_design -slew_margin 20 -cap_margin 20
 read_clocked_sdc
 # the partition's margins (flow/groute.tcl)
 repair_timing -setup -setup_margin 30 -repair_tns 100
