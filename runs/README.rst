@@ -701,4 +701,13 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0
      - not run
      - top registers 426.3 to 480.9 ps at SS (mean 444.0), partition pins 245.9 to 247.7 ps
+   * - ``p-signoff-1``
+     - partition
+     - sign-off of ``p-drc-1``'s final layout (4 jobs, 19 min): SIGNOFF PASS
+     - +15.3
+     - 0
+     - +22.8 SS, +15.0 FF
+     - n/a
+     - 0 (sign-off, 65 of 324 windows)
+     - IR VDD 0.330%, VSS 0.740%; port skew 14.2 ps; power 76.36 mW at TT (estimate)
 Records of the runs that decided something are in this folder, one file each.
