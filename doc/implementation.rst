@@ -390,7 +390,7 @@ limits the skew to 100 ps across both levels, SRAM pins included. The budget is 
    * - ``core_clk`` pin to each partition's ``core_clk`` pin, by a trunk from the south edge up a channel to a
        hub at the spine's centre and along the spine
      - 260 ps
-     - 245.1 to 247.5 ps (``t-place-18``, after the tree)
+     - 245.9 to 247.7 ps (``t-place-19``, after the tree)
    * - partition ``core_clk`` pin to its flops and SRAM clock pins
      - 300 ps
      - 220.0 to 262.1 ps from the clock port through its BUFx4 driver (``make check-clock`` on ``p-eco-7``);
@@ -400,7 +400,8 @@ limits the skew to 100 ps across both levels, SRAM pins included. The budget is 
      -
    * - top flops
      - balanced to the partitions' flops
-     - 520.5 to 580.3 ps (``t-place-18``), about 100 ps after the partitions' flops
+     - 426.3 to 480.9 ps, mean 444.0 ps, against the partitions' pins at 246 ps plus 195.9 ps (``t-place-19``,
+       after the tree)
    * - skew across both levels, SRAM pins included
      - 100 ps
      - 42.1 ps inside the partition alone (``p-eco-7``); across both levels not measured on the redesign
@@ -413,12 +414,15 @@ clock pin gets a buffer of its own beside the macro, fed from the tree net whose
 ahead of the mean register arrival.
 
 The top's tree (``flow/palawan_thp/cts.tcl``) runs a trunk from the south clock pin to a hub at the spine's
-centre and an H along the spine, with the same buffers and wire to every partition pin. The top's registers hang
-on taps at the trunk's nodes, each balanced by delay cells in its feed to the partition pins' mean arrival plus
-300 ps. The partition's registers lie 195.9 ps behind its pin on the flow's extraction, but the taps behind
-clock gates in the long strips reach up to 689 ps even from the hub, and balancing the others down to the
-partition's arrival spread the top's registers over 265 ps (``t-cts-7``). The 100 ps between the levels is an
-open item.
+centre and an H along the spine, with the same buffers and wire to every partition pin. The top's registers are
+grouped by place into taps no wider than 100 um, and the taps hang on the trunk's nodes. Each tap is balanced by
+delay cells in its feed to the partitions' mean register arrival, which is the pins' mean arrival plus the
+registers' mean lead behind the pin at SS that the partition's slow view session writes
+(``thp_partition_clock.txt``, 195.9 ps for ``p-eco-7``). The clock gates are leaves of the tree, as in the
+partition. Their registers are hung on the ungated clock while the tree is built, and each leaf of gated
+registers is then driven by the gate or an ICGx8DC copy of it. With a subtree below each gate instead, the gated
+registers came 90 to 150 ps behind their gate, and the top's registers could not come earlier than 520 ps
+(``t-place-18``, ``t-cts-7``).
 
 The SRAM clock pins are fed from an early branch about 40 ps ahead of the register leaves. A partition has 976
 SRAM input pins (six times 138 and two times 74), each driven from a flop through the BIST multiplexer of the
@@ -445,8 +449,8 @@ paths out of it 40 ps. These figures are estimates.
 The specification requires every functional SRAM path to keep 25 ps of setup slack, and
 ``scripts/check_sram_slack.tcl`` holds the placed or routed database to it.
 
-Clock gates are ICG cells (ICGx1_ASAP7_75t_R) behind the wrapper ``thp_clock_gate``, with their test enable on
-``test_mode``. The partition has 32 of them and the top 48 (``build/flow/thp_partition/1_synth.stat``,
+Clock gates are ICG cells (ICGx1_ASAP7_75t_R in the netlist, ICGx8DC once they are leaves of the tree) behind
+the wrapper ``thp_clock_gate``, with their test enable on ``test_mode``. The partition has 32 of them and the top 52 (``build/flow/thp_partition/1_synth.stat``,
 ``build/flow/palawan_thp/1_synth.stat``). In scan shift ``test_mode`` opens all gates. The clock tree has no
 multiplexer. Scan shift and MBIST use the same tree, and the shift clock is slowed at its source.
 
