@@ -751,7 +751,7 @@ form chain 3 of their own, shifted by ``apb_clk``. The partitions' chains run st
    * - 0, 1, 2
      - top core flops
      - ``core_clk``
-     - 1,159 each (``build/flow/palawan_thp/scan_chains.txt``)
+     - 1,173, 1,173 and 1,174 (``build/flow/palawan_thp/scan_chains.txt``, ``t-place-18``)
    * - 3
      - top APB flops
      - ``apb_clk``
@@ -759,10 +759,10 @@ form chain 3 of their own, shifted by ``apb_clk``. The partitions' chains run st
    * - 4 + 6p + c
      - chain c of partition p (p = 0 to 7, c = 0 to 5)
      - ``core_clk``
-     - 896 or 897 (``build/flow/thp_partition/scan_chains.txt``)
+     - 901 or 902 (``build/flow/thp_partition/scan_chains.txt``, ``p-eco-7``)
 
 The top's 894 APB flops are the register file and table (885), the two synchronizers into the APB domain and the
-APB reset synchronizer. At 100 MHz the longest chain shifts in about 11.1 us.
+APB reset synchronizer. At 100 MHz the longest chain shifts in about 11.7 us.
 
 MBIST
 -----
