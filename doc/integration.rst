@@ -374,4 +374,7 @@ Known limits
 - The reserved-tone table can replay a slot's older vector after a symbol that leaves out its reserved tone
   (see the specification, section Enable).
 - In ``shift`` the sign-off and the flat check time the functional D pins of scan flops whose scan enable comes
-  from ``scan_en``, and hold in ``shift`` misses by up to 23.7 ps at SS in the flat check of ``t-route-4``.
+  from ``scan_en``. The kit's SDFHx1 Liberty gives pin D, beside its setup and hold arcs conditioned on ``!SE``,
+  a third setup and hold arc with no condition, and OpenSTA applies that arc whatever SE holds. The D checks in
+  ``shift`` are therefore pessimistic. Hold in ``shift`` missed by up to 23.7 ps at SS in the flat check of
+  ``t-route-4``.
