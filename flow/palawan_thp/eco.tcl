@@ -120,6 +120,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+close_channels
 puts "eco: [dict size $moved] new or resized cells"
 
 # wires of every net whose pins changed or moved

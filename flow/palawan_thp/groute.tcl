@@ -11,6 +11,9 @@ set_routing_layers -signal M2-$env(FLOW_TOP_LAYER) -clock M6-$env(FLOW_TOP_LAYER
 # the partition's derating: 0.25 on M2 and M3, 0.15 above
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$env(FLOW_TOP_LAYER) 0.15
+
+close_channels
+
 # First pass: with the peak engine in the north strip the overflow did not converge (t-groute-6 ran 30
 # iterations in 55 minutes and started again). With the engine in the west strip (t-place-5), 5 iterations left
 # 684 gcell edges and 20 left 341 in 6 minutes, 312 of them on one repeated net that crosses u_part4 between a
@@ -42,6 +45,7 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_hold 20
 snap_off_partitions
 detailed_placement
+close_channels
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/8_groute.congestion.rpt
 estimate_parasitics -global_routing
 read_clocked_sdc

@@ -44,6 +44,68 @@ proc snap_off_partitions {} {
   puts "cells moved off the partitions: $moved"
 }
 
+# vertical layers closed in the north row's channels
+# The output links of both rows cross the north row's partitions to the conveyor in the north strip, and only M7
+# runs over a partition. The router gave the channels between those partitions more room than the partitions and
+# took about 700 of the links up a channel on M3 for 180 um instead (t-route-8: 706 nets with over 100 um on M2
+# and M3, slew up to 588 ps, setup -140.5 ps at a conveyor item). The channels hold tap cells and a few other
+# cells, so M3 and M5 are blocked there except within 2 um of a cell other than a tap. The blockages are laid
+# again after each placement. The router's region adjustment cannot serve: with it the channels' M3 and M5 read
+# 6 and 15 times their room (t-place-20, first try), and a placement blockage fails the taps in the channels.
+proc close_channels {} {
+  set block [ord::get_db_block]
+  set vertical [lmap name {M3 M5} {[ord::get_db_tech] findLayer $name}]
+  set boxes [lmap inst [$block getInsts] {expr {[$inst isBlock] ? [$inst getBBox] : [continue]}}]
+  set north [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]
+  set row [lsort -integer -index 0 [lmap box $boxes {
+    expr {[$box yMin] == $north ? [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] : [continue]}
+  }]]
+  set channels [lmap left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    list [lindex $left 1] [lindex $left 2] [lindex $right 0] [lindex $left 3]
+  }]
+
+  # earlier blockages
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ni $vertical} {
+      continue
+    }
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      if {[$box xMin] == $x0 && [$box xMax] == $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbObstruction_destroy $obstruction
+        break
+      }
+    }
+  }
+
+  set margin [ord::microns_to_dbu 2.0]
+  set open 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    set holes {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1
+        && ![$inst isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        lappend holes [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+    set from $y0
+    foreach hole [concat [lsort -integer -index 0 $holes] [list [list $y1 $y1]]] {
+      lassign $hole bottom top
+      if {$bottom > $from} {
+        foreach layer $vertical {
+          odb::dbObstruction_create $block $layer $x0 $from $x1 $bottom
+        }
+      }
+      set from [expr {max($from, $top)}]
+    }
+    incr open [llength $holes]
+  }
+  puts "channels closed on M3 and M5: [llength $channels], $open cells left open"
+}
+
 # clock branches around the partitions
 # The tree builder and its wire repair buffer a branch on the straight line from driver to sinks. A branch
 # whose straight line crosses a partition horizontally has no capacity there below M7, so the router takes it
