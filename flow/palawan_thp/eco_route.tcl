@@ -3,12 +3,25 @@ source flow/clocked.tcl
 source flow/palawan_thp/electrical.tcl
 read_clocked_stage 9_eco_repair
 
-# The router lays the nets without wires and repairs around them. The other wires stay where they are, unless a
-# violation lies on them.
+# every signal wire laid again
+# Routed round the wires that it kept, the router stalled: about 1,600 violations from its third to its fifth
+# iteration after 708 new or resized cells (t-eco-8), and about 1,490 for 25 iterations after 841 (t-eco-3). Its
+# first iteration on the whole top took 11,540 there against 26,195 for the full route, which then fell to 67.
+# Every signal wire is therefore destroyed and the whole top routed again on its guides, the saved ones of the
+# detailed route and the incremental global route's for the changed nets.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets destroyed"
+
 # In t-eco-3 the route stopped in its third iteration with DRT-1231 on the D pin of a register that the ECO had
 # left in place, u_coll/g_strip[0].g_pair[0].response_q[96], among new hold and repeater cells. When that happens
 # the wires of the named cell's nets are destroyed as well and the route starts again.
-set block [ord::get_db_block]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
