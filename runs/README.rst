@@ -710,4 +710,31 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 0 (sign-off, 65 of 324 windows)
      - IR VDD 0.330%, VSS 0.740%; port skew 14.2 ps; power 76.36 mW at TT (estimate)
+   * - ``t-route-8``
+     - top
+     - detailed route of ``t-place-19`` (7 threads, 25 iterations, 71 min, 11.3 GB)
+     - -140.5
+     - -5,552
+     - +0.4 SS, -21.9 FF
+     - n/a
+     - 67 (router)
+     - 47,924 cells, SLVT 2.0%; 706 nets with over 100 um on M2 and M3, output links up the north channels
+   * - ``t-place-20``
+     - top
+     - global route (``t-place-19`` with M3 and M5 closed in the north row's channels)
+     - -32.7 (first global route); -12.1 (after the global-route stage's repair)
+     - -569; -72
+     - +33.6 SS, +5.7 FF (after repair)
+     - 0
+     - not run
+     - M3 demand 313k to 291k, M7 623k to 667k
+   * - ``t-route-9``
+     - top
+     - detailed route of ``t-place-20`` (8 threads, 25 iterations, 61 min, 12.0 GB)
+     - -69.8
+     - -4,826
+     - -1.0 SS, -29.7 FF
+     - n/a
+     - 53 (router)
+     - 626 nets with over 100 um on M2 and M3
 Records of the runs that decided something are in this folder, one file each.
