@@ -730,7 +730,7 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - M3 demand 313k to 291k, M7 623k to 667k
    * - ``t-route-9``
      - top
-     - detailed route of ``t-place-20`` (8 threads, 25 iterations, 61 min, 12.0 GB)
+     - detailed route of ``t-place-20`` (8 threads, 24 iterations, 61 min, 12.0 GB)
      - -69.8
      - -4,826
      - -1.0 SS, -29.7 FF

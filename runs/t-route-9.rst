@@ -1,13 +1,13 @@
 t-route-9: the north channels closed, routed in detail
 =====================================================
 
-The global route of ``t-place-20`` through the detailed route (``make top-route TOP_PARTITION= THREADS=8``, 25
+The global route of ``t-place-20`` through the detailed route (``make top-route TOP_PARTITION= THREADS=8``, 24
 iterations, 61 min, peak 12.0 GB; it shared the machine with the ECO of ``t-route-8``).
 
 .. code-block:: text
 
    9_droute violations by iteration   26,452  7,795  7,174  1,090  500  383  282  208  169  139  120  114  110
-                                      99  94  91  88  235  87  62  60  60  53  ...
+                                      99  94  91  88  235  87  62  60  60  53  53
    routed slow: setup wns -69.8 tns -4826.3, hold wns -1.0 tns -1.0
    routed fast: setup wns 222.9 tns 0.0, hold wns -29.7 tns -354.0
    routed slow: 224 pins over their slew or capacitance limit (t-route-8: 343)
