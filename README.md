@@ -127,7 +127,7 @@ the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`
 | `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both levels, the partition through global placement, the early sign-off run of each level and the floorplan check with its fault case |
 | `make tb` | both benches in Verilator |
 | `make partition`, `make top` | the flow of each level through clock tree, routing, GDS, views and pictures (`TOP_PARTITION=` builds the top against the partition's views as they stand; `PARTITION_VIEW_STAGE=8_groute` writes the partition's views from its global route into a folder of their own, so that the top can be laid out while the partition routes) |
-| `make top-eco` | the top's ECO on its routed database: slew and capacitance repair, setup at SS and hold at FF on the routed parasitics, then the detailed route of the changed nets (`flow/palawan_thp/eco.tcl`) |
+| `make top-eco` | the top's ECO on its routed database: slew and capacitance repair, setup at SS and hold at FF on the routed parasitics, then every signal net routed again on its guides (`flow/palawan_thp/eco.tcl`, `eco_route.tcl`) |
 | `make partition-eco` | timing repair on the routed partition, then every net routed again on its global-route guides (`flow/eco.tcl`); `partition-final` reads it |
 | `make handoff` | each level's views from its final database (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode, scan description), each read back by the tool that uses it |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with `--record`, then the project's own checks; outside CI |
