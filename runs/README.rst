@@ -737,4 +737,23 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 53 (router)
      - 626 nets with over 100 um on M2 and M3
+   * - ``t-eco-8``
+     - top
+     - ECO on ``t-route-8``: repair, then the changed nets (stalled, stopped) and then every net routed again
+       (6 threads, 84 min)
+     - -189.7
+     - -6,788
+     - +17.7 SS, -20.5 FF
+     - n/a
+     - 58 (router)
+     - 708 new or resized cells; the new routes undid the repair
+   * - ``t-eco-9``
+     - top
+     - ECO on ``t-route-9``, every net routed again (6 threads, 78 min)
+     - -237.4
+     - -1,892
+     - +25.0 SS, -11.7 FF
+     - n/a
+     - 56 (router)
+     - 604 new or resized cells; 33 failing endpoints, 92 slew pins; 48,489 cells, SLVT 2.1%
 Records of the runs that decided something are in this folder, one file each.

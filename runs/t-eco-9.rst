@@ -1,0 +1,60 @@
+t-eco-9: ECO on t-route-9, every wire routed again
+==================================================
+
+``make top-eco TOP_PARTITION= THREADS=6`` on ``t-route-9``, with the route that lays every signal wire again
+(``flow/palawan_thp/eco_route.tcl``, 78 min beside another route, peak 12.0 GB).
+
+.. code-block:: text
+
+   routed slow: setup wns -69.8 tns -4826.3, hold wns -1.0 tns -1.0
+   routed slow: 224 pins over their slew or capacitance limit
+   eco: 4 clock buffers; 467 buffers in 460 nets for slew and capacitance; 99 cells resized (80 by threshold
+     voltage), 6 buffers for setup; 88 hold buffers
+   repaired slow: setup wns 15.1 tns 0.0, hold wns 24.3 tns 0.0
+   repaired fast: setup wns 222.9 tns 0.0, hold wns 5.0 tns 0.0
+   eco: 604 new or resized cells, 1221 nets rerouted, wires of 49302 nets destroyed
+   9_eco violations by iteration   26,098  8,074  7,302  1,148  509  345  263  199  195  167  135  116  107  103
+                                   96  87  84  249  92  71  65  64  64  56  56
+   extracted slow: setup wns -237.4 tns -1892.4, hold wns 25.0 tns 0.0
+   extracted fast: setup wns 104.4 tns 0.0, hold wns -11.7 tns -61.5
+   extracted slow: 92 pins over their slew or capacitance limit
+   cells 48,489, SLVT 2.1%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow's extraction
+     - ``t-route-9``
+     - ``t-eco-9``
+   * - setup at SS: WNS, TNS, failing endpoints
+     - -69.8 ps, -4,826 ps, over 250
+     - -237.4 ps, -1,892 ps, 33
+   * - hold at FF
+     - -29.7 ps
+     - -11.7 ps
+   * - pins over the slew or capacitance limit, SS
+     - 224
+     - 92
+   * - router violations
+     - 53
+     - 56
+
+Failing endpoints after the ECO, grouped:
+
+.. code-block:: text
+
+   setup   7  -237.4  u_part4/coll_data[] -> u_coll/g_column[0].u_conveyor/u_item/q[]
+   setup   7  -215.8  u_part0/coll_data[] -> (same)
+   setup  12   -52.4  u_part0/coll_resp   -> (same)
+   setup   5   -18.5  u_part3/coll_resp   -> u_coll/g_column[3].u_conveyor/u_item/q[]
+   setup   1   -11.2  u_dist/spine_kind[] -> u_dist/ready_q
+   setup   1    -8.0  u_control/u_mbist/bist_op[] -> spine_bist_op[]
+
+The ECO fixed all but 33 endpoints and halved the slew pins, but the full route laid the remaining links' wires
+anew, and those of column 0 came out worse than the repair assumed. The worst, ``u_part4/coll_data[7]``, runs
+from a repeater in the spine at x = 42.9 um to the conveyor's multiplexer in the north strip at x = 42.6 um. It
+crosses ``u_part0`` on M7 (186.6 um), as intended, but also has 98.7 um of M2, 59.1 um of M4, 41.4 um of M6 and
+86 vias, so the BUFx16f repeater drives 73.2 fF and the multiplexer takes 508.7 ps. The multiplexer's output then
+runs 156 um along the strip on M6 to the item register at x = 199.4 um. Both are the placement's doing as much as
+the router's: the multiplexer follows its link's pin, while the item registers of column 0 are not ordered by
+bit along the strip.

@@ -17,25 +17,25 @@ square.
 
 ## Targets and results
 
-The design is **not signed off**. The figures come from the runs named in each line, on the commits that their
-records give. The current RTL (commit `7a49dfb` and later) has been taken to global route at the top; the last
-routed top has the RTL of `a2a763e`.
+The design is **not signed off**: the partition is, the top is not. The figures come from the runs named in each
+line, on the commits that their records give; this README's figures are those of the runs up to `t-eco-9`, on
+the flow of the commit that added this line.
 
-- `thp_partition`, run `p-eco-7` (`runs/p-eco-7.rst`, flow of `af092f7`): `SIGNOFF FAIL` on DRC alone (one
-  V1.S.2 marker beside a clock gate copy). The final stage now scans the die for V1 cuts under 23 nm corner to
-  corner and routes their nets again; on `p-eco-7` it found that marker's two vias and none after, and the
-  sign-off DRC on the result has no judged marker (`runs/p-drc-1.rst`; only the DRC check was run on it). Setup +16.4 ps at SS, hold +14.1 ps at FF, port skew 14.1 ps, clock
-  slew 37.4 ps, no slew pin over the limit, VDD drop 0.33% and VSS 0.74%, insertion 262.1 ps and skew 42.1 ps
-  at SS from its clock pin (`make check-clock` on its layout). The run's other failures were pending rows with
-  nothing left under them, which are now removed.
-- `palawan_thp`, run `t-route-6` (`runs/t-route-6.rst`, RTL of `a2a763e`, against the views of `p-route-4`):
-  detailed route with 251 router violations left after 25 iterations, setup -118.0 ps at SS (TNS -4,334 ps),
-  hold -57.5 ps at SS and -38.0 ps at FF on the flow's extraction. The worst setup paths are the peak engine's
-  quadrant sums (63 endpoints) and its request into the spine data gate. No sign-off run has been made on it.
-- `palawan_thp`, run `t-place-18` (`runs/t-place-18.rst`, RTL of `7a49dfb`): with the enable registered after
-  its synchronizer and four copies of the peak engine's multiples register, -19.5 ps at SS after the global
-  route's repair (TNS -43 ps), hold +10.3 ps at FF, no overflow. Its detailed route (`t-route-7`) has not
-  finished.
+- `thp_partition`, run `p-signoff-1` (`runs/p-signoff-1.rst`): **SIGNOFF PASS** on the final layout of
+  `p-drc-1` (RTL of `7a49dfb`, flow of `a2c8a17`). Setup +15.3 ps at SS, hold +15.0 ps at FF and +22.8 ps at SS,
+  port skew 14.2 ps, clock slew 37.4 ps, no pin over the slew limit, VDD drop 0.330% and VSS 0.740%, no judged
+  DRC marker. On the same layout `make check-clock` gives 262.1 ps insertion and 42.1 ps skew at SS from the
+  partition's clock pin, the SRAM paths keep at least 206.1 ps (estimate), and the shift simulation passes
+  through all six chains.
+- `palawan_thp`, run `t-eco-9` (`runs/t-eco-9.rst`, RTL of `7a49dfb`, views of `p-eco-7`): routed, ECO'd and
+  routed again, 56 router violations left. Setup -237.4 ps at SS with 33 failing endpoints (TNS -1,892 ps), 31 of
+  them partition output links into the conveyor, 26 of those in column 0; hold +25.0 ps at SS and -11.7 ps at
+  FF; 92 pins over the slew or capacitance limit at SS, on the flow's extraction. Before its ECO (`t-route-9`)
+  the same top was at -69.8 ps (TNS -4,826 ps). No sign-off run has been made on it.
+- The top's clock tree now has its clock gates as leaves, as in the partition (`t-place-19`): the top's
+  registers arrive at 426.3 to 480.9 ps at SS, mean 444.0 ps, and the partition pins at 245.9 to 247.7 ps, so
+  that the partitions' registers (195.9 ps behind their pin on average) and the top's meet. Across both routed
+  levels this has not been measured yet.
 - The last top with a sign-off run is `t-route-4` on the older RTL (RTL of `4080510`): `SIGNOFF FAIL`, setup
   -230.7 ps at SS.
 
@@ -54,9 +54,8 @@ the peak reports; host responses on the conveyor, between tones. It was reviewed
   any input (`tests/cases/README.rst`),
 - the top's core flops are 3,520 after the timing fixes (three core chains of 1,173 or 1,174 flops by the
   specification's count, one APB chain of 894), 32,673 cells after synthesis against 34,000,
-- the partition routes without a router violation and meets setup, hold, port skew, slew and IR drop at
-  sign-off (`p-eco-7`),
-- the top's spine trunk lands the eight partition clock pins within 2.4 ps of each other (`t-place-18`).
+- the partition is signed off (`p-signoff-1`),
+- the top's spine trunk lands the eight partition clock pins within 1.8 ps of each other (`t-place-19`).
 
 Bench, mutant and coverage figures: the sign-off function checks on `0bdf49d` (both levels pass design, bench and
 mutants) and CI on `c75b225` (10 of 10 steps). SRAM path figures rest on the fakeram macros' typical-only
@@ -64,24 +63,24 @@ Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +16.4 ps; top -118.0 ps (flow's extraction, 251 router violations left), -19.5 ps at global route on the current RTL; last top sign-off -230.7 ps | `p-eco-7` (sign-off); `t-route-6`; `t-place-18`; `t-route-4` (sign-off) |
-| Hold at SS and FF | >= 0 | partition +23.9 ps SS, +14.1 ps FF; top -57.5 ps SS, -38.0 ps FF before its ECO | `p-eco-7` (sign-off); `t-route-6` |
-| Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.5 ns; top: `mbist` as `func` and `shift` met on `t-route-4` | `p-eco-7`, `t-route-4` (sign-off) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +15.3 ps; top -237.4 ps, 33 endpoints, TNS -1,892 ps (flow's extraction, 56 router violations left); last top sign-off -230.7 ps | `p-signoff-1`; `t-eco-9`; `t-route-4` (sign-off) |
+| Hold at SS and FF | >= 0 | partition +22.8 ps SS, +15.0 ps FF; top +25.0 ps SS, -11.7 ps FF | `p-signoff-1`; `t-eco-9` (flow's extraction) |
+| Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.5 ns; top: `mbist` as `func` and `shift` met on `t-route-4` | `p-signoff-1`, `t-route-4` (sign-off) |
 | Throughput | >= 201 Mtone/s | 221.6 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 44 (45 for tone 0 after a symbol start) | top bench `workload`, `burst`, `overlap` |
 | Partition latency | <= 39 cycles | 37 | partition bench `+test=workload` |
 | MBIST, all 64 macros | <= 6,000 cycles | 5,330; a planted stuck bit and planted coupling faults are reported in exactly their macros | top bench `mbist`, `mbist_fault` |
-| Partition utilization | 53% | 55.2% routed | `p-eco-7` |
+| Partition utilization | 53% | 55.2% routed | `p-eco-7` (the layout of `p-signoff-1` before its V1 step) |
 | Channels between partitions | <= 12 um | 10.42 um between columns, 11.88 um spine | `make check-floorplan-top` on `t-place-9` |
 | Top outline | twice as wide as tall | 817.34 x 408.24 um (2.0021) | `make check-floorplan-top` on `t-place-9` |
-| SLVT share | <= 25% | partition 0.0%; top 2.6% | `p-eco-7` (flow report); `t-route-6` (flow report) |
-| Every functional SRAM path | >= 25 ps setup slack | +276.6 ps in, +206.2 ps out (estimate) | `make check-sram-slack` on `p-eco-7` |
-| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6 (`p-eco-7`); top 3 x 1,147 core flops and 894 APB on the RTL of `a2a763e`, 3,520 core flops on the current RTL; the top's shift simulation last ran on `t-route-4` | `make check-scan` on `p-eco-7`; `make check-floorplan-top` on `t-place-14`; `make check-scan` on `t-route-4` |
-| Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; top registers 519.9 to 581.8 ps at SS after the tree, partition pins 245.1 to 247.5 ps (`t-place-18`); across both routed levels 687.2 ps on the last pair measured | `make check-clock` on `p-eco-7`; `t-place-15`, `t-place-18` (flow); `make check-clock` on `t-route-4` with `p-eco-4` |
-| Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 201.8 ps on the last pair measured | `make check-clock` on `p-eco-7`; on `t-route-4` with `p-eco-4` |
-| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.33%, VSS 0.74%; top VDD 2.63% (fails) on `t-route-4`, 1.13% in a trial with the strips' straps | `p-eco-7` (sign-off); `t-route-4` (sign-off); `t-ir-1` |
+| SLVT share | <= 25% | partition 0.0%; top 2.1% | `p-eco-7` (flow report); `t-eco-9` (flow report) |
+| Every functional SRAM path | >= 25 ps setup slack | +276.7 ps in, +206.1 ps out (estimate) | `make check-sram-slack` on `p-signoff-1` |
+| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6; top 1,173, 1,173 and 1,174 core flops and 894 APB flops (flow's chain file); the top's shift simulation last ran on `t-route-4` | `make check-scan` on `p-signoff-1`; `t-place-18`; `make check-scan` on `t-route-4` |
+| Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; top registers 426.3 to 480.9 ps at SS after the tree, partition pins 245.9 to 247.7 ps; across both routed levels 687.2 ps on the last pair measured | `make check-clock` on `p-signoff-1`; `t-place-19` (flow); `make check-clock` on `t-route-4` with `p-eco-4` |
+| Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 201.8 ps on the last pair measured, not yet measured on the new tree | `make check-clock` on `p-signoff-1`; on `t-route-4` with `p-eco-4` |
+| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.330%, VSS 0.740%; top VDD 2.63% (fails) on `t-route-4`, 1.13% in a trial with the strips' straps, which the flow now builds | `p-signoff-1`; `t-route-4` (sign-off); `t-ir-1` |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | CI on `c75b225` |
-| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,673 after synthesis; partition 54,096 routed, top 45,876 routed on the RTL of `a2a763e` | `p-eco-7`, `t-place-18`, `t-route-6` |
+| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,673 after synthesis; partition 54,096 routed, top 48,489 routed | `p-eco-7`, `t-place-18`, `t-eco-9` |
 
 ## What is closed and what is open
 
@@ -90,32 +89,31 @@ reference model; the RTL of both levels with every change after the freeze liste
 specification; the benches of both levels, with the reset runs from a random start and better tests for the
 first draw's surviving mutants; the top's flop budget and its four chains within 1,200 flops; the constraints of
 every mode, with every timing exception listed with its endpoints (`doc/implementation.rst`, `make
-check-exceptions`); the partition's timing, clocks, slew and IR drop at sign-off (`p-eco-7`); the hand-off target
-(`make handoff`, with each view read back) and the scan and MBIST descriptions (`doc/scan.rst`,
-`doc/mbist.rst`), proved on `p-eco-4` and `t-route-4`.
+check-exceptions`); the partition, signed off (`p-signoff-1`); the hand-off target (`make handoff`, with each
+view read back) and the scan and MBIST descriptions (`doc/scan.rst`, `doc/mbist.rst`), proved on `p-eco-4` and
+`t-route-4`.
 
 Open, by class:
 
-- top timing: `t-route-6` is at -118.0 ps at SS with hold misses at SS and FF before its ECO; the current RTL
-  (`t-place-18`) is at -19.5 ps at global route and has not been routed in detail (`t-route-7`), left at
-  `tone_out_ready` into the output gates, one quadrant sum, and the round step into the spine data gate,
-- top routing: 251 router violations after 25 iterations in `t-route-6` (162 shorts, 48 spacing, 174 on M3),
-  203 of them in the west strip between y = 100 and 200 um, where the distributor and the peak engine sit; LVS
-  and DRC of the redesigned top not run,
-- the partition has no full sign-off run on the final layout with the V1 step (`p-drc-1` ran the DRC check only);
-  the step's route takes 52 minutes at the partition and has not run at the top,
-- clock insertion and skew across both levels: not yet measured on a routed pair of the redesign; the top's taps
-  are balanced to the partition pins plus 300 ps, about 100 ps after the partitions' registers (195.9 ps behind
-  their pin), because the taps behind clock gates reach 689 ps even from the hub (`runs/t-cts-7.rst`),
-- VDD drop at the top and across both levels (2.63% and 3.61% on `t-route-4`; 1.13% in the `t-ir-1` trial),
+- top timing: `t-eco-9` misses setup by up to 237.4 ps at 33 endpoints, the partitions' output links into the
+  conveyor. Their wires cross the north row on M7 now, but wander on M2 and M4 at the ends (one link of column 0
+  has 98.7 um of M2 and 86 vias), and the conveyor's multiplexer stands by the link while the item register it
+  feeds can lie 156 um along the strip. Hold at FF misses by 11.7 ps,
+- top ECO: a repair on the routed parasitics followed by a route of the changed nets round the kept wires stalls
+  at about 1,600 violations; a full route converges (56 left) but lays new wires, so that the repair's figures
+  do not hold after it (`t-eco-8`, `t-eco-9`),
+- top routing: 56 router violations in `t-eco-9`; LVS, DRC, IR drop and the rest of sign-off of the redesigned
+  top not run,
+- clock insertion and skew across both levels: not yet measured on a routed pair with the new top tree,
 - the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
-  router's behaviour (`runs/t-groute-10.rst`),
+  router's behaviour (`runs/t-groute-10.rst`); the top's runs read the views of `p-eco-7`, whose layout differs
+  from the signed-off one by the two vias that the V1 step moved,
 - the partition's mutant 3 survives and changes no output for any input (argument in `tests/cases/README.rst`),
 - in `shift` both the flat check and the sign-off time the functional `D` pins of scan flops whose scan enable
-  comes from `scan_en`; the cause has not been found,
+  comes from `scan_en`, because the SDFHx1 Liberty gives pin D a setup and hold arc with no condition beside
+  the two conditioned on `!SE`; the checks are pessimistic there,
 - `make signoff` has not been run in one go from a clean checkout, and no release has been made; the partition
-  budget tables from a release run and the implementation document's first-pass clocking and macro figures
-  remain.
+  budget tables from a release run remain.
 
 ## Use
 
