@@ -27,7 +27,7 @@ t-eco-9: ECO on t-route-9, every wire routed again
      - ``t-route-9``
      - ``t-eco-9``
    * - setup at SS: WNS, TNS, failing endpoints
-     - -69.8 ps, -4,826 ps, over 250
+     - -69.8 ps, -4,826 ps, 228
      - -237.4 ps, -1,892 ps, 33
    * - hold at FF
      - -29.7 ps
