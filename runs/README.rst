@@ -691,4 +691,69 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0
      - 0 (sign-off, 65 of 324 windows; whole-die V1 scan 0 pairs)
      - clock skew 42.1 ps SS, 54.5 ps FF
+   * - ``t-place-19``
+     - top
+     - global route (``t-place-18`` with the clock gates as leaves of the tree, taps at the partitions' mean
+       register arrival, 20% slew margin in the global route's repair)
+     - -22.0 (tree); -39.7 (first global route); -9.9 (after the global-route stage's repair)
+     - -154; -605; -66
+     - +34.0 SS, +4.7 FF (after repair)
+     - 0
+     - not run
+     - top registers 426.3 to 480.9 ps at SS (mean 444.0), partition pins 245.9 to 247.7 ps
+   * - ``p-signoff-1``
+     - partition
+     - sign-off of ``p-drc-1``'s final layout (4 jobs, 19 min): SIGNOFF PASS
+     - +15.3
+     - 0
+     - +22.8 SS, +15.0 FF
+     - n/a
+     - 0 (sign-off, 65 of 324 windows)
+     - IR VDD 0.330%, VSS 0.740%; port skew 14.2 ps; power 76.36 mW at TT (estimate)
+   * - ``t-route-8``
+     - top
+     - detailed route of ``t-place-19`` (7 threads, 25 iterations, 71 min, 11.3 GB)
+     - -140.5
+     - -5,552
+     - +0.4 SS, -21.9 FF
+     - n/a
+     - 67 (router)
+     - 47,924 cells, SLVT 2.0%; 706 nets with over 100 um on M2 and M3, output links up the north channels
+   * - ``t-place-20``
+     - top
+     - global route (``t-place-19`` with M3 and M5 closed in the north row's channels)
+     - -32.7 (first global route); -12.1 (after the global-route stage's repair)
+     - -569; -72
+     - +33.6 SS, +5.7 FF (after repair)
+     - 0
+     - not run
+     - M3 demand 313k to 291k, M7 623k to 667k
+   * - ``t-route-9``
+     - top
+     - detailed route of ``t-place-20`` (8 threads, 24 iterations, 61 min, 12.0 GB)
+     - -69.8
+     - -4,826
+     - -1.0 SS, -29.7 FF
+     - n/a
+     - 53 (router)
+     - 626 nets with over 100 um on M2 and M3
+   * - ``t-eco-8``
+     - top
+     - ECO on ``t-route-8``: repair, then the changed nets (stalled, stopped) and then every net routed again
+       (6 threads, 84 min)
+     - -189.7
+     - -6,788
+     - +17.7 SS, -20.5 FF
+     - n/a
+     - 58 (router)
+     - 708 new or resized cells; the new routes undid the repair
+   * - ``t-eco-9``
+     - top
+     - ECO on ``t-route-9``, every net routed again (6 threads, 78 min)
+     - -237.4
+     - -1,892
+     - +25.0 SS, -11.7 FF
+     - n/a
+     - 56 (router)
+     - 604 new or resized cells; 33 failing endpoints, 92 slew pins; 48,489 cells, SLVT 2.1%
 Records of the runs that decided something are in this folder, one file each.

@@ -11,6 +11,9 @@ set_routing_layers -signal M2-$env(FLOW_TOP_LAYER) -clock M6-$env(FLOW_TOP_LAYER
 # the partition's derating: 0.25 on M2 and M3, 0.15 above
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$env(FLOW_TOP_LAYER) 0.15
+
+close_channels
+
 # First pass: with the peak engine in the north strip the overflow did not converge (t-groute-6 ran 30
 # iterations in 55 minutes and started again). With the engine in the west strip (t-place-5), 5 iterations left
 # 684 gcell edges and 20 left 341 in 6 minutes, 312 of them on one repeated net that crosses u_part4 between a
@@ -27,14 +30,22 @@ report_slack routed $slack_report
 # Under -start_incremental the router reroutes each changed net with its congestion iterations: t-groute-7
 # stopped there on GRT-0232, and with -allow_congestion (t-groute-8) repair_design passed but setup repair made
 # no step in 25 minutes.
+# Slew and capacitance are repaired with a margin of 20%: t-place-18's global route read 301 pins over their limit
+# where its placement estimate read 21, up to 28% over, and t-route-6's routed top read 1,318. With the margin the
+# same global route read 20 (repair_design on t-place-18's 8_groute, 2,366 new cells).
 estimate_parasitics -placement
-repair_design_all_modes
+set selects [mode_selects]
+if {[llength $selects]} {
+  unset_case_analysis $selects
+}
+repair_design -slew_margin 20 -cap_margin 20
 read_clocked_sdc
 # the partition's margins (flow/groute.tcl)
 repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_hold 20
 snap_off_partitions
 detailed_placement
+close_channels
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/8_groute.congestion.rpt
 estimate_parasitics -global_routing
 read_clocked_sdc
