@@ -148,7 +148,27 @@ for {set pass 0} {1} {incr pass} {
   }
   # The router also works on any violation left from the routed stage, which the top can have, so its
   # iterations are capped and what it leaves is reported, not fatal.
-  detailed_route -output_drc $build/10_final.drc.rpt -droute_end_iter 10 -verbose 1
+  # On a routed top the router can stop with DRT-1231 on a pin whose net it was not asked to touch (t-eco-9, the
+  # scan enable of a conveyor item register). The wires of that cell's nets are then destroyed as well and the
+  # route starts again, up to three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/10_final.drc.rpt -droute_end_iter 10 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name term]} {
+      error $message
+    }
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "v1 corners: [$net getName] of $inst_name routed again"
+      }
+    }
+  }
   foreach name [dict keys $nets] {
     if {[[$block findNet $name] getWire] eq "NULL"} {
       error "v1 corners: $name has no wires after the route"
