@@ -58,3 +58,24 @@ crosses ``u_part0`` on M7 (186.6 um), as intended, but also has 98.7 um of M2, 5
 runs 156 um along the strip on M6 to the item register at x = 199.4 um. Both are the placement's doing as much as
 the router's: the multiplexer follows its link's pin, while the item registers of column 0 are not ordered by
 bit along the strip.
+
+Clock across both levels
+------------------------
+
+``scripts/check_clock.sh`` in ``func`` only, on this top's netlist written from ``9_eco.odb`` with the flow's
+extraction (``9_eco.slow_fast.spef`` for both corners) and the partitions of ``p-signoff-1`` with the sign-off's
+SPEF, since the top has no sign-off extraction yet:
+
+.. code-block:: text
+
+   PASS clock/func/SS/core_clk/insertion: 541.7 ps at u_control/u_mbist/address[4], 46848 clock pins (at most 600)
+   FAIL clock/func/SS/core_clk/skew: 181.5 ps, 360.2 at u_coll/g_column[2].u_conveyor/u_item/q[154] to 541.7 at
+        u_control/u_mbist/address[4] (at most 100)
+   FAIL clock/func/FF/core_clk/skew: 159.1 ps, 246.5 to 405.6, the same two registers
+   FAIL clock/func/SS/apb_clk/skew: 100.3 ps (FF 61.2 ps passes)
+
+Insertion now passes (687.2 ps on ``t-route-4``), and the partitions' registers no longer set the skew: both
+ends of the 181.5 ps lie in the top. Its registers spread from 360.2 to 541.7 ps routed, against 426.3 to
+480.9 ps on placement estimates after the tree (``t-place-19``), so the routed clock wires differ from the
+estimate by up to about 65 ps each way, the north strip's conveyor items early and the MBIST sequencer in the
+west strip late. The taps need balancing again on the routed parasitics. ``mbist`` and ``shift`` were not run.
