@@ -32,10 +32,11 @@ the flow of the commit that added this line.
   them partition output links into the conveyor, 26 of those in column 0; hold +25.0 ps at SS and -11.7 ps at
   FF; 92 pins over the slew or capacitance limit at SS, on the flow's extraction. Before its ECO (`t-route-9`)
   the same top was at -69.8 ps (TNS -4,826 ps). No sign-off run has been made on it.
-- The top's clock tree now has its clock gates as leaves, as in the partition (`t-place-19`): the top's
-  registers arrive at 426.3 to 480.9 ps at SS, mean 444.0 ps, and the partition pins at 245.9 to 247.7 ps, so
-  that the partitions' registers (195.9 ps behind their pin on average) and the top's meet. Across both routed
-  levels this has not been measured yet.
+- The top's clock tree now has its clock gates as leaves, as in the partition (`t-place-19`): on placement
+  estimates the top's registers arrive at 426.3 to 480.9 ps at SS, mean 444.0 ps, and the partition pins at
+  245.9 to 247.7 ps, so that the partitions' registers (195.9 ps behind their pin on average) and the top's
+  meet. Routed (`t-eco-9`), insertion across both levels is 541.7 ps at SS, but the skew is 181.5 ps, all of it
+  inside the top.
 - The last top with a sign-off run is `t-route-4` on the older RTL (RTL of `4080510`): `SIGNOFF FAIL`, setup
   -230.7 ps at SS.
 
@@ -76,8 +77,8 @@ Liberty and are estimates.
 | SLVT share | <= 25% | partition 0.0%; top 2.1% | `p-eco-7` (flow report); `t-eco-9` (flow report) |
 | Every functional SRAM path | >= 25 ps setup slack | +276.7 ps in, +206.1 ps out (estimate) | `make check-sram-slack` on `p-signoff-1` |
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6; top 1,173, 1,173 and 1,174 core flops and 894 APB flops (flow's chain file); the top's shift simulation last ran on `t-route-4` | `make check-scan` on `p-signoff-1`; `t-place-18`; `make check-scan` on `t-route-4` |
-| Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; top registers 426.3 to 480.9 ps at SS after the tree, partition pins 245.9 to 247.7 ps; across both routed levels 687.2 ps on the last pair measured | `make check-clock` on `p-signoff-1`; `t-place-19` (flow); `make check-clock` on `t-route-4` with `p-eco-4` |
-| Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 201.8 ps on the last pair measured, not yet measured on the new tree | `make check-clock` on `p-signoff-1`; on `t-route-4` with `p-eco-4` |
+| Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; across both routed levels 541.7 ps at SS and 405.6 ps at FF in `func` (flow's extraction of the top) | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-9` with `p-signoff-1` |
+| Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 181.5 ps SS and 159.1 ps FF in `func` (fails), both ends in the top, whose routed registers spread from 360.2 to 541.7 ps | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-9` with `p-signoff-1` |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.330%, VSS 0.740%; top VDD 2.63% (fails) on `t-route-4`, 1.13% in a trial with the strips' straps, which the flow now builds | `p-signoff-1`; `t-route-4` (sign-off); `t-ir-1` |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | CI on `c75b225` |
 | Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,673 after synthesis; partition 54,096 routed, top 48,489 routed | `p-eco-7`, `t-place-18`, `t-eco-9` |
@@ -104,7 +105,10 @@ Open, by class:
   do not hold after it (`t-eco-8`, `t-eco-9`),
 - top routing: 56 router violations in `t-eco-9`; LVS, DRC, IR drop and the rest of sign-off of the redesigned
   top not run,
-- clock insertion and skew across both levels: not yet measured on a routed pair with the new top tree,
+- clock skew across both levels: 181.5 ps at SS in `func` on `t-eco-9` with `p-signoff-1` (insertion 541.7 ps
+  passes). Both ends lie in the top: its taps were balanced on placement estimates, and its routed registers
+  spread from 360.2 to 541.7 ps; the taps need balancing again on routed parasitics. `mbist` and `shift` were
+  not run,
 - the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
   router's behaviour (`runs/t-groute-10.rst`); the top's runs read the views of `p-eco-7`, whose layout differs
   from the signed-off one by the two vias that the V1 step moved,
