@@ -397,14 +397,15 @@ limits the skew to 100 ps across both levels, SRAM pins included. The budget is 
        registers' mean 205.4 ps from the pin at sign-off
    * - margin to the limit
      - 40 ps
-     -
+     - 58.3 ps: 541.7 ps at worst across both routed levels at SS (``t-eco-9`` with ``p-signoff-1``)
    * - top flops
      - balanced to the partitions' flops
      - 426.3 to 480.9 ps, mean 444.0 ps, against the partitions' pins at 246 ps plus 195.9 ps (``t-place-19``,
        after the tree)
    * - skew across both levels, SRAM pins included
      - 100 ps
-     - 42.1 ps inside the partition alone (``p-eco-7``); across both levels not measured on the redesign
+     - 42.1 ps inside the partition alone (``p-eco-7``); 181.5 ps across both routed levels in ``func``, both
+       ends in the top (``t-eco-9`` with ``p-signoff-1``)
 
 The partition's tree is built by the project's own stage (``flow/cts.tcl`` with ``flow/thp_partition/cts.tcl``).
 The SRAM clock pins are taken off the net before the tree is built, the registers are grouped into leaves of
