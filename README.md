@@ -7,11 +7,11 @@ It is built in ASAP7 at 1.0 GHz as the top level `palawan_thp`, which holds eigh
 `thp_partition` (three complex MACs, six 256x128 coefficient SRAMs and two 256x64 load SRAMs each), with an APB
 register file, memory BIST and full scan.
 
-![palawan_thp, routed (t-route-4)](doc/images/palawan_thp.png)
+![palawan_thp, routed (t-eco-9)](doc/images/palawan_thp.png)
 
-`palawan_thp` after the detailed route of `t-route-4` with its rows filled (placement density map): 817.34 x
-408.24 um, the eight partitions in two rows (north R0, south MX) around an 11.88 um spine and 10.42 um channels,
-the top's units in the strips around them. The routed partition is in `doc/images/thp_partition.png` (run
+`palawan_thp` after the final stage of `t-eco-9` with its rows filled (placement density map): 817.34 x 408.24
+um, the eight partitions in two rows (north R0, south MX) around an 11.88 um spine and 10.42 um channels, the
+top's units in the strips around them. The routed partition is in `doc/images/thp_partition.png` (run
 `p-eco-4`): three coefficient macro pairs along the north edge, the load pair beside the datapath, 177.93 um
 square.
 
