@@ -79,3 +79,13 @@ ends of the 181.5 ps lie in the top. Its registers spread from 360.2 to 541.7 ps
 480.9 ps on placement estimates after the tree (``t-place-19``), so the routed clock wires differ from the
 estimate by up to about 65 ps each way, the north strip's conveyor items early and the MBIST sequencer in the
 west strip late. The taps need balancing again on the routed parasitics. ``mbist`` and ``shift`` were not run.
+
+Final stage
+-----------
+
+``make top-gds top-picture TOP_PARTITION= THREADS=8``. The whole-die scan found one V1 pair under 23 nm, on an
+``apb_clk`` leaf beside a table entry's gate copy, and its route stopped twice with DRT-1231 on pins it had not
+been asked to touch (the scan enable of a conveyor item register, then a spine stage register). The stage now
+destroys the wires of that cell's nets and starts again, as the ECO's route does; the third start ran its ten
+iterations and left 126 router violations (56 before the stage), with no V1 pair left. The first attempt's run
+stopped on the error before the retry was written.
