@@ -28,7 +28,7 @@ the flow of the commit that added this line.
   partition's clock pin, the SRAM paths keep at least 206.1 ps (estimate), and the shift simulation passes
   through all six chains.
 - `palawan_thp`, run `t-eco-9` (`runs/t-eco-9.rst`, RTL of `7a49dfb`, views of `p-eco-7`): routed, ECO'd and
-  routed again, 56 router violations left. Setup -237.4 ps at SS with 33 failing endpoints (TNS -1,892 ps), 31 of
+  routed again, 126 router violations left after its final stage. Setup -237.4 ps at SS with 33 failing endpoints (TNS -1,892 ps), 31 of
   them partition output links into the conveyor, 26 of those in column 0; hold +25.0 ps at SS and -11.7 ps at
   FF; 92 pins over the slew or capacitance limit at SS, on the flow's extraction. Before its ECO (`t-route-9`)
   the same top was at -69.8 ps (TNS -4,826 ps). No sign-off run has been made on it.
@@ -103,8 +103,8 @@ Open, by class:
 - top ECO: a repair on the routed parasitics followed by a route of the changed nets round the kept wires stalls
   at about 1,600 violations; a full route converges (56 left) but lays new wires, so that the repair's figures
   do not hold after it (`t-eco-8`, `t-eco-9`),
-- top routing: 56 router violations in `t-eco-9`; LVS, DRC, IR drop and the rest of sign-off of the redesigned
-  top not run,
+- top routing: 126 router violations in `t-eco-9`'s final layout (56 after the ECO's route; the final stage's
+  route round one V1 corner pair added the rest); a sign-off run without DRC was started on it at the stop,
 - clock skew across both levels: 181.5 ps at SS in `func` on `t-eco-9` with `p-signoff-1` (insertion 541.7 ps
   passes). Both ends lie in the top: its taps were balanced on placement estimates, and its routed registers
   spread from 360.2 to 541.7 ps; the taps need balancing again on routed parasitics. `mbist` and `shift` were
