@@ -89,3 +89,14 @@ been asked to touch (the scan enable of a conveyor item register, then a spine s
 destroys the wires of that cell's nets and starts again, as the ECO's route does; the third start ran its ten
 iterations and left 126 router violations (56 before the stage), with no V1 pair left. The first attempt's run
 stopped on the error before the retry was written.
+
+Sign-off, unfinished
+--------------------
+
+``signoff run -j 12 signoff/palawan_thp.toml --only size,placement,structure,design,grid,equiv,rtl,lvs,routing,
+power,electrical,parasitics,macros,corners,slack,crossings,ir,exceptions,clocks,constrained,sdc,levels`` on the
+final layout (views of ``p-eco-7``, GDS of ``p-drc-1`` for the partitions), stopped unfinished after 35 minutes.
+Passed by then: size, structure, equiv, design, rtl, grid, placement, power and crossings. The static IR run of
+VDD had finished: ``Worstcase IR drop: 7.06e-03 V``, ``Percentage drop: 1.01 %`` (2.63% on ``t-route-4``, before
+the strips' straps), so VDD across both levels would be 1.34% with the partition's 0.330%. VSS, LVS, routing,
+slack, clocks and electrical were not reached, and no verdict of the run exists.

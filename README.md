@@ -79,7 +79,7 @@ Liberty and are estimates.
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6; top 1,173, 1,173 and 1,174 core flops and 894 APB flops (flow's chain file); the top's shift simulation last ran on `t-route-4` | `make check-scan` on `p-signoff-1`; `t-place-18`; `make check-scan` on `t-route-4` |
 | Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; across both routed levels 541.7 ps at SS and 405.6 ps at FF in `func` (flow's extraction of the top) | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-9` with `p-signoff-1` |
 | Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 181.5 ps SS and 159.1 ps FF in `func` (fails), both ends in the top, whose routed registers spread from 360.2 to 541.7 ps | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-9` with `p-signoff-1` |
-| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.330%, VSS 0.740%; top VDD 2.63% (fails) on `t-route-4`, 1.13% in a trial with the strips' straps, which the flow now builds | `p-signoff-1`; `t-route-4` (sign-off); `t-ir-1` |
+| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.330%, VSS 0.740%; top VDD 1.01% (read from the sign-off's IR log of an unfinished run; VSS not yet run) | `p-signoff-1`; `t-eco-9` (`runs/t-eco-9.rst`) |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | CI on `c75b225` |
 | Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,673 after synthesis; partition 54,096 routed, top 48,489 routed | `p-eco-7`, `t-place-18`, `t-eco-9` |
 
@@ -104,7 +104,10 @@ Open, by class:
   at about 1,600 violations; a full route converges (56 left) but lays new wires, so that the repair's figures
   do not hold after it (`t-eco-8`, `t-eco-9`),
 - top routing: 126 router violations in `t-eco-9`'s final layout (56 after the ECO's route; the final stage's
-  route round one V1 corner pair added the rest); a sign-off run without DRC was started on it at the stop,
+  route round one V1 corner pair added the rest),
+- top sign-off: a run without DRC, mutants, bench, coverage and gate simulation was started on `t-eco-9`'s final
+  layout; size, structure, equivalence, design, RTL, grid, placement, power and crossings passed before the stop,
+  and its VDD drop log reads 1.01%; LVS, routing, slack, clocks, electrical and IR verdicts were not reached,
 - clock skew across both levels: 181.5 ps at SS in `func` on `t-eco-9` with `p-signoff-1` (insertion 541.7 ps
   passes). Both ends lie in the top: its taps were balanced on placement estimates, and its routed registers
   spread from 360.2 to 541.7 ps; the taps need balancing again on routed parasitics. `mbist` and `shift` were
