@@ -79,3 +79,24 @@ ends of the 181.5 ps lie in the top. Its registers spread from 360.2 to 541.7 ps
 480.9 ps on placement estimates after the tree (``t-place-19``), so the routed clock wires differ from the
 estimate by up to about 65 ps each way, the north strip's conveyor items early and the MBIST sequencer in the
 west strip late. The taps need balancing again on the routed parasitics. ``mbist`` and ``shift`` were not run.
+
+Final stage
+-----------
+
+``make top-gds top-picture TOP_PARTITION= THREADS=8``. The whole-die scan found one V1 pair under 23 nm, on an
+``apb_clk`` leaf beside a table entry's gate copy, and its route stopped twice with DRT-1231 on pins it had not
+been asked to touch (the scan enable of a conveyor item register, then a spine stage register). The stage now
+destroys the wires of that cell's nets and starts again, as the ECO's route does; the third start ran its ten
+iterations and left 126 router violations (56 before the stage), with no V1 pair left. The first attempt's run
+stopped on the error before the retry was written.
+
+Sign-off, unfinished
+--------------------
+
+``signoff run -j 12 signoff/palawan_thp.toml --only size,placement,structure,design,grid,equiv,rtl,lvs,routing,
+power,electrical,parasitics,macros,corners,slack,crossings,ir,exceptions,clocks,constrained,sdc,levels`` on the
+final layout (views of ``p-eco-7``, GDS of ``p-drc-1`` for the partitions), stopped unfinished after 35 minutes.
+Passed by then: size, structure, equiv, design, rtl, grid, placement, power and crossings. The static IR run of
+VDD had finished: ``Worstcase IR drop: 7.06e-03 V``, ``Percentage drop: 1.01 %`` (2.63% on ``t-route-4``, before
+the strips' straps), so VDD across both levels would be 1.34% with the partition's 0.330%. VSS, LVS, routing,
+slack, clocks and electrical were not reached, and no verdict of the run exists.
