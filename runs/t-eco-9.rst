@@ -98,5 +98,8 @@ power,electrical,parasitics,macros,corners,slack,crossings,ir,exceptions,clocks,
 final layout (views of ``p-eco-7``, GDS of ``p-drc-1`` for the partitions), stopped unfinished after 35 minutes.
 Passed by then: size, structure, equiv, design, rtl, grid, placement, power and crossings. The static IR run of
 VDD had finished: ``Worstcase IR drop: 7.06e-03 V``, ``Percentage drop: 1.01 %`` (2.63% on ``t-route-4``, before
-the strips' straps), so VDD across both levels would be 1.34% with the partition's 0.330%. VSS, LVS, routing,
+the strips' straps), so VDD across both levels would be 1.34% with the partition's 0.330%. Later in the same run, before it was
+stopped: macros open (the abstract copy without the M6 obstruction, as before) and LVS open with 3 shorts, VDD to
+a group with ``bist_addr[3]`` and a clock leaf, VSS to a group with an ``apb_clk`` leaf and ``stage_bist_addr[0]``,
+and two distributor nets to a peak engine net, which lie among the router's 126 violations. VSS, routing,
 slack, clocks and electrical were not reached, and no verdict of the run exists.

@@ -107,7 +107,7 @@ Open, by class:
   route round one V1 corner pair added the rest),
 - top sign-off: a run without DRC, mutants, bench, coverage and gate simulation was started on `t-eco-9`'s final
   layout; size, structure, equivalence, design, RTL, grid, placement, power and crossings passed before the stop,
-  and its VDD drop log reads 1.01%; LVS, routing, slack, clocks, electrical and IR verdicts were not reached,
+  LVS found 3 shorts among the router violations, and its VDD drop log reads 1.01%; routing, slack, clocks, electrical and IR verdicts were not reached,
 - clock skew across both levels: 181.5 ps at SS in `func` on `t-eco-9` with `p-signoff-1` (insertion 541.7 ps
   passes). Both ends lie in the top: its taps were balanced on placement estimates, and its routed registers
   spread from 360.2 to 541.7 ps; the taps need balancing again on routed parasitics. `mbist` and `shift` were
