@@ -16,6 +16,13 @@ proc snap_off_partitions {} {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
   }
+  # A cell over a partition of the first or last column may also go sideways into the west or east strip, when
+  # that is nearer: moved only up or down, a clock gate copy at its registers' centre, 2 um east of the west
+  # strip's edge, went 60 um into the spine (t-place-20: u_sequencer_gate/u_icg_leaf2, 541.7 ps routed against
+  # 452 ps for its tap's other registers). The channels between columns take no cell sideways, since their wires
+  # would cross a partition.
+  set west [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set east [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst isBlock] || [$inst isFixed]} {
@@ -30,12 +37,14 @@ proc snap_off_partitions {} {
       if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} {
         continue
       }
-      set centre [expr {$y + $height / 2}]
-      if {$centre - $y0 < $y1 - $centre} {
-        set y [expr {$y0 - $height}]
-      } else {
-        set y $y1
+      set moves [list [list [expr {$y + $height - $y0}] $x [expr {$y0 - $height}]] [list [expr {$y1 - $y}] $x $y1]]
+      if {$x0 == $west} {
+        lappend moves [list [expr {$x + $width - $x0}] [expr {$x0 - $width}] $y]
       }
+      if {$x1 == $east} {
+        lappend moves [list [expr {$x1 - $x}] $x1 $y]
+      }
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
       $inst setLocation $x $y
       incr moved
       break

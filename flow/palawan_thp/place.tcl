@@ -323,6 +323,70 @@ proc align_stage_bits {} {
   puts "stage registers aligned with their pins: $moved"
 }
 
+# Each conveyor item register sits at the x of its bit's link pins, with the gates in front of it, so that the
+# link runs straight up from the spine and the item travels one pitch to the next column's multiplexer. Left to
+# the timing-driven placer, column 0's item registers lay up to 151 um along the strip from their multiplexers
+# and column 3's were drawn 107 um on average towards the east queue (t-place-20), so the strip carried each
+# item's bit along it twice, and the router took the links round on M2 and M4 (t-eco-9: u_part4/coll_data[7]
+# -237.4 ps, 98.7 um of M2 and 86 vias). After global placement each item register and the gates of its data
+# input's cone, down to the partitions' pins, are moved to the mean x of those pins; legalization follows.
+proc align_conveyor_bits {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_coll/g_column\\\[([0-3])\\\]\.u_conveyor/} [$inst getName] -> column]
+        || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+      continue
+    }
+    # the cone: the gates that serve this register alone, up to four levels ahead of it, and the partitions' pins
+    # that they read; a shared gate, such as a multiplexer's select, ends the trace
+    set cone {}
+    set pins {}
+    set nets [list [list [$d getNet] 0]]
+    while {[llength $nets]} {
+      lassign [lindex $nets 0] net depth
+      set nets [lrange $nets 1 end]
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads != 1} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[$source isBlock]} {
+        lappend pins [expr {([[$driver getBBox] xMin] + [[$driver getBBox] xMax]) / 2}]
+      } elseif {$depth < 4 && ![regexp {^(DFF|SDF|ICG)} [[$source getMaster] getName]]} {
+        lappend cone $source
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+            lappend nets [list [$input getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+    foreach cell [concat [list $inst] $cone] {
+      lassign [$cell getLocation] old_x y
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+    }
+    incr moved
+  }
+  puts "conveyor registers aligned with their links: $moved"
+}
+
 rename global_placement global_placement_flow
 proc global_placement {args} {
   set args [lsearch -all -inline -not -exact $args -routability_driven]
@@ -341,6 +405,7 @@ proc global_placement {args} {
   if {[lsearch -exact $args -timing_driven] >= 0} {
     remove_fences
     align_stage_bits
+    align_conveyor_bits
   }
 }
 
