@@ -82,7 +82,7 @@ partition-eco: partition-route
 
 # the final layout from the ECO stage's route
 partition-final: partition-eco
-	$(call openroad_stage,$(PART),$(PART_ENV) FLOW_ROUTED_STAGE=9_eco,$(PART_COMMON),10_final,9_eco,flow/final.tcl)
+	$(call openroad_stage,$(PART),$(PART_ENV) FLOW_ROUTED_STAGE=9_eco,$(PART_COMMON) -i flow/v1_corners.tcl,10_final,9_eco,flow/final.tcl)
 
 partition-gds: partition-final
 	$(STAGE) $(PART)/gds -i $(PART)/10_final.hash -i flow/gds.sh -o $(PART)/final.gds \
@@ -169,11 +169,11 @@ top-route: top-groute
 ECO_COMMON = $(TOP_COMMON) -i flow/clocked.tcl -i flow/palawan_thp/electrical.tcl
 top-eco: top-route
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/palawan_thp/legalize.tcl,9_eco_repair,9_droute,flow/palawan_thp/eco.tcl)
-	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON),9_eco,9_eco_repair,flow/palawan_thp/eco_route.tcl,9_eco)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/v1_corners.tcl,9_eco,9_eco_repair,flow/palawan_thp/eco_route.tcl,9_eco)
 
 # the final layout from the ECO stage's route
 top-final: top-eco
-	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=9_eco,$(TOP_COMMON),10_final,9_eco,flow/final.tcl)
+	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=9_eco,$(TOP_COMMON) -i flow/v1_corners.tcl,10_final,9_eco,flow/final.tcl)
 
 top-gds: top-final $(if $(TOP_PARTITION),partition-gds)
 	$(STAGE) $(TOP)/gds -i $(TOP)/10_final.hash -i $(PART)/gds.hash -i flow/gds.sh -o $(TOP)/final.gds \

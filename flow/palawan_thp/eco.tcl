@@ -73,6 +73,104 @@ foreach net [$block getNets] {
 }
 puts "eco: $clock_buffers clock buffers"
 
+# clock taps balanced again on the routed parasitics
+# The tree balances its taps on placement estimates, and the routed clock wires differ from those net by net: at
+# the taps' inputs from -9 to +71 ps (t-eco-9's extraction against its own estimates), which left the north
+# strip's registers at 360 to 404 ps against 426 to 460 estimated. No one wire resistance and capacitance
+# reproduces that (at M6's figures the error ran from -55 to +29 ps). Each tap whose registers' mean routed arrival
+# comes earlier than its target by more than half a stage therefore gets delay buffers in front of its input, at
+# its own place, so that only short wires are new. The targets are the tree's:
+# for core_clk the partitions' mean pin arrival plus their registers' lead behind the pin, for apb_clk the latest
+# tap. A tap later than its target is reported only.
+proc routed_arrival {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise]
+  if {[dict exists $times $clock slow]} {
+    return [sta::time_sta_ui [dict get $times $clock slow]]
+  }
+  return ""
+}
+proc tap_above {iterm} {
+  while {$iterm ne ""} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [regexp {^(apb_)?tap_[a-z]+_[0-9]+$} [$driver getName]]} {
+      return $driver
+    }
+    set iterm ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+      }
+    }
+  }
+  return ""
+}
+proc routed_tap_means {clock} {
+  sta::worst_slack_cmd max
+  set by_tap [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[sta::sta_to_db_inst [$pin instance]] isBlock]} {
+      continue
+    }
+    set time [routed_arrival $pin $clock]
+    set tap [tap_above [sta::sta_to_db_pin $pin]]
+    if {$time ne "" && $tap ne ""} {
+      dict lappend by_tap [$tap getName] $time
+    }
+  }
+  set means [dict create]
+  dict for {name times} $by_tap {
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+proc tap_spread {means} {
+  format "%.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]
+}
+set file [open $::env(PARTITION_VIEWS)/thp_partition_clock.txt]
+set partition_lead_ps [string trim [read $file]]
+close $file
+sta::worst_slack_cmd max
+set pins [lmap inst [$block getInsts] {
+  expr {[$inst isBlock] ? [routed_arrival [get_pins [$inst getName]/core_clk] core_clk] : [continue]}
+}]
+set targets [dict create core_clk [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $partition_lead_ps}]]
+dict set targets apb_clk [tcl::mathfunc::max {*}[dict values [routed_tap_means apb_clk]]]
+puts [format "eco: partition clock pins %.1f to %.1f ps routed" [tcl::mathfunc::min {*}$pins] \
+  [tcl::mathfunc::max {*}$pins]]
+# One round only: a net that insert_buffer changes loses its extracted parasitics to an estimate, so a second
+# reading would measure the estimate again. 15 ps is a BUFx2 stage at SS with its next stage beside it.
+set tap_stage_ps 15.0
+set tap_buffers 0
+dict for {clock target} $targets {
+  set means [routed_tap_means $clock]
+  puts [format "eco: %s taps %s routed, target %.1f ps" $clock [tap_spread $means] $target]
+  dict for {name mean} $means {
+    set count [expr {int(round(($target - $mean) / $tap_stage_ps))}]
+    if {$mean > $target + $tap_stage_ps} {
+      puts [format "eco: %s %.1f ps routed, later than its target" $name $mean]
+    }
+    if {$count <= 0} {
+      continue
+    }
+    set tap [$block findInst $name]
+    lassign [$tap getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $name/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_tapdelay \
+        -net_name eco_tapnet]
+      [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+      incr tap_buffers
+    }
+    puts [format "eco: %s %.1f ps routed, %d delay buffers" $name $mean $count]
+  }
+}
+puts "eco: $tap_buffers delay buffers in front of taps"
+
 # slew and capacitance in every mode
 # The margins leave room for the new route, which lays the repaired nets afresh. With 20% here and 10 ps of hold
 # margin the ECO made 841 new or resized cells against 636, and its route stalled at about 1,490 violations, mostly

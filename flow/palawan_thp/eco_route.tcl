@@ -44,6 +44,12 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
+# V1 corner pairs under 23 nm routed again here, with the route's own iteration limit, so that the final stage
+# finds none: in t-eco-9 the final stage's route of one such pair, capped at 10 iterations and restarted twice on
+# DRT-1231, left 126 violations where the ECO route had left 56.
+source flow/v1_corners.tcl
+route_v1_corners $block $build/9_eco.drc.rpt 24
+
 # every signal net with two or more pins routed
 set open 0
 foreach net [$block getNets] {
