@@ -40,7 +40,10 @@ foreach edge [list $west $east] side {-1 1} {
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# The M2 to M7 stacks are two cuts wide. Across the whole strap, each stack's M3 and M4 pads, one at every rail,
+# closed the tracks under the strap, and where three straps meet at the west strip's inner edge the router left
+# 29 to 64 shorts to VDD and VSS on M3 (t-route-9, t-eco-9) and three LVS shorts.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
