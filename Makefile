@@ -123,7 +123,7 @@ partition-report: partition-repair
 TOP_PARTITION ?= partition-views
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-eco \
-	top-final top-gds top-picture top-report
+	top-eco2 top-final top-gds top-picture top-report
 
 top: top-gds top-picture top-report
 
@@ -171,9 +171,14 @@ top-eco: top-route
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/palawan_thp/legalize.tcl,9_eco_repair,9_droute,flow/palawan_thp/eco.tcl)
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/v1_corners.tcl,9_eco,9_eco_repair,flow/palawan_thp/eco_route.tcl,9_eco)
 
-# the final layout from the ECO stage's route
-top-final: top-eco
-	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=9_eco,$(TOP_COMMON) -i flow/v1_corners.tcl,10_final,9_eco,flow/final.tcl)
+# a second, smaller repair on the first round's route, whose route keeps every other wire
+top-eco2: top-eco
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/palawan_thp/legalize.tcl -i flow/palawan_thp/eco.tcl,9_eco2_repair,9_eco,flow/palawan_thp/eco2.tcl)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/v1_corners.tcl -i flow/palawan_thp/eco_route.tcl,9_eco2,9_eco2_repair,flow/palawan_thp/eco2_route.tcl,9_eco2)
+
+# the final layout from the second ECO round's route
+top-final: top-eco2
+	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=9_eco2,$(TOP_COMMON) -i flow/v1_corners.tcl,10_final,9_eco2,flow/final.tcl)
 
 top-gds: top-final $(if $(TOP_PARTITION),partition-gds)
 	$(STAGE) $(TOP)/gds -i $(TOP)/10_final.hash -i $(PART)/gds.hash -i flow/gds.sh -o $(TOP)/final.gds \

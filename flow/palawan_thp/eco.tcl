@@ -2,18 +2,27 @@ source flow/load.tcl
 source flow/clocked.tcl
 source flow/palawan_thp/legalize.tcl
 source flow/palawan_thp/electrical.tcl
-read_clocked_stage 9_droute
+# the first round repairs the detailed route and routes every wire again (eco_route.tcl); the second round
+# (eco2.tcl) repairs what that route left, with smaller margins, and routes only the changed nets
+if {![info exists eco_from]} {
+  set eco_from 9_droute
+  set eco_name 9_eco
+  set eco_slew_margin 10
+  set eco_setup_margin 15
+  set eco_hold_margin 5
+}
+read_clocked_stage $eco_from
 
-# The routed parasitics come from the SPEF that the report of 9_droute wrote in a session of its own, because
+# The routed parasitics come from the SPEF that the routed stage's report wrote in a session of its own, because
 # extraction here would drop the router's patch shapes from the database. Placement estimates go first, so that
 # only the nets that the repairs change fall back to an estimate.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build/9_droute.[join $corners _].spef
+  read_spef -corner $corner $build/$eco_from.[join $corners _].spef
 }
 read_clocked_sdc
 
-set slack_report [open $build/9_eco.slack w]
+set slack_report [open $build/$eco_name.slack w]
 report_slack routed $slack_report
 report_electrical routed $slack_report
 
@@ -179,7 +188,7 @@ set selects [mode_selects]
 if {[llength $selects]} {
   unset_case_analysis $selects
 }
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 read_clocked_sdc
 
 # setup at SS in both at-speed modes, with a margin for the nets that fall back to an estimate
@@ -190,12 +199,12 @@ read_clocked_sdc
 # it expects (t-eco-1, and removing input94 alone in a scratch session).
 foreach sdc {constraints/palawan_thp.func.sdc constraints/palawan_thp.mbist.sdc} {
   read_clocked_sdc $sdc
-  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 }
 read_clocked_sdc
 
 # hold at FF
-repair_hold 5
+repair_hold $eco_hold_margin
 report_slack repaired $slack_report
 report_electrical repaired $slack_report
 
@@ -246,10 +255,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets rerouted"
 
-global_route -end_incremental -congestion_report_file $build/9_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $build/$eco_name.congestion.rpt
 check_placement -verbose
 close $slack_report
 
 # The detailed route runs in a session of its own (flow/palawan_thp/eco_route.tcl). With the routed parasitics
 # still loaded the stage peaked at 26.2 GB (t-eco-2); alone the router still reaches 22.9 GB (t-eco-4).
-write_stage 9_eco_repair
+write_stage ${eco_name}_repair

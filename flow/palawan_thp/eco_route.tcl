@@ -1,7 +1,11 @@
 source flow/load.tcl
 source flow/clocked.tcl
 source flow/palawan_thp/electrical.tcl
-read_clocked_stage 9_eco_repair
+if {![info exists eco_name]} {
+  set eco_name 9_eco
+  set keep_wires 0
+}
+read_clocked_stage ${eco_name}_repair
 
 # every signal wire laid again
 # Routed round the wires that it kept, the router stalled: about 1,600 violations from its third to its fifth
@@ -12,7 +16,7 @@ read_clocked_stage 9_eco_repair
 set block [ord::get_db_block]
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {!$keep_wires && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
@@ -25,7 +29,7 @@ puts "eco: wires of $cleared nets destroyed"
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $build/9_eco.drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 24
+    detailed_route -output_drc $build/$eco_name.drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 24
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} {
@@ -48,7 +52,7 @@ for {set attempt 1} {1} {incr attempt} {
 # finds none: in t-eco-9 the final stage's route of one such pair, capped at 10 iterations and restarted twice on
 # DRT-1231, left 126 violations where the ECO route had left 56.
 source flow/v1_corners.tcl
-route_v1_corners $block $build/9_eco.drc.rpt 24
+route_v1_corners $block $build/$eco_name.drc.rpt 24
 
 # every signal net with two or more pins routed
 set open 0
@@ -59,13 +63,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $open nets with two or more pins have no wires"
-check_antennas -report_file $build/9_eco.antenna.rpt
+check_antennas -report_file $build/$eco_name.antenna.rpt
 
-write_stage 9_eco
+write_stage $eco_name
 
 # slew and capacitance on the new route, extracted after the database is written
-stage_parasitics 9_eco
-set slack_report [open $build/9_eco.slack a]
+stage_parasitics $eco_name
+set slack_report [open $build/$eco_name.slack a]
 report_slack extracted $slack_report
 report_electrical extracted $slack_report
 close $slack_report
