@@ -564,7 +564,12 @@ proc feed_path {tap node} {
   return [list [list $node_x $node_y] [list $x $node_y] [list $x $y]]
 }
 
-# the buffers between a tap and its node: one every 130 um where cells can stand, and extra ones on request
+# the buffers between a tap and its node: one at the node, one every 130 um where cells can stand, and extra ones
+# on request
+# The buffer at the node keeps each feed's wire off the node's own net. Without it, a tap whose feed crosses a
+# partition got no buffer, and the node at column 0's end drove the 250 um wires of six north strip taps and
+# twelve other feeds at once (t-place-21: 19 loads, the taps' inputs at 412 to 420 ps, their registers at up to
+# 515 ps against a target of 440).
 proc feed_tap {tap node extra} {
   foreach inst [$::block getInsts] {
     if {[string match "[$tap getName]_feed_*" [$inst getName]]} {
@@ -575,7 +580,7 @@ proc feed_tap {tap node extra} {
   }
   [$tap findITerm A] disconnect
   lassign $node net x y
-  set net [delay_chain "[$tap getName]_feed_extra" $net $x $y $extra]
+  set net [delay_chain "[$tap getName]_feed_extra" $net $x $y [expr {$extra + 1}]]
   set path [feed_path $tap $node]
   set length [path_length $path]
   set count 0

@@ -16,11 +16,13 @@ proc snap_off_partitions {} {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
   }
-  # A cell over a partition of the first or last column may also go sideways into the west or east strip, when
-  # that is nearer: moved only up or down, a clock gate copy at its registers' centre, 2 um east of the west
+  # A clock cell over a partition of the first or last column may also go sideways into the west or east strip,
+  # when that is nearer: moved only up or down, a clock gate copy at its registers' centre, 2 um east of the west
   # strip's edge, went 60 um into the spine (t-place-20: u_sequencer_gate/u_icg_leaf2, 541.7 ps routed against
-  # 452 ps for its tap's other registers). The channels between columns take no cell sideways, since their wires
-  # would cross a partition.
+  # 452 ps for its tap's other registers). Other cells keep to up or down: moved sideways too, 363 cells left the
+  # spine's west end for the west strip, and global routing overflowed on 252 gcell edges at the spine's mouth
+  # (t-place-21, first try). The channels between columns take no cell sideways, since their wires would cross a
+  # partition.
   set west [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
   set east [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
   set moved 0
@@ -32,16 +34,22 @@ proc snap_off_partitions {} {
     lassign [$inst getLocation] x y
     set width [$master getWidth]
     set height [$master getHeight]
+    set clock_cell [string match ICG* [$master getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
       if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} {
         continue
       }
       set moves [list [list [expr {$y + $height - $y0}] $x [expr {$y0 - $height}]] [list [expr {$y1 - $y}] $x $y1]]
-      if {$x0 == $west} {
+      if {$clock_cell && $x0 == $west} {
         lappend moves [list [expr {$x + $width - $x0}] [expr {$x0 - $width}] $y]
       }
-      if {$x1 == $east} {
+      if {$clock_cell && $x1 == $east} {
         lappend moves [list [expr {$x1 - $x}] $x1 $y]
       }
       lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
