@@ -20,10 +20,11 @@ SRAM_SPEF ?= $(CHECK_PART_PARASITICS)/SS.spef
 CLOCK_DB ?=
 CLOCK_LEVEL ?= palawan_thp
 
-.PHONY: checks check-reset-x check-scan check-slvt check-sram-slack check-clock check-flat-timing check-ir-split
+.PHONY: checks check-reset-x check-scan check-slvt check-sram-slack check-clock check-flat-timing check-budgets \
+	check-ir-split
 
-checks: check-reset-x check-scan check-slvt check-sram-slack check-clock check-flat-timing check-ir-split \
-	check-floorplan-top
+checks: check-reset-x check-scan check-slvt check-sram-slack check-clock check-flat-timing check-budgets \
+	check-ir-split check-floorplan-top
 
 check-reset-x:
 	CHECK_BUILD=$(CHECK_BUILD)/reset_x scripts/check_reset_x.sh
@@ -52,6 +53,13 @@ check-flat-timing:
 	  CHECK_PART_NETLIST=$(CHECK_PART_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  CHECK_PART_SPEF_DIR=$(CHECK_PART_PARASITICS) CHECK_TOP_SPEF_DIR=$(CHECK_TOP_PARASITICS) scripts/check_flat_timing.sh
 
+# partition port groups in every placement, flat as check-flat-timing, with the wires from the top's database
+BUDGET_JOBS ?= 1
+check-budgets:
+	CHECK_BUILD=$(CHECK_BUILD)/budgets THREADS=$(CHECK_THREADS) JOBS=$(BUDGET_JOBS) CHECK_TOP_DB=$(CHECK_TOP_DB) \
+	  CHECK_PART_NETLIST=$(CHECK_PART_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  CHECK_PART_SPEF_DIR=$(CHECK_PART_PARASITICS) CHECK_TOP_SPEF_DIR=$(CHECK_TOP_PARASITICS) scripts/check_budgets.sh
+
 check-ir-split:
 	scripts/check_ir_split.sh build/signoff/thp_partition/report.json build/signoff/palawan_thp/report.json
 
@@ -78,10 +86,10 @@ expect_failure = @mkdir -p $(SELFTEST); \
 	else echo "FAIL selftest $(1): no line '$(2)' in $(SELFTEST)/$(1).log"; exit 1; fi
 
 .PHONY: check-selftest selftest-reset-x selftest-scan selftest-slvt selftest-sram-slack selftest-clock \
-	selftest-flat-timing selftest-flat-gates selftest-ir-split
+	selftest-flat-timing selftest-flat-gates selftest-budgets selftest-ir-split
 
 check-selftest: selftest-reset-x selftest-scan selftest-slvt selftest-sram-slack selftest-clock selftest-flat-timing \
-	selftest-flat-gates selftest-ir-split
+	selftest-flat-gates selftest-budgets selftest-ir-split
 
 selftest-reset-x:
 	$(call expect_failure,reset_x,FAIL thp_partition/coll_valid,\
@@ -128,6 +136,14 @@ selftest-flat-gates:
 	  CHECK_PART_NETLIST=$(SELFTEST_CASES)/scan_partition.v CHECK_TOP_NETLIST=$(SELFTEST_CASES)/flat_timing_gate_top.v \
 	  CHECK_PART_SPEF_DIR=$(FLAT_GATES)/parasitics CHECK_TOP_SPEF_DIR=$(FLAT_GATES)/parasitics THREADS=1 \
 	  scripts/check_flat_timing.sh)
+
+# the same top in shift, whose fixture partitions have no dist_, coll_ or bist_ pins
+selftest-budgets: selftest-flat-gates
+	$(call expect_failure,budgets,FAIL budget/shift/SS/coll/out: no pin of u_part0,\
+	  env CHECK_BUILD=$(SELFTEST)/budgets CHECK_MODES=shift CHECK_CORNERS=SS CHECK_SDC_DIR=$(SELFTEST_CASES)/flat_timing_sdc \
+	  CHECK_PART_NETLIST=$(SELFTEST_CASES)/scan_partition.v CHECK_TOP_NETLIST=$(SELFTEST_CASES)/flat_timing_gate_top.v \
+	  CHECK_PART_SPEF_DIR=$(FLAT_GATES)/parasitics CHECK_TOP_SPEF_DIR=$(FLAT_GATES)/parasitics THREADS=1 \
+	  scripts/check_budgets.sh)
 
 selftest-ir-split:
 	$(call expect_failure,ir_split,holds no ir_drop_pct,\
