@@ -571,23 +571,33 @@ the period, 1,000 - 500 - 30 = 470 ps, for its own path between pin and register
      - 4,000
      - 0
 
-The budgets follow from the top floorplan. The spine register sits near the middle of the spine and broadcasts
-to the input edges of all eight partitions. The farthest input pin, at the outer end of partition 0, 3, 4 or 7,
-lies half the die width less the west strip from it, 405 - 35 = 370 um. A 370 um line on M5, launched by a
-register and repeated with BUFx12 every 75 um, arrives about 360 ps after the clock edge at SS with the 5% late
-derate (an OpenSTA estimate without placement, ``build/constraints/budgets.rst``). The spine runs on M4 and M6,
-whose resistance is 5% above and 39% below that of M5. Of the remaining 140 ps, up to 100 ps cover the
-skew between the top's registers and the partition's. On the output side each row's merge register sits near the
-middle of its strip, and a ``coll_`` bit of an outer partition also travels up to 370 um and then passes the
-four-way select in front of the merge register. ``coll_ready`` and the credits return over the same distances.
+The budgets follow from the top floorplan, in which no top path timed in one cycle spans more than one hop. Each
+input of a partition is driven by a top register in its own column or in the column before it. Spine stage 0 at
+column 0 drives the ``dist_`` and ``bist_`` pins of columns 0 and 1, and stages 1 and 2 drive columns 2 and 3. The
+reset copies and the column controls lie in the spine beside the pins. The longest of these wires is one
+partition pitch along the spine (188.35 um) plus the spread of the pins along the edge, under 370 um in every
+case. A 370 um line on M5, launched by a register and repeated with BUFx12 every 75 um, arrives about 360 ps after
+the clock edge at SS with the 5% late derate (an OpenSTA estimate without placement,
+``build/constraints/budgets.rst``). The spine runs on M4 and M6, whose resistance is 5% above and 39% below that
+of M5. Of the remaining 140 ps, up to 100 ps cover the skew between the top's registers and the partition's.
+
+On the output side the ``coll_`` pins of both partitions of column k face the spine, and their links cross the
+north row on M7 to the conveyor register C(k) in the north strip, about 190 um from the pins, through the
+three-way select in front of it (the item from upstream, from the north or from the south partition).
+``coll_valid`` and ``coll_resp`` steer that select for all 241 bits of C(k) and also reach the column control in
+the spine. ``coll_ready``, ``coll_ack`` and ``coll_nack`` come from the column control's registers through one or
+two gates. The credits go to the first return register of their column, which for column 0 is the distributor's
+own credit register. The wires and slack measured in the routed layout are given in the Palawan-THP integration
+notes, section Partition budgets.
 
 The input minimum of 20 ps is the clock-to-output of the fastest top flop at FF, 20.5 ps for an SLVT DFFHQNx1,
 before any wire. The output minimum of 0 ps asks only that an output change after the capture edge, which the
 partition's own clock-to-output gives.
 
-The return credits enter the distributor both at a register and, through the multiplexer of the interleaving
-pointer, at the register of ``tone_in_ready``. That is the one top path from the far partitions to the west strip
-without a register between, about 740 um from partitions 3 and 7, and it is checked first when the top is placed.
+The credits of column 0 enter the distributor both at its credit registers and, through the multiplexer of the
+interleaving pointer, at the register of ``tone_in_ready``. That is the only output path of a partition into
+the west strip without a register between, about 190 um from partitions 0 and 4. The other columns' credits
+reach the distributor through one register for each hop.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
