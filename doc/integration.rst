@@ -360,6 +360,368 @@ the functional constraints hold constant (``bist_active``, ``scan_en`` and ``tes
 through them in ``mbist`` and ``shift`` are judged only in flat timing (``make check-flat-timing``), which reads
 each level's ``final.v`` and each partition's SPEF under its instance.
 
+Partition budgets
+-----------------
+
+One constraint set (``constraints/thp_partition.*.sdc`` with ``constraints/thp_partition.tcl``) times the partition
+in all eight placements. Every input and output delay counts from the mean clock arrival at the partition's own
+flops, so the insertion delay of the top's tree does not reduce a budget, but the skew between a top register and
+that mean does. A budget is the time that the top may use outside the partition: the launching register's
+clock-to-output and the wire to the pin for an input, and the wire, gates and setup time of the capturing
+register for an output. The budgets are derived from the floorplan in the Palawan-THP implementation document,
+section Partition ports, and each table below repeats those of its group.
+
+The figures below come from ``make check-budgets`` (``scripts/check_budgets.sh``) on the top of ``t-eco-9`` and the
+partition of ``p-signoff-1`` in all eight placements. They are not the release figures, and the release run's
+figures replace them. The top is the final netlist of ``t-eco-9`` with the flow's extraction of its ECO stage, one
+SPEF for both corners. The partition is the sign-off netlist and SPEF of layout ``p-drc-1``. The check times both
+levels flat in OpenSTA, one corner a session, and takes for each group and placement the worst slack of the paths
+that pass the group's pins, in both directions. It splits each worst path where it crosses the boundary, at the
+partition's first cell behind an input or its last cell before an output. The top's share is the margin that the
+top leaves against the budget there, and the partition's share is the rest of the slack. The wire is the
+Manhattan length from the partition's pin through the top's repeaters and gates to the farthest top register,
+read from the routed database (``10_final.odb``), with the straight distance between the two. ``mbist`` gives the
+same figures as ``func``, and only the scan group is given for ``shift``.
+
+.. list-table:: ``dist_`` ports
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Inputs: ``dist_valid``, ``dist_kind``, ``dist_slot``, ``dist_parity``, ``dist_data``
+     - Outputs: ``dist_credit``, ``dist_host_credit``
+   * - budget in ``func`` and ``mbist``, max and min
+     - 500 ps, 20 ps
+     - 500 ps, 0 ps
+   * - budget in ``shift``, max and min
+     - 4,000 ps, 20 ps
+     - 4,000 ps, 0 ps
+   * - top register
+     - spine stage 0 (``u_dist/spine_*``) for columns 0 and 1, stages 1 and 2 (``u_dist/g_stage[k].u_stage``)
+       for columns 2 and 3
+     - the distributor's credit registers and ``tone_in_ready`` register for column 0, the return register
+       ``u_dist/g_return[k].g_hop[k]`` at column k for the others
+   * - farthest wire, ``t-eco-9``
+     - ``u_part1``: ``dist_valid`` from ``u_dist/spine_port_symbol``, 383.7 um through 5 repeaters (367.4 um
+       straight). The data bits of ``u_part1`` travel at most 208.0 um (197.0 um straight)
+     - ``u_part0``: ``dist_host_credit`` to ``u_dist/host_credit[0]``, 190.8 um through 1 repeater (187.3 um
+       straight)
+   * - worst setup, SS and FF
+     - +177.4 ps (``u_part1``), +487.0 ps
+     - +438.8 ps (``u_part4``), +675.5 ps
+   * - worst hold, FF and SS
+     - +47.6 ps (``u_part0``), +109.5 ps
+     - +12.2 ps (``u_part5``), +54.2 ps
+   * - top's share of the worst path, setup at SS and hold at FF
+     - +24.3 ps, -3.3 ps
+     - +166.5 ps, -2.4 ps
+
+.. list-table:: ``coll_`` ports
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Inputs: ``coll_ready``, ``coll_ack``, ``coll_nack``
+     - Outputs: ``coll_valid``, ``coll_resp``, ``coll_parity``, ``coll_data``
+   * - budget in ``func`` and ``mbist``, max and min
+     - 500 ps, 20 ps
+     - 500 ps, 0 ps
+   * - budget in ``shift``, max and min
+     - 4,000 ps, 20 ps
+     - 4,000 ps, 0 ps
+   * - top register
+     - the column control of column k in the spine (``u_coll/g_column[k].u_control``): ``ready_q`` and the owed
+       response flags for ``coll_ready``, the outcome lane and the response and drop registers for ``coll_ack``
+       and ``coll_nack``
+     - the conveyor register C(k) in the north strip (``u_coll/g_column[k].u_conveyor``) through its three-way
+       select, and the column control's grant and outcome registers for ``coll_valid`` and ``coll_resp``
+   * - farthest wire, ``t-eco-9``
+     - ``u_part7``: ``coll_ready`` from ``g_column[3].u_control/g_follow.ready_q``, 74.7 um through 1 repeater
+       (70.4 um straight)
+     - ``u_part6``: ``coll_resp`` to C2 bit 8, 501.2 um through 4 repeaters (227.7 um straight). A data bit
+       travels up to 372.1 um (``u_part4`` to C0 bit 13, 357.8 um straight)
+   * - worst setup, SS and FF
+     - +185.9 ps (``u_part4``), +576.4 ps
+     - **-233.3 ps** (``u_part4``, ``coll_data[7]``), +106.5 ps
+   * - worst hold, FF and SS
+     - +48.8 ps (``u_part6``), +113.4 ps
+     - +42.2 ps (``u_part0``), +151.4 ps
+   * - top's share of the worst path, setup at SS and hold at FF
+     - +115.7 ps, +5.7 ps
+     - **-305.9 ps**, +8.9 ps
+
+.. list-table:: ``bist_`` ports
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Inputs: ``bist_active``, ``bist_op``, ``bist_addr``, ``bist_background``, ``bist_invert``
+   * - budget in ``func`` and ``mbist``, max and min
+     - 500 ps, 20 ps
+   * - budget in ``shift``, max and min
+     - 4,000 ps, 20 ps
+   * - top register
+     - BIST broadcast stage 0 (``spine_bist_*``) at column 0 for columns 0 and 1, the distributor's spine stages 1
+       and 2 (``u_dist/g_stage[k].u_stage/bist_*``) for columns 2 and 3
+   * - farthest wire, ``t-eco-9``
+     - ``u_part1``: ``bist_op`` from ``spine_bist_op[0]``, 331.5 um through 5 repeaters (289.1 um straight)
+   * - worst setup, SS and FF
+     - +270.0 ps (``u_part5``, ``bist_addr[7]``), +542.9 ps
+   * - worst hold, FF and SS
+     - +127.4 ps (``u_part2``), +244.6 ps
+   * - top's share of the worst path, setup at SS and hold at FF
+     - -17.2 ps, +82.8 ps
+
+.. list-table:: Reset and index
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Inputs: ``core_rst_n``, ``part_index``
+   * - budget in ``func`` and ``mbist``, max and min
+     - 500 ps, 20 ps
+   * - budget in ``shift``, max and min
+     - 4,000 ps, 20 ps
+   * - top register
+     - the reset copy of each column beside its pins: ``g_column_reset[k].u_spine`` for columns 0 and 1,
+       ``u_part_reset2`` for column 2 and the last stage of ``u_part_reset3`` for column 3. ``part_index`` is tied
+       by TIELO and TIEHI cells and carries no timed path
+   * - farthest wire, ``t-eco-9``
+     - ``u_part0``: 10.9 um through 1 repeater (10.7 um straight)
+   * - worst setup, SS and FF
+     - +287.0 ps (``u_part4``), +587.8 ps
+   * - worst hold, FF and SS
+     - +55.1 ps (``u_part2``), +116.3 ps
+   * - top's share of the worst path, setup at SS and hold at FF
+     - +261.5 ps, +10.6 ps
+
+``test_mode`` and ``scan_en`` are held by case analysis in every mode, and ``scan_in`` and ``scan_out`` are false
+paths in ``func`` and ``mbist``, so the scan and test group is timed in ``shift`` only, and only through
+``scan_in`` and ``scan_out``. The partition's 48 chains run from the south pins to the partitions and back without
+a top register.
+
+.. list-table:: Scan and test, ``shift``
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Inputs: ``scan_in``, ``scan_en``, ``test_mode``
+     - Output: ``scan_out``
+   * - budget in ``func`` and ``mbist``, max and min
+     - 500 ps, 20 ps
+     - 500 ps, 0 ps
+   * - budget in ``shift``, max and min
+     - 4,000 ps, 20 ps
+     - 4,000 ps, 0 ps
+   * - top end
+     - the ports ``scan_in[4]`` to ``scan_in[51]`` on the south edge, 4,000 ps input delay in ``shift``
+     - the ports ``scan_out[4]`` to ``scan_out[51]``, 4,000 ps output delay in ``shift``
+   * - farthest wire, ``t-eco-9``
+     - ``u_part4``: from ``scan_in[31]``, 587.9 um through 5 repeaters (482.4 um straight)
+     - ``u_part4``: to ``scan_out[31]``, 754.7 um through 8 repeaters (677.3 um straight)
+   * - worst setup, SS and FF
+     - +5,317.6 ps (``u_part3``), +5,529.2 ps
+     - +5,066.1 ps (``u_part4``), +5,347.9 ps
+   * - worst hold, FF and SS
+     - +71.4 ps (``u_part6``), +132.0 ps
+     - +129.8 ps (``u_part7``), +230.8 ps
+   * - top's share of the worst path, setup at SS and hold at FF
+     - **-465.0 ps**, +50.1 ps
+     - **-718.9 ps**, +111.8 ps
+
+The worst slack of each placement in ``func`` (``shift`` for the scan group) is given below, setup at SS above hold
+at FF.
+
+.. list-table:: Worst slack by placement (ps), ``t-eco-9`` with ``p-signoff-1``
+   :header-rows: 1
+   :widths: 16 12 9 9 9 9 9 9 9 9
+
+   * - Group
+     - Check
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+     - ``u_part4``
+     - ``u_part5``
+     - ``u_part6``
+     - ``u_part7``
+   * - ``dist_`` inputs
+     - setup, SS
+     - +280.5
+     - +177.4
+     - +344.3
+     - +283.1
+     - +298.6
+     - +188.5
+     - +360.1
+     - +354.9
+   * - ``dist_`` inputs
+     - hold, FF
+     - +47.6
+     - +163.3
+     - +122.6
+     - +130.4
+     - +51.0
+     - +163.7
+     - +123.0
+     - +130.6
+   * - ``dist_`` outputs
+     - setup, SS
+     - +470.0
+     - +611.1
+     - +628.2
+     - +512.2
+     - +438.8
+     - +640.6
+     - +628.8
+     - +520.3
+   * - ``dist_`` outputs
+     - hold, FF
+     - +79.3
+     - +15.9
+     - +21.7
+     - +45.4
+     - +92.9
+     - +12.2
+     - +48.0
+     - +49.1
+   * - ``coll_`` inputs
+     - setup, SS
+     - +204.8
+     - +314.1
+     - +319.0
+     - +208.5
+     - +185.9
+     - +315.8
+     - +320.5
+     - +286.7
+   * - ``coll_`` inputs
+     - hold, FF
+     - +50.1
+     - +53.6
+     - +55.4
+     - +62.8
+     - +50.2
+     - +54.6
+     - +48.8
+     - +52.4
+   * - ``coll_`` outputs
+     - setup, SS
+     - -211.4
+     - +7.7
+     - +28.9
+     - -16.4
+     - -233.3
+     - +26.0
+     - +3.2
+     - +26.2
+   * - ``coll_`` outputs
+     - hold, FF
+     - +42.2
+     - +60.4
+     - +63.8
+     - +69.5
+     - +59.3
+     - +69.0
+     - +72.1
+     - +68.7
+   * - ``bist_`` inputs
+     - setup, SS
+     - +470.0
+     - +270.6
+     - +343.9
+     - +487.6
+     - +448.6
+     - +270.0
+     - +343.6
+     - +487.5
+   * - ``bist_`` inputs
+     - hold, FF
+     - +150.0
+     - +280.0
+     - +127.4
+     - +142.1
+     - +149.8
+     - +281.0
+     - +127.9
+     - +142.2
+   * - reset inputs
+     - setup, SS
+     - +288.8
+     - +352.4
+     - +416.5
+     - +370.7
+     - +287.0
+     - +345.1
+     - +415.8
+     - +377.0
+   * - reset inputs
+     - hold, FF
+     - +115.6
+     - +77.6
+     - +55.1
+     - +71.3
+     - +117.2
+     - +84.6
+     - +56.0
+     - +71.4
+   * - scan inputs
+     - setup, SS
+     - +5,461.2
+     - +5,541.9
+     - +5,480.9
+     - +5,317.6
+     - +5,336.9
+     - +5,478.3
+     - +5,563.1
+     - +5,419.1
+   * - scan inputs
+     - hold, FF
+     - +147.2
+     - +90.7
+     - +119.5
+     - +195.5
+     - +167.2
+     - +108.8
+     - +71.4
+     - +152.7
+   * - scan outputs
+     - setup, SS
+     - +5,176.0
+     - +5,402.8
+     - +5,353.6
+     - +5,501.8
+     - +5,066.1
+     - +5,324.8
+     - +5,442.3
+     - +5,543.4
+   * - scan outputs
+     - hold, FF
+     - +357.9
+     - +224.4
+     - +175.2
+     - +168.4
+     - +380.6
+     - +266.8
+     - +185.6
+     - +129.8
+
+Only the ``coll_`` outputs miss, in column 0 (``u_part0`` -211.4 ps, ``u_part4`` -233.3 ps) and at ``u_part3``
+(-16.4 ps). On the worst path the partition keeps +72.6 ps of its share, and the top takes 305.9 ps more than its
+500 ps. The links cross the north row as planned, but the item registers of C0 are not ordered by bit along the
+north strip, so a data bit runs up to 357.8 um from its pin to its register instead of about 190 um.
+``coll_valid`` and ``coll_resp`` steer the select of all 241 bits and reach registers up to 274.3 um away. The miss
+is therefore one of the top's placement and not of the budget.
+
+The scan group passes by more than 5 ns in ``shift``, but its budgets do not add up. The top's own ``scan_in`` and
+``scan_out`` ports have 4,000 ps in ``shift``, as the partition's scan pins do, so the wire of up to 755 um between
+the south edge and a partition has no time of its own, and the top's share is -465.0 ps for the inputs and
+-718.9 ps for the outputs at SS. Three smaller overruns are covered by the partition's margins. At FF the fastest
+``dist_`` input arrives 3.3 ps before the 20 ps minimum, and the ``dist_credit`` capture of ``u_part5`` needs the
+output held 2.4 ps beyond the 0 ps minimum. At SS the ``bist_`` path to ``u_part5`` uses 17.2 ps more than its
+500 ps.
+
 Known limits
 ------------
 
