@@ -263,7 +263,13 @@ cut. During global placement each unit is fenced (``flow/palawan_thp/place.tcl``
 strip, the east strip, the centre of the spine for the reset synchronizers, and for each column one fence in the
 spine and one in the north strip, each as wide as the column's partitions, so that every stage bit is placed
 beside its pins. The fences are removed before repair and the clock tree, so that buffers can sit next to their
-loads.
+loads. After global placement each spine stage register is moved to the x of its bit's pin in its column, and each
+conveyor item register, with the gates in front of it that serve it alone, to the x of the link pins that it
+reads, so that a link runs straight up over the north row and an item moves one pitch to the next column.
+
+Repair and clock buffers that land over a partition are moved up or down into the nearer strip or the spine,
+never sideways into a channel, from where their wires would cross the partition. Clock cells over a partition
+of the first or last column may also move sideways into the west or east strip.
 
 Pins
 ~~~~
@@ -334,7 +340,8 @@ the block's supply pins. Over each partition, M7 straps join the partition's M6 
      - 21.6
 
 The vias between M2 and M7 and between M6 and M7 are placed on a 0.078 um cut pitch, and those between M8 and M9
-on 0.114 um, because the DRC deck spaces V6 and V8 wider than pdngen's default arrays.
+on 0.114 um, because the DRC deck spaces V6 and V8 wider than pdngen's default arrays. The stacks from the M2 rails
+to M7 are two cuts wide, so that their M3 to M6 pads leave most of the tracks under a strap free for signals.
 
 Power and IR drop
 -----------------
@@ -423,7 +430,13 @@ registers' mean lead behind the pin at SS that the partition's slow view session
 partition. Their registers are hung on the ungated clock while the tree is built, and each leaf of gated
 registers is then driven by the gate or an ICGx8DC copy of it. With a subtree below each gate instead, the gated
 registers came 90 to 150 ps behind their gate, and the top's registers could not come earlier than 520 ps
-(``t-place-18``, ``t-cts-7``).
+(``t-place-18``, ``t-cts-7``). Each tap's feed starts with a buffer at its node, so that a node drives short stubs
+only and each long feed wire has a driver of its own.
+
+The tree is balanced on placement estimates, and the routed clock wires differ from those net by net, by up to
+70 ps at a tap's input (``t-eco-9``). The ECO stage therefore measures each tap's registers on the routed
+parasitics, and a tap more than half a stage early gets delay buffers (BUFx2, about 15 ps each at SS) in front
+of its input, at its own place. A tap that comes late is reported.
 
 The SRAM clock pins are fed from an early branch about 40 ps ahead of the register leaves. A partition has 976
 SRAM input pins (six times 138 and two times 74), each driven from a flop through the BIST multiplexer of the
