@@ -229,6 +229,9 @@ foreach inst $locked {
 }
 close_channels
 puts "eco: [dict size $moved] new or resized cells"
+set file [open $build/$eco_name.changed w]
+puts $file [dict size $moved]
+close $file
 
 # wires of every net whose pins changed or moved
 set rerouted 0

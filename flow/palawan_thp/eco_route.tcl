@@ -3,16 +3,22 @@ source flow/clocked.tcl
 source flow/palawan_thp/electrical.tcl
 if {![info exists eco_name]} {
   set eco_name 9_eco
-  set keep_wires 0
 }
 read_clocked_stage ${eco_name}_repair
 
-# every signal wire laid again
+# every signal wire laid again after a large repair
 # Routed round the wires that it kept, the router stalled: about 1,600 violations from its third to its fifth
 # iteration after 708 new or resized cells (t-eco-8), and about 1,490 for 25 iterations after 841 (t-eco-3). Its
 # first iteration on the whole top took 11,540 there against 26,195 for the full route, which then fell to 67.
-# Every signal wire is therefore destroyed and the whole top routed again on its guides, the saved ones of the
-# detailed route and the incremental global route's for the changed nets.
+# After more than 300 changed cells every signal wire is therefore destroyed and the whole top routed again on
+# its guides, the saved ones of the detailed route and the incremental global route's for the changed nets. A
+# full route lays every wire anew, though, and undid part of the repair (t-eco-9), so a smaller repair keeps
+# every wire but those of the changed nets, as after 636 cells in t-eco-2 (14 violations left).
+set file [open $build/$eco_name.changed]
+set changed [string trim [read $file]]
+close $file
+set keep_wires [expr {$changed <= 300}]
+puts "eco: $changed new or resized cells, [expr {$keep_wires ? "other wires kept" : "every wire routed again"}]"
 set block [ord::get_db_block]
 set cleared 0
 foreach net [$block getNets] {
