@@ -756,4 +756,13 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 56 (router)
      - 604 new or resized cells; 33 failing endpoints, 92 slew pins; 48,489 cells, SLVT 2.1%
+   * - ``t-place-21``
+     - top
+     - global route (conveyor registers at their links, two-cut grid stacks, a buffer at each tap's node)
+     - -37.6 (first global route); -11.1 (after the global-route stage's repair)
+     - -750; -63
+     - +40.1 SS, -10.0 FF (after repair)
+     - 0 (252 in a first try that moved every cell sideways off the outer columns)
+     - not run
+     - 948 item registers aligned; top registers 432.6 to 468.3 ps after the tree
 Records of the runs that decided something are in this folder, one file each.
