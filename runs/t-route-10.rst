@@ -1,7 +1,7 @@
 t-route-10: detailed route of t-place-21
 =========================================
 
-``make top-gds top-picture TOP_PARTITION= THREADS=8`` from ``t-place-21``'s global route: 24 iterations in 95 min at
+``make top-gds top-picture TOP_PARTITION= THREADS=8`` from ``t-place-21``'s global route: 24 iterations in 83 min (peak 9.5 GB) at
 8 threads, 31 violations left.
 
 .. code-block:: text
