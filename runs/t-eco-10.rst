@@ -1,0 +1,37 @@
+t-eco-10: two ECO rounds on t-route-10, with the taps balanced on routed parasitics
+====================================================================================
+
+``make top-gds top-picture TOP_PARTITION= THREADS=8``, after ``t-route-10``. Two changes since ``t-eco-9``:
+
+- The ECO measures each tap's registers on the routed parasitics and puts delay buffers in front of the taps that
+  come early (``flow/palawan_thp/eco.tcl``), to the tree's target: the partitions' mean routed pin arrival plus
+  their registers' lead behind the pin (195.9 ps).
+- A second, smaller round (``9_eco2``: slew and capacitance margin 5%, setup 5 ps, hold 3 ps) repairs what the
+  first round's route left. Each round's route keeps every wire but the changed nets' when the repair changed at
+  most 300 cells, and routes every wire again after a larger repair.
+
+First round (470 cells changed, every wire routed again, 24 iterations in 71 min, peak 10.0 GB):
+
+.. code-block:: text
+
+   eco: partition clock pins 229.4 to 244.0 ps routed
+   eco: core_clk taps 383.7 to 496.4 ps routed, target 433.6 ps
+   eco: apb_clk taps 258.9 to 335.9 ps routed, target 335.9 ps
+   eco: 43 delay buffers in front of taps
+   repaired slow: setup wns 18.0 tns 0.0, hold wns 26.9 tns 0.0
+   repaired fast: setup wns 207.1 tns 0.0, hold wns 5.2 tns 0.0
+   9_eco violations by iteration   18,738  5,385  5,022  796  293  238  218  205  161  161  131  99  88  88
+                                   44  44  41  132  50  50  46  46  40  40  40
+   v1 corners: 0 vias under 23 nm after 0 routes
+   extracted slow: setup wns -1.0 tns -1.7, hold wns 21.9 tns 0.0
+   extracted fast: setup wns 204.0 tns 0.0, hold wns -10.8 tns -16.3
+   extracted slow: 88 pins over their slew or capacitance limit
+
+Second round (114 cells changed, other wires kept):
+
+.. code-block:: text
+
+   eco: core_clk taps 421.8 to 495.8 ps routed, target 432.8 ps
+   eco: apb_clk taps 333.0 to 347.0 ps routed, target 347.0 ps
+   eco: 4 delay buffers in front of taps
+   9_eco2 violations by iteration   2,898  38
