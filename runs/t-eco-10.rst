@@ -27,11 +27,55 @@ First round (470 cells changed, every wire routed again, 24 iterations in 71 min
    extracted fast: setup wns 204.0 tns 0.0, hold wns -10.8 tns -16.3
    extracted slow: 88 pins over their slew or capacitance limit
 
-Second round (114 cells changed, other wires kept):
+Second round (114 cells changed, other wires kept, 24 iterations, 48 min with the repair, peak 21.3 GB):
 
 .. code-block:: text
 
    eco: core_clk taps 421.8 to 495.8 ps routed, target 432.8 ps
    eco: apb_clk taps 333.0 to 347.0 ps routed, target 347.0 ps
    eco: 4 delay buffers in front of taps
-   9_eco2 violations by iteration   2,898  38
+   repaired slow: setup wns 11.7 tns 0.0, hold wns 25.5 tns 0.0
+   repaired fast: setup wns 204.0 tns 0.0, hold wns 3.3 tns 0.0
+   9_eco2 violations by iteration   2,898  200  123  83  51  51  38  38  27  27  27  27  27  25  31  29  29  29
+                                    25  25  25  25  25  25
+   extracted slow: setup wns 9.0 tns 0.0, hold wns 25.8 tns 0.0
+   extracted fast: setup wns 205.9 tns 0.0, hold wns -7.1 tns -13.8
+   extracted slow: 46 pins over their slew or capacitance limit
+
+The final stage found no V1 corner pair (the ECO routes had checked for them) and only filled the rows
+(101 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow's extraction
+     - ``t-eco-9``
+     - ``t-eco-10``, first round
+     - ``t-eco-10``, second round
+   * - setup at SS: WNS, TNS
+     - -237.4 ps, -1,892 ps
+     - -1.0 ps, -1.7 ps
+     - +9.0 ps, 0
+   * - hold at FF
+     - -11.7 ps
+     - -10.8 ps
+     - -7.1 ps (TNS -13.8 ps)
+   * - pins over the slew or capacitance limit, SS
+     - 92
+     - 88
+     - 46
+   * - router violations after the ECO
+     - 56 (126 after the final stage)
+     - 40
+     - 25
+   * - core_clk taps, routed
+     - not measured
+     - 383.7 to 496.4 ps before the delay buffers
+     - 421.8 to 495.8 ps
+
+The taps that come late cannot be helped by delay buffers. Column 0's two largest north strip taps
+(``tap_north_0``, 122 registers, and ``tap_north_1``) arrive at 495.8 and 478.1 ps against a target of 432.8 ps,
+and the spine taps ``tap_middle_9`` to ``11`` at 462 to 477 ps. Of the 25 router violations, 23 lie where the west
+strip meets the spine at the corner of ``u_part4`` (x 20 to 40 um, y 160 to 200 um): M6 against the top's M6
+obstruction over the partition and the grid, and M2 to M4 beside the partition's corner pins. Hold at FF still
+misses by 7.1 ps after the second round, whose route laid the hold buffers' nets other than the estimate had it.
