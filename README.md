@@ -7,9 +7,9 @@ It is built in ASAP7 at 1.0 GHz as the top level `palawan_thp`, which holds eigh
 `thp_partition` (three complex MACs, six 256x128 coefficient SRAMs and two 256x64 load SRAMs each), with an APB
 register file, memory BIST and full scan.
 
-![palawan_thp, routed (t-eco-9)](doc/images/palawan_thp.png)
+![palawan_thp, routed (t-eco-10)](doc/images/palawan_thp.png)
 
-`palawan_thp` after the final stage of `t-eco-9` with its rows filled (placement density map): 817.34 x 408.24
+`palawan_thp` after the final stage of `t-eco-10` with its rows filled (placement density map): 817.34 x 408.24
 um, the eight partitions in two rows (north R0, south MX) around an 11.88 um spine and 10.42 um channels, the
 top's units in the strips around them. The routed partition is in `doc/images/thp_partition.png` (run
 `p-eco-4`): three coefficient macro pairs along the north edge, the load pair beside the datapath, 177.93 um
@@ -18,8 +18,8 @@ square.
 ## Targets and results
 
 The design is **not signed off**: the partition is, the top is not. The figures come from the runs named in each
-line, on the commits that their records give; this README's figures are those of the runs up to `t-eco-9`, whose
-last stage ran on the flow of commit `b664480`.
+line, on the commits that their records give; this README's figures are those of the runs up to `t-eco-10`, whose
+stages ran on the flow of commit `9b70822`.
 
 - `thp_partition`, run `p-signoff-1` (`runs/p-signoff-1.rst`): **SIGNOFF PASS** on the final layout of
   `p-drc-1` (RTL of `7a49dfb`, flow of `a2c8a17`). Setup +15.3 ps at SS, hold +15.0 ps at FF and +22.8 ps at SS,
@@ -27,16 +27,15 @@ last stage ran on the flow of commit `b664480`.
   DRC marker. On the same layout `make check-clock` gives 262.1 ps insertion and 42.1 ps skew at SS from the
   partition's clock pin, the SRAM paths keep at least 206.1 ps (estimate), and the shift simulation passes
   through all six chains.
-- `palawan_thp`, run `t-eco-9` (`runs/t-eco-9.rst`, RTL of `7a49dfb`, views of `p-eco-7`): routed, ECO'd and
-  routed again, 126 router violations left after its final stage. Setup -237.4 ps at SS with 33 failing endpoints (TNS -1,892 ps), 31 of
-  them partition output links into the conveyor, 26 of those in column 0; hold +25.0 ps at SS and -11.7 ps at
-  FF; 92 pins over the slew or capacitance limit at SS, on the flow's extraction. Before its ECO (`t-route-9`)
-  the same top was at -69.8 ps (TNS -4,826 ps). No sign-off run has been made on it.
-- The top's clock tree now has its clock gates as leaves, as in the partition (`t-place-19`): on placement
-  estimates the top's registers arrive at 426.3 to 480.9 ps at SS, mean 444.0 ps, and the partition pins at
-  245.9 to 247.7 ps, so that the partitions' registers (195.9 ps behind their pin on average) and the top's
-  meet. Routed (`t-eco-9`), insertion across both levels is 541.7 ps at SS, but the skew is 181.5 ps, all of it
-  inside the top.
+- `palawan_thp`, run `t-eco-10` (`runs/t-eco-10.rst`, RTL of `7a49dfb`, views of `p-eco-7`): placed with each
+  conveyor item register at its links (`t-place-21`), routed (`t-route-10`, -29.4 ps), then two ECO rounds on the
+  routed parasitics. On the flow's extraction: setup +9.0 ps at SS, hold +25.8 ps at SS and -7.1 ps at FF (TNS
+  -13.8 ps), 46 pins over the slew or capacitance limit at SS, 25 router violations, 23 of them at the corner of
+  `u_part4` where the west strip meets the spine. No sign-off run has finished on it yet.
+- The top's clock taps are balanced again by the ECO on the routed parasitics: the taps that came early got delay
+  buffers, and the top's core taps arrive at 421.8 to 495.8 ps at SS routed against a target of 432.8 ps (the
+  partitions' routed pins at 229.4 to 245.1 ps plus their registers' 195.9 ps). Column 0's largest north strip
+  taps come late and cannot be helped that way. The clock across both levels has not been measured on this layout yet.
 - The last top with a sign-off run is `t-route-4` on the older RTL (RTL of `4080510`): `SIGNOFF FAIL`, setup
   -230.7 ps at SS.
 
@@ -64,8 +63,8 @@ Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +15.3 ps; top -237.4 ps, 33 endpoints, TNS -1,892 ps (flow's extraction, 56 router violations left); last top sign-off -230.7 ps | `p-signoff-1`; `t-eco-9`; `t-route-4` (sign-off) |
-| Hold at SS and FF | >= 0 | partition +22.8 ps SS, +15.0 ps FF; top +25.0 ps SS, -11.7 ps FF | `p-signoff-1`; `t-eco-9` (flow's extraction) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +15.3 ps; top +9.0 ps (flow's extraction, 25 router violations left); last top sign-off -230.7 ps | `p-signoff-1`; `t-eco-10`; `t-route-4` (sign-off) |
+| Hold at SS and FF | >= 0 | partition +22.8 ps SS, +15.0 ps FF; top +25.8 ps SS, -7.1 ps FF | `p-signoff-1`; `t-eco-10` (flow's extraction) |
 | Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.5 ns; top: `mbist` as `func` and `shift` met on `t-route-4` | `p-signoff-1`, `t-route-4` (sign-off) |
 | Throughput | >= 201 Mtone/s | 221.6 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 44 (45 for tone 0 after a symbol start) | top bench `workload`, `burst`, `overlap` |
@@ -74,14 +73,14 @@ Liberty and are estimates.
 | Partition utilization | 53% | 55.2% routed | `p-eco-7` (the layout of `p-signoff-1` before its V1 step) |
 | Channels between partitions | <= 12 um | 10.42 um between columns, 11.88 um spine | `make check-floorplan-top` on `t-place-9` |
 | Top outline | twice as wide as tall | 817.34 x 408.24 um (2.0021) | `make check-floorplan-top` on `t-place-9` |
-| SLVT share | <= 25% | partition 0.0%; top 2.1% | `p-eco-7` (flow report); `t-eco-9` (flow report) |
+| SLVT share | <= 25% | partition 0.0%; top 1.8% | `p-eco-7` (flow report); `t-eco-10` (flow report) |
 | Every functional SRAM path | >= 25 ps setup slack | +276.7 ps in, +206.1 ps out (estimate) | `make check-sram-slack` on `p-signoff-1` |
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6; top 1,173, 1,173 and 1,174 core flops and 894 APB flops (flow's chain file); the top's shift simulation last ran on `t-route-4` | `make check-scan` on `p-signoff-1`; `t-place-18`; `make check-scan` on `t-route-4` |
 | Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; across both routed levels 541.7 ps at SS and 405.6 ps at FF in `func` (flow's extraction of the top) | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-9` with `p-signoff-1` |
 | Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 181.5 ps SS and 159.1 ps FF in `func` (fails), both ends in the top, whose routed registers spread from 360.2 to 541.7 ps | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-9` with `p-signoff-1` |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.330%, VSS 0.740%; top VDD 1.01% (read from the sign-off's IR log of an unfinished run; VSS not yet run) | `p-signoff-1`; `t-eco-9` (`runs/t-eco-9.rst`) |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | CI on `c75b225` |
-| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,673 after synthesis; partition 54,096 routed, top 48,489 routed | `p-eco-7`, `t-place-18`, `t-eco-9` |
+| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,673 after synthesis; partition 54,096 routed, top 49,552 routed | `p-eco-7`, `t-place-18`, `t-eco-10` |
 
 ## What is closed and what is open
 
@@ -96,22 +95,15 @@ view read back) and the scan and MBIST descriptions (`doc/scan.rst`, `doc/mbist.
 
 Open, by class:
 
-- top timing: `t-eco-9` misses setup by up to 237.4 ps at 33 endpoints, the partitions' output links into the
-  conveyor. Their wires cross the north row on M7 now, but wander on M2 and M4 at the ends (one link of column 0
-  has 98.7 um of M2 and 86 vias), and the conveyor's multiplexer stands by the link while the item register it
-  feeds can lie 156 um along the strip. Hold at FF misses by 11.7 ps,
-- top ECO: a repair on the routed parasitics followed by a route of the changed nets round the kept wires stalls
-  at about 1,600 violations; a full route converges (56 left) but lays new wires, so that the repair's figures
-  do not hold after it (`t-eco-8`, `t-eco-9`),
-- top routing: 126 router violations in `t-eco-9`'s final layout (56 after the ECO's route; the final stage's
-  route round one V1 corner pair added the rest),
-- top sign-off: a run without DRC, mutants, bench, coverage and gate simulation was started on `t-eco-9`'s final
-  layout; size, structure, equivalence, design, RTL, grid, placement, power and crossings passed before the stop,
-  LVS found 3 shorts among the router violations, and its VDD drop log reads 1.01%; routing, slack, clocks, electrical and IR verdicts were not reached,
-- clock skew across both levels: 181.5 ps at SS in `func` on `t-eco-9` with `p-signoff-1` (insertion 541.7 ps
-  passes). Both ends lie in the top: its taps were balanced on placement estimates, and its routed registers
-  spread from 360.2 to 541.7 ps; the taps need balancing again on routed parasitics. `mbist` and `shift` were
-  not run,
+- top timing: on the flow's extraction of `t-eco-10`, hold at FF misses by 7.1 ps (TNS -13.8 ps) after the
+  second ECO round, and 46 pins are over the slew or capacitance limit at SS; setup passes by 9.0 ps,
+- top routing: 25 router violations in `t-eco-10`, 23 of them where the west strip meets the spine at the corner
+  of `u_part4` (M6 against the top's M6 obstruction over the partition, and M2 to M4 beside the partition's
+  corner pins),
+- top sign-off: no run has finished on `t-eco-10`; the last complete one is `t-route-4`'s,
+- clock across both levels: on `t-eco-10` the top's core taps arrive at 421.8 to 495.8 ps routed, against a target
+  of 432.8 ps; column 0's two largest north strip taps and three spine taps come late, which the ECO's delay
+  buffers cannot mend. On `t-eco-9` the skew across both levels was 181.5 ps at SS,
 - the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
   router's behaviour (`runs/t-groute-10.rst`); the top's runs read the views of `p-eco-7`, whose layout differs
   from the signed-off one by the two vias that the V1 step moved,
@@ -119,8 +111,11 @@ Open, by class:
 - in `shift` both the flat check and the sign-off time the functional `D` pins of scan flops whose scan enable
   comes from `scan_en`, because the SDFHx1 Liberty gives pin D a setup and hold arc with no condition beside
   the two conditioned on `!SE`; the checks are pessimistic there,
+- the partition's scan budgets in `shift` (4,000 ps, as the top's own scan ports) leave the top no time for its
+  wire to the partition; flat timing passes by more than 5 ns at the 10 ns shift clock (`doc/integration.rst`,
+  Partition budgets),
 - `make signoff` has not been run in one go from a clean checkout, and no release has been made; the partition
-  budget tables from a release run remain.
+  budget tables carry the figures of `t-eco-9` with `p-signoff-1` until a release run.
 
 ## Use
 
@@ -132,7 +127,7 @@ the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`
 | `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both levels, the partition through global placement, the early sign-off run of each level and the floorplan check with its fault case |
 | `make tb` | both benches in Verilator |
 | `make partition`, `make top` | the flow of each level through clock tree, routing, GDS, views and pictures (`TOP_PARTITION=` builds the top against the partition's views as they stand; `PARTITION_VIEW_STAGE=8_groute` writes the partition's views from its global route into a folder of their own, so that the top can be laid out while the partition routes) |
-| `make top-eco` | the top's ECO on its routed database: slew and capacitance repair, setup at SS and hold at FF on the routed parasitics, then every signal net routed again on its guides (`flow/palawan_thp/eco.tcl`, `eco_route.tcl`) |
+| `make top-eco`, `make top-eco2` | the top's two ECO rounds on its routed database: the clock taps balanced on the routed parasitics, slew and capacitance repair, setup at SS and hold at FF, then a route that keeps every other wire after at most 300 changed cells and lays every signal wire again on its guides after more (`flow/palawan_thp/eco.tcl`, `eco_route.tcl`, `eco2.tcl`); `top-final` reads the second round |
 | `make partition-eco` | timing repair on the routed partition, then every net routed again on its global-route guides (`flow/eco.tcl`); `partition-final` reads it |
 | `make handoff` | each level's views from its final database (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode, scan description), each read back by the tool that uses it |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with `--record`, then the project's own checks; outside CI |
