@@ -151,18 +151,67 @@ set targets [dict create core_clk [expr {[tcl::mathop::+ {*}$pins] / [llength $p
 dict set targets apb_clk [tcl::mathfunc::max {*}[dict values [routed_tap_means apb_clk]]]
 puts [format "eco: partition clock pins %.1f to %.1f ps routed" [tcl::mathfunc::min {*}$pins] \
   [tcl::mathfunc::max {*}$pins]]
+# A tap that comes late loses the builder's first buffer below it, where the tap drives that buffer alone: the
+# tap then drives the buffer's loads on a net of its own, one stage earlier. In t-eco-10 column 0's largest north
+# strip tap came 63 ps after its target behind such a buffer, which drove seven clock gate copies, and set the
+# skew across both levels (100.6 ps at SS).
+proc bypass_first_buffer {name} {
+  set block [ord::get_db_block]
+  set tap [$block findInst $name]
+  set tap_net [[$tap findITerm Y] getNet]
+  set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return ""
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set buffer_net [[$buffer findITerm Y] getNet]
+  set sinks [lmap iterm [$buffer_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set net [odb::dbNet_create $block eco_tapfast_$name]
+  $net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$tap findITerm Y] disconnect
+  [$tap findITerm Y] connect $net
+  set removed [$buffer getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  odb::dbNet_destroy $tap_net
+  return ", $removed taken out"
+}
+
 # One round only: a net that insert_buffer changes loses its extracted parasitics to an estimate, so a second
-# reading would measure the estimate again. 15 ps is a BUFx2 stage at SS with its next stage beside it.
+# reading would measure the estimate again. 15 ps is a BUFx2 stage at SS with its next stage beside it. The late
+# taps are changed first, in the database alone, and the parasitics are then estimated and read again, since the
+# estimator holds no state for nets made outside it (EST-0104).
 set tap_stage_ps 15.0
 set tap_buffers 0
+set tap_means [dict create]
 dict for {clock target} $targets {
-  set means [routed_tap_means $clock]
-  puts [format "eco: %s taps %s routed, target %.1f ps" $clock [tap_spread $means] $target]
-  dict for {name mean} $means {
-    set count [expr {int(round(($target - $mean) / $tap_stage_ps))}]
+  dict set tap_means $clock [routed_tap_means $clock]
+  puts [format "eco: %s taps %s routed, target %.1f ps" $clock [tap_spread [dict get $tap_means $clock]] $target]
+}
+set bypassed 0
+dict for {clock target} $targets {
+  dict for {name mean} [dict get $tap_means $clock] {
     if {$mean > $target + $tap_stage_ps} {
-      puts [format "eco: %s %.1f ps routed, later than its target" $name $mean]
+      set removed [bypass_first_buffer $name]
+      incr bypassed [expr {$removed ne ""}]
+      puts [format "eco: %s %.1f ps routed, later than its target%s" $name $mean $removed]
     }
+  }
+}
+if {$bypassed} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build/$eco_from.[join $corners _].spef
+  }
+  read_clocked_sdc
+}
+dict for {clock target} $targets {
+  dict for {name mean} [dict get $tap_means $clock] {
+    set count [expr {int(round(($target - $mean) / $tap_stage_ps))}]
     if {$count <= 0} {
       continue
     }
