@@ -79,3 +79,24 @@ and the spine taps ``tap_middle_9`` to ``11`` at 462 to 477 ps. Of the 25 router
 strip meets the spine at the corner of ``u_part4`` (x 20 to 40 um, y 160 to 200 um): M6 against the top's M6
 obstruction over the partition and the grid, and M2 to M4 beside the partition's corner pins. Hold at FF still
 misses by 7.1 ps after the second round, whose route laid the hold buffers' nets other than the estimate had it.
+Clock across both levels
+------------------------
+
+``scripts/check_clock.sh`` in all three modes, on the netlist of ``10_final`` with the flow's extraction of
+``9_eco2`` for both corners and the partitions of ``p-signoff-1`` with the sign-off's SPEF:
+
+.. code-block:: text
+
+   PASS clock/func/SS/core_clk/insertion: 497.6 ps at u_coll/g_column[0].u_conveyor/u_item/q[107], 46848 clock pins
+   FAIL clock/func/SS/core_clk/skew: 100.6 ps, 396.9 at u_coll/g_column[0].u_conveyor/u_item/q[230] to 497.6 at
+        u_coll/g_column[0].u_conveyor/u_item/q[107] (at most 100)
+   FAIL clock/func/FF/core_clk/skew: 110.8 ps, 278.3 at u_part1/u_precoder/mac[1].u_mac/imag_carry_q[0] to 389.1
+        at u_coll/g_column[0].u_conveyor/u_item/q[107] (at most 100)
+   PASS clock/func/SS/apb_clk/skew: 23.1 ps
+   30 passed, 6 failed (mbist and shift as func)
+
+The skew fell from 181.5 ps (``t-eco-9``) to 100.6 ps at SS, and ``apb_clk``'s from 100.3 to 23.1 ps. The late end is
+``tap_north_0``, whose tap drives one builder buffer that drives seven clock gate copies. The ECO now takes such a
+buffer out below a tap that comes late (``bypass_first_buffer`` in ``flow/palawan_thp/eco.tcl``); run on this
+layout's second-round database as a repair alone, it took out the first buffer below eight late taps, but that
+repair was not routed.

@@ -35,7 +35,10 @@ stages ran on the flow of commit `9b70822`.
 - The top's clock taps are balanced again by the ECO on the routed parasitics: the taps that came early got delay
   buffers, and the top's core taps arrive at 421.8 to 495.8 ps at SS routed against a target of 432.8 ps (the
   partitions' routed pins at 229.4 to 245.1 ps plus their registers' 195.9 ps). Column 0's largest north strip
-  taps come late and cannot be helped that way. The clock across both levels has not been measured on this layout yet.
+  taps come late and cannot be helped that way. Across both levels (`scripts/check_clock.sh` on the flow's
+  extraction of `t-eco-10` with `p-signoff-1`), insertion is 497.6 ps at SS and 389.1 ps at FF in every mode, and
+  the skew 100.6 ps at SS and 110.8 ps at FF (at most 100), both times with the late end at a register of
+  `tap_north_0`; `apb_clk` skew is 23.1 ps at SS (100.3 ps on `t-eco-9`).
 - The last top with a sign-off run is `t-route-4` on the older RTL (RTL of `4080510`): `SIGNOFF FAIL`, setup
   -230.7 ps at SS.
 
@@ -76,8 +79,8 @@ Liberty and are estimates.
 | SLVT share | <= 25% | partition 0.0%; top 1.8% | `p-eco-7` (flow report); `t-eco-10` (flow report) |
 | Every functional SRAM path | >= 25 ps setup slack | +276.7 ps in, +206.1 ps out (estimate) | `make check-sram-slack` on `p-signoff-1` |
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6; top 1,173, 1,173 and 1,174 core flops and 894 APB flops (flow's chain file); the top's shift simulation last ran on `t-route-4` | `make check-scan` on `p-signoff-1`; `t-place-18`; `make check-scan` on `t-route-4` |
-| Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; across both routed levels 541.7 ps at SS and 405.6 ps at FF in `func` (flow's extraction of the top) | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-9` with `p-signoff-1` |
-| Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 181.5 ps SS and 159.1 ps FF in `func` (fails), both ends in the top, whose routed registers spread from 360.2 to 541.7 ps | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-9` with `p-signoff-1` |
+| Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; across both routed levels 497.6 ps at SS and 389.1 ps at FF in `func`, `mbist` and `shift` (flow's extraction of the top) | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-10` with `p-signoff-1` |
+| Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 100.6 ps SS and 110.8 ps FF in every mode (fails; 181.5 ps SS on `t-eco-9`), the late end a conveyor register of column 0 behind `tap_north_0`; `apb_clk` 23.1 ps SS, 29.1 ps FF | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-10` with `p-signoff-1` |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.330%, VSS 0.740%; top VDD 1.01% (read from the sign-off's IR log of an unfinished run; VSS not yet run) | `p-signoff-1`; `t-eco-9` (`runs/t-eco-9.rst`) |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | CI on `c75b225` |
 | Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,673 after synthesis; partition 54,096 routed, top 49,552 routed | `p-eco-7`, `t-place-18`, `t-eco-10` |
@@ -101,9 +104,10 @@ Open, by class:
   of `u_part4` (M6 against the top's M6 obstruction over the partition, and M2 to M4 beside the partition's
   corner pins),
 - top sign-off: no run has finished on `t-eco-10`; the last complete one is `t-route-4`'s,
-- clock across both levels: on `t-eco-10` the top's core taps arrive at 421.8 to 495.8 ps routed, against a target
-  of 432.8 ps; column 0's two largest north strip taps and three spine taps come late, which the ECO's delay
-  buffers cannot mend. On `t-eco-9` the skew across both levels was 181.5 ps at SS,
+- clock skew across both levels: 100.6 ps at SS and 110.8 ps at FF on `t-eco-10` (181.5 ps at SS on `t-eco-9`).
+  The top's core taps arrive at 421.8 to 495.8 ps routed against a target of 432.8 ps; column 0's largest north
+  strip tap (495.8 ps) sets the late end, which delay buffers cannot mend. The ECO now takes the builder's first
+  buffer out below such a tap; that change has run only on a repair of `t-eco-10` that was not routed,
 - the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
   router's behaviour (`runs/t-groute-10.rst`); the top's runs read the views of `p-eco-7`, whose layout differs
   from the signed-off one by the two vias that the V1 step moved,
