@@ -765,4 +765,23 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0 (252 in a first try that moved every cell sideways off the outer columns)
      - not run
      - 948 item registers aligned; top registers 432.6 to 468.3 ps after the tree
+   * - ``t-route-10``
+     - top
+     - detailed route of ``t-place-21`` (8 threads, 24 iterations, 83 min, 9.5 GB)
+     - -29.4
+     - -404
+     - -39.1 SS, -80.3 FF
+     - n/a
+     - 31 (router)
+     - no partition link misses; 164 slew pins
+   * - ``t-eco-10``
+     - top
+     - two ECO rounds on ``t-route-10``: taps balanced on routed parasitics, every wire routed again (470 cells),
+       then the changed nets only (114 cells)
+     - +9.0
+     - 0
+     - +25.8 SS, -7.1 FF
+     - n/a
+     - 25 (router)
+     - 46 slew pins; 49,552 cells, SLVT 1.8%; skew across both levels 100.6 ps SS
 Records of the runs that decided something are in this folder, one file each.
