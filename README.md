@@ -31,7 +31,12 @@ stages ran on the flow of commit `9b70822`.
   conveyor item register at its links (`t-place-21`), routed (`t-route-10`, -29.4 ps), then two ECO rounds on the
   routed parasitics. On the flow's extraction: setup +9.0 ps at SS, hold +25.8 ps at SS and -7.1 ps at FF (TNS
   -13.8 ps), 46 pins over the slew or capacitance limit at SS, 25 router violations, 23 of them at the corner of
-  `u_part4` where the west strip meets the spine. No sign-off run has finished on it yet.
+  `u_part4` where the west strip meets the spine. Its sign-off run `t-signoff-1` (`runs/t-signoff-1.rst`):
+  `SIGNOFF FAIL`, with setup +9.0 ps at SS in `func` and `mbist` and +351.1 ps in `shift`, hold -7.1 ps at FF at
+  2 endpoints, 46 pins over the slew limit, port skew 22.8 ps and clock slew 53.2 ps (both pass), VDD drop 1.647%
+  and VSS 1.566% (pass), 5 LVS shorts, 12 DRC markers (M6.AUX.3) and the router's shorts at the corner of
+  `u_part4`, and the abstract copy (macros). The failed `ir` and `clocks` are stale pending rows, now removed, and
+  `record` fails because the run was made without `--record`.
 - The top's clock taps are balanced again by the ECO on the routed parasitics: the taps that came early got delay
   buffers, and the top's core taps arrive at 421.8 to 495.8 ps at SS routed against a target of 432.8 ps (the
   partitions' routed pins at 229.4 to 245.1 ps plus their registers' 195.9 ps). Column 0's largest north strip
@@ -39,8 +44,7 @@ stages ran on the flow of commit `9b70822`.
   extraction of `t-eco-10` with `p-signoff-1`), insertion is 497.6 ps at SS and 389.1 ps at FF in every mode, and
   the skew 100.6 ps at SS and 110.8 ps at FF (at most 100), both times with the late end at a register of
   `tap_north_0`; `apb_clk` skew is 23.1 ps at SS (100.3 ps on `t-eco-9`).
-- The last top with a sign-off run is `t-route-4` on the older RTL (RTL of `4080510`): `SIGNOFF FAIL`, setup
-  -230.7 ps at SS.
+- The top's previous sign-off run, on `t-route-4` with the older RTL (RTL of `4080510`), had setup at -230.7 ps at SS.
 
 The redesign makes every transfer between columns register to register, one partition pitch a cycle: a conveyor
 of one register a column along the north strip, which both rows' output links reach on M7 from the spine edge,
@@ -66,9 +70,9 @@ Liberty and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +15.3 ps; top +9.0 ps (flow's extraction, 25 router violations left); last top sign-off -230.7 ps | `p-signoff-1`; `t-eco-10`; `t-route-4` (sign-off) |
-| Hold at SS and FF | >= 0 | partition +22.8 ps SS, +15.0 ps FF; top +25.8 ps SS, -7.1 ps FF | `p-signoff-1`; `t-eco-10` (flow's extraction) |
-| Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.5 ns; top: `mbist` as `func` and `shift` met on `t-route-4` | `p-signoff-1`, `t-route-4` (sign-off) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +15.3 ps; top +9.0 ps | `p-signoff-1`; `t-signoff-1` |
+| Hold at SS and FF | >= 0 | partition +22.8 ps SS, +15.0 ps FF; top +24.8 ps SS, -7.1 ps FF at 2 endpoints (scan hops in column 0's conveyor) | `p-signoff-1`; `t-signoff-1` |
+| Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.5 ns; top: `mbist` +9.0 ps, `shift` +351.1 ps | `p-signoff-1`, `t-signoff-1` |
 | Throughput | >= 201 Mtone/s | 221.6 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 44 (45 for tone 0 after a symbol start) | top bench `workload`, `burst`, `overlap` |
 | Partition latency | <= 39 cycles | 37 | partition bench `+test=workload` |
@@ -81,7 +85,7 @@ Liberty and are estimates.
 | Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6; top 1,173, 1,173 and 1,174 core flops and 894 APB flops (flow's chain file); the top's shift simulation last ran on `t-route-4` | `make check-scan` on `p-signoff-1`; `t-place-18`; `make check-scan` on `t-route-4` |
 | Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; across both routed levels 497.6 ps at SS and 389.1 ps at FF in `func`, `mbist` and `shift` (flow's extraction of the top) | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-10` with `p-signoff-1` |
 | Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 100.6 ps SS and 110.8 ps FF in every mode (fails; 181.5 ps SS on `t-eco-9`), the late end a conveyor register of column 0 behind `tap_north_0`; `apb_clk` 23.1 ps SS, 29.1 ps FF | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-10` with `p-signoff-1` |
-| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.330%, VSS 0.740%; top VDD 1.01% (read from the sign-off's IR log of an unfinished run; VSS not yet run) | `p-signoff-1`; `t-eco-9` (`runs/t-eco-9.rst`) |
+| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.330%, VSS 0.740%; top VDD 1.647%, VSS 1.566%; together VDD 1.977%, VSS 2.306% | `p-signoff-1`; `t-signoff-1`; `make check-ir-split` on both |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | CI on `c75b225` |
 | Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,673 after synthesis; partition 54,096 routed, top 49,552 routed | `p-eco-7`, `t-place-18`, `t-eco-10` |
 
@@ -98,12 +102,13 @@ view read back) and the scan and MBIST descriptions (`doc/scan.rst`, `doc/mbist.
 
 Open, by class:
 
-- top timing: on the flow's extraction of `t-eco-10`, hold at FF misses by 7.1 ps (TNS -13.8 ps) after the
-  second ECO round, and 46 pins are over the slew or capacitance limit at SS; setup passes by 9.0 ps,
-- top routing: 25 router violations in `t-eco-10`, 23 of them where the west strip meets the spine at the corner
-  of `u_part4` (M6 against the top's M6 obstruction over the partition, and M2 to M4 beside the partition's
-  corner pins),
-- top sign-off: no run has finished on `t-eco-10`; the last complete one is `t-route-4`'s,
+- top timing: hold at FF misses by 7.1 ps at 2 endpoints, scan hops between neighbouring item registers of column
+  0's conveyor, and 46 pins are over the slew limit at SS (`t-signoff-1`); setup passes by 9.0 ps,
+- top routing, LVS and DRC: 5 LVS shorts, 12 M6.AUX.3 markers and 23 of the router's 25 violations lie where the
+  west strip meets the spine at the corner of `u_part4`, where the distributor's nets reach the spine beside the
+  partition's corner pins and the router's M6 meets the top's M6 obstruction over the partition,
+- sign-off record: `runs/signoff.csv` holds `t-route-4`'s figures, since `t-signoff-1` was run without
+  `--record`,
 - clock skew across both levels: 100.6 ps at SS and 110.8 ps at FF on `t-eco-10` (181.5 ps at SS on `t-eco-9`).
   The top's core taps arrive at 421.8 to 495.8 ps routed against a target of 432.8 ps; column 0's largest north
   strip tap (495.8 ps) sets the late end, which delay buffers cannot mend. The ECO now takes the builder's first
