@@ -9,11 +9,13 @@ asynchronous reset for each. Its ports, formats and registers are given in the P
 its floorplan, budgets and clocking in the Palawan-THP implementation document. The scan chains and the memory
 BIST have documents of their own.
 
-The block is not signed off. The collector and spine of the Palawan-THP specification, section "Spine, north
-strip and east end", have not been laid out, so the release run does not exist yet. A figure below names the run
-that measured it, and a figure that only the release run can give is stated as not measured. The last routed
-databases are ``p-eco-4`` for the partition and ``t-route-4`` for the top, which holds the collector that comes
-before the one in the specification.
+The block is not signed off, and the release run does not exist yet. The partition is signed off on the layout
+of ``p-drc-1`` (``p-signoff-1``). The top with the collector and spine of the Palawan-THP specification, section
+"Spine, north strip and east end", is laid out as ``t-eco-10`` and its sign-off run ``t-signoff-1`` fails on hold
+at two endpoints, slew, routing, LVS, DRC and the abstract copy. A figure below names the run that measured it,
+and a figure that only the release run can give is stated as not measured. Figures of ``p-eco-4`` and
+``t-route-4`` describe the earlier layouts, whose top holds the collector that came before the one in the
+specification, and have not been measured again on the current ones unless a later run is named.
 
 Pins
 ----
@@ -725,9 +727,11 @@ output held 2.4 ps beyond the 0 ps minimum. At SS the ``bist_`` path to ``u_part
 Known limits
 ------------
 
-- The block is not signed off, and the figures of ``t-route-4`` miss setup (-230.7 ps at SS), hold (-17.5 ps at
-  FF), clock insertion and skew, the VDD drop, routing (45 router violations, 2 LVS shorts, 2 DRC markers) and the
-  scan chain length (1,334 flops against 1,200).
+- The block is not signed off. The top's sign-off run ``t-signoff-1`` on ``t-eco-10`` meets setup (+9.0 ps at
+  SS), the IR drop and the clock checks, and misses hold at FF by 7.1 ps at two endpoints, the slew limit at 46
+  pins, routing and LVS (5 shorts) and DRC (12 M6.AUX.3 markers) at the corner of ``u_part4`` where the west strip
+  meets the spine, and the macro check on the abstract copy. The clock skew across both levels is 100.6 ps at
+  SS on the flow's extraction (at most 100).
 - The kit's ``fakeram_256x128`` and ``fakeram_256x64`` have typical Liberty views only, which are used at every
   corner with a derate of 10%. Every figure that rests on them is an estimate, among them the SRAM path slack, the
   partition's timing views, the hold at the SRAM inputs and the power and IR figures above.
