@@ -69,3 +69,22 @@ spine at the corner of ``u_part4``. The router's M6 wires there touch the top's 
 and bend at its edge (M6.AUX.3), and the distributor's nets short to each other and to VSS beside the partition's
 corner pins. The two hold misses are scan hops between neighbouring item registers of column 0's conveyor, which
 the alignment put side by side.
+
+Own checks on the same layout
+-----------------------------
+
+``scripts/check_flat_timing.sh`` in ``func`` on the sign-off's netlists and parasitics of both levels (the
+partition's of ``p-signoff-1``):
+
+.. code-block:: text
+
+   PASS flat/setup/func/SS: WNS 8.1 ps, TNS 0.0 ps, u_part7/u_output/present_resp to
+        u_coll/g_column[3].u_conveyor/u_item/q[220]/D
+   PASS flat/hold/func/SS: WNS 16.9 ps
+   PASS flat/setup/func/FF: WNS 219.0 ps
+   FAIL flat/hold/func/FF: WNS -10.3 ps, TNS -164.2 ps, tone_in_data[0] to u_dist/in_data[0]/D
+
+The hold miss at FF lies on the tone inputs. Flat, their input delay counts from the mean register arrival of
+both levels, which the partitions' registers bring earlier than the top's own mean (444.4 ps at SS in the
+sign-off of the top alone, where these paths pass), and the input register's tap in the west strip comes later
+than either. ``mbist`` and ``shift`` were not run flat.
