@@ -88,3 +88,6 @@ The hold miss at FF lies on the tone inputs. Flat, their input delay counts from
 both levels, which the partitions' registers bring earlier than the top's own mean (444.4 ps at SS in the
 sign-off of the top alone, where these paths pass), and the input register's tap in the west strip comes later
 than either. ``mbist`` and ``shift`` were not run flat.
+
+``scripts/check_clock.sh`` in ``func`` at SS on the sign-off's parasitics of both levels gives the figures of the
+flow's extraction (``runs/t-eco-10.rst``): insertion 497.6 ps, skew 100.6 ps, ``apb_clk`` skew 23.1 ps.
