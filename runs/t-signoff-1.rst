@@ -91,3 +91,8 @@ than either. ``mbist`` and ``shift`` were not run flat.
 
 ``scripts/check_clock.sh`` in ``func`` at SS on the sign-off's parasitics of both levels gives the figures of the
 flow's extraction (``runs/t-eco-10.rst``): insertion 497.6 ps, skew 100.6 ps, ``apb_clk`` skew 23.1 ps.
+
+``make check-scan`` on the final databases (the partition's of ``p-eco-7``, whose netlist the V1 step of
+``p-drc-1`` left unchanged, and the top's of ``t-eco-10``): every chain traced as listed and every shift
+simulation passed, the partition's 6 chains alone and the top's 52 (its 4 chains of 1,173, 1,173, 1,174 and 894
+flops and the partitions' 48), 116 items.

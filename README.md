@@ -82,7 +82,7 @@ Liberty and are estimates.
 | Top outline | twice as wide as tall | 817.34 x 408.24 um (2.0021) | `make check-floorplan-top` on `t-place-9` |
 | SLVT share | <= 25% | partition 0.0%; top 1.8% | `p-eco-7` (flow report); `t-eco-10` (flow report) |
 | Every functional SRAM path | >= 25 ps setup slack | +276.7 ps in, +206.1 ps out (estimate) | `make check-sram-slack` on `p-signoff-1` |
-| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6; top 1,173, 1,173 and 1,174 core flops and 894 APB flops (flow's chain file); the top's shift simulation last ran on `t-route-4` | `make check-scan` on `p-signoff-1`; `t-place-18`; `make check-scan` on `t-route-4` |
+| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6; top 1,173, 1,173 and 1,174 core flops and 894 APB flops, shift simulation of the top passes through all 52 chains (the top's 4 and the partitions' 48) | `make check-scan` on `p-signoff-1`; `make check-scan` on `t-eco-10` |
 | Clock insertion | <= 600 ps | partition alone 262.1 ps at SS; across both routed levels 497.6 ps at SS and 389.1 ps at FF in `func`, `mbist` and `shift` (flow's extraction of the top) | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-10` with `p-signoff-1` |
 | Skew across both levels | <= 100 ps | partition alone 42.1 ps SS, 54.5 ps FF; across both levels 100.6 ps SS and 110.8 ps FF in every mode (fails; 181.5 ps SS on `t-eco-9`), the late end a conveyor register of column 0 behind `tap_north_0`; `apb_clk` 23.1 ps SS, 29.1 ps FF | `make check-clock` on `p-signoff-1`; `scripts/check_clock.sh` on `t-eco-10` with `p-signoff-1` |
 | Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.330%, VSS 0.740%; top VDD 1.647%, VSS 1.566%; together VDD 1.977%, VSS 2.306% | `p-signoff-1`; `t-signoff-1`; `make check-ir-split` on both |
