@@ -18,8 +18,8 @@ square.
 ## Targets and results
 
 The design is **not signed off**: the partition is, the top is not. The figures come from the runs named in each
-line, on the commits that their records give; this README's figures are those of the runs up to `t-eco-10`, whose
-stages ran on the flow of commit `9b70822`.
+line, on the commits that their records give; this README's figures are those of the runs up to `t-eco-10` and
+its sign-off run `t-signoff-1`, whose stages ran on the flow of commit `9b70822`.
 
 - `thp_partition`, run `p-signoff-1` (`runs/p-signoff-1.rst`): **SIGNOFF PASS** on the final layout of
   `p-drc-1` (RTL of `7a49dfb`, flow of `a2c8a17`). Setup +15.3 ps at SS, hold +15.0 ps at FF and +22.8 ps at SS,
