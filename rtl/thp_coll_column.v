@@ -37,7 +37,7 @@ module thp_coll_column #(
     // grant
     // The slot that reaches this column's conveyor register is empty when the register upstream is, which the
     // column upstream forms a cycle ahead from its own copy of the register before it and its partitions' sends.
-    // Both the grant and the copy are registers here, so the far side of the hop is a flop. C0 has no register
+    // Both the free slot and the copy are registers here, so the far side of the hop is a flop. C0 has no register
     // upstream.
     wire ready;
     wire upstream_full;
@@ -78,14 +78,20 @@ module thp_coll_column #(
         end
     endgenerate
 
-    // A response that lost a double send to a tone is owed the next slot: its partner's grant is held until it
-    // has been sent, or a stalled output would keep the response behind a tone that the east end drops each time.
-    // The conveyor keeps a copy of the flag with the same next state.
+    // One partition of the column is granted the slot: a tone before a response, and otherwise the north one.
+    // The grant follows the partitions' link registers within the cycle, so two items never share a slot. A
+    // response that lost to a tone is owed the next slot, and its partner's grant is held until it has been sent,
+    // or a stalled output would keep the response behind a tone that the east end drops each time. The conveyor
+    // keeps a copy of the flag with the same next state.
     reg        response_owed;
     reg        owed_south;
     wire [1:0] held = {response_owed & ~owed_south, response_owed & owed_south};
+    wire [1:0] open = {2{ready}} & ~held;
+    wire [1:0] offered = link_valid & open;
+    wire       south_first = link_resp[0] & ~link_resp[1];
 
-    assign link_ready = {2{ready}} & ~held;
+    assign link_ready[0] = open[0] & ~(offered[1] & south_first);
+    assign link_ready[1] = open[1] & ~(offered[0] & ~south_first);
 
     wire [1:0] send = link_valid & link_ready;
 
@@ -93,7 +99,7 @@ module thp_coll_column #(
         if (!rst_n) begin
             response_owed <= 1'b0;
             owed_south <= 1'b0;
-        end else if (send[0] & send[1] & (link_resp[0] ^ link_resp[1])) begin
+        end else if (offered[0] & offered[1] & (link_resp[0] ^ link_resp[1])) begin
             response_owed <= 1'b1;
             owed_south <= link_resp[1];
         end else if (response_owed & send[owed_south]) begin
@@ -103,32 +109,18 @@ module thp_coll_column #(
 
     assign slot_taken_out = upstream_full | send[0] | send[1];
 
-    // A double send keeps a tone before a response, and the north item before the south one of the same kind.
-    // The conveyor makes the same choice from the same inputs.
-    wire south_first = link_resp[0] & ~link_resp[1];
-    wire [1:0] kept;
-
-    assign kept[0] = send[0] & (~send[1] | ~south_first);
-    assign kept[1] = send[1] & (~send[0] | south_first);
-
-    // Outcomes decided here reach the partition at the second edge after the send: the acknowledge of a kept
-    // response, since the east end keeps every response, and the drop of the item that lost a double send.
+    // The acknowledge of a kept response reaches the partition at the second edge after the send, since the
+    // east end keeps every response.
     reg [1:0] response_kept;
     reg [1:0] response_ack;
-    reg [1:0] double_lost;
-    reg [1:0] double_drop;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             response_kept <= 2'd0;
             response_ack <= 2'd0;
-            double_lost <= 2'd0;
-            double_drop <= 2'd0;
         end else begin
-            response_kept <= kept & link_resp;
+            response_kept <= send & link_resp;
             response_ack <= response_kept;
-            double_lost <= send & ~kept;
-            double_drop <= double_lost;
         end
     end
 
@@ -154,8 +146,8 @@ module thp_coll_column #(
 
     assign link_ack[0] = (north_outcome & outcome_ack) | response_ack[0];
     assign link_ack[1] = (south_outcome & outcome_ack) | response_ack[1];
-    assign link_nack[0] = (north_outcome & ~outcome_ack) | double_drop[0];
-    assign link_nack[1] = (south_outcome & ~outcome_ack) | double_drop[1];
+    assign link_nack[0] = north_outcome & ~outcome_ack;
+    assign link_nack[1] = south_outcome & ~outcome_ack;
 
     assign outcome_out_valid = outcome_valid & ~north_outcome & ~south_outcome;
     assign outcome_out_ack = outcome_ack;

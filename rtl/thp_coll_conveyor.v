@@ -30,13 +30,13 @@ module thp_coll_conveyor #(
     wire [240:0] north_item = {NORTH, link_resp[0], link_parity[0], link_data[235:0]};
     wire [240:0] south_item = {SOUTH, link_resp[1], link_parity[1], link_data[471:236]};
 
-    // The upstream item goes on, and otherwise a partition's item is taken. A partition sends only into an empty
-    // slot, and a double send keeps the tone before the response and the north item before the south one, as
-    // the column control decides, so the next state needs no sight of the grant.
+    // The upstream item goes on, and otherwise the partition that the column control grants is taken. The
+    // grant is open only into an empty slot and only to one partition, a tone before a response and otherwise the
+    // north one, so the next state needs no sight of it.
     wire south_first = link_resp[0] & ~link_resp[1];
     wire upstream_take;
 
-    // the column control's flag of a response owed the next slot, whose partner is then not granted
+    // the column control's flag of a response that lost to a tone, whose partner is then not granted
     reg        response_owed;
     reg        owed_south;
     wire [1:0] offered = link_valid & ~{response_owed & ~owed_south, response_owed & owed_south};

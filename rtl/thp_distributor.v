@@ -279,8 +279,27 @@ module thp_distributor (
 
     assign host_cmd_ready = ~host_valid;
 
+    // tones and replays in the partitions
+    // A partition never stalls a started tone, so its result reaches the output register a fixed time after the
+    // send: one edge into the input register, fwd(k) spine stages and 37 cycles of schedule, 40 edges in column 3.
+    // The count restarts at every send, and the enable state falls at the edge after it reaches 0.
+    localparam [5:0] PRECODE_EDGES = 6'd39;
+
+    reg  [5:0]  precode_count;
+    wire        precode_send = send_tone | send_replay;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            precode_count <= 6'd0;
+        end else if (precode_send) begin
+            precode_count <= PRECODE_EDGES;
+        end else if (precode_count != 6'd0) begin
+            precode_count <= precode_count - 6'd1;
+        end
+    end
+
     // enable state
-    wire        drained = ~ready_q & ~in_valid & engine_idle;
+    wire        drained = ~ready_q & ~in_valid & engine_idle & ~precode_send & (precode_count == 6'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
