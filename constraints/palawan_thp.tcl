@@ -20,26 +20,38 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
+# reference of both levels
+# The core_clk budgets count from the mean clock arrival at the registers of both levels. Where the partitions are
+# timing views, the mean counts the top's registers only, which the clock stage balances to the partitions'
+# registers within level_margin either way. Each core_clk budget is then tightened by that margin on both sides.
+# The flat analysis sees every register and takes the budgets as they stand.
+set partition_views [get_lib_cells -quiet */thp_partition]
+set level_margin [expr {[llength $partition_views] ? 25 : 0}]
+set tone_input_max [expr {$tone_input_budget + $level_margin}]
+set input_max [expr {$input_budget + $level_margin}]
+set output_max [expr {$output_budget + $level_margin}]
+set core_min [expr {-$level_margin}]
+
 # tone input, west edge
 set tone_in [get_ports {tone_in_valid tone_in_data}]
-set_input_delay {*}$core -max $tone_input_budget $tone_in
-set_input_delay {*}$core -min 0 $tone_in
-set_output_delay {*}$core -max $output_budget [get_ports tone_in_ready]
-set_output_delay {*}$core -min 0 [get_ports tone_in_ready]
+set_input_delay {*}$core -max $tone_input_max $tone_in
+set_input_delay {*}$core -min $core_min $tone_in
+set_output_delay {*}$core -max $output_max [get_ports tone_in_ready]
+set_output_delay {*}$core -min $core_min [get_ports tone_in_ready]
 
 # tone output, east edge
 set tone_out [get_ports {tone_out_valid tone_out_data tone_out_parity}]
-set_output_delay {*}$core -max $output_budget $tone_out
-set_output_delay {*}$core -min 0 $tone_out
-set_input_delay {*}$core -max $input_budget [get_ports tone_out_ready]
-set_input_delay {*}$core -min 0 [get_ports tone_out_ready]
+set_output_delay {*}$core -max $output_max $tone_out
+set_output_delay {*}$core -min $core_min $tone_out
+set_input_delay {*}$core -max $input_max [get_ports tone_out_ready]
+set_input_delay {*}$core -min $core_min [get_ports tone_out_ready]
 
 # peak reports, east edge
 set peak_in [get_ports {peak_valid peak_data}]
-set_input_delay {*}$core -max $input_budget $peak_in
-set_input_delay {*}$core -min 0 $peak_in
-set_output_delay {*}$core -max $output_budget [get_ports peak_ready]
-set_output_delay {*}$core -min 0 [get_ports peak_ready]
+set_input_delay {*}$core -max $input_max $peak_in
+set_input_delay {*}$core -min $core_min $peak_in
+set_output_delay {*}$core -max $output_max [get_ports peak_ready]
+set_output_delay {*}$core -min $core_min [get_ports peak_ready]
 
 # apb, south edge
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}]
@@ -60,10 +72,10 @@ for {set chain 0} {$chain < 52} {incr chain} {
   }
 }
 set test_in [get_ports [concat test_mode scan_en $core_scan_in]]
-set_input_delay {*}$core -max $input_budget $test_in
-set_input_delay {*}$core -min 0 $test_in
-set_output_delay {*}$core -max $output_budget [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$core -max $input_max $test_in
+set_input_delay {*}$core -min $core_min $test_in
+set_output_delay {*}$core -max $output_max [get_ports $core_scan_out]
+set_output_delay {*}$core -min $core_min [get_ports $core_scan_out]
 set_input_delay {*}$apb -max $apb_budget [get_ports {scan_in[3]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$apb -max $apb_budget [get_ports {scan_out[3]}]
@@ -108,9 +120,19 @@ set answer_flops [get_cells {u_coll/u_east/response_data* u_control/u_mbist/resu
 set_max_delay 5000 -ignore_clock_latency -from $answer_flops -to [get_clocks apb_clk]
 
 # partitions before the top's clock tree
-# A partition's timing view counts its own tree, about 300 ps at SS, into every arc, and the top's tree brings
-# the partitions' clock pins that much ahead of the top's flops. Until the tree is built, the pins take that lead
-# as an ideal latency.
-if {![info exists ::clock_tree_built]} {
-  set_clock_latency -290 [get_pins u_part*/core_clk]
+# A partition's timing view counts its own tree into every arc, and the top's tree brings the partitions' clock
+# pins that much ahead of the top's flops. Until the tree is built, the pins take that lead as an ideal latency:
+# the mean register arrival behind the pin at SS that the partition's slow view session measures.
+if {![info exists ::clock_tree_built] && [llength $partition_views]} {
+  set lead_file thp_partition_clock.txt
+  foreach folder [list [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : ""}] build/flow/thp_partition] {
+    if {$folder ne "" && [file readable $folder/thp_partition_clock.txt]} {
+      set lead_file $folder/thp_partition_clock.txt
+      break
+    }
+  }
+  set file [open $lead_file]
+  set partition_lead [string trim [read $file]]
+  close $file
+  set_clock_latency [expr {-$partition_lead}] [get_pins u_part*/core_clk]
 }
