@@ -13,4 +13,5 @@ set_case_analysis 0 [get_pins {bist_active_q*/QN}]
 
 set input_budget 500
 set output_budget 500
+set grant_budget 750
 source [file join [file dirname [info script]] thp_partition.tcl]

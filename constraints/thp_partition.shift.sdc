@@ -8,4 +8,5 @@ set_case_analysis 1 [get_ports scan_en]
 
 set input_budget 4000
 set output_budget 4000
+set grant_budget 4000
 source [file join [file dirname [info script]] thp_partition.tcl]

@@ -28,9 +28,14 @@ set_output_delay {*}$outside -max $output_budget $credits
 set_output_delay {*}$outside -min $output_hold $credits
 
 # collector link
-set link_out [get_ports {coll_valid coll_resp coll_parity coll_data}]
+# coll_valid and coll_resp also steer the column control's grant to the other partition's coll_ready in the same
+# cycle, so they leave the partition early and leave the top the rest of that input's budget
+set link_out [get_ports {coll_parity coll_data}]
+set link_grant [get_ports {coll_valid coll_resp}]
 set_output_delay {*}$outside -max $output_budget $link_out
 set_output_delay {*}$outside -min $output_hold $link_out
+set_output_delay {*}$outside -max $grant_budget $link_grant
+set_output_delay {*}$outside -min $output_hold $link_grant
 set link_control [get_ports {coll_ready coll_ack coll_nack}]
 set_input_delay {*}$outside -max $input_budget $link_control
 set_input_delay {*}$outside -min $input_hold $link_control
