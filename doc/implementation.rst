@@ -414,51 +414,67 @@ limits the skew to 100 ps across both levels, SRAM pins included. The budget is 
      - 42.1 ps inside the partition alone (``p-eco-7``); 181.5 ps across both routed levels in ``func``, both
        ends in the top (``t-eco-9`` with ``p-signoff-1``)
 
-The partition's tree is built by the project's own stage (``flow/cts.tcl`` with ``flow/thp_partition/cts.tcl``).
-The SRAM clock pins are taken off the net before the tree is built, the registers are grouped into leaves of
-equal size, and each clock gate is copied into the leaves of its registers, so that a gate copy stands where a
-leaf buffer would and adds no level. The leaves are fed by a BUFx12f tree on M5 wire estimates, and each SRAM
-clock pin gets a buffer of its own beside the macro, fed from the tree net whose arrival comes nearest to 40 ps
-ahead of the mean register arrival.
+The partition's tree is built by the project's own stage (``flow/cts.tcl`` with ``flow/thp_partition/cts.tcl``). The
+SRAM clock pins are taken off the net before the tree is built, the registers are grouped into leaves of equal size,
+and each clock gate is copied into the leaves of its registers, so that a gate copy stands where a leaf buffer would
+and adds no level. The leaves are fed by a BUFx12f tree on M5 wire estimates. Each SRAM clock pin then gets a buffer
+of its own beside the nearest VDD strap, and the buffers that lie within 25 um of one another share a branch buffer,
+placed halfway between its feed and its SRAMs. The feed is the stem nearest the SRAMs or one of the two nets above
+it, whichever brings the pins nearest the mean register arrival on placement estimates. The partition sets no lead
+for the SRAMs (``early_lead_ps`` is 0), so their clock pins are balanced with the registers.
 
-The top's tree (``flow/palawan_thp/cts.tcl``) runs a trunk from the south clock pin to a hub at the spine's
-centre and an H along the spine, with the same buffers and wire to every partition pin. The top's registers are
-grouped by place into taps no wider than 100 um, and the taps hang on the trunk's nodes. Each tap is balanced by
-delay cells in its feed to the partitions' mean register arrival, which is the pins' mean arrival plus the
-registers' mean lead behind the pin at SS that the partition's slow view session writes
-(``thp_partition_clock.txt``, 195.9 ps for ``p-eco-7``). The clock gates are leaves of the tree, as in the
-partition. Their registers are hung on the ungated clock while the tree is built, and each leaf of gated
-registers is then driven by the gate or an ICGx8DC copy of it. With a subtree below each gate instead, the gated
-registers came 90 to 150 ps behind their gate, and the top's registers could not come earlier than 520 ps
-(``t-place-18``, ``t-cts-7``). Each tap's feed starts with a buffer at its node, so that a node drives short stubs
-only and each long feed wire has a driver of its own.
+The top's tree (``flow/palawan_thp/cts.tcl``) runs a trunk from the south clock pin to a hub at the spine's centre
+and an H along the spine, with the same buffers and wire to every partition pin. The top's registers are grouped by
+place into taps no wider than 100 um, and the taps hang on the trunk's nodes. Each tap is balanced by delay cells in
+its feed to the partitions' mean register arrival, which is the pins' mean arrival plus the registers' mean lead
+behind the pin at SS that the partition's slow view session writes (``thp_partition_clock.txt``, 195.9 ps for
+``p-eco-7``). Before the top's tree is built, the partitions' clock pins take the same figure from that file as a
+negative ideal latency, so that placement and repair see the partitions clocked as the tree will clock them. The
+clock gates are leaves of the tree, as in the partition. Their registers are hung on the ungated clock while the
+tree is built, and each leaf of gated registers is then driven by the gate or an ICGx8DC copy of it. With a subtree
+below each gate instead, the gated registers came 90 to 150 ps behind their gate, and the top's registers could not
+come earlier than 520 ps (``t-place-18``, ``t-cts-7``). Each tap's feed starts with a buffer at its node, so that a
+node drives short stubs only and each long feed wire has a driver of its own.
 
 The tree is balanced on placement estimates, and the routed clock wires differ from those net by net, by up to
 70 ps at a tap's input (``t-eco-9``). The ECO stage therefore measures each tap's registers on the routed
 parasitics, and a tap more than half a stage early gets delay buffers (BUFx2, about 15 ps each at SS) in front
 of its input, at its own place. A tap that comes late is reported.
 
-The SRAM clock pins are fed from an early branch about 40 ps ahead of the register leaves. A partition has 976
-SRAM input pins (six times 138 and two times 74), each driven from a flop through the BIST multiplexer of the
-SRAM wrapper, and each with 50 ps of hold. With the clock 40 ps early, the hold that the launching path must cover
-falls from 50 + 10 = 60 ps to 20 ps, which a flop's clock-to-output and the multiplexer give without delay cells.
-At FF the offset shrinks with the cell delays to about 23 ps and leaves 37 ps to be covered. Hold at the SRAM
-inputs is therefore judged at FF first. The offset costs the paths into an SRAM 40 ps of setup and gives the
-paths out of it 40 ps. These figures are estimates.
+A partition has 976 SRAM input pins (six times 138 and two times 74), each driven from a flop through the BIST
+multiplexer of the SRAM wrapper, and each with 50 ps of hold. With the SRAM clock balanced to the registers, the
+launching path must cover 50 + 10 = 60 ps at FF. The shortest such path takes 82.1 ps at FF on the placed partition
+with ideal clocks (``p-cts-1``), so the SRAM pins need no lead and the paths no delay cells. A lead would only be
+taken from the skew budget.
+
+As routed, the SRAM clock pins come somewhat ahead of the registers, because their feeds are chosen on placement
+estimates, which price the long SRAM branch wires higher than extraction does. On the stage's own extraction of
+``p-route-3`` (the same tree on the RTL of ``p-eco-4``) they arrive at 181.0 to 191.5 ps at SS against a register
+mean of 204.8 ps, about 18 ps ahead. ``make check-clock`` without parasitics estimates the wires from placement with
+the platform's clock resistance and rates the SRAM branches slowest instead, so its latest pin in the table above is
+the clock pin of ``u_coef0``.
+
+The hold at the SRAM inputs rests on this tree. After the tree stage of ``p-cts-1`` it was +20.0 ps at FF at worst
+(``u_load0`` ``addr_in[3]``), with no hold buffer at any SRAM input. The signed-off layout has no report of the SRAM
+inputs alone, and its sign-off hold check, which covers them through the macros' hold arcs, finds no endpoint below
++15.0 ps at FF (``p-signoff-1``). These figures are estimates, because the fakeram models have a typical view only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 22 22
+   :widths: 46 18 14 22
 
    * - SRAM path at SS (estimate)
      - Time left for the path
      - Reserve kept
-   * - flop to SRAM input: 1,000 - 30 uncertainty - 50 setup - 40 early clock
-     - 880 ps
+     - Worst slack, ``p-signoff-1``
+   * - flop to SRAM input: 1,000 - 30 uncertainty - 50 setup
+     - 920 ps
      - 25 ps
-   * - SRAM read data to flop: 1,000 - 30 uncertainty - 218 x 1.10 clock-to-output + 40 early clock - 23 setup
-     - about 747 ps
+     - 276.7 ps
+   * - SRAM read data to flop: 1,000 - 30 uncertainty - 218 x 1.10 clock-to-output - 23 setup
+     - about 707 ps
      - 25 ps
+     - 206.1 ps
 
 The specification requires every functional SRAM path to keep 25 ps of setup slack, and
 ``scripts/check_sram_slack.tcl`` holds the placed or routed database to it.
@@ -496,9 +512,18 @@ Top ports
 ~~~~~~~~~
 
 The top's budgets are the specification's, as ``signoff/palawan_thp.limits.toml`` states them and
-``constraints/palawan_thp.*.sdc`` sets them. The budgets count from the mean clock arrival at the registers, and
-the clock tree's insertion does not reduce them. Inputs are driven by a BUFx4_ASAP7_75t_R and outputs drive
-4 fF. Minimum delays are 0 ps.
+``constraints/palawan_thp.*.sdc`` sets them. Inputs are driven by a BUFx4_ASAP7_75t_R and outputs drive 4 fF.
+Minimum delays are 0 ps. The ``core_clk`` budgets count from the mean clock arrival at the registers of both levels,
+the top's and the partitions', so the clock tree's insertion does not reduce them. The flat analysis of both levels
+(``scripts/check_flat_timing.sh``) computes that mean directly and takes the budgets as they stand.
+
+In the top's own analysis, in its flow and sign-off, the partitions are timing views, and the mean counts the top's
+registers only. The top's clock stage balances those to the partitions' registers, and every ``core_clk`` budget
+there is tightened by a level margin of 25 ps on both sides: input and output maximum delays are 25 ps larger and
+minimum delays 25 ps smaller (-25 ps). The top's own checks are then at least as strict as the reference of both
+levels as long as the two means differ by at most 25 ps, and the flat analysis checks the reference itself.
+``apb_clk`` reaches no partition, so its budgets are the same in both analyses. The table gives the budgets before
+the margin.
 
 .. list-table::
    :header-rows: 1
@@ -594,14 +619,21 @@ the clock edge at SS with the 5% late derate (an OpenSTA estimate without placem
 ``build/constraints/budgets.rst``). The spine runs on M4 and M6, whose resistance is 5% above and 39% below that
 of M5. Of the remaining 140 ps, up to 100 ps cover the skew between the top's registers and the partition's.
 
-On the output side the ``coll_`` pins of both partitions of column k face the spine, and their links cross the
-north row on M7 to the conveyor register C(k) in the north strip, about 190 um from the pins, through the
-three-way select in front of it (the item from upstream, from the north or from the south partition).
-``coll_valid`` and ``coll_resp`` steer that select for all 241 bits of C(k) and also reach the column control in
-the spine. ``coll_ready``, ``coll_ack`` and ``coll_nack`` come from the column control's registers through one or
-two gates. The credits go to the first return register of their column, which for column 0 is the distributor's
-own credit register. The wires and slack measured in the routed layout are given in the Palawan-THP integration
-notes, section Partition budgets.
+On the output side the ``coll_`` pins of both partitions of column k face the spine, and their links cross the north
+row on M7 to the conveyor register C(k) in the north strip, about 190 um from the pins, through the three-way select
+in front of it (the item from upstream, from the north or from the south partition). ``coll_valid`` and
+``coll_resp`` steer that select for all 241 bits of C(k) and also reach the column control in the spine.
+``coll_ack`` and ``coll_nack`` come from the column control's registers through one or two gates. The credits go to
+the first return register of their column, which for column 0 is the distributor's own credit register. The wires
+and slack measured in the routed layout are given in the Palawan-THP integration notes, section Partition budgets.
+
+``coll_ready`` comes from the column control's free-slot register (``ready_q``) and owed response flags through the
+grant gates, which also read both partitions' ``coll_valid`` and ``coll_resp``. The link registers of each partition
+therefore reach ``coll_ready`` of its partner, and through ``coll_resp`` its own, within the cycle, over a path that
+stays in the spine beside the column's pins. The budgets alone leave the top 30 ps on that path, because an output
+may reach its pin at 470 ps and an input may arrive at 500 ps. The path relies on the partitions driving
+``coll_valid`` and ``coll_resp`` straight from their link registers. The top's own analysis times it through both
+partitions' timing views, and the flat analysis on the netlists. It has not been timed on a layout yet.
 
 The input minimum of 20 ps is the clock-to-output of the fastest top flop at FF, 20.5 ps for an SLVT DFFHQNx1,
 before any wire. The output minimum of 0 ps asks only that an output change after the capture edge, which the

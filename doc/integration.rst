@@ -80,18 +80,27 @@ Clocks
      - 100 MHz in every mode
      - the APB register file, the reserved-tone table and the APB half of the command handshake
 
-The specification limits the insertion delay from each clock pin to every flop and SRAM clock pin to 600 ps in
-every mode, and the skew across both levels to 100 ps. The block's registers must be clocked together with those
-of the transmit blocks beside it. The port budgets count from the mean clock arrival at the block's registers,
-not from the pin, so the chip's clock tree must reach the block's ``core_clk`` pin earlier than the transmit
-blocks' registers by the block's mean insertion delay. The timing views count the block's own tree from the pin
-into every arc, and a chip-level analysis with them needs no separate latency for the block.
+The specification limits the insertion delay from each clock pin to every flop and SRAM clock pin to 600 ps in every
+mode, and the skew across both levels to 100 ps. The block's registers must be clocked together with those of the
+transmit blocks beside it. The ``core_clk`` port budgets count from the mean clock arrival at the registers of both
+levels, those of the top and of the eight partitions, not from the pin. The chip's clock tree must therefore reach
+the block's ``core_clk`` pin earlier than the transmit blocks' registers by that mean insertion delay. The timing
+views count the block's own tree from the pin into every arc, and a chip-level analysis with them needs no separate
+latency for the block.
+
+The flat analysis of both levels (``make check-flat-timing``) computes that mean over every register and checks the
+budgets against it as they stand. The top's own flow and sign-off see the partitions as timing views, so their mean
+counts the top's registers only, which the top's clock tree balances to the partitions' registers. There every
+``core_clk`` budget is tightened by 25 ps on both sides (Palawan-THP implementation document, section Top ports), so
+that the top's own checks are at least as strict as the reference of both levels as long as the two means differ by
+at most 25 ps. The top's hand-off SDC files are written in that analysis and carry the tightened budgets.
+``apb_clk`` reaches no partition, and its budgets count from the mean arrival at the APB registers in both analyses.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean clock arrival at the top's registers (``t-route-4``, sign-off)
+   * - Mean clock arrival at the top's registers only (``t-route-4``, sign-off)
      - SS
      - TT
      - FF
@@ -103,6 +112,10 @@ into every arc, and a chip-level analysis with them needs no separate latency fo
      - 247.2 ps
      - 195.7 ps
      - 170.0 ps
+
+The table's ``core_clk`` figures are the mean over the top's registers alone, the reference against which
+``t-route-4`` was timed before the budgets counted from both levels. The same mean is 444.4 ps at SS in
+``t-signoff-1``. The mean of both levels has not been reported for a layout yet.
 
 In ``t-route-4`` the insertion across both levels reaches 687.2 ps at SS and the skew 201.8 ps, both over the
 limits (``make check-clock``). The mean arrival of the release run, which the chip's tree must match, is not
@@ -215,9 +228,11 @@ reads ERROR and the response registers or writes the next command. A CMD write w
 #. writes the reserved-tone table, TABLE0 to TABLE31 at 0x100 + 4i,
 #. writes CTRL.ENABLE = 1. STATUS.ENABLED rises once the core runs, and ``tone_in_ready`` follows.
 
-To change the table, the host writes CTRL.ENABLE = 0 and polls STATUS until ENABLED is 0. The core has then
-stopped taking tones, finished those already accepted and cleared every stored reserved-tone vector. Memory writes
-and reads are accepted while the block runs, and take SRAM cycles that the tones leave free.
+To change the table, the host writes CTRL.ENABLE = 0 and polls STATUS until ENABLED is 0. The core has then stopped
+taking tones and precoded every accepted tone and every replay already sent. Their results may still wait in the
+partitions' output buffers and leave afterwards. The stored reserved-tone vectors are kept across the disable (see
+the specification, section Enable). Memory writes and reads are accepted while the block runs, and take SRAM cycles
+that the tones leave free.
 
 Power
 -----
@@ -432,11 +447,15 @@ same figures as ``func``, and only the scan group is given for ``shift``.
      - 4,000 ps, 20 ps
      - 4,000 ps, 0 ps
    * - top register
-     - the column control of column k in the spine (``u_coll/g_column[k].u_control``): ``ready_q`` and the owed
-       response flags for ``coll_ready``, the outcome lane and the response and drop registers for ``coll_ack``
-       and ``coll_nack``
+     - the column control of column k in the spine (``u_coll/g_column[k].u_control``). ``coll_ready`` comes from
+       ``ready_q`` and the owed response flags, and from both partitions' ``coll_valid`` and ``coll_resp`` through
+       the grant gates, so a path runs from each partition's link registers to its partner's ``coll_ready``, and
+       through ``coll_resp`` to its own, within the spine. ``coll_ack`` comes from the outcome lane and the
+       response registers, ``coll_nack`` from the outcome lane alone
      - the conveyor register C(k) in the north strip (``u_coll/g_column[k].u_conveyor``) through its three-way
-       select, and the column control's grant and outcome registers for ``coll_valid`` and ``coll_resp``
+       select, and for ``coll_valid`` and ``coll_resp`` the column control's owed response flags and response
+       registers and, in columns 0 to 2, the next column's ``ready_q`` and its copy of C(k)'s valid bit. Both also
+       reach ``coll_ready`` through the grant gates
    * - farthest wire, ``t-eco-9``
      - ``u_part7``: ``coll_ready`` from ``g_column[3].u_control/g_follow.ready_q``, 74.7 um through 1 repeater
        (70.4 um straight)
@@ -451,6 +470,10 @@ same figures as ``func``, and only the scan group is given for ``shift``.
    * - top's share of the worst path, setup at SS and hold at FF
      - +115.7 ps, +5.7 ps
      - **-305.9 ps**, +8.9 ps
+
+The ``coll_`` figures of ``t-eco-9`` predate the grant of a slot to one partition, before which ``coll_ready``
+came from the column control's registers alone. The path from the partitions' link registers to ``coll_ready``
+has not been timed on a layout yet.
 
 .. list-table:: ``bist_`` ports
    :header-rows: 1

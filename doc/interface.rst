@@ -326,7 +326,8 @@ all partitions on the spine, each partition has its own ``dist_valid``.
    * - ``coll_ready``
      - in
      - 1
-     - the collector has a slot for the item presented
+     - the collector grants the item presented a slot. It may depend on ``coll_valid`` and ``coll_resp`` of both
+       partitions of the column in the same cycle
    * - ``coll_ack``
      - in
      - 1
@@ -334,7 +335,7 @@ all partitions on the spine, each partition has its own ``dist_valid``.
    * - ``coll_nack``
      - in
      - 1
-     - one-cycle pulse: the item last sent was dropped and must be presented again
+     - one-cycle pulse: the tone last sent was dropped at a stalled output and must be presented again
    * - ``bist_active``
      - in
      - 1
@@ -408,16 +409,22 @@ partitions by one transfer and take no credit. A transfer that needs a credit is
 Collector transfers
 ~~~~~~~~~~~~~~~~~~~
 
-An item, a tone or a response, is sent at an edge where ``coll_valid`` and ``coll_ready`` are both 1. The
-partition keeps the item and holds ``coll_valid`` at 0 until exactly one of ``coll_ack`` and ``coll_nack`` has
-pulsed. The outcome is sampled at the second edge after the send at the earliest, and a response's outcome at
-exactly that edge. After ``coll_ack`` the item is gone. After ``coll_nack`` the partition presents the same item
-again, with the same data. ``coll_ack`` and ``coll_nack`` never pulse while no item is in flight. A response is
-presented only between tones (see the specification, Output link), and a tone that has been dropped lets a
-response go first. Each host command gives exactly one response, and its host command credit returns on
-``dist_host_credit`` in the cycle after the response's ``coll_ack``. The response data is the word
-read for a memory read ([127:0]; for u_load0 and u_load1 [63:0]), zero for a memory write, and for a status read
-[7:0] the MBIST fail flags of the partition's macros (bit m for macro m, numbered as in CMD.MACRO).
+An item, a tone or a response, is sent at an edge where ``coll_valid`` and ``coll_ready`` are both 1. The collector
+grants a slot to one partition of a column at a time, and ``coll_ready`` may therefore depend on ``coll_valid`` and
+``coll_resp`` of both partitions of the column within the same cycle. A partition must not make ``coll_valid`` or
+``coll_resp`` depend on ``coll_ready`` combinationally. A tone that gets no ``coll_ready`` stays presented and is
+sent at a later edge that grants it.
+
+The partition keeps a sent item and holds ``coll_valid`` at 0 until exactly one of ``coll_ack`` and ``coll_nack``
+has pulsed. The outcome is sampled at the second edge after the send at the earliest, and a response's outcome at
+exactly that edge. After ``coll_ack`` the item is gone. ``coll_nack`` comes only when the collector has dropped a
+tone at a stalled output, and the partition then presents the same tone again, with the same data. A response is
+always acknowledged. ``coll_ack`` and ``coll_nack`` never pulse while no item is in flight. A response is presented
+only between tones (see the specification, Output link), and a tone that has been dropped lets a response go first.
+Each host command gives exactly one response, and its host command credit returns on ``dist_host_credit`` in the
+cycle after the response's ``coll_ack``. The response data is the word read for a memory read ([127:0]; for u_load0
+and u_load1 [63:0]), zero for a memory write, and for a status read [7:0] the MBIST fail flags of the partition's
+macros (bit m for macro m, numbered as in CMD.MACRO).
 
 BIST broadcast
 ~~~~~~~~~~~~~~

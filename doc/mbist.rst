@@ -125,7 +125,7 @@ The march is a host command. The registers are those of the interface document.
      - fail flags of partitions 4 to 7
 
 #. Write CTRL with ENABLE 0, and poll STATUS until ENABLED and BUSY are both 0. The core then takes no tones and
-   has finished every tone and replay that it accepted.
+   has precoded every tone that it accepted and every replay that it sent.
 #. Write CMD with OP 3. STATUS.BUSY rises at once.
 #. Poll STATUS until BUSY is 0. The march takes about 5.3 us, some 530 ``apb_clk`` cycles.
 #. Check that STATUS.ERROR is 0. It reads 1 when the core refused the command because it was still ENABLED, and
@@ -170,9 +170,10 @@ The partition's own SRAM accesses
 ---------------------------------
 
 While ``bist_active`` is 1, every SRAM of a partition takes the broadcast operation, and the partition's own
-accesses wait. No tone is in flight then, because the core refuses the march while ENABLED and reports ENABLED 0
-only after every accepted tone has left. No host memory command is outstanding either, because the march is the
-one command that the core holds. A host command that reaches a partition during a march nonetheless waits until
+accesses wait. No tone or replay reads an SRAM then, because the core refuses the march while ENABLED and reports
+ENABLED 0 only after every accepted tone and every replay already sent has been precoded. Their results may still
+wait in the output buffers, which read no SRAM. No host memory command is outstanding either, because the march is
+the one command that the core holds. A host command that reaches a partition during a march nonetheless waits until
 ``bist_active`` falls, and the partition testbench's ``bist`` run drives one to show it.
 
 Tests

@@ -396,7 +396,7 @@ at the second edge after the send at the earliest. The start credit's count of o
 A host response holds no output entry. The partition presents it only in a cycle in which no item is in flight,
 the tone at the head of its buffer, if any, has been sent before, and no result reaches the output buffer at the
 edge that ends the cycle or at either of the two edges after it. It takes the response back from the link when a
-result is due, and presents a dropped response again under the same rule. A tone that has been dropped lets a
+result is due, and presents it again under the same rule. A tone that has been dropped lets a
 response go first, so that host commands complete while the output is stalled. The east end keeps every response, so a
 response's outcome comes from its column control at the second edge after the send. Its host command credit is
 returned on ``dist_host_credit`` in the cycle after its ``coll_ack``.
@@ -412,15 +412,21 @@ passes it on at every edge. C0 takes only column 0's partitions, and C(k) takes 
 in which C(k-1) is empty. Items never stop in the conveyor. As in the spine, the register of bit b of C(k) lies
 beside the pins of bit b of column k's partitions.
 
-The column control of column k lies in the spine beside the partitions' pins. It raises ``coll_ready`` of both of
-its partitions for a cycle in which the slot that reaches C(k) is empty. ``coll_ready`` of column k is driven from
-a register at column k whose input column k-1 forms from its own copy of C(k-2)'s valid bit and its partitions'
-sends, so the slot is known one cycle ahead within one hop. Where both partitions of a column send at the same
-edge, a tone is taken before a response, and the north partition's item before the south partition's item of
-the same kind. A response that lost a double send to a tone is owed the next slot: the column control holds its
-partner's ``coll_ready`` low until the response has been sent. Without that a stalled output would keep a
-response behind a tone that the east end drops each time. The other partition gets ``coll_nack`` at the second edge after the send. A response's outcome
-comes from its column control, and a tone's from the east end.
+The column control of column k lies in the spine beside the partitions' pins. Whether the slot that reaches C(k) is
+empty is held in a register at column k (the free-slot register), whose input column k-1 forms from its own copy of
+C(k-2)'s valid bit and its partitions' sends, so the slot is known one cycle ahead within one hop. In a cycle in
+which the slot is empty, both partitions get ``coll_ready`` unless both present an item. Then only one of them gets
+it: a tone before a response, and otherwise the north partition. ``coll_ready`` therefore follows both partitions'
+``coll_valid`` and ``coll_resp`` within the cycle, through a few gates of the column control, and the partitions
+drive both from their link registers. No two items ever share a slot. A partition that presents an item and gets no
+``coll_ready`` keeps presenting it, and the item is sent at the next edge that grants it, one cycle later when the
+slot stays empty.
+
+A response that lost to a tone is owed the next slot, and the column control holds its partner's ``coll_ready`` low
+until the response has been sent. Without that a stalled output would keep a response behind a tone that the east
+end drops each time. C(k) keeps a copy of this flag with the same next state, so that it takes the granted item
+without reading ``coll_ready``. A response's outcome comes from its column control and is always an acknowledge. A
+tone's outcome comes from the east end, so ``coll_nack`` stands only for a tone dropped at a stalled output.
 
 The east end takes each item that leaves C3. A response goes to the host response register, which is always free
 because only one host command is outstanding. A tone goes to the output register when it is empty or when its tone
@@ -640,14 +646,14 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 Every APB flop returns to its reset state, except that the table is cleared only once the core has released it.
-While the APB domain is in reset, ``apb_pready`` is 0. The core domain takes ``apb_rst_n`` through a
-three-flop synchronizer of its own and holds its enable request low while the pin is low, so a CTRL.ENABLE that
-has not yet taken its reset value (at power-up) never reaches the core. CTRL.ENABLE falls to 0, so the core stops taking input
-tones, closes the report windows, cancels unsent replays and lets accepted tones finish, then reports ENABLED 0.
-Until that report arrives, STATUS.CLEARING is 1 and the table keeps its contents, so no table entry changes while
-the core reads it. A command outstanding in the core domain is finished there and its answer is discarded: the
-APB half starts with BUSY 1 and falls to BUSY 0 only when the core has closed the old handshake, so a new command
-can never be matched with an old answer.
+While the APB domain is in reset, ``apb_pready`` is 0. The core domain takes ``apb_rst_n`` through a three-flop
+synchronizer of its own and holds its enable request low while the pin is low, so a CTRL.ENABLE that has not yet
+taken its reset value (at power-up) never reaches the core. CTRL.ENABLE falls to 0, and the core disables as
+described under Enable below, so it reports ENABLED 0 once the accepted tones and the replays already sent have been
+precoded. Until that report arrives, STATUS.CLEARING is 1 and the table keeps its contents, so no table entry
+changes while the core reads it. A command outstanding in the core domain is finished there and its answer is
+discarded: the APB half starts with BUSY 1 and falls to BUSY 0 only when the core has closed the old handshake, so a
+new command can never be matched with an old answer.
 
 Enable
 ~~~~~~
@@ -655,12 +661,20 @@ Enable
 CTRL.ENABLE is synchronized into the core by three flops and registered once more, together with the APB reset
 term, before the distributor and the peak engine read it. On a rising ENABLE the core starts taking tones and
 reports ENABLED 1.
-On a falling ENABLE it behaves as after an APB reset: it stops taking tones, closes the windows, cancels unsent
-replays, lets accepted tones and replays already sent finish, and then reports ENABLED 0. Stored slots survive a disable.
-A full symbol captures the slot of every valid entry again before its window opens, so replays after the next
-enable use the new table's vectors. A symbol that leaves out a reserved tone can replay that slot's older vector,
-which is a known weakness of this design. The table can be written
-only while both CTRL.ENABLE and STATUS.ENABLED are 0.
+
+On a falling ENABLE, and in the same way after an APB reset, the core stops taking tones, closes the report windows
+and cancels unsent replays. The distributor's enable state then falls at the first edge at which the input register
+is empty, ``tone_in_ready`` is low, the peak engine is idle and at least 40 edges have passed since the last edge at
+which the distributor sent a tone, a reserved tone or a replay to a partition. Every such send starts the count
+again, and the core reports ENABLED 0 once the state has fallen. The 40 edges cover a tone of column 3 from its send
+to its partition's output register (one edge into the input register, fwd(3) = 2 spine stages and 37 cycles of
+schedule), since a partition never stalls a started tone. ENABLED therefore falls once every accepted tone and every
+replay already sent has been precoded. Their results may still wait in the output buffers and leave afterwards.
+
+Stored slots survive a disable. A full symbol captures the slot of every valid entry again before its window opens,
+so replays after the next enable use the new table's vectors. A symbol that leaves out a reserved tone can replay
+that slot's older vector, which is a known weakness of this design. The table can be written only while both
+CTRL.ENABLE and STATUS.ENABLED are 0.
 
 Command handshake
 ~~~~~~~~~~~~~~~~~
