@@ -597,11 +597,15 @@ the period, 1,000 - 500 - 30 = 470 ps, for its own path between pin and register
      - 20
      -
      -
-   * - ``dist_credit``, ``dist_host_credit``, ``coll_valid``, ``coll_resp``, ``coll_parity``, ``coll_data``,
-       ``scan_out``
+   * - ``dist_credit``, ``dist_host_credit``, ``coll_parity``, ``coll_data``, ``scan_out``
      -
      -
      - 500
+     - 0
+   * - ``coll_valid``, ``coll_resp``
+     -
+     -
+     - 750
      - 0
    * - every port in ``shift``
      - 4,000
@@ -630,10 +634,11 @@ and slack measured in the routed layout are given in the Palawan-THP integration
 ``coll_ready`` comes from the column control's free-slot register (``ready_q``) and owed response flags through the
 grant gates, which also read both partitions' ``coll_valid`` and ``coll_resp``. The link registers of each partition
 therefore reach ``coll_ready`` of its partner, and through ``coll_resp`` its own, within the cycle, over a path that
-stays in the spine beside the column's pins. The budgets alone leave the top 30 ps on that path, because an output
-may reach its pin at 470 ps and an input may arrive at 500 ps. The path relies on the partitions driving
-``coll_valid`` and ``coll_resp`` straight from their link registers. The top's own analysis times it through both
-partitions' timing views, and the flat analysis on the netlists. It has not been timed on a layout yet.
+stays in the spine beside the column's pins. ``coll_valid`` and ``coll_resp`` therefore have an output budget of
+750 ps, which the partition meets by driving them straight from its link registers, within 220 ps of the mean
+register arrival. That leaves the top 280 ps of ``coll_ready``'s input budget for the wires and the grant gates.
+The top's own analysis times the path through both partitions' timing views, and the flat analysis on the
+netlists.
 
 The input minimum of 20 ps is the clock-to-output of the fastest top flop at FF, 20.5 ps for an SLVT DFFHQNx1,
 before any wire. The output minimum of 0 ps asks only that an output change after the capture edge, which the

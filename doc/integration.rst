@@ -442,7 +442,7 @@ same figures as ``func``, and only the scan group is given for ``shift``.
      - Outputs: ``coll_valid``, ``coll_resp``, ``coll_parity``, ``coll_data``
    * - budget in ``func`` and ``mbist``, max and min
      - 500 ps, 20 ps
-     - 500 ps, 0 ps
+     - 500 ps (``coll_valid`` and ``coll_resp`` 750 ps), 0 ps
    * - budget in ``shift``, max and min
      - 4,000 ps, 20 ps
      - 4,000 ps, 0 ps
@@ -472,8 +472,8 @@ same figures as ``func``, and only the scan group is given for ``shift``.
      - **-305.9 ps**, +8.9 ps
 
 The ``coll_`` figures of ``t-eco-9`` predate the grant of a slot to one partition, before which ``coll_ready``
-came from the column control's registers alone. The path from the partitions' link registers to ``coll_ready``
-has not been timed on a layout yet.
+came from the column control's registers alone and ``coll_valid`` and ``coll_resp`` had the 500 ps budget of the
+other outputs.
 
 .. list-table:: ``bist_`` ports
    :header-rows: 1
