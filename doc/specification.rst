@@ -501,7 +501,7 @@ core domain's, which must therefore stay within 3,600. The counts below are thos
      - 894
      - chain 3
    * - distributor with spine stage 0
-     - 464
+     - 470
      - input register 204, stage 0 219
    * - spine stages 1 and 2
      - 452
@@ -522,16 +522,16 @@ core domain's, which must therefore stay within 3,600. The counts below are thos
      - 976
      - 4 x 244
    * - column controls, outcome lane, notice lane
-     - 115
+     - 99
      -
    * - output register and host response register
      - 366
      - 238 + 128
    * - core total
-     - 3,520
+     - 3,510
      - limit 3,600 on chains 0 to 2
 
-Cut into three stripes, the core flops give chains of 1,173, 1,173 and 1,174.
+Cut into three stripes, the core flops give chains of 1,170 each.
 
 Throughput
 ----------
