@@ -85,7 +85,9 @@
       "+test=overlap",
       "+test=hold",
       "+test=mbist_fault +fault_part=6 +fault_macro=5 +fault_addr=201 +fault_bit=93 +fault_value=0 +couple_parts=15",
-      "+test=mbist_fault +fault_part=3 +fault_macro=7 +fault_addr=14 +fault_bit=60 +fault_value=1 +couple_parts=240"
+      "+test=mbist_fault +fault_part=3 +fault_macro=7 +fault_addr=14 +fault_bit=60 +fault_value=1 +couple_parts=240",
+      "+test=drain",
+      "+test=collide"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,6 +47,7 @@ OP_APB_POLL_WATCH = 0x1E
 OP_READ_VICTIMS = 0x1F
 OP_RESET_PAIR = 0x20
 OP_HOLD_INPUT = 0x21
+OP_STOP_WATCH = 0x22
 
 # partition bench commands
 PART_END = 0x00
@@ -1434,6 +1435,116 @@ def top_burst(seed):
     return case
 
 
+def shared_memory_write(case, macro, address, word):
+    """One word written to the same place in every partition, with WDATA written once."""
+    for position in range(2 if macro >= model.COEF_MACROS else 4):
+        case.apb_write(model.ADDRESS_WDATA + 4 * position, (word >> (32 * position)) & MASK32)
+    for part in range(model.PARTITIONS):
+        case.command_write(part, macro, address, model.OP_MEMORY_WRITE)
+        case.poll_done()
+
+
+def top_drain(seed):
+    """Disables in the middle of a full-rate stream. In the first passes an MBIST command is the next APB transfer,
+    written again while the core refuses it, and the tones left waiting at the port read words that the march leaves
+    as they were. The later passes read STATUS back to back after the disable, from the first or the second APB cycle
+    after it."""
+    case = TopCase("drain", seed)
+    rng = case.rng
+    case.power_up()
+    case.mbist()
+
+    # one coefficient group in every partition and the load word of one of its tones
+    local = rng.randint(1, 510)
+    group = local // 8
+    for macro, address, word in model.coefficient_writes(group, random_coefficients(rng)):
+        shared_memory_write(case, macro, address, word)
+    for part in range(model.PARTITIONS):
+        case.memory_write(part, *model.load_location(local), random_load_word(rng, 4))
+    case.enable()
+
+    # Odd tones read the MBIST image's exponent 5 where their load word is not written, both before and after a
+    # march, so those outside the group read the same words in every pass. Every row takes a tone of its own, so that
+    # a wrong vector is matched against its own tone only.
+    group_locals = [local] + rng.sample([odd for odd in range(8 * group + 1, 8 * group + 8, 2) if odd != local], 2)
+    image_locals = [odd for odd in range(1, 511, 2) if odd // 8 != group]
+    rng.shuffle(image_locals)
+
+    # Each stream starts on an APB edge once every credit is back, so the shift moves the CTRL write through the
+    # burst of the third row one cycle at a time. The MBIST passes write CTRL 16 and 26 cycles after the fourth row
+    # starts, so that a march that starts too early meets tones that are still precoding.
+    rows = 10
+    passes = [(True, 0, 0, offset) for offset in (16, 26)]
+    passes += [(False, apb_idle, shift, 16) for apb_idle in (0, 1) for shift in range(10)]
+    for mbist, apb_idle, shift, offset in passes:
+        case.note()
+        case.emit(OP_APB_IDLE, 1)
+        first = case.stream
+        locals_used = [image_locals.pop() for _ in range(rows)]
+        if mbist and group_locals:
+            locals_used[:len(group_locals)] = group_locals
+            group_locals = []
+        indices = [512 * part + row_local for row_local in locals_used for part in range(model.PARTITIONS)]
+        streams = [case.tone(indices[0], gap=40 + shift)] + case.tones(indices[1:])
+        case.wait_accepted(streams[3 * model.PARTITIONS if mbist else model.PARTITIONS])
+        case.idle(offset)
+        case.apb_write(model.ADDRESS_CTRL, 0)
+        if apb_idle:
+            case.emit(OP_APB_IDLE, apb_idle)
+        if mbist:
+            case.block.apb_write(model.ADDRESS_CMD, model.command_word(op=model.OP_MBIST))
+            case.emit(OP_STOP_WATCH, first | (1 << 32) | (2000 << 64))
+            case.estimate += 6000
+            case.apb_read(model.ADDRESS_MBIST)
+            case.apb_read(model.ADDRESS_MBIST + 4)
+        else:
+            case.emit(OP_STOP_WATCH, first | (200 << 64))
+            case.estimate += 400
+        case.enable()
+        case.wait_accepted(streams[-1])
+    case.finish()
+    return case
+
+
+def out_of_order(rng, indices, share=3):
+    """About one burst of eight in share has one of its tones moved to another place in the burst. The first and the
+    last burst of the symbol stay in order."""
+    bursts = [indices[start:start + model.PARTITIONS] for start in range(0, len(indices), model.PARTITIONS)]
+    for burst in bursts[1:-1]:
+        if rng.randrange(share) == 0:
+            source, destination = rng.sample(range(len(burst)), 2)
+            burst.insert(destination, burst.pop(source))
+    return [index for burst in bursts for index in burst]
+
+
+def top_collide(seed):
+    """Every table entry valid, short symbols at full rate with about one tone in three bursts out of the interleaved
+    order, and the rounds of each symbol's window while the next one streams, so that replays and tones of the two
+    partitions of a column reach the conveyor in the same cycle."""
+    case = TopCase("collide", seed)
+    rng = case.rng
+    case.power_up()
+    table = choose_reserved(rng, model.SLOTS, locals_pool=range(1, 40))
+    setup_traffic(case, rng, table)
+    reserved_locals = sorted({index & 511 for index in table.values()})
+
+    case.note()
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
+    case.tones(out_of_order(rng, short_symbol(rng, 40, reserved_locals)))
+    parity = case.block.parity
+    case.wait_accepted(case.stream - 1)
+    for _ in range(4):
+        case.note()
+        case.tones(out_of_order(rng, short_symbol(rng, 40, reserved_locals)))
+        symbol_rounds(case, parity)
+        parity = case.block.parity
+        case.wait_accepted(case.stream - 1)
+    case.drain()
+    case.latency_end()
+    case.finish()
+    return case
+
+
 TOP_CASES = {
     "workload": top_workload,
     "mbist": top_mbist,
@@ -1446,6 +1557,8 @@ TOP_CASES = {
     "stall": top_stall,
     "peak": top_peak,
     "burst": top_burst,
+    "drain": top_drain,
+    "collide": top_collide,
 }
 
 

@@ -13,6 +13,13 @@ localparam int PATTERN_DEPTH = 4096;
 // synchronizer stages, the three registers that every unit takes the reset through, and the port's register
 localparam int RESET_DEPTH = 7;
 
+// A tone accepted at edge e reaches the spine register at edge e + 1 at the earliest and its partition's input
+// register at edge e + 2 + fwd(k). Its result is in the output register 37 cycles later, so STATUS cannot show
+// ENABLED 0 after a disable before edge e + 39 + fwd(k).
+localparam int PARTITION_LATENCY = 37;
+localparam int STOP_EDGES = 2 + PARTITION_LATENCY;
+localparam int FORWARD_STAGES [0:3] = '{0, 0, 1, 2};
+
 // command codes of the case files
 localparam logic [7:0] OP_END = 8'h00;
 localparam logic [7:0] OP_APB_WRITE = 8'h01;
@@ -47,6 +54,7 @@ localparam logic [7:0] OP_APB_POLL_WATCH = 8'h1e;
 localparam logic [7:0] OP_READ_VICTIMS = 8'h1f;
 localparam logic [7:0] OP_RESET_PAIR = 8'h20;
 localparam logic [7:0] OP_HOLD_INPUT = 8'h21;
+localparam logic [7:0] OP_STOP_WATCH = 8'h22;
 
 logic core_clk = 1'b0;
 logic apb_clk = 1'b0;
@@ -211,7 +219,10 @@ int stream_gap [0:STREAM_DEPTH-1];
 bit stream_accepted [0:STREAM_DEPTH-1];
 bit stream_flushed [0:STREAM_DEPTH-1];
 longint accept_edge [0:STREAM_DEPTH-1];
+bit stream_in_order [0:STREAM_DEPTH-1];
 int accepted_count = 0;
+int order_pointer = 0;
+longint stopped_edge = -1;
 bit withdraw_request = 1'b0;
 bit stream_hold = 1'b0;
 int gap_left = 0;
@@ -225,8 +236,13 @@ task automatic flush_stream();
   stream_next = stream_tail;
 endtask
 
+// a tone keeps the interleaved order when its partition is the one after that of the last accepted tone
 always @(posedge core_clk) begin
   if (tone_in_valid && tone_in_ready) begin
+    if (stopped_edge >= 0)
+      fail($sformatf("tone %0d accepted after STATUS read ENABLED 0 with CTRL.ENABLE 0", tone_in_data[203:192]));
+    stream_in_order[stream_offered] = int'(tone_in_data[203:201]) == order_pointer;
+    order_pointer = (int'(tone_in_data[203:201]) + 1) % 8;
     stream_accepted[stream_offered] = 1'b1;
     accept_edge[stream_offered] = core_edge;
     accepted_count++;
@@ -303,6 +319,8 @@ int latency_limit_first = 46;
 int latency_column_max [0:3];
 int latency_first_max = 0;
 int latency_count = 0;
+int latency_outside_count = 0;
+int latency_outside_max = 0;
 int output_count = 0;
 
 // segments of tone_out_ready that run ahead of the mode
@@ -375,7 +393,14 @@ task automatic match_output(input logic [235:0] data, input logic parity, input 
     if (entry_stream(entry) < last_original[part])
       fail($sformatf("tone %0d of partition %0d left after a later start (stream %0d after %0d)", data[235:224], part, entry_stream(entry), last_original[part]));
     last_original[part] = entry_stream(entry);
-    if (latency_on) begin
+    // the limits do not hold for a tone that broke the interleaved order
+    if (latency_on && !stream_in_order[entry_stream(entry)]) begin
+      latency = int'(first_edge - accept_edge[entry_stream(entry)]) - 1;
+      latency_outside_count++;
+      if (latency > latency_outside_max)
+        latency_outside_max = latency;
+    end
+    else if (latency_on) begin
       latency = int'(first_edge - accept_edge[entry_stream(entry)]) - 1;
       limit = data[235:224] == 12'd0 ? latency_limit_first : latency_limit[column];
       latency_count++;
@@ -402,6 +427,11 @@ always @(posedge core_clk) begin
   if (core_pin_edges < RESET_DEPTH)
     core_pin_edges <= core_pin_edges + 1;
 end
+
+// the distributor's order pointer is back at partition 0 whenever the input port is in reset
+always @(posedge core_clk)
+  if (ports_known && ports_in_reset)
+    order_pointer = 0;
 
 // outputs are judged in every edge in which the output register is out of reset, so a vector that leaves between
 // the pin's fall and the reset's arrival is matched like any other
@@ -521,6 +551,8 @@ task automatic observe_apb(input logic write, input logic [11:0] byte_address, i
   if (write && slverr === 1'b0) begin
     if (address == 12'h000)
       control_enable = wdata[0];
+    if (address == 12'h000 && wdata[0])
+      stopped_edge = -1;
     if (address == 12'h008) begin
       if (command_open)
         fail("CMD write accepted while a command is outstanding");
@@ -704,6 +736,41 @@ task automatic check_victim(input int part, input int macro);
                    macro, part, expected, coupled_bit, seen));
 endtask
 
+// the first STATUS read of ENABLED 0 after a disable, taken after core edge low_edge, against every tone accepted
+// since stream number first
+task automatic check_stop(input int first, input longint low_edge);
+  int part;
+  int earliest;
+  int cycles;
+  int closest;
+  int closest_margin;
+  closest = -1;
+  closest_margin = 0;
+  for (int s = first; s < stream_tail; s++)
+    if (stream_accepted[s]) begin
+      part = int'(stream_data[s][203:201]);
+      earliest = STOP_EDGES + FORWARD_STAGES[part % 4];
+      cycles = int'(low_edge - accept_edge[s]);
+      if (cycles < 0)
+        fail($sformatf("tone %0d (stream %0d) accepted %0d cycles after STATUS read ENABLED 0", stream_data[s][203:192],
+                       s, -cycles));
+      else if (cycles < earliest)
+        fail($sformatf("STATUS read ENABLED 0 %0d cycles after tone %0d (partition %0d) was accepted, before its result can be in the output register (%0d)",
+                       cycles, stream_data[s][203:192], part, earliest));
+      if (closest < 0 || cycles - earliest < closest_margin) begin
+        closest = s;
+        closest_margin = cycles - earliest;
+      end
+    end
+  if (closest < 0) begin
+    fail($sformatf("no tone accepted since stream %0d, so the disable cannot be judged", first));
+    return;
+  end
+  part = int'(stream_data[closest][203:201]);
+  $display("stop: STATUS read ENABLED 0 %0d cycles after tone %0d (partition %0d) was accepted, earliest %0d",
+           low_edge - accept_edge[closest], stream_data[closest][203:192], part, STOP_EDGES + FORWARD_STAGES[part % 4]);
+endtask
+
 initial begin
   if (!$value$plusargs("test=%s", test_name))
     test_name = "workload";
@@ -740,6 +807,7 @@ initial begin
     stream_gap[s] = 0;
     stream_accepted[s] = 1'b0;
     stream_flushed[s] = 1'b0;
+    stream_in_order[s] = 1'b0;
     accept_edge[s] = 0;
   end
   for (int entry = 0; entry < EXPECTED_DEPTH; entry++) begin
@@ -773,7 +841,8 @@ initial begin
     opcode = command[255:248];
     if (opcode != OP_APB_WRITE && opcode != OP_APB_READ && opcode != OP_APB_POLL && opcode != OP_APB_IDLE &&
         opcode != OP_APB_READ_FLAGS && opcode != OP_APB_POLL_WATCH && opcode != OP_TONE && opcode != OP_PEAK &&
-        opcode != OP_OUT_PATTERN && opcode != OP_NOTE && opcode != OP_READ_VICTIMS && opcode != OP_HOLD_INPUT)
+        opcode != OP_OUT_PATTERN && opcode != OP_NOTE && opcode != OP_READ_VICTIMS && opcode != OP_HOLD_INPUT &&
+        opcode != OP_STOP_WATCH)
       apb_aligned = 1'b0;
     case (opcode)
       OP_END:
@@ -1002,6 +1071,55 @@ initial begin
         cancel_before(int'(command[63:32]), 1'b0);
       end
 
+      // STATUS read back to back after CTRL.ENABLE was written 0, and with bit 32 set, MBIST commands written first and
+      // again while the core refuses them. The first read of ENABLED 0 is held against the tones accepted since stream
+      // number [31:0], and no tone may be accepted after it until CTRL.ENABLE is written 1. [95:64] limits the reads.
+      OP_STOP_WATCH: begin
+        longint low_edge;
+        int refusals;
+        bit refused;
+        bit low_before;
+        low_edge = -1;
+        refusals = 0;
+        polls = 0;
+        refused = command[32];
+        while (refused && polls < int'(command[95:64])) begin
+          low_before = low_edge >= 0;
+          apb_transfer(1'b1, 12'h008, 32'h3, read_data, read_error);
+          if (read_error !== 1'b0)
+            fail("MBIST command write refused with pslverr");
+          do begin
+            apb_transfer(1'b0, 12'h004, 32'h0, read_data, read_error);
+            polls++;
+            if (read_data[2] === 1'b0 && low_edge < 0)
+              low_edge = core_edge - 1;
+          end while (read_data[0] !== 1'b0 && polls < int'(command[95:64]));
+          if (read_data[0] !== 1'b0)
+            fail($sformatf("MBIST command still BUSY after %0d STATUS reads", polls));
+          refused = read_data[0] === 1'b0 && read_data[1] === 1'b1;
+          if (refused && low_before)
+            fail("MBIST command refused although STATUS read ENABLED 0 before its CMD write");
+          if (refused)
+            refusals++;
+        end
+        if (refused)
+          fail($sformatf("MBIST command refused %0d times, the last time after %0d STATUS reads", refusals, polls));
+        while (low_edge < 0 && polls < int'(command[95:64])) begin
+          apb_transfer(1'b0, 12'h004, 32'h0, read_data, read_error);
+          polls++;
+          if (read_data[2] === 1'b0)
+            low_edge = core_edge - 1;
+        end
+        if (low_edge < 0)
+          fail($sformatf("STATUS still reads ENABLED 1 after %0d reads", polls));
+        else begin
+          stopped_edge = low_edge;
+          check_stop(int'(command[31:0]), low_edge);
+        end
+        if (command[32])
+          $display("stop: MBIST command refused %0d times before the core took it", refusals);
+      end
+
       // tones and reports pushed from here on wait until a core reset is released
       OP_HOLD_INPUT: begin
         stream_hold = 1'b1;
@@ -1085,6 +1203,8 @@ initial begin
           latency_max = 0;
           latency_count = 0;
           latency_first_max = 0;
+          latency_outside_count = 0;
+          latency_outside_max = 0;
           for (int column = 0; column < 4; column++) begin
             latency_limit[column] = int'(command[32 + 8 * column +: 8]);
             latency_column_max[column] = 0;
@@ -1100,6 +1220,9 @@ initial begin
           $display("latency: %0d tones, largest %0d cycles, by column %0d %0d %0d %0d, tone 0 %0d", latency_count,
                    latency_max, latency_column_max[0], latency_column_max[1], latency_column_max[2],
                    latency_column_max[3], latency_first_max);
+          if (latency_outside_count > 0)
+            $display("latency: %0d tones out of the interleaved order, not held to the limits, largest %0d cycles",
+                     latency_outside_count, latency_outside_max);
         end
       end
 
