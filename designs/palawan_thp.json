@@ -75,7 +75,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mbist",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5 +fill_memories",
       "+test=handshake",
       "+test=host",
@@ -86,8 +85,7 @@
       "+test=hold",
       "+test=mbist_fault +fault_part=6 +fault_macro=5 +fault_addr=201 +fault_bit=93 +fault_value=0 +couple_parts=15",
       "+test=mbist_fault +fault_part=3 +fault_macro=7 +fault_addr=14 +fault_bit=60 +fault_value=1 +couple_parts=240",
-      "+test=drain",
-      "+test=collide"
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

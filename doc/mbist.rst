@@ -89,11 +89,11 @@ runs in this order:
 Every macro is left holding the checkerboard background, not inverted, in every word.
 
 The specification allows 6,000 ``core_clk`` cycles from the command's arrival in the core domain to its response.
-The top testbench's ``mbist`` run counts the core cycles from the CMD write to the STATUS read that shows BUSY at
-0, which also includes both clock crossings of the command and the polling, and it fails above 6,000. On the RTL of
-``c222803``, whose collector precedes the one in the specification's section "Spine, north strip and east end", it
-measured 5,270 cycles (``build/tb/top/mbist.log``). The responses of the new collector take another path, and the
-count on its RTL has not been measured.
+The top testbench's ``drain`` run counts the core cycles of the march after power-up from the CMD write to the
+STATUS read that shows BUSY at 0, which also includes both clock crossings of the command and the polling, and it
+fails above 6,000. On the RTL of ``c222803``, whose collector precedes the one in the specification's section
+"Spine, north strip and east end", the count was 5,270 cycles. On the RTL of ``60d92e1`` it is 5,330 cycles
+(``build/tb/top/drain.log``).
 
 Starting and reading a march
 ----------------------------
@@ -185,9 +185,10 @@ Tests
 
    * - Run
      - What it shows
-   * - top ``+test=mbist``
-     - a march on all 64 macros with no fault gives all flags 0 within 6,000 cycles, and a word read afterwards
-       from each macro holds the checkerboard
+   * - top ``+test=drain``
+     - the march after power-up on all 64 macros with no fault gives all flags 0 within 6,000 cycles, and a word
+       read afterwards from each macro holds the checkerboard. Later in the run, an MBIST command written right
+       after a disable may be refused while the core is still enabled, but never after STATUS has read ENABLED 0
    * - top ``+test=mbist_fault``
      - with one stuck bit planted in a macro model by plusargs, MBIST0 and MBIST1 read exactly that macro's flag.
        ``make tb`` plants bit 93 of word 201 of u_coef5 in partition 6, stuck at 0 (``TB_TOP_FAULT`` in

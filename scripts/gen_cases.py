@@ -515,10 +515,9 @@ def top_workload(seed):
     return case
 
 
-def top_mbist(seed):
-    case = TopCase("mbist", seed)
+def first_march(case):
+    """The march after power-up with its cycle count, then one word of every macro read back."""
     rng = case.rng
-    case.power_up()
     case.mbist(figure=True)
     case.status()
     image = model.mbist_final_image()
@@ -527,8 +526,6 @@ def top_mbist(seed):
             address = rng.randint(0, 255)
             case.memory_read(part, macro, address)
             assert case.block.partitions[part].read(macro, address) == image[part][macro][address]
-    case.finish()
-    return case
 
 
 def top_mbist_fault(seed):
@@ -1444,15 +1441,12 @@ def shared_memory_write(case, macro, address, word):
         case.poll_done()
 
 
-def top_drain(seed):
-    """Disables in the middle of a full-rate stream. In the first passes an MBIST command is the next APB transfer,
-    written again while the core refuses it, and the tones left waiting at the port read words that the march leaves
-    as they were. The later passes read STATUS back to back after the disable, from the first or the second APB cycle
-    after it."""
-    case = TopCase("drain", seed)
+def disable_passes(case):
+    """Disables in the middle of a full-rate stream, on a block that has run a march. In the first passes an MBIST
+    command is the next APB transfer, written again while the core refuses it, and the tones left waiting at the port
+    read words that the march leaves as they were. The later passes read STATUS back to back after the disable, from
+    the first or the second APB cycle after it."""
     rng = case.rng
-    case.power_up()
-    case.mbist()
 
     # one coefficient group in every partition and the load word of one of its tones
     local = rng.randint(1, 510)
@@ -1502,8 +1496,6 @@ def top_drain(seed):
             case.estimate += 400
         case.enable()
         case.wait_accepted(streams[-1])
-    case.finish()
-    return case
 
 
 def out_of_order(rng, indices, share=3):
@@ -1517,13 +1509,11 @@ def out_of_order(rng, indices, share=3):
     return [index for burst in bursts for index in burst]
 
 
-def top_collide(seed):
+def collide_traffic(case):
     """Every table entry valid, short symbols at full rate with about one tone in three bursts out of the interleaved
     order, and the rounds of each symbol's window while the next one streams, so that replays and tones of the two
     partitions of a column reach the conveyor in the same cycle."""
-    case = TopCase("collide", seed)
     rng = case.rng
-    case.power_up()
     table = choose_reserved(rng, model.SLOTS, locals_pool=range(1, 40))
     setup_traffic(case, rng, table)
     reserved_locals = sorted({index & 511 for index in table.values()})
@@ -1541,13 +1531,29 @@ def top_collide(seed):
         case.wait_accepted(case.stream - 1)
     case.drain()
     case.latency_end()
+
+
+def top_drain(seed):
+    """The march after power-up, the disables, and after a reset of both clock domains the colliding traffic."""
+    case = TopCase("drain", seed)
+    case.power_up()
+    first_march(case)
+
+    # each part starts its own generator from the seed, so that a change to one part leaves the others' traffic alone
+    case.rng = random.Random(seed)
+    disable_passes(case)
+    case.drain()
+
+    case.both_reset()
+    case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_BUSY)
+    case.rng = random.Random(seed)
+    collide_traffic(case)
     case.finish()
     return case
 
 
 TOP_CASES = {
     "workload": top_workload,
-    "mbist": top_mbist,
     "mbist_fault": top_mbist_fault,
     "overlap": top_overlap,
     "hold": top_hold,
@@ -1558,7 +1564,6 @@ TOP_CASES = {
     "peak": top_peak,
     "burst": top_burst,
     "drain": top_drain,
-    "collide": top_collide,
 }
 
 

@@ -6,7 +6,8 @@ localparam int COMMAND_DEPTH = 32768;
 localparam int EXPECTED_DEPTH = 16384;
 localparam int STREAM_DEPTH = 16384;
 localparam int PEAK_DEPTH = 1024;
-localparam int ERROR_LIMIT = 20;
+// a run of several parts (drain) still shows the errors of its later parts after a fault in the first
+localparam int ERROR_LIMIT = 40;
 localparam int PATTERN_DEPTH = 4096;
 
 // core_rst_n sampled at edge e reaches tone_in_ready, tone_out_valid and peak_ready at edge e + 7: three

@@ -76,7 +76,7 @@ Liberty and are estimates.
 | Throughput | >= 201 Mtone/s | 221.6 Mtone/s | top bench `+test=workload` |
 | Block latency | <= 46 cycles | 44 (45 for tone 0 after a symbol start) | top bench `workload`, `burst`, `overlap` |
 | Partition latency | <= 39 cycles | 37 | partition bench `+test=workload` |
-| MBIST, all 64 macros | <= 6,000 cycles | 5,330; a planted stuck bit and planted coupling faults are reported in exactly their macros | top bench `mbist`, `mbist_fault` |
+| MBIST, all 64 macros | <= 6,000 cycles | 5,330; a planted stuck bit and planted coupling faults are reported in exactly their macros | top bench `drain`, `mbist_fault` |
 | Partition utilization | 53% | 55.2% routed | `p-eco-7` (the layout of `p-signoff-1` before its V1 step) |
 | Channels between partitions | <= 12 um | 10.42 um between columns, 11.88 um spine | `make check-floorplan-top` on `t-place-9` |
 | Top outline | twice as wide as tall | 817.34 x 408.24 um (2.0021) | `make check-floorplan-top` on `t-place-9` |
