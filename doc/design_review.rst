@@ -210,5 +210,23 @@ figures of the implementation document, and worked the cases through a cycle mod
        time, and the read never completed.
      - high
      - A response that lost a double send to a tone is owed the next slot, and its partner's ``coll_ready`` is
-       held low until the response has been sent.
+       held low until the response has been sent. Since C10 a response loses the grant instead of a double send,
+       and the owed slot is kept.
      - top ``+test=stall`` (reads while ``tone_out_ready`` is low)
+   * - C10
+     - Found after the review by running the top level against its documents. Both partitions of a column got
+       ``coll_ready`` from one free slot, so two items ready in the same cycle were both sent and one was dropped.
+       An in-order tone that met its partner's replay waited for its ``coll_nack`` and another slot and left 47
+       or 48 cycles after its acceptance.
+     - high
+     - The column control grants the slot to one partition only, a tone before a response and otherwise the north
+       one, following both partitions' ``coll_valid`` and ``coll_resp`` within the cycle. No double send remains,
+       so C6's drop outcome is gone, and ``coll_nack`` stands only for a tone dropped at a stalled output.
+     - top ``+test=drain`` (collide traffic: replays, out-of-order tones, latency limit 46 for in-order tones)
+   * - C11
+     - Found in the same way. The distributor's enable state fell once its input register and the peak engine
+       were idle, while tones already sent still read the coefficient SRAMs. An MBIST command written right after
+       the disable was taken with ENABLED 0, and its march corrupted those tones.
+     - high
+     - ENABLED falls only 40 edges after the last tone or replay sent to a partition, once it has been precoded.
+     - top ``+test=drain`` (MBIST as the next APB transfer after CTRL = 0, STATUS polled back to back)
