@@ -16,15 +16,15 @@ palawan_thp,synth_cells,33563
 palawan_thp,timed_endpoints,35883
 palawan_thp,wire_length_um,1.34245e+06
 thp_partition,bench_latency_cycles,37
-thp_partition,cell_area_um2,7139.14
+thp_partition,cell_area_um2,7131.57
 thp_partition,core_area_um2,30895.1
 thp_partition,die_area_um2,31659.1
 thp_partition,excepted_endpoints,0
 thp_partition,exceptions,10
-thp_partition,hold_slack_ns,0.014146
+thp_partition,hold_slack_ns,0.013018
 thp_partition,period_ns,1
-thp_partition,power_mw,76.3605
-thp_partition,setup_slack_ns,0.016405
+thp_partition,power_mw,76.3101
+thp_partition,setup_slack_ns,0.021645
 thp_partition,synth_cells,47244
-thp_partition,timed_endpoints,36675
-thp_partition,wire_length_um,416208
+thp_partition,timed_endpoints,36654
+thp_partition,wire_length_um,416751
