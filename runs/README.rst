@@ -784,4 +784,24 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 25 (router)
      - 46 slew pins; 49,552 cells, SLVT 1.8%; skew across both levels 100.6 ps SS
+   * - ``p-signoff-2``
+     - partition
+     - full flow again (750 ps budget on ``coll_valid`` and ``coll_resp``), sign-off
+     - +21.6
+     - 0
+     - +13.0 SS, +13.8 FF
+     - 0
+     - 0 (SIGNOFF PASS)
+     - 54,084 cells, 55.2%, SLVT 0.0%
+   * - ``t-route-11``
+     - top
+     - full flow again on the drain and grant RTL, 25 ps level margin, measured pre-tree lead; detailed route
+       beside the partition's (8 threads, 24 iterations, 9,814 s)
+     - -56.4
+     - -1,916
+     - +8.6 SS, -16.6 FF
+     - 0
+     - 64 (router), 62 at the spine's west mouth
+     - 184 slew pins; 49,232 cells, SLVT 1.6%
+
 Records of the runs that decided something are in this folder, one file each.
