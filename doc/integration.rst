@@ -10,12 +10,14 @@ its floorplan, budgets and clocking in the Palawan-THP implementation document. 
 BIST have documents of their own.
 
 The block is not signed off, and the release run does not exist yet. The partition is signed off on the layout
-of ``p-drc-1`` (``p-signoff-1``). The top with the collector and spine of the Palawan-THP specification, section
-"Spine, north strip and east end", is laid out as ``t-eco-10`` and its sign-off run ``t-signoff-1`` fails on hold
-at two endpoints, slew, routing, LVS, DRC and the abstract copy. A figure below names the run that measured it,
-and a figure that only the release run can give is stated as not measured. Figures of ``p-eco-4`` and
-``t-route-4`` describe the earlier layouts, whose top holds the collector that came before the one in the
-specification, and have not been measured again on the current ones unless a later run is named.
+of ``p-signoff-2``. The top with the collector and spine of the Palawan-THP specification, section "Spine, north
+strip and east end", and with the enable drain and the collector grant of the current RTL, is routed as
+``t-route-11``, whose ECO rounds and sign-off are still to come. Its older layout ``t-eco-10`` (RTL before those
+two changes) and that layout's sign-off run ``t-signoff-1`` failed on hold at two endpoints, slew, routing, LVS,
+DRC and the abstract copy. A figure below names the run that measured it, and a figure that only the release run
+can give is stated as not measured. Figures of ``p-eco-4``, ``t-route-4``, ``t-eco-9``, ``t-eco-10`` and
+``t-signoff-1`` describe earlier layouts and have not been measured again on the current ones unless a later run
+is named.
 
 Pins
 ----
@@ -750,11 +752,12 @@ output held 2.4 ps beyond the 0 ps minimum. At SS the ``bist_`` path to ``u_part
 Known limits
 ------------
 
-- The block is not signed off. The top's sign-off run ``t-signoff-1`` on ``t-eco-10`` meets setup (+9.0 ps at
-  SS), the IR drop and the clock checks, and misses hold at FF by 7.1 ps at two endpoints, the slew limit at 46
-  pins, routing and LVS (5 shorts) and DRC (12 M6.AUX.3 markers) at the corner of ``u_part4`` where the west strip
-  meets the spine, and the macro check on the abstract copy. The clock skew across both levels is 100.6 ps at
-  SS on the flow's extraction (at most 100).
+- The block is not signed off. The current top layout ``t-route-11`` misses setup by 56.4 ps and hold at FF by
+  16.6 ps before its ECO rounds, and 62 of its 64 router violations lie where the west strip meets the spine at
+  the corners of ``u_part4`` and ``u_part0``. The older layout's sign-off run ``t-signoff-1`` met setup, IR drop
+  and the clock checks and missed hold at FF by 7.1 ps at two endpoints, the slew limit at 46 pins, routing, LVS
+  and DRC at the same corner, and the macro check on the abstract copy. The clock skew across both levels was
+  100.6 ps at SS on ``t-eco-10`` (at most 100).
 - The kit's ``fakeram_256x128`` and ``fakeram_256x64`` have typical Liberty views only, which are used at every
   corner with a derate of 10%. Every figure that rests on them is an estimate, among them the SRAM path slack, the
   partition's timing views, the hold at the SRAM inputs and the power and IR figures above.
