@@ -427,8 +427,8 @@ The top's tree (``flow/palawan_thp/cts.tcl``) runs a trunk from the south clock 
 and an H along the spine, with the same buffers and wire to every partition pin. The top's registers are grouped by
 place into taps no wider than 100 um, and the taps hang on the trunk's nodes. Each tap is balanced by delay cells in
 its feed to the partitions' mean register arrival, which is the pins' mean arrival plus the registers' mean lead
-behind the pin at SS that the partition's slow view session writes (``thp_partition_clock.txt``, 195.9 ps for
-``p-eco-7``). Before the top's tree is built, the partitions' clock pins take the same figure from that file as a
+behind the pin at SS that the partition's slow view session writes (``thp_partition_clock.txt``, 192.6 ps for
+``p-signoff-2``). Before the top's tree is built, the partitions' clock pins take the same figure from that file as a
 negative ideal latency, so that placement and repair see the partitions clocked as the tree will clock them. The
 clock gates are leaves of the tree, as in the partition. Their registers are hung on the ungated clock while the
 tree is built, and each leaf of gated registers is then driven by the gate or an ICGx8DC copy of it. With a subtree
@@ -457,7 +457,7 @@ the clock pin of ``u_coef0``.
 The hold at the SRAM inputs rests on this tree. After the tree stage of ``p-cts-1`` it was +20.0 ps at FF at worst
 (``u_load0`` ``addr_in[3]``), with no hold buffer at any SRAM input. The signed-off layout has no report of the SRAM
 inputs alone, and its sign-off hold check, which covers them through the macros' hold arcs, finds no endpoint below
-+15.0 ps at FF (``p-signoff-1``). These figures are estimates, because the fakeram models have a typical view only.
++13.8 ps at FF (``p-signoff-2``). These figures are estimates, because the fakeram models have a typical view only.
 
 .. list-table::
    :header-rows: 1
