@@ -46,8 +46,11 @@ among them the grid's VSS), M6 (8), M2 (7) and M4 (4), and spacing against both 
 M4 and M6, all on the distributor's nets. ``t-route-10`` had 23 of 31 there. The cell density in the west strip
 next to the mouth is moderate (56% at x 33 to 37.15 um, y 186 to 206 um, on ``6_repair``), so the wires of the
 distributor, whose input register takes the 205 tone inputs from the whole west edge, crowd the mouth rather than
-the cells. Not tried yet: a routing keep-out band along the partitions' side edges, where they have no pins, and
-tone input pins gathered near the spine.
+the cells. The partitions' ``coll_data`` pins start 0.34 um from their west edge and follow every 0.38 um, so
+at the mouth the first ``coll_data`` pins of ``u_part0`` and ``u_part4``, with their via stacks up to M7 over the
+north row, face each other across the spine where the distributor's nets enter it. Not tried yet: the partition's
+link pins moved away from its west end, a routing keep-out band along the partitions' side edges, where they have
+no pins, and the tone input pins gathered near the spine.
 
 .. list-table::
    :header-rows: 1
