@@ -3,6 +3,7 @@ source flow/clocked.tcl
 source flow/palawan_thp/electrical.tcl
 if {![info exists eco_name]} {
   set eco_name 9_eco
+  set v1_next_round 1
 }
 read_clocked_stage ${eco_name}_repair
 
@@ -29,6 +30,31 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $cleared nets destroyed"
 
+# V1 corner pairs under 23 nm that the previous route left (flow/v1_corners.tcl) are blocked and their nets routed
+# again in this route, when it keeps the other wires: a route of its own for them reads every worker of the top
+# twice over (10.6 and 10.5 min for its first two iterations after t-route-11's first ECO route, which had taken
+# 2 h 0 min), and its first iteration raised the violations from 34 to 75.
+source flow/v1_corners.tcl
+set v1_blockages {}
+if {$keep_wires} {
+  set v1_layer [[[ord::get_db] getTech] findLayer V1]
+  set v1_nets [dict create]
+  foreach pair [v1_corner_pairs $block [expr {23 * [$block getDbUnitsPerMicron] / 1000}]] {
+    lassign $pair cut other distance
+    lassign $cut x0 y0 x1 y1 name
+    puts [format "eco: V1 corner pair of %s at (%.3f, %.3f) blocked, its net routed again" $name \
+      [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+    lappend v1_blockages [odb::dbObstruction_create $block $v1_layer $x0 $y0 $x1 $y1]
+    dict set v1_nets $name 1
+  }
+  foreach name [dict keys $v1_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # In t-eco-3 the route stopped in its third iteration with DRT-1231 on the D pin of a register that the ECO had
 # left in place, u_coll/g_strip[0].g_pair[0].response_q[96], among new hold and repeater cells. When that happens
 # the wires of the named cell's nets are destroyed as well and the route starts again.
@@ -54,11 +80,20 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
-# V1 corner pairs under 23 nm routed again here, with the route's own iteration limit, so that the final stage
-# finds none: in t-eco-9 the final stage's route of one such pair, capped at 10 iterations and restarted twice on
-# DRT-1231, left 126 violations where the ECO route had left 56.
-source flow/v1_corners.tcl
-route_v1_corners $block $build/$eco_name.drc.rpt 24
+foreach blockage $v1_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# V1 corner pairs that this route made are left to the next round's route (v1_next_round, set by the first
+# round), else routed again here with the route's own iteration limit, so that the final stage finds none: in
+# t-eco-9 the final stage's route of one such pair, capped at 10 iterations and restarted twice on DRT-1231,
+# left 126 violations where the ECO route had left 56.
+if {[info exists v1_next_round] && $v1_next_round} {
+  set pairs [llength [v1_corner_pairs $block [expr {23 * [$block getDbUnitsPerMicron] / 1000}]]]
+  puts "eco: $pairs V1 corner pairs under 23 nm left to the next round"
+} else {
+  route_v1_corners $block $build/$eco_name.drc.rpt 24
+}
 
 # every signal net with two or more pins routed
 set open 0
