@@ -176,9 +176,14 @@ top-eco2: top-eco
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/palawan_thp/legalize.tcl -i flow/palawan_thp/eco.tcl,9_eco2_repair,9_eco,flow/palawan_thp/eco2.tcl)
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/v1_corners.tcl -i flow/palawan_thp/eco_route.tcl,9_eco2,9_eco2_repair,flow/palawan_thp/eco2_route.tcl,9_eco2)
 
-# the final layout from the second ECO round's route
-top-final: top-eco2
-	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=9_eco2,$(TOP_COMMON) -i flow/v1_corners.tcl,10_final,9_eco2,flow/final.tcl)
+# the final layout from the first ECO round's route (TOP_FINAL_FROM=9_eco2: from the second round's)
+# On t-route-11 the second round's route, which keeps every other wire, stalled at 1,118 violations (mostly M2 and
+# M3 shorts) from its third iteration on: its repair had taken out the first buffer below four late taps, so that
+# each tap drives several clock gate copies on a new net, and the router's DRT-1231 restart destroyed an apb_clk
+# leaf net as well. The first round's route had left 34.
+TOP_FINAL_FROM ?= 9_eco
+top-final: $(if $(filter 9_eco2,$(TOP_FINAL_FROM)),top-eco2,top-eco)
+	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=$(TOP_FINAL_FROM),$(TOP_COMMON) -i flow/v1_corners.tcl,10_final,$(TOP_FINAL_FROM),flow/final.tcl)
 
 top-gds: top-final $(if $(TOP_PARTITION),partition-gds)
 	$(STAGE) $(TOP)/gds -i $(TOP)/10_final.hash -i $(PART)/gds.hash -i flow/gds.sh -o $(TOP)/final.gds \
