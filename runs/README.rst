@@ -803,5 +803,26 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - 0
      - 64 (router), 62 at the spine's west mouth
      - 184 slew pins; 49,232 cells, SLVT 1.6%
+   * - ``t-eco-11``
+     - top
+     - ECO rounds on ``t-route-11`` (14 threads): the first (463 cells, every wire routed again, 34 violations);
+       the second (68 cells, other wires kept) stalled at about 1,120 violations and was stopped; final stage
+       from the first round, its V1 corner pair routed (48 violations left)
+     - -10.0
+     - -44.7
+     - +7.3 SS, -13.8 FF
+     - n/a
+     - 48 (router), 39 at the spine's west mouth
+     - 46 slew pins; 49,681 cells, SLVT 1.7%
+   * - ``t-signoff-2``
+     - top
+     - sign-off of ``t-eco-11``'s final layout with ``--record`` (partitions of ``p-signoff-2``), flat timing,
+       clock and shift simulation across both levels
+     - -10.0
+     - -44.7
+     - -3.1 TT, -13.9 FF
+     - n/a
+     - 48 (router), 89 DRC markers
+     - 13 LVS shorts; skew across both levels 78.3 ps SS; flat hold -14.2 ps FF, tone inputs +8.6 ps FF
 
 Records of the runs that decided something are in this folder, one file each.

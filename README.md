@@ -7,39 +7,40 @@ It is built in ASAP7 at 1.0 GHz as the top level `palawan_thp`, which holds eigh
 `thp_partition` (three complex MACs, six 256x128 coefficient SRAMs and two 256x64 load SRAMs each), with an APB
 register file, memory BIST and full scan.
 
-![palawan_thp, routed (t-eco-10)](doc/images/palawan_thp.png)
+![palawan_thp, final layout (t-eco-11)](doc/images/palawan_thp.png)
 
-`palawan_thp` after the final stage of `t-eco-10` (RTL of `7a49dfb`, before the drain and grant changes) with its
-rows filled (placement density map): 817.34 x 408.24 um, the eight partitions in two rows (north R0, south MX)
-around an 11.88 um spine and 10.42 um channels, the top's units in the strips around them. The current layout
-(`t-route-11`) has the same floorplan. The routed partition of `p-signoff-2` is in `doc/images/thp_partition.png`:
-three coefficient macro pairs along the north edge, the load pair beside the datapath, 177.93 um square.
+`palawan_thp` after the final stage of `t-eco-11` (RTL of `60d92e1`) with its rows filled (placement density
+map): 817.34 x 408.24 um, the eight partitions in two rows (north R0, south MX) around an 11.88 um spine and
+10.42 um channels, the top's units in the strips around them. The routed partition of `p-signoff-2` is in
+`doc/images/thp_partition.png`: three coefficient macro pairs along the north edge, the load pair beside the
+datapath, 177.93 um square.
 
 ## Targets and results
 
 The design is **not signed off**: the partition is (`p-signoff-2`), the top is not. This README's figures come
-from commit `3e008f6` and the runs named in each line. Since `t-eco-10` the RTL has two fixes (the enable drain
-and one grant a collector slot, `runs/drain-1.rst`), the partition has a 750 ps budget on `coll_valid` and
-`coll_resp`, and the top's port budgets count from the mean of both levels' registers with a 25 ps level margin.
-Both levels were laid out again on them: the partition to its sign-off, the top to its detailed route
-(`t-route-11`), whose ECO rounds were still running when these figures were written. Figures of the top's older
-layout (`t-eco-10`, `t-signoff-1`, RTL of `7a49dfb`) are named as such.
+from commit `dbeacf0` and the runs named in each line. Both levels carry the RTL of the enable drain and
+of one grant a collector slot (`runs/drain-1.rst`), the partition's 750 ps budget on `coll_valid` and `coll_resp`,
+and the top's port budgets from the mean of both levels' registers with a 25 ps level margin in the top's own
+analysis.
 
 - `thp_partition`, run `p-signoff-2` (`runs/p-signoff-2.rst`): **SIGNOFF PASS** on commit `043969c`. Setup
   +21.6 ps at SS, hold +13.8 ps at FF and +13.0 ps at SS, port skew 10.0 ps, clock slew 52.4 ps, no pin over the
   slew limit, VDD drop 0.317% and VSS 0.639%, no DRC marker. `make check-clock` gives 260.7 ps insertion and
   44.3 ps skew at SS from the partition's clock pin, every SRAM path keeps at least 231.7 ps (estimate), and the
   shift simulation passes through all six chains.
-- `palawan_thp`, run `t-route-11` (`runs/t-route-11.rst`, views of `p-signoff-2`'s global route): routed with
-  setup -56.4 ps at SS (TNS -1,916 ps, peak engine into spine stage 0), hold -16.6 ps at FF, 184 pins over the
-  slew or capacitance limit and 64 router violations, 62 of them where the west strip meets the spine. Its first
-  ECO round's repair reads +15.5 ps setup and +5.2 ps hold at FF on its own estimate (463 cells). Not yet
-  measured on this layout: the ECO's routed result, sign-off, flat timing, the clock across both levels, IR drop
-  and the top's shift simulation.
-- The top's older layout `t-eco-10` and its sign-off run `t-signoff-1` (RTL of `7a49dfb`): setup +9.0 ps, hold
-  -7.1 ps at FF at 2 endpoints, 46 slew pins, 5 LVS shorts and 12 M6.AUX.3 markers at the same corner, skew
-  across both levels 100.6 ps at SS, VDD 1.647% and VSS 1.566%; flat timing in `func` missed hold at FF by 10.3 ps
-  on the tone inputs, against the mean of both levels' registers.
+- `palawan_thp`, layout `t-eco-11` (`runs/t-eco-11.rst`: `t-route-11`, one ECO round, final stage) and its
+  sign-off run `t-signoff-2` (`runs/t-signoff-2.rst`, with `--record`, partitions of `p-signoff-2`):
+  **SIGNOFF OPEN**, 23 checks pass; open: slack, electrical, routing, drc, lvs, macros. Setup -10.0 ps at SS
+  (11 endpoints, the peak engine's path into spine stage 0), hold -13.9 ps at FF (17 endpoints) and -3.1 ps at TT
+  on scan hops between conveyor item registers, +7.1 ps at SS; `shift` setup +475.2 ps; 46 pins over the slew
+  limit at SS; port skew 38.8 ps, clock slew 56.3 ps; VDD drop 1.379% and VSS 1.675% at the top; 13 LVS shorts;
+  48 router violations, 39 of them at the spine's west mouth; 89 DRC markers in the 673 windows that the deck
+  read; 619.6 mW, of which 610.5 mW the SRAMs (estimate).
+- Across both levels on the same runs: flat timing (`make check-flat-timing`) misses setup at SS by 10.0 ps
+  (the same peak engine path) in `func` and `mbist`, and hold at FF by 14.2 ps on the conveyor's scan hops in all
+  three modes; every other figure passes, and the tone inputs keep +8.6 ps of hold at FF and +45.1 ps at SS
+  in all three modes (219 endpoints). The clock (`make check-clock`) passes in every mode: `core_clk` insertion 482.3 ps and skew
+  78.3 ps at SS, 69.0 ps at FF; the shift simulation passes through all 52 chains (`make check-scan`).
 
 The redesign makes every transfer between columns register to register, one partition pitch a cycle: a conveyor
 of one register a column along the north strip, which both rows' output links reach on M7 from the spine edge,
@@ -64,12 +65,12 @@ SRAM path figures rest on the fakeram macros' typical-only Liberty and are estim
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +21.6 ps; top -56.4 ps routed before its ECO (fails; +9.0 ps on the older `t-eco-10`) | `p-signoff-2`; `t-route-11` (flow's extraction) |
-| Hold at SS and FF | >= 0 | partition +13.0 ps SS, +13.8 ps FF; top +8.6 ps SS, -16.6 ps FF routed before its ECO (fails) | `p-signoff-2`; `t-route-11` |
-| Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.52 ns; top: not measured on `t-route-11` | `p-signoff-2` |
-| Flat timing, both levels, `func` | setup and hold >= 0 at SS and FF | not run on the current layouts; on `t-signoff-1` with `p-signoff-1`: setup +8.1 ps SS, hold +16.9 ps SS, hold -10.3 ps FF on the tone inputs (fails) | `make check-flat-timing` |
-| Flat timing, both levels, `mbist` | setup and hold >= 0 at SS and FF | not run | `make check-flat-timing` |
-| Flat timing, both levels, `shift` | setup and hold >= 0 at SS and FF | not run | `make check-flat-timing` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +21.6 ps; top -10.0 ps, 11 endpoints, TNS -44.7 ps, peak engine into spine stage 0 (fails) | `p-signoff-2`; `t-signoff-2` |
+| Hold at SS and FF | >= 0 | partition +13.0 ps SS, +13.8 ps FF; top -13.9 ps FF at 17 endpoints and -3.1 ps TT at 3, scan hops between conveyor item registers (fails) | `p-signoff-2`; `t-signoff-2` |
+| Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.52 ns; top: `mbist` as `func` (-10.0 ps, fails), `shift` +475.2 ps | `p-signoff-2`; `t-signoff-2` |
+| Flat timing, both levels, `func` | setup and hold >= 0 at SS and FF | setup -10.0 ps SS (peak engine into spine stage 0), hold +6.4 ps SS, -14.2 ps FF (TNS -101.7 ps, conveyor scan hops); tone inputs hold +8.6 ps FF, +45.1 ps SS (fails) | `make check-flat-timing` on `t-signoff-2` with `p-signoff-2` |
+| Flat timing, both levels, `mbist` | setup and hold >= 0 at SS and FF | as `func`: setup -10.0 ps SS, hold -14.2 ps FF on the conveyor scan hops; tone inputs hold +8.6 ps FF (fails) | `make check-flat-timing` on `t-signoff-2` with `p-signoff-2` |
+| Flat timing, both levels, `shift` | setup and hold >= 0 at SS and FF | setup +475.2 ps SS, +653.9 ps FF; hold +6.4 ps SS, -14.2 ps FF on the conveyor scan hops (fails); tone inputs hold +8.6 ps FF; every clock gate passes the rising edge | `make check-flat-timing` on `t-signoff-2` with `p-signoff-2` |
 | Throughput | >= 201 Mtone/s | 221.6 Mtone/s | top bench `workload` |
 | Block latency | <= 46 cycles | 44 (45 for tone 0 after a symbol start, at most 45 in interleaved order among replays and out-of-order tones) | top bench `workload`, `burst`, `overlap`, `drain` |
 | Partition latency | <= 39 cycles | 37 | partition bench `workload` |
@@ -77,14 +78,14 @@ SRAM path figures rest on the fakeram macros' typical-only Liberty and are estim
 | Partition utilization | 53% | 55.2% routed | `p-signoff-2` (flow report) |
 | Channels between partitions | <= 12 um | 10.42 um between columns, 11.88 um spine | `make check-floorplan-top` on `t-place-9` (same floorplan) |
 | Top outline | twice as wide as tall | 817.34 x 408.24 um (2.0021) | `make check-floorplan-top` on `t-place-9` (same floorplan) |
-| SLVT share | <= 25% | partition 0.0%; top 1.6% | `p-signoff-2`, `t-route-11` (flow reports) |
+| SLVT share | <= 25% | partition 0.0%; top 1.7% | `p-signoff-2`, `t-eco-11` (flow reports) |
 | Every functional SRAM path | >= 25 ps setup slack | at least +231.7 ps (estimate) | `make check-sram-slack` on `p-signoff-2` |
-| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902, shift simulation passes through all 6; top 1,170 core flops a chain and 894 APB flops by count; the top's shift simulation not run on `t-route-11` (all 52 chains passed on `t-eco-10`) | `check_scan.sh` on `p-signoff-2`; specification's count |
-| Clock insertion | <= 600 ps | partition alone 260.7 ps at SS; across both levels not measured on the current layouts (497.6 ps SS on `t-eco-10`) | `make check-clock` on `p-signoff-2` |
-| Skew across both levels | <= 100 ps | partition alone 44.3 ps SS, 59.3 ps FF; across both levels not measured on the current layouts (100.6 ps SS, 110.8 ps FF on `t-eco-10`, fails) | `make check-clock` on `p-signoff-2` |
-| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.317%, VSS 0.639%; top not measured on `t-route-11` (VDD 1.647%, VSS 1.566% on `t-signoff-1`) | `p-signoff-2`; `t-signoff-1` |
+| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902; top 3 x 1,170 core flops and 894 APB flops; the shift simulation passes through all 6 partition chains and all 52 chains of the top | `make check-scan` on `p-signoff-2` and `t-eco-11` |
+| Clock insertion | <= 600 ps | partition alone 260.7 ps at SS; across both levels `core_clk` 482.3 ps SS, 346.9 ps FF, `apb_clk` 374.0 ps SS | `make check-clock` on `p-signoff-2`; on `t-signoff-2` with `p-signoff-2` |
+| Skew across both levels | <= 100 ps | partition alone 44.3 ps SS, 59.3 ps FF; across both levels `core_clk` 78.3 ps SS, 69.0 ps FF, `apb_clk` 52.6 ps SS, in all three modes | `make check-clock` on `p-signoff-2`; on `t-signoff-2` with `p-signoff-2` |
+| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.317%, VSS 0.639%; top VDD 1.379%, VSS 1.675%; both levels VDD 1.696%, VSS 2.314% | `p-signoff-2`; `t-signoff-2`; `make check-ir-split` | `p-signoff-2`; `t-signoff-2` |
 | Coverage | >= 90% lines and branches | 100% and 100% at both levels | `signoff --only` on `ec3e8b8` (top), `p-signoff-2` |
-| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,661 after synthesis; partition 54,084 routed, top 49,232 routed before its ECO | `p-signoff-2`, `t-route-11` |
+| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,661 after synthesis; partition 54,084 routed, top 49,681 final | `p-signoff-2`, `t-eco-11` |
 
 ## What is closed and what is open
 
@@ -99,18 +100,23 @@ descriptions (`doc/scan.rst`, `doc/mbist.rst`), proved on `p-eco-4` and `t-route
 
 Open, by class:
 
-- top layout on the current RTL: `t-route-11` is routed; its two ECO rounds, final stage, sign-off with
-  `--record`, the flat timing of both levels in `func`, `mbist` and `shift`, the clock across both levels, IR drop
-  and the top's shift simulation are still to be run or recorded,
-- top timing: setup -56.4 ps and hold -16.6 ps at FF on the detailed route before the ECO (the older layout
-  closed setup and left hold -7.1 ps at FF after two ECO rounds),
-- top routing, LVS and DRC: 62 of the 64 router violations of `t-route-11` lie where the west strip meets the
-  spine, at the corners of `u_part4` and `u_part0`, on the distributor's nets; the older layout left 5 LVS
-  shorts and 12 M6.AUX.3 markers there. A floorplan or routing change at the mouth is needed,
-- flat timing: hold at FF on the tone inputs missed by 10.3 ps on `t-signoff-1` against the mean of both levels;
-  the top's constraints now tighten the core port budgets by 25 ps for it, not yet measured flat,
-- clock skew across both levels: 100.6 ps at SS and 110.8 ps at FF on `t-eco-10`; the ECO's bypass of a late
-  tap's first buffer ran on `t-route-11` (three taps) and is not yet measured routed,
+- top timing (`t-signoff-2`): setup -10.0 ps at SS on the peak engine's path into spine stage 0 (11 endpoints),
+  hold -13.9 ps at FF on scan hops between neighbouring conveyor item registers (17 endpoints), 46 pins over the
+  slew limit at SS. The second ECO round, which would repair them, stalled in its route at about 1,120 violations
+  (`runs/t-eco-11.rst`), so the final layout comes from the first round. Not tried yet: a threshold-voltage swap
+  on the routed database, which needs no new route, and delay cells on the scan hops,
+- top routing, LVS and DRC: 39 of the 48 router violations lie where the west strip meets the spine, at the
+  corners of `u_part4` and `u_part0`, on the distributor's nets. The sign-off finds 13 LVS shorts (VDD and VSS with the distributor's
+  nets at the mouth, and conveyor nets of columns 0 and 1 joined through the inside of `u_part0`, `u_part1` and
+  `u_part2`, not yet read in the layout) and 89 DRC markers: M6.AUX.3 (8) and M5.AUX.3 (2) at the mouth, and
+  M4.S.1 (56) and M4.AUX.3 (23) in the north strip above `u_part0` (x 70 to 75 um, y 387.5 um), where the router
+  reported nothing; the deck read 673 of the die's 3,362 windows. The partitions' `coll_data`
+  pins start 0.34 um from their west edge, so their via stacks sit in the spine's mouth; moving the link pins
+  away from the partition's west end, a keep-out band along the partitions' side edges, or the tone input pins
+  gathered near the spine are the next changes, each a new layout of both levels,
+- flat timing of both levels: the same setup and hold misses as the top's own sign-off, in `func` and `mbist`,
+  and the hold miss in `shift`; the tone inputs, which missed hold at FF by 10.3 ps on the older layout, now
+  keep +8.6 ps with one port reference for both levels and the 25 ps level margin,
 - the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
   router's behaviour (`runs/t-groute-10.rst`), and with the views of the partition's global route, whose
   registers lie 201.6 ps behind the clock pin against 192.6 ps on the final partition,
@@ -136,7 +142,7 @@ the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`
 | `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both levels, the partition through global placement, the early sign-off run of each level and the floorplan check with its fault case |
 | `make tb` | both benches in Verilator |
 | `make partition`, `make top` | the flow of each level through clock tree, routing, GDS, views and pictures (`TOP_PARTITION=` builds the top against the partition's views as they stand; `PARTITION_VIEW_STAGE=8_groute` writes the partition's views from its global route into a folder of their own, so that the top can be laid out while the partition routes) |
-| `make top-eco`, `make top-eco2` | the top's two ECO rounds on its routed database: the clock taps balanced on the routed parasitics, slew and capacitance repair, setup at SS and hold at FF, then a route that keeps every other wire after at most 300 changed cells and lays every signal wire again on its guides after more (`flow/palawan_thp/eco.tcl`, `eco_route.tcl`, `eco2.tcl`); `top-final` reads the second round |
+| `make top-eco`, `make top-eco2` | the top's two ECO rounds on its routed database: the clock taps balanced on the routed parasitics, slew and capacitance repair, setup at SS and hold at FF, then a route that keeps every other wire after at most 300 changed cells and lays every signal wire again on its guides after more (`flow/palawan_thp/eco.tcl`, `eco_route.tcl`, `eco2.tcl`); `top-final` reads the first round (`TOP_FINAL_FROM=9_eco2`: the second) |
 | `make partition-eco` | timing repair on the routed partition, then every net routed again on its global-route guides (`flow/eco.tcl`); `partition-final` reads it |
 | `make handoff` | each level's views from its final database (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode, scan description), each read back by the tool that uses it |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each with `--record`, then the project's own checks; outside CI |
