@@ -11,10 +11,9 @@ BIST have documents of their own.
 
 The block is not signed off, and the release run does not exist yet. The partition is signed off on the layout
 of ``p-signoff-2``. The top with the collector and spine of the Palawan-THP specification, section "Spine, north
-strip and east end", and with the enable drain and the collector grant of the current RTL, is routed as
-``t-route-11``, whose ECO rounds and sign-off are still to come. Its older layout ``t-eco-10`` (RTL before those
-two changes) and that layout's sign-off run ``t-signoff-1`` failed on hold at two endpoints, slew, routing, LVS,
-DRC and the abstract copy. A figure below names the run that measured it, and a figure that only the release run
+strip and east end", and with the enable drain and the collector grant of the current RTL, is laid out as
+``t-eco-11``, whose sign-off run ``t-signoff-2`` fails on setup (-10.0 ps at SS), hold (-13.9 ps at FF), slew,
+routing, LVS, DRC and the abstract copy. A figure below names the run that measured it, and a figure that only the release run
 can give is stated as not measured. Figures of ``p-eco-4``, ``t-route-4``, ``t-eco-9``, ``t-eco-10`` and
 ``t-signoff-1`` describe earlier layouts and have not been measured again on the current ones unless a later run
 is named.
@@ -116,8 +115,9 @@ at most 25 ps. The top's hand-off SDC files are written in that analysis and car
      - 170.0 ps
 
 The table's ``core_clk`` figures are the mean over the top's registers alone, the reference against which
-``t-route-4`` was timed before the budgets counted from both levels. The same mean is 444.4 ps at SS in
-``t-signoff-1``. The mean of both levels has not been reported for a layout yet.
+``t-route-4`` was timed before the budgets counted from both levels. The same mean is 446.4 ps at SS in
+``t-signoff-2``. The mean of both levels has not been reported as a figure; the flat check of ``t-signoff-2``
+with ``p-signoff-2``, which counts from it, gives the tone inputs +8.6 ps of hold at FF in every mode.
 
 In ``t-route-4`` the insertion across both levels reaches 687.2 ps at SS and the skew 201.8 ps, both over the
 limits (``make check-clock``). The mean arrival of the release run, which the chip's tree must match, is not
@@ -752,12 +752,11 @@ output held 2.4 ps beyond the 0 ps minimum. At SS the ``bist_`` path to ``u_part
 Known limits
 ------------
 
-- The block is not signed off. The current top layout ``t-route-11`` misses setup by 56.4 ps and hold at FF by
-  16.6 ps before its ECO rounds, and 62 of its 64 router violations lie where the west strip meets the spine at
-  the corners of ``u_part4`` and ``u_part0``. The older layout's sign-off run ``t-signoff-1`` met setup, IR drop
-  and the clock checks and missed hold at FF by 7.1 ps at two endpoints, the slew limit at 46 pins, routing, LVS
-  and DRC at the same corner, and the macro check on the abstract copy. The clock skew across both levels was
-  100.6 ps at SS on ``t-eco-10`` (at most 100).
+- The block is not signed off. The top's sign-off run ``t-signoff-2`` misses setup by 10.0 ps at SS on the
+  peak engine's path into spine stage 0 and hold at FF by 13.9 ps on scan hops between conveyor item registers,
+  leaves 46 pins over the slew limit, 48 router violations (39 where the west strip meets the spine at the
+  corners of ``u_part4`` and ``u_part0``), 13 LVS shorts and 89 DRC markers, and fails the macro check on the
+  abstract copy. It meets IR drop, and the clock across both levels passes (skew 78.3 ps at SS, 69.0 ps at FF).
 - The kit's ``fakeram_256x128`` and ``fakeram_256x64`` have typical Liberty views only, which are used at every
   corner with a derate of 10%. Every figure that rests on them is an estimate, among them the SRAM path slack, the
   partition's timing views, the hold at the SRAM inputs and the power and IR figures above.
