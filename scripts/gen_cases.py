@@ -1552,6 +1552,79 @@ def top_drain(seed):
     return case
 
 
+
+def upper_symbol(rng, rows):
+    """A short symbol whose tones other than 0 and 4095 take locals 256 to 383, so that the words of unused_location
+    can be written while it streams."""
+    order = [0] + rng.sample(range(256, 384), rows - 2) + [511]
+    return [512 * part + local for local in order for part in range(model.PARTITIONS)]
+
+
+def unused_location(rng):
+    """A memory word that no tone of upper_symbol reads."""
+    macro = rng.randrange(model.MACROS)
+    if macro == 6:
+        return macro, rng.randint(1, 255)
+    if macro == 7:
+        return macro, rng.randint(128, 254)
+    return macro, rng.choice((rng.randint(4, 127), rng.randint(192, 251)))
+
+
+def top_respond(seed):
+    """Bursts of eight tones in interleaved order that begin at each partition in turn, each with a memory write or
+    read to one partition whose CMD write is swept across the burst, so that the responses reach the conveyor among
+    the burst's results at every phase and column."""
+    case = TopCase("respond", seed)
+    rng = case.rng
+    case.power_up()
+    setup_traffic(case, rng, {})
+
+    def stream():
+        while True:
+            yield from upper_symbol(rng, rng.randint(2, 4))
+
+    tones = stream()
+    case.note()
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
+    for start in range(model.PARTITIONS):
+        # a tone alone moves the pointer, so that the bursts below begin at partition start
+        if start > 0:
+            case.tone(next(tones), gap=60)
+            case.emit(OP_APB_IDLE, 12)
+            case.estimate += 120
+
+        # The CMD write starts 4 to 30 cycles after the target's own tone is offered, since a response waits for
+        # its partition's result. APB steps are ten core cycles, so the first tone's gap sets the phase within one.
+        case.note()
+        for step in range(27):
+            for place in range(model.PARTITIONS):
+                part = (start + place) % model.PARTITIONS
+                delay = 4 + place + step
+                write = rng.random() < 0.5
+                macro, address = unused_location(rng)
+                width = model.MACRO_WIDTH[macro]
+                if write:
+                    word = random_word(rng, width)
+                    for position in range(width // 32):
+                        case.apb_write(model.ADDRESS_WDATA + 4 * position, (word >> (32 * position)) & MASK32)
+                apb_cycles = -(-(delay + 2) // 10)
+                case.tone(next(tones), gap=10 * apb_cycles - delay)
+                case.tones([next(tones) for _ in range(model.PARTITIONS - 1)])
+                case.emit(OP_APB_IDLE, apb_cycles)
+                case.command_write(part, macro, address, model.OP_MEMORY_WRITE if write else model.OP_MEMORY_READ)
+                case.poll_done()
+                if not write:
+                    for position in range(width // 32):
+                        case.apb_read(model.ADDRESS_RDATA + 4 * position)
+                idle = rng.randint(0, 6)
+                case.emit(OP_APB_IDLE, idle)
+                case.estimate += 10 * (apb_cycles + idle)
+    case.drain()
+    case.latency_end(by_column=True)
+    case.finish()
+    return case
+
+
 TOP_CASES = {
     "workload": top_workload,
     "mbist_fault": top_mbist_fault,
@@ -1564,6 +1637,7 @@ TOP_CASES = {
     "peak": top_peak,
     "burst": top_burst,
     "drain": top_drain,
+    "respond": top_respond,
 }
 
 
