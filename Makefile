@@ -123,7 +123,7 @@ partition-report: partition-repair
 TOP_PARTITION ?= partition-views
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-eco \
-	top-eco2 top-final top-gds top-picture top-report
+	top-eco2 top-eco3 top-final top-gds top-picture top-report
 
 top: top-gds top-picture top-report
 
@@ -176,13 +176,24 @@ top-eco2: top-eco
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/palawan_thp/legalize.tcl -i flow/palawan_thp/eco.tcl,9_eco2_repair,9_eco,flow/palawan_thp/eco2.tcl)
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/v1_corners.tcl -i flow/palawan_thp/eco_route.tcl,9_eco2,9_eco2_repair,flow/palawan_thp/eco2_route.tcl,9_eco2)
 
+# the response hold-offs of columns 0 to 2 (rtl/thp_coll_holdoff.v), patched into the first round's route of the
+# layout that the flow built from commit 771e81d, with a small repair (flow/palawan_thp/eco3.tcl)
+# The patch takes the hold-offs' cells from the synthesized netlist, so the stages before it are not run again:
+# they hash the new netlist, and from a clean build the flow lays the top out afresh instead.
+top-eco3: top-synth
+	$(STAGE) $(TOP)/holdoff_cells -i $(TOP)/1_synth.hash -i flow/palawan_thp/holdoff_cells.py -o $(TOP)/holdoff_cells.txt \
+	  -- python3 flow/palawan_thp/holdoff_cells.py $(TOP)/1_synth.v $(TOP)/holdoff_cells.txt
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/palawan_thp/legalize.tcl -i flow/palawan_thp/eco.tcl \
+	  -i flow/palawan_thp/holdoff_patch.tcl -i $(TOP)/holdoff_cells.hash,9_eco3_repair,9_eco,flow/palawan_thp/eco3.tcl)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/v1_corners.tcl -i flow/palawan_thp/eco_route.tcl,9_eco3,9_eco3_repair,flow/palawan_thp/eco3_route.tcl,9_eco3)
+
 # the final layout from the first ECO round's route (TOP_FINAL_FROM=9_eco2: from the second round's)
 # On t-route-11 the second round's route, which keeps every other wire, stalled at 1,118 violations (mostly M2 and
 # M3 shorts) from its third iteration on: its repair had taken out the first buffer below four late taps, so that
 # each tap drives several clock gate copies on a new net, and the router's DRT-1231 restart destroyed an apb_clk
 # leaf net as well. The first round's route had left 34.
 TOP_FINAL_FROM ?= 9_eco
-top-final: $(if $(filter 9_eco2,$(TOP_FINAL_FROM)),top-eco2,top-eco)
+top-final: $(if $(filter 9_eco2,$(TOP_FINAL_FROM)),top-eco2,$(if $(filter 9_eco3,$(TOP_FINAL_FROM)),top-eco3,top-eco))
 	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=$(TOP_FINAL_FROM),$(TOP_COMMON) -i flow/v1_corners.tcl,10_final,$(TOP_FINAL_FROM),flow/final.tcl)
 
 top-gds: top-final $(if $(TOP_PARTITION),partition-gds)
@@ -219,7 +230,7 @@ signoff-top: top signoff-partition
 CI := build/constraints/ci
 CI_SIGNOFF := signoff run -j $(THREADS)
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_STEPS := lock model bench-partition bench-top flow-partition synth-top early-partition early-top \
+CI_STEPS := lock model bench-partition bench-top tb-top flow-partition synth-top early-partition early-top \
 	floorplan-partition floorplan-faults
 
 # $(call ci_step,NAME,COMMAND)
@@ -250,6 +261,10 @@ ci-bench-partition:
 
 ci-bench-top:
 	@$(call ci_step,bench-top,$(CI_SIGNOFF) signoff/palawan_thp.toml --only $(CI_FUNCTION) --out $(CI)/palawan_thp)
+
+# every run of the top testbench, the respond run among them (tb/bench.mk)
+ci-tb-top:
+	@$(call ci_step,tb-top,$(MAKE) --no-print-directory tb-top)
 
 # the partition through global placement, and the top's netlist for its early run
 ci-flow-partition:

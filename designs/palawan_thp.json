@@ -6,6 +6,7 @@
     "rtl/thp_spine_stage.v",
     "rtl/thp_collector.v",
     "rtl/thp_coll_column.v",
+    "rtl/thp_coll_holdoff.v",
     "rtl/thp_coll_conveyor.v",
     "rtl/thp_coll_east.v",
     "rtl/thp_peak_engine.v",

@@ -230,3 +230,15 @@ figures of the implementation document, and worked the cases through a cycle mod
      - high
      - ENABLED falls only 40 edges after the last tone or replay sent to a partition, once it has been precoded.
      - top ``+test=drain`` (MBIST as the next APB transfer after CTRL = 0, STATUS polled back to back)
+   * - C12
+     - Found in the same way. A host response of columns 0 to 2 took an empty conveyor slot, or the slot that it
+       was owed after losing to its partner's tone, which a tone of a column further east would have taken a cycle
+       or more later. In bursts of eight in interleaved order that began at partition 2 or 6 after idle cycles, the
+       tone of partition 7 or 3 then waited for every later item of the burst and left 47 cycles after its
+       acceptance.
+     - high
+     - A response hold-off in columns 0 to 2 keeps responses off the link for 12 cycles after each start credit of
+       a partition further east, which a tone due lane carries west one register for each hop. A response owed
+       the next slot is not held off.
+     - top ``+test=respond`` (host commands among bursts that begin at every partition, latency limit 46), run by
+       ``make tb-top``

@@ -413,7 +413,9 @@ An item, a tone or a response, is sent at an edge where ``coll_valid`` and ``col
 grants a slot to one partition of a column at a time, and ``coll_ready`` may therefore depend on ``coll_valid`` and
 ``coll_resp`` of both partitions of the column within the same cycle. A partition must not make ``coll_valid`` or
 ``coll_resp`` depend on ``coll_ready`` combinationally. A tone that gets no ``coll_ready`` stays presented and is
-sent at a later edge that grants it.
+sent at a later edge that grants it. In columns 0 to 2 a response gets no ``coll_ready`` for 12 cycles after a
+start credit (``dist_credit``) of a partition further east reaches the column (see the specification, Collector),
+and it stays presented in the same way. The collector therefore also relies on the start credit's timing.
 
 The partition keeps a sent item and holds ``coll_valid`` at 0 until exactly one of ``coll_ack`` and ``coll_nack``
 has pulsed. The outcome is sampled at the second edge after the send at the earliest, and a response's outcome at

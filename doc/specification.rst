@@ -428,6 +428,21 @@ end drops each time. C(k) keeps a copy of this flag with the same next state, so
 without reading ``coll_ready``. A response's outcome comes from its column control and is always an acknowledge. A
 tone's outcome comes from the east end, so ``coll_nack`` stands only for a tone dropped at a stalled output.
 
+A response sent into an empty slot at column k can take it from a tone of a column further east that would send
+into the same slot a cycle or more later. That tone would then wait for every later item of its burst from the
+west. Columns 0 to 2 therefore each have a response hold-off between the partitions' links and the column control
+and C(k). A partition's start credit comes 5, 6, 8 or 10 edges (columns 0 to 3) before the first edge at which its
+tone can be sent, and the tone due lane carries the credits west, one register for each hop: the hold-off of column
+k registers the credits of column k+1 together with the lane register of column k+1, so that a credit of column j
+reaches it j - k edges after the partition's pin. For 12 cycles after each credit in its lane register, the
+hold-off keeps its partitions' responses from the column control and C(k), and their
+``coll_ready`` is 0. An in-order tone of a column further east first wants its slot at column k four to eight
+cycles after its credit reaches that register, so no response takes it unless the tone has waited more than five
+cycles for a slot. A response owed the next slot is not held off, since its partner's ``coll_ready`` is held until
+it has been sent. The hold-off keeps copies of the owed flag and of the free-slot register with the same next
+states. With ``tone_out_ready`` low no new credits come once the output buffers are full, so the hold-off ends and
+host commands complete while the output is stalled.
+
 The east end takes each item that leaves C3. A response goes to the host response register, which is always free
 because only one host command is outstanding. A tone goes to the output register when it is empty or when its tone
 leaves at the same edge (``tone_out_valid`` and ``tone_out_ready`` both 1), and is dropped otherwise. For each
@@ -474,9 +489,10 @@ result reaches the output register 4 - k cycles after it leaves the partition. F
 symbol in interleaved order with ``tone_out_ready`` held high, block latency is 44 cycles for column 0 (partitions
 0 and 4) and 43 for the others when no two results meet in the conveyor. A result that finds its slot taken waits
 one cycle, and in the workload's bursts of eight tones on consecutive cycles each later result meets the one
-before it once, which gives 44 cycles for every tone. A replay or a host response in the conveyor can make a tone
-meet one more item, which adds one cycle. Tone 0 after a symbol start sent in the cycle before it takes
-45. The limit is 46.
+before it once, which gives 44 cycles for every tone. A replay in the conveyor can make a tone meet one more item,
+which adds one cycle. A host response is held off while a tone of a column further east is due (see Collector), so
+it takes no slot that an in-order tone needs, and adds no cycle. Tone 0 after a symbol start sent in the cycle
+before it takes 45. The limit is 46.
 
 A partition starts at most one tone every 36 cycles, and the credit loop of column k takes 4 + ret(k) + fwd(k)
 cycles (4, 5, 7 and 9). Each partition therefore returns its start credit in cycle 32 - ret(k) - fwd(k) of its tone
@@ -524,14 +540,19 @@ core domain's, which must therefore stay within 3,600. The counts below are thos
    * - column controls, outcome lane, notice lane
      - 99
      -
+   * - response hold-offs and tone due lane
+     - 26
+     - columns 0 to 2, 8 + 9 + 9
    * - output register and host response register
      - 366
      - 238 + 128
    * - core total
-     - 3,510
+     - 3,536
      - limit 3,600 on chains 0 to 2
 
-Cut into three stripes, the core flops give chains of 1,170 each.
+Cut into three stripes at placement, the core flops give chains of 1,178 or 1,179. In the layout the hold-offs'
+registers follow their column controls' reset copies, in chains 1 and 2, which hold 1,187 and 1,179 flops against
+1,170 in chain 0.
 
 Throughput
 ----------

@@ -381,6 +381,7 @@ module palawan_thp (
         .clk             (core_clk),
         .column_rst_n    (column_rst_n),
         .test_mode       (test_mode),
+        .start_credit    (dist_credit),
         .coll_valid      (coll_valid),
         .coll_resp       (coll_resp),
         .coll_parity     (coll_parity),

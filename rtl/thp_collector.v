@@ -3,6 +3,7 @@ module thp_collector (
     input  wire [3:0]    column_rst_n,
     input  wire          test_mode,
 
+    input  wire [7:0]    start_credit,
     input  wire [7:0]    coll_valid,
     input  wire [7:0]    coll_resp,
     input  wire [7:0]    coll_parity,
@@ -23,8 +24,9 @@ module thp_collector (
 
     genvar k;
 
-    // conveyor registers C0 to C3, column controls and the two lanes
-    // Index k of the lane buses is the input of column k, and index 3 comes from the east end.
+    // conveyor registers C0 to C3, column controls, response hold-offs and the three lanes
+    // Index k of the lane buses is the input of column k. The outcome and notice lanes start at the east end, and
+    // the tone due lane at column 2.
     wire [3:0]   slot_taken;
     wire [3:0]   conveyor_valid;
     wire [963:0] conveyor_item;
@@ -33,6 +35,7 @@ module thp_collector (
     wire [11:0]  outcome_part;
     wire [3:0]   lane_notice_valid;
     wire [31:0]  lane_notice_flags;
+    wire [3:0]   lane_due;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_column
@@ -44,6 +47,8 @@ module thp_collector (
             wire [2:0]   outcome_out_part;
             wire         notice_out_valid;
             wire [7:0]   notice_out_flags;
+            wire [1:0]   offer_valid;
+            wire [1:0]   granted;
 
             if (k == 0) begin : g_head
                 assign upstream_taken = 1'b0;
@@ -62,6 +67,28 @@ module thp_collector (
                 assign lane_notice_flags[8*k-1:8*k-8] = notice_out_flags;
             end
 
+            // the columns west of column 3 hold their responses off while a tone further east is due
+            if (k < 3) begin : g_holdoff
+                thp_coll_holdoff #(
+                    .COLUMN (k)
+                ) u_holdoff (
+                    .clk            (clk),
+                    .rst_column_n   (column_rst_n[k]),
+                    .east_credit    ({start_credit[k + 5], start_credit[k + 1]}),
+                    .due_in         (lane_due[k + 1]),
+                    .due_out        (lane_due[k]),
+                    .slot_taken_in  (upstream_taken),
+                    .link_valid     ({coll_valid[k + 4], coll_valid[k]}),
+                    .link_resp      ({coll_resp[k + 4], coll_resp[k]}),
+                    .granted        (granted),
+                    .offer_valid    (offer_valid),
+                    .link_ready     ({coll_ready[k + 4], coll_ready[k]})
+                );
+            end else begin : g_east
+                assign offer_valid = {coll_valid[k + 4], coll_valid[k]};
+                assign {coll_ready[k + 4], coll_ready[k]} = granted;
+            end
+
             thp_coll_column #(
                 .COLUMN (k)
             ) u_control (
@@ -69,9 +96,9 @@ module thp_collector (
                 .rst_column_n      (column_rst_n[k]),
                 .slot_taken_in     (upstream_taken),
                 .slot_taken_out    (slot_taken[k]),
-                .link_valid        ({coll_valid[k + 4], coll_valid[k]}),
+                .link_valid        (offer_valid),
                 .link_resp         ({coll_resp[k + 4], coll_resp[k]}),
-                .link_ready        ({coll_ready[k + 4], coll_ready[k]}),
+                .link_ready        (granted),
                 .link_ack          ({coll_ack[k + 4], coll_ack[k]}),
                 .link_nack         ({coll_nack[k + 4], coll_nack[k]}),
                 .outcome_in_valid  (outcome_valid[k]),
@@ -94,7 +121,7 @@ module thp_collector (
                 .test_mode      (test_mode),
                 .upstream_valid (upstream_valid),
                 .upstream_item  (upstream_item),
-                .link_valid     ({coll_valid[k + 4], coll_valid[k]}),
+                .link_valid     (offer_valid),
                 .link_resp      ({coll_resp[k + 4], coll_resp[k]}),
                 .link_parity    ({coll_parity[k + 4], coll_parity[k]}),
                 .link_data      ({coll_data[236*(k+4)+235:236*(k+4)], coll_data[236*k+235:236*k]}),
@@ -103,6 +130,8 @@ module thp_collector (
             );
         end
     endgenerate
+
+    assign lane_due[3] = 1'b0;
 
     // east end
     thp_coll_east u_east (

@@ -43,7 +43,9 @@ $(TB_BUILD)/part/Vthp_partition_tb: tb/thp_partition_tb.sv $(TB_PART_RTL) $(TB_M
 	  $(TB_MODELS) $(TB_PART_RTL) tb/thp_partition_tb.sv > $(TB_BUILD)/part/build.log 2>&1 \
 	  || (tail -30 $(TB_BUILD)/part/build.log; exit 1)
 
-# each run's log ends in BENCH PASS or it fails; every run is tried before the target fails
+# each run's log ends in BENCH PASS and holds no BENCH FAIL, or it fails; every run is tried before the target fails
+# A run whose case file is missing prints BENCH FAIL and then, since the main sequence goes on to the end of the
+# time step after its $finish, BENCH PASS as well.
 tb-top: $(TB_BUILD)/top/Vpalawan_thp_tb
 	@failed=0; for test in $(TB_TOP_TESTS); do \
 	  start=$$(date +%s.%N); \
@@ -52,6 +54,7 @@ tb-top: $(TB_BUILD)/top/Vpalawan_thp_tb
 	  $< +test=$$test $$fault $$random +cases=$(TB_CASES) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/top/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v '^- ' $(TB_BUILD)/top/$$test.log | tail -1); \
+	  grep -q '^BENCH FAIL' $(TB_BUILD)/top/$$test.log && result="BENCH FAIL"; \
 	  printf '%-10s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
 	  grep -h '^FIGURE' $(TB_BUILD)/top/$$test.log | sed 's/^/           /'; \
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
@@ -64,6 +67,7 @@ tb-part: $(TB_BUILD)/part/Vthp_partition_tb
 	  $< +test=$${test%_random} $$random +cases=$(TB_CASES) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/part/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v '^- ' $(TB_BUILD)/part/$$test.log | tail -1); \
+	  grep -q '^BENCH FAIL' $(TB_BUILD)/part/$$test.log && result="BENCH FAIL"; \
 	  printf '%-10s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
 	  grep -h '^FIGURE' $(TB_BUILD)/part/$$test.log | sed 's/^/           /'; \
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
