@@ -11,6 +11,9 @@ if {![info exists eco_from]} {
   set eco_setup_margin 15
   set eco_hold_margin 5
 }
+if {![info exists eco_taps]} {
+  set eco_taps 1
+}
 read_clocked_stage $eco_from
 
 # The routed parasitics come from the SPEF that the routed stage's report wrote in a session of its own, because
@@ -42,6 +45,16 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# a netlist patch on the routed layout (eco3.tcl), whose new and changed nets then take estimates
+if {[info exists eco_patch]} {
+  source $eco_patch
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build/$eco_from.[join $corners _].spef
+  }
+  read_clocked_sdc
+}
 
 # register clock pins with slow edges
 # Sign-off holds register clock pins to 60 ps at TT, which reads 2 to 4 ps higher at SS on the routed top. On a
@@ -192,8 +205,9 @@ dict for {clock target} $targets {
   dict set tap_means $clock [routed_tap_means $clock]
   puts [format "eco: %s taps %s routed, target %.1f ps" $clock [tap_spread [dict get $tap_means $clock]] $target]
 }
+# a round with eco_taps 0 measures the taps and leaves them
 set bypassed 0
-dict for {clock target} $targets {
+dict for {clock target} [expr {$eco_taps ? $targets : {}}] {
   dict for {name mean} [dict get $tap_means $clock] {
     if {$mean > $target + $tap_stage_ps} {
       set removed [bypass_first_buffer $name]
@@ -209,7 +223,7 @@ if {$bypassed} {
   }
   read_clocked_sdc
 }
-dict for {clock target} $targets {
+dict for {clock target} [expr {$eco_taps ? $targets : {}}] {
   dict for {name mean} [dict get $tap_means $clock] {
     set count [expr {int(round(($target - $mean) / $tap_stage_ps))}]
     if {$count <= 0} {
