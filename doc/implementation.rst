@@ -632,7 +632,9 @@ the first return register of their column, which for column 0 is the distributor
 and slack measured in the routed layout are given in the Palawan-THP integration notes, section Partition budgets.
 
 ``coll_ready`` comes from the column control's free-slot register (``ready_q``) and owed response flags through the
-grant gates, which also read both partitions' ``coll_valid`` and ``coll_resp``. The link registers of each partition
+grant gates, which also read both partitions' ``coll_valid`` and ``coll_resp``. In columns 0 to 2 the response
+hold-off beside the column control adds one gate on ``coll_valid`` into the grant gates and the select, and one on
+``coll_ready``, both opened by its own registers. The link registers of each partition
 therefore reach ``coll_ready`` of its partner, and through ``coll_resp`` its own, within the cycle, over a path that
 stays in the spine beside the column's pins. ``coll_valid`` and ``coll_resp`` therefore have an output budget of
 750 ps, which the partition meets by driving them straight from its link registers, within 220 ps of the mean

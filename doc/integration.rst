@@ -451,12 +451,12 @@ same figures as ``func``, and only the scan group is given for ``shift``.
    * - top register
      - the column control of column k in the spine (``u_coll/g_column[k].u_control``). ``coll_ready`` comes from
        ``ready_q`` and the owed response flags, and from both partitions' ``coll_valid`` and ``coll_resp`` through
-       the grant gates, so a path runs from each partition's link registers to its partner's ``coll_ready``, and
+       the grant gates and, in columns 0 to 2, the response hold-off's gate (``g_holdoff.u_holdoff``), so a path runs from each partition's link registers to its partner's ``coll_ready``, and
        through ``coll_resp`` to its own, within the spine. ``coll_ack`` comes from the outcome lane and the
        response registers, ``coll_nack`` from the outcome lane alone
      - the conveyor register C(k) in the north strip (``u_coll/g_column[k].u_conveyor``) through its three-way
        select, and for ``coll_valid`` and ``coll_resp`` the column control's owed response flags and response
-       registers and, in columns 0 to 2, the next column's ``ready_q`` and its copy of C(k)'s valid bit. Both also
+       registers, the hold-off's copy of the owed flags and, in columns 0 to 2, the next column's ``ready_q`` and its copy of C(k)'s valid bit. Both also
        reach ``coll_ready`` through the grant gates
    * - farthest wire, ``t-eco-9``
      - ``u_part7``: ``coll_ready`` from ``g_column[3].u_control/g_follow.ready_q``, 74.7 um through 1 repeater

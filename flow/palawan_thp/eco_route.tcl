@@ -36,7 +36,7 @@ puts "eco: wires of $cleared nets destroyed"
 # 2 h 0 min), and its first iteration raised the violations from 34 to 75.
 source flow/v1_corners.tcl
 set v1_blockages {}
-if {$keep_wires} {
+if {$keep_wires && !([info exists v1_next_round] && $v1_next_round)} {
   set v1_layer [[[ord::get_db] getTech] findLayer V1]
   set v1_nets [dict create]
   foreach pair [v1_corner_pairs $block [expr {23 * [$block getDbUnitsPerMicron] / 1000}]] {
