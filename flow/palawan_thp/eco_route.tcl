@@ -55,6 +55,19 @@ if {$keep_wires && !([info exists v1_next_round] && $v1_next_round)} {
   }
 }
 
+# nets of cells that a round names, routed from scratch (eco3_route.tcl)
+if {[info exists eco_fresh_insts]} {
+  foreach name $eco_fresh_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: [$net getName] of $name routed from scratch"
+      }
+    }
+  }
+}
+
 # In t-eco-3 the route stopped in its third iteration with DRT-1231 on the D pin of a register that the ECO had
 # left in place, u_coll/g_strip[0].g_pair[0].response_q[96], among new hold and repeater cells. When that happens
 # the wires of the named cell's nets are destroyed as well and the route starts again.

@@ -1,10 +1,10 @@
 # response hold-offs of columns 0 to 2 patched into the routed top
 # The cells come from the synthesized netlist (holdoff_cells.py) under their flat names. Each column's hold-off
 # goes between its partitions' coll_valid and coll_ready and the column control and conveyor, at the column
-# control's reset copy, and its registers join that register's scan chain behind it.
+# control's reset copy, and its registers take that register's clock, reset and scan enable nets and join its
+# scan chain behind it.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
 
 proc patch_net {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -177,7 +177,7 @@ for {set column 0} {$column < 3} {incr column} {
       [$inst findITerm $pin] connect $target
     }
     if {[string match SDFH* $master]} {
-      [$inst findITerm SE] connect $scan_enable
+      [$inst findITerm SE] connect [[$reference findITerm SE] getNet]
       lappend flops $inst
     }
   }
