@@ -10,10 +10,11 @@ its floorplan, budgets and clocking in the Palawan-THP implementation document. 
 BIST have documents of their own.
 
 The block is not signed off, and the release run does not exist yet. The partition is signed off on the layout
-of ``p-signoff-2``. The top with the collector and spine of the Palawan-THP specification, section "Spine, north
-strip and east end", and with the enable drain and the collector grant of the current RTL, is laid out as
-``t-eco-11``, whose sign-off run ``t-signoff-2`` fails on setup (-10.0 ps at SS), hold (-13.9 ps at FF), slew,
-routing, LVS, DRC and the abstract copy. A figure below names the run that measured it, and a figure that only the release run
+of ``p-signoff-2`` (sign-off run ``p-signoff-3``). The top with the collector and spine of the Palawan-THP
+specification, section "Spine, north strip and east end", and with the enable drain, the collector grant and the
+response hold-off of the current RTL, is laid out as ``t-eco-12``, whose sign-off run ``t-signoff-3`` fails on
+setup (-43.9 ps at SS, on the hold-off's path into the conveyor), slew, routing, LVS, DRC and the abstract copy.
+A figure below names the run that measured it, and a figure that only the release run
 can give is stated as not measured. Figures of ``p-eco-4``, ``t-route-4``, ``t-eco-9``, ``t-eco-10`` and
 ``t-signoff-1`` describe earlier layouts and have not been measured again on the current ones unless a later run
 is named.
@@ -752,11 +753,17 @@ output held 2.4 ps beyond the 0 ps minimum. At SS the ``bist_`` path to ``u_part
 Known limits
 ------------
 
-- The block is not signed off. The top's sign-off run ``t-signoff-2`` misses setup by 10.0 ps at SS on the
-  peak engine's path into spine stage 0 and hold at FF by 13.9 ps on scan hops between conveyor item registers,
-  leaves 46 pins over the slew limit, 48 router violations (39 where the west strip meets the spine at the
-  corners of ``u_part4`` and ``u_part0``), 13 LVS shorts and 89 DRC markers, and fails the macro check on the
-  abstract copy. It meets IR drop, and the clock across both levels passes (skew 78.3 ps at SS, 69.0 ps at FF).
+- The block is not signed off. The top's sign-off run ``t-signoff-3`` misses setup by 43.9 ps at SS on the
+  response hold-off's path from a partition's ``coll_resp`` into its column's conveyor clock gates (157
+  endpoints) and by 1.9 ps from ``tone_in_data[198]``, leaves 26 pins over the slew limit, 29 router violations
+  (27 where the west strip meets the spine at the corners of ``u_part4`` and ``u_part0``), 13 LVS shorts and 85
+  DRC markers, and fails the macro check on the abstract copy. It meets hold (+0.2 ps at FF) and IR drop, and
+  the clock across both levels passes (skew 77.6 ps at SS, 71.3 ps at FF).
+- The response hold-off (see the specification, Collector) keeps a response out of an in-order tone's slot
+  only while the tone has waited at most five cycles for a slot, and it never holds a response owed the next
+  slot. A response owed its slot while no credit from further east was in the lane could still take the slot of
+  a tone whose credit came later. The top testbench's ``respond`` run, with host commands among bursts that begin
+  at every partition, shows neither, and neither case has been proved impossible.
 - The kit's ``fakeram_256x128`` and ``fakeram_256x64`` have typical Liberty views only, which are used at every
   corner with a derate of 10%. Every figure that rests on them is an estimate, among them the SRAM path slack, the
   partition's timing views, the hold at the SRAM inputs and the power and IR figures above.

@@ -824,5 +824,35 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 48 (router), 89 DRC markers
      - 13 LVS shorts; skew across both levels 78.3 ps SS; flat hold -14.2 ps FF, tone inputs +8.6 ps FF
+   * - ``p-signoff-3``
+     - partition
+     - sign-off again on the layout of ``p-signoff-2`` after the top's response hold-off (partition unchanged)
+     - +21.6
+     - 0
+     - +13.0 SS, +13.8 FF
+     - 0
+     - 0 (SIGNOFF PASS)
+     - 54,084 cells, 55.2%, SLVT 0.0%
+   * - ``t-eco-12``
+     - top
+     - third ECO round on ``t-eco-11``'s first round: the response hold-offs patched in (143 cells, 26 registers),
+       a small repair without tap changes (234 new or resized cells), other wires kept (3,290 s, 14 threads);
+       final stage with the V1 corner pair routed
+     - -4.7
+     - -8.5
+     - +27.7 SS, -0.2 FF
+     - n/a
+     - 29 (router), at the spine's west mouth and ``u_part7``'s east edge
+     - 25 slew pins (extraction of ``9_eco3``)
+   * - ``t-signoff-3``
+     - top
+     - sign-off of ``t-eco-12``'s final layout with ``--record`` (partitions of ``p-signoff-2``), flat timing,
+       clock and shift simulation across both levels
+     - -43.9
+     - -1,419
+     - +29.5 SS, +16.6 TT, +0.2 FF
+     - n/a
+     - 29 (router), 85 DRC markers
+     - 13 LVS shorts; 26 slew pins; skew across both levels 77.6 ps SS; flat setup -41.6 ps SS, hold +4.1 ps FF
 
 Records of the runs that decided something are in this folder, one file each.

@@ -6,19 +6,19 @@ palawan_thp,bench_latency_column3_cycles,43
 palawan_thp,bench_latency_cycles,44
 palawan_thp,bench_mbist_cycles,5330
 palawan_thp,bench_mtones_per_s,221.6
-palawan_thp,cell_area_um2,7798.45
+palawan_thp,cell_area_um2,7839.23
 palawan_thp,core_area_um2,331030
 palawan_thp,die_area_um2,333673
 palawan_thp,excepted_endpoints,5905
 palawan_thp,exceptions,21
-palawan_thp,hold_slack_ns,-0.013856
+palawan_thp,hold_slack_ns,0.00023
 palawan_thp,max_delays_ns,9
 palawan_thp,period_ns,1
-palawan_thp,power_mw,619.648
-palawan_thp,setup_slack_ns,-0.009951
-palawan_thp,synth_cells,32653
-palawan_thp,timed_endpoints,33484
-palawan_thp,wire_length_um,1.2949e+06
+palawan_thp,power_mw,619.72
+palawan_thp,setup_slack_ns,-0.043876
+palawan_thp,synth_cells,32688
+palawan_thp,timed_endpoints,33640
+palawan_thp,wire_length_um,1.29829e+06
 thp_partition,bench_latency_cycles,37
 thp_partition,cell_area_um2,7131.57
 thp_partition,core_area_um2,30895.1
