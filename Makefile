@@ -123,7 +123,7 @@ partition-report: partition-repair
 TOP_PARTITION ?= partition-views
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-eco \
-	top-eco2 top-eco3 top-final top-gds top-picture top-report
+	top-eco2 top-eco3 top-final top-vt top-gds top-picture top-report
 
 top: top-gds top-picture top-report
 
@@ -196,8 +196,16 @@ TOP_FINAL_FROM ?= 9_eco
 top-final: $(if $(filter 9_eco2,$(TOP_FINAL_FROM)),top-eco2,$(if $(filter 9_eco3,$(TOP_FINAL_FROM)),top-eco3,top-eco))
 	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=$(TOP_FINAL_FROM),$(TOP_COMMON) -i flow/v1_corners.tcl,10_final,$(TOP_FINAL_FROM),flow/final.tcl)
 
-top-gds: top-final $(if $(TOP_PARTITION),partition-gds)
-	$(STAGE) $(TOP)/gds -i $(TOP)/10_final.hash -i $(PART)/gds.hash -i flow/gds.sh -o $(TOP)/final.gds \
+# a threshold-voltage swap on the final layout, timed with the partition's final views (TOP_VT=1); it rewrites
+# final.odb, final.def and final.v
+top-vt: top-final
+	$(STAGE) $(TOP)/10_final_spef $(TOP_COMMON) -i $(TOP)/10_final.hash -i flow/report.tcl -i flow/clocked.tcl \
+	  -o $(TOP)/10_final.slow_fast.spef -- env $(TOP_ENV) FLOW_STAGE=10_final $(OPENROAD) flow/report.tcl
+	$(call openroad_stage,$(TOP),$(TOP_ENV) PARTITION_VIEWS=$(PART),$(TOP_COMMON) -i flow/clocked.tcl \
+	  -i $(TOP)/10_final_spef.hash -i $(PART)/views_slow.hash -i $(PART)/views_fast.hash,10_vt,10_final,flow/palawan_thp/vt_swap.tcl)
+
+top-gds: top-final $(if $(TOP_VT),top-vt) $(if $(TOP_PARTITION),partition-gds)
+	$(STAGE) $(TOP)/gds -i $(TOP)/10_final.hash $(if $(TOP_VT),-i $(TOP)/10_vt.hash) -i $(PART)/gds.hash -i flow/gds.sh -o $(TOP)/final.gds \
 	  -- env PARTITION_VIEWS=$(PART) flow/gds.sh $(TOP) palawan_thp
 
 top-picture: top-final
