@@ -854,5 +854,24 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 29 (router), 85 DRC markers
      - 13 LVS shorts; 26 slew pins; skew across both levels 77.6 ps SS; flat setup -41.6 ps SS, hold +4.1 ps FF
+   * - ``t-eco-13``
+     - top
+     - threshold-voltage swap on ``t-eco-12``'s final layout: 580 cells on the partitions' link paths within
+       80 ps of a setup miss take their SLVT cells, no wire changed
+     - -4.7
+     - -8.5
+     - +27.7 SS, -0.1 FF
+     - n/a
+     - 29 (router)
+     - flow's analysis; worst link path +36.4 to +94.9 ps; SLVT 2.9%
+   * - ``t-signoff-4``
+     - top
+     - sign-off of ``t-eco-13`` with ``--record``, flat timing, clock and shift simulation across both levels
+     - -8.6
+     - -160
+     - +29.5 SS, +16.6 TT, +0.2 FF
+     - n/a
+     - 29 (router), 85 DRC markers
+     - 13 LVS shorts; flat setup -5.3 ps SS, hold +4.1 ps FF
 
 Records of the runs that decided something are in this folder, one file each.

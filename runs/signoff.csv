@@ -14,8 +14,8 @@ palawan_thp,exceptions,21
 palawan_thp,hold_slack_ns,0.00023
 palawan_thp,max_delays_ns,9
 palawan_thp,period_ns,1
-palawan_thp,power_mw,619.72
-palawan_thp,setup_slack_ns,-0.043876
+palawan_thp,power_mw,619.737
+palawan_thp,setup_slack_ns,-0.00865
 palawan_thp,synth_cells,32688
 palawan_thp,timed_endpoints,33640
 palawan_thp,wire_length_um,1.29829e+06

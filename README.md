@@ -7,10 +7,10 @@ It is built in ASAP7 at 1.0 GHz as the top level `palawan_thp`, which holds eigh
 `thp_partition` (three complex MACs, six 256x128 coefficient SRAMs and two 256x64 load SRAMs each), with an APB
 register file, memory BIST and full scan.
 
-![palawan_thp, final layout (t-eco-12)](doc/images/palawan_thp.png)
+![palawan_thp, final layout (t-eco-13)](doc/images/palawan_thp.png)
 
 `palawan_thp` after the final stage of `t-eco-12` (the layout of `t-eco-11` with the response hold-offs of
-`caaaf96` patched in) with its rows filled (placement density map): 817.34 x 408.24 um, the eight partitions in
+`caaaf96` patched in; `t-eco-13` changes only threshold voltages) with its rows filled (placement density map): 817.34 x 408.24 um, the eight partitions in
 two rows (north R0, south MX) around an 11.88 um spine and 10.42 um channels, the top's units in the strips around
 them. The routed partition of `p-signoff-2` is in `doc/images/thp_partition.png`: three coefficient macro pairs
 along the north edge, the load pair beside the datapath, 177.93 um square.
@@ -18,7 +18,7 @@ along the north edge, the load pair beside the datapath, 177.93 um square.
 ## Targets and results
 
 The design is **not signed off**: the partition is (`p-signoff-3`), the top is not. This README's figures come
-from commit `02c65c8` (RTL of `caaaf96`, flow of `t-eco-12`) and the runs named in each line. Both levels carry
+from commit `ba934a6` (RTL of `caaaf96`, flow of `t-eco-13`) and the runs named in each line. Both levels carry
 the RTL of the enable drain, of one grant a collector slot and of the response hold-off (`runs/t-eco-12.rst`), the partition's
 750 ps budget on `coll_valid` and `coll_resp`, and the top's port budgets from the mean of both levels' registers
 with a 25 ps level margin in the top's own analysis.
@@ -28,19 +28,20 @@ with a 25 ps level margin in the top's own analysis.
   clock slew 52.4 ps, no pin over the slew limit, VDD drop 0.317% and VSS 0.639%, no DRC marker. `make
   check-clock` gives 260.7 ps insertion and 44.3 ps skew at SS from the partition's clock pin, every SRAM path
   keeps at least 231.7 ps (estimate), and the shift simulation passes through all six chains.
-- `palawan_thp`, layout `t-eco-12` (`runs/t-eco-12.rst`: the route of `t-eco-11`'s first ECO round with the
-  response hold-offs patched in by a third round, final stage) and its sign-off run `t-signoff-3`
-  (`runs/t-signoff-3.rst`, with `--record`, partitions of `p-signoff-2`): **SIGNOFF OPEN**, 23 checks
-  pass; open: slack, electrical, routing, drc, lvs, macros. Setup -43.9 ps at SS in `func` and `mbist` (159
-  endpoints), 157 of them on the hold-off's new path from a partition's `coll_resp` into the clock gate enables
-  and item registers of its column's conveyor register, two at -1.9 ps from `tone_in_data[198]`; hold +0.2 ps at
-  FF, +16.6 ps at TT, +29.5 ps at SS; `shift` setup +467.8 ps; 26 pins over the slew limit at SS;
+- `palawan_thp`, layout `t-eco-13` (`runs/t-eco-12.rst`: the route of `t-eco-11`'s first ECO round with the
+  response hold-offs patched in by a third round, final stage; `runs/t-eco-13.rst`: a threshold-voltage swap of
+  580 cells on the partitions' link paths) and its sign-off run `t-signoff-4` (`runs/t-signoff-4.rst`, with
+  `--record`, partitions of `p-signoff-2`): **SIGNOFF OPEN**, 23 checks pass; open: slack, electrical,
+  routing, drc, lvs, macros. Setup -8.6 ps at SS in `func` and `mbist` (33 endpoints), 31 of them on the
+  hold-off's new path from `u_part1`'s `coll_resp` into column 1's conveyor register, two at -1.9 ps from
+  `tone_in_data[198]` (-43.9 ps at 159 endpoints before the swap, `t-signoff-3`); hold +0.2 ps at FF, +16.6 ps at
+  TT, +29.5 ps at SS; `shift` setup +467.8 ps; 26 pins over the slew limit at SS;
   port skew 25.0 ps, clock slew 46.2 ps; VDD drop 1.381% and VSS 1.669% at the top; 13 LVS shorts; 29 router
   violations, 27 of them at the spine's west mouth; 85 DRC markers; 619.7 mW, of which 610.5 mW the SRAMs
   (estimate). The final netlist is proved equal to the synthesized one and to the RTL, and the benches pass on
   both.
-- Across both levels on the same runs: flat timing (`make check-flat-timing`) misses setup at SS by 41.6 ps in
-  `func` and `mbist` (TNS -917.5 ps, the same hold-off path); hold passes in every mode (+4.1 ps at FF, +31.7 ps
+- Across both levels on the same runs: flat timing (`make check-flat-timing`) misses setup at SS by 5.3 ps in
+  `func` and `mbist` (TNS -60.9 ps, the same hold-off path; -41.6 ps before the swap); hold passes in every mode (+4.1 ps at FF, +31.7 ps
   at SS), and `shift` passes (setup +467.8 ps). The clock (`make check-clock`) passes all 36 figures: `core_clk`
   insertion 482.3 ps and skew 77.6 ps at SS, 71.3 ps at FF; the shift simulation passes through all 52 chains
   (`make check-scan`), with the hold-offs' registers in chains 1 and 2.
@@ -68,12 +69,12 @@ SRAM path figures rest on the fakeram macros' typical-only Liberty and are estim
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +21.6 ps; top -43.9 ps, 159 endpoints, TNS -1,419 ps, 157 of them on the response hold-off's path from `coll_resp` into the conveyor's clock gate enables and item registers of columns 0 and 1, two at -1.9 ps from `tone_in_data[198]` (fails) | `p-signoff-3`; `t-signoff-3` |
-| Hold at SS and FF | >= 0 | partition +13.0 ps SS, +13.8 ps FF; top +29.5 ps SS, +16.6 ps TT, +0.2 ps FF (tone inputs) | `p-signoff-3`; `t-signoff-3` |
-| Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.52 ns; top: `mbist` as `func` (-43.9 ps, fails), `shift` +467.8 ps | `p-signoff-3`; `t-signoff-3` |
-| Flat timing, both levels, `func` | setup and hold >= 0 at SS and FF | setup -41.6 ps SS (TNS -917.5 ps, the hold-off's path from `u_part0`'s `coll_resp` into column 0's conveyor clock gates, fails), +221.8 ps FF; hold +31.7 ps SS, +4.1 ps FF | `make check-flat-timing` on `t-signoff-3` with `p-signoff-3` |
-| Flat timing, both levels, `mbist` | setup and hold >= 0 at SS and FF | as `func`: setup -41.6 ps SS (fails), hold +31.7 ps SS, +4.1 ps FF | `make check-flat-timing` on `t-signoff-3` with `p-signoff-3` |
-| Flat timing, both levels, `shift` | setup and hold >= 0 at SS and FF | setup +467.8 ps SS, +647.9 ps FF; hold +31.7 ps SS, +4.1 ps FF; every clock gate passes the rising edge | `make check-flat-timing` on `t-signoff-3` with `p-signoff-3` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | WNS >= 0 | partition +21.6 ps; top -8.6 ps, 33 endpoints, TNS -160 ps, 31 of them on the response hold-off's path from `u_part1`'s `coll_resp` into column 1's conveyor register, two at -1.9 ps from `tone_in_data[198]` (fails) | `p-signoff-3`; `t-signoff-4` |
+| Hold at SS and FF | >= 0 | partition +13.0 ps SS, +13.8 ps FF; top +29.5 ps SS, +16.6 ps TT, +0.2 ps FF (tone inputs) | `p-signoff-3`; `t-signoff-4` |
+| Setup in `mbist` and `shift` | WNS >= 0 | partition: `mbist` as `func`, `shift` +5.52 ns; top: `mbist` as `func` (-8.6 ps, fails), `shift` +467.8 ps | `p-signoff-3`; `t-signoff-4` |
+| Flat timing, both levels, `func` | setup and hold >= 0 at SS and FF | setup -5.3 ps SS (TNS -60.9 ps, the hold-off's path from `u_part1`'s `coll_resp` into column 1's conveyor register, fails), +221.8 ps FF; hold +31.7 ps SS, +4.1 ps FF | `make check-flat-timing` on `t-signoff-4` with `p-signoff-3` |
+| Flat timing, both levels, `mbist` | setup and hold >= 0 at SS and FF | as `func`: setup -5.3 ps SS (fails), hold +31.7 ps SS, +4.1 ps FF | `make check-flat-timing` on `t-signoff-4` with `p-signoff-3` |
+| Flat timing, both levels, `shift` | setup and hold >= 0 at SS and FF | setup +467.8 ps SS, +647.9 ps FF; hold +31.7 ps SS, +4.1 ps FF; every clock gate passes the rising edge | `make check-flat-timing` on `t-signoff-4` with `p-signoff-3` |
 | Throughput | >= 201 Mtone/s | 221.6 Mtone/s | top bench `workload` |
 | Block latency | <= 46 cycles | 44 (45 for tone 0 after a symbol start, at most 45 in interleaved order among replays and out-of-order tones); with host commands among bursts that begin at any partition 45 for column 0 and 44 for the others | top bench `workload`, `burst`, `overlap`, `drain`, `respond` |
 | Partition latency | <= 39 cycles | 37 | partition bench `workload` |
@@ -81,14 +82,14 @@ SRAM path figures rest on the fakeram macros' typical-only Liberty and are estim
 | Partition utilization | 53% | 55.2% routed | `p-signoff-2` (flow report) |
 | Channels between partitions | <= 12 um | 10.42 um between columns, 11.88 um spine | `make check-floorplan-top` on `t-place-9` (same floorplan) |
 | Top outline | twice as wide as tall | 817.34 x 408.24 um (2.0021) | `make check-floorplan-top` on `t-place-9` (same floorplan) |
-| SLVT share | <= 25% | partition 0.0%; top 1.7% | `make check-slvt` on `p-signoff-2` and `t-eco-12` |
+| SLVT share | <= 25% | partition 0.0%; top 2.9% | `make check-slvt` on `p-signoff-2` and `t-eco-13` |
 | Every functional SRAM path | >= 25 ps setup slack | at least +231.7 ps (estimate) | `make check-sram-slack` on `p-signoff-2` |
-| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902; top 1,170, 1,187 and 1,179 core flops and 894 APB flops; the shift simulation passes through all 6 partition chains and all 52 chains of the top | `make check-scan` on `p-signoff-2` and `t-eco-12` |
-| Clock insertion | <= 600 ps | partition alone 260.7 ps at SS; across both levels `core_clk` 482.3 ps SS, 349.6 ps FF, `apb_clk` 374.0 ps SS | `make check-clock` on `p-signoff-2`; on `t-signoff-3` with `p-signoff-3` |
-| Skew across both levels | <= 100 ps | partition alone 44.3 ps SS, 59.3 ps FF; across both levels `core_clk` 77.6 ps SS, 71.3 ps FF, `apb_clk` 52.6 ps SS, in all three modes | `make check-clock` on `p-signoff-2`; on `t-signoff-3` with `p-signoff-3` |
-| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.317%, VSS 0.639%; top VDD 1.381%, VSS 1.669%; both levels VDD 1.698%, VSS 2.308% | `p-signoff-3`; `t-signoff-3`; `make check-ir-split` |
-| Coverage | >= 90% lines and branches | partition 100% and 100%; top 99.5% and 99.6% (the hold-off's owed flag is never set in the sign-off's twelve runs) | `p-signoff-3`; `t-signoff-3` |
-| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,688 after synthesis; partition 54,084 routed, top 49,912 final | `p-signoff-3`, `t-signoff-3` |
+| Scan chains | 6 a partition, 4 at the top, <= 1,200 flops | partition 6 x 901 or 902; top 1,170, 1,187 and 1,179 core flops and 894 APB flops; the shift simulation passes through all 6 partition chains and all 52 chains of the top | `make check-scan` on `p-signoff-2` and `t-eco-13` |
+| Clock insertion | <= 600 ps | partition alone 260.7 ps at SS; across both levels `core_clk` 482.3 ps SS, 349.6 ps FF, `apb_clk` 374.0 ps SS | `make check-clock` on `p-signoff-2`; on `t-signoff-4` with `p-signoff-3` |
+| Skew across both levels | <= 100 ps | partition alone 44.3 ps SS, 59.3 ps FF; across both levels `core_clk` 77.6 ps SS, 71.3 ps FF, `apb_clk` 52.6 ps SS, in all three modes | `make check-clock` on `p-signoff-2`; on `t-signoff-4` with `p-signoff-3` |
+| Static IR drop | <= 3% per rail (0.75% + 2.25%) | partition VDD 0.317%, VSS 0.639%; top VDD 1.381%, VSS 1.669%; both levels VDD 1.698%, VSS 2.308% | `p-signoff-3`; `t-signoff-4`; `make check-ir-split` |
+| Coverage | >= 90% lines and branches | partition 100% and 100%; top 99.5% and 99.6% (the hold-off's owed flag is never set in the sign-off's twelve runs) | `p-signoff-3`; `t-signoff-4` |
+| Cells | 52,000 partition, 34,000 top (planned sizes) | 47,244 and 32,688 after synthesis; partition 54,084 routed, top 49,912 final | `p-signoff-3`, `t-signoff-4` |
 
 ## What is closed and what is open
 
@@ -104,15 +105,15 @@ descriptions (`doc/scan.rst`, `doc/mbist.rst`), proved on `p-eco-4` and `t-route
 
 Open, by class:
 
-- top timing (`t-signoff-3`): setup -43.9 ps at SS in `func` and `mbist` on the response hold-off's path
-  (157 endpoints): a partition's `coll_resp` passes the hold-off's three gates in the spine, whose last one now
+- top timing (`t-signoff-4`): setup -8.6 ps at SS in `func` and `mbist` on the response hold-off's path
+  (31 endpoints): a partition's `coll_resp` passes the hold-off's three gates in the spine, whose last one now
   drives the offered valid's 190 um wire to the north strip where the partition's output buffer did before, into
-  the take and clock gate enables of its column's conveyor register. The top's flow analysis, on the partition's
-  global-route views, read -4.7 ps there after the round's route, so its repair did not see it. Next: a copy of
-  the hold-off's last gate beside C(k) in the north strip, fed by the partition's own buffered wire and the
-  hold-off's registered flags, as a scripted ECO on the routed database; or the gate moved there in the RTL with
-  the next new layout. Also two endpoints at -1.9 ps from `tone_in_data[198]`, and 26 pins over the slew limit
-  on the nets that the round changed (worst 609 ps),
+  the select of its column's conveyor register. The flow's extraction reads that wire at 5.7 fF against 14.7 fF
+  in the sign-off's, so the round's repair saw +36 ps there; a threshold-voltage swap of the link paths
+  (`t-eco-13`, `make top-gds TOP_VT=1`, `flow/palawan_thp/vt_swap.tcl`) took the miss from -43.9 ps to -8.6 ps.
+  Next: a stronger gate on that wire, or a copy of the hold-off's last gate beside C(k) in the north strip, as a
+  scripted ECO timed on the sign-off's parasitics. Also two endpoints at -1.9 ps from `tone_in_data[198]`, and
+  26 pins over the slew limit on the nets that the round changed (worst 609 ps),
 - top routing, LVS and DRC: 27 of the 29 router violations lie where the west strip meets the spine, at the
   corners of `u_part4` and `u_part0`, on the distributor's nets. The sign-off finds 13 LVS shorts (VDD and VSS
   with the distributor's nets at the mouth, and conveyor nets of columns 0 and 1 joined through the inside of
@@ -122,7 +123,7 @@ Open, by class:
   stacks sit in the spine's mouth; moving the link pins away from the partition's west end, a keep-out band along
   the partitions' side edges, or the tone input pins gathered near the spine are the next changes, each a new
   layout of both levels,
-- flat timing of both levels: setup -41.6 ps at SS in `func` and `mbist` on the same hold-off path; hold and
+- flat timing of both levels: setup -5.3 ps at SS in `func` and `mbist` on the same hold-off path; hold and
   `shift` pass,
 - the response hold-off keeps a response out of an in-order tone's slot only while the tone has waited at most
   five cycles for a slot, and never holds a response owed the next slot, which could take a tone's slot when the
@@ -130,9 +131,10 @@ Open, by class:
   impossible. The `respond` run takes about 20 s and runs in `make tb-top` and the `tb-top` step of `make ci`,
   not in the sign-off's bench, which holds at most twelve runs within 40 s; the sign-off's runs never set the
   hold-off's owed flag,
-- the top layout `t-eco-12` is the flow's build of commit `771e81d` up to its first ECO round, with the
+- the top layout `t-eco-13` is the flow's build of commit `771e81d` up to its first ECO round, with the
   hold-offs patched in by the third round (`make top-eco3`: `flow/palawan_thp/eco3.tcl`, `holdoff_patch.tcl`,
-  `holdoff_cells.py`, `eco3_route.tcl`) and the final stage from it (`TOP_FINAL_FROM=9_eco3`). These scripts run
+  `holdoff_cells.py`, `eco3_route.tcl`), the final stage from it (`TOP_FINAL_FROM=9_eco3`) and the
+  threshold-voltage swap (`TOP_VT=1`). These scripts run
   on that build only; a clean `make top` at this commit lays the current RTL out afresh without them, which has
   not been run,
 - the top is laid out with a copy of the partition's abstract without its M6 obstruction, because of the global
@@ -161,6 +163,7 @@ the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`
 | `make tb` | both benches in Verilator |
 | `make partition`, `make top` | the flow of each level through clock tree, routing, GDS, views and pictures (`TOP_PARTITION=` builds the top against the partition's views as they stand; `PARTITION_VIEW_STAGE=8_groute` writes the partition's views from its global route into a folder of their own, so that the top can be laid out while the partition routes) |
 | `make top-eco`, `make top-eco2` | the top's two ECO rounds on its routed database: the clock taps balanced on the routed parasitics, slew and capacitance repair, setup at SS and hold at FF, then a route that keeps every other wire after at most 300 changed cells and lays every signal wire again on its guides after more (`flow/palawan_thp/eco.tcl`, `eco_route.tcl`, `eco2.tcl`); `top-final` reads the first round (`TOP_FINAL_FROM=9_eco2`: the second) |
+| `make top-gds TOP_VT=1` | a threshold-voltage swap on the final layout: cells on the partitions' link paths within 80 ps of a setup miss take their SLVT cells, with no wire changed (`flow/palawan_thp/vt_swap.tcl`) |
 | `make top-eco3` | the response hold-offs patched into the first round's route of the build of commit `771e81d`, a small repair without tap changes, and a route that keeps every other wire (`flow/palawan_thp/eco3.tcl`, `holdoff_patch.tcl`, `holdoff_cells.py`, `eco3_route.tcl`); `TOP_FINAL_FROM=9_eco3` reads it |
 | `make partition-eco` | timing repair on the routed partition, then every net routed again on its global-route guides (`flow/eco.tcl`); `partition-final` reads it |
 | `make handoff` | each level's views from its final database (GDS, LEF, Liberty by corner, netlists, SPEF, SDC by mode, scan description), each read back by the tool that uses it |
