@@ -63,7 +63,7 @@ findings C10 to C12). On the current RTL:
 - of the top's 50 mutants drawn on `caaaf96` none survives (one proved equivalent); the partition's mutant 3 of
   an earlier draw survives and changes no output for any input (`tests/cases/README.rst`),
 - the top's core flops are 3,536 (chains of 1,170, 1,187 and 1,179 in the layout, one APB chain of 894),
-- CI (`.ci/run` from a clean clone, empty HOME) passes 11 of 11 steps on `f5be76b` (834 s).
+- CI (`.ci/run` from a clean clone, empty HOME) passes 11 of 11 steps on `f9c80f4` (576 s).
 
 SRAM path figures rest on the fakeram macros' typical-only Liberty and are estimates.
 
