@@ -2,6 +2,7 @@
 """Writes the testbench case files in tests/cases from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -48,6 +49,8 @@ OP_READ_VICTIMS = 0x1F
 OP_RESET_PAIR = 0x20
 OP_HOLD_INPUT = 0x21
 OP_STOP_WATCH = 0x22
+OP_POLL_TIMED = 0x23
+OP_COMMAND_FIGURE = 0x24
 
 # partition bench commands
 PART_END = 0x00
@@ -79,6 +82,15 @@ MASK32 = 0xFFFFFFFF
 CORE_RESET_CYCLES = 8
 APB_RESET_CYCLES = 4
 THROUGHPUT_NEEDED = 201.2
+CORE_HZ = 1.0e9
+SYMBOL_RATE = 48000
+
+# memory commands among the stream run
+# The poll limit lets a command that is held until the stream ends still complete, so that its time is printed.
+COMMAND_BOUND = 400
+STREAM_COMMAND_START = 400
+STREAM_COMMAND_SPACING = 480
+STREAM_POLL_LIMIT = 3000
 
 
 def command(op, value=0):
@@ -257,6 +269,14 @@ class TopCase:
             self.estimate += 200
         else:
             self.apb_poll(model.ADDRESS_STATUS, error, STATUS_BUSY | STATUS_ERROR, timeout)
+
+    def poll_timed(self, bound, streaming=False, timeout=200):
+        """A poll of STATUS until BUSY is 0 that also holds the command to bound core cycles from its CMD write,
+        and with streaming, to complete while the tone stream still has tones to accept."""
+        error = STATUS_ERROR if self.block.error else 0
+        mask = STATUS_BUSY | STATUS_ERROR
+        self.emit(OP_POLL_TIMED, error | (mask << 64) | (timeout << 96) | (bound << 128) | (int(streaming) << 160))
+        self.estimate += 100
 
     def command_write(self, part=0, macro=0, address=0, op=0, error=None):
         self.apb_write(model.ADDRESS_CMD, model.command_word(part, macro, address, op), error)
@@ -1625,6 +1645,67 @@ def top_respond(seed):
     return case
 
 
+def top_stream(seed):
+    """Two full symbols in interleaved order at the rated tone rate, evenly spaced, with a memory write and a memory
+    read to every partition while they stream. Each command must complete within COMMAND_BOUND core cycles and
+    before the stream ends, and every tone within the block latency limit."""
+    case = TopCase("stream", seed)
+    rng = case.rng
+    case.power_up()
+    setup_traffic(case, rng, {})
+
+    # The driver's gap counts the idle edges before a tone is offered, so tone i is offered floor(i * spacing)
+    # edges after the first with gaps of 4 or 5.
+    case.note()
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
+    spacing = CORE_HZ / (model.SYMBOL_TONES * SYMBOL_RATE)
+    streams = []
+    for number, index in enumerate(full_symbol() * 2):
+        gap = 0 if number == 0 else math.floor(number * spacing) - math.floor((number - 1) * spacing) - 1
+        streams.append(case.tone(index, gap=gap))
+        case.estimate += gap
+
+    # Writes to u_coef1 to u_coef5 take address 4g + 3, which holds no coefficient word. u_coef0, u_load0 and u_load1
+    # hold no word that a full symbol leaves unread, so their writes rewrite the model's current word, and a tone in
+    # flight reads the same value on either side of the write.
+    writes = [1, 6, 3, 4, 5, 2, 7, 0]
+    reads = [5, 2, 7, 0, 1, 6, 3, 4]
+    locations = {}
+    for part, macro in zip(writes, rng.sample(range(model.MACROS), model.MACROS)):
+        if 1 <= macro < model.COEF_MACROS:
+            address = 4 * rng.randrange(64) + 3
+            word = random_word(rng, model.MACRO_WIDTH[macro])
+        else:
+            address = rng.randrange(model.MACRO_DEPTH)
+            word = case.block.partitions[part].read(macro, address)
+        locations[part] = (macro, address, word)
+
+    # commands spread over the stream, each read after its partition's write
+    commands = [(part, True) for part in writes] + [(part, False) for part in reads]
+    for number, (part, write) in enumerate(commands):
+        case.note()
+        case.wait_accepted(streams[STREAM_COMMAND_START + number * STREAM_COMMAND_SPACING])
+        macro, address, word = locations[part]
+        width = model.MACRO_WIDTH[macro]
+        if write:
+            for position in range(width // 32):
+                case.apb_write(model.ADDRESS_WDATA + 4 * position, (word >> (32 * position)) & MASK32)
+        case.command_write(part, macro, address, model.OP_MEMORY_WRITE if write else model.OP_MEMORY_READ)
+        case.poll_timed(COMMAND_BOUND, streaming=True, timeout=STREAM_POLL_LIMIT)
+        if not write:
+            assert case.block.partitions[part].read(macro, address) == word
+            for position in range(width // 32):
+                case.apb_read(model.ADDRESS_RDATA + 4 * position)
+
+    case.note()
+    case.wait_accepted(streams[-1])
+    case.drain(timeout=60000)
+    case.latency_end(by_column=True)
+    case.emit(OP_COMMAND_FIGURE)
+    case.finish()
+    return case
+
+
 TOP_CASES = {
     "workload": top_workload,
     "mbist_fault": top_mbist_fault,
@@ -1638,6 +1719,7 @@ TOP_CASES = {
     "burst": top_burst,
     "drain": top_drain,
     "respond": top_respond,
+    "stream": top_stream,
 }
 
 

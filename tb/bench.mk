@@ -13,7 +13,7 @@ tb_design_files = $(or $(wildcard $(shell jq -r '.files[]' designs/$(1).json 2>/
 TB_TOP_RTL = $(call tb_design_files,palawan_thp)
 TB_PART_RTL = $(call tb_design_files,thp_partition)
 
-TB_TOP_TESTS ?= workload resets handshake host stall peak burst overlap hold mbist_fault drain respond
+TB_TOP_TESTS ?= workload resets handshake host stall peak burst overlap hold mbist_fault drain respond stream
 TB_TOP_FAULT ?= +fault_part=6 +fault_macro=5 +fault_addr=201 +fault_bit=93 +fault_value=0 +couple_parts=15
 TB_PART_TESTS ?= workload reserved host stall bist reset reset_random
 

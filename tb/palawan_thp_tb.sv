@@ -56,6 +56,8 @@ localparam logic [7:0] OP_READ_VICTIMS = 8'h1f;
 localparam logic [7:0] OP_RESET_PAIR = 8'h20;
 localparam logic [7:0] OP_HOLD_INPUT = 8'h21;
 localparam logic [7:0] OP_STOP_WATCH = 8'h22;
+localparam logic [7:0] OP_POLL_TIMED = 8'h23;
+localparam logic [7:0] OP_COMMAND_FIGURE = 8'h24;
 
 logic core_clk = 1'b0;
 logic apb_clk = 1'b0;
@@ -519,6 +521,9 @@ localparam int RESPONSE_WORDS = 6;
 
 bit command_open = 1'b0;
 logic [2:0] command_op = '0;
+logic [31:0] command_written = '0;
+longint command_edge = 0;
+int command_tones_left = 0;
 bit response_known [0:RESPONSE_WORDS-1];
 bit response_changed [0:RESPONSE_WORDS-1];
 bit response_writer [0:RESPONSE_WORDS-1];
@@ -559,6 +564,9 @@ task automatic observe_apb(input logic write, input logic [11:0] byte_address, i
         fail("CMD write accepted while a command is outstanding");
       command_open = 1'b1;
       command_op = wdata[2:0];
+      command_written = wdata;
+      command_edge = core_edge;
+      command_tones_left = stream_tail - stream_next + (stream_offered >= 0 ? 1 : 0);
       for (int position = 0; position < RESPONSE_WORDS; position++)
         if (command_writes(wdata[2:0], position)) begin
           response_changed[position] = 1'b0;
@@ -692,6 +700,8 @@ logic [7:0] opcode;
 logic [31:0] read_data;
 logic read_error;
 longint mark_edge = 0;
+int command_cycles_max = 0;
+int command_count = 0;
 int polls;
 bit done;
 string path;
@@ -843,7 +853,7 @@ initial begin
     if (opcode != OP_APB_WRITE && opcode != OP_APB_READ && opcode != OP_APB_POLL && opcode != OP_APB_IDLE &&
         opcode != OP_APB_READ_FLAGS && opcode != OP_APB_POLL_WATCH && opcode != OP_TONE && opcode != OP_PEAK &&
         opcode != OP_OUT_PATTERN && opcode != OP_NOTE && opcode != OP_READ_VICTIMS && opcode != OP_HOLD_INPUT &&
-        opcode != OP_STOP_WATCH)
+        opcode != OP_STOP_WATCH && opcode != OP_POLL_TIMED)
       apb_aligned = 1'b0;
     case (opcode)
       OP_END:
@@ -932,6 +942,43 @@ initial begin
         if ((read_data & command[95:64]) !== (command[31:0] & command[95:64]))
           fail($sformatf("STATUS poll: %h expected under mask %h, still %h after %0d reads", command[31:0],
                          command[95:64], read_data, polls));
+      end
+
+      // A STATUS poll as OP_APB_POLL, timed from the last accepted CMD write to the read that matches, which must
+      // come within [159:128] core cycles. With bit 160 set, the tone stream must still have tones to accept then.
+      OP_POLL_TIMED: begin
+        int cycles;
+        int tones_left;
+        polls = 0;
+        do begin
+          apb_transfer(1'b0, 12'h004, 32'h0, read_data, read_error);
+          polls++;
+        end while ((read_data & command[95:64]) !== (command[31:0] & command[95:64]) && polls < command[127:96]);
+        cycles = int'(core_edge - command_edge);
+        tones_left = stream_tail - stream_next + (stream_offered >= 0 ? 1 : 0);
+        if ((read_data & command[95:64]) !== (command[31:0] & command[95:64]))
+          fail($sformatf("STATUS poll after CMD %h: %h expected under mask %h, still %h after %0d reads (%0d core cycles)",
+                         command_written, command[31:0], command[95:64], read_data, polls, cycles));
+        else begin
+          command_count++;
+          if (cycles > command_cycles_max)
+            command_cycles_max = cycles;
+          if (cycles > int'(command[159:128]))
+            fail($sformatf("CMD %h (op %0d, partition %0d) took %0d core cycles to BUSY 0, limit %0d, with %0d tones left to accept",
+                           command_written, command_written[2:0], command_written[6:4], cycles, command[159:128],
+                           tones_left));
+          if (command[160] && tones_left == 0)
+            fail($sformatf("CMD %h (op %0d, partition %0d) completed after the tone stream ended, %0d core cycles after its write with %0d tones left",
+                           command_written, command_written[2:0], command_written[6:4], cycles, command_tones_left));
+          $display("command: CMD %h done %0d core cycles after its write, %0d tones left to accept", command_written,
+                   cycles, tones_left);
+        end
+      end
+
+      OP_COMMAND_FIGURE: begin
+        $display("commands: %0d timed, largest %0d core cycles from CMD write to BUSY 0", command_count,
+                 command_cycles_max);
+        $display("FIGURE command_cycles %0d", command_cycles_max);
       end
 
       OP_APB_IDLE:
