@@ -51,6 +51,7 @@ OP_HOLD_INPUT = 0x21
 OP_STOP_WATCH = 0x22
 OP_POLL_TIMED = 0x23
 OP_COMMAND_FIGURE = 0x24
+OP_CHECK_SPAN = 0x25
 
 # partition bench commands
 PART_END = 0x00
@@ -91,6 +92,9 @@ COMMAND_BOUND = 400
 STREAM_COMMAND_START = 400
 STREAM_COMMAND_SPACING = 480
 STREAM_POLL_LIMIT = 3000
+COMMAND_FIGURE_RUN = 0
+COMMAND_FIGURE_RATED = 1
+COMMAND_FIGURE_MAX = 2
 
 
 def command(op, value=0):
@@ -277,6 +281,10 @@ class TopCase:
         mask = STATUS_BUSY | STATUS_ERROR
         self.emit(OP_POLL_TIMED, error | (mask << 64) | (timeout << 96) | (bound << 128) | (int(streaming) << 160))
         self.estimate += 100
+
+    def check_span(self, first, last, edges):
+        """Stream tone last accepted exactly edges after stream tone first."""
+        self.emit(OP_CHECK_SPAN, first | (last << 32) | (edges << 64))
 
     def command_write(self, part=0, macro=0, address=0, op=0, error=None):
         self.apb_write(model.ADDRESS_CMD, model.command_word(part, macro, address, op), error)
@@ -1645,31 +1653,22 @@ def top_respond(seed):
     return case
 
 
-def top_stream(seed):
-    """Two full symbols in interleaved order at the rated tone rate, evenly spaced, with a memory write and a memory
-    read to every partition while they stream. Each command must complete within COMMAND_BOUND core cycles and
-    before the stream ends, and every tone within the block latency limit."""
-    case = TopCase("stream", seed)
-    rng = case.rng
-    case.power_up()
-    setup_traffic(case, rng, {})
-
-    # The driver's gap counts the idle edges before a tone is offered, so tone i is offered floor(i * spacing)
-    # edges after the first with gaps of 4 or 5.
-    case.note()
-    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
-    spacing = CORE_HZ / (model.SYMBOL_TONES * SYMBOL_RATE)
+def stream_tones(case, indices, spacing, first_gap=0):
+    """Tone n of indices offered floor(n * spacing) edges after the first, which waits first_gap idle edges."""
     streams = []
-    for number, index in enumerate(full_symbol() * 2):
-        gap = 0 if number == 0 else math.floor(number * spacing) - math.floor((number - 1) * spacing) - 1
+    for number, index in enumerate(indices):
+        gap = first_gap if number == 0 else math.floor(number * spacing) - math.floor((number - 1) * spacing) - 1
         streams.append(case.tone(index, gap=gap))
         case.estimate += gap
+    return streams
 
+
+def stream_commands(case, rng, streams, writes):
+    """A memory write to each partition of writes, in that order, then a read of each written word, beginning with
+    the fifth partition of writes, one command every STREAM_COMMAND_SPACING tones of streams."""
     # Writes to u_coef1 to u_coef5 take address 4g + 3, which holds no coefficient word. u_coef0, u_load0 and u_load1
     # hold no word that a full symbol leaves unread, so their writes rewrite the model's current word, and a tone in
     # flight reads the same value on either side of the write.
-    writes = [1, 6, 3, 4, 5, 2, 7, 0]
-    reads = [5, 2, 7, 0, 1, 6, 3, 4]
     locations = {}
     for part, macro in zip(writes, rng.sample(range(model.MACROS), model.MACROS)):
         if 1 <= macro < model.COEF_MACROS:
@@ -1680,7 +1679,7 @@ def top_stream(seed):
             word = case.block.partitions[part].read(macro, address)
         locations[part] = (macro, address, word)
 
-    # commands spread over the stream, each read after its partition's write
+    reads = writes[4:] + writes[:4]
     commands = [(part, True) for part in writes] + [(part, False) for part in reads]
     for number, (part, write) in enumerate(commands):
         case.note()
@@ -1697,11 +1696,43 @@ def top_stream(seed):
             for position in range(width // 32):
                 case.apb_read(model.ADDRESS_RDATA + 4 * position)
 
+
+def top_stream(seed):
+    """Two full symbols in interleaved order at the rated symbol rate, evenly spaced, then two more at the rated
+    throughput of one tone every 4.5 cycles, with a memory write and a memory read to every partition while each
+    pair streams. Each command must complete within COMMAND_BOUND core cycles and before the stream ends, and every
+    tone within the block latency limit."""
+    case = TopCase("stream", seed)
+    rng = case.rng
+    case.power_up()
+    setup_traffic(case, rng, {})
+
+    # symbol rate
     case.note()
-    case.wait_accepted(streams[-1])
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
+    rated_spacing = CORE_HZ / (model.SYMBOL_TONES * SYMBOL_RATE)
+    rated = stream_tones(case, full_symbol() * 2, rated_spacing)
+    stream_commands(case, rng, rated, [1, 6, 3, 4, 5, 2, 7, 0])
+    case.emit(OP_COMMAND_FIGURE, COMMAND_FIGURE_RATED)
+
+    # The second pair is queued while the first still has tones to offer. Its first tone follows the last of the
+    # first pair by 5 edges, not 4, because partition 7 would otherwise get its next tone 35 edges after the last
+    # one, a cycle before its start credit returns.
+    case.note()
+    full_spacing = model.INITIATION_INTERVAL / model.PARTITIONS
+    first_gap = model.INITIATION_INTERVAL - math.floor((model.PARTITIONS - 1) * full_spacing) - 1
+    full = stream_tones(case, full_symbol() * 2, full_spacing, first_gap=first_gap)
+    stream_commands(case, rng, full, [3, 0, 5, 6, 7, 4, 1, 2])
+    case.emit(OP_COMMAND_FIGURE, COMMAND_FIGURE_MAX)
+
+    case.note()
+    case.wait_accepted(full[-1])
     case.drain(timeout=60000)
     case.latency_end(by_column=True)
-    case.emit(OP_COMMAND_FIGURE)
+    case.emit(OP_COMMAND_FIGURE, COMMAND_FIGURE_RUN)
+    case.check_span(rated[0], rated[-1], math.floor((len(rated) - 1) * rated_spacing))
+    case.check_span(rated[-1], full[0], first_gap + 1)
+    case.check_span(full[0], full[-1], math.floor((len(full) - 1) * full_spacing))
     case.finish()
     return case
 

@@ -3,7 +3,7 @@
 module palawan_thp_tb;
 
 localparam int COMMAND_DEPTH = 32768;
-localparam int EXPECTED_DEPTH = 16384;
+localparam int EXPECTED_DEPTH = 32768;
 localparam int STREAM_DEPTH = 16384;
 localparam int PEAK_DEPTH = 1024;
 // a run of several parts (drain) still shows the errors of its later parts after a fault in the first
@@ -58,6 +58,7 @@ localparam logic [7:0] OP_HOLD_INPUT = 8'h21;
 localparam logic [7:0] OP_STOP_WATCH = 8'h22;
 localparam logic [7:0] OP_POLL_TIMED = 8'h23;
 localparam logic [7:0] OP_COMMAND_FIGURE = 8'h24;
+localparam logic [7:0] OP_CHECK_SPAN = 8'h25;
 
 logic core_clk = 1'b0;
 logic apb_clk = 1'b0;
@@ -702,6 +703,8 @@ logic read_error;
 longint mark_edge = 0;
 int command_cycles_max = 0;
 int command_count = 0;
+int part_cycles_max = 0;
+int part_count = 0;
 int polls;
 bit done;
 string path;
@@ -807,6 +810,11 @@ initial begin
   path = {case_dir, "/top_", test_name, "_out.hex"};
   $readmemh(path, expected_mem);
   expected_count = int'(expected_mem[0][31:0]);
+  if (expected_count >= EXPECTED_DEPTH) begin
+    $display("ERROR: %0d expected outputs for test %s, more than the testbench holds", expected_count, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
   if (command_mem[0][255:248] == OP_END) begin
     $display("ERROR: no commands read for test %s from %s", test_name, case_dir);
     $display("BENCH FAIL");
@@ -961,8 +969,11 @@ initial begin
                          command_written, command[31:0], command[95:64], read_data, polls, cycles));
         else begin
           command_count++;
+          part_count++;
           if (cycles > command_cycles_max)
             command_cycles_max = cycles;
+          if (cycles > part_cycles_max)
+            part_cycles_max = cycles;
           if (cycles > int'(command[159:128]))
             fail($sformatf("CMD %h (op %0d, partition %0d) took %0d core cycles to BUSY 0, limit %0d, with %0d tones left to accept",
                            command_written, command_written[2:0], command_written[6:4], cycles, command[159:128],
@@ -975,19 +986,53 @@ initial begin
         end
       end
 
+      // [1:0] selects the figure: 0 the whole run, 1 and 2 the commands since the last figure of either kind
       OP_COMMAND_FIGURE: begin
-        $display("commands: %0d timed, largest %0d core cycles from CMD write to BUSY 0", command_count,
-                 command_cycles_max);
-        $display("FIGURE command_cycles %0d", command_cycles_max);
+        string name;
+        int count;
+        int largest;
+        case (command[1:0])
+          2'd1: name = "command_cycles_rated";
+          2'd2: name = "command_cycles_max";
+          default: name = "command_cycles";
+        endcase
+        count = command[1:0] == 2'd0 ? command_count : part_count;
+        largest = command[1:0] == 2'd0 ? command_cycles_max : part_cycles_max;
+        $display("commands: %0d timed, largest %0d core cycles from CMD write to BUSY 0 (%s)", count, largest, name);
+        $display("FIGURE %s %0d", name, largest);
+        if (command[1:0] != 2'd0) begin
+          part_count = 0;
+          part_cycles_max = 0;
+        end
+      end
+
+      // tone [63:32] of the stream accepted exactly [95:64] edges after tone [31:0]
+      OP_CHECK_SPAN: begin
+        longint span;
+        if (!stream_accepted[command[31:0]] || !stream_accepted[command[63:32]])
+          fail($sformatf("stream tones %0d and %0d not both accepted, so their spacing cannot be judged", command[31:0],
+                         command[63:32]));
+        else begin
+          span = accept_edge[command[63:32]] - accept_edge[command[31:0]];
+          $display("span: stream tones %0d to %0d accepted %0d edges apart, %0d expected", command[31:0],
+                   command[63:32], span, command[95:64]);
+          if (span != longint'(command[95:64]))
+            fail($sformatf("stream tones %0d to %0d accepted %0d edges apart, %0d expected", command[31:0],
+                           command[63:32], span, command[95:64]));
+        end
       end
 
       OP_APB_IDLE:
         repeat (command[31:0]) @(negedge apb_clk);
 
       OP_TONE: begin
-        stream_data[stream_tail] = command[203:0];
-        stream_gap[stream_tail] = int'(command[239:224]);
-        stream_tail++;
+        if (stream_tail >= STREAM_DEPTH)
+          fail($sformatf("more than %0d tones queued", STREAM_DEPTH));
+        else begin
+          stream_data[stream_tail] = command[203:0];
+          stream_gap[stream_tail] = int'(command[239:224]);
+          stream_tail++;
+        end
       end
 
       OP_WAIT_ACCEPTED: begin
