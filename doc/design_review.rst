@@ -242,3 +242,11 @@ figures of the implementation document, and worked the cases through a cycle mod
        the next slot is not held off.
      - top ``+test=respond`` (host commands among bursts that begin at every partition, latency limit 46), run by
        ``make tb-top``
+   * - C13
+     - Found in the same way. C12's hold-off started its 12 cycles again at every credit from further east. In
+       tones evenly spaced at the rated rate, column 0 sees the credits of six partitions at most 10.2 cycles
+       apart, so a memory command to partition 0 or 4 stayed outstanding until the stream ended.
+     - high
+     - A response that has been held off for 24 cycles is no longer held off until its notice passes the column.
+     - top ``+test=stream`` (two symbols at the rated rate and two at 222.2 Mtone/s, a write and a read to every
+       partition during each, 400 core cycles per command, latency limit 46), run by ``make tb-top``

@@ -760,10 +760,12 @@ Known limits
   DRC markers, and fails the macro check on the abstract copy. It meets hold (+0.2 ps at FF) and IR drop, and
   the clock across both levels passes (skew 77.6 ps at SS, 71.3 ps at FF).
 - The response hold-off (see the specification, Collector) keeps a response out of an in-order tone's slot
-  only while the tone has waited at most five cycles for a slot, and it never holds a response owed the next
-  slot. A response owed its slot while no credit from further east was in the lane could still take the slot of
-  a tone whose credit came later. The top testbench's ``respond`` run, with host commands among bursts that begin
-  at every partition, shows neither, and neither case has been proved impossible.
+  only while the tone has waited at most five cycles for a slot and the response has been held off for fewer
+  than 24 cycles, and it never holds a response owed the next slot. A response owed its slot while no credit from
+  further east was in the lane could still take the slot of a tone whose credit came later. A response let
+  through after 24 cycles can take an in-order tone's slot. That the bound acts only in streams whose results do
+  not meet, where the tone waits one cycle, rests on the top testbench's ``respond`` run (bursts that begin at
+  every partition, no tone above 45 cycles) and ``stream`` run (no tone above 44 cycles), not on a proof.
 - The kit's ``fakeram_256x128`` and ``fakeram_256x64`` have typical Liberty views only, which are used at every
   corner with a derate of 10%. Every figure that rests on them is an estimate, among them the SRAM path slack, the
   partition's timing views, the hold at the SRAM inputs and the power and IR figures above.

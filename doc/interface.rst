@@ -245,6 +245,9 @@ read returns the word left by the last write whose response came before it.
 The core refuses a command (ERROR set,
 nothing else changed) in one case: an MBIST command while the core is
 ENABLED. Memory write and read are accepted at any time, and take an SRAM cycle that tone processing leaves free.
+While tones stream at any rate up to the rated throughput, a memory command completes (BUSY 0) within 400 core
+cycles of its CMD write. Of that time its response waits at most 24 cycles in the collector's hold-off, so no
+stream keeps a command outstanding.
 
 A write to TABLEi is refused with ``apb_pslverr`` and changes nothing when any of these hold: CTRL.ENABLE is 1,
 STATUS.ENABLED is 1, STATUS.CLEARING is 1, or the written VALID is 1 and either TONE[11:9] differs from i/4
@@ -415,7 +418,8 @@ grants a slot to one partition of a column at a time, and ``coll_ready`` may the
 ``coll_resp`` depend on ``coll_ready`` combinationally. A tone that gets no ``coll_ready`` stays presented and is
 sent at a later edge that grants it. In columns 0 to 2 a response gets no ``coll_ready`` for 12 cycles after a
 start credit (``dist_credit``) of a partition further east reaches the column (see the specification, Collector),
-and it stays presented in the same way. The collector therefore also relies on the start credit's timing.
+and it stays presented in the same way. After 24 cycles of being presented and held off in this way, a response
+is no longer held off. The collector therefore also relies on the start credit's timing.
 
 The partition keeps a sent item and holds ``coll_valid`` at 0 until exactly one of ``coll_ack`` and ``coll_nack``
 has pulsed. The outcome is sampled at the second edge after the send at the earliest, and a response's outcome at

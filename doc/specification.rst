@@ -440,8 +440,15 @@ hold-off keeps its partitions' responses from the column control and C(k), and t
 cycles after its credit reaches that register, so no response takes it unless the tone has waited more than five
 cycles for a slot. A response owed the next slot is not held off, since its partner's ``coll_ready`` is held until
 it has been sent. The hold-off keeps copies of the owed flag and of the free-slot register with the same next
-states. With ``tone_out_ready`` low no new credits come once the output buffers are full, so the hold-off ends and
-host commands complete while the output is stalled.
+states.
+
+The credits of the partitions further east can follow each other closer than 12 cycles for as long as tones
+stream, in column 0 at every even spacing below about six cycles a tone. Each hold-off therefore counts the cycles
+in which one of its partitions presents a response while it is held off, and after 24 such cycles it holds no
+response until the notice of that response passes the column control. Only one host command is outstanding, so
+the count belongs to that command's response. A response let through in this way takes the next free slot, which
+can be the slot of an in-order tone further east. With ``tone_out_ready`` low no new credits come once the output
+buffers are full, so the hold-off ends and host commands complete while the output is stalled.
 
 The east end takes each item that leaves C3. A response goes to the host response register, which is always free
 because only one host command is outstanding. A tone goes to the output register when it is empty or when its tone
@@ -491,8 +498,10 @@ symbol in interleaved order with ``tone_out_ready`` held high, block latency is 
 one cycle, and in the workload's bursts of eight tones on consecutive cycles each later result meets the one
 before it once, which gives 44 cycles for every tone. A replay in the conveyor can make a tone meet one more item,
 which adds one cycle. A host response is held off while a tone of a column further east is due (see Collector), so
-it takes no slot that an in-order tone needs, and adds no cycle. Tone 0 after a symbol start sent in the cycle
-before it takes 45. The limit is 46.
+in such bursts it takes no slot that an in-order tone needs, and adds no cycle. Only a response that has been held
+off for 24 cycles can take such a slot. That happens in streams whose credits keep the hold-off on, in which tones
+come at least four cycles apart and no two results meet, so the tone that loses its slot sends in the next one and
+takes at most 44 cycles. Tone 0 after a symbol start sent in the cycle before it takes 45. The limit is 46.
 
 A partition starts at most one tone every 36 cycles, and the credit loop of column k takes 4 + ret(k) + fwd(k)
 cycles (4, 5, 7 and 9). Each partition therefore returns its start credit in cycle 32 - ret(k) - fwd(k) of its tone
@@ -541,17 +550,17 @@ core domain's, which must therefore stay within 3,600. The counts below are thos
      - 99
      -
    * - response hold-offs and tone due lane
-     - 26
-     - columns 0 to 2, 8 + 9 + 9
+     - 44
+     - columns 0 to 2, 14 + 15 + 15
    * - output register and host response register
      - 366
      - 238 + 128
    * - core total
-     - 3,536
+     - 3,554
      - limit 3,600 on chains 0 to 2
 
-Cut into three stripes at placement, the core flops give chains of 1,178 or 1,179. In the layout the hold-offs'
-registers follow their column controls' reset copies, in chains 1 and 2, which hold 1,187 and 1,179 flops against
+Cut into three stripes at placement, the core flops give chains of 1,184 or 1,185. In the layout the hold-offs'
+registers follow their column controls' reset copies, in chains 1 and 2, which hold 1,199 and 1,185 flops against
 1,170 in chain 0.
 
 Throughput

@@ -7,6 +7,7 @@ module thp_coll_holdoff #(
     input  wire       due_in,
     output reg        due_out,
     input  wire       slot_taken_in,
+    input  wire       notice_valid,
     input  wire [1:0] link_valid,
     input  wire [1:0] link_resp,
     input  wire [1:0] granted,
@@ -15,6 +16,7 @@ module thp_coll_holdoff #(
 );
 
     localparam [3:0] HOLD = 4'd12;
+    localparam [4:0] WAIT = 5'd24;
 
     // reset, the column's copy registered once more
     wire rst_n;
@@ -46,13 +48,17 @@ module thp_coll_holdoff #(
     // which leaves the tone five cycles to wait for a slot. A response owed the next slot is never held, because
     // its partner's grant is held until it has been sent.
     reg  [3:0] hold;
+    reg        overdue;
     reg        response_owed;
     reg        owed_south;
-    wire       held_off = hold != 4'd0;
+    wire       holding = hold != 4'd0;
+    wire       held_off = holding & ~overdue;
     reg        upstream_full;
     wire       upstream_take = (COLUMN == 0) ? 1'b0 : upstream_full;
     wire [1:0] owed = {response_owed & owed_south, response_owed & ~owed_south};
-    wire [1:0] hidden = link_resp & ~owed & {2{held_off}};
+    // kept apart from the response flags, which come late from the partitions, so that they pass one gate
+    (* keep *) wire [1:0] hide = ~owed & {2{held_off}};
+    wire [1:0] hidden = link_resp & hide;
 
     // the upstream conveyor register's valid bit, formed from the column upstream as in the column control
     always @(posedge clk) begin
@@ -68,8 +74,25 @@ module thp_coll_holdoff #(
             hold <= 4'd0;
         end else if (due_out) begin
             hold <= HOLD;
-        end else if (held_off) begin
+        end else if (holding) begin
             hold <= hold - 4'd1;
+        end
+    end
+
+    // response wait bound
+    // Credits from further east can follow each other closer than HOLD for as long as tones stream, so a response
+    // that has been held off for WAIT cycles is no longer held. Only one host command is outstanding, and the
+    // count is cleared by the notice of its response, which passes the column a few cycles after the send.
+    reg  [4:0] waited;
+    wire       response_held = |(link_valid & link_resp) & held_off;
+
+    always @(posedge clk) begin
+        if (!rst_n || notice_valid) begin
+            waited <= 5'd0;
+            overdue <= 1'b0;
+        end else if (response_held) begin
+            waited <= waited + 5'd1;
+            overdue <= waited == WAIT - 5'd1;
         end
     end
 

@@ -78,6 +78,7 @@ module thp_collector (
                     .due_in         (lane_due[k + 1]),
                     .due_out        (lane_due[k]),
                     .slot_taken_in  (upstream_taken),
+                    .notice_valid   (notice_out_valid),
                     .link_valid     ({coll_valid[k + 4], coll_valid[k]}),
                     .link_resp      ({coll_resp[k + 4], coll_resp[k]}),
                     .granted        (granted),
