@@ -249,4 +249,5 @@ figures of the implementation document, and worked the cases through a cycle mod
      - high
      - A response that has been held off for 24 cycles is no longer held off until its notice passes the column.
      - top ``+test=stream`` (two symbols at the rated rate and two at 222.2 Mtone/s, a write and a read to every
-       partition during each, 400 core cycles per command, latency limit 46), run by ``make tb-top``
+       partition during each, 400 core cycles per command, latency limit 46), run by ``make tb-top``. The end of
+       top ``+test=host`` does the same with one symbol at each rate and commands to partitions 0, 4 and 6.

@@ -1157,6 +1157,46 @@ def top_host(seed):
     case.wait_accepted(case.stream - 1)
     case.drain()
     case.latency_end()
+
+    # memory commands among an evenly spaced stream
+    case.note()
+    case.apb_write(model.ADDRESS_CTRL, 0)
+    case.apb_poll(model.ADDRESS_STATUS, 0, STATUS_ENABLED)
+    for entry in range(32):
+        case.table_write(entry, 0)
+    case.enable()
+    case.latency([model.BLOCK_LATENCY_LIMIT] * model.COLUMNS)
+    macros = rng.sample(range(model.MACROS), 3)
+    written = {part: stream_location(case, rng, part, macro) for part, macro in zip((0, 4, 6), macros)}
+    unchanged = {part: current_location(case, rng, part) for part in (0, 4)}
+    symbols = [
+        [(0, written[0], True), (4, unchanged[4], False), (6, written[6], True), (0, written[0], False)],
+        [(4, written[4], True), (0, unchanged[0], False), (6, written[6], False), (4, written[4], False)],
+    ]
+
+    rated_spacing = CORE_HZ / (model.SYMBOL_TONES * SYMBOL_RATE)
+    rated = stream_tones(case, full_symbol(), rated_spacing)
+    for number, (part, location, write) in enumerate(symbols[0]):
+        case.wait_accepted(rated[STREAM_COMMAND_START + number * STREAM_COMMAND_SPACING])
+        timed_command(case, part, location, write)
+    case.emit(OP_COMMAND_FIGURE, COMMAND_FIGURE_RATED)
+
+    case.note()
+    full_spacing = model.INITIATION_INTERVAL / model.PARTITIONS
+    first_gap = model.INITIATION_INTERVAL - math.floor((model.PARTITIONS - 1) * full_spacing) - 1
+    full = stream_tones(case, full_symbol(), full_spacing, first_gap=first_gap)
+    for number, (part, location, write) in enumerate(symbols[1]):
+        case.wait_accepted(full[STREAM_COMMAND_START + number * STREAM_COMMAND_SPACING])
+        timed_command(case, part, location, write)
+    case.emit(OP_COMMAND_FIGURE, COMMAND_FIGURE_MAX)
+
+    case.wait_accepted(full[-1])
+    case.drain()
+    case.latency_end(by_column=True)
+    case.emit(OP_COMMAND_FIGURE, COMMAND_FIGURE_RUN)
+    case.check_span(rated[0], rated[-1], math.floor((len(rated) - 1) * rated_spacing))
+    case.check_span(rated[-1], full[0], first_gap + 1)
+    case.check_span(full[0], full[-1], math.floor((len(full) - 1) * full_spacing))
     case.finish()
     return case
 
@@ -1663,38 +1703,55 @@ def stream_tones(case, indices, spacing, first_gap=0):
     return streams
 
 
-def stream_commands(case, rng, streams, writes):
-    """A memory write to each partition of writes, in that order, then a read of each written word, beginning with
-    the fifth partition of writes, one command every STREAM_COMMAND_SPACING tones of streams."""
+def stream_location(case, rng, part, macro):
+    """A word of macro in part that a write can store while full symbols stream."""
     # Writes to u_coef1 to u_coef5 take address 4g + 3, which holds no coefficient word. u_coef0, u_load0 and u_load1
     # hold no word that a full symbol leaves unread, so their writes rewrite the model's current word, and a tone in
     # flight reads the same value on either side of the write.
+    if 1 <= macro < model.COEF_MACROS:
+        address = 4 * rng.randrange(64) + 3
+        word = random_word(rng, model.MACRO_WIDTH[macro])
+    else:
+        address = rng.randrange(model.MACRO_DEPTH)
+        word = case.block.partitions[part].read(macro, address)
+    return macro, address, word
+
+
+def current_location(case, rng, part):
+    """A random word of part as the model holds it, for a read that no write precedes."""
+    macro = rng.randrange(model.MACROS)
+    address = rng.randrange(model.MACRO_DEPTH)
+    return macro, address, case.block.partitions[part].read(macro, address)
+
+
+def timed_command(case, part, location, write):
+    """A memory write or read that must reach BUSY 0 within COMMAND_BOUND core cycles, while tones remain."""
+    macro, address, word = location
+    width = model.MACRO_WIDTH[macro]
+    if write:
+        for position in range(width // 32):
+            case.apb_write(model.ADDRESS_WDATA + 4 * position, (word >> (32 * position)) & MASK32)
+    case.command_write(part, macro, address, model.OP_MEMORY_WRITE if write else model.OP_MEMORY_READ)
+    case.poll_timed(COMMAND_BOUND, streaming=True, timeout=STREAM_POLL_LIMIT)
+    if not write:
+        assert case.block.partitions[part].read(macro, address) == word
+        for position in range(width // 32):
+            case.apb_read(model.ADDRESS_RDATA + 4 * position)
+
+
+def stream_commands(case, rng, streams, writes):
+    """A memory write to each partition of writes, in that order, then a read of each written word, beginning with
+    the fifth partition of writes, one command every STREAM_COMMAND_SPACING tones of streams."""
     locations = {}
     for part, macro in zip(writes, rng.sample(range(model.MACROS), model.MACROS)):
-        if 1 <= macro < model.COEF_MACROS:
-            address = 4 * rng.randrange(64) + 3
-            word = random_word(rng, model.MACRO_WIDTH[macro])
-        else:
-            address = rng.randrange(model.MACRO_DEPTH)
-            word = case.block.partitions[part].read(macro, address)
-        locations[part] = (macro, address, word)
+        locations[part] = stream_location(case, rng, part, macro)
 
     reads = writes[4:] + writes[:4]
     commands = [(part, True) for part in writes] + [(part, False) for part in reads]
     for number, (part, write) in enumerate(commands):
         case.note()
         case.wait_accepted(streams[STREAM_COMMAND_START + number * STREAM_COMMAND_SPACING])
-        macro, address, word = locations[part]
-        width = model.MACRO_WIDTH[macro]
-        if write:
-            for position in range(width // 32):
-                case.apb_write(model.ADDRESS_WDATA + 4 * position, (word >> (32 * position)) & MASK32)
-        case.command_write(part, macro, address, model.OP_MEMORY_WRITE if write else model.OP_MEMORY_READ)
-        case.poll_timed(COMMAND_BOUND, streaming=True, timeout=STREAM_POLL_LIMIT)
-        if not write:
-            assert case.block.partitions[part].read(macro, address) == word
-            for position in range(width // 32):
-                case.apb_read(model.ADDRESS_RDATA + 4 * position)
+        timed_command(case, part, locations[part], write)
 
 
 def top_stream(seed):
