@@ -123,7 +123,7 @@ partition-report: partition-repair
 TOP_PARTITION ?= partition-views
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-scan top-place top-repair top-cts top-groute top-route top-eco \
-	top-eco2 top-eco3 top-final top-vt top-gds top-picture top-report
+	top-eco2 top-eco3 top-eco4 top-final top-vt top-gds top-picture top-report
 
 top: top-gds top-picture top-report
 
@@ -187,13 +187,22 @@ top-eco3: top-synth
 	  -i flow/palawan_thp/holdoff_patch.tcl -i $(TOP)/holdoff_cells.hash,9_eco3_repair,9_eco,flow/palawan_thp/eco3.tcl)
 	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/v1_corners.tcl -i flow/palawan_thp/eco_route.tcl,9_eco3,9_eco3_repair,flow/palawan_thp/eco3_route.tcl,9_eco3)
 
-# the final layout from the first ECO round's route (TOP_FINAL_FROM=9_eco2: from the second round's)
+# the hold-offs with the response wait bound in place of the third round's, on its route (flow/palawan_thp/eco4.tcl,
+# holdoff_replace.tcl); like the third round it runs only on the build of commit 771e81d with that round done
+top-eco4: top-synth
+	$(STAGE) $(TOP)/holdoff4_cells -i $(TOP)/1_synth.hash -i flow/palawan_thp/holdoff_cells.py -o $(TOP)/holdoff4_cells.txt \
+	  -- python3 flow/palawan_thp/holdoff_cells.py $(TOP)/1_synth.v $(TOP)/holdoff4_cells.txt
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/palawan_thp/legalize.tcl -i flow/palawan_thp/eco.tcl \
+	  -i flow/palawan_thp/holdoff_replace.tcl -i $(TOP)/holdoff4_cells.hash,9_eco4_repair,9_eco3,flow/palawan_thp/eco4.tcl)
+	$(call openroad_stage,$(TOP),$(TOP_ENV),$(ECO_COMMON) -i flow/v1_corners.tcl -i flow/palawan_thp/eco_route.tcl,9_eco4,9_eco4_repair,flow/palawan_thp/eco4_route.tcl,9_eco4)
+
+# the final layout from the first ECO round's route (TOP_FINAL_FROM=9_eco2, 9_eco3 or 9_eco4: from a later round's)
 # On t-route-11 the second round's route, which keeps every other wire, stalled at 1,118 violations (mostly M2 and
 # M3 shorts) from its third iteration on: its repair had taken out the first buffer below four late taps, so that
 # each tap drives several clock gate copies on a new net, and the router's DRT-1231 restart destroyed an apb_clk
 # leaf net as well. The first round's route had left 34.
 TOP_FINAL_FROM ?= 9_eco
-top-final: $(if $(filter 9_eco2,$(TOP_FINAL_FROM)),top-eco2,$(if $(filter 9_eco3,$(TOP_FINAL_FROM)),top-eco3,top-eco))
+top-final: top-$(subst 9_,,$(TOP_FINAL_FROM))
 	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=$(TOP_FINAL_FROM),$(TOP_COMMON) -i flow/v1_corners.tcl,10_final,$(TOP_FINAL_FROM),flow/final.tcl)
 
 # a threshold-voltage swap on the final layout, timed with the partition's final views (TOP_VT=1); it rewrites
