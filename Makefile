@@ -206,12 +206,15 @@ top-final: top-$(subst 9_,,$(TOP_FINAL_FROM))
 	$(call openroad_stage,$(TOP),$(TOP_ENV) FLOW_ROUTED_STAGE=$(TOP_FINAL_FROM),$(TOP_COMMON) -i flow/v1_corners.tcl,10_final,$(TOP_FINAL_FROM),flow/final.tcl)
 
 # a threshold-voltage swap on the final layout, timed with the partition's final views (TOP_VT=1); it rewrites
-# final.odb, final.def and final.v
+# final.odb, final.def and final.v. TOP_VT_SPEF names a folder with the sign-off's SS.spef and FF.spef of the same
+# layout, on which the swap is then timed (flow/palawan_thp/vt_swap.tcl)
+TOP_VT_SPEF ?=
 top-vt: top-final
 	$(STAGE) $(TOP)/10_final_spef $(TOP_COMMON) -i $(TOP)/10_final.hash -i flow/report.tcl -i flow/clocked.tcl \
 	  -o $(TOP)/10_final.slow_fast.spef -- env $(TOP_ENV) FLOW_STAGE=10_final $(OPENROAD) flow/report.tcl
-	$(call openroad_stage,$(TOP),$(TOP_ENV) PARTITION_VIEWS=$(PART),$(TOP_COMMON) -i flow/clocked.tcl \
-	  -i $(TOP)/10_final_spef.hash -i $(PART)/views_slow.hash -i $(PART)/views_fast.hash,10_vt,10_final,flow/palawan_thp/vt_swap.tcl)
+	$(call openroad_stage,$(TOP),$(TOP_ENV) PARTITION_VIEWS=$(PART) VT_SPEF_DIR=$(TOP_VT_SPEF),$(TOP_COMMON) -i flow/clocked.tcl \
+	  -i $(TOP)/10_final_spef.hash -i $(PART)/views_slow.hash -i $(PART)/views_fast.hash \
+	  $(if $(TOP_VT_SPEF),-i $(TOP_VT_SPEF)/SS.spef -i $(TOP_VT_SPEF)/FF.spef),10_vt,10_final,flow/palawan_thp/vt_swap.tcl)
 
 top-gds: top-final $(if $(TOP_VT),top-vt) $(if $(TOP_PARTITION),partition-gds)
 	$(STAGE) $(TOP)/gds -i $(TOP)/10_final.hash $(if $(TOP_VT),-i $(TOP)/10_vt.hash) -i $(PART)/gds.hash -i flow/gds.sh -o $(TOP)/final.gds \
