@@ -12,8 +12,8 @@ BIST have documents of their own.
 The block is not signed off, and the release run does not exist yet. The partition is signed off on the layout
 of ``p-signoff-2`` (sign-off run ``p-signoff-3``). The top with the collector and spine of the Palawan-THP
 specification, section "Spine, north strip and east end", and with the enable drain, the collector grant and the
-response hold-off of the current RTL, is laid out as ``t-eco-13``, whose sign-off run ``t-signoff-4`` fails on
-setup (-8.6 ps at SS, on the hold-off's path into the conveyor), slew, routing, LVS, DRC and the abstract copy.
+response hold-off of the current RTL with its wait bound, is laid out as ``t-eco-14``, whose sign-off run
+``t-signoff-6`` meets setup and hold and fails on slew, routing, LVS, DRC and the abstract copy.
 A figure below names the run that measured it, and a figure that only the release run
 can give is stated as not measured. Figures of ``p-eco-4``, ``t-route-4``, ``t-eco-9``, ``t-eco-10`` and
 ``t-signoff-1`` describe earlier layouts and have not been measured again on the current ones unless a later run
@@ -753,12 +753,12 @@ output held 2.4 ps beyond the 0 ps minimum. At SS the ``bist_`` path to ``u_part
 Known limits
 ------------
 
-- The block is not signed off. The top's sign-off run ``t-signoff-4`` misses setup by 8.6 ps at SS on the
-  response hold-off's path from ``u_part1``'s ``coll_resp`` into column 1's conveyor register (31 endpoints) and
-  by 1.9 ps from ``tone_in_data[198]``, leaves 26 pins over the slew limit, 29 router violations
-  (27 where the west strip meets the spine at the corners of ``u_part4`` and ``u_part0``), 13 LVS shorts and 85
-  DRC markers, and fails the macro check on the abstract copy. It meets hold (+0.2 ps at FF) and IR drop, and
-  the clock across both levels passes (skew 77.6 ps at SS, 71.3 ps at FF).
+- The block is not signed off. The top's sign-off run ``t-signoff-6`` meets setup (+2.5 ps at SS) and hold
+  (+3.1 ps at FF), and so does the flat analysis of both levels in every mode, but it leaves 13 pins over the
+  slew limit at hold-off gates and repeaters of the fourth ECO round, 27 router violations (where the west strip
+  meets the spine at the corners of ``u_part4`` and ``u_part0``, and at ``u_part7``'s east edge), 13 LVS shorts
+  and 85 DRC markers, and fails the macro check on the abstract copy. IR drop and the clock across both levels
+  pass (skew 77.4 ps at SS, 68.1 ps at FF).
 - The response hold-off (see the specification, Collector) keeps a response out of an in-order tone's slot
   only while the tone has waited at most five cycles for a slot and the response has been held off for fewer
   than 24 cycles, and it never holds a response owed the next slot. A response owed its slot while no credit from

@@ -873,5 +873,47 @@ Cell counts include the macros and, at the top, the eight partition instances.
      - n/a
      - 29 (router), 85 DRC markers
      - 13 LVS shorts; flat setup -5.3 ps SS, hold +4.1 ps FF
+   * - ``t-eco-14``
+     - top
+     - fourth ECO round on ``t-eco-12``'s third: the hold-offs with the response wait bound in place of the
+       third round's (263 cells, 44 registers, the gates beside the column controls), a small repair without tap
+       changes (299 new or resized cells), other wires kept (2,246 s, 14 threads); final stage; then a
+       threshold-voltage swap of 1,515 cells timed on ``t-signoff-5``'s SPEF
+     - +2.5
+     - 0
+     - +29.9 SS, +3.0 FF
+     - n/a
+     - 27 (router)
+     - flow's analysis, which drops the parasitics of the ECO rounds' nets (STA-1650); on the sign-off's SPEF
+       -88.2 ps before the swap and +2.5 ps after
+   * - ``t-signoff-5``
+     - top
+     - sign-off of ``t-eco-14`` before its swap, with ``--record``
+     - -88.2
+     - -18,132
+     - +29.6 SS, +16.6 TT, +3.1 FF
+     - n/a
+     - 27 (router), 85 DRC markers
+     - 13 LVS shorts; 13 slew pins; from the hold-offs' registers through the offered valids into the conveyors
+   * - ``p-signoff-4``
+     - partition
+     - sign-off of ``p-signoff-2``'s layout again with the response wait bound in the top's RTL, with
+       ``--record``
+     - +21.6
+     - 0
+     - +13.0 SS, +13.8 FF
+     - 0
+     - 0 (SIGNOFF PASS)
+     - 54,084 cells, 55.2%, SLVT 0.0%
+   * - ``t-signoff-6``
+     - top
+     - sign-off of ``t-eco-14`` after its swap, with ``--record``, flat timing and clock across both levels
+     - +2.5
+     - 0
+     - +29.6 SS, +16.6 TT, +3.1 FF
+     - n/a
+     - 27 (router), 85 DRC markers
+     - 13 LVS shorts; 13 slew pins; flat setup +2.5 ps SS, hold +3.1 ps FF; SLVT 4.7%; FAIL only on the stale
+       pending row of ``slack``
 
 Records of the runs that decided something are in this folder, one file each.

@@ -1,4 +1,7 @@
 name,figure,value
+palawan_thp,bench_command_cycles,145
+palawan_thp,bench_command_cycles_max,145
+palawan_thp,bench_command_cycles_rated,145
 palawan_thp,bench_latency_column0_cycles,44
 palawan_thp,bench_latency_column1_cycles,43
 palawan_thp,bench_latency_column2_cycles,43
@@ -6,19 +9,19 @@ palawan_thp,bench_latency_column3_cycles,43
 palawan_thp,bench_latency_cycles,44
 palawan_thp,bench_mbist_cycles,5330
 palawan_thp,bench_mtones_per_s,221.6
-palawan_thp,cell_area_um2,7839.23
+palawan_thp,cell_area_um2,7861.17
 palawan_thp,core_area_um2,331030
 palawan_thp,die_area_um2,333673
 palawan_thp,excepted_endpoints,5905
 palawan_thp,exceptions,21
-palawan_thp,hold_slack_ns,0.00023
+palawan_thp,hold_slack_ns,0.003101
 palawan_thp,max_delays_ns,9
 palawan_thp,period_ns,1
-palawan_thp,power_mw,619.737
-palawan_thp,setup_slack_ns,-0.00865
-palawan_thp,synth_cells,32688
-palawan_thp,timed_endpoints,33640
-palawan_thp,wire_length_um,1.29829e+06
+palawan_thp,power_mw,619.824
+palawan_thp,setup_slack_ns,0.002503
+palawan_thp,synth_cells,32848
+palawan_thp,timed_endpoints,33748
+palawan_thp,wire_length_um,1.3024e+06
 thp_partition,bench_latency_cycles,37
 thp_partition,cell_area_um2,7131.57
 thp_partition,core_area_um2,30895.1
