@@ -68,8 +68,7 @@ findings C10 to C13). On the current RTL:
   the one on the wait bound; the partition's mutant 3 of an earlier draw survives and changes no output for any
   input (`tests/cases/README.rst`),
 - the top's core flops are 3,554 (chains of 1,170, 1,199 and 1,185 in the layout, one APB chain of 894),
-- CI (`.ci/run` from a clean clone, empty HOME) passes 11 of 11 steps on `b1ab491` (1,034 s, beside the top's
-  sign-off run).
+- CI (`.ci/run` from a clean clone, empty HOME) passes 11 of 11 steps on `b55844e` (907 s) and on `b1ab491`.
 
 SRAM path figures rest on the fakeram macros' typical-only Liberty and are estimates.
 
